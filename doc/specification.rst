@@ -1,0 +1,686 @@
+.. ==========================================================================
+.. specification.rst  Function, pipeline, floorplan and budgets
+.. ==========================================================================
+
+=============================================
+Egress cell resequencer: specification
+=============================================
+
+1. Design
+=========
+
+1.1 Function
+------------
+
+The resequencer restores the per-source order of cells for one 400G egress port
+that is fed over eight fabric planes with 28% speedup. Each source line card
+stripes 64-byte cells round-robin over the planes in service and stamps each cell
+with a 10-bit round number. Every plane delivers its cells in order, but the
+planes are skewed against each other, so cells of one source reach the chip out
+of order.
+
+Eight plane slices buffer the cells of their plane, one queue for each source.
+The merge at the top picks one source per cycle whose next cell is at the head of
+its queue, reads that cell through an 8-to-1 crossbar and sends it to the egress
+traffic manager on a 512-bit credit-based link with its source number and a
+lost-cell flag. The core runs at 1.0 GHz, so the output carries up to one cell per
+cycle (512 Gb/s), against at most one cell per cycle arriving over all planes.
+
+1.2 Levels
+----------
+
+The design has two levels, listed below.
+
+================ =========== ===========================================================
+Level            Instances   Contents
+================ =========== ===========================================================
+``plane_slice``  8           Link receiver, liveness timer, enqueue, per-source state,
+                             dequeue, purge, read port; six SRAMs
+``resequencer``  1           Merge, read crossbar, output stage, register port, clock
+                             domain crossings, reset synchronizers, eight slices
+                             ``u_slice_0`` to ``u_slice_7``
+================ =========== ===========================================================
+
+The slice is hardened once and placed eight times. It is instantiated without a
+parameter override and takes its plane number from the pins ``plane_id``, tied at
+the top.
+
+1.3 Size parameter
+------------------
+
+``SOURCES`` is the number of sources tracked, set in the package
+``resequencer_pkg``. The plan is 64 and the accepted range 48 to 64. It is set
+from the first synthesis to come nearest 22,000 cells a slice and 20,000 at the
+top. The value chosen and the counts are recorded in the run records.
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+The clocks are listed below.
+
+=========== =========== ============== =========================================================
+Clock       Period      Mode           Domain
+=========== =========== ============== =========================================================
+clk_core    1.0 ns      func           Links, slices, merge, crossbar, output, core-side crossing
+clk_reg     10.0 ns     func           Register port and settings, asynchronous to ``clk_core``
+both        5.0 ns      shift          Scan shift
+=========== =========== ============== =========================================================
+
+Every flip-flop of the core samples on the rising edge of ``clk_core`` and every
+flip-flop of the register domain on the rising edge of ``clk_reg``. The SRAMs are
+clocked by ``clk_core``. Only the crossings of section 8 join the two domains.
+
+2.2 Reset synchronization
+-------------------------
+
+Each domain has its own reset. The pin is taken by a two-stage synchronizer that
+asserts asynchronously and releases on the domain's clock. Its output then passes
+through two further flip-flops without an asynchronous clear, and the last of them
+drives every synchronous reset of the domain. Reset therefore both asserts and
+releases on a clock edge, so every register of a domain, and the credit refund of
+section 6.9, see the reset in the same cycle. The core reset reaches each slice as
+its ``rst_core_n`` pin and is registered once more inside the slice, so a slice
+enters and leaves reset one cycle after the merge.
+
+The kit's scan flip-flops have no asynchronous reset, so every other flip-flop
+resets synchronously. The four synchronizer flip-flops with asynchronous clear are
+left out of the scan chains.
+
+The outcome of each reset alone is given in the interface document, section 1.5.
+Neither port accepts a transfer while the logic behind it is in reset: plane link
+beats are ignored and ``out_valid`` is low during a core reset, and ``reg_ack`` is
+not given during a register reset.
+
+3. Rounds
+=========
+
+3.1 Round comparison
+--------------------
+
+Rounds count modulo 1024. The distance from round ``a`` to round ``b`` is
+``d = (b - a) mod 1024`` read as a signed number from -512 to 511. One plane holds
+at most 256 cells, so a source's queued rounds on one plane span at most 256. The
+windows below are used.
+
+================== ========================= ====================================================
+Window             Distance from expected    Meaning
+================== ========================= ====================================================
+Accepted           0 to 319                  The cell is at or after the expected round
+Late               -64 to -1                 The cell's round has passed
+Outside            -512 to -65 and 320 to    Rounds have lost step, and the source is
+                   511                       resynchronized
+================== ========================= ====================================================
+
+The window is clearly narrower than the modulus, so a long stall shows as cells
+outside it rather than as cells that compare as late.
+
+3.2 Expected round
+------------------
+
+The merge keeps for each source its current plane ``P`` and current round ``R``,
+the position of the next cell it will deliver. Each slice ``p`` keeps the round
+that it expects next for each source: ``R`` if ``p >= P``, and ``R + 1`` if
+``p < P``. The merge broadcasts every change of a source's position (section 6.4),
+so a slice's expected rounds stay correct for planes that are failed, disabled or
+skipped, and a plane that rejoins already expects the right rounds.
+
+3.3 Synchronization
+-------------------
+
+Each source has a synchronized flag in the merge, with a copy in each slice. A core
+reset clears it. A slice that stores a cell of an unsynchronized source, or drops a
+cell outside the window, reports it to the merge (section 5.8). The merge moves the
+source to that cell's position, sets the flag, broadcasts the new position and
+marks the source's next cell lost. A slice whose source is unsynchronized reports
+no ready head for it.
+
+4. Assumptions about the sources
+================================
+
+The rules below hold only if the sources and the fabric behave as stated. The
+bench drives traffic that keeps to them, except where a run injects a fault on
+purpose.
+
+- A source stripes its cells round-robin over the planes that it has in service,
+  in plane order, and raises the round after plane 7. A plane that it has taken out
+  of service gets no cell in later rounds.
+- A plane's cells of one source arrive in order.
+- A source takes a failed plane out of service no earlier than the resequencer
+  declares the plane failed, which holds when the fabric uses a plane timeout no
+  shorter than PLANE_TIMEOUT.
+- A source resumes striping onto a recovered plane at a round boundary of its own.
+- A source is at most 255 rounds ahead of the merge on any plane.
+- Every plane carries a cell or a keepalive at least once every PLANE_TIMEOUT
+  cycles while it is healthy.
+
+5. Plane slice
+==============
+
+5.1 Units
+---------
+
+Each slice contains the units below, in data-flow order.
+
+=================== ===============================================================================
+Unit                Function
+=================== ===============================================================================
+Link receiver       Registers the link at the pins, assembles the eight beats into a 512-bit cell
+                    under a clock gate for each beat, checks the CRC-32 over 64 bits a beat.
+Liveness timer      Counts cycles since the last good cell or keepalive, and raises
+                    ``link_failed`` once the count reaches PLANE_TIMEOUT.
+Staging             Holds one checked cell until the slice's write cycle.
+Enqueue             In the write cycle: classifies the cell against the source's state, allocates a
+                    free cell address, writes the cell and the tail's link word, updates the queue.
+Per-source state    Flip-flops for every source: head and tail address, head and tail round, depth,
+                    queue valid, synchronized flag, expected round.
+Head ready          Registers ``head_ready`` from the per-source state every cycle.
+Dequeue             Serves the merge's read request: reads the four cell-buffer SRAMs and the link
+                    RAM at the head, and advances the head when the cell is the requested one.
+Purge               Removes a queued head whose round is outside the accepted window.
+Read port           512-bit register under a clock gate, zero when no cell returns, with
+                    ``rd_valid`` and ``rd_gap``.
+Event reporter      Reports resynchronization requests and late drops to the merge.
+Descriptor          Writes each source's record into the register file, and serves register reads.
+=================== ===============================================================================
+
+5.2 Memories
+------------
+
+The memories of one slice are listed below. All are single-cycle synchronous
+memories on ``clk_core`` and each sits behind a wrapper module.
+
+===================== ===== ======================== =============================================
+Macro                 Count Wrapper                  Content
+===================== ===== ======================== =============================================
+fakeram_256x128       4     ``cell_buffer_ram``      Cell buffer. SRAM ``k`` holds bits ``128k+127``
+                                                     to ``128k`` of every cell, one address a cell
+fakeram7_256x32       1     ``link_ram``             Link word of each buffered cell
+fakeregfile_64x64     1     ``descriptor_ram``       Record of each source's queue
+===================== ===== ======================== =============================================
+
+The link word of cell ``c`` is written when a later cell of the same source is
+linked behind ``c``. Its fields are listed below.
+
+====== ====================================
+Bits   Field
+====== ====================================
+31:24  Zero
+23:16  Address of the next cell
+15:6   Round of the next cell
+5:0    Source
+====== ====================================
+
+The kit ships models of these memories that do not match them: the 64x64 model
+is single-port, and the 256-word models OR a write into the old word. The project
+therefore keeps its own models, written from the LEF and Liberty pins. A read
+returns the word at the address sampled on the clock edge when ``ce_in`` is high
+and ``we_in`` low. A write replaces the whole word (the register file honours
+``wmask_in`` bit by bit). ``rd_out`` holds its value in cycles without a read.
+
+5.3 Port schedule
+-----------------
+
+A read uses the four cell-buffer SRAMs and the link RAM in the same cycle. The
+merge keeps a free-running 3-bit phase count and sends it to every slice, which
+registers it. Slice ``p`` writes only at the clock edge that ends a cycle in which
+its registered phase equals ``p``: its write cycle, one in eight. The merge grants
+no read whose SRAM cycle would fall on that slice's write cycle (section 6.5), so
+at most one plane is blocked in any cycle. The use of each memory port is listed
+below.
+
+=================== =========================== ========================== ======================
+Memory              Read                        Write                      Conflict
+=================== =========================== ========================== ======================
+Cell buffer (4)     Dequeue, edge 2 of a read   Enqueue, write cycle       Merge never grants a
+                                                                           read on the write cycle
+Link RAM            Dequeue, edge 2; purge, in  Enqueue behind a tail,     Purge takes only a
+                    a cycle with neither a      write cycle                cycle with no read and
+                    read nor a write                                       no write
+Descriptor (read)   Register read only          --                         One reader
+Descriptor (write)  --                          After a dequeue or purge,  Enqueue records are
+                                                in its update cycle; after written the cycle after
+                                                an enqueue, the next cycle the write cycle, when no
+                                                                           update can fall
+=================== =========================== ========================== ======================
+
+No read reaches a memory in its write cycle, and no two writes meet, so the
+schedule is free of conflicts. An assertion in the slice checks the first rule.
+
+5.4 Link receiver
+-----------------
+
+The receiver registers ``link_valid``, ``link_sop`` and ``link_data`` at the
+pins, then assembles beats. A beat with ``link_sop`` starts a cell as beat 0, each
+later valid beat takes the next position, and the eighth completes the cell. The
+CRC runs over 64 bits a beat. When the cell completes, the receiver checks the CRC
+and the type. A good data cell goes to the staging register. A good keepalive
+restarts the liveness timer and is not stored. A cell with a bad CRC or an
+invalid type is dropped and counted. Cells complete at most once every eight
+cycles, so the staging register is always free when a cell completes.
+
+5.5 Liveness
+------------
+
+The liveness timer restarts at every good cell or keepalive and otherwise counts
+up, saturating. ``link_failed`` is high while the count is at least PLANE_TIMEOUT
+and PLANE_TIMEOUT is not zero. The first good cell or keepalive clears it. Cells
+received while the plane is failed are handled as usual.
+
+5.6 Enqueue
+-----------
+
+In the write cycle a staged cell of source ``s`` with round ``r`` is classified in
+the order below, against the state before that edge. ``E`` is the expected round
+of ``s``, ``d`` the distance from ``E`` to ``r``, and "after the tail" means a
+distance from the tail round to ``r`` of 1 to 319.
+
+=== ================================================ ====================================================
+#   Condition                                        Outcome
+=== ================================================ ====================================================
+1   ``s`` is ``SOURCES`` or more                     Dropped
+2   ``s`` unsynchronized                             Stored if the queue is empty or ``r`` is after the
+                                                     tail and a cell is free, else dropped. Event 0
+                                                     (stored) or 1 (dropped) reported
+3   ``d`` from 0 to 319                              Stored if the queue is empty or ``r`` is after the
+                                                     tail and a cell is free, else dropped
+4   ``d`` from -64 to -1                             Dropped; event 2 (late) reported
+5   otherwise (outside the window)                   Stored if the queue is empty or ``r`` is after the
+                                                     tail and a cell is free, else dropped. Event 0 or 1
+                                                     reported
+=== ================================================ ====================================================
+
+A stored cell is written to the lowest free cell address, taken from a 256-bit
+free map. If the queue was empty, the cell becomes head and tail. Otherwise the
+link RAM word at the tail address is written with the new cell's address, its
+round and the source, and the cell becomes the tail. Every dropped cell pulses
+``drop``.
+
+A dequeue or purge of the same source can update the queue at the same edge as an
+enqueue. The dequeue is applied first: if it removes the last cell, the arriving
+cell becomes the new head and no link word is written. Depth is the old depth plus
+one enqueue minus one dequeue.
+
+5.7 Head ready, dequeue and purge
+---------------------------------
+
+``head_ready[s]`` is registered every cycle as: queue valid, source synchronized,
+and a distance from ``E`` to the head round of 0 to 319. An equal round means the
+expected cell is present. A later round proves that the expected cell was lost,
+because one plane delivers a source's cells in order.
+
+A read request carries the source and the round that the merge wants. The slice
+registers it at its pins (edge 1), selects that source's head address and presents
+it to the five SRAMs, which sample it at edge 2. At edge 3 the read port register
+takes the cell and ``rd_valid`` if the queue was valid and its head round equalled
+the requested round, and the head advances to the next address and round from the
+link word, the depth falls by one, and the cell address returns to the free map.
+Otherwise the read port is zero with ``rd_gap`` high and the queue is unchanged.
+
+A queue whose head is valid, synchronized and outside the accepted window is
+purged. The purge reads the link RAM at the head in a cycle with no read and no
+write, and at the next edge removes the head as a dequeue would, without output.
+A source with a read request in flight is not purged. Each purged cell pulses
+``drop``. A purge that finds no free cycle waits, and the merge's resequencing
+timeout bounds the wait of the source at that plane.
+
+5.8 Events
+----------
+
+The event register is loaded at the write edge with the outcome of rows 2, 4 and 5
+of section 5.6, and holds until the next write edge. The merge samples the event of
+each slice once in each eight-cycle period.
+
+5.9 Descriptor record
+---------------------
+
+Each enqueue, dequeue and purge writes the source's record into the register file
+(layout in the interface document, section 2.1). A dequeue or purge writes it at
+the edge of its update. An enqueue writes it at the next edge, because no update
+can fall there. The register file is not reset. It is read only by the register
+port, through ``desc_addr`` and ``desc_data``.
+
+6. Merge
+========
+
+6.1 Per-source state
+--------------------
+
+The merge keeps the state below for each source.
+
+==================== ====== =============================================================================
+State                Bits   Meaning
+==================== ====== =============================================================================
+Current plane        3      Plane of the next cell to deliver
+Current round        10     Round of the next cell to deliver
+Synchronized         1      The position is known
+Rejoin mask          8      Plane ``q`` rejoined and has not yet delivered a cell of this source
+Failure-loss mask    8      Plane ``q`` failed and skips of it are still counted as losses
+Lost next            1      The next pick of this source carries a loss
+Late count           2      Late drops since the last pick
+Wait timer           8      Ticks of 16 cycles waited at the current plane
+==================== ====== =============================================================================
+
+The merge also registers every slice's ``head_ready`` (the head-ready matrix),
+``link_failed`` and event outputs at its band edge.
+
+6.2 Skip rule
+-------------
+
+For a source ``s`` and plane ``q`` that has no read of ``s`` in flight (section
+6.5), the plane is skipped when any of the following holds:
+
+- plane ``q`` is disabled in PLANE_ENABLE;
+- plane ``q`` is failed and its head-ready bit of ``s`` is 0;
+- plane ``q`` is in the source's rejoin mask and its head-ready bit of ``s`` is 0.
+
+A failed plane with a ready head is not skipped, so cells already buffered before
+the failure are still delivered. A plane with a read of ``s`` in flight is neither
+ready nor skippable for ``s``.
+
+The effective plane of ``s`` is the first plane, from its current plane onwards in
+cyclic order, that is not skipped. Its round is the current round, plus one if the
+search wrapped past plane 7. A source whose eight planes are all skipped has no
+effective plane and is not picked.
+
+6.3 Pick
+--------
+
+A source is ready when it is synchronized, its effective plane has the head-ready
+bit of ``s`` set, that plane has no read of ``s`` in flight, the plane is not
+blocked by the write phase, and no event of this cycle names the source. A source
+is due when it is synchronized and its wait timer has reached RESEQ_TIMEOUT, and
+its effective plane has no read of ``s`` in flight. In each cycle the merge picks
+one source, round-robin, among those ready or due, provided that a credit is
+available and the settings have been applied since the last core reset.
+
+The pick produces one output slot: source, plane, round, a forced flag (set when
+the source was due and not ready), a loss flag and a rejoin flag. The loss flag is
+set when the source's lost-next flag is set, or when a skipped plane between the
+current and the effective plane is in its failure-loss mask. The rejoin flag is
+set when the effective plane is in the rejoin mask. A slot that is not forced sends
+a read request to the slice of its plane, with the source and round.
+
+6.4 Advance and broadcast
+-------------------------
+
+The picked source moves to the plane after its effective plane, with the round
+raised by one when that wraps past plane 7. The new position goes out on the
+advance broadcast in the same cycle as the request. The pick also clears the
+source's lost-next flag, late count and wait timer.
+
+6.5 In-flight mask and write-phase block
+----------------------------------------
+
+A pick of ``(s, p)`` changes slice ``p``'s head-ready bit of ``s`` only five cycles
+later (section 7). The merge keeps the slots of the last five picks, and a plane
+with a read of ``s`` among them is neither ready nor skippable for ``s``. A source
+returns to the same plane only after visiting the other active planes, so the mask
+costs nothing while six or more planes are active.
+
+In the cycle in which the merge's phase count is ``m``, no read is granted to plane
+``m + 1`` (modulo 8), because its SRAM cycle would be that slice's write cycle.
+
+6.6 Events
+----------
+
+The merge serves one slice's event a cycle, each slice in turn. The rules are
+listed below. A source named by the event served in a cycle is not picked in that
+cycle.
+
+========================= ===============================================================================
+Event                     Action
+========================= ===============================================================================
+Resynchronization request Taken if the source is unsynchronized, or if it is synchronized and drained: no
+                          head-ready bit of it set on any plane and no read of it in flight. Otherwise
+                          ignored. When taken, the source moves to the cell's plane and round if the slice
+                          stored the cell, or to the position after it if the slice dropped it. The
+                          synchronized and lost-next flags are set, the late count and wait timer cleared,
+                          and the new position goes out on the synchronization broadcast.
+Late drop                 If the plane is in the source's rejoin mask, the mark is cleared and the lost-next
+                          flag set: the plane lags the source and the merge waits for it from the next
+                          round. The late count rises, and at four the source is unsynchronized and the
+                          synchronization broadcast tells the slices so.
+========================= ===============================================================================
+
+A source that is synchronized again after a long stall first delivers the cells
+that its slices still hold, because the request is taken only when the source has
+drained.
+
+6.7 Plane failure and rejoin
+----------------------------
+
+A plane's ``link_failed`` rising sets that plane in every source's failure-loss
+mask. A skip of a plane in the failure-loss mask is a loss (section 6.3). The mark
+of ``(s, q)`` clears when ``s`` is picked and the picked cell is its only ready cell
+(no head-ready bit of ``s`` on another plane): the source's backlog has then
+drained, and by the assumptions of section 4 the source has stopped striping onto
+the failed plane. Every skip of the plane while the source still had cells buffered
+behind it is therefore counted and flagged.
+
+A plane's ``link_failed`` falling clears that plane from every failure-loss mask
+and sets it in every source's rejoin mask. A rejoining plane is visited only when
+its slice has a ready head of the source. A head at the expected round is
+delivered and clears the mark. A later head gives a gap that is not a loss, and the
+mark stays. With no ready head the plane is skipped without loss. A late drop on a
+rejoining plane clears the mark and flags the source's next cell (section 6.6), so
+a plane whose cells arrive after the merge has passed them costs one flagged gap,
+after which the merge waits for that plane as usual.
+
+A disabled plane is skipped without loss for every source.
+
+6.8 Resequencing timeout
+------------------------
+
+The wait timer of a source counts ticks of 16 cycles while its effective plane has
+no ready head, no read of it is in flight, and another plane holds a ready head of
+the source. It is cleared otherwise and at each pick. When it reaches
+RESEQ_TIMEOUT (and RESEQ_TIMEOUT is not zero) the source is due. A due source
+picked without a ready head gives a forced slot: no read is sent, the slot
+carries no cell, and the source moves on as after any pick.
+
+6.9 Credits
+-----------
+
+The credit counter holds the credits available, as a 10-bit two's complement
+number. A pick needs a counter above zero. In each cycle the counter changes by:
+plus one if ``credit_return`` is high, minus one for a pick, plus one for each
+output slot that leaves without a cell, plus the new limit minus the old when the
+core applies a new CREDIT_LIMIT, and, in the cycle in which a core reset takes
+effect, plus the number of slots in the pipeline that have taken a credit and have
+not reached the output register. The counter and the applied limit are not
+cleared by a core reset alone. When both resets are asserted together, both are
+set to 32. Credits are counted at the pick so that the traffic manager can never
+be overfilled, whatever the read latency.
+
+6.10 Output stage
+-----------------
+
+The output stage is at the notch edge and holds 64 lost-pending flags. A slot
+arrives at the output register five cycles after its pick. If it carries a cell,
+the cell leaves with ``out_lost`` equal to its loss flag or its source's
+lost-pending flag, and the flag clears. If it carries no cell (a gap, a forced slot
+or a read that missed), its credit returns and its source's lost-pending flag is
+set, except for a gap on a rejoin slot, which only passes its loss flag on. Slots
+leave in pick order, so the flag lands on exactly the next cell of the source.
+
+Each cell that leaves with ``out_lost`` raises its source's loss counter by one,
+through one shared incrementer, at most once a cycle. A rejoin slot that leaves
+with a cell tells the merge to clear that plane from the source's rejoin mask.
+
+7. Read pipeline
+================
+
+Every plane has the same pipeline, so the grant-to-output latency is the same for
+all eight. The edges are listed below, counted from the clock edge that registers
+the pick.
+
+===== ==================================================================================
+Edge  Stage
+===== ==================================================================================
+0     Pick and advance: slot, read request and advance broadcast registered in the merge
+1     Request, broadcast and phase registered at each slice's pins
+2     Head address selected by the request's source; the SRAMs sample it
+3     Slice read-port register: cell, ``rd_valid``, ``rd_gap``; head advanced
+4     Crossbar: each slice's data ANDed with its delayed grant, ORed along the band,
+      registered at the elbow; slice ``head_ready`` registered
+5     Output register at the notch pins, with source and lost flag; merge registers
+      ``head_ready``
+6     First pick that sees the new head-ready bit
+===== ==================================================================================
+
+The grant-to-output latency is five cycles, inside the limit of seven. Edges 6 and
+7 are kept in reserve for one register stage on the read data path, which would be
+added to every plane alike. No stage may be added on the request or head-ready path,
+because the in-flight window of section 6.5 depends on it.
+
+8. Register domain and crossings
+================================
+
+The register port, the settings and the settings' default values live in the
+register domain. Counters, status and descriptors live in the core domain. Two
+four-phase handshakes cross the domains, each with its data held stable from the
+request until the acknowledge has been seen.
+
+================== ================= ============================================================
+Crossing           Direction         Content
+================== ================= ============================================================
+Settings           register to core  The 64-bit settings bundle (interface document, section 2.3)
+Read               register to core  Address of a core-domain register; the core returns the
+                   and back          data in a holding register
+Core status        core to register  Core in reset, settings applied; two-stage synchronizer
+Register status    register to core  Register domain in reset; two-stage synchronizer
+================== ================= ============================================================
+
+The data registers of a crossing hold their value through a reset of the other
+side, so a transfer never mixes old and reset bits. Each handshake returns to idle
+when either side is reset: the side in reset drops its request or acknowledge, and
+the other side completes its phase against the low level.
+
+9. Scan and clock gating
+========================
+
+The design has full scan. Clock gates are the kit's integrated clock gate behind
+the wrapper ``clock_gate``, with the test enable driven by ``scan_en``. They gate
+the beat registers of the link receiver, the staging register, the read-port and
+crossbar registers, the output data register and groups of per-source state.
+
+Each slice has eight chains. At the top, chains 0 to 2 hold the top's core-domain
+flip-flops and chain 3 its register-domain flip-flops. Chains 4 to 11 each run
+through chain ``k`` of all eight slices in plane order, with a lockup latch at each
+slice's scan output. No chain ends on a synchronizer's first stage. Chains are
+stitched by location after the first global placement.
+
+10. Floorplan
+=============
+
+10.1 Top
+--------
+
+The die's bounding box is 540 by 540 um. The egress traffic manager takes the
+notch, the upper-right quarter (270 by 270 um), so the top outline is an L. The
+slices are placed in slots of 80 by 220 um, each with a 10 um channel on its west
+side. Six slots lie along the south edge, three under the notch and three to their
+west, and two lie along the north edge of the left leg. A horizontal band at the
+elbow's height, between the south row and the north slots, carries the crossbar and
+the read-path registers. It is 100 um tall across the left leg and 50 um tall under
+the notch. The pick logic and per-source state sit in the band at the elbow, about
+280 um from every slice. The ninth slot, between the second north slice and the
+notch's west edge, holds the output registers, the loss counters and the register
+block, so the output pins are on its east side. Slices below the band are mirrored
+about the x axis so that every slice faces the band with its read-port edge.
+
+The pins of each interface are placed by edge as listed below.
+
+===================================== ==================================================================
+Interface                             Edge
+===================================== ==================================================================
+Plane links of the six south slices   South edge, at the mouth of the channel west of each slice
+Plane links of the two north slices   West edge, through the band and the channel west of each slice
+Cell output                           Notch's west edge, along the merge core
+Credit return                         Notch's south edge, next to the elbow
+Register port and scan                South edge, in the channel at the middle of the south row
+===================================== ==================================================================
+
+The top routes up to M7, and M8 and M9 carry power. M7 is vertical, so a bus can
+cross a slice only vertically, and all horizontal bus traffic runs in the band.
+
+10.2 Slice
+----------
+
+The slice is 80 by 220 um. Its four cell-buffer SRAMs stand in two columns of two,
+mirrored so that their pins face a central logic column. The link RAM and the
+descriptor register file stand beside the read-port register at the band-facing
+edge. The read port and head-ready vector (576 pins) leave on that edge on M5, and
+the plane link enters on the west edge. The slice routes on M1 to M6. The SRAMs
+block M1 to M4 only, so read data is routed over them on M5 and M6.
+
+10.3 Track budget
+-----------------
+
+The band's and channels' track demand, by the three accounts of routing supply, pin
+demand and feedthrough demand, is listed below at 60% of the tracks.
+
+=========================================== ======== ======================================================= ====
+Cut                                         Tracks   Demand (bits)                                           Use
+=========================================== ======== ======================================================= ====
+Band, left leg, at the elbow (M4, M6,       2,188    512 data, 320 head-ready, 70 link, 100 control and      46%
+100 um)                                              scan
+Band under the notch (M4, M6, 50 um)        1,094    512 data, 192 head-ready, 9 returns, 27 broadcast, 16   71%
+                                                     scan, 20 settings
+Channel between south slices (M3, M5, M7,   385      70 link, 83 register port, 30 scan                      48%
+10 um)
+=========================================== ======== ======================================================= ====
+
+11. Power
+=========
+
+The top's grid is a mesh on M8 and M9 fed from bumps 50 um apart on each rail, with
+straps down to M6 in its own regions and onto the slices' M6 straps. A slice's grid
+uses M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. The
+static IR-drop limit of 2.5% per rail is shared out as 2.0% for the top and 0.5%
+for a slice, because the two drops add. SRAM power is the estimate given by the
+requirements: 3.0 mW for each 256x128, 1.0 mW for the 256x32 and 1.5 mW for the
+64x64, 14.5 mW a slice. Figures that rest on these estimates are marked as
+estimates.
+
+12. Budgets
+===========
+
+The main budgets and their derivation are listed below.
+
+===================== =================== =========================================================================
+Item                  Budget              Derivation
+===================== =================== =========================================================================
+Slice area            17,600 um2          80 by 220 um slot. SRAM 6,200 um2 (4 x 1,404 + 351 + 234). At 54%
+                                          utilization of cells, taps and macros, 9,504 um2 is used, which leaves
+                                          about 3,300 um2 of cells. Sized again from the routed area at RTL freeze.
+Cells                 22,000 a slice,     Planned by the requirements. Ceiling twice that.
+                      20,000 top
+Setup                 1.0 ns              SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
+Hold                  8 ps uncertainty    At SS and FF
+Port delays           500 ps in links,    Given by the requirements. Each is counted from the mean clock arrival at
+                      400 ps out cells,   the port registers.
+                      400 ps in credit,
+                      5 ns register port
+Longest wire stage    400 um              Grant, broadcast, head-ready and read data between a slice and the
+                                          elbow: about 280 um from the farthest slice, with margin
+Throughput            500 Gb/s            Full load offers 512 Gb/s. The write phase blocks one plane in eight
+                                          cycles, which the other planes fill.
+SLVT share            32% of cells        At each level
+IR drop               2.0% top, 0.5%      Shared out of the 2.5% per rail
+                      slice
+===================== =================== =========================================================================
+
+13. Verification
+================
+
+The reference model (``tb/resequencer_model.sv``) predicts, from the cells that the
+bench sends and the faults that it injects, which cells each source must deliver,
+in which order, and where ``out_lost`` is required or allowed. The top-level
+testbench checks every output cell against it, checks the traffic manager's
+occupancy against the credit limit, and prints ``BENCH PASS`` as its last line.
+The runs and the checks that stand outside the sign-off command are listed in the
+verification plan (:doc:`verification`).
