@@ -1,0 +1,65 @@
+# ============================================================================
+# settings.tcl  Layout settings of the plane slice by stage
+# ============================================================================
+
+set design_name        plane_slice
+set sram_masters       {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
+
+# The dont-use list comes from the make include, which gives the same list
+# to synthesis.
+set dont_use_cells     $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The grid has no ring, so the core fills the die in whole rows and sites.
+set die_area           {0 0 80 220}
+set core_margin        0.0
+set site_name          asap7sc7p5t
+set macro_halo         2.0
+set stack_gap          2.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.018
+set rail_pitch         0.54
+set supply_layer       M6
+set m6_strap           {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# The M5 offset keeps every strap pair clear of the SRAM edges, where a
+# strap half over a macro supply bar gets no via.
+set m5_strap           {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.716}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set south_layer        M5
+set west_layer         M4
+set pin_clearance      0.048
+
+# ----------------------------------------------------------------------------
+# Taps and placement
+# ----------------------------------------------------------------------------
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+set port_buffer        BUFx4_ASAP7_75t_R
+set density            0.62
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        8
+set scan_enable_port   scan_en
+set test_mode_port     test_mode
+set scan_clock_port    clk_core
+set lockup_master      DLLx1_ASAP7_75t_R
+set unscanned_masters  {DFFASRHQN*}
+set no_chain_end       {*.meta$*}

@@ -1,0 +1,75 @@
+# ============================================================================
+# settings.tcl  Layout settings of the top by stage
+# ============================================================================
+
+set design_name   resequencer
+set slice_master  plane_slice
+set threads       4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The notch (x 270 to 540, y 270 to 540) belongs to the traffic manager.
+set outline       {0 0  540 0  540 270  270 270  270 540  0 540}
+set notch_corner  {270 270}
+set site_name     asap7sc7p5t
+
+# Slots are 80 by 220 um, each with its 10 um channel on the west side.
+set slot_pitch    90
+set slot_offset   10
+set south_row_y   0
+set north_row_y   320
+set align_step    0.048
+
+set macro_halo    1.0
+set edge_rows     4
+set tap_master    TAPCELL_ASAP7_75t_R
+set tap_distance  25
+
+set ninth_slot    {180 320 270 540}
+set ninth_slot_modules {
+    u_output_stage u_loss_counters u_drop_counters u_register_port
+    u_settings_crossing u_read_crossing u_core_registers
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_length    0.5
+set link_step     0.096
+set south_link    M5
+set west_link     M4
+set west_link_y   {6 310  7 298}
+set output_layers {M4 M6}
+set output_step   0.192
+set output_start  322
+set credit_layer  M5
+set credit_x      275
+set port_layer    M3
+set port_step     0.072
+set port_center   275
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width    0.018
+set rail_pitch    0.54
+set m5_strap      {-width 0.12  -pitch 5.4  -offset 0.3}
+set m6_strap      {-width 0.288 -pitch 10.8 -offset 0.513}
+set m7_strap      {-width 0.544 -pitch 5.4  -offset 1.0}
+set m8_strap      {-width 1.6   -pitch 10.0 -offset 1.7}
+set m9_strap      {-width 1.6   -pitch 10.0 -offset 1.7}
+set m6_cut_pitch  0.078
+set m8_cut_pitch  0.114
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set density       0.6
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
