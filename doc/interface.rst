@@ -305,8 +305,8 @@ sync_valid       in    1        Synchronization broadcast valid
 sync_set         in    1        1 synchronizes the source at sync_plane and sync_round, 0 drops
                                 its synchronization
 sync_source      in    6        Source
-sync_plane       in    3        Plane of the cell that synchronized it
-sync_round       in    10       Round of that cell
+sync_plane       in    3        New current plane of the source
+sync_round       in    10       New current round of the source
 desc_addr        in    7        Source (bits 6:1) and word (bit 0) of a descriptor read
 desc_data        out   32       Descriptor word, two cycles after desc_addr
 head_ready       out   SOURCES  Bit ``s`` is 1 when the head of source ``s`` can be read

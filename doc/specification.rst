@@ -131,11 +131,11 @@ skipped, and a plane that rejoins already expects the right rounds.
 -------------------
 
 Each source has a synchronized flag in the merge, with a copy in each slice. A core
-reset clears it. A slice that stores a cell of an unsynchronized source, or drops a
-cell outside the window, reports it to the merge (section 5.8). The merge moves the
-source to that cell's position, sets the flag, broadcasts the new position and
-marks the source's next cell lost. A slice whose source is unsynchronized reports
-no ready head for it.
+reset clears it. A slice that receives a cell of an unsynchronized source or a
+cell outside the window, or that holds a queued cell of an unsynchronized source,
+reports it to the merge (section 5.8). The merge moves the source to that cell's
+position, sets the flag, broadcasts the new position and marks the source's next
+cell lost. A slice whose source is unsynchronized reports no ready head for it.
 
 4. Assumptions about the sources
 ================================
@@ -149,8 +149,11 @@ purpose.
   of service gets no cell in later rounds.
 - A plane's cells of one source arrive in order.
 - A source takes a failed plane out of service no earlier than the resequencer
-  declares the plane failed, which holds when the fabric uses a plane timeout no
-  shorter than PLANE_TIMEOUT.
+  declares the plane failed, and no later than PLANE_TIMEOUT cycles after it. This
+  holds when the fabric detects the failure with the same timeout and tells the
+  sources within that time.
+- The skew between any two planes, from a source's send to the slice's write
+  cycle, is at most 56 cycles.
 - A source resumes striping onto a recovered plane at a round boundary of its own.
 - A source is at most 255 rounds ahead of the merge on any plane.
 - Every plane carries a cell or a keepalive at least once every PLANE_TIMEOUT
@@ -298,10 +301,16 @@ link RAM word at the tail address is written with the new cell's address, its
 round and the source, and the cell becomes the tail. Every dropped cell pulses
 ``drop``.
 
-A dequeue or purge of the same source can update the queue at the same edge as an
-enqueue. The dequeue is applied first: if it removes the last cell, the arriving
-cell becomes the new head and no link word is written. Depth is the old depth plus
-one enqueue minus one dequeue.
+The cell is classified against the state before the write edge, and the SRAM
+writes and the event register take it at that edge. The queue state, the free map
+and the descriptor record take it one edge later. No dequeue or purge can update a
+queue at that edge, because neither reads a memory in the write cycle, so the
+enqueue never meets another update. A dequeue of the same source whose head
+advances at the write edge itself is applied first: if it removes the last cell,
+the arriving cell becomes the new head and the link word written at the write edge
+is never read. A read or purge that samples its head at the edge after the write
+edge sees the enqueue folded in. A new head therefore raises ``head_ready`` two
+edges after the write edge.
 
 5.7 Head ready, dequeue and purge
 ---------------------------------
@@ -330,8 +339,12 @@ timeout bounds the wait of the source at that plane.
 ----------
 
 The event register is loaded at the write edge with the outcome of rows 2, 4 and 5
-of section 5.6, and holds until the next write edge. The merge samples the event of
-each slice once in each eight-cycle period.
+of section 5.6, and holds until the next write edge. In a write cycle that has no
+such outcome, the slice reports instead the lowest unsynchronized source that has a
+queued cell, as a resynchronization request with the cell stored and the round of
+its head. Without this, a source that became unsynchronized while one of its cells
+was queued, and then sent nothing more, would keep that cell for ever. The merge
+samples the event of each slice once in each eight-cycle period.
 
 5.9 Descriptor record
 ---------------------
@@ -360,6 +373,7 @@ Rejoin mask          8      Plane ``q`` rejoined and has not yet delivered a cel
 Failure-loss mask    8      Plane ``q`` failed and skips of it are still counted as losses
 Lost next            1      The next pick of this source carries a loss
 Late count           2      Late drops since the last pick
+Resync hold          2      Ticks of 64 cycles left in which resynchronization requests are ignored
 Wait timer           8      Ticks of 16 cycles waited at the current plane
 ==================== ====== =============================================================================
 
@@ -398,8 +412,9 @@ available and the settings have been applied since the last core reset.
 
 The pick produces one output slot: source, plane, round, a forced flag (set when
 the source was due and not ready), a loss flag and a rejoin flag. The loss flag is
-set when the source's lost-next flag is set, or when a skipped plane between the
-current and the effective plane is in its failure-loss mask. The rejoin flag is
+set when the source's lost-next flag is set, or when a plane skipped between the
+current and the effective plane because it is failed or rejoining is in its
+failure-loss mask. A plane skipped because it is disabled is never a loss. The rejoin flag is
 set when the effective plane is in the rejoin mask. A slot that is not forced sends
 a read request to the slice of its plane, with the source and round.
 
@@ -433,38 +448,64 @@ cycle.
 ========================= ===============================================================================
 Event                     Action
 ========================= ===============================================================================
-Resynchronization request Taken if the source is unsynchronized, or if it is synchronized and drained: no
-                          head-ready bit of it set on any plane and no read of it in flight. Otherwise
-                          ignored. When taken, the source moves to the cell's plane and round if the slice
-                          stored the cell, or to the position after it if the slice dropped it. The
-                          synchronized and lost-next flags are set, the late count and wait timer cleared,
-                          and the new position goes out on the synchronization broadcast.
+Resynchronization request Ignored while the source's resync hold is not zero. Otherwise taken if the
+                          source is unsynchronized, or if it is synchronized and drained: no head-ready
+                          bit of it set on any plane and no read of it in flight. When taken, the source
+                          moves to the cell's plane and round if the slice stored the cell, or to the
+                          position after it if the slice dropped it. The synchronized and lost-next flags
+                          are set, the late count and wait timer cleared, the resync hold set to 2, and
+                          the new position goes out on the synchronization broadcast.
 Late drop                 If the plane is in the source's rejoin mask, the mark is cleared and the lost-next
                           flag set: the plane lags the source and the merge waits for it from the next
-                          round. The late count rises, and at four the source is unsynchronized and the
-                          synchronization broadcast tells the slices so.
+                          round. Outside the resync hold the late count rises, and at four the source is
+                          unsynchronized, its resync hold set to 2, and the synchronization broadcast tells
+                          the slices so. Inside the hold the late count is left alone, because cells sent
+                          before the new position are expected to arrive late then.
 ========================= ===============================================================================
 
 A source that is synchronized again after a long stall first delivers the cells
 that its slices still hold, because the request is taken only when the source has
-drained.
+drained. A synchronization lands on whichever cell is reported first, often not the
+lowest plane of its round, so the cells of that round on lower planes arrive late
+and are dropped without a flag. The resync hold falls by one at every tick of a shared 64-cycle counter,
+so requests are ignored for 64 to 128 cycles after a resynchronization. A cell sent
+before a round jump and delayed on a lagging plane then arrives inside the hold and
+is dropped or purged, rather than pulling the source back to an older position.
 
 6.7 Plane failure and rejoin
 ----------------------------
 
 A plane's ``link_failed`` rising sets that plane in every source's failure-loss
-mask. A skip of a plane in the failure-loss mask is a loss (section 6.3). The mark
-of ``(s, q)`` clears when ``s`` is picked and the picked cell is its only ready cell
-(no head-ready bit of ``s`` on another plane): the source's backlog has then
-drained, and by the assumptions of section 4 the source has stopped striping onto
-the failed plane. Every skip of the plane while the source still had cells buffered
-behind it is therefore counted and flagged.
+mask and starts the plane's failover timer, which runs for PLANE_TIMEOUT plus 64
+cycles (the time the sources may take to stop using the plane, plus the largest
+skew and the event period). A
+skip of a failed plane in the failure-loss mask is a loss (section 6.3), and so is
+a gap on a rejoin slot of a plane in the mask (section 6.10). The mark of
+``(s, q)`` clears when any of the following happens:
 
-A plane's ``link_failed`` falling clears that plane from every failure-loss mask
-and sets it in every source's rejoin mask. A rejoining plane is visited only when
+- a cell of ``s`` from plane ``q`` leaves the output stage;
+- a late drop of ``s`` on ``q`` is served;
+- the failover timer of ``q`` has run out and ``s`` has drained (no head-ready bit
+  of ``s`` on any plane and no read of ``s`` in flight). This clear also sets the
+  source's lost-next flag.
+
+By the assumptions of section 4, once the failover timer has run out the source
+has stopped striping onto the failed plane and every cell that it sent before has
+arrived, so a drained backlog holds no round that used the plane. Every skip of
+the plane while the source still had such cells buffered behind it is counted and
+flagged. The lost-next flag set by the third clear covers a round that used the
+plane and was still queued behind the picked cell when the backlog drained, at a
+cost of at most one flagged cell for each source and failure. A source that never
+drains keeps the mark, so every later skip of the plane is flagged and LOSS_COUNT
+then counts rounds. With the 28% speedup the output outruns the planes, so a
+backlog drains unless the traffic manager withholds credits. The mark is not
+cleared when the plane recovers.
+
+A plane's ``link_failed`` falling sets that plane in every source's rejoin mask. A rejoining plane is visited only when
 its slice has a ready head of the source. A head at the expected round is
 delivered and clears the mark. A later head gives a gap that is not a loss, and the
-mark stays. With no ready head the plane is skipped without loss. A late drop on a
+mark stays. With no ready head the plane is skipped, without loss unless the plane
+is still in the source's failure-loss mask (section 6.3). A late drop on a
 rejoining plane clears the mark and flags the source's next cell (section 6.6), so
 a plane whose cells arrive after the merge has passed them costs one flagged gap,
 after which the merge waits for that plane as usual.
@@ -503,8 +544,9 @@ arrives at the output register five cycles after its pick. If it carries a cell,
 the cell leaves with ``out_lost`` equal to its loss flag or its source's
 lost-pending flag, and the flag clears. If it carries no cell (a gap, a forced slot
 or a read that missed), its credit returns and its source's lost-pending flag is
-set, except for a gap on a rejoin slot, which only passes its loss flag on. Slots
-leave in pick order, so the flag lands on exactly the next cell of the source.
+set, except for a gap on a rejoin slot of a plane that is not in the source's
+failure-loss mask, which only passes its loss flag on. Slots leave in pick order,
+so the flag lands on exactly the next cell of the source.
 
 Each cell that leaves with ``out_lost`` raises its source's loss counter by one,
 through one shared incrementer, at most once a cycle. A rejoin slot that leaves
@@ -522,8 +564,10 @@ Edge  Stage
 ===== ==================================================================================
 0     Pick and advance: slot, read request and advance broadcast registered in the merge
 1     Request, broadcast and phase registered at each slice's pins
-2     Head address selected by the request's source; the SRAMs sample it
-3     Slice read-port register: cell, ``rd_valid``, ``rd_gap``; head advanced
+2     Head address selected by the request's source; the SRAMs sample it; expected
+      rounds updated from the broadcast
+3     Slice read-port register: cell, ``rd_valid``, ``rd_gap``; head advanced; the
+      freed address returns to the free map, to be allocated from edge 4 on
 4     Crossbar: each slice's data ANDed with its delayed grant, ORed along the band,
       registered at the elbow; slice ``head_ready`` registered
 5     Output register at the notch pins, with source and lost flag; merge registers
