@@ -1,0 +1,351 @@
+.. ==========================================================================
+.. verification.rst  Testbench, reference model, runs and coverage
+.. ==========================================================================
+
+==========================================
+Egress cell resequencer: verification plan
+==========================================
+
+1. Testbench
+============
+
+1.1 Structure
+-------------
+
+The top-level testbench ``resequencer_tb`` drives the resequencer through its
+pins alone, as the fabric, the egress traffic manager and a register host would.
+It was written from the specification and the interface document, without the
+RTL. The design stands once, as ``dut``, with no parameter override, and the bench
+names nothing inside it. The parts of the bench are listed below.
+
+================================= =============== ========================================================
+File                              Unit            Function
+================================= =============== ========================================================
+``tb/resequencer_cell_pkg.sv``    package, class  Cell format, CRC-32/MPEG-2, payload of each cell
+``tb/fabric_model.sv``            module          Sources that stripe over their planes in service, and
+                                                  the eight links with skew, idle beats and faults
+``tb/resequencer_model.sv``       package, class  Reference model: what each source must deliver, in which
+                                                  order, and where ``out_lost`` is required or allowed
+``tb/traffic_manager_model.sv``   module          Credit returns and the occupancy check
+``tb/register_host.sv``           module          Register-port host and handshake checks
+``tb/resequencer_tb.sv``          module          Clocks, resets, the design and the twelve runs
+================================= =============== ========================================================
+
+Every cell carries, below its header, the source's sequence number of the cell,
+its plane and a fill drawn from the seed, so the model rebuilds the whole
+512-bit cell and compares ``out_data`` bit for bit. ``clk_core`` toggles at the
+period given by ``+period_ns`` (1.0 ns), and ``clk_reg`` at 10.0 ns in every run,
+offset by 0.37 ns so that no edges meet. ``+seed=N`` sets the random draws and
+``+trace=S`` prints every cell of source ``S``.
+
+1.2 Stimulus
+------------
+
+Each source stripes its cells round-robin over the planes that it has in
+service, in plane order, and raises the round after the last plane. A new set of
+planes takes effect at the source's next round. A link carries one beat a cycle
+and a cell every eight cycles at full rate. Its skew delays every cell on the
+plane by the same number of cycles. A link that is not busy sends a keepalive
+after 200 idle cycles, so a healthy plane never reaches its timeout.
+
+The fabric injects the faults below on purpose. Each is reported to the model
+in the cycle that the cell's first beat would reach the pins.
+
+=================== ===================================================================
+Fault               Effect on the link
+=================== ===================================================================
+Corrupted           One random bit of the cell inverted, so its CRC fails
+Lost                The cell never reaches the link, which stays idle for its eight
+                    cycles
+Dead link           No beat and no keepalive until the link is revived
+Held back           The cell leaves later than the rest of its round
+Link junk           Stray beats without ``plane_sop``, a cell of an invalid type, a
+                    keepalive with a bad CRC, and three beats cut off by a new
+                    ``plane_sop``
+Idle beats          Beats of a cell spread out by random idle cycles
+=================== ===================================================================
+
+1.3 Reference model
+-------------------
+
+The model keeps, for each source, the cells created in stripe order and not yet
+delivered. For every ``out_valid`` it checks that the cell is awaited (no
+duplicate, nothing earlier than the last cell delivered), that ``out_data``
+equals the cell sent and that ``out_source`` equals the header's source. The cells
+of the source passed over by this one must each be allowed to be lost, and the
+model then decides from the table below whether ``out_lost`` must be set. While
+``out_valid`` is low, ``out_data``, ``out_source`` and ``out_lost`` must be zero,
+and no output may be unknown after reset has acted.
+
+============================================ ================================= ==============================
+Cell passed over                             Flag                              Source of the rule
+============================================ ================================= ==============================
+Corrupted or lost on the link                On the next cell delivered        Specification 6.3, 6.10
+Held back past the resequencing timeout      On the next cell delivered        Specification 6.8
+Dropped with a full buffer or outside the    On the next cell delivered        Specification 3.1, 5.6, 6.6
+window (long stall)
+Before the position at which the source      On the first cell after the       Specification 3.3, 6.6
+synchronized, or in the round in which a     synchronization, which must
+late count of four synchronizes it again     carry it
+Lost on a dead link while the source's       On the next cell delivered        Specification 6.7
+failure-loss mark of the plane stands
+Lost on a dead link after that mark may      Not required                      Specification 6.7
+have cleared
+First cells on a rejoining plane             On the next cell, or on a cell    Specification 6.6, 6.7
+                                             after their late drop
+Any other cell                               Never lost: an error              Specification 13
+============================================ ================================= ==============================
+
+The model follows the failure-loss mark of each source and failed plane from the
+estimated failure on. The mark has surely cleared once a cell of the source from
+that plane has come out. It may have cleared after a cell of the plane was passed
+over before it arrived (its late drop), or once the failover timer has run out
+while the source was idle or had no other cell surely ready. A cell counts as
+surely ready once it has been on its link for 32 cycles. While the mark may stand,
+``out_lost`` is allowed on a cell whose gap from the previous cell of the source
+passes over the plane, because skips and rejoin gaps of a plane in the mask are
+flagged whether or not the source still stripes onto it, and on one cell of each
+source after the failover timer has run out. The late drop of a first cell on a
+rejoining plane may flag one cell more. ``out_lost`` in any other place where
+nothing was lost is an error.
+
+A pick that passes over four or more cells still in flight is followed by their
+late drops, which may unsynchronize the source. Until those cells have surely
+arrived, the model takes a flagged cell of that source as a synchronization.
+
+A core reset makes every cell not yet delivered one that may be lost, and every
+source unsynchronized. The first cell that each source delivers after it must
+carry ``out_lost``, must have reached its link no earlier than 16 cycles before
+the reset, and may pass over at most 16 cells sent after the reset. A flag owed
+to a rejoining plane must come before the first cell of the source delivered
+after the late cells have surely arrived. At the end of a run every cell owed must
+have come out.
+
+1.4 Margins
+-----------
+
+The margins that the model allows for latencies inside the design are given
+below. They are counted in ``clk_core`` cycles from the pins.
+
+========================================================= ========
+Margin                                                    Cycles
+========================================================= ========
+Cells this close to a core reset edge may be lost          16
+From the reset pin falling to ``out_valid`` held low       6
+From the reset pin rising to the earliest ``out_valid``    4
+First beat to a head-ready bit that the merge surely sees  32
+Largest skew between planes (specification, section 4)     56
+Rejoining plane: cells sent this soon after the first one  64
+Around the estimated failure of a plane                    8
+Failover timer beyond PLANE_TIMEOUT                        64
+Limit write acknowledged to the new limit applied          400
+========================================================= ========
+
+The bench estimates the cycle in which a plane is declared failed as the last
+good beat on its link plus PLANE_TIMEOUT, and the sources take the plane out of
+service 16 cycles after it.
+
+1.5 Traffic manager and register port
+-------------------------------------
+
+The traffic-manager model counts the cells that it holds, frees one place in
+each cycle that it raises ``credit_return`` and never returns a credit for a
+place that is empty. Every cell received must leave its occupancy at or below
+the credit limit. While a new limit is being applied the larger of the old and
+the new limit is the bound. Where a run stalls the returns with traffic waiting,
+the occupancy must reach the limit exactly and CREDIT_STATUS must read zero, and
+once every cell is returned CREDIT_STATUS must equal the limit.
+
+The register host holds ``reg_req`` and its data until ``reg_ack``, then drops
+the request for one ``clk_reg`` cycle. It checks the port rules below, counting
+``clk_reg`` edges from the raising of ``reg_req``, so that the first edge that
+samples the request is edge 1.
+
+==================================================== ===================================
+Rule                                                 Check
+==================================================== ===================================
+Register-domain access (0x0000 to 0x0003)            ``reg_ack`` sampled at edge 3
+Core-domain read                                     ``reg_ack`` sampled at edge 6 to 20
+Unused address, write to a read-only register        Either of the above
+``reg_ack``                                          One cycle, only with ``reg_req``
+``reg_rdata``                                        Zero on a write acknowledge, held
+                                                     between acknowledges
+Register reset                                       No ``reg_ack`` from the fourth edge
+                                                     that sees the pin low
+==================================================== ===================================
+
+1.6 Running
+-----------
+
+Verilator builds the bench with ``--binary --timing`` from the RTL, the memory
+models in ``macros/``, the clock-gate model ``sim/ICGx1_ASAP7_75t_R.v`` and the
+bench files, in the order of section 1.1. Each run is one plusargs entry, started
+from the project's root with ``+period_ns=1`` last, for example
+``resequencer_tb +test=workload +period_ns=1``. The same files and runs also go
+through the team's four-state simulator, single-threaded, where a mismatch ends
+the run with a nonzero exit. A run passes when its last line is ``BENCH PASS``.
+Any mismatch prints ``BENCH FAIL`` with the cycle and the cause, and the run ends
+with an error. Every run has a watchdog at about one and a half times its length
+and stops after 60 errors.
+
+2. Runs
+=======
+
+The twelve runs are listed below. Each starts with both resets asserted
+together, waits for the settings to be applied, and checks every output cell and
+the traffic manager's occupancy throughout. Each run prints ``FIGURE cycles``,
+and the workload prints ``FIGURE output_gbps``.
+
+================= ========================================================= ========================================
+Run               Traffic and events                                        Checks beyond the model
+================= ========================================================= ========================================
+``workload``      Every source, all eight planes at full rate, random skew  Output of at least 500 Gb/s over 3,600
+                  of 0 to 32 cycles on each plane, a credit returned every  cycles after at least 1,200 of warm-up,
+                  cycle                                                     DROP_COUNT unchanged, LOSS_COUNT of a
+                                                                            source
+``zero_skew``     As ``workload``, with no skew                             At least 500 Gb/s over 2,000 cycles, no
+                                                                            cell lost
+``equal_skew``    As ``workload``, each plane 4 cycles later than the one   At least 500 Gb/s over 2,000 cycles, no
+                  before                                                    cell lost
+``single_source`` One source at full rate on eight planes, then on six      No more than 16 cells behind after
+                  with two random planes disabled, then every source on     1,500 cycles, LOSS_COUNT
+                  those six planes
+``crc_errors``    One source at full rate with a CRC error at each plane    Flag on the very next cell, one drop a
+                  position, then every source with random lost and          plane, LOSS_COUNT, drops equal to the bad
+                  corrupted cells, idle beats and link junk                 cells sent, with partial cells and stray
+                                                                            beats not counted
+``races``         16 cells of one source queued on every plane, then 256    Descriptor queue-valid bit, no drop for
+                  cells on every plane with credits held and one more,      256 cells a plane, exactly one drop a
+                  then, with planes 0 and 1 only, a one-cell queue whose    plane for the 257th, flag on the next
+                  next cell arrives at 24 offsets around its dequeue, over  round
+                  every write-phase alignment
+``failures``      PLANE_TIMEOUT 800 and one source at full rate while       At least one flag for each round lost on
+                  plane 3 dies and recovers, then plane 5 dying during a    the dead link before the failure,
+                  credit stall under every source, then every plane dying   PLANE_STATUS failed bits, LOSS_COUNT
+                  and recovering, then plane 3, lagging by 30 cycles,
+                  rejoining under a source at one cell every 100 cycles,
+                  one at a round every 16 cycles and one idle until after
+                  the rejoin
+``core_reset``    Core reset in traffic with sources at random rounds, with PLANE_STATUS read raised in the first
+                  a read in the first ``clk_reg`` cycle and a round in the  cycle, at most 12 more cells with 20
+                  first ``clk_core`` cycle after the release, then a core   held and then all 12, CREDIT_STATUS
+                  reset with 20 of 32 cells held, then four resets with     equal to the limit after each reset
+                  picks in flight at offsets of 3 to 30 cycles
+``long_stall``    One source at full rate and a 4,800-cycle credit stall    Descriptor queue-valid bit in the stall,
+                                                                            resynchronized within 2,800 cycles of
+                                                                            the end, every gap flagged
+``credits``       Credits returned in 40% of cycles, then limit 8, then the Occupancy reaching exactly 8, limit 32
+                  limit cut from 32 to 8 with 20 cells held, then a         after the register reset and after both
+                  register reset in traffic, then both resets together      resets
+                  with limit 8
+``timeout``       RESEQ_TIMEOUT 4 with the cell of each plane held back     One late drop a plane and one flag each,
+                  200 cycles, then RESEQ_TIMEOUT 2 with a gap of one source LOSS_COUNT of both sources in two trials
+                  followed at once by its next plane and a forced skip of
+                  a partner source, over 16 offsets
+``reg_reset``     Register map, then a register reset in traffic with       Defaults, field widths, read-only and
+                  limit 16, then a register reset at each of 8 edges of a   unused addresses, values after each
+                  settings write and of a core-domain read, then a core     reset, a read of either the old count or
+                  reset at each of 8 edges of a read and of a write         zero, the settings applied afterwards
+================= ========================================================= ========================================
+
+Together the runs take about 99,000 ``clk_core`` cycles, which keeps them under 40
+seconds at the speed measured on the RTL, about 3,000 cycles a second.
+
+3. Coverage of the design review
+================================
+
+The design review's failing cases and the runs that show each are listed below.
+Cases S1 to S5 come from the second review.
+
+===== ====================================================================== ==============================
+Case  Shown by                                                               Run
+===== ====================================================================== ==============================
+R1    Output at least 500 Gb/s and no drop at zero, equal and random skew    ``workload``, ``zero_skew``,
+                                                                             ``equal_skew``
+R2    Arrivals around the dequeue of a one-cell queue, 16 back-to-back       ``races``
+      cells, 256 cells a plane accepted and the 257th dropped
+R3    CRC error at each plane position, flag on the very next cell           ``crc_errors``
+R4    One source at full rate on eight and on six planes without falling     ``single_source``
+      behind
+R5    More than 256 cells through every plane, full buffer                   ``races``, every run
+R6    Every plane failed and restored, traffic delivered afterwards          ``failures``
+R7    Core reset with sources at random rounds, and a long credit stall      ``core_reset``, ``long_stall``
+R8    Occupancy check with a core reset at full load and with limit 8        ``core_reset``, ``credits``
+R9    Failure with cells buffered and during a credit stall, and rejoin of   ``failures``
+      a lagging and of an idle source
+R12   Gap, next plane at once and a forced skip of another source            ``timeout``
+R13   Reset of each domain at each edge of a transfer                        ``reg_reset``
+S1    Source at one cell every 100 cycles through a rejoin of plane 3        ``failures``
+S2    4,800-cycle stall resynchronized with every gap flagged                ``long_stall``
+S3    PLANE_TIMEOUT 800, plane 3 dies, every skipped round flagged           ``failures``
+S4    Core reset with 20 of 32 credits held                                  ``core_reset``
+S5    Core resets with picks in flight, credits exact afterwards             ``core_reset``
+===== ====================================================================== ==============================
+
+Cases R10, R11 and R14 to R16 concern the floorplan, timing and power, and the
+bench does not show them.
+
+4. Checks outside the sign-off command
+======================================
+
+The sign-off command runs the bench on the RTL and on the netlists, with
+coverage and mutants. The rest of the verification targets fall to the
+project's own checks, listed below.
+
+====================================== ===============================================================
+Check                                  Target
+====================================== ===============================================================
+Four-state simulation                  No control output unknown after reset, over the twelve runs
+Scan shift simulation                  Every one of the twelve chains shifts a pattern end to end
+Grant-to-output latency                Five cycles from pick to output register on every plane
+Flat timing                            Both levels with extracted parasitics, head-ready to grant
+Floorplan and placement check          Utilization, keep-outs, pin sides, macro orientation, chains,
+                                       routing layers, channel width
+SLVT share                             At most 32% of cells at each level
+Protocol models                        Order, no duplicate, no lost cell without the flag, no
+                                       deadlock (Egress cell resequencer: protocol models)
+====================================== ===============================================================
+
+5. Readings of the specification
+================================
+
+Where the documents leave a rule open, the bench takes the reading below.
+
+- A register-domain access is acknowledged in the second cycle after the edge
+  that samples ``reg_req``, so the host samples ``reg_ack`` at edge 3. The 6 to
+  20 cycles of a core-domain read count from the raising of ``reg_req``.
+- Of a descriptor word, only bit 18 (queue valid) of a word written since the
+  last core reset is checked.
+- DROP_COUNT counts the cells listed in the interface document, section 2.1, and
+  not a partial cell cut off by a new ``plane_sop``.
+- Two events of one source in the same round: only the first served takes
+  effect (interface document, section 2.2). A later request that moves the source
+  again, so that a cell already stored comes out of order or is lost, is an error.
+- The wait timer runs only while another plane holds a ready head of the source
+  (specification 6.8), so a source idle for longer than RESEQ_TIMEOUT delivers
+  its next round without a flag.
+- A source stops striping onto a failed plane 16 cycles after the failure is
+  declared, and resumes on a recovered plane at its first round boundary at
+  least 64 cycles after the recovery.
+- PLANE_ENABLE changes only while the sources are idle. A plane enabled again
+  while the merge's position of a source lies on it gives that source a gap, and
+  so a flag, for a round that never used the plane. The specification does not
+  say what a source should do then, so the one-cell queue sweep of ``races``,
+  which disables planes, runs last.
+- A core-domain read interrupted by a core reset returns either the value before
+  the reset or the value after it, never a mix.
+
+6. Not covered
+==============
+
+The bench runs at ``SOURCES`` of 64 only, so a cell with a source field of
+``SOURCES`` or more cannot be sent and that drop is not shown. Scan mode and
+``test_mode`` are held low. The write-phase alignment of the dequeue sweep, the
+meeting of a gap and a forced skip, and the phase of a reset within a register
+transfer are swept rather than observed, because none of them is visible at the
+pins. Descriptor fields other than the queue-valid bit are not compared.
+Throughput is measured at 1.0 GHz alone, and only the workload's figure is
+reported to the sign-off command. The 100 us credit stall of case R7 is shortened
+to the 4,800 cycles of case S2 to keep all runs within 40 seconds. Each run uses
+one seed, so the skews and offsets that it draws are the same from run to run
+of one simulator, and differ between simulators.

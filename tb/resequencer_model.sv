@@ -1,0 +1,559 @@
+// ============================================================================
+// resequencer_model.sv  Reference model and output checker
+// ============================================================================
+
+package resequencer_model;
+
+  import resequencer_pkg::*;
+  import resequencer_cell_pkg::*;
+
+  // ==========================================================================
+  // Margins, in clk_core cycles
+  // ==========================================================================
+
+  // Cells whose first beat falls this close to a core reset edge may be lost
+  localparam longint EDGE_MARGIN     = 16;
+  // From the reset pin falling to out_valid held low
+  localparam longint RESET_EFFECT    = 6;
+  // From the reset pin rising to the earliest possible output
+  localparam longint RELEASE_QUIET   = 4;
+  // Cells sent after a reset that a synchronization may pass over
+  localparam int     SYNC_LOSS_LIMIT = 2 * PLANES;
+  // From a first beat to a head-ready bit that the merge is sure to see
+  localparam longint READY_LATENCY   = 32;
+  // Cells of a rejoining plane sent this soon after the source's first one
+  // there may be passed before they arrive
+  localparam longint REJOIN_WINDOW   = 64;
+  // Cells passed over before they arrive are dropped as late, and this many
+  // late drops before the next pick unsynchronize the source
+  localparam int     LATE_LIMIT      = 4;
+  // Largest skew between planes, from the sources' assumptions
+  localparam longint SKEW_LIMIT      = 56;
+  // Around the estimated plane failure
+  localparam longint FAIL_MARGIN     = 8;
+  // Failover timer beyond PLANE_TIMEOUT
+  localparam longint FAILOVER_EXTRA  = 64;
+
+  typedef struct {
+    int     seq;
+    int     plane;
+    int     round;
+    int     fate;
+    longint t_tx;
+    bit     lossy;
+    bit     deferred;
+  } record_t;
+
+  class delivery_model;
+
+    // ========================================================================
+    // State
+    // ========================================================================
+
+    cell_codec codec;
+    longint    now;
+    int        errors;
+    int        trace_source;
+
+    record_t   pending           [SOURCES][$];
+    int        next_seq          [SOURCES];
+    bit        sync_pending      [SOURCES];
+    bit        owed_flag         [SOURCES];
+    longint    owed_due          [SOURCES];
+    int        spare_flags       [SOURCES];
+    longint    late_until        [SOURCES];
+    longint    last_out_time     [SOURCES];
+    int        last_out_plane    [SOURCES];
+    int        last_out_position [SOURCES];
+    int        flags             [SOURCES];
+    int        delivered         [SOURCES];
+    bit        lossy_open        [SOURCES];
+    longint    lossy_from        [SOURCES];
+    longint    lossy_close_after [SOURCES];
+    bit        mark_gone         [SOURCES][PLANES];
+    bit        mark_maybe_gone   [SOURCES][PLANES];
+    bit        failover_flag     [SOURCES][PLANES];
+    bit        rejoin_open       [SOURCES][PLANES];
+    longint    rejoin_start      [SOURCES][PLANES];
+    longint    fail_time         [PLANES];
+    longint    failover_end      [PLANES];
+
+    bit        in_reset;
+    longint    reset_assert;
+    longint    reset_release;
+    int        delivered_total;
+    int        flags_total;
+    int        unflagged_losses;
+
+    function new(input cell_codec run_codec);
+      codec            = run_codec;
+      now              = 0;
+      errors           = 0;
+      trace_source     = -1;
+      in_reset         = 1'b0;
+      reset_assert     = -1;
+      reset_release    = -1;
+      delivered_total  = 0;
+      flags_total      = 0;
+      unflagged_losses = 0;
+      for (int s = 0; s < SOURCES; s++) begin
+        next_seq[s]          = 0;
+        sync_pending[s]      = 1'b1;
+        owed_flag[s]         = 1'b0;
+        owed_due[s]          = -1;
+        spare_flags[s]       = 0;
+        late_until[s]        = -1;
+        last_out_time[s]     = -100;
+        last_out_plane[s]    = -1;
+        last_out_position[s] = -1;
+        flags[s]             = 0;
+        delivered[s]         = 0;
+        lossy_open[s]        = 1'b0;
+        lossy_from[s]        = 0;
+        lossy_close_after[s] = -1;
+        for (int q = 0; q < PLANES; q++) begin
+          mark_gone[s][q]       = 1'b0;
+          mark_maybe_gone[s][q] = 1'b0;
+          failover_flag[s][q]   = 1'b0;
+          rejoin_open[s][q]     = 1'b0;
+          rejoin_start[s][q]    = -1;
+        end
+      end
+      for (int q = 0; q < PLANES; q++) begin
+        fail_time[q]    = -1;
+        failover_end[q] = -1;
+      end
+    endfunction
+
+    function void fail(input string text);
+      errors++;
+      if (errors <= 20)
+        $display("BENCH FAIL cycle %0d model: %s", now, text);
+    endfunction
+
+    // ========================================================================
+    // Events from the stimulus
+    // ========================================================================
+
+    function void created(input int s, input int seq, input int plane, input int round, input bit lossy);
+      record_t record;
+      if (seq != next_seq[s])
+        fail($sformatf("source %0d created seq %0d, expected %0d", s, seq, next_seq[s]));
+      next_seq[s] = seq + 1;
+      if (rejoin_open[s][plane]) begin
+        rejoin_open[s][plane]  = 1'b0;
+        rejoin_start[s][plane] = now;
+      end
+      record.seq       = seq;
+      record.plane     = plane;
+      record.round     = round;
+      record.fate      = FATE_NONE;
+      record.t_tx      = -1;
+      record.lossy     = lossy;
+      record.deferred  = rejoin_start[s][plane] >= 0 && now <= rejoin_start[s][plane] + REJOIN_WINDOW;
+      pending[s].push_back(record);
+      if (s == trace_source)
+        $display("trace %0d: source %0d seq %0d plane %0d round %0d created, may be lost %0b, rejoin %0b",
+                 now, s, seq, plane, round, lossy, record.deferred);
+    endfunction
+
+    // Every cell not yet delivered may be lost, with a flag if it falls after
+    // the position at which the source synchronizes again
+    function void core_reset_asserted();
+      in_reset     = 1'b1;
+      reset_assert = now;
+      for (int s = 0; s < SOURCES; s++) begin
+        foreach (pending[s][i])
+          pending[s][i].lossy = 1'b1;
+        sync_pending[s] = 1'b1;
+        owed_flag[s]    = 1'b0;
+        spare_flags[s]  = 0;
+        late_until[s]   = -1;
+        flags[s]        = 0;
+        for (int q = 0; q < PLANES; q++) begin
+          mark_gone[s][q]       = 1'b0;
+          mark_maybe_gone[s][q] = 1'b0;
+          failover_flag[s][q]   = 1'b0;
+          rejoin_open[s][q]     = 1'b0;
+          rejoin_start[s][q]    = -1;
+        end
+      end
+      for (int q = 0; q < PLANES; q++) begin
+        fail_time[q]    = -1;
+        failover_end[q] = -1;
+      end
+    endfunction
+
+    function void core_reset_released();
+      in_reset      = 1'b0;
+      reset_release = now;
+    endfunction
+
+    // 'declared' is the bench's estimate of the cycle in which the design
+    // raises link_failed: the last good beat plus PLANE_TIMEOUT. The failure
+    // sets the failure-loss mark of every source.
+    function void plane_failed(input int q, input longint declared, input int timeout);
+      fail_time[q]    = declared;
+      failover_end[q] = declared + timeout + FAILOVER_EXTRA;
+      for (int s = 0; s < SOURCES; s++) begin
+        mark_gone[s][q]       = 1'b0;
+        mark_maybe_gone[s][q] = 1'b0;
+        failover_flag[s][q]   = 1'b0;
+        rejoin_open[s][q]     = 1'b0;
+      end
+    endfunction
+
+    // Recovery leaves the failure-loss marks as they are
+    function void plane_recovered(input int q);
+      for (int s = 0; s < SOURCES; s++)
+        rejoin_open[s][q] = 1'b1;
+    endfunction
+
+    // Every cell of the source sent from 'from' on may be lost, with a flag
+    function void open_lossy(input int s, input longint from);
+      lossy_open[s]        = 1'b1;
+      lossy_from[s]        = from;
+      lossy_close_after[s] = -1;
+    endfunction
+
+    // The window closes at the first flagged cell delivered after 'after'
+    function void close_lossy_on_flag(input int s, input longint after);
+      lossy_close_after[s] = after;
+    endfunction
+
+    // ========================================================================
+    // Queries
+    // ========================================================================
+
+    function bit must_deliver(input record_t record);
+      if (record.fate == FATE_NONE)
+        return 1'b1;
+      return record.fate == FATE_GOOD && !record.lossy && !record.deferred;
+    endfunction
+
+    // Cells that the design still has to deliver
+    function int outstanding();
+      int count;
+      count = 0;
+      for (int s = 0; s < SOURCES; s++)
+        foreach (pending[s][i])
+          if (must_deliver(pending[s][i]))
+            count++;
+      return count;
+    endfunction
+
+    // The first few cells still owed, for messages
+    function string owed_list();
+      string text;
+      int    listed;
+      text   = "";
+      listed = 0;
+      for (int s = 0; s < SOURCES && listed < 4; s++)
+        foreach (pending[s][i])
+          if (listed < 4 && must_deliver(pending[s][i])) begin
+            text = {text, $sformatf(" source %0d seq %0d (plane %0d round %0d, sent at %0d)", s,
+                                    pending[s][i].seq, pending[s][i].plane, pending[s][i].round, pending[s][i].t_tx)};
+            listed++;
+          end
+      return text;
+    endfunction
+
+    // ========================================================================
+    // Loss rules
+    // ========================================================================
+
+    // A cell lost on a dead link may go unflagged once the source's
+    // failure-loss mark of the plane may have cleared
+    function bit dead_silent(input int s, input record_t record);
+      return mark_gone[s][record.plane] || mark_maybe_gone[s][record.plane];
+    endfunction
+
+    // A cell passed over at this pick that had not surely arrived, and so will
+    // be dropped as late
+    function bit in_flight(input record_t record);
+      if (record.fate == FATE_NONE)
+        return 1'b1;
+      return record.fate == FATE_GOOD && record.t_tx + READY_LATENCY > now - PICK_TO_OUTPUT;
+    endfunction
+
+    // False only when another head of the source was surely ready at the pick
+    function bit possibly_only_ready(input int s, input int index);
+      int     plane;
+      longint pick;
+      plane = pending[s][index].plane;
+      pick  = now - PICK_TO_OUTPUT;
+      if (last_out_plane[s] >= 0 && last_out_plane[s] != plane && now - last_out_time[s] < PICK_TO_OUTPUT)
+        return 1'b0;
+      for (int i = index + 1; i < pending[s].size(); i++)
+        if (pending[s][i].plane != plane && pending[s][i].fate == FATE_GOOD
+            && pending[s][i].t_tx >= 0 && pending[s][i].t_tx + READY_LATENCY <= pick)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit passes_plane(input int from_position, input int to_position, input int q);
+      if (from_position < 0)
+        return 1'b0;
+      if (to_position - from_position - 1 >= PLANES)
+        return 1'b1;
+      for (int x = from_position + 1; x < to_position; x++)
+        if (x % PLANES == q)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Skips of a failed plane and gaps on it while it rejoins are flagged as
+    // long as the failure-loss mark stands, whether or not the source still
+    // stripes onto the plane. The clear at the end of the failover timer also
+    // flags one cell of each source.
+    function bit failure_flag_allowed(input int s, input int position);
+      for (int q = 0; q < PLANES; q++) begin
+        if (fail_time[q] < 0 || now < fail_time[q] - FAIL_MARGIN || mark_gone[s][q])
+          continue;
+        if (passes_plane(last_out_position[s], position, q))
+          return 1'b1;
+        if (now >= failover_end[q] - FAIL_MARGIN && !failover_flag[s][q]) begin
+          failover_flag[s][q] = 1'b1;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // ========================================================================
+    // Sampling, once each clk_core cycle
+    // ========================================================================
+
+    function void link_report(input int s, input int seq, input int fate);
+      int index;
+      if (s >= SOURCES || seq >= next_seq[s]) begin
+        fail($sformatf("link report of source %0d seq %0d with no record", s, seq));
+        return;
+      end
+
+      // Cells already passed over are reported for nothing
+      if (pending[s].size() == 0 || seq < pending[s][0].seq)
+        return;
+      index = seq - pending[s][0].seq;
+      pending[s][index].fate = fate;
+      pending[s][index].t_tx = now;
+      if (lossy_open[s] && now >= lossy_from[s])
+        pending[s][index].lossy = 1'b1;
+      if (in_reset || (reset_release >= 0 && now <= reset_release + EDGE_MARGIN))
+        pending[s][index].lossy = 1'b1;
+      if (s == trace_source)
+        $display("trace %0d: source %0d seq %0d on the link, fate %0d", now, s, seq, fate);
+    endfunction
+
+    function void output_cycle(input logic valid, input cell_t data, input logic [SOURCE_BITS-1:0] source,
+                               input logic lost);
+      if ($isunknown(valid)) begin
+        fail("out_valid unknown");
+        return;
+      end
+      if (valid === 1'b1 && $isunknown({data, source, lost}))
+        fail("out_data, out_source or out_lost unknown with out_valid");
+      if (valid === 1'b0 && {data, source, lost} !== '0)
+        fail("out_data, out_source or out_lost not zero with out_valid low");
+      if (valid === 1'b1 && reset_assert >= 0 && now >= reset_assert + RESET_EFFECT
+          && (in_reset || now <= reset_release + RELEASE_QUIET))
+        fail("out_valid during a core reset");
+      if (valid === 1'b1)
+        deliver(data, int'(source), lost);
+    endfunction
+
+    // ========================================================================
+    // Delivered cell
+    // ========================================================================
+
+    function void deliver(input cell_t content, input int s, input bit lost);
+      int      seq;
+      int      index;
+      int      position;
+      int      sync_losses;
+      int      late_passed;
+      int      deferred_skips;
+      longint  deferred_end;
+      longint  late_end;
+      bit      sync;
+      bit      need_flag;
+      bit      deferred_skip;
+      record_t record;
+      record_t skipped;
+      cell_t   expected;
+
+      if (cell_type(content) != TYPE_DATA)
+        fail($sformatf("cell type %0d on the output", cell_type(content)));
+      if (cell_source(content) != s)
+        fail($sformatf("out_source %0d but header source %0d", s, cell_source(content)));
+      if (s >= SOURCES) begin
+        fail($sformatf("out_source %0d out of range", s));
+        return;
+      end
+      delivered[s]++;
+      delivered_total++;
+      if (lost && !in_reset) begin
+        flags[s]++;
+        flags_total++;
+      end
+
+      seq = cell_seq(content);
+      if (pending[s].size() == 0 || seq < pending[s][0].seq || seq >= pending[s][0].seq + pending[s].size()) begin
+        fail($sformatf("source %0d seq %0d round %0d: not awaited (duplicate, out of order or never sent)",
+                       s, seq, cell_round(content)));
+        return;
+      end
+      index  = seq - pending[s][0].seq;
+      record = pending[s][index];
+      if (s == trace_source)
+        $display("trace %0d: source %0d seq %0d plane %0d round %0d out, out_lost %0b, %0d passed over",
+                 now, s, seq, record.plane, record.round, lost, index);
+
+      expected = codec.data_cell(s, record.round, seq, record.plane);
+      if (content !== expected)
+        fail($sformatf("source %0d seq %0d: out_data differs from the cell sent", s, seq));
+      if (record.fate != FATE_GOOD)
+        fail($sformatf("source %0d seq %0d delivered although its fate was %0d", s, seq, record.fate));
+
+      // Cells passed over. After a pick that passed over cells still in
+      // flight, a flagged cell may be a synchronization through the late
+      // count, until those cells have surely arrived.
+      sync           = !in_reset && (sync_pending[s] || (lost && late_until[s] >= 0));
+      need_flag      = 1'b0;
+      deferred_skip  = 1'b0;
+      deferred_skips = 0;
+      deferred_end   = now;
+      sync_losses    = 0;
+      late_passed    = 0;
+      late_end       = -1;
+      for (int i = 0; i < index; i++) begin
+        skipped = pending[s][i];
+        if (in_flight(skipped)) begin
+          late_passed++;
+          if ((skipped.fate == FATE_NONE ? now : skipped.t_tx) + SKEW_LIMIT + READY_LATENCY > late_end)
+            late_end = (skipped.fate == FATE_NONE ? now : skipped.t_tx) + SKEW_LIMIT + READY_LATENCY;
+        end
+        if (sync) begin
+          if (skipped.fate == FATE_NONE || skipped.t_tx > reset_release + EDGE_MARGIN)
+            sync_losses++;
+          continue;
+        end
+        if (skipped.lossy) begin
+          need_flag = 1'b1;
+          continue;
+        end
+        case (skipped.fate)
+          FATE_CORRUPT, FATE_LOST:
+            need_flag = 1'b1;
+          FATE_DEAD:
+            if (!dead_silent(s, skipped))
+              need_flag = 1'b1;
+          default:
+            if (skipped.deferred) begin
+              deferred_skip = 1'b1;
+              deferred_skips++;
+              if ((skipped.t_tx < 0 ? now : skipped.t_tx) + SKEW_LIMIT + READY_LATENCY > deferred_end)
+                deferred_end = (skipped.t_tx < 0 ? now : skipped.t_tx) + SKEW_LIMIT + READY_LATENCY;
+            end else begin
+              fail($sformatf("source %0d seq %0d (plane %0d round %0d) lost; next delivered is seq %0d",
+                             s, skipped.seq, skipped.plane, skipped.round, seq));
+              need_flag = 1'b1;
+            end
+        endcase
+      end
+
+      // Flag
+      position = record.round * PLANES + record.plane;
+      if (sync) begin
+        if (!lost)
+          fail($sformatf("source %0d seq %0d: first cell after synchronization without out_lost", s, seq));
+        if (sync_losses > SYNC_LOSS_LIMIT)
+          fail($sformatf("source %0d: synchronization passed over %0d cells sent after the reset",
+                         s, sync_losses));
+        if (sync_pending[s] && reset_assert > 0 && record.t_tx < reset_assert - EDGE_MARGIN)
+          fail($sformatf("source %0d seq %0d sent before the core reset came out after it", s, seq));
+        sync_pending[s] = 1'b0;
+        late_until[s]   = -1;
+        owed_flag[s]    = 1'b0;
+      end else begin
+        // A cell passed over on a rejoining plane needs a flag now or on a
+        // cell after its late drop, and that drop may add one more flag
+        if (owed_flag[s] && !lost && now > owed_due[s] + PICK_TO_OUTPUT + EDGE_MARGIN) begin
+          fail($sformatf("source %0d seq %0d: a cell passed over on a rejoining plane was never flagged", s, seq));
+          owed_flag[s] = 1'b0;
+        end
+        if (deferred_skip) begin
+          owed_flag[s]   = 1'b1;
+          owed_due[s]    = deferred_end;
+          spare_flags[s] = spare_flags[s] + deferred_skips;
+        end
+        if (need_flag && !lost) begin
+          fail($sformatf("source %0d seq %0d (plane %0d round %0d): cells before it lost but out_lost low",
+                         s, seq, record.plane, record.round));
+          unflagged_losses++;
+        end
+        if (lost && !need_flag && !owed_flag[s]) begin
+          if (spare_flags[s] > 0)
+            spare_flags[s]--;
+          else if (!failure_flag_allowed(s, position))
+            fail($sformatf("source %0d seq %0d (plane %0d round %0d): out_lost with no cell lost",
+                           s, seq, record.plane, record.round));
+        end
+        if (lost)
+          owed_flag[s] = 1'b0;
+      end
+
+      if (late_until[s] >= 0 && now > late_until[s])
+        late_until[s] = -1;
+      if (!sync && late_passed >= LATE_LIMIT && late_end > late_until[s])
+        late_until[s] = late_end;
+
+      // Failure-loss marks: cleared by a cell of the plane, perhaps by a late
+      // drop of a cell passed over before it arrived, perhaps by a source that
+      // drained, or sat idle, once the failover timer had run out
+      for (int q = 0; q < PLANES; q++) begin
+        if (fail_time[q] < 0 || now < fail_time[q] + PICK_TO_OUTPUT)
+          continue;
+        if (record.plane == q)
+          mark_gone[s][q] = 1'b1;
+        for (int i = 0; i < index; i++)
+          if (pending[s][i].plane == q && in_flight(pending[s][i]))
+            mark_maybe_gone[s][q] = 1'b1;
+        if (now >= failover_end[q] && (last_out_time[s] < failover_end[q] || possibly_only_ready(s, index)))
+          mark_maybe_gone[s][q] = 1'b1;
+      end
+
+      // A lossy window closes at the resynchronization
+      if (lossy_open[s] && lossy_close_after[s] >= 0 && lost && now > lossy_close_after[s])
+        lossy_open[s] = 1'b0;
+
+      for (int i = 0; i <= index; i++)
+        void'(pending[s].pop_front());
+      last_out_time[s]     = now;
+      last_out_plane[s]    = record.plane;
+      last_out_position[s] = position;
+    endfunction
+
+    // ========================================================================
+    // End of run
+    // ========================================================================
+
+    function void final_check();
+      record_t record;
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int i = 0; i < pending[s].size(); i++) begin
+          record = pending[s][i];
+          if (sync_pending[s] && (record.t_tx < 0 || record.t_tx <= reset_release + EDGE_MARGIN))
+            continue;
+          if (must_deliver(record)) begin
+            fail($sformatf("source %0d seq %0d (plane %0d round %0d, fate %0d) never delivered",
+                           s, record.seq, record.plane, record.round, record.fate));
+            break;
+          end
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage

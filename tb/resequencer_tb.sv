@@ -1,0 +1,1658 @@
+// ============================================================================
+// resequencer_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+module resequencer_tb;
+
+  import resequencer_pkg::*;
+  import resequencer_cell_pkg::*;
+  import resequencer_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] PLANE_ENABLE  = 16'h0000;
+  localparam logic [15:0] PLANE_TIMEOUT = 16'h0001;
+  localparam logic [15:0] RESEQ_TIMEOUT = 16'h0002;
+  localparam logic [15:0] CREDIT_LIMIT  = 16'h0003;
+  localparam logic [15:0] PLANE_STATUS  = 16'h0008;
+  localparam logic [15:0] CREDIT_STATUS = 16'h0009;
+  localparam logic [15:0] DROP_COUNT    = 16'h0010;
+  localparam logic [15:0] LOSS_COUNT    = 16'h0100;
+  localparam logic [15:0] DESCRIPTOR    = 16'h1000;
+
+  localparam logic [31:0] RESET_PLANE_ENABLE  = 32'h0000_00FF;
+  localparam logic [31:0] RESET_PLANE_TIMEOUT = 32'h0000_0800;
+  localparam logic [31:0] RESET_RESEQ_TIMEOUT = 32'h0000_0040;
+  localparam logic [31:0] RESET_CREDIT_LIMIT  = 32'h0000_0020;
+  localparam logic [31:0] STATUS_RUNNING      = 32'h0001_FF00;
+
+  // Register access outcome, as the host reports it
+  localparam int DONE = 0;
+
+  localparam real REG_PERIOD_NS = 10.0;
+
+  // Plane skew patterns
+  localparam int SKEW_RANDOM = 0;
+  localparam int SKEW_ZERO   = 1;
+  localparam int SKEW_EQUAL  = 2;
+
+  // ==========================================================================
+  // Design and bench models
+  // ==========================================================================
+
+  logic                       clk_core;
+  logic                       clk_reg;
+  logic                       rst_core_n;
+  logic                       rst_reg_n;
+  logic [11:0]                scan_out;
+  logic [PLANES-1:0]          plane_valid;
+  logic [PLANES-1:0]          plane_sop;
+  logic [PLANES*BEAT_BITS-1:0] plane_data;
+  logic                       out_valid;
+  logic [CELL_BITS-1:0]       out_data;
+  logic [SOURCE_BITS-1:0]     out_source;
+  logic                       out_lost;
+  logic                       credit_return;
+  logic                       reg_req;
+  logic                       reg_write;
+  logic [15:0]                reg_addr;
+  logic [31:0]                reg_wdata;
+  logic                       reg_ack;
+  logic [31:0]                reg_rdata;
+
+  logic [PLANES-1:0]                  tx_valid;
+  logic [PLANES-1:0][SOURCE_BITS-1:0] tx_source;
+  logic [PLANES-1:0][31:0]            tx_seq;
+  logic [PLANES-1:0][2:0]             tx_fate;
+
+  longint cycle;
+  logic   model_checking;
+  logic   host_checking;
+  int     tm_return_percent;
+  int     tm_limit;
+
+  resequencer dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (12'h000),
+    .scan_out      (scan_out),
+    .plane_valid   (plane_valid),
+    .plane_sop     (plane_sop),
+    .plane_data    (plane_data),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .out_source    (out_source),
+    .out_lost      (out_lost),
+    .credit_return (credit_return),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata)
+  );
+
+  fabric_model u_fabric (
+    .clk_core    (clk_core),
+    .cycle       (cycle),
+    .plane_valid (plane_valid),
+    .plane_sop   (plane_sop),
+    .plane_data  (plane_data),
+    .tx_valid    (tx_valid),
+    .tx_source   (tx_source),
+    .tx_seq      (tx_seq),
+    .tx_fate     (tx_fate)
+  );
+
+  traffic_manager_model u_tm (
+    .clk_core       (clk_core),
+    .cycle          (cycle),
+    .checking       (model_checking),
+    .out_valid      (out_valid),
+    .credit_return  (credit_return),
+    .return_percent (tm_return_percent),
+    .limit          (tm_limit)
+  );
+
+  register_host u_host (
+    .clk_reg   (clk_reg),
+    .rst_reg_n (rst_reg_n),
+    .checking  (host_checking),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns;
+
+  // clk_reg starts 0.37 ns late, so its edges never meet those of clk_core
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #0.37;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  initial
+    cycle = 0;
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+
+  cell_codec     codec;
+  delivery_model model;
+
+  always @(posedge clk_core) begin
+    model.now = cycle;
+    for (int p = 0; p < plane_count; p++)
+      if (tx_valid[p])
+        model.link_report(int'(tx_source[p]), int'(tx_seq[p]), int'(tx_fate[p]));
+    if (model_checking)
+      model.output_cycle(out_valid, out_data, out_source, out_lost);
+  end
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string       test_name;
+  int          seed;
+  int          plane_count;
+  int          source_count;
+  longint      watchdog_cycles;
+  int          bench_errors;
+  logic [31:0] salt;
+
+  function automatic void fail(input string text);
+    bench_errors++;
+    if (bench_errors <= 20)
+      $display("BENCH FAIL cycle %0d %s: %s", cycle, test_name, text);
+  endfunction
+
+  function automatic int all_errors();
+    return bench_errors + model.errors + u_tm.errors + u_host.errors;
+  endfunction
+
+  task automatic finish_run();
+    int errors;
+    model.final_check();
+    errors = all_errors();
+    $display("cells sent %0d, delivered %0d, flagged %0d, flagged losses missed %0d",
+             u_fabric.cells_sent, model.delivered_total, model.flags_total,
+             model.unflagged_losses);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog at %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (all_errors() >= 60) begin
+      fail("too many errors");
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Bench procedures
+  // ==========================================================================
+
+  // Kept in a class so that each procedure is compiled once rather than
+  // expanded at every call
+  class bench;
+
+    int skew      [PLANES];
+    int corrupted [PLANES];
+    bit traffic_stop;
+    int generators;
+
+    function new();
+      traffic_stop = 1'b0;
+      generators   = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        skew[p]      = 0;
+        corrupted[p] = 0;
+      end
+    endfunction
+
+    function void note(input string text);
+      $display("cycle %0d: %s", cycle, text);
+    endfunction
+
+    // ==========================================================================
+    // Waiting
+    // ==========================================================================
+
+    task tick(input int count);
+      repeat (count) @(posedge clk_core);
+    endtask
+
+    task wait_until(input longint target);
+      while (cycle < target)
+        @(posedge clk_core);
+    endtask
+
+    // Every cell owed has come out and the output has been quiet for a while
+    task drain(input int limit, input string what);
+      longint deadline;
+      int     quiet;
+      deadline = cycle + limit;
+      quiet    = 0;
+      while (cycle < deadline) begin
+        @(posedge clk_core);
+        if (out_valid === 1'b1)
+          quiet = 0;
+        else
+          quiet++;
+        if (quiet >= 24 && cycle % 8 == 0 && u_fabric.idle() && model.outstanding() == 0)
+          return;
+      end
+      fail($sformatf("%s: %0d cells still owed after %0d cycles:%s", what, model.outstanding(), limit,
+                     model.owed_list()));
+    endtask
+
+    task wait_fabric_idle(input int limit);
+      longint deadline;
+      deadline = cycle + limit;
+      while (!u_fabric.idle() && cycle < deadline)
+        @(posedge clk_core);
+      if (!u_fabric.idle())
+        fail("links still busy");
+    endtask
+
+    // ==========================================================================
+    // Register port
+    // ==========================================================================
+
+    task register_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                         output logic [31:0] rdata);
+      int latency;
+      int outcome;
+      u_host.access(write, addr, wdata, 1'b0, 64, rdata, latency, outcome);
+      if (outcome != DONE)
+        fail($sformatf("%s of %04h not acknowledged", write ? "write" : "read", addr));
+    endtask
+
+    task write_register(input logic [15:0] addr, input logic [31:0] data);
+      logic [31:0] rdata;
+      register_access(1'b1, addr, data, rdata);
+    endtask
+
+    task read_register(input logic [15:0] addr, output logic [31:0] data);
+      register_access(1'b0, addr, 32'h0, data);
+    endtask
+
+    task expect_register(input logic [15:0] addr, input logic [31:0] expected, input string what);
+      logic [31:0] value;
+      read_register(addr, value);
+      if (value !== expected)
+        fail($sformatf("%s: %04h reads %08h, expected %08h", what, addr, value, expected));
+    endtask
+
+    // Polls a core-domain register until it shows the value
+    task poll_register(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                       input int tries, input string what);
+      logic [31:0] value;
+      for (int k = 0; k < tries; k++) begin
+        read_register(addr, value);
+        if ((value & mask) === (expected & mask))
+          return;
+      end
+      fail($sformatf("%s: %04h reads %08h, expected %08h under mask %08h", what, addr, value, expected, mask));
+    endtask
+
+    // Idle credits are the applied limit less the cells that the traffic manager holds
+    task apply_settings(input logic [7:0] enable, input int plane_timeout, input int reseq_timeout,
+                        input int limit);
+      write_register(PLANE_TIMEOUT, 32'(plane_timeout));
+      write_register(RESEQ_TIMEOUT, 32'(reseq_timeout));
+      write_register(PLANE_ENABLE, 32'(enable));
+      write_register(CREDIT_LIMIT, 32'(limit));
+      tm_limit = limit > tm_limit ? limit : tm_limit;
+      poll_register(PLANE_STATUS, {15'h0, 1'b1, enable, 8'h0}, 32'h0001_FF00, 12, "settings applied");
+      poll_register(CREDIT_STATUS, 32'((limit - u_tm.occupancy) & 32'h3FF), 32'h3FF, 12, "credit limit applied");
+      tm_limit = limit;
+    endtask
+
+    task read_drops(output int drops[PLANES]);
+      logic [31:0] value;
+      for (int p = 0; p < plane_count; p++) begin
+        read_register(DROP_COUNT + 16'(p), value);
+        drops[p] = int'(value);
+      end
+    endtask
+
+    task check_loss_count(input int s);
+      logic [31:0] value;
+      read_register(LOSS_COUNT + 16'(s), value);
+      if (int'(value) != model.flags[s])
+        fail($sformatf("LOSS_COUNT[%0d] reads %0d, the output carried %0d flags", s, value,
+                       model.flags[s]));
+    endtask
+
+    task check_credit_status(input int expected, input string what);
+      logic [31:0] value;
+      read_register(CREDIT_STATUS, value);
+      if (value !== 32'(expected & 32'h3FF))
+        fail($sformatf("%s: CREDIT_STATUS reads %08h, expected %0d", what, value, expected));
+    endtask
+
+    // Bit 18 of word 0 is the queue-valid flag
+    task check_queue_valid(input int p, input int s, input bit expected);
+      logic [31:0] value;
+      read_register(DESCRIPTOR + 16'(128 * p + 2 * s), value);
+      if (value[18] !== expected)
+        fail($sformatf("DESCRIPTOR[%0d][%0d] queue valid %0b, expected %0b", p, s, value[18], expected));
+    endtask
+
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+
+    // With 'first' set to a source, that source's next round goes onto the
+    // links so that its first beats are sampled at the first edge after the
+    // release
+    task core_reset(input int cycles_low, input int first);
+      int plane;
+      #(0.3 * period_ns);
+      rst_core_n = 1'b0;
+      model.core_reset_asserted();
+      repeat (cycles_low - 1)
+        @(posedge clk_core);
+      if (first >= 0)
+        do
+          send_cell(first, cycle, FATE_GOOD, 1'b0, plane);
+        while (!u_fabric.at_round_start(first));
+      @(posedge clk_core);
+      #(0.1 * period_ns);
+      rst_core_n = 1'b1;
+      model.core_reset_released();
+    endtask
+
+    task start_up();
+      rst_core_n = 1'b0;
+      rst_reg_n  = 1'b0;
+      model.core_reset_asserted();
+      #(4.0 * REG_PERIOD_NS + 0.2);
+      model_checking = 1'b1;
+      #(4.0 * REG_PERIOD_NS);
+      rst_core_n = 1'b1;
+      rst_reg_n  = 1'b1;
+      model.core_reset_released();
+      host_checking = 1'b1;
+      poll_register(PLANE_STATUS, STATUS_RUNNING, 32'h0001_0000, 12, "start-up");
+    endtask
+
+    // ==========================================================================
+    // Traffic
+    // ==========================================================================
+
+    function void send_cell(input int s, input longint not_before, input int fate, input bit lossy,
+                            output int plane);
+      int    round;
+      int    seq;
+      cell_t content;
+      u_fabric.next_cell(s, plane, round, seq, content);
+      model.created(s, seq, plane, round, lossy);
+      u_fabric.push(plane, content, s, seq, not_before, fate);
+    endfunction
+
+    // The rest of the source's round, one cell on each plane in service;
+    // 'odd_plane' gets 'odd_fate' and is held back by 'odd_delay'
+    function void send_round(input int s, input longint t, input int odd_plane, input int odd_fate,
+                             input int odd_delay, input bit odd_lossy);
+      int plane;
+      int fate;
+      int delay;
+      bit lossy;
+      if (u_fabric.source_service[s] == '0)
+        return;
+      do begin
+        plane = u_fabric.next_plane(s);
+        fate  = plane == odd_plane ? odd_fate  : FATE_GOOD;
+        delay = plane == odd_plane ? odd_delay : 0;
+        lossy = plane == odd_plane ? odd_lossy : 1'b0;
+        send_cell(s, t + skew[plane] + delay, fate, lossy, plane);
+      end while (!u_fabric.at_round_start(s));
+    endfunction
+
+    // One round of one source every 'spacing' cycles, sources in turn. A
+    // negative 'periods' runs until stopped. 'loss_percent' loses or corrupts
+    // cells at random.
+    task round_robin(input int sources[$], input int spacing, input int periods, input longint start,
+                     input int loss_percent);
+      longint t;
+      int     s;
+      int     odd_plane;
+      int     odd_fate;
+      generators++;
+      for (int k = 0; periods < 0 || k < periods; k++) begin
+        t = start + longint'(spacing) * k;
+        wait_until(t - 2);
+        if (traffic_stop)
+          break;
+        s         = sources[k % sources.size()];
+        odd_plane = -1;
+        odd_fate  = FATE_GOOD;
+        if (loss_percent > 0 && int'($urandom_range(99)) < loss_percent) begin
+          odd_plane = $urandom_range(PLANES - 1);
+          odd_fate  = $urandom_range(1) == 1 ? FATE_LOST : FATE_CORRUPT;
+          if (odd_fate == FATE_CORRUPT && u_fabric.source_service[s][odd_plane])
+            corrupted[odd_plane]++;
+        end
+        send_round(s, t, odd_plane, odd_fate, 0, 1'b0);
+      end
+      generators--;
+    endtask
+
+    // One cell of one source every 'spacing' cycles
+    task trickle(input int s, input int spacing, input int cells, input longint start);
+      int plane;
+      generators++;
+      for (int k = 0; cells < 0 || k < cells; k++) begin
+        wait_until(start + longint'(spacing) * k - 2);
+        if (traffic_stop)
+          break;
+        if (u_fabric.source_service[s] != '0) begin
+          plane = u_fabric.next_plane(s);
+          send_cell(s, start + longint'(spacing) * k + skew[plane], FATE_GOOD, 1'b0, plane);
+        end
+      end
+      generators--;
+    endtask
+
+    task stop_traffic();
+      traffic_stop = 1'b1;
+      while (generators != 0)
+        @(posedge clk_core);
+      traffic_stop = 1'b0;
+    endtask
+
+    function void all_sources(ref int sources[$]);
+      sources.delete();
+      for (int s = 0; s < source_count; s++)
+        sources.push_back(s);
+    endfunction
+
+    function void start_all_sources(input bit random_rounds, input logic [PLANES-1:0] mask);
+      for (int s = 0; s < source_count; s++)
+        u_fabric.start_source(s, random_rounds ? int'($urandom_range(1023)) : 0, mask);
+    endfunction
+
+    function void set_skew(input int kind);
+      for (int p = 0; p < plane_count; p++)
+        case (kind)
+          SKEW_RANDOM: skew[p] = $urandom_range(32);
+          SKEW_ZERO:   skew[p] = 0;
+          default:     skew[p] = 4 * p;
+        endcase
+    endfunction
+
+    function void clear_corrupted();
+      for (int p = 0; p < plane_count; p++)
+        corrupted[p] = 0;
+    endfunction
+
+    // Cells that the source has created and the output has not yet carried
+    function int backlog(input int s);
+      return u_fabric.source_seq[s] - model.delivered[s];
+    endfunction
+
+    // ==========================================================================
+    // Plane failure
+    // ==========================================================================
+
+    // The design declares the plane failed PLANE_TIMEOUT cycles after the last
+    // good beat. Cells keep going into the dead link until then.
+    task kill_plane(input int p, input int timeout, output longint declared);
+      u_fabric.set_dead(p, 1'b1);
+      tick(12);
+      declared = u_fabric.last_good_end[p] + timeout;
+      model.plane_failed(p, declared, timeout);
+    endtask
+
+    task revive_plane(input int p);
+      u_fabric.set_dead(p, 1'b0);
+      u_fabric.push_raw(p, codec.keepalive_cell(99000 + p), 8, 1'b1, 1'b1, cycle);
+      tick(16);
+      model.plane_recovered(p);
+    endtask
+
+    // ==========================================================================
+    // Runs
+    // ==========================================================================
+
+    // All sources at full load: one cell every eight cycles on each plane
+    task test_workload(input int kind);
+      int     sources[$];
+      int     drops_before[PLANES];
+      int     drops_after[PLANES];
+      int     warm;
+      int     window;
+      int     count_start;
+      int     count_end;
+      longint start;
+      longint window_start;
+      longint window_end;
+      real    gbps;
+
+      start_up();
+      set_skew(kind);
+      start_all_sources(1'b1, '1);
+      all_sources(sources);
+      // The window starts once the drop counters have been read, which can run
+      // past the warm-up, so it is shorter than the traffic that follows
+      warm   = kind == SKEW_RANDOM ? 1200 : 1000;
+      window = kind == SKEW_RANDOM ? 3600 : 2000;
+      start  = cycle + 16;
+      fork
+        round_robin(sources, 8, (warm + window + 464) / 8, start, 0);
+      join_none
+
+      // Drops counted from after every source has synchronized. Under zero and
+      // equal skew a drop shows as a cell that never comes out.
+      wait_until(start + 700);
+      if (kind == SKEW_RANDOM)
+        read_drops(drops_before);
+      wait_until(start + warm);
+      count_start  = model.delivered_total;
+      window_start = cycle;
+      wait_until(window_start + window);
+      count_end    = model.delivered_total;
+      window_end   = cycle;
+      stop_traffic();
+      drain(1500, "workload");
+
+      if (kind == SKEW_RANDOM) begin
+        read_drops(drops_after);
+        for (int p = 0; p < plane_count; p++)
+          if (drops_after[p] != drops_before[p])
+            fail($sformatf("plane %0d dropped %0d cells under load", p, drops_after[p] - drops_before[p]));
+      end
+      check_loss_count($urandom_range(SOURCES - 1));
+
+      gbps = real'(count_end - count_start) * real'(CELL_BITS) / (real'(window_end - window_start) * period_ns);
+      $display("skew %0d %0d %0d %0d %0d %0d %0d %0d: %0d cells in %0d cycles, %.1f Gb/s",
+               skew[0], skew[1], skew[2], skew[3], skew[4], skew[5], skew[6], skew[7],
+               count_end - count_start, window_end - window_start, gbps);
+      if (kind == SKEW_RANDOM)
+        $display("FIGURE output_gbps %.1f", gbps);
+      if (gbps < 500.0)
+        fail($sformatf("output %.1f Gb/s under full load, below 500", gbps));
+    endtask
+
+    // One source at full rate, on eight planes and then on six
+    task test_single_source();
+      int     s;
+      int     sources[$];
+      int     first;
+      int     second;
+      int     growth;
+      logic [7:0] enable;
+      longint start;
+
+      start_up();
+      set_skew(SKEW_RANDOM);
+      s = $urandom_range(SOURCES - 1);
+      u_fabric.start_source(s, $urandom_range(1023), '1);
+
+      // Eight planes
+      note("eight planes");
+      start = cycle + 16;
+      fork
+        round_robin('{s}, 8, 240, start, 0);
+      join_none
+      wait_until(start + 400);
+      growth = backlog(s);
+      wait_until(start + 1900);
+      growth = backlog(s) - growth;
+      if (growth > 16)
+        fail($sformatf("single source on eight planes fell %0d cells behind in 1500 cycles", growth));
+      stop_traffic();
+      drain(1500, "single source, eight planes");
+
+      // Six planes
+      note("six planes");
+      first  = $urandom_range(PLANES - 1);
+      second = (first + 1 + $urandom_range(PLANES - 2)) % PLANES;
+      enable = 8'hFF & ~(8'h01 << first) & ~(8'h01 << second);
+      apply_settings(enable, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      u_fabric.set_service(s, enable);
+      start = cycle + 16;
+      fork
+        round_robin('{s}, 8, 240, start, 0);
+      join_none
+      wait_until(start + 400);
+      growth = backlog(s);
+      wait_until(start + 1900);
+      growth = backlog(s) - growth;
+      if (growth > 16)
+        fail($sformatf("single source on six planes fell %0d cells behind in 1500 cycles", growth));
+      stop_traffic();
+      drain(1500, "single source, six planes");
+      check_loss_count(s);
+
+      // Every source on the same six planes
+      note("every source on six planes");
+      for (int k = 0; k < source_count; k++)
+        if (k != s)
+          u_fabric.start_source(k, $urandom_range(1023), enable);
+      all_sources(sources);
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 128, start, 0);
+      join_none
+      wait_until(start + 1024);
+      stop_traffic();
+      drain(1500, "all sources, six planes");
+      check_loss_count(s);
+    endtask
+
+    // CRC errors at each plane position, then random losses and link junk
+    task test_crc_errors();
+      int     s;
+      int     sources[$];
+      int     drops_before[PLANES];
+      int     drops_after[PLANES];
+      int     expected[PLANES];
+      int     odd_plane;
+      int     p;
+      int     flags_before;
+      longint start;
+      longint t;
+
+      start_up();
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 16, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_RANDOM);
+      start_all_sources(1'b1, '1);
+      all_sources(sources);
+      s = $urandom_range(SOURCES - 1);
+
+      // Every source synchronizes first, because a synchronization may purge
+      // cells, which the drop counters would count
+      note("warm-up");
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, SOURCES, start, 0);
+      join_none
+      wait_until(start + 8 * SOURCES);
+      stop_traffic();
+      drain(1500, "warm-up");
+      read_drops(drops_before);
+      flags_before = model.flags[s];
+
+      // Single source at full rate; plane k's cell is corrupted in round 4 + 12k
+      note("CRC error at each plane position");
+      start = cycle + 16;
+      for (int k = 0; k < 4 + 12 * PLANES + 16; k++) begin
+        t = start + 8 * k;
+        wait_until(t - 2);
+        odd_plane = (k >= 4 && (k - 4) % 12 == 0) ? (k - 4) / 12 : -1;
+        send_round(s, t, odd_plane, FATE_CORRUPT, 0, 1'b0);
+      end
+      drain(1500, "CRC errors");
+      read_drops(drops_after);
+      for (int q = 0; q < plane_count; q++)
+        if (drops_after[q] - drops_before[q] != 1)
+          fail($sformatf("plane %0d counted %0d drops for one CRC error", q, drops_after[q] - drops_before[q]));
+      if (model.flags[s] - flags_before != PLANES)
+        fail($sformatf("%0d flags for %0d CRC errors", model.flags[s] - flags_before, PLANES));
+      check_loss_count(s);
+
+      // Every source, with idle beats inside cells, lost and corrupted cells,
+      // invalid types, bad keepalives, partial cells and stray beats
+      note("random losses and link errors");
+      clear_corrupted();
+      for (int q = 0; q < plane_count; q++)
+        expected[q] = 0;
+      u_fabric.set_gaps(8);
+      drops_before = drops_after;
+      start = cycle + 16;
+      fork
+        round_robin(sources, 11, 200, start, 4);
+      join_none
+      for (int k = 0; k < 16; k++) begin
+        wait_until(start + 100 + 130 * k);
+        p = $urandom_range(PLANES - 1);
+        u_fabric.push_raw(p, cell_t'({$urandom, $urandom}), 2, 1'b0, 1'b0, cycle);
+        u_fabric.push_raw(p, codec.bad_type_cell($urandom_range(SOURCES - 1), $urandom_range(1023), k),
+                          8, 1'b1, 1'b0, cycle);
+        u_fabric.push_raw(p, codec.keepalive_cell(k) ^ (cell_t'(1) << $urandom_range(CELL_BITS - 1)),
+                          8, 1'b1, 1'b0, cycle);
+        u_fabric.push_raw(p, codec.keepalive_cell(500 + k), 3, 1'b1, 1'b0, cycle);
+        expected[p] += 2;
+        if (SOURCES < 64) begin
+          u_fabric.push_raw(p, codec.data_cell(SOURCES + k % (64 - SOURCES), 0, 0, p), 8, 1'b1, 1'b0, cycle);
+          expected[p] += 1;
+        end
+      end
+      wait_until(start + 11 * 200);
+      stop_traffic();
+      u_fabric.set_gaps(0);
+      drain(2000, "random losses");
+      read_drops(drops_after);
+      for (int q = 0; q < plane_count; q++) begin
+        expected[q] += corrupted[q];
+        if (drops_after[q] - drops_before[q] != expected[q])
+          fail($sformatf("plane %0d counted %0d drops, %0d bad cells were sent", q,
+                         drops_after[q] - drops_before[q], expected[q]));
+      end
+      for (int k = 0; k < 3; k++)
+        check_loss_count($urandom_range(SOURCES - 1));
+    endtask
+
+    // Enqueue against dequeue of one source, back-to-back cells, full buffer
+    task test_races();
+      int     s;
+      int     other;
+      int     extra;
+      int     sources[$];
+      int     drops_before[PLANES];
+      int     drops_after[PLANES];
+      int     plane;
+      int     alignment;
+      int     offset;
+      longint start;
+
+      start_up();
+      set_skew(SKEW_ZERO);
+      start_all_sources(1'b1, '1);
+      all_sources(sources);
+
+      // Every source synchronized first, so that later fills see no purge
+      note("warm-up");
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, SOURCES, start, 0);
+      join_none
+      wait_until(start + 8 * SOURCES);
+      stop_traffic();
+      drain(1500, "warm-up");
+      read_drops(drops_before);
+
+      // Sixteen cells of one source queued on every plane
+      note("sixteen back-to-back cells");
+      s     = $urandom_range(SOURCES - 1);
+      other = (s + 1) % SOURCES;
+      fill_credits(other);
+      start = cycle + 16;
+      fork
+        round_robin('{s}, 8, 16, start, 0);
+      join_none
+      wait_until(start + 8 * 16 + 64);
+      stop_traffic();
+      for (int p = 0; p < plane_count; p += 3)
+        check_queue_valid(p, s, 1'b1);
+      tm_return_percent = 100;
+      drain(1500, "sixteen back-to-back cells");
+      check_queue_valid(0, s, 1'b0);
+
+      // 256 cells on every plane with the output blocked, then one more
+      note("full buffer");
+      fill_credits(other);
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 4 * SOURCES, start, 0);
+      join_none
+      wait_until(start + 8 * 4 * SOURCES);
+      stop_traffic();
+      wait_fabric_idle(200);
+      tick(64);
+      read_drops(drops_after);
+      for (int p = 0; p < plane_count; p++)
+        if (drops_after[p] != drops_before[p])
+          fail($sformatf("plane %0d dropped %0d of 256 cells", p, drops_after[p] - drops_before[p]));
+      extra = (s + 2) % SOURCES;
+      for (int p = 0; p < plane_count; p++)
+        send_cell(extra, cycle + 4, FATE_GOOD, 1'b1, plane);
+      wait_fabric_idle(200);
+      tick(64);
+      drops_before = drops_after;
+      read_drops(drops_after);
+      for (int p = 0; p < plane_count; p++)
+        if (drops_after[p] - drops_before[p] != 1)
+          fail($sformatf("plane %0d dropped %0d cells with a full buffer and one more, not 1", p,
+                         drops_after[p] - drops_before[p]));
+      tm_return_percent = 100;
+      drain(3000, "full buffer");
+
+      // The next round of that source carries the flag
+      send_round(extra, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "after the full buffer");
+      check_loss_count(extra);
+      check_queue_valid(3, extra, 1'b0);
+
+      // Planes 0 and 1 only. The cell of plane 1 waits alone in its queue, and
+      // the source's next cell there arrives at a swept offset from its dequeue,
+      // over all eight alignments to the write phase. This comes last, because
+      // enabling planes again would leave sources short of a round.
+      note("one-cell queue sweep");
+      apply_settings(8'h03, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      u_fabric.set_service(s, 8'h03);
+      for (int trial = 0; trial < 24; trial++) begin
+        alignment = trial % 8;
+        offset    = -4 + 8 * (trial / 8);
+        start     = cycle + 4;
+        send_cell(s, start + 40 + alignment, FATE_GOOD, 1'b0, plane);
+        send_cell(s, start, FATE_GOOD, 1'b0, plane);
+        send_cell(s, start + 76, FATE_GOOD, 1'b0, plane);
+        send_cell(s, start + 40 + alignment + offset, FATE_GOOD, 1'b0, plane);
+        wait_until(start + 104);
+      end
+      drain(1000, "one-cell queue");
+    endtask
+
+    // Holds every credit in the traffic manager with exactly that many cells
+    // of source 'other', which leaves nothing in the buffers
+    task fill_credits(input int other);
+      int     plane;
+      longint deadline;
+      tm_return_percent = 0;
+      for (int k = 0; k < tm_limit - u_tm.occupancy; k++)
+        send_cell(other, cycle + 2, FATE_GOOD, 1'b0, plane);
+      deadline = cycle + 400;
+      while (u_tm.occupancy < tm_limit && cycle < deadline)
+        @(posedge clk_core);
+      tick(32);
+      if (u_tm.occupancy != tm_limit)
+        fail($sformatf("traffic manager holds %0d cells with credits stalled, limit %0d", u_tm.occupancy, tm_limit));
+      check_credit_status(0, "credits all held");
+    endtask
+
+    // Plane failures and rejoins
+    task test_failures();
+      int     s;
+      int     light;
+      int     lagging;
+      int     idle;
+      int     sources[$];
+      int     dead_early;
+      longint declared;
+      longint latest;
+      longint start;
+      longint killed;
+
+      start_up();
+
+      // One source at full rate; plane 3 dies with PLANE_TIMEOUT 800, shorter
+      // than RESEQ_TIMEOUT. Every skipped round must be flagged.
+      note("plane 3 dies under one source");
+      apply_settings(8'hFF, 800, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_RANDOM);
+      s = $urandom_range(SOURCES - 1);
+      u_fabric.start_source(s, $urandom_range(1023), '1);
+      start = cycle + 16;
+      fork
+        round_robin('{s}, 8, -1, start, 0);
+      join_none
+      wait_until(start + 400);
+      killed = cycle;
+      kill_plane(3, 800, declared);
+      wait_until(declared + 16);
+      u_fabric.set_service(s, 8'hF7);
+      wait_until(declared + 240);
+      stop_traffic();
+      dead_early = int'((declared - 64 - killed) / 8);
+      drain(2000, "plane 3 failed");
+      expect_register(PLANE_STATUS, STATUS_RUNNING | 32'h08, "plane 3 failed");
+      check_loss_count(s);
+      if (model.flags[s] < dead_early)
+        fail($sformatf("%0d flags for at least %0d rounds skipped behind buffered cells",
+                       model.flags[s], dead_early));
+      $display("plane 3 failed: %0d flags for about %0d rounds lost on the link", model.flags[s],
+               (declared - killed) / 8);
+
+      // Plane 3 back
+      note("plane 3 back");
+      revive_plane(3);
+      expect_register(PLANE_STATUS, STATUS_RUNNING, "plane 3 restored");
+      u_fabric.set_service(s, 8'hFF);
+      start = cycle + 16;
+      fork
+        round_robin('{s}, 8, 60, start, 0);
+      join_none
+      wait_until(start + 480);
+      stop_traffic();
+      drain(1500, "plane 3 rejoined");
+      check_loss_count(s);
+
+      // Plane 5 fails while the traffic manager holds every credit
+      note("plane 5 dies during a credit stall");
+      apply_settings(8'hFF, 400, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      for (int k = 0; k < source_count; k++)
+        if (k != s)
+          u_fabric.start_source(k, $urandom_range(1023), '1);
+      all_sources(sources);
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, -1, start, 0);
+      join_none
+      wait_until(start + 500);
+      tm_return_percent = 0;
+      wait_until(start + 600);
+      kill_plane(5, 400, declared);
+      wait_until(declared + 16);
+      for (int k = 0; k < source_count; k++)
+        u_fabric.set_service(k, 8'hDF);
+      wait_until(declared + 200);
+      tm_return_percent = 100;
+      wait_until(declared + 600);
+      stop_traffic();
+      drain(1500, "plane 5 failed during a stall");
+      revive_plane(5);
+      for (int k = 0; k < source_count; k++)
+        u_fabric.set_service(k, 8'hFF);
+      check_loss_count(s);
+      check_loss_count((s + 7) % SOURCES);
+
+      // Every plane fails, then all recover
+      note("every plane fails");
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, -1, start, 0);
+      join_none
+      wait_until(start + 600);
+      latest = 0;
+      for (int p = 0; p < plane_count; p++)
+        u_fabric.set_dead(p, 1'b1);
+      tick(12);
+      for (int p = 0; p < plane_count; p++) begin
+        declared = u_fabric.last_good_end[p] + 400;
+        model.plane_failed(p, declared, 400);
+        if (declared > latest)
+          latest = declared;
+      end
+      wait_until(latest + 16);
+      stop_traffic();
+      tick(200);
+      expect_register(PLANE_STATUS, STATUS_RUNNING | 32'hFF, "every plane failed");
+      for (int p = 0; p < plane_count; p++)
+        revive_plane(p);
+      expect_register(PLANE_STATUS, STATUS_RUNNING, "every plane restored");
+      start = cycle + 64;
+      fork
+        round_robin(sources, 8, 100, start, 0);
+      join_none
+      wait_until(start + 800);
+      stop_traffic();
+      drain(1500, "every plane restored");
+      check_loss_count(s);
+
+      // Rejoin of plane 3, which lags by 30 cycles, seen by a source at one
+      // cell every 100 cycles, a source at one round every 16 cycles and a
+      // source that stays idle until after the rejoin
+      note("rejoin of a lagging plane");
+      light   = (s + 11) % SOURCES;
+      lagging = (s + 12) % SOURCES;
+      idle    = (s + 13) % SOURCES;
+      set_skew(SKEW_ZERO);
+      skew[3] = 30;
+      start = cycle + 16;
+      fork
+        trickle(light, 100, -1, start);
+        round_robin('{lagging}, 16, -1, start + 4, 0);
+      join_none
+      send_round(idle, start, -1, FATE_GOOD, 0, 1'b0);
+      wait_until(start + 500);
+      kill_plane(3, 400, declared);
+      wait_until(declared + 16);
+      u_fabric.set_service(light, 8'hF7);
+      u_fabric.set_service(lagging, 8'hF7);
+      u_fabric.set_service(idle, 8'hF7);
+      wait_until(declared + 300);
+      revive_plane(3);
+      tick(64);
+      u_fabric.set_service(light, 8'hFF);
+      u_fabric.set_service(lagging, 8'hFF);
+      u_fabric.set_service(idle, 8'hFF);
+      wait_until(cycle + 1700);
+      for (int k = 0; k < 3; k++)
+        send_round(idle, cycle + 4 + 120 * k, -1, FATE_GOOD, 0, 1'b0);
+      wait_until(cycle + 800);
+      stop_traffic();
+      drain(1500, "rejoin of plane 3");
+      check_loss_count(light);
+      check_loss_count(lagging);
+      check_loss_count(idle);
+    endtask
+
+    // Core reset alone, in traffic and with cells held by the traffic manager
+    task test_core_reset();
+      int     sources[$];
+      int     x;
+      int     plane;
+      int     latency;
+      int     outcome;
+      logic [31:0] value;
+      longint start;
+      longint deadline;
+
+      start_up();
+      set_skew(SKEW_RANDOM);
+      start_all_sources(1'b1, '1);
+      all_sources(sources);
+
+      // Mid-traffic reset with sources at random rounds. The sources pause at
+      // the reset, so that the links are free for a round that starts in the
+      // first clk_core cycle after the release, and a read goes up in the
+      // first clk_reg cycle after it.
+      note("core reset in traffic");
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, -1, start, 0);
+      join_none
+      wait_until(start + 800);
+      traffic_stop = 1'b1;
+      core_reset(48, $urandom_range(SOURCES - 1));
+      u_host.access(1'b0, PLANE_STATUS, 32'h0, 1'b1, 400, value, latency, outcome);
+      if (outcome != DONE || value !== STATUS_RUNNING)
+        fail($sformatf("PLANE_STATUS read at the core reset release: outcome %0d, %08h", outcome, value));
+      stop_traffic();
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, -1, start, 0);
+      join_none
+      wait_until(cycle + 800);
+      stop_traffic();
+      drain(1500, "core reset in traffic");
+      check_credit_status(RESET_CREDIT_LIMIT, "after a core reset in traffic");
+      for (int k = 0; k < 3; k++)
+        check_loss_count($urandom_range(SOURCES - 1));
+
+      // Twenty cells held by the traffic manager through a core reset: at most
+      // twelve more may follow, and all twelve must
+      note("core reset with 20 cells held");
+      tm_return_percent = 0;
+      x = $urandom_range(SOURCES - 1);
+      for (int k = 0; k < 20; k++)
+        send_cell(x, cycle + 2, FATE_GOOD, 1'b0, plane);
+      deadline = cycle + 600;
+      while (u_tm.occupancy < 20 && cycle < deadline)
+        @(posedge clk_core);
+      tick(32);
+      if (u_tm.occupancy != 20)
+        fail($sformatf("traffic manager holds %0d cells, expected 20", u_tm.occupancy));
+      start = cycle + 4;
+      fork
+        round_robin(sources, 8, 120, start, 0);
+      join_none
+      tick(6);
+      core_reset(16, -1);
+      wait_until(start + 8 * 120);
+      stop_traffic();
+      tick(200);
+      if (u_tm.occupancy != 32)
+        fail($sformatf("traffic manager holds %0d cells after the reset, expected 32", u_tm.occupancy));
+      check_credit_status(0, "credits held through a core reset");
+      tm_return_percent = 100;
+      drain(1500, "core reset with credits held");
+      check_credit_status(RESET_CREDIT_LIMIT, "credits returned after a core reset");
+
+      // Resets at several offsets with picks in flight
+      note("core resets with picks in flight");
+      for (int k = 0; k < 4; k++) begin
+        start = cycle + 8;
+        fork
+          round_robin(sources, 8, 40, start, 0);
+        join_none
+        deadline = cycle + 400;
+        while (out_valid !== 1'b1 && cycle < deadline)
+          @(posedge clk_core);
+        tick(3 + 9 * k);
+        core_reset(10 + k, -1);
+        wait_until(start + 8 * 40);
+        stop_traffic();
+        drain(1500, "core reset with picks in flight");
+        check_credit_status(RESET_CREDIT_LIMIT, $sformatf("credits after reset %0d", k));
+      end
+      fill_credits((x + 1) % SOURCES);
+      tm_return_percent = 100;
+      drain(1500, "credit check");
+      check_loss_count(x);
+    endtask
+
+    // Credit stall of 4,800 cycles under one source at full rate
+    task test_long_stall();
+      int     s;
+      longint start;
+      longint stall_start;
+      longint stall_end;
+
+      start_up();
+      set_skew(SKEW_RANDOM);
+      s = $urandom_range(SOURCES - 1);
+      u_fabric.start_source(s, $urandom_range(1023), '1);
+      start = cycle + 16;
+      fork
+        round_robin('{s}, 8, -1, start, 0);
+      join_none
+      wait_until(start + 240);
+
+      // Buffers hold 256 rounds, so rounds from about 250 into the stall on
+      // may be lost. Every loss must be flagged, and the source resynchronized.
+      note("credit stall");
+      stall_start = cycle;
+      tm_return_percent = 0;
+      model.open_lossy(s, stall_start + 1800);
+      wait_until(stall_start + 1000);
+      for (int p = 0; p < plane_count; p += 2)
+        check_queue_valid(p, s, 1'b1);
+      wait_until(stall_start + 4800);
+      stall_end = cycle;
+      tm_return_percent = 100;
+      model.close_lossy_on_flag(s, stall_end);
+      wait_until(stall_end + 2800);
+      if (model.lossy_open[s])
+        fail("no resynchronization within 2,800 cycles of the stall");
+      tick(200);
+      stop_traffic();
+      drain(1500, "long stall");
+      note($sformatf("%0d cells flagged", model.flags[s]));
+      check_loss_count(s);
+      check_credit_status(RESET_CREDIT_LIMIT, "after the long stall");
+    endtask
+
+    // Starved credits, limit 8, a limit change with cells held, resets
+    task test_credits();
+      int     sources[$];
+      int     plane;
+      int     x;
+      longint start;
+      longint deadline;
+      longint write_done;
+
+      start_up();
+      set_skew(SKEW_RANDOM);
+      start_all_sources(1'b1, '1);
+      all_sources(sources);
+
+      // Credits returned at random, 40% of cycles
+      note("starved credits");
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 100, start, 0);
+      join_none
+      tm_return_percent = 40;
+      wait_until(start + 800);
+      stop_traffic();
+      tm_return_percent = 100;
+      drain(1500, "starved credits");
+      check_credit_status(RESET_CREDIT_LIMIT, "after starved credits");
+
+      // Limit 8
+      note("limit 8");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, 8);
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 60, start, 0);
+      join_none
+      wait_until(start + 480);
+      stop_traffic();
+      drain(1500, "limit 8");
+      x = $urandom_range(SOURCES - 1);
+      fill_credits(x);
+      tm_return_percent = 100;
+      drain(1000, "limit 8 filled");
+      check_credit_status(8, "limit 8");
+
+      // Limit cut from 32 to 8 while 20 cells are held
+      note("limit cut with cells held");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      tm_return_percent = 0;
+      for (int k = 0; k < 20; k++)
+        send_cell(x, cycle + 2, FATE_GOOD, 1'b0, plane);
+      deadline = cycle + 600;
+      while (u_tm.occupancy < 20 && cycle < deadline)
+        @(posedge clk_core);
+      start = cycle + 4;
+      fork
+        round_robin(sources, 8, 90, start, 0);
+      join_none
+      write_register(CREDIT_LIMIT, 8);
+      write_done = cycle;
+      tm_return_percent = 5;
+      wait_until(write_done + 400);
+      tm_limit = 8;
+      wait_until(start + 8 * 90);
+      stop_traffic();
+      tm_return_percent = 100;
+      drain(1500, "limit cut with cells held");
+      check_credit_status(8, "after the limit cut");
+
+      // Register reset alone restores the default limit
+      note("register reset in traffic");
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 70, start, 0);
+      join_none
+      wait_until(start + 300);
+      tm_limit = RESET_CREDIT_LIMIT;
+      #3.1;
+      rst_reg_n = 1'b0;
+      #(3.0 * REG_PERIOD_NS);
+      rst_reg_n = 1'b1;
+      wait_until(start + 560);
+      stop_traffic();
+      drain(1500, "register reset");
+      check_credit_status(RESET_CREDIT_LIMIT, "default limit after a register reset");
+
+      // Both resets together set counter and limit to 32
+      note("both resets");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, 8);
+      #1.3;
+      rst_core_n = 1'b0;
+      rst_reg_n  = 1'b0;
+      model.core_reset_asserted();
+      #(3.0 * REG_PERIOD_NS);
+      rst_core_n = 1'b1;
+      rst_reg_n  = 1'b1;
+      model.core_reset_released();
+      tm_limit = RESET_CREDIT_LIMIT;
+      poll_register(PLANE_STATUS, STATUS_RUNNING, 32'h0001_0000, 12, "both resets");
+      check_credit_status(RESET_CREDIT_LIMIT, "after both resets");
+      expect_register(CREDIT_LIMIT, RESET_CREDIT_LIMIT, "limit after both resets");
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 60, start, 0);
+      join_none
+      wait_until(start + 480);
+      stop_traffic();
+      drain(1500, "after both resets");
+      fill_credits(x);
+      tm_return_percent = 100;
+      drain(1000, "after both resets, filled");
+      check_loss_count(x);
+    endtask
+
+    // Resequencing timeout and a gap meeting a forced skip
+    task test_timeout();
+      int     s;
+      int     partner;
+      int     sources[$];
+      int     drops_before[PLANES];
+      int     drops_after[PLANES];
+      int     gap_plane;
+      int     lost_plane;
+      int     flags_before;
+      longint start;
+
+      start_up();
+      set_skew(SKEW_ZERO);
+      start_all_sources(1'b1, '1);
+      all_sources(sources);
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, SOURCES, start, 0);
+      join_none
+      wait_until(start + 8 * SOURCES);
+      stop_traffic();
+      drain(1500, "warm-up");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 4, RESET_CREDIT_LIMIT);
+      read_drops(drops_before);
+
+      // The cell of plane q is held 200 cycles while later heads wait, so the
+      // merge must skip it, flag the next cell, and drop it as late
+      note("forced skips");
+      s = $urandom_range(SOURCES - 1);
+      flags_before = model.flags[s];
+      for (int q = 0; q < plane_count; q++) begin
+        start = cycle + 4;
+        send_round(s, start, q, FATE_GOOD, 200, 1'b1);
+        if (q == PLANES - 1) begin
+          send_round(s, start + 40, -1, FATE_GOOD, 0, 1'b0);
+          wait_until(start + 360);
+        end else begin
+          wait_until(start + 230);
+          send_round(s, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+          wait_until(cycle + 70);
+        end
+      end
+      drain(1000, "forced skips");
+      read_drops(drops_after);
+      for (int q = 0; q < plane_count; q++)
+        if (drops_after[q] - drops_before[q] != 1)
+          fail($sformatf("plane %0d dropped %0d late cells, expected 1", q, drops_after[q] - drops_before[q]));
+      if (model.flags[s] - flags_before != PLANES)
+        fail($sformatf("%0d flags for %0d forced skips", model.flags[s] - flags_before, PLANES));
+      check_loss_count(s);
+
+      // A gap of one source, its next plane at once, and a forced skip of a
+      // partner source, swept over 16 offsets. A timeout of two ticks waits
+      // 16 to 32 cycles, longer than the write phases stagger a round.
+      note("gap meets forced skip");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 2, RESET_CREDIT_LIMIT);
+      for (int trial = 0; trial < 16; trial++) begin
+        s          = (2 * trial) % SOURCES;
+        partner    = (2 * trial + 1) % SOURCES;
+        gap_plane  = trial % 7;
+        lost_plane = (gap_plane + 2) % 7;
+        start      = cycle + 4;
+        send_round(partner, start, lost_plane, FATE_LOST, 0, 1'b0);
+        send_round(s, start + 2 * trial, gap_plane, FATE_CORRUPT, 0, 1'b0);
+        send_round(s, start + 2 * trial, -1, FATE_GOOD, 0, 1'b0);
+        wait_until(start + 120);
+        send_round(partner, cycle, -1, FATE_GOOD, 0, 1'b0);
+        wait_until(cycle + 40);
+      end
+      drain(1000, "gap and forced skip");
+      for (int trial = 0; trial < 2; trial++) begin
+        check_loss_count(2 * trial);
+        check_loss_count(2 * trial + 1);
+      end
+    endtask
+
+    // Register map, register reset in traffic, resets at every phase of a transfer
+    task test_reg_reset();
+      int          sources[$];
+      int          latency;
+      int          outcome;
+      int          p;
+      logic [31:0] value;
+      logic [31:0] written;
+      logic [15:0] unused[$];
+      int          known[PLANES];
+      longint      start;
+
+      start_up();
+
+      // Defaults
+      note("register map");
+      expect_register(PLANE_ENABLE, RESET_PLANE_ENABLE, "default");
+      expect_register(PLANE_TIMEOUT, RESET_PLANE_TIMEOUT, "default");
+      expect_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT, "default");
+      expect_register(CREDIT_LIMIT, RESET_CREDIT_LIMIT, "default");
+      expect_register(PLANE_STATUS, STATUS_RUNNING, "default");
+      expect_register(CREDIT_STATUS, RESET_CREDIT_LIMIT, "default");
+      expect_register(DROP_COUNT + 16'(PLANES - 1), 32'h0, "default");
+      expect_register(LOSS_COUNT, 32'h0, "default");
+      expect_register(LOSS_COUNT + 16'(SOURCES - 1), 32'h0, "default");
+
+      // Read-write fields
+      write_register(PLANE_ENABLE, 32'hFFFF_FF5A);
+      expect_register(PLANE_ENABLE, 32'h5A, "PLANE_ENABLE field");
+      write_register(PLANE_TIMEOUT, 32'hA5A5_1234);
+      expect_register(PLANE_TIMEOUT, 32'h1234, "PLANE_TIMEOUT field");
+      write_register(RESEQ_TIMEOUT, 32'h1234_56C3);
+      expect_register(RESEQ_TIMEOUT, 32'hC3, "RESEQ_TIMEOUT field");
+      write_register(CREDIT_LIMIT, 32'hFFFF_FFA5);
+      expect_register(CREDIT_LIMIT, 32'hA5, "CREDIT_LIMIT field");
+      poll_register(PLANE_STATUS, 32'h0001_5A00, 32'h0001_FF00, 12, "enables applied");
+      poll_register(CREDIT_STATUS, 32'hA5, 32'hFFFF_FFFF, 12, "limit 165 applied");
+
+      // Read-only registers and unused addresses
+      write_register(PLANE_STATUS, 32'hFFFF_FFFF);
+      write_register(CREDIT_STATUS, 32'h0000_0001);
+      write_register(DROP_COUNT + 16'd2, 32'h1234_5678);
+      write_register(LOSS_COUNT + 16'd5, 32'h8765_4321);
+      write_register(DESCRIPTOR + 16'd7, 32'hFFFF_FFFF);
+      expect_register(PLANE_STATUS, 32'h0001_5A00, "PLANE_STATUS after a write");
+      expect_register(CREDIT_STATUS, 32'hA5, "CREDIT_STATUS after a write");
+      expect_register(DROP_COUNT + 16'd2, 32'h0, "DROP_COUNT after a write");
+      expect_register(LOSS_COUNT + 16'd5, 32'h0, "LOSS_COUNT after a write");
+      unused = '{16'h0004, 16'h000A, 16'h0018, 16'h0100 + 16'(SOURCES), 16'h0FFF,
+                 16'h1000 + 16'(128 * PLANES), 16'h7FFF, 16'hFFFF};
+      foreach (unused[k]) begin
+        write_register(unused[k], 32'hFFFF_FFFF);
+        expect_register(unused[k], 32'h0, "unused address");
+      end
+      expect_register(PLANE_ENABLE, 32'h5A, "PLANE_ENABLE after unused writes");
+      expect_register(PLANE_TIMEOUT, 32'h1234, "PLANE_TIMEOUT after unused writes");
+      expect_register(RESEQ_TIMEOUT, 32'hC3, "RESEQ_TIMEOUT after unused writes");
+      expect_register(CREDIT_LIMIT, 32'hA5, "CREDIT_LIMIT after unused writes");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+
+      // Register reset alone in traffic, with limit 16 before it. A read goes
+      // up in the first clk_reg cycle after the release.
+      note("register reset in traffic");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, 16);
+      set_skew(SKEW_RANDOM);
+      start_all_sources(1'b1, '1);
+      all_sources(sources);
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 100, start, 0);
+      join_none
+      wait_until(start + 500);
+      tm_limit = RESET_CREDIT_LIMIT;
+      #2.9;
+      rst_reg_n = 1'b0;
+      #(3.0 * REG_PERIOD_NS);
+      rst_reg_n = 1'b1;
+      u_host.access(1'b0, PLANE_TIMEOUT, 32'h0, 1'b1, 20, value, latency, outcome);
+      if (outcome != DONE || value !== RESET_PLANE_TIMEOUT)
+        fail($sformatf("read at the register reset release: outcome %0d, %08h", outcome, value));
+      wait_until(start + 8 * 100);
+      stop_traffic();
+      drain(1500, "register reset in traffic");
+      check_credit_status(RESET_CREDIT_LIMIT, "after a register reset in traffic");
+      for (int k = 0; k < 2; k++)
+        check_loss_count($urandom_range(SOURCES - 1));
+
+      // Three bad keepalives on each plane give every drop counter a value
+      for (int q = 0; q < plane_count; q++)
+        for (int k = 0; k < 3; k++)
+          u_fabric.push_raw(q, codec.keepalive_cell(k) ^ 1, 8, 1'b1, 1'b0, cycle);
+      wait_fabric_idle(200);
+      tick(32);
+      read_drops(known);
+
+      // Register reset at each clk_reg edge of a settings write
+      note("register reset during a write");
+      for (int k = 0; k < 8; k++) begin
+        written = k % 2 == 0 ? 32'h0F : 32'h08;
+        fork
+          begin
+            u_host.access(1'b1, k % 2 == 0 ? PLANE_ENABLE : CREDIT_LIMIT, written, 1'b0, 40, value,
+                          latency, outcome);
+          end
+          begin
+            @(posedge clk_reg);
+            #(REG_PERIOD_NS * k + 3.3);
+            rst_reg_n = 1'b0;
+          end
+        join
+        #(3.0 * REG_PERIOD_NS + 1.9);
+        rst_reg_n = 1'b1;
+        u_host.access(1'b0, k % 2 == 0 ? PLANE_ENABLE : CREDIT_LIMIT, 32'h0, 1'b1, 20, value, latency, outcome);
+        if (outcome != DONE || value !== (k % 2 == 0 ? RESET_PLANE_ENABLE : RESET_CREDIT_LIMIT))
+          fail($sformatf("register reset at edge %0d of a write: outcome %0d, reads %08h", k, outcome, value));
+        poll_register(PLANE_STATUS, STATUS_RUNNING, 32'h0001_FF00, 12, $sformatf("enables after reset at edge %0d", k));
+      end
+      poll_register(CREDIT_STATUS, RESET_CREDIT_LIMIT, 32'hFFFF_FFFF, 12, "credits after the register resets");
+
+      // Register reset at each clk_reg edge of a core-domain read
+      note("register reset during a read");
+      for (int k = 0; k < 8; k++) begin
+        p = k % PLANES;
+        fork
+          begin
+            u_host.access(1'b0, DROP_COUNT + 16'(p), 32'h0, 1'b0, 40, value, latency, outcome);
+            if (outcome == DONE && value !== 32'(known[p]))
+              fail($sformatf("DROP_COUNT[%0d] read as %08h under a register reset, not %0d", p, value, known[p]));
+          end
+          begin
+            @(posedge clk_reg);
+            #(REG_PERIOD_NS * k + 6.1);
+            rst_reg_n = 1'b0;
+          end
+        join
+        #(3.0 * REG_PERIOD_NS + 0.7);
+        rst_reg_n = 1'b1;
+        u_host.access(1'b0, DROP_COUNT + 16'(p), 32'h0, 1'b1, 40, value, latency, outcome);
+        if (outcome != DONE || value !== 32'(known[p]))
+          fail($sformatf("register reset at edge %0d of a read: outcome %0d, DROP_COUNT[%0d] %08h, not %0d",
+                         k, outcome, p, value, known[p]));
+      end
+
+      // Core reset at each clk_reg edge of a core-domain read. The read gives
+      // either the count before the reset or zero, never a mix.
+      note("core reset during a read");
+      for (int k = 0; k < 8; k++) begin
+        p = k % PLANES;
+        fork
+          begin
+            u_host.access(1'b0, DROP_COUNT + 16'(p), 32'h0, 1'b0, 200, value, latency, outcome);
+            if (outcome != DONE || (value !== 32'(known[p]) && value !== 32'd0))
+              fail($sformatf("core reset at edge %0d of a read: outcome %0d, DROP_COUNT[%0d] %08h, not %0d or 0",
+                             k, outcome, p, value, known[p]));
+          end
+          begin
+            @(posedge clk_reg);
+            #(REG_PERIOD_NS * k + 4.7);
+            core_reset(20 + k, -1);
+          end
+        join
+        poll_register(PLANE_STATUS, STATUS_RUNNING, 32'h0001_FF00, 12, "after a core reset");
+        for (int q = 0; q < plane_count; q++) begin
+          known[q] = 3;
+          for (int j = 0; j < 3; j++)
+            u_fabric.push_raw(q, codec.keepalive_cell(j) ^ 2, 8, 1'b1, 1'b0, cycle);
+        end
+        wait_fabric_idle(200);
+        tick(32);
+      end
+      expect_register(DROP_COUNT + 16'd5, 32'd3, "drops counted again after core resets");
+
+      // Core reset at each clk_reg edge of a settings write
+      note("core reset during a write");
+      for (int k = 0; k < 8; k++) begin
+        written = k % 2 == 0 ? 32'd24 : 32'd32;
+        fork
+          begin
+            u_host.access(1'b1, CREDIT_LIMIT, written, 1'b0, 40, value, latency, outcome);
+            if (outcome != DONE)
+              fail($sformatf("write not acknowledged under a core reset at edge %0d", k));
+          end
+          begin
+            @(posedge clk_reg);
+            #(REG_PERIOD_NS * k + 2.3);
+            core_reset(15 + 2 * k, -1);
+          end
+        join
+        tm_limit = 32;
+        poll_register(PLANE_STATUS, STATUS_RUNNING, 32'h0001_FF00, 12, "after a core reset");
+        poll_register(CREDIT_STATUS, written, 32'hFFFF_FFFF, 12, $sformatf("credits after core reset at edge %0d", k));
+      end
+
+      // Traffic still flows
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 64, start, 0);
+      join_none
+      wait_until(start + 512);
+      stop_traffic();
+      drain(1500, "after the reset sweeps");
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  // Loop bounds are variables, so that the loops stay rolled where the bench
+  // tasks are expanded
+  bench runs;
+
+  initial begin
+    plane_count       = PLANES;
+    source_count      = SOURCES;
+    bench_errors      = 0;
+    model_checking    = 1'b0;
+    host_checking     = 1'b0;
+    tm_return_percent = 100;
+    tm_limit          = RESET_CREDIT_LIMIT;
+    rst_core_n        = 1'b0;
+    rst_reg_n         = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    salt  = 32'(seed) * 32'h9E37_79B9 ^ 32'hC0DE_CE11;
+    codec = new(salt);
+    model = new(codec);
+    if (!$value$plusargs("trace=%d", model.trace_source))
+      model.trace_source = -1;
+    u_fabric.reset_sources(salt);
+
+    // CRC-32/MPEG-2 check value of "123456789"
+    if (codec.crc32_mpeg2(cell_t'({"123456789", 440'h0}), 72) !== 32'h0376_E6E7)
+      fail("CRC-32/MPEG-2 check value");
+
+    case (test_name)
+      "workload":      watchdog_cycles = 9000;
+      "zero_skew":     watchdog_cycles = 5000;
+      "equal_skew":    watchdog_cycles = 5000;
+      "single_source": watchdog_cycles = 8500;
+      "crc_errors":    watchdog_cycles = 10000;
+      "races":         watchdog_cycles = 16500;
+      "failures":      watchdog_cycles = 19000;
+      "core_reset":    watchdog_cycles = 15000;
+      "long_stall":    watchdog_cycles = 13000;
+      "credits":       watchdog_cycles = 10000;
+      "timeout":       watchdog_cycles = 12000;
+      "reg_reset":     watchdog_cycles = 19000;
+      default:         watchdog_cycles = 1000;
+    endcase
+    $display("test %s seed %0d clk_core %.3f ns", test_name, seed, period_ns);
+
+    runs = new();
+    case (test_name)
+      "workload", "zero_skew", "equal_skew":
+        runs.test_workload(test_name == "zero_skew" ? SKEW_ZERO : test_name == "equal_skew" ? SKEW_EQUAL : SKEW_RANDOM);
+      "single_source": runs.test_single_source();
+      "crc_errors":    runs.test_crc_errors();
+      "races":         runs.test_races();
+      "failures":      runs.test_failures();
+      "core_reset":    runs.test_core_reset();
+      "long_stall":    runs.test_long_stall();
+      "credits":       runs.test_credits();
+      "timeout":       runs.test_timeout();
+      "reg_reset":     runs.test_reg_reset();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
