@@ -1,0 +1,700 @@
+// ============================================================================
+// plane_slice.sv  Cell buffer and queues of one fabric plane
+// ============================================================================
+
+module plane_slice
+  import resequencer_pkg::*;
+(
+  input  logic                   clk_core,
+  input  logic                   rst_core_n,
+  input  logic [PLANE_BITS-1:0]  plane_id,
+  input  logic                   scan_en,
+  input  logic                   test_mode,
+  input  logic [7:0]             scan_in,
+  output logic [7:0]             scan_out,
+
+  input  logic                   link_valid,
+  input  logic                   link_sop,
+  input  logic [BEAT_BITS-1:0]   link_data,
+  input  logic [15:0]            cfg_timeout,
+
+  input  logic [PLANE_BITS-1:0]  phase,
+  input  logic                   req_valid,
+  input  logic [SOURCE_BITS-1:0] req_source,
+  input  logic [ROUND_BITS-1:0]  req_round,
+  input  logic                   adv_valid,
+  input  logic [SOURCE_BITS-1:0] adv_source,
+  input  logic [PLANE_BITS-1:0]  adv_plane,
+  input  logic [ROUND_BITS-1:0]  adv_round,
+  input  logic                   sync_valid,
+  input  logic                   sync_set,
+  input  logic [SOURCE_BITS-1:0] sync_source,
+  input  logic [PLANE_BITS-1:0]  sync_plane,
+  input  logic [ROUND_BITS-1:0]  sync_round,
+
+  input  logic [6:0]             desc_addr,
+  output logic [31:0]            desc_data,
+
+  output logic [SOURCES-1:0]     head_ready,
+  output logic                   rd_valid,
+  output logic                   rd_gap,
+  output logic [CELL_BITS-1:0]   rd_data,
+  output logic                   evt_valid,
+  output logic [1:0]             evt_kind,
+  output logic [SOURCE_BITS-1:0] evt_source,
+  output logic [ROUND_BITS-1:0]  evt_round,
+  output logic                   link_failed,
+  output logic                   drop
+);
+
+  localparam int SOURCE_LSB  = CELL_BITS - 4 - SOURCE_BITS;
+  localparam int ROUND_LSB   = SOURCE_LSB - ROUND_BITS;
+  localparam int RAM_BITS    = 128;
+  localparam int LINK_BITS   = 32;
+  localparam int RECORD_BITS = 2 * ADDR_BITS + DEPTH_BITS + 2 * ROUND_BITS + 2;
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Reset and pin registers
+  // ==========================================================================
+
+  logic reset_n;
+
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_core_n;
+  end
+
+  logic                   write_next;
+  logic                   write_cycle;
+  logic [PLANE_BITS-1:0]  plane;
+  logic                   request_valid;
+  logic [SOURCE_BITS-1:0] request_source;
+  logic [ROUND_BITS-1:0]  request_round;
+  logic                   advance_valid;
+  logic [SOURCE_BITS-1:0] advance_source;
+  logic [PLANE_BITS-1:0]  advance_plane;
+  logic [ROUND_BITS-1:0]  advance_round;
+  logic                   sync_pending;
+  logic                   sync_to_set;
+  logic [SOURCE_BITS-1:0] sync_target;
+  logic [PLANE_BITS-1:0]  sync_position_plane;
+  logic [ROUND_BITS-1:0]  sync_position_round;
+
+  // The registered phase is kept only as its match with the plane. The slice
+  // writes at the edge that ends a cycle with write_cycle high.
+  assign write_next = phase == plane_id;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      write_cycle         <= 1'b0;
+      plane               <= '0;
+      request_valid       <= 1'b0;
+      request_source      <= '0;
+      request_round       <= '0;
+      advance_valid       <= 1'b0;
+      advance_source      <= '0;
+      advance_plane       <= '0;
+      advance_round       <= '0;
+      sync_pending        <= 1'b0;
+      sync_to_set         <= 1'b0;
+      sync_target         <= '0;
+      sync_position_plane <= '0;
+      sync_position_round <= '0;
+    end else begin
+      write_cycle         <= write_next;
+      plane               <= plane_id;
+      request_valid       <= req_valid;
+      request_source      <= req_source;
+      request_round       <= req_round;
+      advance_valid       <= adv_valid;
+      advance_source      <= adv_source;
+      advance_plane       <= adv_plane;
+      advance_round       <= adv_round;
+      sync_pending        <= sync_valid;
+      sync_to_set         <= sync_set;
+      sync_target         <= sync_source;
+      sync_position_plane <= sync_plane;
+      sync_position_round <= sync_round;
+    end
+  end
+
+  // ==========================================================================
+  // Link receiver, liveness and staging
+  // ==========================================================================
+
+  logic                 cell_complete;
+  logic                 cell_good;
+  logic                 cell_is_data;
+  logic [CELL_BITS-1:0] cell_data;
+
+  link_receiver u_link_receiver (
+    .clk           (clk_core),
+    .reset_n       (reset_n),
+    .scan_en       (scan_en),
+    .link_valid    (link_valid),
+    .link_sop      (link_sop),
+    .link_data     (link_data),
+    .cell_complete (cell_complete),
+    .cell_good     (cell_good),
+    .cell_is_data  (cell_is_data),
+    .cell_data     (cell_data)
+  );
+
+  liveness_timer u_liveness_timer (
+    .clk         (clk_core),
+    .reset_n     (reset_n),
+    .activity    (cell_complete & cell_good),
+    .cfg_timeout (cfg_timeout),
+    .link_failed (link_failed)
+  );
+
+  logic                   staged_valid;
+  logic [CELL_BITS-1:0]   staged_cell;
+  logic [SOURCE_BITS-1:0] staged_source;
+  logic [ROUND_BITS-1:0]  staged_round;
+
+  cell_staging u_staging (
+    .clk          (clk_core),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .load         (cell_complete),
+    .load_valid   (cell_good & cell_is_data),
+    .cell_in      (cell_data),
+    .write_cycle  (write_cycle),
+    .staged_valid (staged_valid),
+    .staged_cell  (staged_cell)
+  );
+
+  assign staged_source = staged_cell[SOURCE_LSB +: SOURCE_BITS];
+  assign staged_round  = staged_cell[ROUND_LSB +: ROUND_BITS];
+
+  // ==========================================================================
+  // Per-source state
+  // ==========================================================================
+
+  logic [ADDR_BITS-1:0]  head_address   [SOURCES];
+  logic [ADDR_BITS-1:0]  tail_address   [SOURCES];
+  logic [ROUND_BITS-1:0] head_round     [SOURCES];
+  logic [ROUND_BITS-1:0] tail_round     [SOURCES];
+  logic [DEPTH_BITS-1:0] depth          [SOURCES];
+  logic                  queue_valid    [SOURCES];
+  logic                  in_sync        [SOURCES];
+  logic [ROUND_BITS-1:0] expected_round [SOURCES];
+  logic [SOURCES-1:0]    purge_candidate;
+
+  // Update values shared by all sources, driven further down
+  logic                   enqueue;
+  logic [SOURCE_BITS-1:0] enqueue_source;
+  logic                   enqueue_as_head;
+  logic [ADDR_BITS-1:0]   enqueue_address;
+  logic [ROUND_BITS-1:0]  enqueue_round;
+  logic [DEPTH_BITS-1:0]  enqueue_depth;
+  logic                   remove;
+  logic [SOURCE_BITS-1:0] remove_source;
+  logic                   remove_last;
+  logic [ADDR_BITS-1:0]   next_address;
+  logic [ROUND_BITS-1:0]  next_round;
+  logic [DEPTH_BITS-1:0]  remove_depth;
+  logic [ROUND_BITS-1:0]  advance_expected;
+  logic [ROUND_BITS-1:0]  sync_expected;
+
+  // A slice before the new plane has passed the new round already
+  assign advance_expected = advance_round + ROUND_BITS'(plane < advance_plane);
+  assign sync_expected    = sync_position_round + ROUND_BITS'(plane < sync_position_plane);
+
+  for (genvar s = 0; s < SOURCES; s++) begin : gen_source
+    source_state u_source_state (
+      .clk                  (clk_core),
+      .reset_n              (reset_n),
+      .scan_en              (scan_en),
+      .enqueue              (enqueue & (enqueue_source == SOURCE_BITS'(s))),
+      .enqueue_as_head      (enqueue_as_head),
+      .cell_address         (enqueue_address),
+      .cell_round           (enqueue_round),
+      .enqueue_depth        (enqueue_depth),
+      .remove               (remove & (remove_source == SOURCE_BITS'(s))),
+      .remove_last          (remove_last),
+      .next_address         (next_address),
+      .next_round           (next_round),
+      .remove_depth         (remove_depth),
+      .advance              (advance_valid & (advance_source == SOURCE_BITS'(s))),
+      .advance_expected     (advance_expected),
+      .synchronize          (sync_pending & (sync_target == SOURCE_BITS'(s))),
+      .synchronize_set      (sync_to_set),
+      .synchronize_expected (sync_expected),
+      .head_address         (head_address[s]),
+      .tail_address         (tail_address[s]),
+      .head_round           (head_round[s]),
+      .tail_round           (tail_round[s]),
+      .depth                (depth[s]),
+      .queue_valid          (queue_valid[s]),
+      .in_sync              (in_sync[s]),
+      .expected_round       (expected_round[s]),
+      .head_ready           (head_ready[s]),
+      .purge_candidate      (purge_candidate[s])
+    );
+  end
+
+  // ==========================================================================
+  // Source selection
+  // ==========================================================================
+
+  // One selector serves the enqueue in the write cycle, and the read request
+  // or the purge in every other cycle. Its select is registered one cycle
+  // ahead, from the pins and the staging and purge registers' next values, so
+  // that no decode sits between the state and the classification.
+  logic [SOURCE_BITS-1:0] purge_source_next;
+  logic [SOURCE_BITS-1:0] staged_source_next;
+  logic [SOURCE_BITS-1:0] select_next;
+  logic [SOURCE_BITS-1:0] select_source;
+  logic [SOURCES-1:0]     select_onehot;
+
+  assign staged_source_next = cell_complete ? cell_data[SOURCE_LSB +: SOURCE_BITS] : staged_source;
+
+  always_comb begin
+    if (write_next)
+      select_next = staged_source_next;
+    else if (req_valid)
+      select_next = req_source;
+    else
+      select_next = purge_source_next;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      select_source <= '0;
+      select_onehot <= '0;
+    end else begin
+      select_source <= select_next;
+      for (int s = 0; s < SOURCES; s++)
+        select_onehot[s] <= select_next == SOURCE_BITS'(s);
+    end
+  end
+
+  logic [ADDR_BITS-1:0]  selected_head;
+  logic [ADDR_BITS-1:0]  selected_tail;
+  logic [ROUND_BITS-1:0] selected_head_round;
+  logic [ROUND_BITS-1:0] selected_tail_round;
+  logic [DEPTH_BITS-1:0] selected_depth;
+  logic                  selected_valid;
+  logic                  selected_in_sync;
+  logic [ROUND_BITS-1:0] selected_expected;
+
+  always_comb begin
+    selected_head       = '0;
+    selected_tail       = '0;
+    selected_head_round = '0;
+    selected_tail_round = '0;
+    selected_depth      = '0;
+    selected_valid      = 1'b0;
+    selected_in_sync    = 1'b0;
+    selected_expected   = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      selected_head       |= head_address[s] & {ADDR_BITS{select_onehot[s]}};
+      selected_tail       |= tail_address[s] & {ADDR_BITS{select_onehot[s]}};
+      selected_head_round |= head_round[s] & {ROUND_BITS{select_onehot[s]}};
+      selected_tail_round |= tail_round[s] & {ROUND_BITS{select_onehot[s]}};
+      selected_depth      |= depth[s] & {DEPTH_BITS{select_onehot[s]}};
+      selected_valid      |= queue_valid[s] & select_onehot[s];
+      selected_in_sync    |= in_sync[s] & select_onehot[s];
+      selected_expected   |= expected_round[s] & {ROUND_BITS{select_onehot[s]}};
+    end
+  end
+
+  // ==========================================================================
+  // Dequeue and purge
+  // ==========================================================================
+
+  logic purge_read;
+  logic purge_remove;
+  logic link_read;
+  logic enqueue_same_source;
+
+  assign link_read           = request_valid | purge_read;
+  assign enqueue_same_source = enqueue & (enqueue_source == select_source);
+
+  // Snapshot of the source whose head is read, taken at the read edge. An
+  // enqueue of the same source can update it at that edge, so it is folded in.
+  logic                  answer_pending;
+  logic                  answer_hit;
+  logic [ADDR_BITS-1:0]  snapshot_head;
+  logic [ADDR_BITS-1:0]  snapshot_tail;
+  logic [ROUND_BITS-1:0] snapshot_tail_round;
+  logic [DEPTH_BITS-1:0] snapshot_depth;
+  logic                  snapshot_in_sync;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      answer_pending      <= 1'b0;
+      answer_hit          <= 1'b0;
+      remove_source       <= '0;
+      snapshot_head       <= '0;
+      snapshot_tail       <= '0;
+      snapshot_tail_round <= '0;
+      snapshot_depth      <= '0;
+      snapshot_in_sync    <= 1'b0;
+    end else begin
+      answer_pending <= request_valid;
+      answer_hit     <= request_valid & selected_valid & (selected_head_round == request_round);
+      if (link_read) begin
+        remove_source       <= select_source;
+        snapshot_head       <= selected_head;
+        snapshot_tail       <= enqueue_same_source ? enqueue_address : selected_tail;
+        snapshot_tail_round <= enqueue_same_source ? enqueue_round : selected_tail_round;
+        snapshot_depth      <= enqueue_same_source ? enqueue_depth : selected_depth;
+        snapshot_in_sync    <= selected_in_sync;
+      end
+    end
+  end
+
+  purge_control u_purge_control (
+    .clk               (clk_core),
+    .reset_n           (reset_n),
+    .candidates        (purge_candidate),
+    .link_ram_free     (!write_cycle & !request_valid),
+    .request_valid     (request_valid),
+    .request_source    (request_source),
+    .dequeue_pending   (answer_pending),
+    .dequeue_source    (remove_source),
+    .advance_valid     (advance_valid),
+    .advance_source    (advance_source),
+    .sync_valid        (sync_pending),
+    .sync_source       (sync_target),
+    .purge_source_next (purge_source_next),
+    .purge_read        (purge_read),
+    .purge_remove      (purge_remove)
+  );
+
+  logic                 dequeue;
+  logic [LINK_BITS-1:0] link_read_data;
+
+  assign dequeue      = answer_pending & answer_hit;
+  assign remove       = dequeue | purge_remove;
+  assign remove_last  = snapshot_depth == DEPTH_BITS'(1);
+  assign remove_depth = snapshot_depth - DEPTH_BITS'(1);
+  assign next_address = link_read_data[16 +: ADDR_BITS];
+  assign next_round   = link_read_data[6 +: ROUND_BITS];
+
+  // ==========================================================================
+  // Enqueue
+  // ==========================================================================
+
+  // The cell is classified in the write cycle, and the SRAMs and the event
+  // register take it at the write edge. The queue, the free map and the
+  // record take it one edge later, where no dequeue or purge can land. This
+  // keeps the classification off the paths into the 64 sources.
+  logic                   free_available;
+  logic [ADDR_BITS-1:0]   free_lowest;
+  logic                   same_source_remove;
+  logic                   drained_now;
+  logic                   store;
+  logic                   store_as_head;
+  logic                   occupied;
+  logic                   enqueue_dropped;
+  logic                   event_valid;
+  logic [1:0]             event_kind;
+
+  assign same_source_remove = remove & (remove_source == staged_source);
+  assign drained_now        = same_source_remove & remove_last;
+
+  enqueue_classify u_enqueue_classify (
+    .staged_valid   (staged_valid),
+    .cell_source    (staged_source),
+    .cell_round     (staged_round),
+    .queue_valid    (selected_valid),
+    .in_sync        (selected_in_sync),
+    .expected_round (selected_expected),
+    .tail_round     (selected_tail_round),
+    .drained_now    (drained_now),
+    .free_available (free_available),
+    .store          (store),
+    .store_as_head  (store_as_head),
+    .occupied       (occupied),
+    .dropped        (enqueue_dropped),
+    .event_valid    (event_valid),
+    .event_kind     (event_kind)
+  );
+
+  logic [ADDR_BITS-1:0]  head_after;
+  logic [ROUND_BITS-1:0] head_round_after;
+  logic [ADDR_BITS-1:0]  enqueue_head;
+  logic [ROUND_BITS-1:0] enqueue_head_round;
+  logic                  enqueue_in_sync;
+  logic                  enqueue_drop;
+
+  // Head of the cell's queue once the edge has passed, for the record
+  always_comb begin
+    if (store_as_head) begin
+      head_after       = free_lowest;
+      head_round_after = staged_round;
+    end else if (same_source_remove) begin
+      head_after       = next_address;
+      head_round_after = next_round;
+    end else begin
+      head_after       = selected_head;
+      head_round_after = selected_head_round;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      enqueue            <= 1'b0;
+      enqueue_source     <= '0;
+      enqueue_as_head    <= 1'b0;
+      enqueue_address    <= '0;
+      enqueue_round      <= '0;
+      enqueue_depth      <= '0;
+      enqueue_head       <= '0;
+      enqueue_head_round <= '0;
+      enqueue_in_sync    <= 1'b0;
+      enqueue_drop       <= 1'b0;
+    end else begin
+      enqueue      <= write_cycle & store;
+      enqueue_drop <= write_cycle & enqueue_dropped;
+      if (write_cycle) begin
+        enqueue_source     <= staged_source;
+        enqueue_as_head    <= store_as_head;
+        enqueue_address    <= free_lowest;
+        enqueue_round      <= staged_round;
+        enqueue_depth      <= selected_depth + DEPTH_BITS'(1) - DEPTH_BITS'(same_source_remove);
+        enqueue_head       <= head_after;
+        enqueue_head_round <= head_round_after;
+        enqueue_in_sync    <= selected_in_sync;
+      end
+    end
+  end
+
+  free_map u_free_map (
+    .clk                (clk_core),
+    .reset_n            (reset_n),
+    .allocate           (enqueue),
+    .allocate_address   (enqueue_address),
+    .deallocate         (remove),
+    .deallocate_address (snapshot_head),
+    .available          (free_available),
+    .lowest             (free_lowest)
+  );
+
+  // ==========================================================================
+  // Cell buffer and link RAM
+  // ==========================================================================
+
+  // The cell goes into the lowest free address whether or not it is kept,
+  // because an unused address stays free.
+  logic                 cell_write;
+  logic                 cell_enable;
+  logic [ADDR_BITS-1:0] cell_address;
+  logic [CELL_BITS-1:0] cell_read_data;
+
+  assign cell_write   = write_cycle & staged_valid & free_available;
+  assign cell_enable  = cell_write | request_valid;
+  assign cell_address = write_cycle ? free_lowest : selected_head;
+
+  cell_buffer_ram u_cell_buffer_0 (
+    .clk        (clk_core),
+    .enable     (cell_enable),
+    .write      (cell_write),
+    .address    (cell_address),
+    .write_data (staged_cell[0*RAM_BITS +: RAM_BITS]),
+    .read_data  (cell_read_data[0*RAM_BITS +: RAM_BITS])
+  );
+
+  cell_buffer_ram u_cell_buffer_1 (
+    .clk        (clk_core),
+    .enable     (cell_enable),
+    .write      (cell_write),
+    .address    (cell_address),
+    .write_data (staged_cell[1*RAM_BITS +: RAM_BITS]),
+    .read_data  (cell_read_data[1*RAM_BITS +: RAM_BITS])
+  );
+
+  cell_buffer_ram u_cell_buffer_2 (
+    .clk        (clk_core),
+    .enable     (cell_enable),
+    .write      (cell_write),
+    .address    (cell_address),
+    .write_data (staged_cell[2*RAM_BITS +: RAM_BITS]),
+    .read_data  (cell_read_data[2*RAM_BITS +: RAM_BITS])
+  );
+
+  cell_buffer_ram u_cell_buffer_3 (
+    .clk        (clk_core),
+    .enable     (cell_enable),
+    .write      (cell_write),
+    .address    (cell_address),
+    .write_data (staged_cell[3*RAM_BITS +: RAM_BITS]),
+    .read_data  (cell_read_data[3*RAM_BITS +: RAM_BITS])
+  );
+
+  // The tail's link word is written whenever the queue stays occupied. If the
+  // cell is then dropped, the word is rewritten before it is ever read,
+  // because a tail's link word is read only after a later cell is linked.
+  logic                 link_write;
+  logic [ADDR_BITS-1:0] link_address;
+  logic [LINK_BITS-1:0] link_write_data;
+
+  assign link_write      = cell_write & occupied;
+  assign link_address    = write_cycle ? selected_tail : selected_head;
+  assign link_write_data = {8'd0, free_lowest, staged_round, staged_source};
+
+  link_ram u_link_ram (
+    .clk        (clk_core),
+    .enable     (link_write | link_read),
+    .write      (link_write),
+    .address    (link_address),
+    .write_data (link_write_data),
+    .read_data  (link_read_data)
+  );
+
+  // ==========================================================================
+  // Read port
+  // ==========================================================================
+
+  read_port u_read_port (
+    .clk      (clk_core),
+    .reset_n  (reset_n),
+    .scan_en  (scan_en),
+    .answer   (answer_pending),
+    .hit      (answer_hit),
+    .cell_in  (cell_read_data),
+    .rd_valid (rd_valid),
+    .rd_gap   (rd_gap),
+    .rd_data  (rd_data)
+  );
+
+  // ==========================================================================
+  // Events and drops
+  // ==========================================================================
+
+  // A write cycle without an outcome to report names instead the lowest
+  // unsynchronized source with a queued cell, so that the merge can take the
+  // source back. Such a head cannot move until the source is synchronized, so
+  // the cycle that this search lags costs nothing.
+  logic [2**SOURCE_BITS-1:0] unsynchronized_queued;
+  logic                      unsynchronized_found;
+  logic [SOURCE_BITS-1:0]    unsynchronized_first;
+  logic                      resync_report;
+  logic [SOURCE_BITS-1:0]    resync_source;
+  logic [ROUND_BITS-1:0]     resync_round;
+
+  always_comb begin
+    unsynchronized_queued = '0;
+    for (int s = 0; s < SOURCES; s++)
+      unsynchronized_queued[s] = queue_valid[s] & !in_sync[s];
+  end
+
+  find_first #(.WIDTH(2 ** SOURCE_BITS)) u_unsynchronized_first (
+    .bits  (unsynchronized_queued),
+    .found (unsynchronized_found),
+    .index (unsynchronized_first)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      resync_report <= 1'b0;
+      resync_source <= '0;
+      resync_round  <= '0;
+    end else begin
+      resync_report <= unsynchronized_found;
+      resync_source <= unsynchronized_first;
+      resync_round  <= head_round[unsynchronized_first];
+    end
+  end
+
+  logic                   report_valid;
+  logic [1:0]             report_kind;
+  logic [SOURCE_BITS-1:0] report_source;
+  logic [ROUND_BITS-1:0]  report_round;
+
+  assign report_valid  = event_valid | resync_report;
+  assign report_kind   = event_valid ? event_kind : EVENT_SYNC_STORED;
+  assign report_source = event_valid ? staged_source : resync_source;
+  assign report_round  = event_valid ? staged_round : resync_round;
+
+  event_reporter u_event_reporter (
+    .clk          (clk_core),
+    .reset_n      (reset_n),
+    .write_cycle  (write_cycle),
+    .event_valid  (report_valid),
+    .event_kind   (report_kind),
+    .event_source (report_source),
+    .event_round  (report_round),
+    .receive_drop (cell_complete & !cell_good),
+    .enqueue_drop (enqueue_drop),
+    .purge_drop   (purge_remove),
+    .evt_valid    (evt_valid),
+    .evt_kind     (evt_kind),
+    .evt_source   (evt_source),
+    .evt_round    (evt_round),
+    .drop         (drop)
+  );
+
+  // ==========================================================================
+  // Descriptor records
+  // ==========================================================================
+
+  logic [RECORD_BITS-1:0] enqueue_record;
+  logic [RECORD_BITS-1:0] remove_record;
+  logic                   descriptor_write;
+  logic [SOURCE_BITS-1:0] descriptor_write_address;
+  logic [63:0]            descriptor_write_data;
+  logic [63:0]            descriptor_read_data;
+
+  assign enqueue_record = {enqueue_head, enqueue_address, enqueue_depth, enqueue_head_round,
+                           enqueue_round, 1'b1, enqueue_in_sync};
+  assign remove_record  = {next_address, snapshot_tail, remove_depth, next_round,
+                           snapshot_tail_round, !remove_last, snapshot_in_sync};
+
+  descriptor_access u_descriptor_access (
+    .clk            (clk_core),
+    .reset_n        (reset_n),
+    .enqueue        (enqueue),
+    .enqueue_source (enqueue_source),
+    .enqueue_record (enqueue_record),
+    .remove         (remove),
+    .remove_source  (remove_source),
+    .remove_record  (remove_record),
+    .write          (descriptor_write),
+    .write_address  (descriptor_write_address),
+    .write_data     (descriptor_write_data),
+    .desc_word      (desc_addr[0]),
+    .read_data      (descriptor_read_data),
+    .desc_data      (desc_data)
+  );
+
+  descriptor_ram u_descriptor_ram (
+    .clk           (clk_core),
+    .write         (descriptor_write),
+    .write_address (descriptor_write_address),
+    .write_data    (descriptor_write_data),
+    .read_address  (desc_addr[6:1]),
+    .read_data     (descriptor_read_data)
+  );
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  no_read_in_write_cycle: assert property (@(posedge clk_core) disable iff (!reset_n)
+    !(write_cycle && request_valid));
+
+  selector_follows_its_user: assert property (@(posedge clk_core) disable iff (!reset_n)
+    write_cycle ? select_source == staged_source
+                : (!request_valid || select_source == request_source));
+
+  one_request_per_source_in_flight: assert property (@(posedge clk_core) disable iff (!reset_n)
+    !(request_valid && answer_pending && request_source == remove_source));
+
+  one_removal_an_edge: assert property (@(posedge clk_core) disable iff (!reset_n)
+    !(dequeue && purge_remove));
+
+  no_removal_at_enqueue_update: assert property (@(posedge clk_core) disable iff (!reset_n)
+    !(enqueue && remove));
+
+  link_word_names_source: assert property (@(posedge clk_core) disable iff (!reset_n)
+    !remove || remove_last
+    || (link_read_data[SOURCE_BITS-1:0] == remove_source && link_read_data[LINK_BITS-1:24] == '0));
+
+endmodule

@@ -1,0 +1,146 @@
+// ============================================================================
+// source_state.sv  Queue and round state of one source
+// ============================================================================
+
+module source_state
+  import resequencer_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+
+  // Enqueue
+  input  logic                  enqueue,
+  input  logic                  enqueue_as_head,
+  input  logic [ADDR_BITS-1:0]  cell_address,
+  input  logic [ROUND_BITS-1:0] cell_round,
+  input  logic [DEPTH_BITS-1:0] enqueue_depth,
+
+  // Dequeue or purge of the head
+  input  logic                  remove,
+  input  logic                  remove_last,
+  input  logic [ADDR_BITS-1:0]  next_address,
+  input  logic [ROUND_BITS-1:0] next_round,
+  input  logic [DEPTH_BITS-1:0] remove_depth,
+
+  // Broadcasts
+  input  logic                  advance,
+  input  logic [ROUND_BITS-1:0] advance_expected,
+  input  logic                  synchronize,
+  input  logic                  synchronize_set,
+  input  logic [ROUND_BITS-1:0] synchronize_expected,
+
+  // State
+  output logic [ADDR_BITS-1:0]  head_address,
+  output logic [ADDR_BITS-1:0]  tail_address,
+  output logic [ROUND_BITS-1:0] head_round,
+  output logic [ROUND_BITS-1:0] tail_round,
+  output logic [DEPTH_BITS-1:0] depth,
+  output logic                  queue_valid,
+  output logic                  in_sync,
+  output logic [ROUND_BITS-1:0] expected_round,
+
+  // Registered every cycle
+  output logic                  head_ready,
+  output logic                  purge_candidate
+);
+
+  // --------------------------------------------------------------------------
+  // Queue
+  // --------------------------------------------------------------------------
+
+  // The gate opens only for an enqueue or a removal of this source, so the
+  // depth and valid flag take the enqueue value, else the removal value.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (!reset_n | enqueue | remove),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (!reset_n) begin
+      head_address <= '0;
+      tail_address <= '0;
+      head_round   <= '0;
+      tail_round   <= '0;
+      depth        <= '0;
+      queue_valid  <= 1'b0;
+    end else begin
+      if (enqueue & enqueue_as_head) begin
+        head_address <= cell_address;
+        head_round   <= cell_round;
+      end else if (remove) begin
+        head_address <= next_address;
+        head_round   <= next_round;
+      end
+
+      if (enqueue) begin
+        tail_address <= cell_address;
+        tail_round   <= cell_round;
+      end
+
+      depth       <= enqueue ? enqueue_depth : remove_depth;
+      queue_valid <= enqueue | !remove_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Expected round and synchronization
+  // --------------------------------------------------------------------------
+
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (!reset_n | advance | synchronize),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!reset_n) begin
+      in_sync   <= 1'b0;
+      expected_round <= '0;
+    end else if (synchronize) begin
+      in_sync <= synchronize_set;
+      if (synchronize_set)
+        expected_round <= synchronize_expected;
+    end else begin
+      expected_round <= advance_expected;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Head ready and purge
+  // --------------------------------------------------------------------------
+
+  logic [ROUND_BITS-1:0] head_distance;
+  logic                  head_accepted;
+
+  assign head_distance = head_round - expected_round;
+  assign head_accepted = head_distance < ROUND_BITS'(ACCEPT_SPAN);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_ready      <= 1'b0;
+      purge_candidate <= 1'b0;
+    end else begin
+      head_ready      <= queue_valid & in_sync & head_accepted;
+      purge_candidate <= queue_valid & in_sync & !head_accepted;
+    end
+  end
+
+  // Queue invariants
+  valid_matches_depth: assert property (@(posedge clk) disable iff (!reset_n)
+    queue_valid == (depth != '0));
+
+  depth_within_buffer: assert property (@(posedge clk) disable iff (!reset_n)
+    depth <= DEPTH_BITS'(2 ** ADDR_BITS));
+
+  single_cell_at_head: assert property (@(posedge clk) disable iff (!reset_n)
+    depth != DEPTH_BITS'(1) || (head_address == tail_address && head_round == tail_round));
+
+endmodule
