@@ -1,0 +1,73 @@
+// ============================================================================
+// core_registers.sv  Read select of the core-domain registers
+// ============================================================================
+
+module core_registers
+  import resequencer_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+
+  // Read request from the crossing
+  input  logic                    start,
+  input  logic [12:0]             address,
+  output logic                    valid,
+  output logic [31:0]             data,
+
+  // Status
+  input  logic [PLANES-1:0]       plane_failed,
+  input  logic [PLANES-1:0]       applied_enable,
+  input  logic                    settings_applied,
+  input  logic [9:0]              credit_count,
+
+  // Counters
+  input  logic [PLANES-1:0][31:0] drop_count,
+  output logic [SOURCE_BITS-1:0]  loss_source,
+  input  logic [31:0]             loss_count,
+
+  // Descriptors
+  output logic [6:0]              desc_addr,
+  input  logic [PLANES-1:0][31:0] desc_data
+);
+
+  logic [2:0]  stage;
+  logic [31:0] descriptor;
+
+  // A descriptor word returns two cycles after its address and is registered
+  // in the third, so every read takes four cycles
+  assign desc_addr   = address[6:0];
+  assign loss_source = address[SOURCE_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[1:0], start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    descriptor <= desc_data[address[9:7]];
+  end
+
+  // Select by region
+  assign valid = stage[2];
+
+  always_comb begin
+    data = '0;
+    if (address[12]) begin
+      data = descriptor;
+    end else if (address[8]) begin
+      data = loss_count;
+    end else if (address[4]) begin
+      data = drop_count[address[2:0]];
+    end else if (address[0]) begin
+      data[9:0] = credit_count;
+    end else begin
+      data[PLANES-1:0]        = plane_failed;
+      data[2*PLANES-1:PLANES] = applied_enable;
+      data[16]                = settings_applied;
+    end
+  end
+
+endmodule

@@ -1,0 +1,561 @@
+// ============================================================================
+// merge.sv  Per-source position, events and the pick pipeline
+// ============================================================================
+
+module merge
+  import resequencer_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset_n,
+
+  // Applied settings and credits
+  input  logic [PLANES-1:0]                  plane_enable,
+  input  logic [15:0]                        plane_timeout,
+  input  logic [7:0]                         reseq_timeout,
+  input  logic                               apply,
+  input  logic                               settings_applied,
+  input  logic                               credit_ok,
+
+  // From the slices
+  input  logic [PLANES-1:0][SOURCES-1:0]     head_ready,
+  input  logic [PLANES-1:0]                  link_failed,
+  input  logic [PLANES-1:0]                  evt_valid,
+  input  logic [PLANES-1:0][1:0]             evt_kind,
+  input  logic [PLANES-1:0][SOURCE_BITS-1:0] evt_source,
+  input  logic [PLANES-1:0][ROUND_BITS-1:0]  evt_round,
+
+  // To the slices
+  output logic [PLANE_BITS-1:0]              phase,
+  output logic [PLANES-1:0]                  req_valid,
+  output logic [SOURCE_BITS-1:0]             req_source,
+  output logic [ROUND_BITS-1:0]              req_round,
+  output logic                               adv_valid,
+  output logic [SOURCE_BITS-1:0]             adv_source,
+  output logic [PLANE_BITS-1:0]              adv_plane,
+  output logic [ROUND_BITS-1:0]              adv_round,
+  output logic                               sync_valid,
+  output logic                               sync_set,
+  output logic [SOURCE_BITS-1:0]             sync_source,
+  output logic [PLANE_BITS-1:0]              sync_plane,
+  output logic [ROUND_BITS-1:0]              sync_round,
+
+  // Slot pipeline
+  output logic                               pick,
+  output logic [4:0]                         slots_in_flight,
+  output logic [PLANES-1:0]                  crossbar_grant,
+  output logic                               slot_valid,
+  output logic                               slot_forced,
+  output logic                               slot_loss,
+  output logic                               slot_rejoin,
+  output logic                               slot_marked,
+  output logic [SOURCE_BITS-1:0]             slot_source,
+  input  logic                               slot_delivered,
+
+  // Status
+  output logic [PLANES-1:0]                  plane_failed
+);
+
+  // Inclusive prefix OR over the planes, from plane 0 upwards
+  function automatic logic [PLANES-1:0] prefix_or(input logic [PLANES-1:0] value);
+    logic [PLANES-1:0] result;
+    result = value;
+    for (int span = 1; span < PLANES; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [PLANE_BITS-1:0] plane_index(input logic [PLANES-1:0] onehot);
+    logic [PLANE_BITS-1:0] index;
+    index = '0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      index = index | (PLANE_BITS'(plane) & {PLANE_BITS{onehot[plane]}});
+    end
+    return index;
+  endfunction
+
+  // ==========================================================================
+  // Slice outputs registered at the band edge
+  // ==========================================================================
+
+  logic [PLANES-1:0][SOURCES-1:0]     ready_matrix;
+  logic [PLANES-1:0]                  failed_before;
+  logic [PLANES-1:0]                  fail_rise;
+  logic [PLANES-1:0]                  fail_fall;
+  logic [PLANES-1:0]                  event_valid;
+  logic [PLANES-1:0][1:0]             event_kind;
+  logic [PLANES-1:0][SOURCE_BITS-1:0] event_source;
+  logic [PLANES-1:0][ROUND_BITS-1:0]  event_round;
+
+  // Copies of slice flip-flops, which the slices clear in reset
+  always_ff @(posedge clk) begin
+    ready_matrix <= head_ready;
+    event_kind   <= evt_kind;
+    event_source <= evt_source;
+    event_round  <= evt_round;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      plane_failed  <= '0;
+      failed_before <= '0;
+      event_valid   <= '0;
+    end else begin
+      plane_failed  <= link_failed;
+      failed_before <= plane_failed;
+      event_valid   <= evt_valid;
+    end
+  end
+
+  assign fail_rise = plane_failed & ~failed_before;
+  assign fail_fall = ~plane_failed & failed_before;
+
+  // ==========================================================================
+  // Phase, write-phase block and ticks
+  // ==========================================================================
+
+  logic [PLANES-1:0] blocked;
+  logic [5:0]        tick_count;
+  logic              wait_tick;
+  logic              hold_tick;
+
+  // Plane phase + 1 would read the SRAMs in its own write cycle. The blocked
+  // plane is kept one-hot beside the count to keep the decode off the pick.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      phase      <= '0;
+      blocked    <= PLANES'(2);
+      tick_count <= '0;
+    end else begin
+      phase      <= phase + 1'b1;
+      blocked    <= {blocked[PLANES-2:0], blocked[PLANES-1]};
+      tick_count <= tick_count + 1'b1;
+    end
+  end
+
+  assign wait_tick = &tick_count[3:0];
+  assign hold_tick = &tick_count;
+
+  // ==========================================================================
+  // Failover timers
+  // ==========================================================================
+
+  // Each runs for PLANE_TIMEOUT + 64 cycles from its plane's failure, the
+  // time after which no cell sent to the plane can still arrive
+  logic [PLANES-1:0] failover_done;
+
+  for (genvar plane = 0; plane < PLANES; plane++) begin : gen_failover
+    logic [16:0] remaining;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        remaining <= '0;
+      end else if (fail_rise[plane]) begin
+        remaining <= {1'b0, plane_timeout} + 17'd64;
+      end else if (remaining != '0) begin
+        remaining <= remaining - 1'b1;
+      end
+    end
+
+    assign failover_done[plane] = (remaining == '0);
+  end
+
+  // ==========================================================================
+  // Event service
+  // ==========================================================================
+
+  // Slice p loads its event at the edge that ends merge phase p + 1, and the
+  // copy above has it from phase p + 3 on. Each slice is taken once in eight
+  // cycles, at phase p + 3, and served in the cycle after.
+  logic [PLANE_BITS-1:0]  serve_plane;
+  logic                   serve_dropped;
+  logic                   served_valid;
+  logic [1:0]             served_kind;
+  logic [SOURCE_BITS-1:0] served_source;
+  logic [PLANES-1:0]      served_plane;
+  logic [PLANE_BITS-1:0]  position_plane;
+  logic [PLANES-1:0]      position_onward;
+  logic [ROUND_BITS-1:0]  position_round;
+  logic [SOURCES-1:0]     event_hit;
+  logic                   event_resync;
+  logic                   event_late;
+
+  assign serve_plane   = phase - PLANE_BITS'(3);
+  assign serve_dropped = (event_kind[serve_plane] == EVENT_SYNC_DROPPED);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      served_valid <= 1'b0;
+      event_hit    <= '0;
+    end else begin
+      served_valid <= event_valid[serve_plane];
+      event_hit    <= SOURCES'(event_valid[serve_plane]) << event_source[serve_plane];
+    end
+  end
+
+  // New position: the cell itself if stored, the slot after it if dropped
+  always_ff @(posedge clk) begin
+    served_kind     <= event_kind[serve_plane];
+    served_source   <= event_source[serve_plane];
+    served_plane    <= PLANES'(1) << serve_plane;
+    position_plane  <= serve_plane + PLANE_BITS'(serve_dropped);
+    position_onward <= {PLANES{1'b1}} << (serve_plane + PLANE_BITS'(serve_dropped));
+    position_round  <= event_round[serve_plane]
+                       + ROUND_BITS'(serve_dropped && (serve_plane == PLANE_BITS'(PLANES - 1)));
+  end
+
+  assign event_resync = served_valid && ((served_kind == EVENT_SYNC_STORED) || (served_kind == EVENT_SYNC_DROPPED));
+  assign event_late   = served_valid && (served_kind == EVENT_LATE);
+
+  // ==========================================================================
+  // Per-source state
+  // ==========================================================================
+
+  // The current plane is held as the set of planes from it onwards, which is
+  // what the effective-plane search needs first
+  logic [SOURCES-1:0][PLANES-1:0] current_onward;
+  logic [ROUND_BITS-1:0]          current_round [SOURCES];
+  logic [SOURCES-1:0]             synchronized;
+  logic [SOURCES-1:0]             lost_next;
+  logic [SOURCES-1:0][PLANES-1:0] rejoin;
+  logic [SOURCES-1:0][PLANES-1:0] failure_loss;
+  logic [1:0]                     late_count [SOURCES];
+  logic [1:0]                     resync_hold [SOURCES];
+  logic [7:0]                     wait_timer [SOURCES];
+  logic [SOURCES-1:0]             timer_expired;
+  logic                           reload_timers;
+
+  // Pick results
+  logic [SOURCES-1:0]             grant;
+  logic [SOURCES-1:0][PLANES-1:0] effective;
+  logic [SOURCES-1:0][PLANES-1:0] passed;
+  logic [SOURCES-1:0]             wrapped;
+  logic [SOURCES-1:0]             ready;
+  logic [SOURCES-1:0]             waiting;
+  logic [SOURCES-1:0][PLANES-1:0] inflight;
+  logic [SOURCES-1:0]             last_grant;
+  logic [SOURCES-1:0]             just_picked;
+  logic                           go;
+
+  // Derived per source
+  logic [SOURCES-1:0][PLANES-1:0] read_plane;
+  logic [SOURCES-1:0][PLANES-1:0] next_plane;
+  logic [SOURCES-1:0][PLANES-1:0] next_onward;
+  logic [PLANE_BITS-1:0]          next_index [SOURCES];
+  logic [ROUND_BITS-1:0]          effective_round [SOURCES];
+  logic [ROUND_BITS-1:0]          advanced_round [SOURCES];
+  logic [SOURCES-1:0]             loss_flag;
+  logic [SOURCES-1:0]             rejoin_flag;
+  logic [SOURCES-1:0]             marked_flag;
+  logic [SOURCES-1:0]             take;
+  logic [SOURCES-1:0]             late_unsync;
+
+  // Slot pipeline
+  logic [4:0]                     slot_valid_pipe;
+  logic [4:0]                     slot_loss_pipe;
+  logic [4:0]                     slot_rejoin_pipe;
+  logic [4:0]                     slot_marked_pipe;
+  logic [4:0][SOURCE_BITS-1:0]    slot_source_pipe;
+  logic [4:0][PLANES-1:0]         slot_plane_pipe;
+  logic [PLANES-1:0]              rejoin_delivered;
+  logic [PLANES-1:0]              mark_delivered;
+
+  // Timers restart whenever a new bundle has been applied
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reload_timers <= 1'b0;
+    end else begin
+      reload_timers <= apply;
+    end
+  end
+
+  for (genvar source = 0; source < SOURCES; source++) begin : gen_source
+    logic [ROUND_BITS-1:0] round_plus_one;
+    logic                  drained;
+    logic                  held;
+    logic                  late;
+    logic                  late_counted;
+    logic                  late_on_rejoin;
+    logic [PLANES-1:0]     drain_clear;
+    logic                  restart_timer;
+    logic                  at_output;
+    logic [PLANES-1:0]     late_plane;
+    logic [PLANES-1:0]     rejoin_clear;
+    logic [PLANES-1:0]     mark_clear;
+
+    // Position after a pick
+    assign round_plus_one          = current_round[source] + 1'b1;
+    assign read_plane[source]      = effective[source] & {PLANES{ready[source]}};
+    assign next_plane[source]      = {effective[source][PLANES-2:0], effective[source][PLANES-1]};
+    assign next_onward[source]     = prefix_or(next_plane[source]);
+    assign next_index[source]      = plane_index(next_plane[source]);
+    assign effective_round[source] = wrapped[source] ? round_plus_one : current_round[source];
+    assign advanced_round[source]  = (wrapped[source] || effective[source][PLANES-1]) ? round_plus_one
+                                                                                       : current_round[source];
+
+    // Slot flags
+    // An enabled plane is only skipped when it is failed or rejoining, so the
+    // enable alone keeps disabled planes out of the loss.
+    assign loss_flag[source]   = lost_next[source] || |(passed[source] & failure_loss[source] & plane_enable);
+    assign rejoin_flag[source] = |(effective[source] & rejoin[source]);
+    assign marked_flag[source] = |(effective[source] & failure_loss[source]);
+
+    // Events
+    always_comb begin
+      drained = !(|inflight[source]);
+      for (int plane = 0; plane < PLANES; plane++) begin
+        drained = drained && !ready_matrix[plane][source];
+      end
+    end
+
+    assign held                = (resync_hold[source] != '0);
+    assign take[source]        = event_hit[source] && event_resync && !held && (!synchronized[source] || drained);
+    assign late                = event_hit[source] && event_late && synchronized[source];
+    assign late_counted        = late && !held;
+    assign late_unsync[source] = late_counted && (late_count[source] == 2'd3);
+    assign late_plane          = served_plane & {PLANES{late}};
+    assign late_on_rejoin      = |(rejoin[source] & late_plane);
+
+    // Position, flags and late count
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        current_onward[source] <= '1;
+        current_round[source]  <= '0;
+        synchronized[source]   <= 1'b0;
+        late_count[source]     <= '0;
+      end else if (grant[source]) begin
+        current_onward[source] <= next_onward[source];
+        current_round[source]  <= advanced_round[source];
+        late_count[source]     <= '0;
+      end else if (take[source]) begin
+        current_onward[source] <= position_onward;
+        current_round[source]  <= position_round;
+        synchronized[source]   <= 1'b1;
+        late_count[source]     <= '0;
+      end else if (late_counted) begin
+        late_count[source] <= late_count[source] + 1'b1;
+        if (late_unsync[source]) begin
+          synchronized[source] <= 1'b0;
+        end
+      end
+    end
+
+    // A drained source can be neither ready nor due, so the drain clear of a
+    // failure mark never meets a pick of the same source
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lost_next[source] <= 1'b0;
+      end else if (grant[source]) begin
+        lost_next[source] <= 1'b0;
+      end else if (take[source] || late_on_rejoin || |drain_clear) begin
+        lost_next[source] <= 1'b1;
+      end
+    end
+
+    // Resync hold, in ticks of 64 cycles
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        resync_hold[source] <= '0;
+      end else if (take[source] || late_unsync[source]) begin
+        resync_hold[source] <= 2'd2;
+      end else if (hold_tick && held) begin
+        resync_hold[source] <= resync_hold[source] - 1'b1;
+      end
+    end
+
+    // Rejoin and failure-loss masks
+    assign at_output    = (slot_source == SOURCE_BITS'(source));
+    assign drain_clear  = failure_loss[source] & failover_done & {PLANES{drained}};
+    assign rejoin_clear = (rejoin_delivered & {PLANES{at_output}}) | (rejoin[source] & late_plane);
+    assign mark_clear   = (mark_delivered & {PLANES{at_output}}) | late_plane | drain_clear;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        rejoin[source]       <= '0;
+        failure_loss[source] <= '0;
+      end else begin
+        rejoin[source]       <= (rejoin[source] & ~rejoin_clear) | fail_fall;
+        failure_loss[source] <= (failure_loss[source] & ~mark_clear) | fail_rise;
+      end
+    end
+
+    // Wait timer, counting down in ticks of 16 cycles
+    // It restarts in the cycle after a pick, when the grant is registered,
+    // and the source cannot be due in that cycle.
+    assign restart_timer         = just_picked[source] || take[source] || !waiting[source] || reload_timers;
+    assign timer_expired[source] = (wait_timer[source] == '0) && (reseq_timeout != '0) && !just_picked[source];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        wait_timer[source] <= '0;
+      end else if (restart_timer) begin
+        wait_timer[source] <= reseq_timeout;
+      end else if (wait_tick && (wait_timer[source] != '0)) begin
+        wait_timer[source] <= wait_timer[source] - 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pick and advance
+  // ==========================================================================
+
+  assign go = reset_n && settings_applied && credit_ok;
+
+  merge_pick u_pick (
+    .head_ready     (ready_matrix),
+    .inflight       (inflight),
+    .current_onward (current_onward),
+    .rejoin         (rejoin),
+    .plane_enable   (plane_enable),
+    .plane_failed   (plane_failed),
+    .blocked        (blocked),
+    .synchronized   (synchronized),
+    .event_hit      (event_hit),
+    .timer_expired  (timer_expired),
+    .go             (go),
+    .last_grant     (last_grant),
+    .grant          (grant),
+    .pick           (pick),
+    .effective      (effective),
+    .passed         (passed),
+    .wrapped        (wrapped),
+    .ready          (ready),
+    .waiting        (waiting)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_grant <= '0;
+    end else if (pick) begin
+      last_grant <= grant;
+    end
+  end
+
+  assign just_picked = last_grant & {SOURCES{slot_valid_pipe[0]}};
+
+  // Picked source's values, selected by the one-hot grant
+  logic [SOURCE_BITS-1:0] pick_source;
+  logic [PLANES-1:0]      pick_plane;
+  logic [PLANES-1:0]      pick_read_plane;
+  logic [PLANE_BITS-1:0]  pick_next_index;
+  logic [ROUND_BITS-1:0]  pick_effective_round;
+  logic [ROUND_BITS-1:0]  pick_advanced_round;
+  logic                   pick_ready;
+  logic                   pick_loss;
+  logic                   pick_rejoin;
+  logic                   pick_marked;
+
+  always_comb begin
+    pick_source          = '0;
+    pick_plane           = '0;
+    pick_next_index      = '0;
+    pick_effective_round = '0;
+    pick_advanced_round  = '0;
+    pick_ready           = 1'b0;
+    pick_loss            = 1'b0;
+    pick_rejoin          = 1'b0;
+    pick_marked          = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      pick_source          = pick_source          | (SOURCE_BITS'(source) & {SOURCE_BITS{grant[source]}});
+      pick_plane           = pick_plane           | (effective[source] & {PLANES{grant[source]}});
+      pick_next_index      = pick_next_index      | (next_index[source] & {PLANE_BITS{grant[source]}});
+      pick_effective_round = pick_effective_round | (effective_round[source] & {ROUND_BITS{grant[source]}});
+      pick_advanced_round  = pick_advanced_round  | (advanced_round[source] & {ROUND_BITS{grant[source]}});
+      pick_ready           = pick_ready           | (ready[source] && grant[source]);
+      pick_loss            = pick_loss            | (loss_flag[source] && grant[source]);
+      pick_rejoin          = pick_rejoin          | (rejoin_flag[source] && grant[source]);
+      pick_marked          = pick_marked          | (marked_flag[source] && grant[source]);
+    end
+  end
+
+  // A forced slot sends no read
+  assign pick_read_plane = pick_plane & {PLANES{pick_ready}};
+
+  inflight_mask u_inflight (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .grant         (grant),
+    .read_plane    (read_plane),
+    .expire_source (slot_source_pipe[4]),
+    .expire_plane  (slot_plane_pipe[4]),
+    .inflight      (inflight)
+  );
+
+  // ==========================================================================
+  // Slot pipeline, edges 0 to 4
+  // ==========================================================================
+
+  // Stage 0 holds the read request and the advance broadcast, stage 3 is at
+  // the slices' read ports and stage 4 at the crossbar register. The plane of
+  // a slot is its read plane, zero for a forced slot.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_valid_pipe  <= '0;
+      slot_loss_pipe   <= '0;
+      slot_rejoin_pipe <= '0;
+      slot_marked_pipe <= '0;
+      slot_source_pipe <= '0;
+      slot_plane_pipe  <= '0;
+    end else begin
+      slot_valid_pipe  <= {slot_valid_pipe[3:0], pick};
+      slot_loss_pipe   <= {slot_loss_pipe[3:0], pick_loss};
+      slot_rejoin_pipe <= {slot_rejoin_pipe[3:0], pick_rejoin};
+      slot_marked_pipe <= {slot_marked_pipe[3:0], pick_marked};
+      slot_source_pipe <= {slot_source_pipe[3:0], pick_source};
+      slot_plane_pipe  <= {slot_plane_pipe[3:0], pick_read_plane};
+    end
+  end
+
+  assign req_valid       = slot_plane_pipe[0];
+  assign req_source      = slot_source_pipe[0];
+  assign adv_valid       = slot_valid_pipe[0];
+  assign adv_source      = slot_source_pipe[0];
+  assign crossbar_grant  = slot_plane_pipe[3];
+  assign slots_in_flight = slot_valid_pipe;
+
+  assign slot_valid  = slot_valid_pipe[4];
+  assign slot_forced = slot_valid_pipe[4] && !(|slot_plane_pipe[4]);
+  assign slot_loss   = slot_loss_pipe[4];
+  assign slot_rejoin = slot_rejoin_pipe[4];
+  assign slot_marked = slot_marked_pipe[4];
+  assign slot_source = slot_source_pipe[4];
+
+  // A cell leaving the output clears its plane's rejoin mark, and its failure
+  // mark if the plane was marked when the slot was picked
+  assign rejoin_delivered = slot_plane_pipe[4] & {PLANES{slot_delivered && slot_rejoin_pipe[4]}};
+  assign mark_delivered   = slot_plane_pipe[4] & {PLANES{slot_delivered && slot_marked_pipe[4]}};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      req_round <= '0;
+      adv_plane <= '0;
+      adv_round <= '0;
+    end else begin
+      req_round <= pick_effective_round;
+      adv_plane <= pick_next_index;
+      adv_round <= pick_advanced_round;
+    end
+  end
+
+  // ==========================================================================
+  // Synchronization broadcast
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sync_valid  <= 1'b0;
+      sync_set    <= 1'b0;
+      sync_source <= '0;
+      sync_plane  <= '0;
+      sync_round  <= '0;
+    end else begin
+      sync_valid  <= (|take) || (|late_unsync);
+      sync_set    <= |take;
+      sync_source <= served_source;
+      sync_plane  <= position_plane;
+      sync_round  <= position_round;
+    end
+  end
+
+endmodule

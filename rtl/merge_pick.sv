@@ -1,0 +1,114 @@
+// ============================================================================
+// merge_pick.sv  Skip rule, effective plane and pick of one source
+// ============================================================================
+
+module merge_pick
+  import resequencer_pkg::*;
+(
+  input  logic [PLANES-1:0][SOURCES-1:0] head_ready,
+  input  logic [SOURCES-1:0][PLANES-1:0] inflight,
+  input  logic [SOURCES-1:0][PLANES-1:0] current_onward,
+  input  logic [SOURCES-1:0][PLANES-1:0] rejoin,
+  input  logic [PLANES-1:0]              plane_enable,
+  input  logic [PLANES-1:0]              plane_failed,
+  input  logic [PLANES-1:0]              blocked,
+  input  logic [SOURCES-1:0]             synchronized,
+  input  logic [SOURCES-1:0]             event_hit,
+  input  logic [SOURCES-1:0]             timer_expired,
+  input  logic                           go,
+  input  logic [SOURCES-1:0]             last_grant,
+
+  output logic [SOURCES-1:0]             grant,
+  output logic                           pick,
+  output logic [SOURCES-1:0][PLANES-1:0] effective,
+  output logic [SOURCES-1:0][PLANES-1:0] passed,
+  output logic [SOURCES-1:0]             wrapped,
+  output logic [SOURCES-1:0]             ready,
+  output logic [SOURCES-1:0]             waiting
+);
+
+  // Inclusive prefix OR over the planes, from plane 0 upwards
+  function automatic logic [PLANES-1:0] prefix_or(input logic [PLANES-1:0] value);
+    logic [PLANES-1:0] result;
+    result = value;
+    for (int span = 1; span < PLANES; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  logic [SOURCES-1:0] candidate;
+  logic [SOURCES-1:0] due;
+
+  // ==========================================================================
+  // Per source
+  // ==========================================================================
+
+  for (genvar source = 0; source < SOURCES; source++) begin : gen_source
+    logic [PLANES-1:0] ready_head;
+    logic [PLANES-1:0] skip;
+    logic [PLANES-1:0] open_plane;
+    logic [PLANES-1:0] at_or_after;
+    logic [PLANES-1:0] open_high;
+    logic [PLANES-1:0] first_high;
+    logic [PLANES-1:0] first_any;
+    logic [PLANES-1:0] before_effective;
+    logic              high_found;
+    logic [PLANES-1:0] available;
+    logic [PLANES-1:0] empty_head;
+    logic              other_ready;
+
+    for (genvar plane = 0; plane < PLANES; plane++) begin : gen_plane
+      assign ready_head[plane] = head_ready[plane][source];
+    end
+
+    // Skip rule
+    // A plane with a read of this source in flight is never skipped, so the
+    // search stops there and the source waits for the head-ready update.
+    assign skip = ~inflight[source]
+                  & (~plane_enable | (~ready_head & (plane_failed | rejoin[source])));
+
+    // Effective plane: first plane not skipped, cyclic from the current one
+    assign open_plane  = ~skip;
+    assign at_or_after = current_onward[source];
+    assign open_high   = open_plane & at_or_after;
+    assign first_high  = open_high & ~(prefix_or(open_high) << 1);
+    assign first_any   = open_plane & ~(prefix_or(open_plane) << 1);
+    assign high_found  = |open_high;
+
+    assign effective[source] = high_found ? first_high : first_any;
+    assign wrapped[source]   = !high_found;
+
+    // Planes passed over on the way, for the loss flag
+    assign before_effective = ~prefix_or(effective[source]);
+    assign passed[source]   = skip & (high_found ? (at_or_after & before_effective)
+                                                 : (at_or_after | before_effective));
+
+    // Ready and due
+    assign available  = ready_head & ~inflight[source] & ~blocked;
+    assign empty_head = ~ready_head & ~inflight[source];
+
+    assign other_ready     = |(ready_head & ~inflight[source] & ~effective[source]);
+    assign waiting[source] = |(effective[source] & empty_head) && other_ready;
+
+    assign ready[source] = synchronized[source] && |(effective[source] & available);
+    assign due[source]   = synchronized[source] && timer_expired[source] && waiting[source];
+
+    assign candidate[source] = go && !event_hit[source] && (ready[source] || due[source]);
+  end
+
+  // ==========================================================================
+  // Round robin over all sources
+  // ==========================================================================
+
+  round_robin_arbiter #(
+    .WIDTH (SOURCES)
+  ) u_arbiter (
+    .request    (candidate),
+    .last_grant (last_grant),
+    .grant      (grant)
+  );
+
+  assign pick = |candidate;
+
+endmodule
