@@ -101,8 +101,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/resequencer_func.sdc",
-      "constraints/resequencer_shift.sdc"
+      "constraints/resequencer_func.sdc"
     ]
   },
   "goal": {

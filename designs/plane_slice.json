@@ -89,8 +89,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/plane_slice_func.sdc",
-      "constraints/plane_slice_shift.sdc"
+      "constraints/plane_slice_func.sdc"
     ]
   },
   "goal": {

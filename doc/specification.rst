@@ -403,8 +403,8 @@ effective plane and is not picked.
 --------
 
 A source is ready when it is synchronized, its effective plane has the head-ready
-bit of ``s`` set, that plane has no read of ``s`` in flight, the plane is not
-blocked by the write phase, and no event of this cycle names the source. A source
+bit of ``s`` set, that plane has no read of ``s`` in flight, and the plane is not
+blocked by the write phase. A source
 is due when it is synchronized and its wait timer has reached RESEQ_TIMEOUT, and
 its effective plane has no read of ``s`` in flight. In each cycle the merge picks
 one source, round-robin, among those ready or due, provided that a credit is
@@ -442,8 +442,13 @@ In the cycle in which the merge's phase count is ``m``, no read is granted to pl
 ----------
 
 The merge serves one slice's event a cycle, each slice in turn. The rules are
-listed below. A source named by the event served in a cycle is not picked in that
-cycle.
+listed below. An event never holds back a pick of its source, because a slice
+that keeps receiving cells outside the window reports the source in every write
+cycle, and blocking the pick would stop the source from draining. A taken request
+cannot meet a pick of its source, because a taken request needs the source
+unsynchronized or drained, and such a source is neither ready nor due. A late drop
+served in the cycle of a pick of its source raises the late count and sets the
+lost-next flag after the pick has read and cleared them.
 
 ========================= ===============================================================================
 Event                     Action

@@ -1,0 +1,88 @@
+# ============================================================================
+# plane_slice.toml  Sign-off configuration of the plane slice
+# ============================================================================
+
+include = "signoff/plane_slice.limits.toml"
+design  = "designs/plane_slice.json"
+
+[files]
+synth = "build/plane_slice/synth/plane_slice.v"
+def   = "build/plane_slice/final/6_final.def"
+gds   = "build/plane_slice/final/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/plane_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/plane_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories, with the project's own models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the slice, from its worst placement at the top
+# ----------------------------------------------------------------------------
+
+# Plane link, from the die-edge pin through the channel
+[[timing.port]]
+name     = "link_*"
+input_ns = [0.02, 0.7]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+# Scan data in functional mode, where the chain still has a setup check
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.02, 0.65]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Merge interface: registered at the slice's pins on both sides
+[[timing.port]]
+name      = "*"
+input_ns  = [0.02, 0.65]
+output_ns = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch at the end of each chain, so that chains can run through the slices in plane order"

@@ -1,0 +1,55 @@
+# ============================================================================
+# resequencer.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/resequencer.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/resequencer/synth/resequencer.v"
+def   = "build/resequencer/final/6_final.def"
+gds   = "build/resequencer/final/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/resequencer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/resequencer_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened slice and memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "plane_slice"
+lef  = "build/plane_slice/abstract/plane_slice.lef"
+gds  = "build/plane_slice/final/6_final.gds"
+lib  = { slow = "build/plane_slice/abstract/plane_slice_ss.lib", typical = "build/plane_slice/abstract/plane_slice_tt.lib", fast = "build/plane_slice/abstract/plane_slice_ff.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement"
