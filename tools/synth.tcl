@@ -95,7 +95,11 @@ foreach cell [get_cells *] {
         continue
     }
     dict incr counts $flavor
-    dict set area $flavor [expr {[dict get $area $flavor] + [get_property $cell area]}]
+    set cell_area [get_property $cell area]
+    if {$cell_area eq ""} {
+        error "no area for [get_property $cell ref_name]"
+    }
+    dict set area $flavor [expr {[dict get $area $flavor] + $cell_area}]
 }
 set total 0
 dict for {flavor count} $counts {
