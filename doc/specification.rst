@@ -404,7 +404,8 @@ effective plane and is not picked.
 
 A source is ready when it is synchronized, its effective plane has the head-ready
 bit of ``s`` set, that plane has no read of ``s`` in flight, and the plane is not
-blocked by the write phase. A source
+blocked by the write phase, and no late drop of the source is served in this
+cycle. A source
 is due when it is synchronized and its wait timer has reached RESEQ_TIMEOUT, and
 its effective plane has no read of ``s`` in flight. In each cycle the merge picks
 one source, round-robin, among those ready or due, provided that a credit is
@@ -442,13 +443,13 @@ In the cycle in which the merge's phase count is ``m``, no read is granted to pl
 ----------
 
 The merge serves one slice's event a cycle, each slice in turn. The rules are
-listed below. An event never holds back a pick of its source, because a slice
-that keeps receiving cells outside the window reports the source in every write
-cycle, and blocking the pick would stop the source from draining. A taken request
-cannot meet a pick of its source, because a taken request needs the source
-unsynchronized or drained, and such a source is neither ready nor due. A late drop
-served in the cycle of a pick of its source raises the late count and sets the
-lost-next flag after the pick has read and cleared them.
+listed below. A late drop served in a cycle holds back the pick of its source in
+that cycle, so that the late count and the lost-next flag have one writer. A
+resynchronization request never holds back a pick, because a slice that keeps
+receiving cells outside the window reports the source in every write cycle, and
+blocking the pick would stop the source from draining. A taken request cannot meet
+a pick of its source, because a taken request needs the source unsynchronized or
+drained, and such a source is neither ready nor due.
 
 ========================= ===============================================================================
 Event                     Action
@@ -479,6 +480,10 @@ is dropped or purged, rather than pulling the source back to an older position.
 
 6.7 Plane failure and rejoin
 ----------------------------
+
+The merge registers ``link_failed`` once more before the skip rule uses it, so a
+failure reaches the skip rule in the same cycle as the failure-loss mark that it
+sets, and the first skip of a newly failed plane is already counted.
 
 A plane's ``link_failed`` rising sets that plane in every source's failure-loss
 mask and starts the plane's failover timer, which runs for PLANE_TIMEOUT plus 64

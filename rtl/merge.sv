@@ -177,19 +177,26 @@ module merge
   logic [PLANES-1:0]      position_onward;
   logic [ROUND_BITS-1:0]  position_round;
   logic [SOURCES-1:0]     event_hit;
+  logic [SOURCES-1:0]     late_hit;
   logic                   event_resync;
   logic                   event_late;
 
   assign serve_plane   = phase - PLANE_BITS'(3);
   assign serve_dropped = (event_kind[serve_plane] == EVENT_SYNC_DROPPED);
 
+  // Only a late drop holds its source back from the pick. A request is taken
+  // only from a source that is unsynchronized or drained, so it never meets a
+  // pick, and after a long stall a full-rate source has one in every slice.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       served_valid <= 1'b0;
       event_hit    <= '0;
+      late_hit     <= '0;
     end else begin
       served_valid <= event_valid[serve_plane];
       event_hit    <= SOURCES'(event_valid[serve_plane]) << event_source[serve_plane];
+      late_hit     <= SOURCES'(event_valid[serve_plane] && (event_kind[serve_plane] == EVENT_LATE))
+                      << event_source[serve_plane];
     end
   end
 
@@ -402,16 +409,18 @@ module merge
 
   assign go = reset_n && settings_applied && credit_ok;
 
+  // The pick takes a failure or recovery one cycle after it is registered,
+  // together with the failure-loss or rejoin mark that it sets
   merge_pick u_pick (
     .head_ready     (ready_matrix),
     .inflight       (inflight),
     .current_onward (current_onward),
     .rejoin         (rejoin),
     .plane_enable   (plane_enable),
-    .plane_failed   (plane_failed),
+    .plane_failed   (failed_before),
     .blocked        (blocked),
     .synchronized   (synchronized),
-    .event_hit      (event_hit),
+    .late_hit       (late_hit),
     .timer_expired  (timer_expired),
     .go             (go),
     .last_grant     (last_grant),
@@ -557,5 +566,12 @@ module merge
       sync_round  <= position_round;
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  request_never_meets_pick: assert property (@(posedge clk) disable iff (!reset_n)
+    !(|(take & grant)));
 
 endmodule

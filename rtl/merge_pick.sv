@@ -13,7 +13,7 @@ module merge_pick
   input  logic [PLANES-1:0]              plane_failed,
   input  logic [PLANES-1:0]              blocked,
   input  logic [SOURCES-1:0]             synchronized,
-  input  logic [SOURCES-1:0]             event_hit,
+  input  logic [SOURCES-1:0]             late_hit,
   input  logic [SOURCES-1:0]             timer_expired,
   input  logic                           go,
   input  logic [SOURCES-1:0]             last_grant,
@@ -94,7 +94,7 @@ module merge_pick
     assign ready[source] = synchronized[source] && |(effective[source] & available);
     assign due[source]   = synchronized[source] && timer_expired[source] && waiting[source];
 
-    assign candidate[source] = go && !event_hit[source] && (ready[source] || due[source]);
+    assign candidate[source] = go && !late_hit[source] && (ready[source] || due[source]);
   end
 
   // ==========================================================================
