@@ -5,7 +5,7 @@
 package resequencer_pkg;
 
   // Sizes
-  localparam int SOURCES     = 64;
+  localparam int SOURCES     = 48;
   localparam int SOURCE_BITS = 6;
   localparam int PLANES      = 8;
   localparam int PLANE_BITS  = 3;
