@@ -36,7 +36,7 @@ module descriptor_access
   assign write_address = enqueue ? enqueue_source : remove_source;
   assign write_data    = {enqueue ? enqueue_record : remove_record, 17'd0};
 
-  one_write_an_edge: assert property (@(posedge clk) disable iff (!reset_n)
+  one_write_an_edge: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(enqueue && remove));
 
   // --------------------------------------------------------------------------

@@ -66,7 +66,7 @@ module event_reporter
     end
   end
 
-  pending_within_range: assert property (@(posedge clk) disable iff (!reset_n)
+  pending_within_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     pending <= 3'd2);
 
 endmodule

@@ -40,13 +40,13 @@ module free_map
   end
 
   // Map invariants
-  allocate_only_free: assert property (@(posedge clk) disable iff (!reset_n)
+  allocate_only_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !allocate || free[allocate_address]);
 
-  deallocate_only_used: assert property (@(posedge clk) disable iff (!reset_n)
+  deallocate_only_used: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !deallocate || !free[deallocate_address]);
 
-  never_both_on_one_cell: assert property (@(posedge clk) disable iff (!reset_n)
+  never_both_on_one_cell: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(allocate && deallocate && allocate_address == deallocate_address));
 
 endmodule

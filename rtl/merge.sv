@@ -571,7 +571,7 @@ module merge
   // Assertions
   // ==========================================================================
 
-  request_never_meets_pick: assert property (@(posedge clk) disable iff (!reset_n)
+  request_never_meets_pick: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(|(take & grant)));
 
 endmodule

@@ -677,23 +677,23 @@ module plane_slice
   // Assertions
   // ==========================================================================
 
-  no_read_in_write_cycle: assert property (@(posedge clk_core) disable iff (!reset_n)
+  no_read_in_write_cycle: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     !(write_cycle && request_valid));
 
-  selector_follows_its_user: assert property (@(posedge clk_core) disable iff (!reset_n)
+  selector_follows_its_user: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     write_cycle ? select_source == staged_source
                 : (!request_valid || select_source == request_source));
 
-  one_request_per_source_in_flight: assert property (@(posedge clk_core) disable iff (!reset_n)
+  one_request_per_source_in_flight: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     !(request_valid && answer_pending && request_source == remove_source));
 
-  one_removal_an_edge: assert property (@(posedge clk_core) disable iff (!reset_n)
+  one_removal_an_edge: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     !(dequeue && purge_remove));
 
-  no_removal_at_enqueue_update: assert property (@(posedge clk_core) disable iff (!reset_n)
+  no_removal_at_enqueue_update: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     !(enqueue && remove));
 
-  link_word_names_source: assert property (@(posedge clk_core) disable iff (!reset_n)
+  link_word_names_source: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     !remove || remove_last
     || (link_read_data[SOURCE_BITS-1:0] == remove_source && link_read_data[LINK_BITS-1:24] == '0));
 

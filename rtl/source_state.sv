@@ -134,13 +134,13 @@ module source_state
   end
 
   // Queue invariants
-  valid_matches_depth: assert property (@(posedge clk) disable iff (!reset_n)
+  valid_matches_depth: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     queue_valid == (depth != '0));
 
-  depth_within_buffer: assert property (@(posedge clk) disable iff (!reset_n)
+  depth_within_buffer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     depth <= DEPTH_BITS'(2 ** ADDR_BITS));
 
-  single_cell_at_head: assert property (@(posedge clk) disable iff (!reset_n)
+  single_cell_at_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     depth != DEPTH_BITS'(1) || (head_address == tail_address && head_round == tail_round));
 
 endmodule
