@@ -217,33 +217,8 @@ foreach name $target_middle {
 # ----------------------------------------------------------------------------
 
 # Each chain is traced back from its scan_out to a lockup latch, then from
-# scan input to scan output of each flip-flop to scan_in. Repair can put
-# buffers and pairs of inverters on any link, so every cell of one input
-# is passed.
-proc driver_through_buffers {net} {
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            set port [lindex [$net getBTerms] 0]
-            return [expr {$port eq "" ? {none} : [list port $port]}]
-        }
-        set inst [$driver getInst]
-        set inputs [lmap iterm [$inst getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : [continue]}
-        }]
-        if {[llength $inputs] == 1 && ![[$inst getMaster] isSequential]} {
-            set net [[lindex $inputs 0] getNet]
-            continue
-        }
-        return [list pin $driver]
-    }
-    return {none}
-}
+# scan input to scan output of each flip-flop to scan_in.
+source flow/common/scan_nets.tcl
 
 set scan_flops 0
 foreach inst $cells {

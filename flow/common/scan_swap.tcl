@@ -37,8 +37,10 @@ foreach inst [$block getInsts] {
 
     # A scan flop has two more pins, which the database will not swap in
     # place, so the twin is built beside the old cell and takes its name,
-    # by which equivalence and the register check pair it with the RTL.
+    # by which equivalence and the register check pair it with the RTL. It
+    # also takes the old cell's place in a region's group.
     set inst_name [$inst getName]
+    set group [$inst getGroup]
     set new [odb::dbInst_create $block $twin scan_swap_$swapped]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -47,6 +49,9 @@ foreach inst [$block getInsts] {
         }
     }
     odb::dbInst_destroy $inst
+    if {$group ne "NULL"} {
+        $group addInst $new
+    }
     $new rename $inst_name
     [$new findITerm SE] connect $scan_enable_net
     incr swapped

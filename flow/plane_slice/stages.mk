@@ -17,7 +17,8 @@ PLANE_SLICE_FLOORPLAN_SCRIPTS := flow/plane_slice/settings.tcl flow/plane_slice/
 	flow/common/check_supplies.tcl flow/common/scan_swap.tcl
 PLANE_SLICE_PLACE_SCRIPTS := flow/plane_slice/settings.tcl flow/plane_slice/place.tcl \
 	flow/common/libraries.tcl flow/common/read_constraints.tcl flow/common/check_supplies.tcl \
-	flow/common/scan_stitch.tcl flow/common/timing_report.tcl flow/common/cell_report.tcl
+	flow/common/scan_stitch.tcl flow/common/scan_nets.tcl flow/common/timing_report.tcl \
+	flow/common/cell_report.tcl
 
 PLANE_SLICE         := build/plane_slice
 PLANE_SLICE_STAMPS  := $(PLANE_SLICE)/stamps

@@ -44,7 +44,11 @@ if {[llength $gaps]} {
 
 # Die and core are the same L-shaped polygon.
 initialize_floorplan -site $site_name -die_area $outline -core_area $outline
+
+# The kit's tracks, with M5 moved onto the slices' pins
 source $platform/openRoad/make_tracks.tcl
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+make_tracks M5 {*}$m5_tracks
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -302,6 +306,12 @@ source flow/resequencer/power.tcl
 set supply_nets {VDD VSS}
 set grid_stage  floorplan
 source flow/common/check_supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+
+source flow/common/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Results

@@ -20,10 +20,42 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
-# Global placement
+# First global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set chain_report $results/scan_chains.rpt
+source flow/common/scan_stitch.tcl
+
+# Each lockup latch goes next to its scan_out pin. The long wire from the
+# band then lies ahead of the latch, with a whole cycle, and not behind it,
+# where the falling edge leaves 470 ps in shift mode. The latches are held
+# there through the next placement and legalized with the rest.
+set block [ord::get_db_block]
+set latches {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    lassign [driver_through_buffers [$port getNet]] kind latch_pin
+    if {$kind ne "pin"} {
+        error "scan_out\[$chain\] has no lockup latch"
+    }
+    set latch [$latch_pin getInst]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $latch setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]
+    $latch setPlacementStatus FIRM
+    lappend latches $latch
+}
+
+# Placement again with the chains and their latches
+global_placement -timing_driven -density $density -incremental
+foreach latch $latches {
+    $latch setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -22,6 +22,12 @@ set south_row_y   0
 set north_row_y   320
 set align_step    0.048
 
+# The M5 tracks are moved by 16 nm from the kit's grid, so that a slice
+# placed on its slot's corner (x = 10 + 90i um, not a multiple of the 48 nm
+# pitch) has its M5 pins on them. On the kit's grid the slices snap 32 nm
+# east, and the last south slice no longer fits beside a full channel.
+set m5_tracks     {-x_offset 0.028 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048}
+
 set macro_halo    1.0
 set edge_rows     4
 set tap_master    TAPCELL_ASAP7_75t_R
@@ -73,3 +79,25 @@ set density       0.6
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 3 hold the top's own registers. Chains 4 to 11 run through
+# the slices in the netlist and are left as they are.
+set scan_chains       4
+set scan_domains      {clk_core {0 1 2} clk_reg {3}}
+set scan_enable_port  scan_en
+set unscanned_masters {DFFASRHQN*}
+set no_chain_end      {*.meta$*}
+
+# The band is 540 um wide and 100 um tall, so its registers are stitched in
+# rows rather than strips.
+set scan_order        rows
+set scan_row_height   2.16
+
+# Every chain ends on a lockup latch. scan_out leaves the block for a tester
+# or another block's chain on a clock tree that is not balanced against this
+# one, and the latch gives that capture half a cycle of hold margin.
+set lockup_master     DLLx1_ASAP7_75t_R

@@ -37,10 +37,11 @@ RESEQUENCER_SLICE_PLACED := $(PLANE_SLICE_LAYOUT)/3_place.odb
 RESEQUENCER_COMMON_SCRIPTS := flow/resequencer/settings.tcl flow/resequencer/libraries.tcl
 RESEQUENCER_FLOORPLAN_SCRIPTS := $(RESEQUENCER_COMMON_SCRIPTS) \
 	flow/resequencer/floorplan.tcl flow/resequencer/power.tcl \
-	flow/common/check_supplies.tcl
+	flow/common/check_supplies.tcl flow/common/scan_swap.tcl
 RESEQUENCER_PLACE_SCRIPTS := $(RESEQUENCER_COMMON_SCRIPTS) \
 	flow/resequencer/place.tcl flow/resequencer/report_paths.tcl \
-	flow/resequencer/report_areas.tcl flow/common/check_supplies.tcl
+	flow/resequencer/report_areas.tcl flow/common/check_supplies.tcl \
+	flow/common/scan_stitch.tcl flow/common/scan_nets.tcl
 RESEQUENCER_FLAT_SCRIPTS := $(RESEQUENCER_COMMON_SCRIPTS) \
 	flow/resequencer/slice_parasitics.tcl flow/resequencer/flat_timing.tcl
 
@@ -55,9 +56,10 @@ RESEQUENCER_ENV = RESEQUENCER_RESULTS=$(RESEQUENCER_LAYOUT) RESEQUENCER_SDC=$(RE
 	RESEQUENCER_SLICE_LEF=$(RESEQUENCER_SLICE_LEF) RESEQUENCER_SLICE_LIB=$(RESEQUENCER_SLICE_LIB)
 
 CLEAN_DIRS += $(RESEQUENCER)
+CI_TARGETS += resequencer-place resequencer-check
 
 .PHONY: resequencer-synth resequencer-floorplan resequencer-place resequencer-picture \
-	resequencer-flat-timing
+	resequencer-flat-timing resequencer-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -146,3 +148,13 @@ $(RESEQUENCER_FLAT)/flat_timing.rpt: $(RESEQUENCER_STAMPS)/flat.sum
 	@head -15 $@
 
 resequencer-flat-timing: $(RESEQUENCER_FLAT)/flat_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+resequencer-check: $(RESEQUENCER_LAYOUT)/3_place.def
+	CHECK_DEF=$(RESEQUENCER_LAYOUT)/3_place.def CHECK_SLICE_LEF=$(RESEQUENCER_SLICE_LEF) \
+	CHECK_REPORT=$(RESEQUENCER_LAYOUT)/check.rpt \
+	$(call PNR_RUN,flow/resequencer/check_floorplan.tcl,$(RESEQUENCER_LAYOUT)/check.log)
+	@cat $(RESEQUENCER_LAYOUT)/check.rpt
