@@ -121,6 +121,13 @@ to a rejoining plane must come before the first cell of the source delivered
 after the late cells have surely arrived. At the end of a run every cell owed must
 have come out.
 
+The model keeps its per-source cell queues in an array sized by the 6-bit
+source field rather than by ``SOURCES``, because Verilator writes a queue held
+in an array whose size is not a power of two through an empty temporary, which
+keeps only the newest record. The bench therefore runs at any ``SOURCES`` from
+48 to 64. At time zero it writes two records and a field into the queue of the
+last source and fails the run unless all three are kept.
+
 1.4 Margins
 -----------
 
@@ -155,6 +162,12 @@ the credit limit. While a new limit is being applied the larger of the old and
 the new limit is the bound. Where a run stalls the returns with traffic waiting,
 the occupancy must reach the limit exactly and CREDIT_STATUS must read zero, and
 once every cell is returned CREDIT_STATUS must equal the limit.
+
+The source that fills the traffic manager must be synchronized. A source with no
+cell delivered since the last core reset synchronizes on whichever of its cells
+is reported first, and the cells of that round on lower planes are dropped as
+late without a flag (specification, section 6.6). Such a source first sends one
+round with credits returned, and the fill starts once that round has drained.
 
 The register host holds ``reg_req`` and its data until ``reg_ack``, then drops
 the request for one ``clk_reg`` cycle. It checks the port rules below, counting
@@ -215,10 +228,11 @@ Run               Traffic and events                                        Chec
                   corrupted cells, idle beats and link junk                 cells sent, with partial cells and stray
                                                                             beats not counted
 ``races``         16 cells of one source queued on every plane, then 256    Descriptor queue-valid bit, no drop for
-                  cells on every plane with credits held and one more,      256 cells a plane, exactly one drop a
-                  then, with planes 0 and 1 only, a one-cell queue whose    plane for the 257th, flag on the next
-                  next cell arrives at 24 offsets around its dequeue, over  round
-                  every write-phase alignment
+                  rounds over all sources with credits held, which puts     256 cells a plane, exactly one drop a
+                  256 cells on every plane whatever ``SOURCES`` is, and one plane for the 257th, flag on the next
+                  more, then, with planes 0 and 1 only, a one-cell queue    round
+                  whose next cell arrives at 24 offsets around its
+                  dequeue, over every write-phase alignment
 ``failures``      PLANE_TIMEOUT 800 and one source at full rate while       At least one flag for each round lost on
                   plane 3 dies and recovers, then plane 5 dying during a    the dead link before the failure,
                   credit stall under every source, then every plane dying   PLANE_STATUS failed bits, LOSS_COUNT
@@ -226,11 +240,12 @@ Run               Traffic and events                                        Chec
                   rejoining under a source at one cell every 100 cycles,
                   one at a round every 16 cycles and one idle until after
                   the rejoin
-``core_reset``    Core reset in traffic with sources at random rounds, with PLANE_STATUS read raised in the first
-                  a read in the first ``clk_reg`` cycle and a round in the  cycle, at most 12 more cells with 20
-                  first ``clk_core`` cycle after the release, then a core   held and then all 12, CREDIT_STATUS
-                  reset with 20 of 32 cells held, then four resets with     equal to the limit after each reset
-                  picks in flight at offsets of 3 to 30 cycles
+``core_reset``    RESEQ_TIMEOUT 8, then a core reset in traffic with        PLANE_STATUS read raised in the first
+                  sources at random rounds, with a read in the first        cycle, at most 12 more cells with 20
+                  ``clk_reg`` cycle and a round in the first ``clk_core``   held and then all 12, CREDIT_STATUS
+                  cycle after the release, then a core reset with 20 of 32  equal to the limit after each reset
+                  cells held, then four resets with picks in flight at
+                  offsets of 3 to 30 cycles
 ``long_stall``    One source at full rate and a 4,800-cycle credit stall    Descriptor queue-valid bit in the stall,
                                                                             resynchronized within 2,800 cycles of
                                                                             the end, every gap flagged
@@ -248,8 +263,9 @@ Run               Traffic and events                                        Chec
                   reset at each of 8 edges of a read and of a write         zero, the settings applied afterwards
 ================= ========================================================= ========================================
 
-Together the runs take about 99,000 ``clk_core`` cycles, which keeps them under 40
-seconds at the speed measured on the RTL, about 3,000 cycles a second.
+Together the runs take about 92,000 ``clk_core`` cycles at ``SOURCES`` of 48,
+which Verilator simulates on the RTL in about 25 seconds, one run after another,
+at about 3,700 cycles a second.
 
 3. Coverage of the design review
 ================================
@@ -334,12 +350,17 @@ Where the documents leave a rule open, the bench takes the reading below.
   which disables planes, runs last.
 - A core-domain read interrupted by a core reset returns either the value before
   the reset or the value after it, never a mix.
+- A core reset can take the cells of several planes in a row from one source.
+  The merge passes each of them only when RESEQ_TIMEOUT runs out, and the wait
+  timer starts again at each pick (specification 6.8), so ``core_reset``
+  programs 8 ticks. Seven planes in a row then cost at most 896 cycles, inside
+  its drains of 1,500 cycles, and every owed cell must still come out.
 
 6. Not covered
 ==============
 
-The bench runs at ``SOURCES`` of 64 only, so a cell with a source field of
-``SOURCES`` or more cannot be sent and that drop is not shown. Scan mode and
+The drop of a cell whose source field is ``SOURCES`` or more is shown only while
+``SOURCES`` is below 64, as it is at 48. Scan mode and
 ``test_mode`` are held low. The write-phase alignment of the dequeue sweep, the
 meeting of a gap and a forced skip, and the phase of a reset within a register
 transfer are swept rather than observed, because none of them is visible at the

@@ -34,6 +34,12 @@ package resequencer_model;
   // Failover timer beyond PLANE_TIMEOUT
   localparam longint FAILOVER_EXTRA  = 64;
 
+  // The cell queues are sized by the 6-bit source field, not by SOURCES,
+  // because in Verilator a queue held in an array whose size is not a power
+  // of two is written through an empty temporary and keeps only its newest
+  // record.
+  localparam int SOURCE_SLOTS = 1 << SOURCE_BITS;
+
   typedef struct {
     int     seq;
     int     plane;
@@ -55,7 +61,7 @@ package resequencer_model;
     int        errors;
     int        trace_source;
 
-    record_t   pending           [SOURCES][$];
+    record_t   pending           [SOURCE_SLOTS][$];
     int        next_seq          [SOURCES];
     bit        sync_pending      [SOURCES];
     bit        owed_flag         [SOURCES];
@@ -162,6 +168,8 @@ package resequencer_model;
     function void core_reset_asserted();
       in_reset     = 1'b1;
       reset_assert = now;
+      if (trace_source >= 0)
+        $display("trace %0d: core reset asserted", now);
       for (int s = 0; s < SOURCES; s++) begin
         foreach (pending[s][i])
           pending[s][i].lossy = 1'b1;
@@ -187,6 +195,8 @@ package resequencer_model;
     function void core_reset_released();
       in_reset      = 1'b0;
       reset_release = now;
+      if (trace_source >= 0)
+        $display("trace %0d: core reset released", now);
     endfunction
 
     // 'declared' is the bench's estimate of the cycle in which the design
@@ -219,6 +229,28 @@ package resequencer_model;
     // The window closes at the first flagged cell delivered after 'after'
     function void close_lossy_on_flag(input int s, input longint after);
       lossy_close_after[s] = after;
+    endfunction
+
+    // Two records in the queue of a source, and a field written in place,
+    // must both be kept
+    function bit storage_works(input int s);
+      record_t record;
+      bit      works;
+      record.seq      = 0;
+      record.plane    = 0;
+      record.round    = 0;
+      record.fate     = FATE_NONE;
+      record.t_tx     = -1;
+      record.lossy    = 1'b0;
+      record.deferred = 1'b0;
+      pending[s].push_back(record);
+      record.seq = 1;
+      pending[s].push_back(record);
+      pending[s][0].fate = FATE_GOOD;
+      works = pending[s].size() == 2 && pending[s][0].fate == FATE_GOOD
+              && pending[s][1].seq == 1;
+      pending[s].delete();
+      return works;
     endfunction
 
     // ========================================================================

@@ -36,6 +36,9 @@ module resequencer_tb;
 
   localparam real REG_PERIOD_NS = 10.0;
 
+  // Cells that each slice can buffer
+  localparam int BUFFER_CELLS = 1 << ADDR_BITS;
+
   // Plane skew patterns
   localparam int SKEW_RANDOM = 0;
   localparam int SKEW_ZERO   = 1;
@@ -832,16 +835,16 @@ module resequencer_tb;
       fill_credits(other);
       start = cycle + 16;
       fork
-        round_robin(sources, 8, 4 * SOURCES, start, 0);
+        round_robin(sources, 8, BUFFER_CELLS, start, 0);
       join_none
-      wait_until(start + 8 * 4 * SOURCES);
+      wait_until(start + 8 * BUFFER_CELLS);
       stop_traffic();
       wait_fabric_idle(200);
       tick(64);
       read_drops(drops_after);
       for (int p = 0; p < plane_count; p++)
         if (drops_after[p] != drops_before[p])
-          fail($sformatf("plane %0d dropped %0d of 256 cells", p, drops_after[p] - drops_before[p]));
+          fail($sformatf("plane %0d dropped %0d of %0d cells", p, drops_after[p] - drops_before[p], BUFFER_CELLS));
       extra = (s + 2) % SOURCES;
       for (int p = 0; p < plane_count; p++)
         send_cell(extra, cycle + 4, FATE_GOOD, 1'b1, plane);
@@ -887,6 +890,18 @@ module resequencer_tb;
     task fill_credits(input int other);
       int     plane;
       longint deadline;
+
+      // A source with no traffic since the last core reset synchronizes on
+      // whichever of its cells is reported first, and drops the cells of that
+      // round on lower planes as late. It sends one round with credits
+      // flowing first, so that every cell of the fill comes out.
+      if (model.sync_pending[other]) begin
+        note($sformatf("synchronizing round of source %0d", other));
+        tm_return_percent = 100;
+        send_round(other, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+        drain(1500, "synchronizing round before the fill");
+      end
+
       tm_return_percent = 0;
       for (int k = 0; k < tm_limit - u_tm.occupancy; k++)
         send_cell(other, cycle + 2, FATE_GOOD, 1'b0, plane);
@@ -1067,7 +1082,12 @@ module resequencer_tb;
       longint start;
       longint deadline;
 
+      // A core reset can take the cells of several planes in a row from a
+      // source, and the merge passes each of them only when RESEQ_TIMEOUT
+      // runs out, counted again from every pick. Eight ticks keep that under
+      // 900 cycles for seven planes, inside the drains below.
       start_up();
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 8, RESET_CREDIT_LIMIT);
       set_skew(SKEW_RANDOM);
       start_all_sources(1'b1, '1);
       all_sources(sources);
@@ -1619,6 +1639,8 @@ module resequencer_tb;
     // CRC-32/MPEG-2 check value of "123456789"
     if (codec.crc32_mpeg2(cell_t'({"123456789", 440'h0}), 72) !== 32'h0376_E6E7)
       fail("CRC-32/MPEG-2 check value");
+    if (!model.storage_works(source_count - 1))
+      fail("the model's cell queues lose records in this simulator");
 
     case (test_name)
       "workload":      watchdog_cycles = 9000;
