@@ -78,6 +78,10 @@ for pair in $EQUIV_CONSTANTS; do
     constants+="${constants:+, }${pair%%=*}: ${pair#*=}"
 done
 
+# The RTL reads an unknown for a source number past SOURCES (48 of the 64
+# that the field can name), and the netlist gives some value there. An unknown
+# of the RTL is taken as either value, as the sign-off check takes it; with
+# golden_x free the search found no relation and ran out of time.
 # shellcheck disable=SC2086
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -87,7 +91,7 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: $(quoted "${libs[@]}")
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: $(quoted $EQUIV_CLOCKS)
 constants: {$constants}
