@@ -101,3 +101,23 @@ set_input_delay  {*}$core_edge 0 $core_scan_inputs
 set_output_delay {*}$core_edge 0 $core_scan_outputs
 set_input_delay  {*}$reg_edge  0 [get_ports {scan_in[3]}]
 set_output_delay {*}$reg_edge  0 [get_ports {scan_out[3]}]
+
+# In this mode scan_en is held at 0, so no slice ever captures its scan_in.
+# The links of the slice chains run from plane 5 across the die to plane 6,
+# and are timed in shift mode only. The slice's equivalence proof, with
+# scan_en held at 0 and scan_in left free, shows that scan_in reaches no
+# functional register.
+set_false_path -to [get_pins {u_slice_*/scan_in[*]}]
+
+# ----------------------------------------------------------------------------
+# Descriptor reads
+# ----------------------------------------------------------------------------
+
+# A descriptor read holds its address from the start of the read until the
+# result is taken five cycles later, which an assertion in the read select
+# checks. The address wires to the farthest slice and the data wires back
+# therefore get two cycles each.
+set_multicycle_path -setup 2 -to   [get_pins {u_slice_*/desc_addr[*]}]
+set_multicycle_path -hold  1 -to   [get_pins {u_slice_*/desc_addr[*]}]
+set_multicycle_path -setup 2 -through [get_pins {u_slice_*/desc_data[*]}]
+set_multicycle_path -hold  1 -through [get_pins {u_slice_*/desc_data[*]}]

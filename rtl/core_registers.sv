@@ -30,11 +30,12 @@ module core_registers
   input  logic [PLANES-1:0][31:0] desc_data
 );
 
-  logic [2:0]  stage;
+  logic [4:0]  stage;
   logic [31:0] descriptor;
 
-  // A descriptor word returns two cycles after its address and is registered
-  // in the third, so every read takes four cycles
+  // A descriptor word returns two cycles after its address reaches the slice.
+  // The wires to and from the farthest slice get two cycles each, which the
+  // constraints state as multicycle paths, so every read takes six cycles.
   assign desc_addr   = address[6:0];
   assign loss_source = address[SOURCE_BITS-1:0];
 
@@ -42,16 +43,20 @@ module core_registers
     if (!reset_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[1:0], start};
+      stage <= {stage[3:0], start};
     end
   end
+
+  // The multicycle paths hold only while the address stays put during a read
+  address_held_during_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (stage == '0) || (address == $past(address)));
 
   always_ff @(posedge clk) begin
     descriptor <= desc_data[address[9:7]];
   end
 
   // Select by region
-  assign valid = stage[2];
+  assign valid = stage[4];
 
   always_comb begin
     data = '0;
