@@ -8,12 +8,12 @@ module merge
   input  logic                               clk,
   input  logic                               reset_n,
 
-  // Applied settings and credits
-  input  logic [PLANES-1:0]                  plane_enable,
+  // Settings and credits
+  input  logic [PLANES-1:0]                  bundle_enable,
+  input  logic [7:0]                         bundle_reseq_timeout,
   input  logic [15:0]                        plane_timeout,
   input  logic [7:0]                         reseq_timeout,
   input  logic                               apply,
-  input  logic                               settings_applied,
   input  logic                               credit_ok,
 
   // From the slices
@@ -109,6 +109,41 @@ module merge
 
   assign fail_rise = plane_failed & ~failed_before;
   assign fail_fall = ~plane_failed & failed_before;
+
+  // ==========================================================================
+  // Settings read by the pick
+  // ==========================================================================
+
+  // The pick works on groups of eight sources
+  localparam int PICK_GROUP  = 8;
+  localparam int PICK_GROUPS = (SOURCES + PICK_GROUP - 1) / PICK_GROUP;
+
+  logic [PLANES-1:0] plane_enable [PICK_GROUPS];
+  logic [7:0]        timeout_copy;
+  logic              timeout_on;
+  logic              settings_applied;
+
+  // The settings crossing stands at the output, far from the pick. The merge
+  // loads its own copies from the bundle with the same apply strobe, so they
+  // equal the crossing's applied settings in every cycle. The enables are
+  // copied once for each group of sources to keep their fan-out small.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int group = 0; group < PICK_GROUPS; group++) begin
+        plane_enable[group] <= '0;
+      end
+      timeout_copy     <= '0;
+      settings_applied <= 1'b0;
+    end else if (apply) begin
+      for (int group = 0; group < PICK_GROUPS; group++) begin
+        plane_enable[group] <= bundle_enable;
+      end
+      timeout_copy     <= bundle_reseq_timeout;
+      settings_applied <= 1'b1;
+    end
+  end
+
+  assign timeout_on = (timeout_copy != '0);
 
   // ==========================================================================
   // Phase, write-phase block and ticks
@@ -225,6 +260,7 @@ module merge
   logic [SOURCES-1:0]             synchronized;
   logic [SOURCES-1:0]             lost_next;
   logic [SOURCES-1:0][PLANES-1:0] rejoin;
+  logic [SOURCES-1:0][PLANES-1:0] rejoin_next;
   logic [SOURCES-1:0][PLANES-1:0] failure_loss;
   logic [1:0]                     late_count [SOURCES];
   logic [1:0]                     resync_hold [SOURCES];
@@ -234,6 +270,8 @@ module merge
 
   // Pick results
   logic [SOURCES-1:0]             grant;
+  logic [SOURCES-1:0]             local_grant;
+  logic [PICK_GROUPS-1:0]         group_grant;
   logic [SOURCES-1:0][PLANES-1:0] effective;
   logic [SOURCES-1:0][PLANES-1:0] passed;
   logic [SOURCES-1:0]             wrapped;
@@ -259,9 +297,12 @@ module merge
 
   // Slot pipeline
   logic [4:0]                     slot_valid_pipe;
-  logic [4:0]                     slot_loss_pipe;
-  logic [4:0]                     slot_rejoin_pipe;
-  logic [4:0]                     slot_marked_pipe;
+  logic [SOURCES-1:0]             loss_held;
+  logic [SOURCES-1:0]             rejoin_held;
+  logic [SOURCES-1:0]             marked_held;
+  logic [4:1]                     slot_loss_pipe;
+  logic [4:1]                     slot_rejoin_pipe;
+  logic [4:1]                     slot_marked_pipe;
   logic [4:0][SOURCE_BITS-1:0]    slot_source_pipe;
   logic [4:0][PLANES-1:0]         slot_plane_pipe;
   logic [PLANES-1:0]              rejoin_delivered;
@@ -285,6 +326,8 @@ module merge
     logic                  late_on_rejoin;
     logic [PLANES-1:0]     drain_clear;
     logic                  restart_timer;
+    logic [7:0]            wait_next;
+    logic                  timer_zero;
     logic                  at_output;
     logic [PLANES-1:0]     late_plane;
     logic [PLANES-1:0]     rejoin_clear;
@@ -303,7 +346,8 @@ module merge
     // Slot flags
     // An enabled plane is only skipped when it is failed or rejoining, so the
     // enable alone keeps disabled planes out of the loss.
-    assign loss_flag[source]   = lost_next[source] || |(passed[source] & failure_loss[source] & plane_enable);
+    assign loss_flag[source]   = lost_next[source]
+                                 || |(passed[source] & failure_loss[source] & plane_enable[source / PICK_GROUP]);
     assign rejoin_flag[source] = |(effective[source] & rejoin[source]);
     assign marked_flag[source] = |(effective[source] & failure_loss[source]);
 
@@ -376,12 +420,14 @@ module merge
     assign rejoin_clear = (rejoin_delivered & {PLANES{at_output}}) | (rejoin[source] & late_plane);
     assign mark_clear   = (mark_delivered & {PLANES{at_output}}) | late_plane | drain_clear;
 
+    assign rejoin_next[source] = (rejoin[source] & ~rejoin_clear) | fail_fall;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         rejoin[source]       <= '0;
         failure_loss[source] <= '0;
       end else begin
-        rejoin[source]       <= (rejoin[source] & ~rejoin_clear) | fail_fall;
+        rejoin[source]       <= rejoin_next[source];
         failure_loss[source] <= (failure_loss[source] & ~mark_clear) | fail_rise;
       end
     end
@@ -389,18 +435,57 @@ module merge
     // Wait timer, counting down in ticks of 16 cycles
     // It restarts in the cycle after a pick, when the grant is registered,
     // and the source cannot be due in that cycle.
-    assign restart_timer         = just_picked[source] || take[source] || !waiting[source] || reload_timers;
-    assign timer_expired[source] = (wait_timer[source] == '0) && (reseq_timeout != '0) && !just_picked[source];
+    assign restart_timer = just_picked[source] || take[source] || !waiting[source] || reload_timers;
 
+    always_comb begin
+      if (restart_timer) begin
+        wait_next = reseq_timeout;
+      end else if (wait_tick && (wait_timer[source] != '0)) begin
+        wait_next = wait_timer[source] - 1'b1;
+      end else begin
+        wait_next = wait_timer[source];
+      end
+    end
+
+    // The zero test is registered beside the timer to keep it off the pick
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         wait_timer[source] <= '0;
-      end else if (restart_timer) begin
-        wait_timer[source] <= reseq_timeout;
-      end else if (wait_tick && (wait_timer[source] != '0)) begin
-        wait_timer[source] <= wait_timer[source] - 1'b1;
+        timer_zero         <= 1'b1;
+      end else begin
+        wait_timer[source] <= wait_next;
+        timer_zero         <= (wait_next == '0);
       end
     end
+
+    assign timer_expired[source] = timer_zero && timeout_on && !just_picked[source];
+  end
+
+  // ==========================================================================
+  // Skip terms, registered ahead of the pick
+  // ==========================================================================
+
+  // The failed and rejoining part of the skip rule is registered here, from
+  // the next values of the registers that it reads, which keeps the wide
+  // fan-out of the failures out of the pick cycle.
+  logic [SOURCES-1:0][PLANES-1:0] skippable;
+  logic [SOURCES-1:0][PLANES-1:0] source_enable;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skippable <= '0;
+    end else begin
+      for (int source = 0; source < SOURCES; source++) begin
+        for (int plane = 0; plane < PLANES; plane++) begin
+          skippable[source][plane] <= !head_ready[plane][source]
+                                      && (plane_failed[plane] || rejoin_next[source][plane]);
+        end
+      end
+    end
+  end
+
+  for (genvar source = 0; source < SOURCES; source++) begin : gen_enable
+    assign source_enable[source] = plane_enable[source / PICK_GROUP];
   end
 
   // ==========================================================================
@@ -411,13 +496,14 @@ module merge
 
   // The pick takes a failure or recovery one cycle after it is registered,
   // together with the failure-loss or rejoin mark that it sets
-  merge_pick u_pick (
+  merge_pick #(
+    .GROUP (PICK_GROUP)
+  ) u_pick (
     .head_ready     (ready_matrix),
     .inflight       (inflight),
     .current_onward (current_onward),
-    .rejoin         (rejoin),
-    .plane_enable   (plane_enable),
-    .plane_failed   (failed_before),
+    .skippable      (skippable),
+    .plane_enable   (source_enable),
     .blocked        (blocked),
     .synchronized   (synchronized),
     .late_hit       (late_hit),
@@ -425,6 +511,8 @@ module merge
     .go             (go),
     .last_grant     (last_grant),
     .grant          (grant),
+    .local_grant    (local_grant),
+    .group_grant    (group_grant),
     .pick           (pick),
     .effective      (effective),
     .passed         (passed),
@@ -443,7 +531,15 @@ module merge
 
   assign just_picked = last_grant & {SOURCES{slot_valid_pipe[0]}};
 
-  // Picked source's values, selected by the one-hot grant
+  // Picked source's values
+  // Each group selects by its own member's grant while the groups are still
+  // compared, and the group grant then picks one group's values.
+  logic [SOURCE_BITS-1:0] group_source          [PICK_GROUPS];
+  logic [PLANES-1:0]      group_plane           [PICK_GROUPS];
+  logic [PLANE_BITS-1:0]  group_next_index      [PICK_GROUPS];
+  logic [ROUND_BITS-1:0]  group_effective_round [PICK_GROUPS];
+  logic [ROUND_BITS-1:0]  group_advanced_round  [PICK_GROUPS];
+  logic [PICK_GROUPS-1:0] group_ready;
   logic [SOURCE_BITS-1:0] pick_source;
   logic [PLANES-1:0]      pick_plane;
   logic [PLANES-1:0]      pick_read_plane;
@@ -451,9 +547,25 @@ module merge
   logic [ROUND_BITS-1:0]  pick_effective_round;
   logic [ROUND_BITS-1:0]  pick_advanced_round;
   logic                   pick_ready;
-  logic                   pick_loss;
-  logic                   pick_rejoin;
-  logic                   pick_marked;
+
+  always_comb begin
+    for (int group = 0; group < PICK_GROUPS; group++) begin
+      group_source[group]          = '0;
+      group_plane[group]           = '0;
+      group_next_index[group]      = '0;
+      group_effective_round[group] = '0;
+      group_advanced_round[group]  = '0;
+      group_ready[group]           = 1'b0;
+    end
+    for (int source = 0; source < SOURCES; source++) begin
+      group_source[source / PICK_GROUP]          |= SOURCE_BITS'(source) & {SOURCE_BITS{local_grant[source]}};
+      group_plane[source / PICK_GROUP]           |= effective[source] & {PLANES{local_grant[source]}};
+      group_next_index[source / PICK_GROUP]      |= next_index[source] & {PLANE_BITS{local_grant[source]}};
+      group_effective_round[source / PICK_GROUP] |= effective_round[source] & {ROUND_BITS{local_grant[source]}};
+      group_advanced_round[source / PICK_GROUP]  |= advanced_round[source] & {ROUND_BITS{local_grant[source]}};
+      group_ready[source / PICK_GROUP]           |= ready[source] && local_grant[source];
+    end
+  end
 
   always_comb begin
     pick_source          = '0;
@@ -462,19 +574,13 @@ module merge
     pick_effective_round = '0;
     pick_advanced_round  = '0;
     pick_ready           = 1'b0;
-    pick_loss            = 1'b0;
-    pick_rejoin          = 1'b0;
-    pick_marked          = 1'b0;
-    for (int source = 0; source < SOURCES; source++) begin
-      pick_source          = pick_source          | (SOURCE_BITS'(source) & {SOURCE_BITS{grant[source]}});
-      pick_plane           = pick_plane           | (effective[source] & {PLANES{grant[source]}});
-      pick_next_index      = pick_next_index      | (next_index[source] & {PLANE_BITS{grant[source]}});
-      pick_effective_round = pick_effective_round | (effective_round[source] & {ROUND_BITS{grant[source]}});
-      pick_advanced_round  = pick_advanced_round  | (advanced_round[source] & {ROUND_BITS{grant[source]}});
-      pick_ready           = pick_ready           | (ready[source] && grant[source]);
-      pick_loss            = pick_loss            | (loss_flag[source] && grant[source]);
-      pick_rejoin          = pick_rejoin          | (rejoin_flag[source] && grant[source]);
-      pick_marked          = pick_marked          | (marked_flag[source] && grant[source]);
+    for (int group = 0; group < PICK_GROUPS; group++) begin
+      pick_source          = pick_source          | (group_source[group] & {SOURCE_BITS{group_grant[group]}});
+      pick_plane           = pick_plane           | (group_plane[group] & {PLANES{group_grant[group]}});
+      pick_next_index      = pick_next_index      | (group_next_index[group] & {PLANE_BITS{group_grant[group]}});
+      pick_effective_round = pick_effective_round | (group_effective_round[group] & {ROUND_BITS{group_grant[group]}});
+      pick_advanced_round  = pick_advanced_round  | (group_advanced_round[group] & {ROUND_BITS{group_grant[group]}});
+      pick_ready           = pick_ready           | (group_ready[group] && group_grant[group]);
     end
   end
 
@@ -501,18 +607,40 @@ module merge
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_valid_pipe  <= '0;
-      slot_loss_pipe   <= '0;
-      slot_rejoin_pipe <= '0;
-      slot_marked_pipe <= '0;
       slot_source_pipe <= '0;
       slot_plane_pipe  <= '0;
     end else begin
       slot_valid_pipe  <= {slot_valid_pipe[3:0], pick};
-      slot_loss_pipe   <= {slot_loss_pipe[3:0], pick_loss};
-      slot_rejoin_pipe <= {slot_rejoin_pipe[3:0], pick_rejoin};
-      slot_marked_pipe <= {slot_marked_pipe[3:0], pick_marked};
       slot_source_pipe <= {slot_source_pipe[3:0], pick_source};
       slot_plane_pipe  <= {slot_plane_pipe[3:0], pick_read_plane};
+    end
+  end
+
+  // The loss, rejoin and failure-mark flags are first read at the output, so
+  // they are kept out of the pick cycle. Every source's flags are registered
+  // at the pick edge and the registered grant selects the picked source's
+  // flags into stage 1.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      loss_held   <= '0;
+      rejoin_held <= '0;
+      marked_held <= '0;
+    end else begin
+      loss_held   <= loss_flag;
+      rejoin_held <= rejoin_flag;
+      marked_held <= marked_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_loss_pipe   <= '0;
+      slot_rejoin_pipe <= '0;
+      slot_marked_pipe <= '0;
+    end else begin
+      slot_loss_pipe   <= {slot_loss_pipe[3:1], |(just_picked & loss_held)};
+      slot_rejoin_pipe <= {slot_rejoin_pipe[3:1], |(just_picked & rejoin_held)};
+      slot_marked_pipe <= {slot_marked_pipe[3:1], |(just_picked & marked_held)};
     end
   end
 

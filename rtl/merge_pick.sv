@@ -4,13 +4,15 @@
 
 module merge_pick
   import resequencer_pkg::*;
-(
+#(
+  parameter int GROUP = 8,
+  localparam int GROUPS = (SOURCES + GROUP - 1) / GROUP
+) (
   input  logic [PLANES-1:0][SOURCES-1:0] head_ready,
   input  logic [SOURCES-1:0][PLANES-1:0] inflight,
   input  logic [SOURCES-1:0][PLANES-1:0] current_onward,
-  input  logic [SOURCES-1:0][PLANES-1:0] rejoin,
-  input  logic [PLANES-1:0]              plane_enable,
-  input  logic [PLANES-1:0]              plane_failed,
+  input  logic [SOURCES-1:0][PLANES-1:0] skippable,
+  input  logic [SOURCES-1:0][PLANES-1:0] plane_enable,
   input  logic [PLANES-1:0]              blocked,
   input  logic [SOURCES-1:0]             synchronized,
   input  logic [SOURCES-1:0]             late_hit,
@@ -19,6 +21,8 @@ module merge_pick
   input  logic [SOURCES-1:0]             last_grant,
 
   output logic [SOURCES-1:0]             grant,
+  output logic [SOURCES-1:0]             local_grant,
+  output logic [GROUPS-1:0]              group_grant,
   output logic                           pick,
   output logic [SOURCES-1:0][PLANES-1:0] effective,
   output logic [SOURCES-1:0][PLANES-1:0] passed,
@@ -38,7 +42,6 @@ module merge_pick
   endfunction
 
   logic [SOURCES-1:0] candidate;
-  logic [SOURCES-1:0] due;
 
   // ==========================================================================
   // Per source
@@ -56,7 +59,10 @@ module merge_pick
     logic              high_found;
     logic [PLANES-1:0] available;
     logic [PLANES-1:0] empty_head;
-    logic              other_ready;
+    logic              free_head;
+    logic [PLANES-1:0] eligible;
+    logic              eligible_high;
+    logic              eligible_any;
 
     for (genvar plane = 0; plane < PLANES; plane++) begin : gen_plane
       assign ready_head[plane] = head_ready[plane][source];
@@ -65,8 +71,7 @@ module merge_pick
     // Skip rule
     // A plane with a read of this source in flight is never skipped, so the
     // search stops there and the source waits for the head-ready update.
-    assign skip = ~inflight[source]
-                  & (~plane_enable | (~ready_head & (plane_failed | rejoin[source])));
+    assign skip = ~inflight[source] & (~plane_enable[source] | skippable[source]);
 
     // Effective plane: first plane not skipped, cyclic from the current one
     assign open_plane  = ~skip;
@@ -84,17 +89,25 @@ module merge_pick
     assign passed[source]   = skip & (high_found ? (at_or_after & before_effective)
                                                  : (at_or_after | before_effective));
 
-    // Ready and due
+    // Ready and waiting
+    // A waiting source has no ready head at its effective plane, so any
+    // ready head without a read in flight is on another plane.
     assign available  = ready_head & ~inflight[source] & ~blocked;
     assign empty_head = ~ready_head & ~inflight[source];
+    assign free_head  = |(ready_head & ~inflight[source]);
 
-    assign other_ready     = |(ready_head & ~inflight[source] & ~effective[source]);
-    assign waiting[source] = |(effective[source] & empty_head) && other_ready;
+    assign waiting[source] = |(effective[source] & empty_head) && free_head;
+    assign ready[source]   = synchronized[source] && |(effective[source] & available);
 
-    assign ready[source] = synchronized[source] && |(effective[source] & available);
-    assign due[source]   = synchronized[source] && timer_expired[source] && waiting[source];
+    // Candidate
+    // The planes where a pick may land are found beside the search, so the
+    // candidate needs only the first open plane.
+    assign eligible      = available | (empty_head & {PLANES{timer_expired[source] && free_head}});
+    assign eligible_high = |(first_high & eligible);
+    assign eligible_any  = |(first_any & eligible);
 
-    assign candidate[source] = go && !late_hit[source] && (ready[source] || due[source]);
+    assign candidate[source] = go && !late_hit[source] && synchronized[source]
+                               && (high_found ? eligible_high : eligible_any);
   end
 
   // ==========================================================================
@@ -102,11 +115,14 @@ module merge_pick
   // ==========================================================================
 
   round_robin_arbiter #(
-    .WIDTH (SOURCES)
+    .WIDTH (SOURCES),
+    .GROUP (GROUP)
   ) u_arbiter (
-    .request    (candidate),
-    .last_grant (last_grant),
-    .grant      (grant)
+    .request     (candidate),
+    .last_grant  (last_grant),
+    .grant       (grant),
+    .local_grant (local_grant),
+    .group_grant (group_grant)
   );
 
   assign pick = |candidate;

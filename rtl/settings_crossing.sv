@@ -18,6 +18,8 @@ module settings_crossing
   input  logic              clk_core,
   input  logic              core_reset_n,
   output logic              apply,
+  output logic [PLANES-1:0] bundle_enable,
+  output logic [7:0]        bundle_reseq_timeout,
   output logic [7:0]        bundle_credit_limit,
   output logic [PLANES-1:0] applied_enable,
   output logic [15:0]       applied_plane_timeout,
@@ -29,9 +31,7 @@ module settings_crossing
   // Register side
   // ==========================================================================
 
-  logic [PLANES-1:0] bundle_enable;
   logic [15:0]       bundle_plane_timeout;
-  logic [7:0]        bundle_reseq_timeout;
   logic              loading;
   logic              request;
   logic              ack_seen;
