@@ -43,20 +43,23 @@ SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 4
 
 # Lock, design and bench of each level, each in a folder of its own
-signoff-bench-%: FORCE
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$*-bench
+signoff-bench-plane_slice:
+	$(SIGNOFF) run signoff/plane_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/plane_slice-bench
+
+signoff-bench-resequencer:
+	$(SIGNOFF) run signoff/resequencer.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/resequencer-bench
 
 # Constraints and taps before routing: the placed slice, the top's netlist
 signoff-early-plane_slice: plane_slice-place
 	$(SIGNOFF) run signoff/plane_slice.toml --early build/plane_slice/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/plane_slice-early
 
-signoff-early-resequencer: resequencer-synth
+signoff-early-resequencer: resequencer-synth plane_slice-abstract
 	$(SIGNOFF) run signoff/resequencer.toml --early build/resequencer/synth/resequencer.v -j $(SIGNOFF_CORES) --out build/signoff/resequencer-early
 
 CI_TARGETS += signoff-bench-plane_slice signoff-bench-resequencer
 CI_TARGETS += signoff-early-plane_slice signoff-early-resequencer
 
-.PHONY: signoff-early-plane_slice signoff-early-resequencer
+.PHONY: signoff-bench-plane_slice signoff-bench-resequencer signoff-early-plane_slice signoff-early-resequencer
 
 # ----------------------------------------------------------------------------
 # Continuous integration and cleaning
