@@ -91,16 +91,20 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# The chains carry no functional data and the scan ports have no budget in
-# this mode. They are timed with no outside delay, which keeps the paths
-# along the chains constrained. Chain 3 holds the register-domain
+# The chains carry no functional data and the specification gives the scan
+# ports no budget in this mode. A small outside delay of the team's own keeps
+# the paths along the chains constrained. Chain 3 holds the register-domain
 # flip-flops, every other chain clk_core's.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay  {*}$core_edge 0 $core_scan_inputs
-set_output_delay {*}$core_edge 0 $core_scan_outputs
-set_input_delay  {*}$reg_edge  0 [get_ports {scan_in[3]}]
-set_output_delay {*}$reg_edge  0 [get_ports {scan_out[3]}]
+set_input_delay  {*}$core_edge -max 100 $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0   $core_scan_inputs
+set_output_delay {*}$core_edge -max 100 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0   $core_scan_outputs
+set_input_delay  {*}$reg_edge  -max 100 [get_ports {scan_in[3]}]
+set_input_delay  {*}$reg_edge  -min 0   [get_ports {scan_in[3]}]
+set_output_delay {*}$reg_edge  -max 100 [get_ports {scan_out[3]}]
+set_output_delay {*}$reg_edge  -min 0   [get_ports {scan_out[3]}]
 
 # In this mode scan_en is held at 0, so no slice ever captures its scan_in.
 # The links of the slice chains run from plane 5 across the die to plane 6,

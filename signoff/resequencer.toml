@@ -53,3 +53,26 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the team
+# ----------------------------------------------------------------------------
+
+# Scan ports in functional mode carry no data; a small outside delay keeps
+# the chains constrained
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Functional ports in shift mode, where both clocks run at 200 MHz
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
