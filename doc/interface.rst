@@ -317,7 +317,7 @@ evt_valid        out   1        An event is reported
 evt_kind         out   2        0 resynchronization request, cell stored; 1 the same, cell
                                 dropped; 2 late cell dropped
 evt_source       out   6        Source of the event
-evt_round        out   10       Round of the cell
+evt_round        out   10       Round of the cell, zero for a late drop of a purged head
 link_failed      out   1        The plane link is failed
 drop             out   1        One cycle for each cell dropped
 ================ ===== ======== ===========================================================

@@ -83,7 +83,11 @@ drives every synchronous reset of the domain. Reset therefore both asserts and
 releases on a clock edge, so every register of a domain, and the credit refund of
 section 6.9, see the reset in the same cycle. The core reset reaches each slice as
 its ``rst_core_n`` pin and is registered once more inside the slice, so a slice
-enters and leaves reset one cycle after the merge.
+enters and leaves reset one cycle after the merge. The top drives each slice's pin
+from a copy of the last flip-flop, loaded from the flip-flop before it, so that
+the wire to a far slice has a whole cycle and the pin still equals the merge's
+reset. The applied PLANE_TIMEOUT likewise reaches each slice through a register
+of its own.
 
 The kit's scan flip-flops have no asynchronous reset, so every other flip-flop
 resets synchronously. The four synchronizer flip-flops with asynchronous clear are
@@ -335,12 +339,23 @@ A source with a read request in flight is not purged. Each purged cell pulses
 ``drop``. A purge that finds no free cycle waits, and the merge's resequencing
 timeout bounds the wait of the source at that plane.
 
+A purged head whose distance from ``E`` is -64 to -1 is reported as a late drop
+(section 5.8), unless its queue has taken a cell while the source was
+unsynchronized since the queue was last empty. Such a head was stored in the few
+cycles before the advance that passed its plane reached the slice, so the merge
+skipped it unseen and must learn of it as it would of a late arrival. The cells
+that a synchronization leaves behind its new position were stored unsynchronized,
+and their purge stays silent (section 6.6).
+
 5.8 Events
 ----------
 
 The event register is loaded at the write edge with the outcome of rows 2, 4 and 5
 of section 5.6, and holds until the next write edge. In a write cycle that has no
-such outcome, the slice reports instead the lowest unsynchronized source that has a
+such outcome, the slice reports instead the lowest source with a late purge still
+to report, as a late drop with round zero. Each source holds one such bit, set by
+its late purge and cleared when it is reported. With neither, the slice reports
+the lowest unsynchronized source that has a
 queued cell, as a resynchronization request with the cell stored and the round of
 its head. Without this, a source that became unsynchronized while one of its cells
 was queued, and then sent nothing more, would keep that cell for ever. The merge
@@ -432,7 +447,12 @@ source's lost-next flag, late count and wait timer.
 
 A pick of ``(s, p)`` changes slice ``p``'s head-ready bit of ``s`` only five cycles
 later (section 7). The merge keeps the slots of the last five picks, and a plane
-with a read of ``s`` among them is neither ready nor skippable for ``s``. A source
+with a read of ``s`` among them is neither ready nor skippable for ``s``. The
+same holds for an enabled plane that one of these picks passed over (section 6.2),
+because the advance moves that slice's expected round on and its head-ready bit
+at the merge is stale until edge 5. A cell stored there just before the advance
+would otherwise still show as ready, and the merge would read that plane for the
+next round, which it has not yet received. A source
 returns to the same plane only after visiting the other active planes, so the mask
 costs nothing while six or more planes are active.
 
@@ -463,7 +483,9 @@ Resynchronization request Ignored while the source's resync hold is not zero. Ot
                           the new position goes out on the synchronization broadcast.
 Late drop                 If the plane is in the source's rejoin mask, the mark is cleared and the lost-next
                           flag set: the plane lags the source and the merge waits for it from the next
-                          round. Outside the resync hold the late count rises, and at four the source is
+                          round. The late count is then left alone, because planes that rejoin together
+                          can each cost one such drop after the source's last pick. On any other plane and
+                          outside the resync hold the late count rises, and at four the source is
                           unsynchronized, its resync hold set to 2, and the synchronization broadcast tells
                           the slices so. Inside the hold the late count is left alone, because cells sent
                           before the new position are expected to arrive late then.

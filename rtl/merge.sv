@@ -274,6 +274,7 @@ module merge
   logic [PICK_GROUPS-1:0]         group_grant;
   logic [SOURCES-1:0][PLANES-1:0] effective;
   logic [SOURCES-1:0][PLANES-1:0] passed;
+  logic [SOURCES-1:0][PLANES-1:0] passed_open;
   logic [SOURCES-1:0]             wrapped;
   logic [SOURCES-1:0]             ready;
   logic [SOURCES-1:0]             waiting;
@@ -303,6 +304,7 @@ module merge
   logic [4:1]                     slot_loss_pipe;
   logic [4:1]                     slot_rejoin_pipe;
   logic [4:1]                     slot_marked_pipe;
+  logic [4:1][PLANES-1:0]         slot_passed_pipe;
   logic [4:0][SOURCE_BITS-1:0]    slot_source_pipe;
   logic [4:0][PLANES-1:0]         slot_plane_pipe;
   logic [PLANES-1:0]              rejoin_delivered;
@@ -342,6 +344,7 @@ module merge
     assign effective_round[source] = wrapped[source] ? round_plus_one : current_round[source];
     assign advanced_round[source]  = (wrapped[source] || effective[source][PLANES-1]) ? round_plus_one
                                                                                        : current_round[source];
+    assign passed_open[source]     = passed[source] & plane_enable[source / PICK_GROUP];
 
     // Slot flags
     // An enabled plane is only skipped when it is failed or rejoining, so the
@@ -352,6 +355,10 @@ module merge
     assign marked_flag[source] = |(effective[source] & failure_loss[source]);
 
     // Events
+    // A late drop on a rejoining plane is the cell that the merge passed
+    // before it arrived. It is flagged and clears the mark, but it does not
+    // count towards unsynchronizing the source, because several planes can
+    // rejoin together and each may cost one such drop after the last pick.
     always_comb begin
       drained = !(|inflight[source]);
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -362,7 +369,7 @@ module merge
     assign held                = (resync_hold[source] != '0);
     assign take[source]        = event_hit[source] && event_resync && !held && (!synchronized[source] || drained);
     assign late                = event_hit[source] && event_late && synchronized[source];
-    assign late_counted        = late && !held;
+    assign late_counted        = late && !held && !late_on_rejoin;
     assign late_unsync[source] = late_counted && (late_count[source] == 2'd3);
     assign late_plane          = served_plane & {PLANES{late}};
     assign late_on_rejoin      = |(rejoin[source] & late_plane);
@@ -535,6 +542,7 @@ module merge
   // Each group selects by its own member's grant while the groups are still
   // compared, and the group grant then picks one group's values.
   logic [SOURCE_BITS-1:0] group_source          [PICK_GROUPS];
+  logic [PLANES-1:0]      group_passed          [PICK_GROUPS];
   logic [PLANES-1:0]      group_plane           [PICK_GROUPS];
   logic [PLANE_BITS-1:0]  group_next_index      [PICK_GROUPS];
   logic [ROUND_BITS-1:0]  group_effective_round [PICK_GROUPS];
@@ -551,6 +559,7 @@ module merge
   always_comb begin
     for (int group = 0; group < PICK_GROUPS; group++) begin
       group_source[group]          = '0;
+      group_passed[group]          = '0;
       group_plane[group]           = '0;
       group_next_index[group]      = '0;
       group_effective_round[group] = '0;
@@ -559,6 +568,7 @@ module merge
     end
     for (int source = 0; source < SOURCES; source++) begin
       group_source[source / PICK_GROUP]          |= SOURCE_BITS'(source) & {SOURCE_BITS{local_grant[source]}};
+      group_passed[source / PICK_GROUP]          |= passed_open[source] & {PLANES{local_grant[source]}};
       group_plane[source / PICK_GROUP]           |= effective[source] & {PLANES{local_grant[source]}};
       group_next_index[source / PICK_GROUP]      |= next_index[source] & {PLANE_BITS{local_grant[source]}};
       group_effective_round[source / PICK_GROUP] |= effective_round[source] & {ROUND_BITS{local_grant[source]}};
@@ -592,8 +602,9 @@ module merge
     .reset_n       (reset_n),
     .grant         (grant),
     .read_plane    (read_plane),
+    .passed_plane  (passed_open),
     .expire_source (slot_source_pipe[4]),
-    .expire_plane  (slot_plane_pipe[4]),
+    .expire_plane  (slot_plane_pipe[4] | slot_passed_pipe[4]),
     .inflight      (inflight)
   );
 
@@ -641,6 +652,42 @@ module merge
       slot_loss_pipe   <= {slot_loss_pipe[3:1], |(just_picked & loss_held)};
       slot_rejoin_pipe <= {slot_rejoin_pipe[3:1], |(just_picked & rejoin_held)};
       slot_marked_pipe <= {slot_marked_pipe[3:1], |(just_picked & marked_held)};
+    end
+  end
+
+  // Planes passed over by the pick, kept to clear their in-flight bits. The
+  // group values are registered at the pick edge and the registered group
+  // grant selects one in stage 1, to keep this select off the pick.
+  logic [PLANES-1:0]      group_passed_held [PICK_GROUPS];
+  logic [PICK_GROUPS-1:0] group_grant_held;
+  logic [PLANES-1:0]      pick_passed_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int group = 0; group < PICK_GROUPS; group++) begin
+        group_passed_held[group] <= '0;
+      end
+      group_grant_held <= '0;
+    end else begin
+      for (int group = 0; group < PICK_GROUPS; group++) begin
+        group_passed_held[group] <= group_passed[group];
+      end
+      group_grant_held <= group_grant;
+    end
+  end
+
+  always_comb begin
+    pick_passed_held = '0;
+    for (int group = 0; group < PICK_GROUPS; group++) begin
+      pick_passed_held = pick_passed_held | (group_passed_held[group] & {PLANES{group_grant_held[group]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_passed_pipe <= '0;
+    end else begin
+      slot_passed_pipe <= {slot_passed_pipe[3:1], pick_passed_held & {PLANES{slot_valid_pipe[0]}}};
     end
   end
 

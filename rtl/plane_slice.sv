@@ -53,6 +53,8 @@ module plane_slice
   localparam int LINK_BITS   = 32;
   localparam int RECORD_BITS = 2 * ADDR_BITS + DEPTH_BITS + 2 * ROUND_BITS + 2;
 
+  localparam logic [ROUND_BITS-1:0] LATE_START = ROUND_BITS'(2 ** ROUND_BITS - LATE_SPAN);
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -319,6 +321,8 @@ module plane_slice
   // enqueue of the same source can update it at that edge, so it is folded in.
   logic                  answer_pending;
   logic                  answer_hit;
+  logic                  purge_late;
+  logic [SOURCES-1:0]    stored_unsynchronized;
   logic [ADDR_BITS-1:0]  snapshot_head;
   logic [ADDR_BITS-1:0]  snapshot_tail;
   logic [ROUND_BITS-1:0] snapshot_tail_round;
@@ -329,6 +333,7 @@ module plane_slice
     if (!reset_n) begin
       answer_pending      <= 1'b0;
       answer_hit          <= 1'b0;
+      purge_late          <= 1'b0;
       remove_source       <= '0;
       snapshot_head       <= '0;
       snapshot_tail       <= '0;
@@ -338,6 +343,8 @@ module plane_slice
     end else begin
       answer_pending <= request_valid;
       answer_hit     <= request_valid & selected_valid & (selected_head_round == request_round);
+      purge_late     <= ((selected_head_round - selected_expected) >= LATE_START)
+                        & !(|(stored_unsynchronized & select_onehot));
       if (link_read) begin
         remove_source       <= select_source;
         snapshot_head       <= selected_head;
@@ -603,15 +610,89 @@ module plane_slice
     end
   end
 
+  // Late purges
+  // A head can be stored just before the advance that passes its plane
+  // reaches the slice, after the merge has skipped the plane. The head then
+  // falls behind the expected round and is purged, and it is reported as a
+  // late drop so that the merge flags the loss and clears a rejoin mark.
+  // The purged sources wait in a bit each until a write cycle has no outcome
+  // of its own to report, and they go ahead of the search above.
+  // A queue that took a cell while unsynchronized is left out until it
+  // empties. Its late heads are the cells before a new position, which a
+  // synchronization leaves behind on purpose and which must not be counted.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      stored_unsynchronized <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (enqueue && !enqueue_in_sync && enqueue_source == SOURCE_BITS'(s))
+          stored_unsynchronized[s] <= 1'b1;
+        else if (remove && remove_last && remove_source == SOURCE_BITS'(s))
+          stored_unsynchronized[s] <= 1'b0;
+      end
+    end
+  end
+
+  logic [SOURCES-1:0]        late_owed;
+  logic                      late_owed_found;
+  logic [SOURCE_BITS-1:0]    late_owed_first;
+  logic                      late_report;
+  logic [SOURCE_BITS-1:0]    late_source;
+  logic                      late_taken;
+
+  assign late_taken = write_cycle & !event_valid & late_report;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      late_owed <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (purge_remove && purge_late && remove_source == SOURCE_BITS'(s))
+          late_owed[s] <= 1'b1;
+        else if (late_taken && late_source == SOURCE_BITS'(s))
+          late_owed[s] <= 1'b0;
+      end
+    end
+  end
+
+  find_first #(.WIDTH(2 ** SOURCE_BITS)) u_late_owed_first (
+    .bits  ((2 ** SOURCE_BITS)'(late_owed)),
+    .found (late_owed_found),
+    .index (late_owed_first)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      late_report <= 1'b0;
+      late_source <= '0;
+    end else begin
+      late_report <= late_owed_found;
+      late_source <= late_owed_first;
+    end
+  end
+
   logic                   report_valid;
   logic [1:0]             report_kind;
   logic [SOURCE_BITS-1:0] report_source;
   logic [ROUND_BITS-1:0]  report_round;
 
-  assign report_valid  = event_valid | resync_report;
-  assign report_kind   = event_valid ? event_kind : EVENT_SYNC_STORED;
-  assign report_source = event_valid ? staged_source : resync_source;
-  assign report_round  = event_valid ? staged_round : resync_round;
+  always_comb begin
+    if (event_valid) begin
+      report_kind   = event_kind;
+      report_source = staged_source;
+      report_round  = staged_round;
+    end else if (late_report) begin
+      report_kind   = EVENT_LATE;
+      report_source = late_source;
+      report_round  = '0;
+    end else begin
+      report_kind   = EVENT_SYNC_STORED;
+      report_source = resync_source;
+      report_round  = resync_round;
+    end
+  end
+
+  assign report_valid = event_valid | late_report | resync_report;
 
   event_reporter u_event_reporter (
     .clk          (clk_core),

@@ -40,6 +40,7 @@ module resequencer
   // Resets
   // ==========================================================================
 
+  logic core_retime_n;
   logic core_reset_n;
   logic reg_reset_n;
   logic register_side_alive;
@@ -47,12 +48,14 @@ module resequencer
   reset_sync u_core_reset_sync (
     .clk           (clk_core),
     .async_reset_n (rst_core_n),
+    .retime_n      (core_retime_n),
     .reset_n       (core_reset_n)
   );
 
   reset_sync u_reg_reset_sync (
     .clk           (clk_reg),
     .async_reset_n (rst_reg_n),
+    .retime_n      (),
     .reset_n       (reg_reset_n)
   );
 
@@ -339,12 +342,40 @@ module resequencer
   );
 
   // ==========================================================================
+  // Slice reset and settings
+  // ==========================================================================
+
+  // The slices stand up to 400 um from the reset synchronizer and the
+  // applied settings, which is more than a cycle of wire. Each slice gets its
+  // own registered copy, which the placer can put half-way.
+  // The reset copy is taken from the synchronizer's stage before the last,
+  // so it equals core_reset_n in every cycle and a slice still enters and
+  // leaves reset one cycle after the merge.
+  // PLANE_TIMEOUT is not given a multicycle path instead, because the
+  // liveness compare would then see a mix of old and new bits for a cycle
+  // after each apply. The copy only delays a new value by one cycle.
+  logic [PLANES-1:0]       slice_reset_n;
+  logic [PLANES-1:0][15:0] slice_timeout;
+
+  always_ff @(posedge clk_core) begin
+    slice_reset_n <= {PLANES{core_retime_n}};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      slice_timeout <= '0;
+    end else begin
+      slice_timeout <= {PLANES{applied_plane_timeout}};
+    end
+  end
+
+  // ==========================================================================
   // Plane slices
   // ==========================================================================
 
   plane_slice u_slice_0 (
     .clk_core    (clk_core),
-    .rst_core_n  (core_reset_n),
+    .rst_core_n  (slice_reset_n[0]),
     .plane_id    (PLANE_BITS'(0)),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -353,7 +384,7 @@ module resequencer
     .link_valid  (plane_valid[0]),
     .link_sop    (plane_sop[0]),
     .link_data   (plane_data[0*BEAT_BITS +: BEAT_BITS]),
-    .cfg_timeout (applied_plane_timeout),
+    .cfg_timeout (slice_timeout[0]),
     .phase       (phase),
     .req_valid   (req_valid[0]),
     .req_source  (req_source),
@@ -383,7 +414,7 @@ module resequencer
 
   plane_slice u_slice_1 (
     .clk_core    (clk_core),
-    .rst_core_n  (core_reset_n),
+    .rst_core_n  (slice_reset_n[1]),
     .plane_id    (PLANE_BITS'(1)),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -392,7 +423,7 @@ module resequencer
     .link_valid  (plane_valid[1]),
     .link_sop    (plane_sop[1]),
     .link_data   (plane_data[1*BEAT_BITS +: BEAT_BITS]),
-    .cfg_timeout (applied_plane_timeout),
+    .cfg_timeout (slice_timeout[1]),
     .phase       (phase),
     .req_valid   (req_valid[1]),
     .req_source  (req_source),
@@ -422,7 +453,7 @@ module resequencer
 
   plane_slice u_slice_2 (
     .clk_core    (clk_core),
-    .rst_core_n  (core_reset_n),
+    .rst_core_n  (slice_reset_n[2]),
     .plane_id    (PLANE_BITS'(2)),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -431,7 +462,7 @@ module resequencer
     .link_valid  (plane_valid[2]),
     .link_sop    (plane_sop[2]),
     .link_data   (plane_data[2*BEAT_BITS +: BEAT_BITS]),
-    .cfg_timeout (applied_plane_timeout),
+    .cfg_timeout (slice_timeout[2]),
     .phase       (phase),
     .req_valid   (req_valid[2]),
     .req_source  (req_source),
@@ -461,7 +492,7 @@ module resequencer
 
   plane_slice u_slice_3 (
     .clk_core    (clk_core),
-    .rst_core_n  (core_reset_n),
+    .rst_core_n  (slice_reset_n[3]),
     .plane_id    (PLANE_BITS'(3)),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -470,7 +501,7 @@ module resequencer
     .link_valid  (plane_valid[3]),
     .link_sop    (plane_sop[3]),
     .link_data   (plane_data[3*BEAT_BITS +: BEAT_BITS]),
-    .cfg_timeout (applied_plane_timeout),
+    .cfg_timeout (slice_timeout[3]),
     .phase       (phase),
     .req_valid   (req_valid[3]),
     .req_source  (req_source),
@@ -500,7 +531,7 @@ module resequencer
 
   plane_slice u_slice_4 (
     .clk_core    (clk_core),
-    .rst_core_n  (core_reset_n),
+    .rst_core_n  (slice_reset_n[4]),
     .plane_id    (PLANE_BITS'(4)),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -509,7 +540,7 @@ module resequencer
     .link_valid  (plane_valid[4]),
     .link_sop    (plane_sop[4]),
     .link_data   (plane_data[4*BEAT_BITS +: BEAT_BITS]),
-    .cfg_timeout (applied_plane_timeout),
+    .cfg_timeout (slice_timeout[4]),
     .phase       (phase),
     .req_valid   (req_valid[4]),
     .req_source  (req_source),
@@ -539,7 +570,7 @@ module resequencer
 
   plane_slice u_slice_5 (
     .clk_core    (clk_core),
-    .rst_core_n  (core_reset_n),
+    .rst_core_n  (slice_reset_n[5]),
     .plane_id    (PLANE_BITS'(5)),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -548,7 +579,7 @@ module resequencer
     .link_valid  (plane_valid[5]),
     .link_sop    (plane_sop[5]),
     .link_data   (plane_data[5*BEAT_BITS +: BEAT_BITS]),
-    .cfg_timeout (applied_plane_timeout),
+    .cfg_timeout (slice_timeout[5]),
     .phase       (phase),
     .req_valid   (req_valid[5]),
     .req_source  (req_source),
@@ -578,7 +609,7 @@ module resequencer
 
   plane_slice u_slice_6 (
     .clk_core    (clk_core),
-    .rst_core_n  (core_reset_n),
+    .rst_core_n  (slice_reset_n[6]),
     .plane_id    (PLANE_BITS'(6)),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -587,7 +618,7 @@ module resequencer
     .link_valid  (plane_valid[6]),
     .link_sop    (plane_sop[6]),
     .link_data   (plane_data[6*BEAT_BITS +: BEAT_BITS]),
-    .cfg_timeout (applied_plane_timeout),
+    .cfg_timeout (slice_timeout[6]),
     .phase       (phase),
     .req_valid   (req_valid[6]),
     .req_source  (req_source),
@@ -617,7 +648,7 @@ module resequencer
 
   plane_slice u_slice_7 (
     .clk_core    (clk_core),
-    .rst_core_n  (core_reset_n),
+    .rst_core_n  (slice_reset_n[7]),
     .plane_id    (PLANE_BITS'(7)),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -626,7 +657,7 @@ module resequencer
     .link_valid  (plane_valid[7]),
     .link_sop    (plane_sop[7]),
     .link_data   (plane_data[7*BEAT_BITS +: BEAT_BITS]),
-    .cfg_timeout (applied_plane_timeout),
+    .cfg_timeout (slice_timeout[7]),
     .phase       (phase),
     .req_valid   (req_valid[7]),
     .req_source  (req_source),

@@ -5,12 +5,12 @@
 module reset_sync (
   input  logic clk,
   input  logic async_reset_n,
+  output logic retime_n,
   output logic reset_n
 );
 
   logic meta_n;
   logic sync_n;
-  logic retime_n;
 
   // Assert at the pin, release on the clock
   always_ff @(posedge clk or negedge async_reset_n) begin
