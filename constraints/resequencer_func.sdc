@@ -113,6 +113,11 @@ set_output_delay {*}$reg_edge  -min 0   [get_ports {scan_out[3]}]
 # functional register.
 set_false_path -to [get_pins {u_slice_*/scan_in[*]}]
 
+# The slice chains leave at slice 7 in the north row, 400 um from their pins
+# in the south channel. scan_out carries nothing that the chip uses in this
+# mode, so its paths are timed in shift mode only.
+set_false_path -to [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+
 # ----------------------------------------------------------------------------
 # Descriptor reads
 # ----------------------------------------------------------------------------

@@ -15,7 +15,7 @@ set path_groups [list \
     events           [list -through [get_pins {u_slice_*/evt_* u_slice_*/link_failed u_slice_*/drop}]] \
     settings         [list -through [get_pins {u_slice_*/cfg_timeout* u_slice_*/phase* u_slice_*/rst_core_n}]] \
     descriptors      [list -through [get_pins {u_slice_*/desc_*}]] \
-    scan             [list -through [get_pins {u_slice_*/scan_in* u_slice_*/scan_out*}]] \
+    top_scan         [list -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]] \
 ]
 
 set lines [list "Setup at SS, ideal clocks, placement parasitics (ps)" ""]
