@@ -62,6 +62,19 @@ CI_TARGETS += signoff-early-plane_slice signoff-early-resequencer
 .PHONY: signoff-bench-plane_slice signoff-bench-resequencer signoff-early-plane_slice signoff-early-resequencer
 
 # ----------------------------------------------------------------------------
+# Review pictures
+# ----------------------------------------------------------------------------
+
+# Scaled copies of the placed layouts for runs/images, drawn by each level's
+# picture stage
+images: plane_slice-picture resequencer-picture
+	mkdir -p runs/images
+	convert build/resequencer/layout/resequencer.png -resize 640x640 runs/images/resequencer_place.png
+	convert build/plane_slice/plane_slice.png -resize 300x800 runs/images/plane_slice_place.png
+
+.PHONY: images
+
+# ----------------------------------------------------------------------------
 # Continuous integration and cleaning
 # ----------------------------------------------------------------------------
 

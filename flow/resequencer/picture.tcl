@@ -11,7 +11,7 @@ read_lef $::env(PICTURE_SLICE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Supply wiring and taps hide the cells at this scale
-save_image -resolution 0.6 \
+save_image -resolution 0.2 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/*Tap* false} \
