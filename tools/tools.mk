@@ -33,8 +33,9 @@ PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 # Simulation
 # ----------------------------------------------------------------------------
 
-# $(call SIM_RUN,file list,top,seed,log)
-SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
+# $(call SIM_RUN,file list,top,seed,log); four states, on one thread
+SIM_THREADS ?= 1
+SIM_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
 	|| { tail -20 $(4); exit 1; }
 
 # ----------------------------------------------------------------------------
