@@ -34,6 +34,7 @@ include tools/tools.mk
 include flow/plane_slice/stages.mk
 -include flow/resequencer/stages.mk
 -include model/model.mk
+-include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off command

@@ -322,6 +322,58 @@ Protocol models                        Order, no duplicate, no lost cell without
                                        deadlock (Egress cell resequencer: protocol models)
 ====================================== ===============================================================
 
+4.1 Latency and four-state checks
+---------------------------------
+
+Two of these checks are short simulations of the RTL in the four-state
+simulator, run by ``make latency`` and ``make four-state``. Each bench drives
+the design through its pins, writes its log to ``build/checks/`` and ends with a
+nonzero exit on a miss or when the run does not reach its closing line. Each run
+takes about a second.
+
+The latency bench ``latency_tb`` applies both resets together and reads
+PLANE_STATUS through the register port until bit 16 is set. It then sends 12
+rounds of four sources (0, 13, 30 and ``SOURCES`` - 1) on every plane, with a skew
+of 0 to 7 cycles between planes, and returns each credit in the cycle after its
+cell. Every cell carries its plane number below the header. Unlike the main
+testbench, this bench also reads signals inside the design. It takes the cycle in
+which the merge's slot register (``slot_valid_pipe[0]`` and the one-hot
+``slot_plane_pipe[0]`` in ``u_merge``) holds a pick that reads a plane, with its
+source and requested round, and the cycle in which the cell of that source, round
+and plane is on ``out_valid``. Their difference is the grant-to-output latency of
+specification section 7. The run fails on a cell without a pick, a pick without
+its cell, a plane with no pick measured, two latencies on one plane, planes that
+differ, or a latency above 7 cycles.
+
+The four-state bench ``four_state_tb`` holds both resets for six ``clk_reg``
+cycles with every input known and the links idle, and releases them together. At
+each falling edge of ``clk_core`` for the next 200 cycles it checks that no bit of
+``out_valid``, ``out_lost``, ``out_source``, ``out_data``, ``reg_ack``,
+``reg_rdata`` or ``scan_out`` (tied to zero in the RTL) is X or Z. It covers the
+outputs at rest after reset, not under traffic. A register behind a clock gate
+whose enable is unknown before reset is still clocked by the unknown edges in
+simulation, so the check does not show a missing reset on such a register.
+
+Both checks take the RTL from the folder named by ``CHECKS_RTL`` (``rtl`` by
+default), so that a changed copy can be run without touching the sources. The
+latency check failed on a copy in which plane 3's read data passed through one
+more register at the crossbar, because plane 3 then had no pick measured, and on
+one with three more registers before the output pins, which gave 8 cycles on every
+plane. The four-state check failed on copies in which ``reg_rdata`` or
+``out_source`` was left without a reset.
+
+The results at commit ac4b971 are listed below.
+
+=================== ===================================================================
+Check               Result
+=================== ===================================================================
+``make latency``    5 cycles on every plane, over 376 picks (44 on planes 0 and 1, 48
+                    on each other plane). The eight cells of round 0 on planes 0 and 1
+                    did not come out, being ahead of the position at which their
+                    sources first synchronized.
+``make four-state`` No output unknown in the 200 cycles after reset
+=================== ===================================================================
+
 5. Readings of the specification
 ================================
 
