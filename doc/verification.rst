@@ -224,19 +224,23 @@ Run               Traffic and events                                        Chec
                   with two random planes disabled, then every source on     1,500 cycles, LOSS_COUNT
                   those six planes
 ``crc_errors``    One source at full rate with a CRC error at each plane    Flag on the very next cell, one drop a
-                  position, then every source with random lost and          plane, LOSS_COUNT, drops equal to the bad
-                  corrupted cells, idle beats and link junk                 cells sent, with partial cells and stray
-                                                                            beats not counted
-``races``         16 cells of one source queued on every plane, then 256    Descriptor queue-valid bit, no drop for
-                  rounds over all sources with credits held, which puts     256 cells a plane, exactly one drop a
-                  256 cells on every plane whatever ``SOURCES`` is, and one plane for the 257th, flag on the next
-                  more, then, with planes 0 and 1 only, a one-cell queue    round
-                  whose next cell arrives at 24 offsets around its
-                  dequeue, over every write-phase alignment
+                  position, then cells of types 2 to 15 on every plane      plane, LOSS_COUNT, drops equal to the bad
+                  headed as that source's next round, then every source     cells sent, with partial cells and stray
+                  with random lost and corrupted cells, idle beats and      beats not counted, no invalid cell
+                  link junk, then every source losing every other cell      delivered, LOSS_COUNT of every source
+                  for 20 rounds, eight sources at a time                    read back exactly after passing 64
+``races``         16 cells of one source, started in rounds 512 to 912,     Both descriptor words on every plane
+                  queued on every plane, then 256 rounds over all sources   with the 16 cells held and after they
+                  with credits held, which puts 256 cells on every plane    drain, no drop for 256 cells a plane,
+                  whatever ``SOURCES`` is, and one more, then, with planes  exactly one drop a plane for the 257th,
+                  0 and 1 only, a one-cell queue whose next cell arrives at flag on the next round
+                  24 offsets around its dequeue, over every write-phase
+                  alignment
 ``failures``      PLANE_TIMEOUT 800 and one source at full rate while       At least one flag for each round lost on
                   plane 3 dies and recovers, then plane 5 dying during a    the dead link before the failure,
-                  credit stall under every source, then every plane dying   PLANE_STATUS failed bits, LOSS_COUNT
-                  and recovering, then plane 3, lagging by 30 cycles,
+                  credit stall under every source, then every plane dying,  PLANE_STATUS failed bits, also with
+                  with PLANE_TIMEOUT 8 applied while the links are dead,    PLANE_TIMEOUT 8 (bit 3 alone) applied to
+                  and recovering, then plane 3, lagging by 30 cycles,       the dead links, LOSS_COUNT
                   rejoining under a source at one cell every 100 cycles,
                   one at a round every 16 cycles and one idle until after
                   the rejoin
@@ -263,9 +267,25 @@ Run               Traffic and events                                        Chec
                   reset at each of 8 edges of a read and of a write         zero, the settings applied afterwards
 ================= ========================================================= ========================================
 
-Together the runs take about 92,000 ``clk_core`` cycles at ``SOURCES`` of 48,
-which Verilator simulates on the RTL in about 25 seconds, one run after another,
-at about 3,700 cycles a second.
+Together the runs take about 107,000 ``clk_core`` cycles at ``SOURCES`` of 48,
+which Verilator simulates on the RTL in about 26 seconds, one run after another,
+at about 4,100 cycles a second.
+
+Four of the checks were each seen to fail on a copy of the RTL changed by hand,
+as listed below. Each copy was built outside the sources and run with the bench.
+
+======================================= ================================= =============================
+Change in the copy                      Check that failed                 Run
+======================================= ================================= =============================
+Bit 6 of source 15's loss counter       LOSS_COUNT[15] read as 9 after 73 ``crc_errors``
+held at 0                               flags
+Type bit 3 ignored in plane 5's data    A cell of type 8 came out as data ``crc_errors``
+cell test
+Bit 28 of plane 2's descriptor word     Last arrival round with its top   ``races``
+held at 0                               bit set
+Bit 3 of plane 1's applied              Plane 1 left failed with          ``failures``
+PLANE_TIMEOUT held at 0                 PLANE_TIMEOUT 8
+======================================= ================================= =============================
 
 3. Coverage of the design review
 ================================
@@ -382,8 +402,13 @@ Where the documents leave a rule open, the bench takes the reading below.
 - A register-domain access is acknowledged in the second cycle after the edge
   that samples ``reg_req``, so the host samples ``reg_ack`` at edge 3. The 6 to
   20 cycles of a core-domain read count from the raising of ``reg_req``.
-- Of a descriptor word, only bit 18 (queue valid) of a word written since the
-  last core reset is checked.
+- The fields of a descriptor are checked only for a synchronized source whose
+  queue has been written since the last core reset. Head round and head and
+  tail addresses are checked only while the queue holds cells, because a dequeue
+  of the last cell leaves them undefined. Cells stored into buffers that are all
+  free take addresses 0 upwards.
+- Every type other than 0 and 1 is invalid, so the bench sends all fourteen, with
+  a valid CRC and the header of a cell that the merge would take next.
 - DROP_COUNT counts the cells listed in the interface document, section 2.1, and
   not a partial cell cut off by a new ``plane_sop``.
 - Two events of one source in the same round: only the first served takes
@@ -416,7 +441,10 @@ The drop of a cell whose source field is ``SOURCES`` or more is shown only while
 ``test_mode`` are held low. The write-phase alignment of the dequeue sweep, the
 meeting of a gap and a forced skip, and the phase of a reset within a register
 transfer are swept rather than observed, because none of them is visible at the
-pins. Descriptor fields other than the queue-valid bit are not compared.
+pins. Descriptor fields are compared for one source in ``races`` and otherwise
+only for the queue-valid bit. The liveness timer's saturation at 65,535 is not
+reached, because a dead link would have to stay idle for 65,536 cycles, longer
+than all runs together.
 Throughput is measured at 1.0 GHz alone, and only the workload's figure is
 reported to the sign-off command. The 100 us credit stall of case R7 is shortened
 to the 4,800 cycles of case S2 to keep all runs within 40 seconds. Each run uses

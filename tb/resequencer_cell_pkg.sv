@@ -102,10 +102,11 @@ package resequencer_cell_pkg;
       return seal(content);
     endfunction
 
-    function cell_t bad_type_cell(input int source, input int round, input int serial);
+    function cell_t bad_type_cell(input int source, input int round, input int serial,
+                                  input logic [3:0] kind = TYPE_INVALID);
       cell_t content;
       content = fill(salt ^ 32'h5EED_0002, source, serial);
-      content[511:508] = TYPE_INVALID;
+      content[511:508] = kind;
       content[507:502] = SOURCE_BITS'(source);
       content[501:492] = ROUND_BITS'(round);
       return seal(content);

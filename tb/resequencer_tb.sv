@@ -388,6 +388,34 @@ module resequencer_tb;
         fail($sformatf("DESCRIPTOR[%0d][%0d] queue valid %0b, expected %0b", p, s, value[18], expected));
     endtask
 
+    // Both words of a synchronized source's record. Head round and addresses
+    // are checked only while the queue holds cells.
+    task check_descriptor(input int p, input int s, input bit valid, input int depth, input int head_round,
+                          input int last_round, input int head_address, input int tail_address);
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] record;
+      string       what;
+      read_register(DESCRIPTOR + 16'(128 * p + 2 * s), low);
+      read_register(DESCRIPTOR + 16'(128 * p + 2 * s + 1), high);
+      record = {high, low};
+      what   = $sformatf("DESCRIPTOR[%0d][%0d] reads %016h", p, s, record);
+      if (record[18] !== valid)
+        fail($sformatf("%s, queue valid %0b expected", what, valid));
+      if (record[17] !== 1'b1)
+        fail($sformatf("%s, source not synchronized", what));
+      if (record[16:0] !== '0)
+        fail($sformatf("%s, bits 16 to 0 not zero", what));
+      if (record[28:19] !== ROUND_BITS'(last_round))
+        fail($sformatf("%s, last arrival round %0d expected", what, last_round % 1024));
+      if (record[47:39] !== 9'(depth))
+        fail($sformatf("%s, depth %0d expected", what, depth));
+      if (valid && record[38:29] !== ROUND_BITS'(head_round))
+        fail($sformatf("%s, head round %0d expected", what, head_round % 1024));
+      if (valid && (record[63:56] !== 8'(head_address) || record[55:48] !== 8'(tail_address)))
+        fail($sformatf("%s, head address %0d and tail address %0d expected", what, head_address, tail_address));
+    endtask
+
     // ==========================================================================
     // Resets
     // ==========================================================================
@@ -456,6 +484,15 @@ module resequencer_tb;
         delay = plane == odd_plane ? odd_delay : 0;
         lossy = plane == odd_plane ? odd_lossy : 1'b0;
         send_cell(s, t + skew[plane] + delay, fate, lossy, plane);
+      end while (!u_fabric.at_round_start(s));
+    endfunction
+
+    // The rest of the source's round, with the planes in 'lost' lost on the link
+    function void send_round_losing(input int s, input longint t, input logic [PLANES-1:0] lost);
+      int plane;
+      do begin
+        plane = u_fabric.next_plane(s);
+        send_cell(s, t + skew[plane], lost[plane] ? FATE_LOST : FATE_GOOD, 1'b0, plane);
       end while (!u_fabric.at_round_start(s));
     endfunction
 
@@ -701,6 +738,7 @@ module resequencer_tb;
       int     odd_plane;
       int     p;
       int     flags_before;
+      int     x;
       longint start;
       longint t;
 
@@ -750,6 +788,18 @@ module resequencer_tb;
         expected[q] = 0;
       u_fabric.set_gaps(8);
       drops_before = drops_after;
+
+      // Every invalid type on every plane, headed as the next round of the
+      // source, so that a cell taken as data would come out in its place
+      for (int q = 0; q < plane_count; q++)
+        for (int kind = 2; kind < 16; kind++) begin
+          u_fabric.push_raw(q, codec.bad_type_cell(s, u_fabric.next_round(s), 1000 + 16 * q + kind, 4'(kind)),
+                            8, 1'b1, 1'b0, cycle);
+          expected[q]++;
+        end
+      wait_fabric_idle(600);
+      tick(64);
+
       start = cycle + 16;
       fork
         round_robin(sources, 11, 200, start, 4);
@@ -782,6 +832,30 @@ module resequencer_tb;
       end
       for (int k = 0; k < 3; k++)
         check_loss_count($urandom_range(SOURCES - 1));
+
+      // Every source loses every other cell for 20 rounds, eight sources at a
+      // time, which takes each loss counter past 64, then sends a whole round
+      note("loss counters past 64");
+      for (int group = 0; group < source_count; group += 8) begin
+        start = cycle + 16;
+        for (int k = 0; k < 8 * 21; k++) begin
+          t = start + 8 * k;
+          wait_until(t - 2);
+          x = group + k % 8;
+          if (x >= source_count)
+            continue;
+          if (k < 8 * 20)
+            send_round_losing(x, t, (k / 8) % 2 == 0 ? 8'h55 : 8'hAA);
+          else
+            send_round(x, t, -1, FATE_GOOD, 0, 1'b0);
+        end
+      end
+      drain(2000, "loss counters past 64");
+      for (int k = 0; k < source_count; k++) begin
+        check_loss_count(k);
+        if (model.flags[k] < 64)
+          fail($sformatf("source %0d carried only %0d flags", k, model.flags[k]));
+      end
     endtask
 
     // Enqueue against dequeue of one source, back-to-back cells, full buffer
@@ -795,12 +869,17 @@ module resequencer_tb;
       int     plane;
       int     alignment;
       int     offset;
+      int     first_round;
       longint start;
 
+      // The source of the back-to-back cells starts in the upper half of the
+      // round space, so that the top bit of every round field is set
       start_up();
       set_skew(SKEW_ZERO);
       start_all_sources(1'b1, '1);
       all_sources(sources);
+      s = $urandom_range(SOURCES - 1);
+      u_fabric.start_source(s, 512 + $urandom_range(400), '1);
 
       // Every source synchronized first, so that later fills see no purge
       note("warm-up");
@@ -815,20 +894,23 @@ module resequencer_tb;
 
       // Sixteen cells of one source queued on every plane
       note("sixteen back-to-back cells");
-      s     = $urandom_range(SOURCES - 1);
       other = (s + 1) % SOURCES;
       fill_credits(other);
+      first_round = u_fabric.next_round(s);
       start = cycle + 16;
       fork
         round_robin('{s}, 8, 16, start, 0);
       join_none
       wait_until(start + 8 * 16 + 64);
       stop_traffic();
-      for (int p = 0; p < plane_count; p += 3)
-        check_queue_valid(p, s, 1'b1);
+
+      // The buffers were empty, so the cells took addresses 0 to 15
+      for (int p = 0; p < plane_count; p++)
+        check_descriptor(p, s, 1'b1, 16, first_round, first_round + 15, 0, 15);
       tm_return_percent = 100;
       drain(1500, "sixteen back-to-back cells");
-      check_queue_valid(0, s, 1'b0);
+      for (int p = 0; p < plane_count; p++)
+        check_descriptor(p, s, 1'b0, 0, 0, first_round + 15, 0, 0);
 
       // 256 cells on every plane with the output blocked, then one more
       note("full buffer");
@@ -1021,6 +1103,12 @@ module resequencer_tb;
       stop_traffic();
       tick(200);
       expect_register(PLANE_STATUS, STATUS_RUNNING | 32'hFF, "every plane failed");
+
+      // A timeout of 8 has bit 3 alone set, and keeps every dead plane failed
+      write_register(PLANE_TIMEOUT, 32'h8);
+      tick(300);
+      expect_register(PLANE_STATUS, STATUS_RUNNING | 32'hFF, "dead planes with PLANE_TIMEOUT 8");
+      write_register(PLANE_TIMEOUT, 32'd400);
       for (int p = 0; p < plane_count; p++)
         revive_plane(p);
       expect_register(PLANE_STATUS, STATUS_RUNNING, "every plane restored");
@@ -1647,8 +1735,8 @@ module resequencer_tb;
       "zero_skew":     watchdog_cycles = 5000;
       "equal_skew":    watchdog_cycles = 5000;
       "single_source": watchdog_cycles = 8500;
-      "crc_errors":    watchdog_cycles = 10000;
-      "races":         watchdog_cycles = 16500;
+      "crc_errors":    watchdog_cycles = 28000;
+      "races":         watchdog_cycles = 20000;
       "failures":      watchdog_cycles = 19000;
       "core_reset":    watchdog_cycles = 15000;
       "long_stall":    watchdog_cycles = 13000;
