@@ -23,3 +23,6 @@ Run   Level            SOURCES     Stage         WNS (ps)  TNS (ns)  Hold (ps) O
                                                                                                            fcd9116
 03    resequencer      48          placement     -0.0      0.0       --        --       --    8,157        5fcf425
 ===== ================ =========== ============= ========= ========= ========= ======== ===== ============ ========
+
+Run 04, the mutant checks of both levels, reached no layout stage; its record
+gives the caught shares.

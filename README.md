@@ -34,7 +34,7 @@ that no run has measured yet.
 | Channels between slices | <= 12 um | 10.0 um, all eight | runs/03, 5fcf425 |
 | SLVT share | <= 32% at each level | slice 3.0%, top 4.0% of placed cells | runs/02, runs/03 |
 | Throughput | >= 500 Gb/s | 512.0 Gb/s (bench run `workload`) | 94069e8 |
-| Grant to output | <= 7 cycles, same for every plane | 5 cycles by design; not yet measured | open |
+| Grant to output | <= 7 cycles, same for every plane | 5 cycles on every plane (`make latency`) | 5262ccc |
 | Static IR drop | 2.0% top, 0.5% slice | not run | open |
 
 ## Building and testing
@@ -43,17 +43,21 @@ The test command, run by CI, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on both levels, the
-slice's flow through placement with its floorplan and scan check and the
-equivalence proof of the placed netlist, the top's synthesis, floorplan,
-placement and floorplan check, and the sign-off command's early constraint
-checks on both levels. Other targets:
+It runs the sign-off command's lock, design, bench and mutant checks on both
+levels, the slice's flow through placement with its floorplan and scan check and
+the equivalence proof of the placed netlist, the top's synthesis, floorplan,
+placement and floorplan check, the sign-off command's early constraint checks on
+both levels, and the project's own grant-to-output latency and four-state
+checks. Other targets:
 
 | Target | Result |
 |---|---|
 | `make plane_slice-place`, `make resequencer-place` | Synthesis, floorplan and placement of a level, a database after each stage in `build/` |
 | `make plane_slice-abstract` | LEF and Liberty views of the placed slice for the top |
 | `make model` | The two protocol models (outside CI; needs the Debian package `rumur`) |
+| `make latency`, `make four-state` | Grant-to-output latency of each plane; no unknown output after reset |
+| `make resequencer-flat-timing` | Timing of the slice interface across both levels, at placement |
+| `make images` | The scaled layout pictures in `runs/images` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files. The tools that each step needs, with their versions, are listed
