@@ -140,7 +140,9 @@ After ``rst_core_n`` rises       The register domain sends all settings again. P
 After ``rst_reg_n`` rises        The default settings are sent to the core and applied
                                  there, which may change the credit counter by the
                                  difference of the limits. ``reg_req`` is first sampled
-                                 in the second ``clk_reg`` cycle after the release.
+                                 once the reset has passed the four flip-flops of the
+                                 register domain's reset synchronizer, in the fourth
+                                 ``clk_reg`` cycle after the release.
 Both low together                As each alone, and the credit counter and applied limit
                                  are set to the default limit (32).
 ================================ ==================================================
@@ -199,9 +201,11 @@ Bits     Field
 16:0     Zero
 ======== ============================================
 
-A descriptor of a source whose queue has never been written since power-up
-reads as whatever the register file holds. Only bit 18 of a word written since
-the last core reset is meaningful.
+A descriptor of a source whose queue has not been written since the last core
+reset reads as whatever the register file holds, because the register file is
+not reset. Once written, every field is defined, except that the head round and
+both addresses keep their last values, and mean nothing, while the queue is
+empty (bit 18 low).
 
 2.2 Where two requests meet
 ---------------------------
