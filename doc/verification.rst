@@ -233,9 +233,12 @@ Run               Traffic and events                                        Chec
                   queued on every plane, then 256 rounds over all sources   with the 16 cells held and after they
                   with credits held, which puts 256 cells on every plane    drain, no drop for 256 cells a plane,
                   whatever ``SOURCES`` is, and one more, then, with planes  exactly one drop a plane for the 257th,
-                  0 and 1 only, a one-cell queue whose next cell arrives at flag on the next round
-                  24 offsets around its dequeue, over every write-phase
-                  alignment
+                  0 and 1 only, a one-cell queue whose next cell arrives at flag on the next round, word 1 of the
+                  24 offsets around its dequeue, over every write-phase     swept queue's descriptor after each
+                  alignment, while 66 cells of another source wait on plane trial (depth 1, equal head and tail
+                  1 with RESEQ_TIMEOUT 0 for their plane 0 cells, which     addresses of 66 or more), the held
+                  are sent after the sweep, so that the swept queue takes   source's tail address 65 after two of
+                  addresses of 66 and more                                  its rounds are released
 ``failures``      PLANE_TIMEOUT 800 and one source at full rate while       At least one flag for each round lost on
                   plane 3 dies and recovers, then plane 5 dying during a    the dead link before the failure,
                   credit stall under every source, then every plane dying,  PLANE_STATUS failed bits, also with
@@ -267,11 +270,11 @@ Run               Traffic and events                                        Chec
                   reset at each of 8 edges of a read and of a write         zero, the settings applied afterwards
 ================= ========================================================= ========================================
 
-Together the runs take about 107,000 ``clk_core`` cycles at ``SOURCES`` of 48,
-which Verilator simulates on the RTL in about 26 seconds, one run after another,
-at about 4,100 cycles a second.
+Together the runs take about 112,000 ``clk_core`` cycles at ``SOURCES`` of 48,
+which Verilator simulates on the RTL in about 30 seconds, one run after another,
+at about 3,700 cycles a second.
 
-Four of the checks were each seen to fail on a copy of the RTL changed by hand,
+Five of the checks were each seen to fail on a copy of the RTL changed by hand,
 as listed below. Each copy was built outside the sources and run with the bench.
 
 ======================================= ================================= =============================
@@ -285,6 +288,8 @@ Bit 28 of plane 2's descriptor word     Last arrival round with its top   ``race
 held at 0                               bit set
 Bit 3 of plane 1's applied              Plane 1 left failed with          ``failures``
 PLANE_TIMEOUT held at 0                 PLANE_TIMEOUT 8
+Bit 6 of the tail address in the        Tail address 3 for head address   ``races``
+slice's dequeue record held at 0        67 in the swept queue's record
 ======================================= ================================= =============================
 
 3. Coverage of the design review
@@ -441,7 +446,7 @@ The drop of a cell whose source field is ``SOURCES`` or more is shown only while
 ``test_mode`` are held low. The write-phase alignment of the dequeue sweep, the
 meeting of a gap and a forced skip, and the phase of a reset within a register
 transfer are swept rather than observed, because none of them is visible at the
-pins. Descriptor fields are compared for one source in ``races`` and otherwise
+pins. Descriptor fields are compared for two sources in ``races`` and otherwise
 only for the queue-valid bit. The liveness timer's saturation at 65,535 is not
 reached, because a dead link would have to stay idle for 65,536 cycles, longer
 than all runs together.

@@ -37,7 +37,9 @@ module resequencer_tb;
   localparam real REG_PERIOD_NS = 10.0;
 
   // Cells that each slice can buffer
-  localparam int BUFFER_CELLS = 1 << ADDR_BITS;
+  localparam int BUFFER_CELLS     = 1 << ADDR_BITS;
+  localparam int HELD_ROUNDS      = 66;
+  localparam int SWEEP_READ_SPACE = 120;
 
   // Plane skew patterns
   localparam int SKEW_RANDOM = 0;
@@ -870,6 +872,14 @@ module resequencer_tb;
       int     alignment;
       int     offset;
       int     first_round;
+      int     held;
+      int     held_round;
+      int     round;
+      int     seq;
+      cell_t  content;
+      cell_t  held_cells[$];
+      int     held_seqs[$];
+      logic [31:0] record_high;
       longint start;
 
       // The source of the back-to-back cells starts in the upper half of the
@@ -952,19 +962,67 @@ module resequencer_tb;
       // over all eight alignments to the write phase. This comes last, because
       // enabling planes again would leave sources short of a round.
       note("one-cell queue sweep");
-      apply_settings(8'h03, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      apply_settings(8'h03, RESET_PLANE_TIMEOUT, 0, RESET_CREDIT_LIMIT);
       u_fabric.set_service(s, 8'h03);
+
+      // Cells of a second source fill plane 1's addresses 0 to 65 and wait
+      // there, with the forced skip off, because that source's plane 0 cells
+      // are only sent after the sweep. The swept queue then sits at addresses
+      // 66 and 67, which sets bit 6 of its tail address.
+      held = (s + 3) % SOURCES;
+      if (!u_fabric.at_round_start(held))
+        fail($sformatf("source %0d not at a round boundary before the sweep", held));
+      u_fabric.set_service(held, 8'h03);
+      held_round = u_fabric.next_round(held);
+      held_cells.delete();
+      for (int k = 0; k < HELD_ROUNDS; k++) begin
+        u_fabric.next_cell(held, plane, round, seq, content);
+        model.created(held, seq, plane, round, 1'b0);
+        held_cells.push_back(content);
+        held_seqs.push_back(seq);
+        send_cell(held, cycle + 2, FATE_GOOD, 1'b0, plane);
+      end
+      wait_fabric_idle(8 * HELD_ROUNDS + 200);
+      tick(32);
+      check_descriptor(1, held, 1'b1, HELD_ROUNDS, held_round, held_round + HELD_ROUNDS - 1, 0, HELD_ROUNDS - 1);
+
       for (int trial = 0; trial < 24; trial++) begin
         alignment = trial % 8;
         offset    = -4 + 8 * (trial / 8);
         start     = cycle + 4;
         send_cell(s, start + 40 + alignment, FATE_GOOD, 1'b0, plane);
         send_cell(s, start, FATE_GOOD, 1'b0, plane);
-        send_cell(s, start + 76, FATE_GOOD, 1'b0, plane);
+        send_cell(s, start + 76 + SWEEP_READ_SPACE, FATE_GOOD, 1'b0, plane);
         send_cell(s, start + 40 + alignment + offset, FATE_GOOD, 1'b0, plane);
-        wait_until(start + 104);
+
+        // Plane 1 then holds only the trial's later cell, so its record must
+        // give the same head and tail address, above the held cells
+        wait_until(start + 100);
+        read_register(DESCRIPTOR + 16'(128 + 2 * s + 1), record_high);
+        if (cycle >= start + 76 + SWEEP_READ_SPACE)
+          fail($sformatf("one-cell queue: descriptor read ended %0d cycles into the trial, after the next cell",
+                         cycle - start));
+        if (record_high[15:7] !== 9'd1 || record_high[31:24] !== record_high[23:16]
+            || record_high[31:24] < 8'(HELD_ROUNDS))
+          fail($sformatf("one-cell queue, offset %0d: DESCRIPTOR[1][%0d] word 1 reads %08h, expected depth 1 and equal head and tail addresses of at least %0d",
+                         offset, s, record_high, HELD_ROUNDS));
+        wait_until(start + 104 + SWEEP_READ_SPACE);
       end
-      drain(1000, "one-cell queue");
+      wait_fabric_idle(200);
+      check_descriptor(1, held, 1'b1, HELD_ROUNDS, held_round, held_round + HELD_ROUNDS - 1, 0, HELD_ROUNDS - 1);
+
+      // Two rounds of the held source released, which dequeues at plane 1
+      // with the tail left at address 65
+      for (int k = 0; k < 2; k++)
+        u_fabric.push(0, held_cells[k], held, held_seqs[k], cycle + 2, FATE_GOOD);
+      wait_fabric_idle(200);
+      tick(64);
+      check_queue_valid(0, held, 1'b0);
+      check_descriptor(1, held, 1'b1, HELD_ROUNDS - 2, held_round + 2, held_round + HELD_ROUNDS - 1, 2,
+                       HELD_ROUNDS - 1);
+      for (int k = 2; k < HELD_ROUNDS; k++)
+        u_fabric.push(0, held_cells[k], held, held_seqs[k], cycle + 2, FATE_GOOD);
+      drain(8 * HELD_ROUNDS + 1000, "one-cell queue");
     endtask
 
     // Holds every credit in the traffic manager with exactly that many cells
