@@ -13,7 +13,8 @@ The sign-off command's mutant check (``signoff run CONFIG --only mutants``) was
 run on both levels once every bench run passed at seeds 1 to 5. The first top
 run used the RTL of commit 044c725 with the bench of commit 4a782ba. The bench
 was then extended (commit a85543b) for the survivors that it could reach, and
-both levels were run again.
+both levels were run again; a last check of the descriptor in the race sweep
+(commit d486fbd) was measured on the slice in CI.
 
 2. Results
 ==========
@@ -21,13 +22,13 @@ both levels were run again.
 The caught shares are listed below. The bars are 85% of 30 mutants drawn over
 all modules and 70% of 20 drawn in control logic.
 
-=========================== ============== ============== ==============
-Check                       Top, first     Top, a85543b   Slice, a85543b
-=========================== ============== ============== ==============
-All modules                 19 of 30       23 of 30       25 of 30
-Control logic               bar met        bar met        bar met
-Time at 6 or 12 cores       1,011 s (6)    578 s (12)     166 s (12)
-=========================== ============== ============== ==============
+=========================== ============== ============== ============== ==============
+Check                       Top, first     Top, a85543b   Slice, a85543b Slice, d486fbd
+=========================== ============== ============== ============== ==============
+All modules                 19 of 30       23 of 30       25 of 30       26 of 30
+Control logic               bar met        bar met        bar met        bar met
+Time at 6 or 12 cores       1,011 s (6)    578 s (12)     166 s (12)     164 s (12)
+=========================== ============== ============== ============== ==============
 
 3. Survivors and what was done
 ==============================
@@ -52,8 +53,9 @@ purge selection, planes passed before the effective    with few active planes th
 plane
 ====================================================== =================================================
 
-The slice's survivors are a tail-address bit kept for an enqueue that meets a
-dequeue (only seen with 64 or more cells held in the slice), the head-ready
-window bound (a head 320 to 327 rounds ahead), and three that change nothing at
-the pins (a spare link-word bit, a reset value and a clock gate held open in
-reset). Both levels stay below the 85% bar and stand in the pending list.
+The slice's survivors were a tail-address bit kept for an enqueue that meets a
+dequeue, which shows only in the descriptor of a queue above address 63 and is
+now caught by run races, the head-ready window bound (a head 320 to 327 rounds
+ahead), and three that change nothing at the pins (a spare link-word bit, a reset
+value and a clock gate held open in reset). The slice now meets the bar. The top
+stays below it and stands in the pending list.

@@ -36,6 +36,7 @@ that no run has measured yet.
 | Throughput | >= 500 Gb/s | 512.0 Gb/s (bench run `workload`) | 94069e8 |
 | Grant to output | <= 7 cycles, same for every plane | 5 cycles on every plane (`make latency`) | 5262ccc |
 | Static IR drop | 2.0% top, 0.5% slice | not run | open |
+| Mutants caught, all modules | 85% of 30 at each level | slice 26 of 30; top 23 of 30 (miss, listed); control bar met at both | runs/04, d486fbd |
 
 ## Building and testing
 
@@ -54,15 +55,18 @@ checks. Other targets:
 |---|---|
 | `make plane_slice-place`, `make resequencer-place` | Synthesis, floorplan and placement of a level, a database after each stage in `build/` |
 | `make plane_slice-abstract` | LEF and Liberty views of the placed slice for the top |
-| `make model` | The two protocol models (outside CI; needs the Debian package `rumur`) |
+| `make model` | The two protocol models, outside CI |
 | `make latency`, `make four-state` | Grant-to-output latency of each plane; no unknown output after reset |
 | `make resequencer-flat-timing` | Timing of the slice interface across both levels, at placement |
 | `make images` | The scaled layout pictures in `runs/images` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
-committed files. The tools that each step needs, with their versions, are listed
-in [tools/README.rst](tools/README.rst). The sign-off command `signoff` judges
-the design; only SIGNOFF PASS counts as signed off.
+committed files. The project needs the machine's sign-off command, `signoff`,
+which judges each level against the limits in `signoff/`; only SIGNOFF PASS
+counts as signed off. The synthesis, layout, simulation and equivalence tools
+that each step needs, with their versions, are listed in
+[tools/README.rst](tools/README.rst), and `make model` needs the Debian package
+`rumur`.
 
 ## Documents
 
