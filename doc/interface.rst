@@ -216,32 +216,32 @@ outcome of each, are listed below.
 =================================================== ================================================================
 Case                                                Outcome
 =================================================== ================================================================
-Write of a setting while its previous value is       The newest value wins. Settings are sent as one bundle, so
-still being sent to the core                         the core applies either the old bundle and then the new one,
-                                                     or only the new one. It never applies a mix of fields.
-Write of CREDIT_LIMIT while cells are in flight      The credit counter changes by new limit minus old limit in
-                                                     the cycle that the core applies it. A counter that goes to
-                                                     zero or below stops picks until enough credits return.
-``credit_return`` in the cycle of a pick, a refund   All are added in that cycle: counter + return + refunds -
-and a limit change                                   pick + limit difference.
-Read of LOSS_COUNT[s] in the cycle that it            The read returns the value either before or after the
-increments                                           increment. The order is free.
-Read of DROP_COUNT[p] in the cycle that it            As above.
+Write of a setting while its previous value is      The newest value wins. Settings are sent as one bundle, so
+still being sent to the core                        the core applies either the old bundle and then the new one,
+                                                    or only the new one. It never applies a mix of fields.
+Write of CREDIT_LIMIT while cells are in flight     The credit counter changes by new limit minus old limit in
+                                                    the cycle that the core applies it. A counter that goes to
+                                                    zero or below stops picks until enough credits return.
+``credit_return`` in the cycle of a pick, a refund  All are added in that cycle: counter + return + refunds -
+and a limit change                                  pick + limit difference.
+Read of LOSS_COUNT[s] in the cycle that it          The read returns the value either before or after the
+increments                                          increment. The order is free.
+Read of DROP_COUNT[p] in the cycle that it          As above.
 increments
-Read of a DESCRIPTOR while the source is enqueued    The read returns the record before or after the update. The
-or dequeued                                          order is free.
-Two slices report an event for one source in the     Events are served one slice a cycle in a fixed order, so the
-same round                                           first served takes effect and later ones see the source
-                                                     synchronized (specification section 6.6).
-Enqueue and dequeue of one source in one cycle        The dequeue is applied first. A cell that arrives as the
-                                                     queue's last cell is dequeued becomes the new head.
-Read of the cell buffer and the write phase of one    Cannot happen. The merge grants no read that would fall on
-slice                                                 the slice's write cycle (specification section 5.3).
-``reg_req`` and ``rst_reg_n`` falling together        The request is not acknowledged. The host must raise it
-                                                     again after the reset.
-Core-domain read during a core reset                 Not acknowledged until the core leaves reset and the
-                                                     settings are applied. The value then read is the value after
-                                                     reset.
+Read of a DESCRIPTOR while the source is enqueued   The read returns the record before or after the update. The
+or dequeued                                         order is free.
+Two slices report an event for one source in the    Events are served one slice a cycle in a fixed order, so the
+same round                                          first served takes effect and later ones see the source
+                                                    synchronized (specification section 6.6).
+Enqueue and dequeue of one source in one cycle      The dequeue is applied first. A cell that arrives as the
+                                                    queue's last cell is dequeued becomes the new head.
+Read of the cell buffer and the write phase of one  Cannot happen. The merge grants no read that would fall on
+slice                                               the slice's write cycle (specification section 5.3).
+``reg_req`` and ``rst_reg_n`` falling together      The request is not acknowledged. The host must raise it
+                                                    again after the reset.
+Core-domain read during a core reset                Not acknowledged until the core leaves reset and the
+                                                    settings are applied. The value then read is the value after
+                                                    reset.
 =================================================== ================================================================
 
 2.3 Crossing of the settings

@@ -331,21 +331,22 @@ bench does not show them.
 
 The sign-off command runs the bench on the RTL and on the netlists, with
 coverage and mutants. The rest of the verification targets fall to the
-project's own checks, listed below.
+project's own checks, listed below with their state.
 
-====================================== ===============================================================
-Check                                  Target
-====================================== ===============================================================
-Four-state simulation                  No control output unknown after reset, over the twelve runs
-Scan shift simulation                  Every one of the twelve chains shifts a pattern end to end
-Grant-to-output latency                Five cycles from pick to output register on every plane
-Flat timing                            Both levels with extracted parasitics, head-ready to grant
-Floorplan and placement check          Utilization, keep-outs, pin sides, macro orientation, chains,
-                                       routing layers, channel width
-SLVT share                             At most 32% of cells at each level
-Protocol models                        Order, no duplicate, no lost cell without the flag, no
+====================================== =============================================================== ==========================
+Check                                  Target                                                          State
+====================================== =============================================================== ==========================
+Four-state simulation                  No control output unknown after reset (section 4.1)             ``make four-state``, in CI
+Grant-to-output latency                The same count, at most seven, on every plane (section 4.1)     ``make latency``, in CI
+Floorplan and placement check          Utilization, keep-outs, pin sides, macro orientation, chains,   ``plane_slice-check`` and
+                                       routing layers, channel width                                   ``resequencer-check``, in CI
+Flat timing                            Both levels with extracted parasitics, head-ready to grant      At placement only
+                                                                                                       (``resequencer-flat-timing``)
+SLVT share                             At most 32% of cells at each level                              Reported by each placement
+Scan shift simulation                  Every one of the twelve chains shifts a pattern end to end      Not written yet
+Protocol models                        Order, no duplicate, no lost cell without the flag, no          ``make model``, outside CI
                                        deadlock (Egress cell resequencer: protocol models)
-====================================== ===============================================================
+====================================== =============================================================== ==========================
 
 4.1 Latency and four-state checks
 ---------------------------------

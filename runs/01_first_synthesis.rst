@@ -2,9 +2,9 @@
 .. 01_first_synthesis.rst  First synthesis of both levels and SOURCES
 .. ==========================================================================
 
-==============================================
+=================================================
 Run 01: first synthesis and the choice of SOURCES
-==============================================
+=================================================
 
 1. What was run
 ===============
