@@ -77,4 +77,5 @@ that each step needs, with their versions, are listed in
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and their fixes |
 | [doc/models.rst](doc/models.rst) | Protocol models, their findings and what they leave out |
 | [doc/verification.rst](doc/verification.rst) | Testbench, reference model, runs and coverage |
+| [doc/integration.rst](doc/integration.rst) | Outline, notch-edge pin order, slice views and power for chip integration |
 | [runs/](runs/) | Run table and records |
