@@ -7,6 +7,7 @@ PNR_TOOL     ?= laypnr
 SIM_TOOL     ?= poppy
 EQUIV_TOOL   ?= eqcheck
 TOOL_THREADS ?= 4
+PNR_THREADS  ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -26,7 +27,9 @@ SYNTH_RUN = mkdir -p $(5) && \
 # ----------------------------------------------------------------------------
 
 # $(call PNR_RUN,script,log); the stage's settings come from the environment.
-PNR_RUN = $(PNR_TOOL) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+# The layout scripts source tools/hooks/POINT.tcl for the tool's own steps.
+LAYOUT_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+PNR_RUN = LAYOUT_HOOKS=tools/hooks $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
