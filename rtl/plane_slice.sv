@@ -264,14 +264,38 @@ module plane_slice
       select_next = purge_source_next;
   end
 
+  // The one-hot select decodes each candidate on its own and picks among
+  // them last, so that the phase match from the pins drives only the final
+  // mux ahead of the register.
+  logic [SOURCES-1:0] staged_onehot_next;
+  logic [SOURCES-1:0] request_onehot_next;
+  logic [SOURCES-1:0] purge_onehot_next;
+  logic [SOURCES-1:0] select_onehot_next;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      staged_onehot_next[s]  = staged_source_next == SOURCE_BITS'(s);
+      request_onehot_next[s] = req_source == SOURCE_BITS'(s);
+      purge_onehot_next[s]   = purge_source_next == SOURCE_BITS'(s);
+    end
+  end
+
+  always_comb begin
+    if (write_next)
+      select_onehot_next = staged_onehot_next;
+    else if (req_valid)
+      select_onehot_next = request_onehot_next;
+    else
+      select_onehot_next = purge_onehot_next;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       select_source <= '0;
       select_onehot <= '0;
     end else begin
       select_source <= select_next;
-      for (int s = 0; s < SOURCES; s++)
-        select_onehot[s] <= select_next == SOURCE_BITS'(s);
+      select_onehot <= select_onehot_next;
     end
   end
 
