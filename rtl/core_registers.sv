@@ -47,8 +47,18 @@ module core_registers
     end
   end
 
-  // The multicycle paths hold only while the address stays put during a read
-  address_held_during_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // The multicycle paths hold only while the address stays put during a read.
+  // The check is armed by the first reset, because the synchronizer's plain
+  // flip-flops can read deasserted for the first edges after power-up, and
+  // the address history means nothing before then.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      check_armed <= 1'b1;
+  end
+
+  address_held_during_read: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     (stage == '0) || (address == $past(address)));
 
   always_ff @(posedge clk) begin
