@@ -93,6 +93,7 @@ Lost on a dead link after that mark may      Not required                      S
 have cleared
 First cells on a rejoining plane             On the next cell, or on a cell    Specification 6.6, 6.7
                                              after their late drop
+Queued on a plane that is then disabled      Not required                      Specification 6.2, 6.3
 Any other cell                               Never lost: an error              Specification 13
 ============================================ ================================= ==============================
 
@@ -112,6 +113,9 @@ nothing was lost is an error.
 A pick that passes over four or more cells still in flight is followed by their
 late drops, which may unsynchronize the source. Until those cells have surely
 arrived, the model takes a flagged cell of that source as a synchronization.
+Where a run unsynchronizes a source on purpose, the bench tells the model, and
+the first cell of the source after that must carry the flag, with any number
+of cells passed over.
 
 A core reset makes every cell not yet delivered one that may be lost, and every
 source unsynchronized. The first cell that each source delivers after it must
@@ -241,9 +245,11 @@ Run               Traffic and events                                        Chec
                   addresses of 66 and more                                  its rounds are released
 ``failures``      PLANE_TIMEOUT 800 and one source at full rate while       At least one flag for each round lost on
                   plane 3 dies and recovers, then plane 5 dying during a    the dead link before the failure,
-                  credit stall under every source, then every plane dying,  PLANE_STATUS failed bits, also with
-                  with PLANE_TIMEOUT 8 applied while the links are dead,    PLANE_TIMEOUT 8 (bit 3 alone) applied to
-                  and recovering, then plane 3, lagging by 30 cycles,       the dead links, LOSS_COUNT
+                  credit stall under every source, then plane 0 dying       PLANE_STATUS failed bits, also with
+                  under every source with credits flowing, then every       PLANE_TIMEOUT 8 (bit 3 alone) applied to
+                  plane dying and staying dead for 65,636 cycles, with      the dead links and after 65,636 dead
+                  PLANE_TIMEOUT 8 applied while the links are dead, and     cycles, LOSS_COUNT
+                  recovering, then plane 3, lagging by 30 cycles,
                   rejoining under a source at one cell every 100 cycles,
                   one at a round every 16 cycles and one idle until after
                   the rejoin
@@ -261,18 +267,23 @@ Run               Traffic and events                                        Chec
                   register reset in traffic, then both resets together      resets
                   with limit 8
 ``timeout``       RESEQ_TIMEOUT 4 with the cell of each plane held back     One late drop a plane and one flag each,
-                  200 cycles, then RESEQ_TIMEOUT 2 with a gap of one source LOSS_COUNT of both sources in two trials
-                  followed at once by its next plane and a forced skip of
-                  a partner source, over 16 offsets
+                  200 cycles, then RESEQ_TIMEOUT 2 with a gap of one source LOSS_COUNT of both sources in two
+                  followed at once by its next plane and a forced skip of   trials, a late drop on each of planes 0
+                  a partner source, over 16 offsets, then RESEQ_TIMEOUT 1   to 3, a flag on the first cell after the
+                  with the cells of planes 0 to 3 of one source held back   resynchronization and none on a round
+                  240 cycles and 24 full-rate rounds after them, then       after it, ``SOURCES`` drops on plane 1
+                  plane 1 disabled while it holds a cell of every source    and none on the other planes, no flag
+                                                                            for the disabled plane
 ``reg_reset``     Register map, then a register reset in traffic with       Defaults, field widths, read-only and
                   limit 16, then a register reset at each of 8 edges of a   unused addresses, values after each
                   settings write and of a core-domain read, then a core     reset, a read of either the old count or
                   reset at each of 8 edges of a read and of a write         zero, the settings applied afterwards
 ================= ========================================================= ========================================
 
-Together the runs take about 112,000 ``clk_core`` cycles at ``SOURCES`` of 48,
-which Verilator simulates on the RTL in about 30 seconds, one run after another,
-at about 3,700 cycles a second.
+Together the runs take about 185,000 ``clk_core`` cycles at ``SOURCES`` of 48,
+of which 65,636 are the dead links of ``failures``. The sign-off command's bench
+check simulated them on the RTL in 37.5 seconds, six runs at a time, with
+``failures`` alone taking 15 seconds.
 
 Five of the checks were each seen to fail on a copy of the RTL changed by hand,
 as listed below. Each copy was built outside the sources and run with the bench.
@@ -346,6 +357,8 @@ SLVT share                             At most 32% of cells at each level       
 Scan shift simulation                  Every one of the twelve chains shifts a pattern end to end      Not written yet
 Protocol models                        Order, no duplicate, no lost cell without the flag, no          ``make model``, outside CI
                                        deadlock (Egress cell resequencer: protocol models)
+Code coverage                          90% of lines and of branches over the twelve runs (section 5)   ``make coverage``, outside
+                                                                                                       CI
 ====================================== =============================================================== ==========================
 
 4.1 Latency and four-state checks
@@ -400,7 +413,130 @@ Check               Result
 ``make four-state`` No output unknown in the 200 cycles after reset
 =================== ===================================================================
 
-5. Readings of the specification
+5. Code coverage
+================
+
+Line and branch coverage of the RTL is taken over the twelve runs, at the
+bench's default seed as the sign-off command runs them, by ``make coverage``
+(``tests/coverage.mk``). The four-state simulator writes its coverage file
+without points, so Verilator builds the bench a second time with
+``--coverage-line``, which also places a point on each arm of every branch.
+``verilator_coverage`` merges the runs, and ``tests/coverage_summary.py``
+writes the figures of each module and the totals to
+``build/coverage/summary.txt`` and the points never reached to
+``build/coverage/uncovered.txt``. The two measures are defined below.
+
+========== ===========================================================================
+Measure    Counted
+========== ===========================================================================
+Line       A source line inside a procedural block, covered when every block that
+           holds it has run
+Branch     One arm of an ``if``, ``else if`` or ``?:``, or one ``case`` item
+========== ===========================================================================
+
+All instances and parameter sets of a module count as one. Verilator places no
+point on a continuous assignment other than its ``?:`` arms, so the skip rule
+and the pick, which are mostly such assignments, are measured far better by the
+mutants of section 6. The memory wrappers, the clock gate and the package hold
+no point at all. The target fails when either total is below 90%, when a run
+does not end with ``BENCH PASS``, and when the data or the exclusion list cannot
+be read or an exclusion matches no point. It failed on a single ``zero_skew``
+run (91.6% of lines, 87.6% of branches), on a run that did not pass, on merged
+data cut short, on an exclusion of a line that holds no point and on one whose
+quoted text no longer matches its line.
+
+The code left out is listed below. Each entry of
+``tests/coverage_exclusions.txt`` gives its reason and quotes the text of its
+first line, so that an edit which moves the code fails the target.
+
+============================= ====================================================
+Code                          Reason
+============================= ====================================================
+CRC matrix functions          Constant functions, run once at elaboration
+Loss counter saturation       Needs 2\ :sup:`32` flagged cells of one source
+Launch wait of the register   The read handshake is idle again before the port
+port                          can decode the next request, because ``clk_core``
+                              is ten times faster than ``clk_reg``
+============================= ====================================================
+
+The figures before and after the runs were extended are listed below, with the
+same exclusions. The RTL gained two blocks in between, so the totals differ.
+
+====================================== ============= =============
+Runs                                   Lines         Branches
+====================================== ============= =============
+Runs of commit e2050db                 395 of 397    316 of 319
+Extended runs                          408 of 408    324 of 324
+====================================== ============= =============
+
+The three points that the earlier bench missed were the saturation of the
+liveness count, a late count of four and the broadcast that unsynchronizes a
+source. Run ``failures`` now keeps every link dead past the longest count, and
+run ``timeout`` makes four cells arrive after forced skips have passed them.
+The latency and four-state benches reach no point that the twelve runs miss,
+so they are not merged.
+
+6. Mutants
+==========
+
+The sign-off command's mutant check draws 30 mutants over all modules of the
+top and 20 more in its control logic, and needs 26 and 14 of them caught. The
+bench was extended for the survivors that change behaviour at the pins, with
+the results below.
+
+============================ ============ ============
+Draw                         Before       After
+============================ ============ ============
+All modules (26 needed)      23 of 30     25 of 30
+Control logic (14 needed)    14 of 20     16 of 20
+============================ ============ ============
+
+The mutants now caught, and the check that catches each, are listed below.
+
+======================================== ================================================= ============
+Mutant                                   Check that fails                                  Run
+======================================== ================================================= ============
+Slice 1's late-purge search names source Source 6 is unsynchronized by late drops of       ``timeout``
+6 when only source 7 is owed             source 7, and its next cell carries a flag
+                                         with nothing lost
+Planes passed before the effective plane A skip of dead plane 0 by source 43 is not        ``failures``
+leave out plane 0 (source 43)            flagged
+Liveness count wraps instead of          PLANE_STATUS shows plane 2 (and in the control    ``failures``
+saturating (slices 2 and 1)              draw plane 1) recovered on a dead link
+A late drop of source 11 unsynchronizes  Cells of source 11 never come out after plane 1    ``timeout``
+it (control draw)                        is disabled
+======================================== ================================================= ============
+
+The survivors of the draw over all modules are listed below with the reason
+that no run catches them. Three change nothing that the interface document
+lets a check see, and two show only in a corner that no run builds.
+
+======================================== =============================================================
+Survivor                                 Reason
+======================================== =============================================================
+Slice 7 clears its stored-unsynchronized Changes only whether the purge of a cell stored while the
+flag in every cycle                      source was unsynchronized is reported. Such purges follow a
+                                         synchronization inside its resync hold, where a late drop
+                                         changes nothing. It would show only while plane 7 rejoins for
+                                         that source, which no run builds.
+Slice 3's event register loads in every  The merge samples each event before a later load could reach
+cycle                                    it, so the top's outputs never change
+In-flight expiry compare, bit 4, source  Also matches source 54, which does not exist at 48 sources
+38
+Register-file read clock inverted        A descriptor read returns the record one cycle fresher, and the
+                                         order of a read and an update is free
+Slice 3's purge takes a lower candidate  The removal still applies to the head that was read. It differs
+while it reads a head                    only when that source gets a broadcast or a request in the
+                                         removal cycle just as a lower candidate appears.
+======================================== =============================================================
+
+The edit of the slice's source select changed two mutants of the draw, both
+caught before. Of the two drawn in their place, a loss counter bit is caught
+and the other is the first survivor above. The four survivors of the control draw were not pursued, because that
+bar is met. The dead links of ``failures`` cost about 12 seconds of the 40
+allowed for all runs.
+
+7. Readings of the specification
 ================================
 
 Where the documents leave a rule open, the bench takes the reading below.
@@ -429,8 +565,11 @@ Where the documents leave a rule open, the bench takes the reading below.
 - PLANE_ENABLE changes only while the sources are idle. A plane enabled again
   while the merge's position of a source lies on it gives that source a gap, and
   so a flag, for a round that never used the plane. The specification does not
-  say what a source should do then, so the one-cell queue sweep of ``races``,
-  which disables planes, runs last.
+  say what a source should do then, so the one-cell queue sweep of ``races`` and
+  the disabled plane of ``timeout`` run last.
+- A plane disabled while it holds cells loses them without a flag, because a
+  skip of a disabled plane is never a loss. Its slice purges each of them once
+  the merge has passed the plane, and reports each as a late drop.
 - A core-domain read interrupted by a core reset returns either the value before
   the reset or the value after it, never a mix.
 - A core reset can take the cells of several planes in a row from one source.
@@ -439,7 +578,7 @@ Where the documents leave a rule open, the bench takes the reading below.
   programs 8 ticks. Seven planes in a row then cost at most 896 cycles, inside
   its drains of 1,500 cycles, and every owed cell must still come out.
 
-6. Not covered
+8. Not covered
 ==============
 
 The drop of a cell whose source field is ``SOURCES`` or more is shown only while
@@ -448,9 +587,7 @@ The drop of a cell whose source field is ``SOURCES`` or more is shown only while
 meeting of a gap and a forced skip, and the phase of a reset within a register
 transfer are swept rather than observed, because none of them is visible at the
 pins. Descriptor fields are compared for two sources in ``races`` and otherwise
-only for the queue-valid bit. The liveness timer's saturation at 65,535 is not
-reached, because a dead link would have to stay idle for 65,536 cycles, longer
-than all runs together.
+only for the queue-valid bit.
 Throughput is measured at 1.0 GHz alone, and only the workload's figure is
 reported to the sign-off command. The 100 us credit stall of case R7 is shortened
 to the 4,800 cycles of case S2 to keep all runs within 40 seconds. Each run uses

@@ -48,6 +48,7 @@ package resequencer_model;
     longint t_tx;
     bit     lossy;
     bit     deferred;
+    bit     silent;
   } record_t;
 
   class delivery_model;
@@ -64,6 +65,7 @@ package resequencer_model;
     record_t   pending           [SOURCE_SLOTS][$];
     int        next_seq          [SOURCES];
     bit        sync_pending      [SOURCES];
+    bit        resync_owed       [SOURCES];
     bit        owed_flag         [SOURCES];
     longint    owed_due          [SOURCES];
     int        spare_flags       [SOURCES];
@@ -105,6 +107,7 @@ package resequencer_model;
       for (int s = 0; s < SOURCES; s++) begin
         next_seq[s]          = 0;
         sync_pending[s]      = 1'b1;
+        resync_owed[s]       = 1'b0;
         owed_flag[s]         = 1'b0;
         owed_due[s]          = -1;
         spare_flags[s]       = 0;
@@ -157,6 +160,7 @@ package resequencer_model;
       record.t_tx      = -1;
       record.lossy     = lossy;
       record.deferred  = rejoin_start[s][plane] >= 0 && now <= rejoin_start[s][plane] + REJOIN_WINDOW;
+      record.silent    = 1'b0;
       pending[s].push_back(record);
       if (s == trace_source)
         $display("trace %0d: source %0d seq %0d plane %0d round %0d created, may be lost %0b, rejoin %0b",
@@ -174,6 +178,7 @@ package resequencer_model;
         foreach (pending[s][i])
           pending[s][i].lossy = 1'b1;
         sync_pending[s] = 1'b1;
+        resync_owed[s]  = 1'b0;
         owed_flag[s]    = 1'b0;
         spare_flags[s]  = 0;
         late_until[s]   = -1;
@@ -219,6 +224,21 @@ package resequencer_model;
         rejoin_open[s][q] = 1'b1;
     endfunction
 
+    // A skip of a disabled plane is never a loss, so the cells already
+    // queued on a plane that is disabled may vanish without a flag
+    function void plane_disabled(input int q);
+      for (int s = 0; s < SOURCES; s++)
+        foreach (pending[s][i])
+          if (pending[s][i].plane == q)
+            pending[s][i].silent = 1'b1;
+    endfunction
+
+    // The bench has made the design unsynchronize the source, so its next
+    // delivered cell is a synchronization and carries the flag
+    function void resync_expected(input int s);
+      resync_owed[s] = 1'b1;
+    endfunction
+
     // Every cell of the source sent from 'from' on may be lost, with a flag
     function void open_lossy(input int s, input longint from);
       lossy_open[s]        = 1'b1;
@@ -243,6 +263,7 @@ package resequencer_model;
       record.t_tx     = -1;
       record.lossy    = 1'b0;
       record.deferred = 1'b0;
+      record.silent   = 1'b0;
       pending[s].push_back(record);
       record.seq = 1;
       pending[s].push_back(record);
@@ -258,6 +279,8 @@ package resequencer_model;
     // ========================================================================
 
     function bit must_deliver(input record_t record);
+      if (record.silent)
+        return 1'b0;
       if (record.fate == FATE_NONE)
         return 1'b1;
       return record.fate == FATE_GOOD && !record.lossy && !record.deferred;
@@ -450,7 +473,7 @@ package resequencer_model;
       // Cells passed over. After a pick that passed over cells still in
       // flight, a flagged cell may be a synchronization through the late
       // count, until those cells have surely arrived.
-      sync           = !in_reset && (sync_pending[s] || (lost && late_until[s] >= 0));
+      sync           = !in_reset && (sync_pending[s] || resync_owed[s] || (lost && late_until[s] >= 0));
       need_flag      = 1'b0;
       deferred_skip  = 1'b0;
       deferred_skips = 0;
@@ -470,6 +493,8 @@ package resequencer_model;
             sync_losses++;
           continue;
         end
+        if (skipped.silent)
+          continue;
         if (skipped.lossy) begin
           need_flag = 1'b1;
           continue;
@@ -499,12 +524,13 @@ package resequencer_model;
       if (sync) begin
         if (!lost)
           fail($sformatf("source %0d seq %0d: first cell after synchronization without out_lost", s, seq));
-        if (sync_losses > SYNC_LOSS_LIMIT)
+        if (sync_losses > SYNC_LOSS_LIMIT && !resync_owed[s])
           fail($sformatf("source %0d: synchronization passed over %0d cells sent after the reset",
                          s, sync_losses));
         if (sync_pending[s] && reset_assert > 0 && record.t_tx < reset_assert - EDGE_MARGIN)
           fail($sformatf("source %0d seq %0d sent before the core reset came out after it", s, seq));
         sync_pending[s] = 1'b0;
+        resync_owed[s]  = 1'b0;
         late_until[s]   = -1;
         owed_flag[s]    = 1'b0;
       end else begin

@@ -41,6 +41,15 @@ module resequencer_tb;
   localparam int HELD_ROUNDS      = 66;
   localparam int SWEEP_READ_SPACE = 120;
 
+  // A cell held back this long is passed by forced skips before it arrives
+  localparam int LATE_HOLD = 240;
+
+  // Full-rate rounds that run through a resynchronization and its hold
+  localparam int RESYNC_ROUNDS = 24;
+
+  // Cycles after which a quiet count of 16 bits would wrap
+  localparam longint LIVENESS_WRAP = 65536;
+
   // Plane skew patterns
   localparam int SKEW_RANDOM = 0;
   localparam int SKEW_ZERO   = 1;
@@ -1140,6 +1149,28 @@ module resequencer_tb;
       check_loss_count(s);
       check_loss_count((s + 7) % SOURCES);
 
+      // Plane 0 dies under every source with credits flowing. Each source has
+      // at least one round on the dead link before the failure, and the skip
+      // of plane 0 that passes it must be flagged.
+      note("plane 0 dies under every source");
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, -1, start, 0);
+      join_none
+      wait_until(start + 400);
+      kill_plane(0, 400, declared);
+      wait_until(declared + 16);
+      for (int k = 0; k < source_count; k++)
+        u_fabric.set_service(k, 8'hFE);
+      wait_until(declared + 8 * SOURCES);
+      stop_traffic();
+      drain(1500, "plane 0 failed under every source");
+      expect_register(PLANE_STATUS, STATUS_RUNNING | 32'h01, "plane 0 failed");
+      revive_plane(0);
+      for (int k = 0; k < source_count; k++)
+        u_fabric.set_service(k, 8'hFF);
+      check_loss_count((s + 5) % SOURCES);
+
       // Every plane fails, then all recover
       note("every plane fails");
       start = cycle + 16;
@@ -1161,6 +1192,13 @@ module resequencer_tb;
       stop_traffic();
       tick(200);
       expect_register(PLANE_STATUS, STATUS_RUNNING | 32'hFF, "every plane failed");
+
+      // The quiet count saturates, so a link dead for longer than the count
+      // can hold stays failed. Plane 2's count would wrap at about 65,536
+      // cycles, and the status is read inside the timeout that would follow.
+      note("dead links past the longest count");
+      wait_until(u_fabric.last_good_end[2] + LIVENESS_WRAP + 100);
+      expect_register(PLANE_STATUS, STATUS_RUNNING | 32'hFF, "dead planes past the longest count");
 
       // A timeout of 8 has bit 3 alone set, and keeps every dead plane failed
       write_register(PLANE_TIMEOUT, 32'h8);
@@ -1474,6 +1512,9 @@ module resequencer_tb;
     task test_timeout();
       int     s;
       int     partner;
+      int     other;
+      int     plane;
+      int     owed;
       int     sources[$];
       int     drops_before[PLANES];
       int     drops_after[PLANES];
@@ -1545,6 +1586,90 @@ module resequencer_tb;
         check_loss_count(2 * trial);
         check_loss_count(2 * trial + 1);
       end
+
+      // The cells of planes 0 to 3 arrive after forced skips have passed all
+      // four, and the source sends nothing more. Four late drops without a
+      // pick unsynchronize it.
+      note("four late drops");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 1, RESET_CREDIT_LIMIT);
+      s = SOURCES - 1;
+      read_drops(drops_before);
+      owed  = backlog(s);
+      start = cycle + 4;
+      do begin
+        plane = u_fabric.next_plane(s);
+        send_cell(s, start + (plane < 4 ? LATE_HOLD : 0), FATE_GOOD, plane < 4, plane);
+      end while (!u_fabric.at_round_start(s));
+
+      // The default timeout is back before the late cells arrive, because a
+      // timeout of one tick can also skip a cell of a round that arrives whole
+      while (backlog(s) > owed + 4 && cycle < start + LATE_HOLD / 2)
+        @(posedge clk_core);
+      if (backlog(s) != owed + 4)
+        fail($sformatf("source %0d: %0d cells still owed before the late ones arrive", s, backlog(s) - owed));
+      write_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT);
+
+      // Full-rate rounds follow from the late arrivals on. The first are
+      // stored while the source is unsynchronized and in its resync hold, and
+      // the synchronization lands on a later round. The cells left behind it
+      // are purged without a report, so a last round after a pause comes out
+      // unflagged.
+      wait_until(start + LATE_HOLD);
+      model.resync_expected(s);
+      fork
+        round_robin('{s}, 8, RESYNC_ROUNDS, start + LATE_HOLD + 16, 0);
+      join_none
+      wait_until(start + LATE_HOLD + 16 + 8 * RESYNC_ROUNDS);
+      stop_traffic();
+      drain(1000, "four late drops");
+      tick(400);
+      send_round(s, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "round after the resynchronization");
+      read_drops(drops_after);
+      for (int q = 0; q < 4; q++)
+        if (drops_after[q] == drops_before[q])
+          fail($sformatf("plane %0d counted no drop for its late cell", q));
+      check_loss_count(s);
+
+      // Plane 1 disabled while it holds a cell of every source. The merge
+      // passes it without loss, and slice 1 purges every cell and reports
+      // each as a late drop, lowest source first. This comes last, because
+      // plane 1 stays disabled.
+      note("plane disabled with cells queued");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 0, RESET_CREDIT_LIMIT);
+      other = SOURCES / 2;
+      fill_credits(other);
+      for (int k = 0; k < source_count; k++)
+        if (!u_fabric.at_round_start(k))
+          fail($sformatf("source %0d not at a round boundary", k));
+      start = cycle + 4;
+      for (int k = 0; k < source_count; k++)
+        send_round(k, start, -1, FATE_GOOD, 0, 1'b0);
+      wait_fabric_idle(8 * SOURCES + 400);
+      tick(64);
+      read_drops(drops_before);
+      model.plane_disabled(1);
+      apply_settings(8'hFD, RESET_PLANE_TIMEOUT, 0, RESET_CREDIT_LIMIT);
+      for (int k = 0; k < source_count; k++)
+        u_fabric.set_service(k, 8'hFD);
+      tm_return_percent = 100;
+      drain(2000, "plane 1 disabled");
+      tick(8 * SOURCES + 100);
+      read_drops(drops_after);
+      for (int q = 0; q < plane_count; q++)
+        if (drops_after[q] - drops_before[q] != (q == 1 ? source_count : 0))
+          fail($sformatf("plane %0d counted %0d drops after plane 1 was disabled, expected %0d", q,
+                         drops_after[q] - drops_before[q], q == 1 ? source_count : 0));
+
+      // Every source again, on the seven planes left
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, SOURCES, start, 0);
+      join_none
+      wait_until(start + 8 * SOURCES);
+      stop_traffic();
+      drain(1500, "after plane 1 was disabled");
+      check_loss_count(other);
     endtask
 
     // Register map, register reset in traffic, resets at every phase of a transfer
@@ -1794,12 +1919,12 @@ module resequencer_tb;
       "equal_skew":    watchdog_cycles = 5000;
       "single_source": watchdog_cycles = 8500;
       "crc_errors":    watchdog_cycles = 28000;
-      "races":         watchdog_cycles = 20000;
-      "failures":      watchdog_cycles = 19000;
+      "races":         watchdog_cycles = 27000;
+      "failures":      watchdog_cycles = 120000;
       "core_reset":    watchdog_cycles = 15000;
       "long_stall":    watchdog_cycles = 13000;
       "credits":       watchdog_cycles = 10000;
-      "timeout":       watchdog_cycles = 12000;
+      "timeout":       watchdog_cycles = 22000;
       "reg_reset":     watchdog_cycles = 19000;
       default:         watchdog_cycles = 1000;
     endcase
