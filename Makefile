@@ -31,10 +31,13 @@ endef
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include flow/common/gds.mk
 include flow/plane_slice/stages.mk
 -include flow/resequencer/stages.mk
 -include model/model.mk
 -include tests/checks.mk
+-include tests/scan.mk
+-include tests/coverage.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off command

@@ -86,3 +86,8 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch at the end of each chain, so that chains can run through the slices in plane order"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice has no asynchronous reset to bypass and its clock gates take scan_en as their test enable, so test mode is read only at the top; the port keeps the slices' test interface the same as the top's"

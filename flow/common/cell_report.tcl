@@ -18,6 +18,9 @@ set macros 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master isBlock]} {
         incr macros
         set macro_area [expr {$macro_area + $area}]
@@ -31,7 +34,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Utilization counts cells, taps and macros over the core
+# Utilization counts cells, taps and macros over the core; fillers count
+# nowhere
 set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 

@@ -1,6 +1,6 @@
 # ============================================================================
-# abstract.tcl  LEF abstract of the placed slice
+# abstract.tcl  LEF abstract of the routed slice
 # ============================================================================
 
-read_db $::env(SLICE_RESULTS)/3_place.odb
+read_db $::env(SLICE_DATABASE)
 write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/plane_slice.lef

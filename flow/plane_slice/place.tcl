@@ -14,7 +14,7 @@ set macros $sram_masters
 source flow/common/libraries.tcl
 
 read_db $results/2_floorplan.odb
-set sdc_file $::env(SLICE_SDC)
+set sdc_file [list $::env(SLICE_SDC) $::env(SLICE_LAYOUT_SDC)]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,8 +6,9 @@ set design_name        plane_slice
 set sram_masters       {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 
 # The dont-use list comes from the make include, which gives the same list
-# to synthesis.
-set dont_use_cells     $::env(DONT_USE_CELLS)
+# to synthesis. Synthesis must not infer clock gates, but the layout may
+# size the instantiated ones for the load of their branch.
+set dont_use_cells     [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) ICG*]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -63,3 +64,27 @@ set scan_clock_port    clk_core
 set lockup_master      DLLx1_ASAP7_75t_R
 set unscanned_masters  {DFFASRHQN*}
 set no_chain_end       {*.meta$*}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     30
+set clock_cluster_size 24
+
+# Sign-off allows 60 ps of clock slew at TT; the slow corner used here reads
+# about a third more.
+set clock_sink_slew    60
+set setup_margin       10
+set hold_margin        12
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+set route_adjustment   {M2 0.45 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
+set route_top_layer    M6
+set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules   $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

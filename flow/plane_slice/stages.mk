@@ -9,7 +9,8 @@
 PLANE_SLICE_DESIGN   ?= $(firstword $(wildcard designs/plane_slice.json) design.json)
 PLANE_SLICE_SOURCES   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PLANE_SLICE_DESIGN))
 PLANE_SLICE_SDC      := constraints/plane_slice_func.sdc
-PLANE_SLICE_SDC_ALL  := constraints/plane_slice_func.sdc constraints/plane_slice_shift.sdc
+PLANE_SLICE_LAYOUT_SDC := constraints/plane_slice_layout.sdc
+PLANE_SLICE_SDC_ALL  := constraints/plane_slice_func.sdc constraints/plane_slice_shift.sdc $(PLANE_SLICE_LAYOUT_SDC)
 PLANE_SLICE_MACROS   := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 PLANE_SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 PLANE_SLICE_FLOORPLAN_SCRIPTS := flow/plane_slice/settings.tcl flow/plane_slice/floorplan.tcl \
@@ -26,15 +27,17 @@ PLANE_SLICE_SYNTH   := $(PLANE_SLICE)/synth
 PLANE_SLICE_LAYOUT  := $(PLANE_SLICE)
 PLANE_SLICE_EQUIV   := $(PLANE_SLICE)/equiv
 PLANE_SLICE_VIEWS   := $(PLANE_SLICE)/abstract
+PLANE_SLICE_FINAL   := $(PLANE_SLICE)/final
 
-PLANE_SLICE_ENV = SLICE_RESULTS=$(PLANE_SLICE_LAYOUT) SLICE_SDC=$(PLANE_SLICE_SDC) \
+PLANE_SLICE_ENV = SLICE_RESULTS=$(PLANE_SLICE_LAYOUT) SLICE_SDC=$(PLANE_SLICE_SDC) SLICE_LAYOUT_SDC=$(PLANE_SLICE_LAYOUT_SDC) \
 	SLICE_NETLIST=$(PLANE_SLICE_SYNTH)/plane_slice.v DONT_USE_CELLS='$(PLANE_SLICE_DONT_USE)'
 
 CLEAN_DIRS += $(PLANE_SLICE)
 CI_TARGETS += plane_slice-place plane_slice-check plane_slice-equiv
 
 .PHONY: plane_slice-synth plane_slice-floorplan plane_slice-place plane_slice-check \
-	plane_slice-picture plane_slice-equiv plane_slice-abstract
+	plane_slice-picture plane_slice-equiv plane_slice-abstract plane_slice-cts plane_slice-grt \
+	plane_slice-route plane_slice-eco plane_slice-final
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -123,16 +126,60 @@ $(PLANE_SLICE_EQUIV)/proved: $(PLANE_SLICE_STAMPS)/equiv.sum
 plane_slice-equiv: $(PLANE_SLICE_EQUIV)/proved
 
 # ----------------------------------------------------------------------------
-# Abstract for the top level
+# Clock tree, global route, detailed route, routed repair, final
+# ----------------------------------------------------------------------------
+
+# $(call slice_stage,name,script,input database,output database,scripts)
+# makes one content-stamped layout stage.
+define slice_stage
+PLANE_SLICE_$(1)_CMD = $$(PLANE_SLICE_ENV) $$(call PNR_RUN,$(2),$$(PLANE_SLICE_LAYOUT)/$(1).log)
+
+$$(PLANE_SLICE_STAMPS)/$(1).sum: FORCE $(3)
+	$$(call content_stamp,$$@,$(3) $$(PLANE_SLICE_SDC) $$(PLANE_SLICE_LAYOUT_SDC) $(2) $(5) $$(PLANE_SLICE_STAGE_SCRIPTS),$$(PLANE_SLICE_$(1)_CMD))
+
+$(4): $$(PLANE_SLICE_STAMPS)/$(1).sum
+	@mkdir -p $$(dir $(4))
+	$$(PLANE_SLICE_$(1)_CMD)
+endef
+
+PLANE_SLICE_STAGE_SCRIPTS := flow/plane_slice/settings.tcl flow/common/open_stage.tcl flow/common/hooks.tcl \
+	flow/common/libraries.tcl flow/common/read_constraints.tcl flow/common/timing_report.tcl \
+	flow/common/cell_report.tcl flow/common/check_supplies.tcl $(wildcard $(LAYOUT_HOOK_FILES))
+
+$(eval $(call slice_stage,cts,flow/plane_slice/cts.tcl,$(PLANE_SLICE_LAYOUT)/3_place.odb,$(PLANE_SLICE_LAYOUT)/4_cts.odb,))
+$(eval $(call slice_stage,grt,flow/plane_slice/grt.tcl,$(PLANE_SLICE_LAYOUT)/4_cts.odb,$(PLANE_SLICE_LAYOUT)/5_1_grt.odb,))
+$(eval $(call slice_stage,drt,flow/plane_slice/drt.tcl,$(PLANE_SLICE_LAYOUT)/5_1_grt.odb,$(PLANE_SLICE_LAYOUT)/5_2_route.odb,))
+$(eval $(call slice_stage,eco,flow/plane_slice/eco.tcl,$(PLANE_SLICE_LAYOUT)/5_2_route.odb,$(PLANE_SLICE_LAYOUT)/5_3_eco.odb,))
+$(eval $(call slice_stage,final,flow/plane_slice/final.tcl,$(PLANE_SLICE_LAYOUT)/5_3_eco.odb,$(PLANE_SLICE_FINAL)/6_final.odb,))
+
+$(PLANE_SLICE_FINAL)/6_final.def $(PLANE_SLICE_FINAL)/6_final.v $(PLANE_SLICE_FINAL)/6_final.spef: $(PLANE_SLICE_FINAL)/6_final.odb ;
+
+plane_slice-cts: $(PLANE_SLICE_LAYOUT)/4_cts.odb
+plane_slice-grt: $(PLANE_SLICE_LAYOUT)/5_1_grt.odb
+plane_slice-route: $(PLANE_SLICE_LAYOUT)/5_2_route.odb
+plane_slice-eco: $(PLANE_SLICE_LAYOUT)/5_3_eco.odb
+plane_slice-final: $(PLANE_SLICE_FINAL)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# GDS: the routed DEF merged with the cells' layouts
+# ----------------------------------------------------------------------------
+
+# The SRAM models have no layout of their own, so their cells stay empty.
+$(PLANE_SLICE_FINAL)/6_final.gds: $(PLANE_SLICE_FINAL)/6_final.def flow/common/gds.mk
+	$(call GDS_MERGE,plane_slice,$(PLANE_SLICE_FINAL),$(PLANE_SLICE_MACROS),)
+
+# ----------------------------------------------------------------------------
+# Abstract and timing views for the top level
 # ----------------------------------------------------------------------------
 
 PLANE_SLICE_CORNERS := ss tt ff
 
 PLANE_SLICE_ABSTRACT_CMD = $(PLANE_SLICE_ENV) SLICE_VIEWS=$(PLANE_SLICE_VIEWS) \
+	SLICE_DATABASE=$(PLANE_SLICE_FINAL)/6_final.odb \
 	$(call PNR_RUN,flow/plane_slice/abstract.tcl,$(PLANE_SLICE_VIEWS)/abstract.log)
 
-$(PLANE_SLICE_STAMPS)/abstract.sum: FORCE $(PLANE_SLICE_LAYOUT)/3_place.odb
-	$(call content_stamp,$@,$(PLANE_SLICE_LAYOUT)/3_place.odb flow/plane_slice/abstract.tcl,$(PLANE_SLICE_ABSTRACT_CMD))
+$(PLANE_SLICE_STAMPS)/abstract.sum: FORCE $(PLANE_SLICE_FINAL)/6_final.odb
+	$(call content_stamp,$@,$(PLANE_SLICE_FINAL)/6_final.odb flow/plane_slice/abstract.tcl,$(PLANE_SLICE_ABSTRACT_CMD))
 
 $(PLANE_SLICE_VIEWS)/plane_slice.lef: $(PLANE_SLICE_STAMPS)/abstract.sum
 	@mkdir -p $(PLANE_SLICE_VIEWS)
@@ -147,10 +194,11 @@ $(PLANE_SLICE_VIEWS)/plane_slice_views.sdc: $(PLANE_SLICE_SDC)
 
 PLANE_SLICE_TIMING_CMD = $(PLANE_SLICE_ENV) SLICE_VIEWS=$(PLANE_SLICE_VIEWS) \
 	SLICE_SDC=$(PLANE_SLICE_VIEWS)/plane_slice_views.sdc SLICE_CORNER=$(1) \
+	SLICE_DATABASE=$(PLANE_SLICE_FINAL)/6_final.odb SLICE_SPEF=$(PLANE_SLICE_FINAL)/6_final.spef \
 	$(call PNR_RUN,flow/plane_slice/timing_model.tcl,$(PLANE_SLICE_VIEWS)/timing_model_$(1).log)
 
-$(PLANE_SLICE_STAMPS)/timing_model_%.sum: FORCE $(PLANE_SLICE_LAYOUT)/3_place.odb $(PLANE_SLICE_VIEWS)/plane_slice_views.sdc
-	$(call content_stamp,$@,$(PLANE_SLICE_LAYOUT)/3_place.odb $(PLANE_SLICE_VIEWS)/plane_slice_views.sdc flow/plane_slice/timing_model.tcl flow/plane_slice/settings.tcl flow/common/libraries.tcl,$(call PLANE_SLICE_TIMING_CMD,$*))
+$(PLANE_SLICE_STAMPS)/timing_model_%.sum: FORCE $(PLANE_SLICE_FINAL)/6_final.odb $(PLANE_SLICE_VIEWS)/plane_slice_views.sdc
+	$(call content_stamp,$@,$(PLANE_SLICE_FINAL)/6_final.odb $(PLANE_SLICE_FINAL)/6_final.spef $(PLANE_SLICE_VIEWS)/plane_slice_views.sdc flow/plane_slice/timing_model.tcl flow/plane_slice/settings.tcl flow/common/libraries.tcl,$(call PLANE_SLICE_TIMING_CMD,$*))
 
 $(PLANE_SLICE_VIEWS)/plane_slice_%.lib: $(PLANE_SLICE_STAMPS)/timing_model_%.sum
 	$(call PLANE_SLICE_TIMING_CMD,$*)

@@ -1,0 +1,120 @@
+# ============================================================================
+# cts.tcl  Clock tree, SRAM clocks and timing repair of the slice
+# ============================================================================
+
+source flow/plane_slice/settings.tcl
+set results $::env(SLICE_RESULTS)
+set stage_db $results/3_place.odb
+set sdc_file [list $::env(SLICE_SDC) $::env(SLICE_LAYOUT_SDC)]
+set tree_built 0
+source flow/common/open_stage.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the flip-flops. They join the register tree after it is
+# built instead, each on the leaf of the nearest flip-flop that shares its
+# clock net now, so that a gated clock stays gated.
+set registers_on {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            dict lappend registers_on [$net getName] $inst
+        }
+    }
+}
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        if {![dict exists $registers_on [$net getName]]} {
+            error "cts: no flip-flop shares clock net [$net getName] with [$inst getName]"
+        }
+        lappend sram_pins [list $iterm [dict get $registers_on [$net getName]]]
+        $iterm disconnect
+    }
+}
+if {[llength $sram_pins] != 7} {
+    error "cts: [llength $sram_pins] SRAM clock pins, 7 expected"
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
+    -max_sink_slew $clock_sink_slew
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+
+set dbu [$block getDefUnits]
+set sram_report [open $results/sram_clocks.rpt w]
+foreach entry $sram_pins {
+    lassign $entry iterm registers
+    lassign [$iterm getAvgXY] found sx sy
+    set best_distance inf
+    foreach register $registers {
+        set clock_pin [$register findITerm CLK]
+        lassign [$clock_pin getAvgXY] found x y
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [$clock_pin getNet]
+        }
+    }
+    $iterm connect $best
+    puts $sram_report [format "%-40s %-5s %-30s %6.1f um" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
+}
+close $sram_report
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree, repair
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/common/read_constraints.tcl
+set_propagated_clock [all_clocks]
+run_hooks constraints
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+set supply_nets {VDD VSS}
+set grid_stage  placed
+source flow/common/check_supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Reports and results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew > $results/cts_skew.rpt
+set timing_file $results/cts_timing.rpt
+set timing_clock_port $scan_clock_port
+source flow/common/timing_report.tcl
+set cells_file $results/cts_cells.rpt
+source flow/common/cell_report.tcl
+
+write_db $results/4_cts.odb

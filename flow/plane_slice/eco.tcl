@@ -1,0 +1,18 @@
+# ============================================================================
+# eco.tcl  Timing repair on extracted wires of the routed slice
+# ============================================================================
+
+source flow/plane_slice/settings.tcl
+set results $::env(SLICE_RESULTS)
+set stage_db $results/5_2_route.odb
+set sdc_file [list $::env(SLICE_SDC) $::env(SLICE_LAYOUT_SDC)]
+set tree_built 1
+source flow/common/open_stage.tcl
+
+# The routed repair extracts, repairs, reroutes the touched nets and keeps
+# only the rounds that gain. Without the layout tool's own step the stage
+# passes the routed database on unchanged.
+set eco_rules $extraction_rules
+run_hooks eco
+
+write_db $results/5_3_eco.odb
