@@ -35,6 +35,8 @@ source flow/common/scan_stitch.tcl
 # The constraints are read once the chains are stitched, so that the check
 # of the setup sees every scan input driven.
 source flow/common/read_constraints.tcl
+source flow/common/hooks.tcl
+run_hooks constraints
 
 global_placement -density $density -incremental -timing_driven
 

@@ -19,7 +19,7 @@ PLANE_SLICE_FLOORPLAN_SCRIPTS := flow/plane_slice/settings.tcl flow/plane_slice/
 PLANE_SLICE_PLACE_SCRIPTS := flow/plane_slice/settings.tcl flow/plane_slice/place.tcl \
 	flow/common/libraries.tcl flow/common/read_constraints.tcl flow/common/check_supplies.tcl \
 	flow/common/scan_stitch.tcl flow/common/scan_nets.tcl flow/common/timing_report.tcl \
-	flow/common/cell_report.tcl
+	flow/common/cell_report.tcl flow/common/hooks.tcl $(LAYOUT_HOOK_FILES)
 
 PLANE_SLICE         := build/plane_slice
 PLANE_SLICE_STAMPS  := $(PLANE_SLICE)/stamps
@@ -204,3 +204,18 @@ $(PLANE_SLICE_VIEWS)/plane_slice_%.lib: $(PLANE_SLICE_STAMPS)/timing_model_%.sum
 	$(call PLANE_SLICE_TIMING_CMD,$*)
 
 plane_slice-abstract: $(PLANE_SLICE_VIEWS)/plane_slice.lef $(foreach corner,$(PLANE_SLICE_CORNERS),$(PLANE_SLICE_VIEWS)/plane_slice_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Picture of the routed slice
+# ----------------------------------------------------------------------------
+
+$(PLANE_SLICE_FINAL)/plane_slice.png: $(PLANE_SLICE_FINAL)/6_final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLANE_SLICE_FINAL)/6_final.def \
+	PICTURE_MACROS='$(PLANE_SLICE_MACROS)' PICTURE_PNG=$@ \
+	$(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(PLANE_SLICE_FINAL)/picture.log 2>&1 \
+	|| { tail -20 $(PLANE_SLICE_FINAL)/picture.log; exit 1; }
+	@test -s $@
+
+plane_slice-final-picture: $(PLANE_SLICE_FINAL)/plane_slice.png
+
+.PHONY: plane_slice-final-picture
