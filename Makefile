@@ -68,16 +68,33 @@ CI_TARGETS += signoff-early-plane_slice signoff-early-resequencer
 
 .PHONY: signoff-bench-plane_slice signoff-bench-resequencer signoff-early-plane_slice signoff-early-resequencer
 
+# Both levels from the committed files to GDS, then the whole sign-off run
+# of each level, the slice first, and the project's own checks. Every step
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_SCRIPTS := resequencer-flat-timing scan-shift check-layout latency four-state coverage
+
+signoff: plane_slice-final plane_slice-abstract resequencer-final
+	@failed=""; \
+	$(SIGNOFF) run signoff/plane_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed plane_slice"; \
+	$(SIGNOFF) run signoff/resequencer.toml -j $(SIGNOFF_CORES) || failed="$$failed resequencer"; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every run completed; see each verdict above"
+
+.PHONY: signoff
+
 # ----------------------------------------------------------------------------
 # Review pictures
 # ----------------------------------------------------------------------------
 
-# Scaled copies of the placed layouts for runs/images, drawn by each level's
-# picture stage
-images: plane_slice-picture resequencer-picture
+# Scaled copies of the placed and routed layouts for runs/images, drawn by
+# each level's picture stages
+images: plane_slice-picture resequencer-picture plane_slice-final-picture resequencer-final-picture
 	mkdir -p runs/images
 	convert build/resequencer/layout/resequencer.png -resize 640x640 runs/images/resequencer_place.png
 	convert build/plane_slice/plane_slice.png -resize 300x800 runs/images/plane_slice_place.png
+	convert build/resequencer/final/resequencer.png -resize 640x640 runs/images/resequencer_route.png
+	convert build/plane_slice/final/plane_slice.png -resize 300x800 runs/images/plane_slice_route.png
 
 .PHONY: images
 

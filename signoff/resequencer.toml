@@ -2,7 +2,7 @@
 # resequencer.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/resequencer.limits.toml"
+include = ["signoff/resequencer.limits.toml", "signoff/resequencer_crossings.toml"]
 design  = "design.json"
 
 [files]
@@ -76,3 +76,17 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0", "scan_lockup_1", "scan_lockup_2", "scan_lockup_3"]
+reason = "lockup latch at the end of each of the top's own chains, which leave the block on a clock tree that is not balanced against it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the four read-write registers are 16 bits each and form the 64-bit settings bundle (interface document, section 2.3), so the upper half of the write data is not read"

@@ -14,6 +14,8 @@ source flow/resequencer/libraries.tcl
 read_liberty $::env(RESEQUENCER_SLICE_LIB)
 read_db  $results/2_floorplan.odb
 read_sdc $::env(RESEQUENCER_SDC)
+source flow/common/hooks.tcl
+run_hooks constraints
 
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -23,7 +25,7 @@ set_dont_use $dont_use
 # First global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -52,7 +54,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Placement again with the chains and their latches
-global_placement -timing_driven -density $density -incremental
+global_placement -timing_driven -routability_driven -density $density -incremental
 foreach latch $latches {
     $latch setPlacementStatus PLACED
 }

@@ -4,7 +4,7 @@
 
 set design_name   resequencer
 set slice_master  plane_slice
-set threads       4
+set threads       8
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -75,7 +75,9 @@ set m8_cut_pitch  0.114
 # Placement
 # ----------------------------------------------------------------------------
 
-set density       0.6
+# The merge's pick logic is dense in wires: at 0.6 it formed a blob at the
+# elbow that global routing could not serve, so it is spread further.
+set density       0.4
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -101,3 +103,36 @@ set scan_row_height   2.16
 # or another block's chain on a clock tree that is not balanced against this
 # one, and the latch gives that capture half a cycle of hold margin.
 set lockup_master     DLLx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set sram_masters       {}
+# Synthesis must not infer clock gates, but the layout may size the
+# instantiated ones for the load of their branch.
+set dont_use_cells     [lsearch -all -inline -not -exact $dont_use ICG*]
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     30
+set clock_cluster_size 24
+
+# Sign-off allows 60 ps of clock slew at TT; the slow corner used here reads
+# about a third more.
+set clock_sink_slew    60
+set setup_margin       10
+set hold_margin        12
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+set route_adjustment   {M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_top_layer    M7
+set pin_strip          2.0
+set pin_strip_layers   {M6}
+set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules   $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# The register port reads the low half of the write data only.
+set unread_inputs [lmap bit {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} {string cat "reg_wdata\[" $bit "\]"}]

@@ -28,10 +28,12 @@ RESEQUENCER_SOURCES := \
 	rtl/resequencer.sv \
 	rtl/plane_slice.sv
 RESEQUENCER_SDC      := constraints/resequencer_func.sdc
+RESEQUENCER_LAYOUT_SDC := constraints/resequencer_layout.sdc
 RESEQUENCER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 
 RESEQUENCER_SLICE_LEF    := $(PLANE_SLICE_VIEWS)/plane_slice.lef
 RESEQUENCER_SLICE_LIB    := $(PLANE_SLICE_VIEWS)/plane_slice_ss.lib
+RESEQUENCER_SLICE_FF_LIB := $(PLANE_SLICE_VIEWS)/plane_slice_ff.lib
 RESEQUENCER_SLICE_PLACED := $(PLANE_SLICE_LAYOUT)/3_place.odb
 
 RESEQUENCER_COMMON_SCRIPTS := flow/resequencer/settings.tcl flow/resequencer/libraries.tcl
@@ -41,19 +43,23 @@ RESEQUENCER_FLOORPLAN_SCRIPTS := $(RESEQUENCER_COMMON_SCRIPTS) \
 RESEQUENCER_PLACE_SCRIPTS := $(RESEQUENCER_COMMON_SCRIPTS) \
 	flow/resequencer/place.tcl flow/resequencer/report_paths.tcl \
 	flow/resequencer/report_areas.tcl flow/common/check_supplies.tcl \
-	flow/common/scan_stitch.tcl flow/common/scan_nets.tcl
-RESEQUENCER_FLAT_SCRIPTS := $(RESEQUENCER_COMMON_SCRIPTS) \
-	flow/resequencer/slice_parasitics.tcl flow/resequencer/flat_timing.tcl
+	flow/common/scan_stitch.tcl flow/common/scan_nets.tcl flow/common/hooks.tcl $(LAYOUT_HOOK_FILES)
+RESEQUENCER_FLAT_SCRIPTS := flow/resequencer/settings.tcl flow/common/libraries.tcl \
+	flow/resequencer/flat_timing.tcl
 
 RESEQUENCER         := build/resequencer
 RESEQUENCER_STAMPS  := $(RESEQUENCER)/stamps
 RESEQUENCER_SYNTH   := $(RESEQUENCER)/synth
 RESEQUENCER_LAYOUT  := $(RESEQUENCER)/layout
 RESEQUENCER_FLAT    := $(RESEQUENCER)/flat
+RESEQUENCER_FINAL   := $(RESEQUENCER)/final
 
 RESEQUENCER_ENV = RESEQUENCER_RESULTS=$(RESEQUENCER_LAYOUT) RESEQUENCER_SDC=$(RESEQUENCER_SDC) \
+	RESEQUENCER_LAYOUT_SDC=$(RESEQUENCER_LAYOUT_SDC) \
 	RESEQUENCER_NETLIST=$(RESEQUENCER_SYNTH)/resequencer.v \
-	RESEQUENCER_SLICE_LEF=$(RESEQUENCER_SLICE_LEF) RESEQUENCER_SLICE_LIB=$(RESEQUENCER_SLICE_LIB)
+	RESEQUENCER_SLICE_LEF=$(RESEQUENCER_SLICE_LEF) RESEQUENCER_SLICE_LIB=$(RESEQUENCER_SLICE_LIB) \
+	RESEQUENCER_SLICE_SS=$(RESEQUENCER_SLICE_LIB) RESEQUENCER_SLICE_FF=$(RESEQUENCER_SLICE_FF_LIB) \
+	RESEQUENCER_FINAL=$(RESEQUENCER_FINAL)
 
 CLEAN_DIRS += $(RESEQUENCER)
 CI_TARGETS += resequencer-place resequencer-check
@@ -123,31 +129,89 @@ $(RESEQUENCER_LAYOUT)/resequencer.png: $(RESEQUENCER_LAYOUT)/3_place.def flow/re
 resequencer-picture: $(RESEQUENCER_LAYOUT)/resequencer.png
 
 # ----------------------------------------------------------------------------
-# Flat timing across both levels at placement
+# Clock trees, global route, detailed route, routed repair, final
 # ----------------------------------------------------------------------------
 
-# The slice's netlist and estimated wires are written from its placed
-# database in one run, so that their names agree.
-RESEQUENCER_SLICE_WIRES_CMD = RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT) \
-	RESEQUENCER_SLICE_PLACED=$(RESEQUENCER_SLICE_PLACED) \
-	$(call PNR_RUN,flow/resequencer/slice_parasitics.tcl,$(RESEQUENCER_FLAT)/slice_parasitics.log)
-RESEQUENCER_FLAT_CMD = RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT) RESEQUENCER_SDC=$(RESEQUENCER_SDC) \
-	RESEQUENCER_NETLIST=$(RESEQUENCER_LAYOUT)/3_place.v RESEQUENCER_SPEF=$(RESEQUENCER_LAYOUT)/3_place.spef \
-	RESEQUENCER_SLICE_NETLIST=$(RESEQUENCER_FLAT)/plane_slice.v \
-	RESEQUENCER_SLICE_SPEF=$(RESEQUENCER_FLAT)/plane_slice.spef \
-	$(call PNR_RUN,flow/resequencer/flat_timing.tcl,$(RESEQUENCER_FLAT)/flat_timing.log)
+RESEQUENCER_STAGE_SCRIPTS := flow/resequencer/settings.tcl flow/resequencer/open_stage.tcl \
+	flow/common/open_stage.tcl flow/common/hooks.tcl flow/common/libraries.tcl \
+	flow/common/read_constraints.tcl flow/common/timing_report.tcl flow/common/cell_report.tcl \
+	flow/common/check_supplies.tcl $(LAYOUT_HOOK_FILES)
 
-$(RESEQUENCER_STAMPS)/flat.sum: FORCE $(RESEQUENCER_LAYOUT)/3_place.odb $(RESEQUENCER_SLICE_PLACED)
-	$(call content_stamp,$@,$(RESEQUENCER_LAYOUT)/3_place.v $(RESEQUENCER_LAYOUT)/3_place.spef \
-		$(RESEQUENCER_SLICE_PLACED) $(RESEQUENCER_SDC) $(RESEQUENCER_FLAT_SCRIPTS),$(RESEQUENCER_SLICE_WIRES_CMD) $(RESEQUENCER_FLAT_CMD))
+# $(call top_stage,name,script,input database,output database)
+define top_stage
+RESEQUENCER_$(1)_CMD = $$(RESEQUENCER_ENV) $$(call PNR_RUN,$(2),$$(RESEQUENCER_LAYOUT)/$(1).log)
 
-$(RESEQUENCER_FLAT)/flat_timing.rpt: $(RESEQUENCER_STAMPS)/flat.sum
+$$(RESEQUENCER_STAMPS)/$(1).sum: FORCE $(3)
+	$$(call content_stamp,$$@,$(3) $$(RESEQUENCER_SDC) $$(RESEQUENCER_LAYOUT_SDC) $$(RESEQUENCER_SLICE_LIB) $$(RESEQUENCER_SLICE_FF_LIB) $(2) $$(RESEQUENCER_STAGE_SCRIPTS),$$(RESEQUENCER_$(1)_CMD))
+
+$(4): $$(RESEQUENCER_STAMPS)/$(1).sum
+	@mkdir -p $$(dir $(4))
+	$$(RESEQUENCER_$(1)_CMD)
+endef
+
+$(eval $(call top_stage,cts,flow/resequencer/cts.tcl,$(RESEQUENCER_LAYOUT)/3_place.odb,$(RESEQUENCER_LAYOUT)/4_cts.odb))
+$(eval $(call top_stage,grt,flow/resequencer/grt.tcl,$(RESEQUENCER_LAYOUT)/4_cts.odb,$(RESEQUENCER_LAYOUT)/5_1_grt.odb))
+$(eval $(call top_stage,drt,flow/resequencer/drt.tcl,$(RESEQUENCER_LAYOUT)/5_1_grt.odb,$(RESEQUENCER_LAYOUT)/5_2_route.odb))
+$(eval $(call top_stage,eco,flow/resequencer/eco.tcl,$(RESEQUENCER_LAYOUT)/5_2_route.odb,$(RESEQUENCER_LAYOUT)/5_3_eco.odb))
+$(eval $(call top_stage,final,flow/resequencer/final.tcl,$(RESEQUENCER_LAYOUT)/5_3_eco.odb,$(RESEQUENCER_FINAL)/6_final.odb))
+
+$(RESEQUENCER_FINAL)/6_final.def $(RESEQUENCER_FINAL)/6_final.v $(RESEQUENCER_FINAL)/6_final.spef: $(RESEQUENCER_FINAL)/6_final.odb ;
+
+# The slices' own GDS is merged under their instances.
+$(RESEQUENCER_FINAL)/6_final.gds: $(RESEQUENCER_FINAL)/6_final.def $(PLANE_SLICE_FINAL)/6_final.gds \
+		$(RESEQUENCER_SLICE_LEF) flow/common/gds.mk
+	$(call GDS_MERGE,resequencer,$(RESEQUENCER_FINAL),$(PLANE_SLICE_MACROS),$(RESEQUENCER_SLICE_LEF) $(PLANE_SLICE_FINAL)/6_final.gds)
+
+resequencer-cts: $(RESEQUENCER_LAYOUT)/4_cts.odb
+resequencer-grt: $(RESEQUENCER_LAYOUT)/5_1_grt.odb
+resequencer-route: $(RESEQUENCER_LAYOUT)/5_2_route.odb
+resequencer-eco: $(RESEQUENCER_LAYOUT)/5_3_eco.odb
+resequencer-final: $(RESEQUENCER_FINAL)/6_final.gds
+
+$(RESEQUENCER_FINAL)/resequencer.png: $(RESEQUENCER_FINAL)/6_final.def flow/resequencer/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESEQUENCER_FINAL)/6_final.def \
+	PICTURE_SLICE_LEF=$(RESEQUENCER_SLICE_LEF) PICTURE_PNG=$@ \
+	$(OPENROAD) -no_splash -exit flow/resequencer/picture.tcl > $(RESEQUENCER_FINAL)/picture.log 2>&1 \
+	|| { tail -20 $(RESEQUENCER_FINAL)/picture.log; exit 1; }
+	@test -s $@
+
+resequencer-final-picture: $(RESEQUENCER_FINAL)/resequencer.png
+
+.PHONY: resequencer-cts resequencer-grt resequencer-route resequencer-eco resequencer-final \
+	resequencer-final-picture
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels on the routed netlists
+# ----------------------------------------------------------------------------
+
+# Each level's final netlist and extracted wires, the slices' by instance,
+# in every mode at SS and FF, one session each.
+RESEQUENCER_FLAT_MODES   := func shift
+RESEQUENCER_FLAT_CORNERS := ss ff
+RESEQUENCER_FLAT_INPUTS  := $(RESEQUENCER_FINAL)/6_final.v $(RESEQUENCER_FINAL)/6_final.spef \
+	$(PLANE_SLICE_FINAL)/6_final.v $(PLANE_SLICE_FINAL)/6_final.spef
+RESEQUENCER_FLAT_REPORTS := $(foreach mode,$(RESEQUENCER_FLAT_MODES),$(foreach corner,$(RESEQUENCER_FLAT_CORNERS),$(RESEQUENCER_FLAT)/flat_$(mode)_$(corner).rpt))
+
+RESEQUENCER_FLAT_CMD = RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_MODE_SDC=constraints/resequencer_$(1).sdc \
+	RESEQUENCER_NETLIST=$(RESEQUENCER_FINAL)/6_final.v RESEQUENCER_SPEF=$(RESEQUENCER_FINAL)/6_final.spef \
+	RESEQUENCER_SLICE_NETLIST=$(PLANE_SLICE_FINAL)/6_final.v \
+	RESEQUENCER_SLICE_SPEF=$(PLANE_SLICE_FINAL)/6_final.spef \
+	$(call PNR_RUN,flow/resequencer/flat_timing.tcl,$(RESEQUENCER_FLAT)/flat_$(1)_$(2).log)
+
+RESEQUENCER_FLAT_ARGS = $(word 1,$(subst _, ,$(1))),$(word 2,$(subst _, ,$(1)))
+
+$(RESEQUENCER_STAMPS)/flat_%.sum: FORCE $(RESEQUENCER_FINAL)/6_final.odb $(PLANE_SLICE_FINAL)/6_final.odb
+	$(call content_stamp,$@,$(RESEQUENCER_FLAT_INPUTS) $(RESEQUENCER_FLAT_SCRIPTS) \
+		constraints/resequencer_func.sdc constraints/resequencer_shift.sdc,$(call RESEQUENCER_FLAT_CMD,$(call RESEQUENCER_FLAT_ARGS,$*)))
+
+$(RESEQUENCER_FLAT)/flat_%.rpt: $(RESEQUENCER_STAMPS)/flat_%.sum
 	@mkdir -p $(RESEQUENCER_FLAT)
-	$(RESEQUENCER_SLICE_WIRES_CMD)
-	$(RESEQUENCER_FLAT_CMD)
-	@head -15 $@
+	$(call RESEQUENCER_FLAT_CMD,$(call RESEQUENCER_FLAT_ARGS,$*))
 
-resequencer-flat-timing: $(RESEQUENCER_FLAT)/flat_timing.rpt
+# Every report must give both slacks, and neither may be negative.
+resequencer-flat-timing: $(RESEQUENCER_FLAT_REPORTS)
+	@python3 flow/resequencer/flat_verdict.py $(RESEQUENCER_FLAT_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
