@@ -32,6 +32,10 @@ LAYOUT_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 PNR_RUN = LAYOUT_HOOKS=tools/hooks $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
+# $(call PNR_TRY,script): the same command without the log and the failure
+# handling, for checks that expect a stage to fail.
+PNR_TRY = LAYOUT_HOOKS=tools/hooks $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(1)
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
