@@ -36,7 +36,17 @@ module descriptor_access
   assign write_address = enqueue ? enqueue_source : remove_source;
   assign write_data    = {enqueue ? enqueue_record : remove_record, 17'd0};
 
-  one_write_an_edge: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Assertions are armed by the first reset, because the reset
+  // synchronizer's plain flip-flops can read deasserted for the first
+  // edges after power-up, before any state is defined.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      check_armed <= 1'b1;
+  end
+
+  one_write_an_edge: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     !(enqueue && remove));
 
   // --------------------------------------------------------------------------

@@ -66,7 +66,17 @@ module event_reporter
     end
   end
 
-  pending_within_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Assertions are armed by the first reset, because the reset
+  // synchronizer's plain flip-flops can read deasserted for the first
+  // edges after power-up, before any state is defined.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      check_armed <= 1'b1;
+  end
+
+  pending_within_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     pending <= 3'd2);
 
 endmodule

@@ -39,14 +39,24 @@ module free_map
       free <= (free | deallocate_mask) & ~allocate_mask;
   end
 
+  // Assertions are armed by the first reset, because the reset
+  // synchronizer's plain flip-flops can read deasserted for the first
+  // edges after power-up, before any state is defined.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      check_armed <= 1'b1;
+  end
+
   // Map invariants
-  allocate_only_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  allocate_only_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     !allocate || free[allocate_address]);
 
-  deallocate_only_used: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  deallocate_only_used: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     !deallocate || !free[deallocate_address]);
 
-  never_both_on_one_cell: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  never_both_on_one_cell: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     !(allocate && deallocate && allocate_address == deallocate_address));
 
 endmodule

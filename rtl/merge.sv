@@ -746,7 +746,17 @@ module merge
   // Assertions
   // ==========================================================================
 
-  request_never_meets_pick: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Assertions are armed by the first reset, because the reset
+  // synchronizer's plain flip-flops can read deasserted for the first
+  // edges after power-up, before any state is defined.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      check_armed <= 1'b1;
+  end
+
+  request_never_meets_pick: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     !(|(take & grant)));
 
 endmodule

@@ -782,23 +782,33 @@ module plane_slice
   // Assertions
   // ==========================================================================
 
-  no_read_in_write_cycle: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  // Assertions are armed by the first reset, because the reset
+  // synchronizer's plain flip-flops can read deasserted for the first
+  // edges after power-up, before any state is defined.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      check_armed <= 1'b1;
+  end
+
+  no_read_in_write_cycle: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
     !(write_cycle && request_valid));
 
-  selector_follows_its_user: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  selector_follows_its_user: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
     write_cycle ? select_source == staged_source
                 : (!request_valid || select_source == request_source));
 
-  one_request_per_source_in_flight: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  one_request_per_source_in_flight: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
     !(request_valid && answer_pending && request_source == remove_source));
 
-  one_removal_an_edge: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  one_removal_an_edge: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
     !(dequeue && purge_remove));
 
-  no_removal_at_enqueue_update: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  no_removal_at_enqueue_update: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
     !(enqueue && remove));
 
-  link_word_names_source: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  link_word_names_source: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
     !remove || remove_last
     || (link_read_data[SOURCE_BITS-1:0] == remove_source && link_read_data[LINK_BITS-1:24] == '0));
 

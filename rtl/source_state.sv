@@ -133,14 +133,24 @@ module source_state
     end
   end
 
+  // Assertions are armed by the first reset, because the reset
+  // synchronizer's plain flip-flops can read deasserted for the first
+  // edges after power-up, before any state is defined.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      check_armed <= 1'b1;
+  end
+
   // Queue invariants
-  valid_matches_depth: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  valid_matches_depth: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     queue_valid == (depth != '0));
 
-  depth_within_buffer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  depth_within_buffer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     depth <= DEPTH_BITS'(2 ** ADDR_BITS));
 
-  single_cell_at_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  single_cell_at_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !check_armed)
     depth != DEPTH_BITS'(1) || (head_address == tail_address && head_round == tail_round));
 
 endmodule
