@@ -77,6 +77,17 @@ foreach entry $sram_pins {
             set best [$clock_pin getNet]
         }
     }
+
+    # The macro's clock pin takes the input of that leaf's buffer, one level
+    # up: on the leaf itself its load slowed the edges of the leaf's
+    # flip-flops past the slew limit, and the earlier edge adds hold margin
+    # at the macro's inputs.
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    foreach input [$leaf_buffer getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set best [$input getNet]
+        }
+    }
     $iterm connect $best
     puts $sram_report [format "%-40s %-5s %-30s %6.1f um" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
