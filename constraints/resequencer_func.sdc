@@ -115,8 +115,12 @@ set_false_path -to [get_pins {u_slice_*/scan_in[*]}]
 
 # The slice chains leave at slice 7 in the north row, 400 um from their pins
 # in the south channel. scan_out carries nothing that the chip uses in this
-# mode, so its paths are timed in shift mode only.
-set_false_path -to [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+# mode, so its paths are timed in shift mode only. The layout flow sets
+# layout_times_slice_chains and times them here at the shift mode's budget.
+if {![info exists ::layout_times_slice_chains]} {
+    # Slice chains to the scan outputs, timed in shift mode
+    set_false_path -to [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+}
 
 # ----------------------------------------------------------------------------
 # Descriptor reads

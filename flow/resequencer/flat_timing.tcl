@@ -25,11 +25,22 @@ foreach file [list $::env(RESEQUENCER_SLICE_NETLIST) $::env(RESEQUENCER_NETLIST)
 }
 read_verilog $::env(RESEQUENCER_SLICE_NETLIST)
 read_verilog $::env(RESEQUENCER_NETLIST)
-link_design $design_name
+link_design -hier $design_name
 
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_MODE_SDC)
 set_propagated_clock [all_clocks]
+
+# The functional constraints end the chains at the slices' scan inputs,
+# which are leaf pins at the top. Read flat, those are hierarchical pins and
+# the exception must pass through them to reach the slices' scan inputs.
+# The same holds for the multicycle paths into the slices' descriptor
+# address pins.
+if {$mode eq "func"} {
+    set_false_path -through [get_pins {u_slice_*/scan_in[*]}]
+    set_multicycle_path -setup 2 -through [get_pins {u_slice_*/desc_addr[*]}]
+    set_multicycle_path -hold  1 -through [get_pins {u_slice_*/desc_addr[*]}]
+}
 
 # The memories have a single typical view, so they take twice the derate of
 # the cells, as in the slice's own constraints.

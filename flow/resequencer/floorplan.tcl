@@ -277,10 +277,15 @@ foreach {plane center} $west_link_y {
 # elbow, because the port budget leaves them only 570 ps to the pin.
 set ports  [ports_in_order out_valid out_lost out_source* out_data*]
 set center [expr {$output_start + $output_step * ([llength $ports] - 1) / 2.0}]
-place_pin_row $ports east [lindex $notch_corner 0] $center $output_step $output_layers
+# The router takes the notch for an obstruction, so a pin that touches its
+# edge is a short and an end-of-line miss. The notch pins end a little
+# inside the die instead.
+set notch_x [expr {[lindex $notch_corner 0] - $notch_pin_inset}]
+set notch_y [expr {[lindex $notch_corner 1] - $notch_pin_inset}]
+place_pin_row $ports east $notch_x $center $output_step $output_layers
 
 # Credit return, on the notch's south edge at the elbow
-place_pin_row credit_return north [lindex $notch_corner 1] $credit_x 0 $credit_layer
+place_pin_row credit_return north $notch_y $credit_x 0 $credit_layer
 
 # Register port, scan, clocks and resets share the channel west of plane 3
 # with that plane's link, which holds M5 there, so they take M3.

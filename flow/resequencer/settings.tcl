@@ -44,6 +44,7 @@ set ninth_slot_modules {
 # ----------------------------------------------------------------------------
 
 set pin_length    0.5
+set notch_pin_inset 0.096
 set link_step     0.096
 set south_link    M5
 set west_link     M4
@@ -121,7 +122,9 @@ set clock_cluster_size 24
 # about a third more.
 set clock_sink_slew    60
 set setup_margin       10
-set hold_margin        12
+# The flat timing of the routed levels read hold at the slices' link
+# registers 2 ps short with 12 ps here, against the slices' own views.
+set hold_margin        20
 
 # ----------------------------------------------------------------------------
 # Routing and finish

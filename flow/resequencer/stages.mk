@@ -192,22 +192,21 @@ RESEQUENCER_FLAT_INPUTS  := $(RESEQUENCER_FINAL)/6_final.v $(RESEQUENCER_FINAL)/
 	$(PLANE_SLICE_FINAL)/6_final.v $(PLANE_SLICE_FINAL)/6_final.spef
 RESEQUENCER_FLAT_REPORTS := $(foreach mode,$(RESEQUENCER_FLAT_MODES),$(foreach corner,$(RESEQUENCER_FLAT_CORNERS),$(RESEQUENCER_FLAT)/flat_$(mode)_$(corner).rpt))
 
-RESEQUENCER_FLAT_CMD = RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-	FLAT_MODE_SDC=constraints/resequencer_$(1).sdc \
+# $(call RESEQUENCER_FLAT_CMD,mode_corner)
+RESEQUENCER_FLAT_CMD = RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT) FLAT_MODE=$(word 1,$(subst _, ,$(1))) \
+	FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_MODE_SDC=constraints/resequencer_$(word 1,$(subst _, ,$(1))).sdc \
 	RESEQUENCER_NETLIST=$(RESEQUENCER_FINAL)/6_final.v RESEQUENCER_SPEF=$(RESEQUENCER_FINAL)/6_final.spef \
 	RESEQUENCER_SLICE_NETLIST=$(PLANE_SLICE_FINAL)/6_final.v \
 	RESEQUENCER_SLICE_SPEF=$(PLANE_SLICE_FINAL)/6_final.spef \
-	$(call PNR_RUN,flow/resequencer/flat_timing.tcl,$(RESEQUENCER_FLAT)/flat_$(1)_$(2).log)
-
-RESEQUENCER_FLAT_ARGS = $(word 1,$(subst _, ,$(1))),$(word 2,$(subst _, ,$(1)))
+	$(call PNR_RUN,flow/resequencer/flat_timing.tcl,$(RESEQUENCER_FLAT)/flat_$(1).log)
 
 $(RESEQUENCER_STAMPS)/flat_%.sum: FORCE $(RESEQUENCER_FINAL)/6_final.odb $(PLANE_SLICE_FINAL)/6_final.odb
 	$(call content_stamp,$@,$(RESEQUENCER_FLAT_INPUTS) $(RESEQUENCER_FLAT_SCRIPTS) \
-		constraints/resequencer_func.sdc constraints/resequencer_shift.sdc,$(call RESEQUENCER_FLAT_CMD,$(call RESEQUENCER_FLAT_ARGS,$*)))
+		constraints/resequencer_func.sdc constraints/resequencer_shift.sdc,$(call RESEQUENCER_FLAT_CMD,$*))
 
 $(RESEQUENCER_FLAT)/flat_%.rpt: $(RESEQUENCER_STAMPS)/flat_%.sum
 	@mkdir -p $(RESEQUENCER_FLAT)
-	$(call RESEQUENCER_FLAT_CMD,$(call RESEQUENCER_FLAT_ARGS,$*))
+	$(call RESEQUENCER_FLAT_CMD,$*)
 
 # Every report must give both slacks, and neither may be negative.
 resequencer-flat-timing: $(RESEQUENCER_FLAT_REPORTS)
@@ -222,3 +221,30 @@ resequencer-check: $(RESEQUENCER_LAYOUT)/3_place.def
 	CHECK_REPORT=$(RESEQUENCER_LAYOUT)/check.rpt \
 	$(call PNR_RUN,flow/resequencer/check_floorplan.tcl,$(RESEQUENCER_LAYOUT)/check.log)
 	@cat $(RESEQUENCER_LAYOUT)/check.rpt
+
+# ----------------------------------------------------------------------------
+# The flat timing check on bad inputs
+# ----------------------------------------------------------------------------
+
+# A report with a setup miss, one with a figure cut out, and a session
+# without the top's parasitics must each fail with their own message.
+RESEQUENCER_FLAT_FAULTS := $(RESEQUENCER_FLAT)/faults
+
+resequencer-flat-timing-fault: $(RESEQUENCER_FLAT)/flat_func_ss.rpt
+	@mkdir -p $(RESEQUENCER_FLAT_FAULTS)
+	sed 's/^setup WNS .*/setup WNS                    -12.5 ps/; s/^setup endpoints < 0 .*/setup endpoints < 0               3/' \
+		$< > $(RESEQUENCER_FLAT_FAULTS)/miss.rpt
+	grep -v '^hold WNS' $< > $(RESEQUENCER_FLAT_FAULTS)/cut.rpt
+	! python3 flow/resequencer/flat_verdict.py $(RESEQUENCER_FLAT_FAULTS)/miss.rpt > $(RESEQUENCER_FLAT_FAULTS)/miss.log
+	grep -q 'setup -12.5 ps.*FAIL' $(RESEQUENCER_FLAT_FAULTS)/miss.log
+	! python3 flow/resequencer/flat_verdict.py $(RESEQUENCER_FLAT_FAULTS)/cut.rpt > $(RESEQUENCER_FLAT_FAULTS)/cut.log
+	grep -q 'no line for hold WNS' $(RESEQUENCER_FLAT_FAULTS)/cut.log
+	! RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT_FAULTS) FLAT_MODE=func FLAT_CORNER=ss \
+		FLAT_MODE_SDC=constraints/resequencer_func.sdc \
+		RESEQUENCER_NETLIST=$(RESEQUENCER_FINAL)/6_final.v RESEQUENCER_SPEF=$(RESEQUENCER_FLAT_FAULTS)/missing.spef \
+		RESEQUENCER_SLICE_NETLIST=$(PLANE_SLICE_FINAL)/6_final.v RESEQUENCER_SLICE_SPEF=$(PLANE_SLICE_FINAL)/6_final.spef \
+		$(call PNR_TRY,flow/resequencer/flat_timing.tcl) > $(RESEQUENCER_FLAT_FAULTS)/missing.log 2>&1
+	grep -q 'flat timing: no file .*missing.spef' $(RESEQUENCER_FLAT_FAULTS)/missing.log
+	@echo "flat timing: each bad input fails"
+
+.PHONY: resequencer-flat-timing-fault
