@@ -19,10 +19,12 @@ all: ci
 
 # $(call content_stamp,stamp,inputs,command). The stamp is rewritten only
 # when the sha256 of its input files or of the stage's command changes, so
-# a stage is redone for new content and never for a new date alone.
+# a stage is redone for new content and never for a new date alone. A
+# missing input stops the build.
 define content_stamp
 	$(shell mkdir -p $(dir $(1)))$(file > $(1).command,$(3))
-	@{ sha256sum $(2) $(1).command; } | sha256sum > $(1).new
+	@sha256sum $(2) $(1).command > $(1).list
+	@sha256sum < $(1).list > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -38,6 +40,7 @@ include flow/plane_slice/stages.mk
 -include tests/checks.mk
 -include tests/scan.mk
 -include tests/coverage.mk
+-include flow/checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -65,6 +68,11 @@ signoff-early-resequencer: resequencer-synth plane_slice-abstract
 
 CI_TARGETS += signoff-bench-plane_slice signoff-bench-resequencer
 CI_TARGETS += signoff-early-plane_slice signoff-early-resequencer
+
+# The slice to routed GDS, its scan shift and the check's failure on a
+# broken chain, and the coverage of all runs. The top's route takes longer
+# and is left to make signoff.
+CI_TARGETS += plane_slice-final scan-shift-plane_slice scan-shift-fault coverage
 
 .PHONY: signoff-bench-plane_slice signoff-bench-resequencer signoff-early-plane_slice signoff-early-resequencer
 

@@ -2,7 +2,7 @@
 # resequencer.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/resequencer.limits.toml", "signoff/resequencer_crossings.toml"]
+include = ["signoff/resequencer.limits.toml", "signoff/resequencer_crossings.toml", "signoff/resequencer_power.toml"]
 design  = "design.json"
 
 [files]
