@@ -351,14 +351,17 @@ Four-state simulation                  No control output unknown after reset (se
 Grant-to-output latency                The same count, at most seven, on every plane (section 4.1)     ``make latency``, in CI
 Floorplan and placement check          Utilization, keep-outs, pin sides, macro orientation, chains,   ``plane_slice-check`` and
                                        routing layers, channel width                                   ``resequencer-check``, in CI
-Flat timing                            Both levels with extracted parasitics, head-ready to grant      At placement only
-                                                                                                       (``resequencer-flat-timing``)
-SLVT share                             At most 32% of cells at each level                              Reported by each placement
-Scan shift simulation                  Every one of the twelve chains shifts a pattern end to end      Not written yet
+Flat timing                            Both routed levels with extracted parasitics, every mode at SS  ``resequencer-flat-timing``
+                                       and FF, no negative slack (run 07)                              and ``-fault``
+Layout figures and static drop         At most 32% SLVT at each level, 54% utilization of the slice,   ``make check-layout`` and
+                                       10 um channels (at most 12), drop within 0.5% (slice) and 2.0%  ``check-layout-faults``
+                                       (top) of 0.7 V
+Scan shift simulation                  Every chain of both routed netlists shifts a pattern end to     ``make scan-shift`` and
+                                       end, with its length and polarity and nothing unknown after     ``scan-shift-fault``; the
+                                       the flush                                                       slice's in CI
 Protocol models                        Order, no duplicate, no lost cell without the flag, no          ``make model``, outside CI
                                        deadlock (Egress cell resequencer: protocol models)
-Code coverage                          90% of lines and of branches over the twelve runs (section 5)   ``make coverage``, outside
-                                                                                                       CI
+Code coverage                          90% of lines and of branches over the twelve runs (section 5)   ``make coverage``, in CI
 ====================================== =============================================================== ==========================
 
 4.1 Latency and four-state checks
