@@ -3,7 +3,7 @@
 # ============================================================================
 
 KLAYOUT     ?= klayout
-GDS_PYTHON  ?= $(PYTHON_EXE)
+GDS_PYTHON  ?= python3
 ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
 ASAP7_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
