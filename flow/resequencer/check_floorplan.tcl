@@ -177,13 +177,17 @@ proc pin_edges {box} {
     set found {}
     dict for {edge segment} $::target_edges {
         lassign $segment x0 y0 x1 y1
+        set gap 1e-6
+        if {[dict exists $::pin_edge_gap $edge]} {
+            set gap [expr {[dict get $::pin_edge_gap $edge] + 1e-6}]
+        }
         if {$x0 == $x1} {
-            set on [expr {abs([um [$box xMin]] - $x0) < 1e-6 || abs([um [$box xMax]] - $x0) < 1e-6}]
+            set on [expr {abs([um [$box xMin]] - $x0) < $gap || abs([um [$box xMax]] - $x0) < $gap}]
             set along [um [expr {([$box yMin] + [$box yMax]) / 2}]]
             set low $y0
             set high $y1
         } else {
-            set on [expr {abs([um [$box yMin]] - $y0) < 1e-6 || abs([um [$box yMax]] - $y0) < 1e-6}]
+            set on [expr {abs([um [$box yMin]] - $y0) < $gap || abs([um [$box yMax]] - $y0) < $gap}]
             set along [um [expr {([$box xMin] + [$box xMax]) / 2}]]
             set low $x0
             set high $x1

@@ -44,6 +44,10 @@ set target_edges {
     notch_south  {270 270 540 270}
 }
 
+# The notch pins end 96 nm inside the outline, since the router takes the
+# notch for an obstruction; they count as on their edge within that gap.
+set pin_edge_gap {notch_west 0.096 notch_south 0.096}
+
 # The link of plane p is plane_valid[p], plane_sop[p] and its beat bits of
 # plane_data. South links stand at the mouth of the channel west of their
 # slot, west links within the band's height.
