@@ -60,8 +60,13 @@ foreach latch $latches {
 }
 
 # ----------------------------------------------------------------------------
-# Repair and legalization
+# Port buffers, repair and legalization
 # ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own. Repair gave most ports
+# one, but not those next to their logic: credit_return, rst_reg_n and the
+# lockup latches at scan_out[0] to [3].
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
