@@ -7,22 +7,32 @@ Egress cell resequencer: runs
 ==============================
 
 Every layout run that decided something is listed below, with the stage it
-reached. Slack is at the slow corner with ideal clocks and placement parasitics,
-hold at the slow corner. Overflow and DRC count are those of global and detailed
-routing, which no run has reached yet. Area is the standard-cell area without
-macros or taps. Each run has a short record beside this file.
+reached. Up to placement, slack is at the slow corner with ideal clocks and
+placement parasitics; from the clock tree on, the flow's own timing has
+propagated clocks, setup at SS and hold at SS and FF, and the routed rows give
+the sign-off command's figures where it ran. Overflow is the global router's
+last count in tracks, DRC the detailed router's violations. Area is the
+standard-cell area without macros or taps. Each run has a short record beside
+this file.
 
-===== ================ =========== ============= ========= ========= ========= ======== ===== ============ ========
-Run   Level            SOURCES     Stage         WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Area (um2)   Commit
-===== ================ =========== ============= ========= ========= ========= ======== ===== ============ ========
-01    both             64 and 48   synthesis     -151,     --        --        --       --    3,442 slice, 84ad375,
-                                                 -196                                         6,466 top    fcd9116
-02a   plane_slice      64          placement     +27.3     0.0       +26.2     --       --    4,130        84ad375
-02    plane_slice      48          placement     +13.7     0.0       +26.3     --       --    3,500        94069e8
-03a   resequencer      64          placement     -195.1    -269.4    --        --       --    --           before
-                                                                                                           fcd9116
-03    resequencer      48          placement     -0.0      0.0       --        --       --    8,157        5fcf425
-===== ================ =========== ============= ========= ========= ========= ======== ===== ============ ========
+=== =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
+Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflow DRC    Area (um2)             Commit
+=== =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
+01  both        64 and 48 synthesis        -151, -196 --       --        --       --     3,442 slice, 6,466 top 84ad375, fcd9116
+02a plane_slice 64        placement        +27.3      0.0      +26.2     --       --     4,130                  84ad375
+02  plane_slice 48        placement        +13.7      0.0      +26.3     --       --     3,500                  94069e8
+03a resequencer 64        placement        -195.1     -269.4   --        --       --     --                     before fcd9116
+03  resequencer 48        placement        -0.0       0.0      --        --       --     8,157                  5fcf425
+05a plane_slice 48        clock tree       -18.0      -0.51    +4.7      --       --     --                     e2050db
+05c plane_slice 48        routed, sign-off +17.7      0.0      +11.0     2        0      4,115                  d5198da
+05  plane_slice 48        routed, sign-off +35.2      0.0      +12.3     3        0      4,057                  fba0399
+06a resequencer 48        global route     --         --       --        117,588  --     --                     before 04dea1c
+06d resequencer 48        detailed route   +17.9      0.0      +13.3     --       24,034 --                     before 04dea1c
+06e resequencer 48        routed           +43.9      0.0      +14.3     --       1,042  7,882                  before ddeed26
+06  resequencer 48        routed, sign-off +43.2      0.0      +21.9     25       0      7,882                  ddeed26
+07  both        48        flat timing      +34.5      0.0      +13.5     --       --     --                     ddeed26
+=== =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
-gives the caught shares.
+gives the caught shares. Run 08 records the RTL freeze and the outline that 54%
+utilization of the routed slice gives.
