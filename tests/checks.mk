@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Grant-to-output latency and four-state checks of the RTL
+# checks.mk  Grant-to-output latency and four-state checks
 # ============================================================================
 
 # CHECKS_RTL may name a copy of the RTL folder, so that a check can be shown
@@ -25,11 +25,123 @@ endef
 # Grant-to-output latency of every plane
 # ----------------------------------------------------------------------------
 
+LATENCY_OUT           ?= build/checks-latency
+LATENCY_TOP_NETLIST   ?= build/resequencer/final/6_final.v
+LATENCY_SLICE_NETLIST ?= build/plane_slice/final/6_final.v
+LATENCY_TABLE         ?= doc/latency_table.rst
+LATENCY_SEED          ?= 1
+
+CLEAN_DIRS += $(LATENCY_OUT)
+
+.PHONY: latency latency-netlist latency-table latency-fault latency-netlist-fault
+
+# $(call latency_run,file list,log)
+define latency_run
+	$(call SIM_RUN,$(1),latency_tb,$(LATENCY_SEED),$(2))
+	@grep -E '^plane [0-7] ' $(2)
+	@grep -E '^latency: every plane [0-9]+ cycles$$' $(2)
+endef
+
 latency:
-	$(call check_files,$(CHECKS_OUT)/latency.f,tests/latency_tb.sv)
-	$(call SIM_RUN,$(CHECKS_OUT)/latency.f,latency_tb,1,$(CHECKS_OUT)/latency.log)
-	@grep -E '^plane [0-7] ' $(CHECKS_OUT)/latency.log
-	@grep -E '^latency: every plane [0-9]+ cycles$$' $(CHECKS_OUT)/latency.log
+	$(call check_files,$(LATENCY_OUT)/rtl/latency.f,+define+LATENCY_MERGE_PROBE tests/latency_tb.sv)
+	$(call latency_run,$(LATENCY_OUT)/rtl/latency.f,$(LATENCY_OUT)/rtl/latency.log)
+
+# Cell models of the netlists. The kit has models of its RVT cells only; the
+# LVT and SLVT cells have the same functions, so their models are the RVT
+# ones under the other suffix. The project's clock-gate model takes the place
+# of the kit's, as in the RTL runs.
+LATENCY_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+LATENCY_KIT      := $(addprefix $(LATENCY_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+	OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v) $(LATENCY_CELL_DIR)/empty.v
+LATENCY_KIT_SEQ  := $(LATENCY_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LATENCY_MODELS   := $(LATENCY_KIT) $(LATENCY_OUT)/models/seq_R.v \
+	$(LATENCY_OUT)/models/cells_L.v $(LATENCY_OUT)/models/cells_SL.v $(CHECKS_MODELS)
+
+$(LATENCY_OUT)/models/seq_R.v: $(LATENCY_KIT_SEQ)
+	@mkdir -p $(dir $@)
+	awk '/^module ICGx1_ASAP7_75t_R /{skip = 1} !skip {print} skip && /^endmodule/{skip = 0}' $< > $@
+
+$(LATENCY_OUT)/models/cells_%.v: $(LATENCY_KIT) $(LATENCY_KIT_SEQ)
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# The routed netlists are read where the layout leaves them, so that a new
+# layout is measured as soon as it is written. They are not prerequisites,
+# because that would run the layout stages.
+latency-netlist: $(LATENCY_MODELS)
+	@for netlist in $(LATENCY_TOP_NETLIST) $(LATENCY_SLICE_NETLIST); do \
+		test -f $$netlist || { echo "latency: no netlist $$netlist"; exit 1; }; done
+	@mkdir -p $(LATENCY_OUT)/netlist
+	@printf '%s\n' $(LATENCY_MODELS) $(CHECKS_RTL)/resequencer_pkg.sv $(LATENCY_TOP_NETLIST) \
+		$(LATENCY_SLICE_NETLIST) tests/latency_tb.sv > $(LATENCY_OUT)/netlist/latency.f
+	$(call latency_run,$(LATENCY_OUT)/netlist/latency.f,$(LATENCY_OUT)/netlist/latency.log)
+
+# The table is written only when all sixteen figures agree and meet the limit
+latency-table: latency latency-netlist
+	python3 tests/latency_table.py --rtl-log $(LATENCY_OUT)/rtl/latency.log \
+		--netlist-log $(LATENCY_OUT)/netlist/latency.log --top-netlist $(LATENCY_TOP_NETLIST) \
+		--slice-netlist $(LATENCY_SLICE_NETLIST) --output $(LATENCY_TABLE) --name $(notdir $(LATENCY_TABLE))
+
+# ----------------------------------------------------------------------------
+# The latency checks on bad inputs
+# ----------------------------------------------------------------------------
+
+# Plane 3's crossbar grant is taken one stage early, in a copy of the RTL and
+# in a copy of the top netlist with the last flip-flop of that grant bypassed
+# (bit 27 of the merge's slot plane pipe, stage 3 of plane 3). Each run must
+# fail on plane 3. A second copy of the RTL sends the read requests one cycle
+# late, which the run must find at the slices' pins. The table must fail on
+# the broken netlist's log and on a log in which plane 3 alone is one cycle
+# late.
+LATENCY_FAULT          := $(LATENCY_OUT)/fault
+LATENCY_FAULT_REGISTER ?= u_merge.slot_plane_pipe[27]
+LATENCY_FAULT_PLANE    := '^plane 3 (no pick measured|latency [0-9]+ to [0-9]+ cycles)|^latency: plane 3 (differs|above)'
+LATENCY_FAULT_PINS     := "^latency: cycle [0-9]+ slice pins .* differ from the merge's slot register"
+
+# $(call latency_rtl_fault,name,sed script,changed line,expected line)
+define latency_rtl_fault
+	@rm -rf $(LATENCY_FAULT)/$(1) && mkdir -p $(LATENCY_FAULT)
+	cp -r $(CHECKS_RTL) $(LATENCY_FAULT)/$(1)
+	sed -i $(2) $(LATENCY_FAULT)/$(1)/merge.sv
+	grep -q $(3) $(LATENCY_FAULT)/$(1)/merge.sv
+	! $(MAKE) --no-print-directory latency CHECKS_RTL=$(LATENCY_FAULT)/$(1) LATENCY_OUT=$(LATENCY_FAULT)/$(1)_run \
+		> $(LATENCY_FAULT)/$(1)_run.log 2>&1
+	grep -E -m 3 $(4) $(LATENCY_FAULT)/$(1)_run/rtl/latency.log
+	grep -q 'latency: FAIL' $(LATENCY_FAULT)/$(1)_run/rtl/latency.log
+endef
+
+LATENCY_EARLY_GRANT  := 's/^\(  assign crossbar_grant  = \)slot_plane_pipe\[3\];/\1{slot_plane_pipe[3][7:4], slot_plane_pipe[2][3], slot_plane_pipe[3][2:0]};/'
+LATENCY_LATE_REQUEST := 's/^\(  assign req_valid       = \)slot_plane_pipe\[0\];/\1slot_plane_pipe[1];/'
+
+latency-fault: latency
+	$(call latency_rtl_fault,early_grant,$(LATENCY_EARLY_GRANT),'slot_plane_pipe\[2\]\[3\]',$(LATENCY_FAULT_PLANE))
+	$(call latency_rtl_fault,late_request,$(LATENCY_LATE_REQUEST),'req_valid *= slot_plane_pipe\[1\];',$(LATENCY_FAULT_PINS))
+
+	awk '/^plane 3 latency [0-9]+ cycles$$/ {$$4 = $$4 + 1} {print}' $(LATENCY_OUT)/rtl/latency.log \
+		> $(LATENCY_FAULT)/late.log
+	! python3 tests/latency_table.py --rtl-log $(LATENCY_OUT)/rtl/latency.log --netlist-log $(LATENCY_FAULT)/late.log \
+		--top-netlist $(LATENCY_TOP_NETLIST) --slice-netlist $(LATENCY_SLICE_NETLIST) \
+		--output $(LATENCY_FAULT)/table_late.rst > $(LATENCY_FAULT)/table_late.log
+	grep 'latency table: the figures differ' $(LATENCY_FAULT)/table_late.log
+	@test ! -e $(LATENCY_FAULT)/table_late.rst
+	@echo "latency: the RTL run and the table fail on a late plane"
+
+latency-netlist-fault: latency $(LATENCY_MODELS)
+	@rm -rf $(LATENCY_FAULT)/netlist_run && mkdir -p $(LATENCY_FAULT)
+	python3 tests/latency_bypass.py --netlist $(LATENCY_TOP_NETLIST) --register '$(LATENCY_FAULT_REGISTER)' \
+		--output $(LATENCY_FAULT)/resequencer.v
+	! $(MAKE) --no-print-directory latency-netlist LATENCY_TOP_NETLIST=$(LATENCY_FAULT)/resequencer.v \
+		LATENCY_OUT=$(LATENCY_FAULT)/netlist_run > $(LATENCY_FAULT)/netlist_run.log 2>&1
+	grep -E $(LATENCY_FAULT_PLANE) $(LATENCY_FAULT)/netlist_run/netlist/latency.log
+	grep -q 'latency: FAIL' $(LATENCY_FAULT)/netlist_run/netlist/latency.log
+
+	! python3 tests/latency_table.py --rtl-log $(LATENCY_OUT)/rtl/latency.log \
+		--netlist-log $(LATENCY_FAULT)/netlist_run/netlist/latency.log --top-netlist $(LATENCY_FAULT)/resequencer.v \
+		--slice-netlist $(LATENCY_SLICE_NETLIST) --output $(LATENCY_FAULT)/table_broken.rst \
+		> $(LATENCY_FAULT)/table_broken.log
+	grep 'latency table: .*no closing line' $(LATENCY_FAULT)/table_broken.log
+	@test ! -e $(LATENCY_FAULT)/table_broken.rst
+	@echo "latency: the netlist run and the table fail on a broken netlist"
 
 # ----------------------------------------------------------------------------
 # No unknown output after reset
@@ -40,4 +152,4 @@ four-state:
 	$(call SIM_RUN,$(CHECKS_OUT)/four_state.f,four_state_tb,1,$(CHECKS_OUT)/four_state.log)
 	@grep -E '^four-state: no unknown output after reset$$' $(CHECKS_OUT)/four_state.log
 
-CI_TARGETS += latency four-state
+CI_TARGETS += latency latency-fault four-state

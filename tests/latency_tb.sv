@@ -221,6 +221,32 @@ module latency_tb;
   // Pick and output times
   // ==========================================================================
 
+  // The merge registers each pick at edge 0 and drives it straight to the
+  // slices' request pins. The pins are read rather than the merge's own
+  // registers because they keep their names in the routed netlist.
+  logic [PLANES-1:0]                  pin_request;
+  logic [PLANES-1:0][SOURCE_BITS-1:0] pin_source;
+  logic [PLANES-1:0][ROUND_BITS-1:0]  pin_round;
+  logic                               pin_advance;
+
+`define SLICE_REQUEST(n) \
+  assign pin_request[n] = dut.u_slice_``n``.req_valid; \
+  assign pin_source[n]  = dut.u_slice_``n``.req_source; \
+  assign pin_round[n]   = dut.u_slice_``n``.req_round;
+
+  `SLICE_REQUEST(0)
+  `SLICE_REQUEST(1)
+  `SLICE_REQUEST(2)
+  `SLICE_REQUEST(3)
+  `SLICE_REQUEST(4)
+  `SLICE_REQUEST(5)
+  `SLICE_REQUEST(6)
+  `SLICE_REQUEST(7)
+
+`undef SLICE_REQUEST
+
+  assign pin_advance = dut.u_slice_0.adv_valid;
+
   // A pick is known by source, round and plane, and so is the cell that it
   // reads, whose header and payload carry all three
   typedef logic [SOURCE_BITS+ROUND_BITS+PLANE_BITS-1:0] slot_key_t;
@@ -255,24 +281,48 @@ module latency_tb;
     return -1;
   endfunction
 
-  // The merge registers the slot of a pick at edge 0: its valid bit, its
-  // source and, one-hot, the plane that it reads (none for a forced slot)
+`ifdef LATENCY_MERGE_PROBE
+  // On the RTL the pins must show the merge's slot register of the same
+  // cycle, so that no stage can hide between the pick and the pins
   always @(negedge clk_core) begin
-    logic [PLANES-1:0] read_plane;
-    slot_key_t         key;
-    int                plane;
-    int                latency;
+    if (rst_core_n === 1'b1 &&
+        ({pin_advance, pin_request} !== {dut.u_merge.slot_valid_pipe[0], dut.u_merge.slot_plane_pipe[0]} ||
+         (pin_request !== '0 && pin_source[plane_of(pin_request)] !== dut.u_merge.slot_source_pipe[0]))) begin
+      $display("latency: cycle %0d slice pins (pick %b, planes %b) differ from the merge's slot register (%b, %b)",
+               cycle, pin_advance, pin_request, dut.u_merge.slot_valid_pipe[0], dut.u_merge.slot_plane_pipe[0]);
+      errors++;
+    end
+  end
+`endif
 
-    if (dut.u_merge.slot_valid_pipe[0] === 1'b1) begin
-      read_plane    = dut.u_merge.slot_plane_pipe[0];
+  // Every pick advances its source on all slices; one that reads a plane
+  // also raises that slice's request (none for a forced slot)
+  always @(negedge clk_core) begin
+    slot_key_t key;
+    int        plane;
+    int        latency;
+
+    if (traffic_on && $isunknown({pin_advance, pin_request, out_valid})) begin
+      $display("latency: cycle %0d unknown pick or output (adv_valid %b, req_valid %b, out_valid %b)",
+               cycle, pin_advance, pin_request, out_valid);
+      errors++;
+    end
+
+    if (pin_advance !== 1'b1 && pin_request !== '0 && !$isunknown(pin_request)) begin
+      $display("latency: cycle %0d request on planes %b without a pick", cycle, pin_request);
+      errors++;
+    end
+
+    if (pin_advance === 1'b1) begin
       last_activity = cycle;
-      if (read_plane == '0) begin
+      if (pin_request === '0) begin
         forced_picks++;
-      end else if ($countones(read_plane) != 1) begin
-        $display("latency: pick at cycle %0d reads planes %b", cycle, read_plane);
+      end else if ($isunknown(pin_request) || $countones(pin_request) != 1) begin
+        $display("latency: pick at cycle %0d reads planes %b", cycle, pin_request);
         errors++;
       end else begin
-        key = {dut.u_merge.slot_source_pipe[0], dut.u_merge.req_round, PLANE_BITS'(plane_of(read_plane))};
+        plane = plane_of(pin_request);
+        key   = {pin_source[plane], pin_round[plane], PLANE_BITS'(plane)};
         if (pick_cycle.exists(key)) begin
           $display("latency: second pick of source %0d round %0d plane %0d at cycle %0d",
                    key[PLANE_BITS+ROUND_BITS +: SOURCE_BITS], key[PLANE_BITS +: ROUND_BITS],
