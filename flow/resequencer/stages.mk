@@ -195,6 +195,7 @@ RESEQUENCER_FLAT_REPORTS := $(foreach mode,$(RESEQUENCER_FLAT_MODES),$(foreach c
 # $(call RESEQUENCER_FLAT_CMD,mode_corner)
 RESEQUENCER_FLAT_CMD = RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT) FLAT_MODE=$(word 1,$(subst _, ,$(1))) \
 	FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_MODE_SDC=constraints/resequencer_$(word 1,$(subst _, ,$(1))).sdc \
+	FLAT_SLICE_SDC=constraints/plane_slice_$(word 1,$(subst _, ,$(1))).sdc \
 	RESEQUENCER_NETLIST=$(RESEQUENCER_FINAL)/6_final.v RESEQUENCER_SPEF=$(RESEQUENCER_FINAL)/6_final.spef \
 	RESEQUENCER_SLICE_NETLIST=$(PLANE_SLICE_FINAL)/6_final.v \
 	RESEQUENCER_SLICE_SPEF=$(PLANE_SLICE_FINAL)/6_final.spef \
@@ -202,15 +203,19 @@ RESEQUENCER_FLAT_CMD = RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT) FLAT_MODE=$(word 
 
 $(RESEQUENCER_STAMPS)/flat_%.sum: FORCE $(RESEQUENCER_FINAL)/6_final.odb $(PLANE_SLICE_FINAL)/6_final.odb
 	$(call content_stamp,$@,$(RESEQUENCER_FLAT_INPUTS) $(RESEQUENCER_FLAT_SCRIPTS) \
-		constraints/resequencer_func.sdc constraints/resequencer_shift.sdc,$(call RESEQUENCER_FLAT_CMD,$*))
+		constraints/resequencer_func.sdc constraints/resequencer_shift.sdc \
+		constraints/plane_slice_func.sdc constraints/plane_slice_shift.sdc,$(call RESEQUENCER_FLAT_CMD,$*))
 
 $(RESEQUENCER_FLAT)/flat_%.rpt: $(RESEQUENCER_STAMPS)/flat_%.sum
 	@mkdir -p $(RESEQUENCER_FLAT)
 	$(call RESEQUENCER_FLAT_CMD,$*)
 
-# Every report must give both slacks, and neither may be negative.
+# Every report must give both slacks, and neither may be negative. Each
+# slice interface must be timed in the modes that time it, with no negative
+# slack through any of the eight slices.
 resequencer-flat-timing: $(RESEQUENCER_FLAT_REPORTS)
 	@python3 flow/resequencer/flat_verdict.py $(RESEQUENCER_FLAT_REPORTS)
+	@python3 flow/resequencer/port_budgets.py -o $(RESEQUENCER_FLAT)/port_budgets.rst $(RESEQUENCER_FLAT_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -230,7 +235,7 @@ resequencer-check: $(RESEQUENCER_LAYOUT)/3_place.def
 # without the top's parasitics must each fail with their own message.
 RESEQUENCER_FLAT_FAULTS := $(RESEQUENCER_FLAT)/faults
 
-resequencer-flat-timing-fault: $(RESEQUENCER_FLAT)/flat_func_ss.rpt
+resequencer-flat-timing-fault: $(RESEQUENCER_FLAT)/flat_func_ss.rpt resequencer-flat-budgets-fault
 	@mkdir -p $(RESEQUENCER_FLAT_FAULTS)
 	sed 's/^setup WNS .*/setup WNS                    -12.5 ps/; s/^setup endpoints < 0 .*/setup endpoints < 0               3/' \
 		$< > $(RESEQUENCER_FLAT_FAULTS)/miss.rpt
@@ -240,11 +245,29 @@ resequencer-flat-timing-fault: $(RESEQUENCER_FLAT)/flat_func_ss.rpt
 	! python3 flow/resequencer/flat_verdict.py $(RESEQUENCER_FLAT_FAULTS)/cut.rpt > $(RESEQUENCER_FLAT_FAULTS)/cut.log
 	grep -q 'no line for hold WNS' $(RESEQUENCER_FLAT_FAULTS)/cut.log
 	! RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT_FAULTS) FLAT_MODE=func FLAT_CORNER=ss \
-		FLAT_MODE_SDC=constraints/resequencer_func.sdc \
+		FLAT_MODE_SDC=constraints/resequencer_func.sdc FLAT_SLICE_SDC=constraints/plane_slice_func.sdc \
 		RESEQUENCER_NETLIST=$(RESEQUENCER_FINAL)/6_final.v RESEQUENCER_SPEF=$(RESEQUENCER_FLAT_FAULTS)/missing.spef \
 		RESEQUENCER_SLICE_NETLIST=$(PLANE_SLICE_FINAL)/6_final.v RESEQUENCER_SLICE_SPEF=$(PLANE_SLICE_FINAL)/6_final.spef \
 		$(call PNR_TRY,flow/resequencer/flat_timing.tcl) > $(RESEQUENCER_FLAT_FAULTS)/missing.log 2>&1
 	grep -q 'flat timing: no file .*missing.spef' $(RESEQUENCER_FLAT_FAULTS)/missing.log
 	@echo "flat timing: each bad input fails"
 
-.PHONY: resequencer-flat-timing-fault
+# A slice interface with a negative slack, one cut out, one that cannot be
+# read and one with no path must each fail with their own message.
+resequencer-flat-budgets-fault: $(RESEQUENCER_FLAT)/flat_func_ss.rpt
+	@mkdir -p $(RESEQUENCER_FLAT_FAULTS)
+	sed -E 's/^(5 +link +setup +[0-9]+ +[0-9]+ +)[0-9.]+/\1-12.5/' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_miss.rpt
+	sed -E '/^3 +merge_out +hold /d' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_cut.rpt
+	sed -E 's/^(6 +merge_in +setup +[0-9]+ +[0-9]+ +)[0-9.]+/\1n\/a/' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_unread.rpt
+	sed -E 's/^(2 +link +hold +[0-9]+) +[0-9]+ .*/\1 0 none none none none -/' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_untimed.rpt
+	! python3 flow/resequencer/port_budgets.py $(RESEQUENCER_FLAT_FAULTS)/budget_miss.rpt > $(RESEQUENCER_FLAT_FAULTS)/budget_miss.log
+	grep -q 'slice 5 link setup: flat slack -12.5 ps' $(RESEQUENCER_FLAT_FAULTS)/budget_miss.log
+	! python3 flow/resequencer/port_budgets.py $(RESEQUENCER_FLAT_FAULTS)/budget_cut.rpt > $(RESEQUENCER_FLAT_FAULTS)/budget_cut.log
+	grep -q 'no line for slice 3 merge_out hold' $(RESEQUENCER_FLAT_FAULTS)/budget_cut.log
+	! python3 flow/resequencer/port_budgets.py $(RESEQUENCER_FLAT_FAULTS)/budget_unread.rpt > $(RESEQUENCER_FLAT_FAULTS)/budget_unread.log
+	grep -q 'unparsed line .*6 *merge_in *setup' $(RESEQUENCER_FLAT_FAULTS)/budget_unread.log
+	! python3 flow/resequencer/port_budgets.py $(RESEQUENCER_FLAT_FAULTS)/budget_untimed.rpt > $(RESEQUENCER_FLAT_FAULTS)/budget_untimed.log
+	grep -q 'slice 2 link hold: no path through the interface' $(RESEQUENCER_FLAT_FAULTS)/budget_untimed.log
+	@echo "port budgets: each bad input fails"
+
+.PHONY: resequencer-flat-timing-fault resequencer-flat-budgets-fault
