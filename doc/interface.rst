@@ -319,9 +319,11 @@ rd_gap           out   1        A read request was answered without a cell
 rd_data          out   512      Cell read, zero when rd_valid is low
 evt_valid        out   1        An event is reported
 evt_kind         out   2        0 resynchronization request, cell stored; 1 the same, cell
-                                dropped; 2 late cell dropped
+                                dropped; 2 late cell dropped; 3 rejoin report, cells of the
+                                source left behind by its synchronization
 evt_source       out   6        Source of the event
-evt_round        out   10       Round of the cell, zero for a late drop of a purged head
+evt_round        out   10       Round of the cell, zero for a late drop of a purged head and
+                                for a rejoin report
 link_failed      out   1        The plane link is failed
 drop             out   1        One cycle for each cell dropped
 ================ ===== ======== ===========================================================

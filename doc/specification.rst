@@ -189,7 +189,7 @@ Dequeue             Serves the merge's read request: reads the four cell-buffer 
 Purge               Removes a queued head whose round is outside the accepted window.
 Read port           512-bit register under a clock gate, zero when no cell returns, with
                     ``rd_valid`` and ``rd_gap``.
-Event reporter      Reports resynchronization requests and late drops to the merge.
+Event reporter      Reports resynchronization requests, late drops and rejoin reports to the merge.
 Descriptor          Writes each source's record into the register file, and serves register reads.
 =================== ===============================================================================
 
@@ -335,31 +335,44 @@ Otherwise the read port is zero with ``rd_gap`` high and the queue is unchanged.
 A queue whose head is valid, synchronized and outside the accepted window is
 purged. The purge reads the link RAM at the head in a cycle with no read and no
 write, and at the next edge removes the head as a dequeue would, without output.
-A source with a read request in flight is not purged. Each purged cell pulses
+A source with a read request in flight is not purged, and neither cycle may carry
+a synchronization broadcast of the source. An advance broadcast of the source
+holds the purge off only for a head ahead of the expected round, which the
+advance can bring into the window. A head behind the expected round stays
+outside the window through any advance, so its purge goes ahead, and a source
+that is picked in nearly every cycle cannot hold it off. Each purged cell pulses
 ``drop``. A purge that finds no free cycle waits, and the merge's resequencing
 timeout bounds the wait of the source at that plane.
 
-A purged head whose distance from ``E`` is -64 to -1 is reported as a late drop
-(section 5.8), unless its queue has taken a cell while the source was
-unsynchronized since the queue was last empty. Such a head was stored in the few
-cycles before the advance that passed its plane reached the slice, so the merge
-skipped it unseen and must learn of it as it would of a late arrival. The cells
-that a synchronization leaves behind its new position were stored unsynchronized,
-and their purge stays silent (section 6.6).
+Two edges after a synchronization broadcast that sets a source, the slice checks
+the source's head. A head that is then a purge candidate lies behind the new
+position (a head ahead of the window would break the assumptions of section 4),
+and the queue is left behind: its heads are purged silently until the source
+shows a ready head or the queue empties. The cells that a synchronization leaves
+behind its new position are not counted as late (section 6.6). Such a queue also
+shows that the source stripes onto this plane at the new position, so the slice
+owes the merge a rejoin report for the source (section 5.8).
+
+Every other purged head whose distance from ``E`` is -64 to -1 is reported as a
+late drop (section 5.8). Such a head was stored in the few cycles before the
+advance that passed its plane reached the slice, so the merge skipped it unseen
+and must learn of it as it would of a late arrival.
 
 5.8 Events
 ----------
 
 The event register is loaded at the write edge with the outcome of rows 2, 4 and 5
 of section 5.6, and holds until the next write edge. In a write cycle that has no
-such outcome, the slice reports instead the lowest source with a late purge still
-to report, as a late drop with round zero. Each source holds one such bit, set by
-its late purge and cleared when it is reported. With neither, the slice reports
-the lowest unsynchronized source that has a
-queued cell, as a resynchronization request with the cell stored and the round of
-its head. Without this, a source that became unsynchronized while one of its cells
-was queued, and then sent nothing more, would keep that cell for ever. The merge
-samples the event of each slice once in each eight-cycle period.
+such outcome, the slice reports instead the lowest source with a report owed,
+with round zero. A late purge owes a late drop, and a queue left behind by a
+synchronization owes a rejoin report (kind 3). Each source holds one bit for
+each kind, set by the purge or by the check after the synchronization and cleared
+when the report is loaded. A late drop goes before a rejoin report of the same
+source. With no report owed, the slice reports the lowest unsynchronized source
+that has a queued cell, as a resynchronization request with the cell stored and
+the round of its head. Without this, a source that became unsynchronized while one
+of its cells was queued, and then sent nothing more, would keep that cell for ever.
+The merge samples the event of each slice once in each eight-cycle period.
 
 5.9 Descriptor record
 ---------------------
@@ -389,6 +402,7 @@ Failure-loss mask    8      Plane ``q`` failed and skips of it are still counted
 Lost next            1      The next pick of this source carries a loss
 Late count           2      Late drops since the last pick
 Resync hold          2      Ticks of 64 cycles left in which resynchronization requests are ignored
+Sync guard           2      Ticks of 8 cycles left in which the source is not picked after it is taken
 Wait timer           8      Ticks of 16 cycles waited at the current plane
 ==================== ====== =============================================================================
 
@@ -419,12 +433,13 @@ effective plane and is not picked.
 
 A source is ready when it is synchronized, its effective plane has the head-ready
 bit of ``s`` set, that plane has no read of ``s`` in flight, and the plane is not
-blocked by the write phase, and no late drop of the source is served in this
-cycle. A source
-is due when it is synchronized and its wait timer has reached RESEQ_TIMEOUT, and
-its effective plane has no read of ``s`` in flight. In each cycle the merge picks
-one source, round-robin, among those ready or due, provided that a credit is
-available and the settings have been applied since the last core reset.
+blocked by the write phase. A source is due when it is synchronized and its wait
+timer has reached RESEQ_TIMEOUT, and its effective plane has no read of ``s`` in
+flight. In each cycle the merge picks one source, round-robin, among those ready
+or due, provided that a credit is available and the settings have been applied
+since the last core reset. A source is held back from the pick while its sync
+guard is not zero, and in a cycle in which a late drop or rejoin report of it is
+served (section 6.6).
 
 The pick produces one output slot: source, plane, round, a forced flag (set when
 the source was due and not ready), a loss flag and a rejoin flag. The loss flag is
@@ -463,13 +478,13 @@ In the cycle in which the merge's phase count is ``m``, no read is granted to pl
 ----------
 
 The merge serves one slice's event a cycle, each slice in turn. The rules are
-listed below. A late drop served in a cycle holds back the pick of its source in
-that cycle, so that the late count and the lost-next flag have one writer. A
-resynchronization request never holds back a pick, because a slice that keeps
-receiving cells outside the window reports the source in every write cycle, and
-blocking the pick would stop the source from draining. A taken request cannot meet
-a pick of its source, because a taken request needs the source unsynchronized or
-drained, and such a source is neither ready nor due.
+listed below. A late drop or rejoin report served in a cycle holds back the pick
+of its source in that cycle, so that the late count and the lost-next flag have
+one writer. A resynchronization request never holds back a pick, because a slice
+that keeps receiving cells outside the window reports the source in every write
+cycle, and blocking the pick would stop the source from draining. A taken request
+cannot meet a pick of its source, because a taken request needs the source
+unsynchronized or drained, and such a source is neither ready nor due.
 
 ========================= ===============================================================================
 Event                     Action
@@ -479,8 +494,9 @@ Resynchronization request Ignored while the source's resync hold is not zero. Ot
                           bit of it set on any plane and no read of it in flight. When taken, the source
                           moves to the cell's plane and round if the slice stored the cell, or to the
                           position after it if the slice dropped it. The synchronized and lost-next flags
-                          are set, the late count and wait timer cleared, the resync hold set to 2, and
-                          the new position goes out on the synchronization broadcast.
+                          are set, the late count and wait timer cleared, the resync hold set to 2, the
+                          sync guard set to 3, and the new position goes out on the synchronization
+                          broadcast.
 Late drop                 If the plane is in the source's rejoin mask, the mark is cleared and the lost-next
                           flag set: the plane lags the source and the merge waits for it from the next
                           round. The late count is then left alone, because planes that rejoin together
@@ -489,6 +505,9 @@ Late drop                 If the plane is in the source's rejoin mask, the mark 
                           unsynchronized, its resync hold set to 2, and the synchronization broadcast tells
                           the slices so. Inside the hold the late count is left alone, because cells sent
                           before the new position are expected to arrive late then.
+Rejoin report             The plane is cleared from the source's rejoin mask. If the plane was in the mask
+                          and the sync guard has already run out, the lost-next flag is set too, because
+                          the merge may have skipped the plane since the synchronization.
 ========================= ===============================================================================
 
 A source that is synchronized again after a long stall first delivers the cells
@@ -499,6 +518,14 @@ and are dropped without a flag. The resync hold falls by one at every tick of a 
 so requests are ignored for 64 to 128 cycles after a resynchronization. A cell sent
 before a round jump and delayed on a lagging plane then arrives inside the hold and
 is dropped or purged, rather than pulling the source back to an older position.
+
+The sync guard falls by one every 8 cycles, so a source is not picked for 17 to 24
+cycles after its request is taken. A slice's rejoin report is served within 16
+cycles of the take, unless each of the slice's write cycles in that time has an
+outcome of its own to report. A plane that the source stripes onto again therefore
+leaves the rejoin mask before the first pick at the new position, and the merge
+waits for it while its slice purges the cells left behind. A report that comes
+later flags the next cell instead.
 
 6.7 Plane failure and rejoin
 ----------------------------
@@ -540,7 +567,10 @@ mark stays. With no ready head the plane is skipped, without loss unless the pla
 is still in the source's failure-loss mask (section 6.3). A late drop on a
 rejoining plane clears the mark and flags the source's next cell (section 6.6), so
 a plane whose cells arrive after the merge has passed them costs one flagged gap,
-after which the merge waits for that plane as usual.
+after which the merge waits for that plane as usual. A rejoin report clears the
+mark without a loss when a synchronization finds cells of the source left behind
+on the plane (section 5.7), because the source then stripes onto the plane at the
+new position.
 
 A disabled plane is skipped without loss for every source.
 

@@ -153,6 +153,7 @@ module merge
   logic [5:0]        tick_count;
   logic              wait_tick;
   logic              hold_tick;
+  logic              guard_tick;
 
   // Plane phase + 1 would read the SRAMs in its own write cycle. The blocked
   // plane is kept one-hot beside the count to keep the decode off the pick.
@@ -168,8 +169,9 @@ module merge
     end
   end
 
-  assign wait_tick = &tick_count[3:0];
-  assign hold_tick = &tick_count;
+  assign wait_tick  = &tick_count[3:0];
+  assign hold_tick  = &tick_count;
+  assign guard_tick = &tick_count[2:0];
 
   // ==========================================================================
   // Failover timers
@@ -215,13 +217,15 @@ module merge
   logic [SOURCES-1:0]     late_hit;
   logic                   event_resync;
   logic                   event_late;
+  logic                   event_rejoin;
 
   assign serve_plane   = phase - PLANE_BITS'(3);
   assign serve_dropped = (event_kind[serve_plane] == EVENT_SYNC_DROPPED);
 
-  // Only a late drop holds its source back from the pick. A request is taken
-  // only from a source that is unsynchronized or drained, so it never meets a
-  // pick, and after a long stall a full-rate source has one in every slice.
+  // Only a late drop or a rejoin report holds its source back from the pick,
+  // as both can set the lost-next flag. A request is taken only from a source
+  // that is unsynchronized or drained, so it never meets a pick, and after a
+  // long stall a full-rate source has one in every slice.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       served_valid <= 1'b0;
@@ -230,7 +234,8 @@ module merge
     end else begin
       served_valid <= event_valid[serve_plane];
       event_hit    <= SOURCES'(event_valid[serve_plane]) << event_source[serve_plane];
-      late_hit     <= SOURCES'(event_valid[serve_plane] && (event_kind[serve_plane] == EVENT_LATE))
+      late_hit     <= SOURCES'(event_valid[serve_plane] && (event_kind[serve_plane] == EVENT_LATE
+                                                         || event_kind[serve_plane] == EVENT_REJOIN))
                       << event_source[serve_plane];
     end
   end
@@ -248,6 +253,7 @@ module merge
 
   assign event_resync = served_valid && ((served_kind == EVENT_SYNC_STORED) || (served_kind == EVENT_SYNC_DROPPED));
   assign event_late   = served_valid && (served_kind == EVENT_LATE);
+  assign event_rejoin = served_valid && (served_kind == EVENT_REJOIN);
 
   // ==========================================================================
   // Per-source state
@@ -264,6 +270,8 @@ module merge
   logic [SOURCES-1:0][PLANES-1:0] failure_loss;
   logic [1:0]                     late_count [SOURCES];
   logic [1:0]                     resync_hold [SOURCES];
+  logic [1:0]                     sync_guard [SOURCES];
+  logic [SOURCES-1:0]             guarded;
   logic [7:0]                     wait_timer [SOURCES];
   logic [SOURCES-1:0]             timer_expired;
   logic                           reload_timers;
@@ -332,6 +340,8 @@ module merge
     logic                  timer_zero;
     logic                  at_output;
     logic [PLANES-1:0]     late_plane;
+    logic [PLANES-1:0]     rejoin_plane;
+    logic                  rejoin_passed;
     logic [PLANES-1:0]     rejoin_clear;
     logic [PLANES-1:0]     mark_clear;
 
@@ -374,6 +384,12 @@ module merge
     assign late_plane          = served_plane & {PLANES{late}};
     assign late_on_rejoin      = |(rejoin[source] & late_plane);
 
+    // A rejoin report clears the plane's rejoin mark. One that arrives after
+    // the guard has run out may follow a pick that passed the plane, so it
+    // also flags the next cell.
+    assign rejoin_plane  = served_plane & {PLANES{event_hit[source] && event_rejoin && synchronized[source]}};
+    assign rejoin_passed = |(rejoin[source] & rejoin_plane) && !guarded[source];
+
     // Position, flags and late count
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -405,7 +421,7 @@ module merge
         lost_next[source] <= 1'b0;
       end else if (grant[source]) begin
         lost_next[source] <= 1'b0;
-      end else if (take[source] || late_on_rejoin || |drain_clear) begin
+      end else if (take[source] || late_on_rejoin || rejoin_passed || |drain_clear) begin
         lost_next[source] <= 1'b1;
       end
     end
@@ -421,10 +437,27 @@ module merge
       end
     end
 
+    // Synchronization guard, in ticks of 8 cycles
+    // The source is not picked for 17 to 24 cycles after it is taken. Every
+    // slice has reported by then whether it holds cells behind the new
+    // position, so a rejoining plane that the source uses again is never
+    // skipped on the first visits.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        sync_guard[source] <= '0;
+      end else if (take[source]) begin
+        sync_guard[source] <= 2'd3;
+      end else if (guard_tick && guarded[source]) begin
+        sync_guard[source] <= sync_guard[source] - 1'b1;
+      end
+    end
+
+    assign guarded[source] = (sync_guard[source] != '0);
+
     // Rejoin and failure-loss masks
     assign at_output    = (slot_source == SOURCE_BITS'(source));
     assign drain_clear  = failure_loss[source] & failover_done & {PLANES{drained}};
-    assign rejoin_clear = (rejoin_delivered & {PLANES{at_output}}) | (rejoin[source] & late_plane);
+    assign rejoin_clear = (rejoin_delivered & {PLANES{at_output}}) | (rejoin[source] & (late_plane | rejoin_plane));
     assign mark_clear   = (mark_delivered & {PLANES{at_output}}) | late_plane | drain_clear;
 
     assign rejoin_next[source] = (rejoin[source] & ~rejoin_clear) | fail_fall;
@@ -513,7 +546,7 @@ module merge
     .plane_enable   (source_enable),
     .blocked        (blocked),
     .synchronized   (synchronized),
-    .late_hit       (late_hit),
+    .held_back      (late_hit | guarded),
     .timer_expired  (timer_expired),
     .go             (go),
     .last_grant     (last_grant),

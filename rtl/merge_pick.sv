@@ -15,7 +15,7 @@ module merge_pick
   input  logic [SOURCES-1:0][PLANES-1:0] plane_enable,
   input  logic [PLANES-1:0]              blocked,
   input  logic [SOURCES-1:0]             synchronized,
-  input  logic [SOURCES-1:0]             late_hit,
+  input  logic [SOURCES-1:0]             held_back,
   input  logic [SOURCES-1:0]             timer_expired,
   input  logic                           go,
   input  logic [SOURCES-1:0]             last_grant,
@@ -106,7 +106,7 @@ module merge_pick
     assign eligible_high = |(first_high & eligible);
     assign eligible_any  = |(first_any & eligible);
 
-    assign candidate[source] = go && !late_hit[source] && synchronized[source]
+    assign candidate[source] = go && !held_back[source] && synchronized[source]
                                && (high_found ? eligible_high : eligible_any);
   end
 

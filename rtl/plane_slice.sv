@@ -333,12 +333,14 @@ module plane_slice
   // Dequeue and purge
   // ==========================================================================
 
-  logic purge_read;
-  logic purge_remove;
-  logic link_read;
-  logic enqueue_same_source;
+  logic                  purge_read;
+  logic                  purge_remove;
+  logic                  link_read;
+  logic                  enqueue_same_source;
+  logic [ROUND_BITS-1:0] selected_distance;
 
   assign link_read           = request_valid | purge_read;
+  assign selected_distance   = selected_head_round - selected_expected;
   assign enqueue_same_source = enqueue & (enqueue_source == select_source);
 
   // Snapshot of the source whose head is read, taken at the read edge. An
@@ -346,7 +348,7 @@ module plane_slice
   logic                  answer_pending;
   logic                  answer_hit;
   logic                  purge_late;
-  logic [SOURCES-1:0]    stored_unsynchronized;
+  logic [SOURCES-1:0]    left_behind;
   logic [ADDR_BITS-1:0]  snapshot_head;
   logic [ADDR_BITS-1:0]  snapshot_tail;
   logic [ROUND_BITS-1:0] snapshot_tail_round;
@@ -367,8 +369,7 @@ module plane_slice
     end else begin
       answer_pending <= request_valid;
       answer_hit     <= request_valid & selected_valid & (selected_head_round == request_round);
-      purge_late     <= ((selected_head_round - selected_expected) >= LATE_START)
-                        & !(|(stored_unsynchronized & select_onehot));
+      purge_late     <= (selected_distance >= LATE_START) & !(|(left_behind & select_onehot));
       if (link_read) begin
         remove_source       <= select_source;
         snapshot_head       <= selected_head;
@@ -384,6 +385,7 @@ module plane_slice
     .clk               (clk_core),
     .reset_n           (reset_n),
     .candidates        (purge_candidate),
+    .head_behind       (selected_distance[ROUND_BITS-1]),
     .link_ram_free     (!write_cycle & !request_valid),
     .request_valid     (request_valid),
     .request_source    (request_source),
@@ -634,64 +636,103 @@ module plane_slice
     end
   end
 
-  // Late purges
+  // Heads left behind by a synchronization
+  // The head of a source is checked two edges after a synchronization that
+  // sets it, once the purge-candidate bit has followed the new expected
+  // round. A head behind the new position is left behind: it and the cells
+  // after it up to the new position are purged silently. The bit clears
+  // when the source shows a ready head or its queue empties, so a cell that
+  // the merge passes later is still reported. Such a queue also proves that
+  // the source stripes onto this plane again, which the slice reports so
+  // that the merge stops skipping a rejoining plane for the source.
+  logic                   settle_valid;
+  logic [SOURCE_BITS-1:0] settle_source;
+  logic                   settled_valid;
+  logic [SOURCE_BITS-1:0] settled_source;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      settle_valid   <= 1'b0;
+      settle_source  <= '0;
+      settled_valid  <= 1'b0;
+      settled_source <= '0;
+    end else begin
+      settle_valid   <= sync_pending & sync_to_set;
+      settle_source  <= sync_target;
+      settled_valid  <= settle_valid;
+      settled_source <= settle_source;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      left_behind <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (settled_valid && settled_source == SOURCE_BITS'(s))
+          left_behind[s] <= purge_candidate[s];
+        else if (head_ready[s] || (remove && remove_last && remove_source == SOURCE_BITS'(s)))
+          left_behind[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Owed reports
   // A head can be stored just before the advance that passes its plane
   // reaches the slice, after the merge has skipped the plane. The head then
   // falls behind the expected round and is purged, and it is reported as a
   // late drop so that the merge flags the loss and clears a rejoin mark.
-  // The purged sources wait in a bit each until a write cycle has no outcome
-  // of its own to report, and they go ahead of the search above.
-  // A queue that took a cell while unsynchronized is left out until it
-  // empties. Its late heads are the cells before a new position, which a
-  // synchronization leaves behind on purpose and which must not be counted.
-  always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
-      stored_unsynchronized <= '0;
-    end else begin
-      for (int s = 0; s < SOURCES; s++) begin
-        if (enqueue && !enqueue_in_sync && enqueue_source == SOURCE_BITS'(s))
-          stored_unsynchronized[s] <= 1'b1;
-        else if (remove && remove_last && remove_source == SOURCE_BITS'(s))
-          stored_unsynchronized[s] <= 1'b0;
-      end
-    end
-  end
-
+  // Late purges and left-behind queues wait in a bit each until a write
+  // cycle has no outcome of its own to report, and they go ahead of the
+  // search above. A late report goes before a rejoin report of the same
+  // source.
   logic [SOURCES-1:0]        late_owed;
-  logic                      late_owed_found;
-  logic [SOURCE_BITS-1:0]    late_owed_first;
-  logic                      late_report;
-  logic [SOURCE_BITS-1:0]    late_source;
-  logic                      late_taken;
+  logic [SOURCES-1:0]        rejoin_owed;
+  logic                      owed_found;
+  logic [SOURCE_BITS-1:0]    owed_first;
+  logic                      owed_report;
+  logic                      owed_late;
+  logic [SOURCE_BITS-1:0]    owed_source;
+  logic                      owed_taken;
+  logic [2**SOURCE_BITS-1:0] late_owed_bits;
 
-  assign late_taken = write_cycle & !event_valid & late_report;
+  assign owed_taken     = write_cycle & !event_valid & owed_report;
+  assign late_owed_bits = (2 ** SOURCE_BITS)'(late_owed);
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      late_owed <= '0;
+      late_owed   <= '0;
+      rejoin_owed <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         if (purge_remove && purge_late && remove_source == SOURCE_BITS'(s))
           late_owed[s] <= 1'b1;
-        else if (late_taken && late_source == SOURCE_BITS'(s))
+        else if (owed_taken && owed_late && owed_source == SOURCE_BITS'(s))
           late_owed[s] <= 1'b0;
+
+        if (settled_valid && settled_source == SOURCE_BITS'(s) && purge_candidate[s])
+          rejoin_owed[s] <= 1'b1;
+        else if (owed_taken && !owed_late && owed_source == SOURCE_BITS'(s))
+          rejoin_owed[s] <= 1'b0;
       end
     end
   end
 
-  find_first #(.WIDTH(2 ** SOURCE_BITS)) u_late_owed_first (
-    .bits  ((2 ** SOURCE_BITS)'(late_owed)),
-    .found (late_owed_found),
-    .index (late_owed_first)
+  find_first #(.WIDTH(2 ** SOURCE_BITS)) u_owed_first (
+    .bits  ((2 ** SOURCE_BITS)'(late_owed | rejoin_owed)),
+    .found (owed_found),
+    .index (owed_first)
   );
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      late_report <= 1'b0;
-      late_source <= '0;
+      owed_report <= 1'b0;
+      owed_late   <= 1'b0;
+      owed_source <= '0;
     end else begin
-      late_report <= late_owed_found;
-      late_source <= late_owed_first;
+      owed_report <= owed_found;
+      owed_late   <= late_owed_bits[owed_first];
+      owed_source <= owed_first;
     end
   end
 
@@ -705,9 +746,9 @@ module plane_slice
       report_kind   = event_kind;
       report_source = staged_source;
       report_round  = staged_round;
-    end else if (late_report) begin
-      report_kind   = EVENT_LATE;
-      report_source = late_source;
+    end else if (owed_report) begin
+      report_kind   = owed_late ? EVENT_LATE : EVENT_REJOIN;
+      report_source = owed_source;
       report_round  = '0;
     end else begin
       report_kind   = EVENT_SYNC_STORED;
@@ -716,7 +757,7 @@ module plane_slice
     end
   end
 
-  assign report_valid = event_valid | late_report | resync_report;
+  assign report_valid = event_valid | owed_report | resync_report;
 
   event_reporter u_event_reporter (
     .clk          (clk_core),

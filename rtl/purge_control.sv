@@ -9,6 +9,7 @@ module purge_control
   input  logic                   reset_n,
 
   input  logic [SOURCES-1:0]     candidates,
+  input  logic                   head_behind,
   input  logic                   link_ram_free,
 
   // Anything else that touches a source
@@ -38,7 +39,9 @@ module purge_control
   logic [SOURCE_BITS-1:0]    first_candidate;
   logic [2**SOURCE_BITS-1:0] candidate_bits;
   logic                      still_candidate;
-  logic                      broadcast_hits;
+  logic                      advance_hits;
+  logic                      sync_hits;
+  logic                      read_behind;
   logic                      request_hits;
 
   assign candidate_bits = (2 ** SOURCE_BITS)'(candidates);
@@ -50,17 +53,21 @@ module purge_control
   );
 
   assign still_candidate = candidate_bits[purge_source];
-  assign broadcast_hits  = (advance_valid & (advance_source == purge_source))
-                         | (sync_valid & (sync_source == purge_source));
+  assign advance_hits    = advance_valid & (advance_source == purge_source);
+  assign sync_hits       = sync_valid & (sync_source == purge_source);
   assign request_hits    = request_valid & (request_source == purge_source);
 
   // The candidate bit lags the state by one edge. The head is read only when
   // nothing changes the source at that edge, and removed only when nothing
   // changes it at the next, so the bit is still exact at the removal.
+  // An advance only moves the expected round on, which keeps a head behind
+  // it a candidate. Such a head is purged through advances, so that a source
+  // picked in nearly every cycle cannot hold its purge off for ever.
   assign purge_read   = (state == WAIT) & still_candidate & link_ram_free
                       & !(dequeue_pending & (dequeue_source == purge_source))
-                      & !broadcast_hits;
-  assign purge_remove = (state == READ) & still_candidate & !broadcast_hits & !request_hits;
+                      & !sync_hits & !(advance_hits & !head_behind);
+  assign purge_remove = (state == READ) & still_candidate & !sync_hits
+                      & !(advance_hits & !read_behind) & !request_hits;
 
   // The source selector is registered ahead, so it takes the next source
   assign purge_source_next = ((state == SELECT) & any_candidate) ? first_candidate : purge_source;
@@ -69,8 +76,11 @@ module purge_control
     if (!reset_n) begin
       state        <= SELECT;
       purge_source <= '0;
+      read_behind  <= 1'b0;
     end else begin
       purge_source <= purge_source_next;
+      if (purge_read)
+        read_behind <= head_behind;
       case (state)
         SELECT: begin
           if (any_candidate)

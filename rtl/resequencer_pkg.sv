@@ -27,6 +27,7 @@ package resequencer_pkg;
   localparam logic [1:0] EVENT_SYNC_STORED  = 2'd0;
   localparam logic [1:0] EVENT_SYNC_DROPPED = 2'd1;
   localparam logic [1:0] EVENT_LATE         = 2'd2;
+  localparam logic [1:0] EVENT_REJOIN       = 2'd3;
 
   // Slot latency from pick to output register
   localparam int PICK_TO_OUTPUT = 5;

@@ -46,6 +46,8 @@ module resequencer_tb;
 
   // Full-rate rounds that run through a resynchronization and its hold
   localparam int RESYNC_ROUNDS = 24;
+  localparam int REJOIN_ROUNDS       = 40;
+  localparam int REJOIN_LOSSY_ROUNDS = 7;
 
   // Cycles after which a quiet count of 16 bits would wrap
   localparam longint LIVENESS_WRAP = 65536;
@@ -1253,6 +1255,65 @@ module resequencer_tb;
       check_loss_count(light);
       check_loss_count(lagging);
       check_loss_count(idle);
+
+      rejoin_resync((s + 20) % SOURCES);
+    endtask
+
+    // Plane 7 fails and recovers while the source is idle, so that its
+    // failure-loss mark has cleared and only the rejoin mark stands. Four late
+    // drops then unsynchronize the source, and plane 7 goes back into service
+    // with the full-rate rounds that follow. The resynchronization lands on a
+    // later round, and plane 7 still holds cells from before it.
+    task rejoin_resync(input int s);
+      int     plane;
+      int     owed;
+      longint declared;
+      longint start;
+
+      // Two whole rounds first clear any rejoin mark that an earlier recovery
+      // left, so that every late drop below counts
+      note($sformatf("resynchronization of source %0d while plane 7 rejoins", s));
+      for (int k = 0; k < 2; k++)
+        send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds before plane 7 fails");
+      kill_plane(7, 400, declared);
+      wait_until(declared + 16);
+      u_fabric.set_service(s, 8'h7F);
+      wait_until(declared + 400 + 64 + 32);
+      revive_plane(7);
+      apply_settings(8'hFF, 400, 1, RESET_CREDIT_LIMIT);
+
+      owed  = backlog(s);
+      start = cycle + 4;
+      do begin
+        plane = u_fabric.next_plane(s);
+        send_cell(s, start + (plane < 4 ? LATE_HOLD : 0), FATE_GOOD, plane < 4, plane);
+      end while (!u_fabric.at_round_start(s));
+      while (backlog(s) > owed + 4 && cycle < start + LATE_HOLD / 2)
+        @(posedge clk_core);
+      if (backlog(s) != owed + 4)
+        fail($sformatf("source %0d: %0d cells still owed before the late ones arrive", s, backlog(s) - owed));
+      write_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT);
+
+      // Plane 7 comes back into service as the late cells arrive. Its first
+      // rounds lose the cells of every other plane, so that plane 7 holds more
+      // cells behind the new position than the plane the source lands on.
+      wait_until(start + LATE_HOLD);
+      model.resync_expected(s);
+      u_fabric.set_service(s, 8'hFF);
+      start = start + LATE_HOLD + 16;
+      for (int k = 0; k < REJOIN_LOSSY_ROUNDS; k++) begin
+        wait_until(start + 8 * k - 2);
+        send_round_losing(s, start + 8 * k, 8'h7F);
+      end
+      start = start + 8 * REJOIN_LOSSY_ROUNDS;
+      fork
+        round_robin('{s}, 8, REJOIN_ROUNDS, start, 0);
+      join_none
+      wait_until(start + 8 * REJOIN_ROUNDS);
+      stop_traffic();
+      drain(1000, "resynchronization while plane 7 rejoins");
+      check_loss_count(s);
     endtask
 
     // Core reset alone, in traffic and with cells held by the traffic manager
