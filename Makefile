@@ -41,6 +41,8 @@ include flow/plane_slice/stages.mk
 -include tests/scan.mk
 -include tests/coverage.mk
 -include flow/checks/checks.mk
+-include flow/handoff/notes.mk
+-include flow/handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off command
