@@ -2,9 +2,15 @@
 # abstract.tcl  LEF abstract of the routed slice
 # ============================================================================
 
-# The interior is closed on every layer, but within half a micron of the
-# edges the abstract keeps the real shapes. A blanket obstruction also
-# covered the pins and the ends of the M5 straps, 23 nm past the edge, so
-# that every wire to a pin counted as a short with the slice.
+source flow/common/hooks.tcl
+
 read_db $::env(SLICE_DATABASE)
-write_abstract_lef -bloat_factor 0 -edge_detail 0.5 $::env(SLICE_VIEWS)/plane_slice.lef
+
+# Without a hook, every shape of the slice goes into the abstract. The make
+# stage then cuts the obstructions back from the pins.
+set abstract_file    $::env(SLICE_VIEWS)/plane_slice_raw.lef
+set abstract_written 0
+run_hooks abstract
+if {!$abstract_written} {
+    write_abstract_lef -bloat_factor 0 $abstract_file
+}

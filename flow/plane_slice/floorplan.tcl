@@ -115,7 +115,7 @@ place_at [lindex $cell_buffers 3] $east_x $north_y R0
 # the west edge above it.
 set link_ram   [lindex $link_rams 0]
 set descriptor [lindex $descriptors 0]
-set band_y     [snap_y [$core yMin] up]
+set band_y     [snap_y [expr {[$core yMin] + round($band_gap * $dbu)}] up]
 set link_x     [snap_x [expr {[$core xMax] - [[$link_ram getMaster] getWidth]}] down]
 place_at $link_ram   $link_x $band_y R0
 place_at $descriptor $west_x $band_y MY
@@ -151,11 +151,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The SRAM supply pins are M4 bars across the macro, which the M5 straps
-# cross above it.
+# The SRAM supply pins are M4 bars across the macro, crossed by the
+# macro's own M5 straps, which the M6 straps feed.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
     -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M5 {*}$sram_m5_strap
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
@@ -221,12 +223,16 @@ dict set south_keys $scan_clock_port 0.5
 set south_pins [lsort -real -stride 2 -index 1 $south_keys]
 
 # South slots: every other M5 track, clear of the M5 supply straps.
-proc supply_spans {layer_name axis} {
+# Only supply shapes within reach of the edge block a slot.
+proc supply_spans {layer_name axis edge} {
+    global dbu
+    set reach [expr {round(2.0 * $dbu)}]
     set spans {}
     foreach net {VDD VSS} {
         foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
             foreach wire [$swire getWires] {
-                if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer_name} {
+                set near [expr {$axis eq "x" ? [$wire yMin] - $edge : [$wire xMin] - $edge}]
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer_name && $near < $reach} {
                     lappend spans [expr {$axis eq "x" ? [$wire xMin] : [$wire yMin]}] \
                                   [expr {$axis eq "x" ? [$wire xMax] : [$wire yMax]}]
                 }
@@ -236,13 +242,13 @@ proc supply_spans {layer_name axis} {
     return [lsort -unique -integer -stride 2 -index 0 $spans]
 }
 
-proc pin_slots {layer_name axis low high spacing} {
+proc pin_slots {layer_name axis low high spacing edge} {
     global pin_clearance dbu
     set layer    [[[ord::get_db] getTech] findLayer $layer_name]
     set grid     [[ord::get_db_block] findTrackGrid $layer]
     set tracks   [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
     set keep_off [expr {round($pin_clearance * $dbu) + [$layer getWidth]}]
-    set blocked  [supply_spans $layer_name $axis]
+    set blocked  [supply_spans $layer_name $axis $edge]
     set slots {}
     set last -1000000
     foreach track $tracks {
@@ -265,8 +271,10 @@ proc pin_slots {layer_name axis low high spacing} {
 }
 
 set m5_pitch    [[[[ord::get_db] getTech] findLayer $south_layer] getPitchX]
+set south_width [expr {double([[[[ord::get_db] getTech] findLayer $south_layer] getWidth]) / $dbu}]
+set west_width  [expr {double([[[[ord::get_db] getTech] findLayer $west_layer] getWidth]) / $dbu}]
 set south_slots [pin_slots $south_layer x [expr {[$core xMin] + $m5_pitch}] \
-                     [expr {[$core xMax] - $m5_pitch}] [expr {2 * $m5_pitch}]]
+                     [expr {[$core xMax] - $m5_pitch}] [expr {2 * $m5_pitch}] [$core yMin]]
 set south_count [expr {[llength $south_pins] / 2}]
 if {[llength $south_slots] < $south_count} {
     error "pins: [llength $south_slots] south slots for $south_count pins"
@@ -275,7 +283,8 @@ set index 0
 foreach {name key} $south_pins {
     set x [lindex $south_slots [expr {$index * [llength $south_slots] / $south_count}]]
     place_pin -pin_name $name -layer $south_layer -force_to_die_boundary \
-        -location [list [expr {double($x) / $dbu}] [expr {double($die_y0)}]]
+        -location [list [expr {double($x) / $dbu}] [expr {double($die_y0)}]] \
+        -pin_size [list $south_width $pin_length]
     incr index
 }
 
@@ -284,7 +293,7 @@ foreach {name key} $south_pins {
 set west_pins [concat {link_valid link_sop} [lsort -dictionary [lsearch -all -inline $west_pins {link_data*}]]]
 set link_low  [expr {[[$descriptor getBBox] yMax] + $halo}]
 set link_high [expr {[[[lindex $cell_buffers 0] getBBox] yMin] - $halo}]
-set m4_slots  [pin_slots $west_layer y $link_low $link_high $m4_pitch]
+set m4_slots  [pin_slots $west_layer y $link_low $link_high $m4_pitch [$core xMin]]
 set stride    [expr {min(4, [llength $m4_slots] / [llength $west_pins])}]
 if {$stride < 2} {
     error "pins: [llength $m4_slots] west tracks for [llength $west_pins] link pins"
@@ -292,7 +301,8 @@ if {$stride < 2} {
 foreach name $west_pins index [lsearch -all $west_pins *] {
     set y [lindex $m4_slots [expr {$index * $stride}]]
     place_pin -pin_name $name -layer $west_layer -force_to_die_boundary \
-        -location [list [expr {double($die_x0)}] [expr {double($y) / $dbu}]]
+        -location [list [expr {double($die_x0)}] [expr {double($y) / $dbu}]] \
+        -pin_size [list $pin_length $west_width]
 }
 
 # ----------------------------------------------------------------------------

@@ -15,11 +15,15 @@ set dont_use_cells     [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) 
 # ----------------------------------------------------------------------------
 
 # The grid has no ring, so the core fills the die in whole rows and sites.
-set die_area           {0 0 80 220}
+set die_area           {0 0 86.94 220}
 set core_margin        0.0
 set site_name          asap7sc7p5t
 set macro_halo         2.0
 set stack_gap          2.0
+
+# The descriptor file and link RAM stand clear of the south pin edge, so
+# that their own M5 straps leave the pin tracks below them free.
+set band_gap           4.32
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -34,6 +38,11 @@ set m6_strap           {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # strap half over a macro supply bar gets no via.
 set m5_strap           {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.716}
 
+# Each SRAM draws its current through the vias where M5 crosses its M4
+# supply bars. One core strap pair over the descriptor file left the drop
+# at 1.4%, so every macro gets its own dense M5 straps.
+set sram_m5_strap      {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.1}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -41,6 +50,11 @@ set m5_strap           {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.716}
 set south_layer        M5
 set west_layer         M4
 set pin_clearance      0.048
+
+# A minimum-size pin let the top's wire end keep out reach past the pin onto
+# the slice's own wire behind it, which the top reads as an obstruction. Long
+# pins keep the top's wire ends inside the pin.
+set pin_length         0.3
 
 # ----------------------------------------------------------------------------
 # Taps and placement

@@ -179,11 +179,15 @@ PLANE_SLICE_ABSTRACT_CMD = $(PLANE_SLICE_ENV) SLICE_VIEWS=$(PLANE_SLICE_VIEWS) \
 	$(call PNR_RUN,flow/plane_slice/abstract.tcl,$(PLANE_SLICE_VIEWS)/abstract.log)
 
 $(PLANE_SLICE_STAMPS)/abstract.sum: FORCE $(PLANE_SLICE_FINAL)/6_final.odb
-	$(call content_stamp,$@,$(PLANE_SLICE_FINAL)/6_final.odb flow/plane_slice/abstract.tcl,$(PLANE_SLICE_ABSTRACT_CMD))
+	$(call content_stamp,$@,$(PLANE_SLICE_FINAL)/6_final.odb flow/plane_slice/abstract.tcl flow/common/hooks.tcl \
+		flow/plane_slice/abstract_pins.py $(LAYOUT_HOOK_FILES),$(PLANE_SLICE_ABSTRACT_CMD))
 
+# The layout tool's abstract, then the obstructions cut back from the pins
 $(PLANE_SLICE_VIEWS)/plane_slice.lef: $(PLANE_SLICE_STAMPS)/abstract.sum
 	@mkdir -p $(PLANE_SLICE_VIEWS)
 	$(PLANE_SLICE_ABSTRACT_CMD)
+	python3 flow/plane_slice/abstract_pins.py $(PLANE_SLICE_VIEWS)/plane_slice_raw.lef --macro plane_slice \
+		--output $@
 
 # Timing views come from an SDC without the driving cells, which would
 # otherwise count into every arc, and each corner is written in a session
