@@ -2,7 +2,7 @@
 # targets.tcl  Floorplan and scan targets of the plane slice
 # ============================================================================
 
-set target_die          {80 220}
+set target_die          {86.94 220}
 set target_utilization  54.0
 set utilization_band    5.0
 set target_top_layer    M6

@@ -42,6 +42,8 @@ if {[llength $gaps]} {
 # Outline
 # ----------------------------------------------------------------------------
 
+source flow/resequencer/geometry.tcl
+
 # Die and core are the same L-shaped polygon.
 initialize_floorplan -site $site_name -die_area $outline -core_area $outline
 
@@ -54,9 +56,8 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-lassign $notch_corner notch_x notch_y
-set notch_x [expr {round($notch_x * $dbu)}]
-set notch_y [expr {round($notch_y * $dbu)}]
+set notch_x_dbu [expr {round($notch_x * $dbu)}]
+set notch_y_dbu [expr {round($notch_y * $dbu)}]
 
 # ----------------------------------------------------------------------------
 # Slice slots
@@ -81,15 +82,7 @@ if {[llength $slices] != 16} {
 # the top's tracks. Where that crosses the die edge, the request is stepped
 # back one M5 pitch at a time.
 foreach {plane inst} $slices {
-    if {$plane < 6} {
-        set x [expr {$slot_offset + $slot_pitch * $plane}]
-        set y $south_row_y
-        set orientation MX
-    } else {
-        set x [expr {$slot_offset + $slot_pitch * ($plane - 6)}]
-        set y $north_row_y
-        set orientation R0
-    }
+    lassign [slot_of $plane] x y orientation
     for {set try 0} {$try < 8} {incr try} {
         $inst setPlacementStatus NONE
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -123,12 +116,12 @@ foreach row [$block getRows] {
     lassign [$row getOrigin] row_x row_y
     if {$row_y < [$die yMin] + $edge_margin || $row_y >= [$die yMax] - $edge_margin} {
         odb::dbRow_destroy $row
-    } elseif {$row_y >= $notch_y - $edge_margin && $row_y < $notch_y
-              && [[$row getBBox] xMax] > $notch_x} {
+    } elseif {$row_y >= $notch_y_dbu - $edge_margin && $row_y < $notch_y_dbu
+              && [[$row getBBox] xMax] > $notch_x_dbu} {
         set name   [$row getName]
         set site   [$row getSite]
         set orient [$row getOrient]
-        set sites  [expr {($notch_x - $row_x) / [$site getWidth]}]
+        set sites  [expr {($notch_x_dbu - $row_x) / [$site getWidth]}]
         odb::dbRow_destroy $row
         odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
     }
@@ -263,35 +256,35 @@ proc place_pin_row {ports edge position center step layers} {
 
 # Plane links of planes 0 to 5, at the mouth of the channel west of each slice
 foreach plane {0 1 2 3 4 5} {
-    set channel_center [expr {$slot_pitch * $plane + $slot_offset / 2.0}]
+    set channel_center [expr {[lindex [slot_of $plane] 0] - $channel / 2.0}]
     place_pin_row [plane_link $plane] south 0 $channel_center $link_step $south_link
 }
 
 # Plane links of planes 6 and 7, on the west edge across the band
-foreach {plane center} $west_link_y {
-    place_pin_row [plane_link $plane] west 0 $center $link_step $west_link
+foreach {plane depth} $west_link_depth {
+    place_pin_row [plane_link $plane] west 0 [expr {$north_row_y - $depth}] $link_step $west_link
 }
 
 # Cell output, on the notch's west edge at the foot of the ninth slot. Four
 # M4 tracks a pin keep the 520 output registers within about 100 um of the
 # elbow, because the port budget leaves them only 570 ps to the pin.
 set ports  [ports_in_order out_valid out_lost out_source* out_data*]
-set center [expr {$output_start + $output_step * ([llength $ports] - 1) / 2.0}]
+set center [expr {$notch_y + $output_rise + $output_step * ([llength $ports] - 1) / 2.0}]
 # The router takes the notch for an obstruction, so a pin that touches its
 # edge is a short and an end-of-line miss. The notch pins end a little
 # inside the die instead.
-set notch_x [expr {[lindex $notch_corner 0] - $notch_pin_inset}]
-set notch_y [expr {[lindex $notch_corner 1] - $notch_pin_inset}]
-place_pin_row $ports east $notch_x $center $output_step $output_layers
+place_pin_row $ports east [expr {$notch_x - $notch_pin_inset}] $center $output_step $output_layers
 
 # Credit return, on the notch's south edge at the elbow
-place_pin_row credit_return north $notch_y $credit_x 0 $credit_layer
+place_pin_row credit_return north [expr {$notch_y - $notch_pin_inset}] \
+    [expr {$notch_x + $credit_offset}] 0 $credit_layer
 
 # Register port, scan, clocks and resets share the channel west of plane 3
 # with that plane's link, which holds M5 there, so they take M3.
 set ports [ports_in_order reg_req reg_write reg_addr* reg_wdata* \
     rst_reg_n clk_reg clk_core rst_core_n scan_en test_mode scan_in* scan_out* \
     reg_ack reg_rdata*]
+set port_center [expr {[lindex [slot_of 3] 0] - $channel / 2.0}]
 place_pin_row $ports south 0 $port_center $port_step $port_layer
 
 set unplaced [lmap bterm [$block getBTerms] {

@@ -7,11 +7,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Areas in um. A cell counts in the area of its centre, and the channels take
 # the rows outside the named boxes.
-set areas {
-    band_left   {0   220 270 320}
-    band_notch  {270 220 540 270}
-    ninth_slot  {180 320 270 540}
-}
+source flow/resequencer/geometry.tcl
+set areas [list band_left $band_left band_notch $band_notch ninth_slot $ninth_slot]
 
 proc area_of_point {x y} {
     foreach {name box} $::areas {

@@ -10,22 +10,22 @@ set threads       8
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The notch (x 270 to 540, y 270 to 540) belongs to the traffic manager.
-set outline       {0 0  540 0  540 270  270 270  270 540  0 540}
-set notch_corner  {270 270}
+# The die is the L left when the notch, the upper-right quarter of the box,
+# is given to the traffic manager.
+set die_size      {582 540}
 set site_name     asap7sc7p5t
 
-# Slots are 80 by 220 um, each with its 10 um channel on the west side.
-set slot_pitch    90
-set slot_offset   10
-set south_row_y   0
-set north_row_y   320
+# Slots take the slice's size from its abstract. Each has its channel on the
+# west side, at least channel_width wide and rounded up so that the slot
+# pitch is a whole number of M5 pitches: every slice then has its M5 pins on
+# the top's tracks. Planes 0 to 5 stand along the south edge and planes 6
+# and 7 along the north edge of the left leg.
+set channel_width 10.0
 set align_step    0.048
 
-# The M5 tracks are moved by 16 nm from the kit's grid, so that a slice
-# placed on its slot's corner (x = 10 + 90i um, not a multiple of the 48 nm
-# pitch) has its M5 pins on them. On the kit's grid the slices snap 32 nm
-# east, and the last south slice no longer fits beside a full channel.
+# The M5 tracks are moved by 16 nm from the kit's grid onto the pins of the
+# slice in the first slot (x = channel_width), and the slot pitch keeps the
+# other slices on the same tracks.
 set m5_tracks     {-x_offset 0.028 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048}
 
 set macro_halo    1.0
@@ -33,7 +33,6 @@ set edge_rows     4
 set tap_master    TAPCELL_ASAP7_75t_R
 set tap_distance  25
 
-set ninth_slot    {180 320 270 540}
 set ninth_slot_modules {
     u_output_stage u_loss_counters u_drop_counters u_register_port
     u_settings_crossing u_read_crossing u_core_registers
@@ -48,15 +47,17 @@ set notch_pin_inset 0.096
 set link_step     0.096
 set south_link    M5
 set west_link     M4
-set west_link_y   {6 310  7 298}
+# Planes 6 and 7 enter on the west edge, this far below the north slices
+set west_link_depth {6 10  7 22}
 set output_layers {M4 M6}
 set output_step   0.192
-set output_start  322
+# Cell output starts this far above the foot of the notch's west edge, and
+# credit return stands this far east of the notch's corner
+set output_rise   52
+set credit_offset 5
 set credit_layer  M5
-set credit_x      275
 set port_layer    M3
 set port_step     0.072
-set port_center   275
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -36,7 +36,7 @@ RESEQUENCER_SLICE_LIB    := $(PLANE_SLICE_VIEWS)/plane_slice_ss.lib
 RESEQUENCER_SLICE_FF_LIB := $(PLANE_SLICE_VIEWS)/plane_slice_ff.lib
 RESEQUENCER_SLICE_PLACED := $(PLANE_SLICE_LAYOUT)/3_place.odb
 
-RESEQUENCER_COMMON_SCRIPTS := flow/resequencer/settings.tcl flow/resequencer/libraries.tcl
+RESEQUENCER_COMMON_SCRIPTS := flow/resequencer/settings.tcl flow/resequencer/libraries.tcl flow/resequencer/geometry.tcl
 RESEQUENCER_FLOORPLAN_SCRIPTS := $(RESEQUENCER_COMMON_SCRIPTS) \
 	flow/resequencer/floorplan.tcl flow/resequencer/power.tcl \
 	flow/common/check_supplies.tcl flow/common/scan_swap.tcl

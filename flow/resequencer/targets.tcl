@@ -6,21 +6,21 @@
 # Outline and slots (um)
 # ----------------------------------------------------------------------------
 
-set target_outline     {0 0  0 540  270 540  270 270  540 270  540 0}
-set target_notch       {270 270 540 540}
+set target_outline     {0 0  0 540  291 540  291 270  582 270  582 0}
+set target_notch       {291 270 582 540}
 
 # Lower left corner of each plane's slot and the slice's orientation. The
 # tolerance is one M4 or M5 pitch, by which a slice may move to put its pins
 # on the top's tracks.
 set target_slots {
-    0 {10  0   MX}
-    1 {100 0   MX}
-    2 {190 0   MX}
-    3 {280 0   MX}
-    4 {370 0   MX}
-    5 {460 0   MX}
-    6 {10  320 R0}
-    7 {100 320 R0}
+    0 {10.02  0   MX}
+    1 {106.98 0   MX}
+    2 {203.94 0   MX}
+    3 {300.90 0   MX}
+    4 {397.86 0   MX}
+    5 {494.82 0   MX}
+    6 {10.02  320 R0}
+    7 {106.98 320 R0}
 }
 set slot_tolerance     0.048
 set target_channel     {10.0 12.0}
@@ -38,10 +38,10 @@ set target_mesh_layers {M8 M9}
 
 # Edges of the outline: x0 y0 x1 y1
 set target_edges {
-    south        {0   0   540 0}
+    south        {0   0   582 0}
     west         {0   0   0   540}
-    notch_west   {270 270 270 540}
-    notch_south  {270 270 540 270}
+    notch_west   {291 270 291 540}
+    notch_south  {291 270 582 270}
 }
 
 # The notch pins end 96 nm inside the outline, since the router takes the
@@ -60,8 +60,8 @@ set west_link_span     {220 320}
 # "Next to the elbow" is taken as within 10 um of it.
 set target_pins {
     {out_*}                                     notch_west   {270 540}
-    {credit_return}                             notch_south  {270 280}
-    {reg_* scan_* clk_* rst_* test_mode}        south        {270 280}
+    {credit_return}                             notch_south  {291 301}
+    {reg_* scan_* clk_* rst_* test_mode}        south        {290.88 300.90}
 }
 
 # ----------------------------------------------------------------------------
