@@ -64,6 +64,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 set dbu [$block getDefUnits]
 set sram_report [open $results/sram_clocks.rpt w]
+set early_pins {}
 foreach entry $sram_pins {
     lassign $entry iterm registers
     lassign [$iterm getAvgXY] found sx sy
@@ -88,9 +89,60 @@ foreach entry $sram_pins {
             set best [$input getNet]
         }
     }
+    if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $sram_early_master]} {
+        lappend early_pins $iterm
+        continue
+    }
     $iterm connect $best
     puts $sram_report [format "%-40s %-5s %-30s %6.1f um" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
+}
+
+# The cell buffers' clock pins hang on buffers of their own, one for each
+# column, fed from the root. On a leaf's input they were clocked 35 to 60 ps
+# after the staging register, which took some 3,500 hold buffers for the
+# SRAMs' 50 ps hold, while their read data had 190 ps of hold to spare at
+# the read port. Fed from the root net itself, their long wires slowed the
+# whole tree.
+set root_net ""
+foreach load [[[$block findBTerm $scan_clock_port] getNet] getITerms] {
+    if {[string match clkbuf_0_* [[$load getInst] getName]]} {
+        set root_net [[[$load getInst] getFirstOutput] getNet]
+    }
+}
+if {$root_net eq ""} {
+    error "cts: no root buffer on $scan_clock_port"
+}
+set core   [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach side {west east} {
+    set pins [lmap pin $early_pins {
+        lassign [$pin getAvgXY] found x y
+        if {($x < $middle) != ($side eq "west")} continue
+        set pin
+    }]
+    if {![llength $pins]} {
+        error "cts: no $sram_early_master clock pin on the $side side"
+    }
+    set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+    set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_early_buffer] sram_clock_buffer_$side]
+    $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+        [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$side]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect $root_net
+        } elseif {[$term isOutputSignal]} {
+            $term connect $net
+        }
+    }
+    foreach pin $pins {
+        $pin connect $net
+        puts $sram_report [format "%-40s %-5s %-30s" [[$pin getInst] getName] [[$pin getMTerm] getName] [$net getName]]
+    }
 }
 close $sram_report
 

@@ -34,9 +34,10 @@ set rail_pitch         0.54
 set supply_layer       M6
 set m6_strap           {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
-# The M5 offset keeps every strap pair clear of the SRAM edges, where a
-# strap half over a macro supply bar gets no via.
-set m5_strap           {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.716}
+# M5 straps at 5.4 um left up to 2.7 um of M2 rail between a cell and its
+# via stack, and the worst clock buffer read 0.501% of drop on VSS against
+# the 0.5% of a slice. Over the SRAMs their own straps take M5.
+set m5_strap           {-width 0.12 -spacing 0.072 -pitch 3.6 -offset 1.8}
 
 # Each SRAM draws its current through the vias where M5 crosses its M4
 # supply bars. One core strap pair over the descriptor file left the drop
@@ -91,6 +92,10 @@ set clock_cluster_size 24
 # Sign-off allows 60 ps of clock slew at TT; the slow corner used here reads
 # about a third more.
 set clock_sink_slew    60
+
+# SRAMs whose clock pins hang on buffers of their own, fed from the root
+set sram_early_master  fakeram_256x128
+set sram_early_buffer  BUFx12f_ASAP7_75t_L
 set setup_margin       10
 set hold_margin        12
 
