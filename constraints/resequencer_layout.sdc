@@ -30,5 +30,8 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
 # The functional constraints leave these paths to the shift mode while
 # layout_times_slice_chains is unset. Each starts on a lockup latch that
 # opens on the falling edge, so with no outside delay at 1 GHz it has the
-# 500 ps that the shift mode leaves (half of 5 ns less 2 ns outside).
-set_output_delay {*}$core_edge -max 0 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+# 500 ps that the shift mode leaves (half of 5 ns less 2 ns outside). Flat
+# timing counts the mean clock arrival over the slices' registers too, about
+# 55 ps earlier than over the top's own, and read scan_out[9] 22 ps short
+# with no outside delay here, so 80 ps of it is kept.
+set_output_delay {*}$core_edge -max 80 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
