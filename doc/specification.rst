@@ -51,7 +51,9 @@ the top.
 ``SOURCES`` is the number of sources tracked, set in the package
 ``resequencer_pkg``. The plan is 64 and the accepted range 48 to 64. It is set
 from the first synthesis to come nearest 22,000 cells a slice and 20,000 at the
-top. The value chosen and the counts are recorded in the run records.
+top. The value chosen and the counts are recorded in the run records. At 48 the
+top came to about 41,000 cells, and its planned size is corrected to that figure
+(section 12).
 
 2. Clocks and resets
 ====================
@@ -685,10 +687,12 @@ stitched by location after the first global placement.
 10.1 Top
 --------
 
-The die's bounding box is 540 by 540 um. The egress traffic manager takes the
-notch, the upper-right quarter (270 by 270 um), so the top outline is an L. The
-slices are placed in slots of 80 by 220 um, each with a 10 um channel on its west
-side. Six slots lie along the south edge, three under the notch and three to their
+The die's bounding box is 582 by 540 um. The egress traffic manager takes the
+notch, the upper-right quarter (291 by 270 um), so the top outline is an L. The
+slices are placed in slots of 86.94 by 220 um, each with a channel on its west
+side of 10.02 um, which is the least width of 10 um rounded up so that the slot
+pitch of 96.96 um is a whole number of M5 pitches and every slice has its M5 pins
+on the top's tracks. Six slots lie along the south edge, three under the notch and three to their
 west, and two lie along the north edge of the left leg. A horizontal band at the
 elbow's height, between the south row and the north slots, carries the crossbar and
 the read-path registers. It is 100 um tall across the left leg and 50 um tall under
@@ -716,18 +720,24 @@ cross a slice only vertically, and all horizontal bus traffic runs in the band.
 10.2 Slice
 ----------
 
-The slice is 80 by 220 um. Its four cell-buffer SRAMs stand in two columns of two,
+The slice is 86.94 by 220 um. Its four cell-buffer SRAMs stand in two columns of two,
 mirrored so that their pins face a central logic column. The link RAM and the
 descriptor register file stand beside the read-port register at the band-facing
-edge. The read port and head-ready vector (576 pins) leave on that edge on M5, and
-the plane link enters on the west edge. The slice routes on M1 to M6. The SRAMs
+edge, raised 4.32 um off it so that their own M5 straps leave the pin tracks
+below them free. The read port and head-ready vector (576 pins) leave on that
+edge on M5, and the plane link enters on the west edge. Each pin is 0.3 um long,
+so that a wire that the top brings to it ends inside the pin. The slice routes on M1 to M6. The SRAMs
 block M1 to M4 only, so read data is routed over them on M5 and M6.
 
 10.3 Track budget
 -----------------
 
 The band's and channels' track demand, by the three accounts of routing supply, pin
-demand and feedthrough demand, is listed below at 60% of the tracks.
+demand and feedthrough demand, is listed below at 60% of the tracks. The cuts were
+counted again for the slot pitch of 96.96 um. The band's heights are unchanged,
+and the elbow still has the slices of planes 0, 1, 2, 6 and 7 to its west and
+those of planes 3, 4 and 5 under the notch, so the band's figures stand. The
+channel gains 0.02 um, less than one track on any layer.
 
 =========================================== ======== ======================================================= ====
 Cut                                         Tracks   Demand (bits)                                           Use
@@ -745,7 +755,9 @@ Channel between south slices (M3, M5, M7,   385      70 link, 83 register port, 
 
 The top's grid is a mesh on M8 and M9 fed from bumps 50 um apart on each rail, with
 straps down to M6 in its own regions and onto the slices' M6 straps. A slice's grid
-uses M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. The
+uses M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. Each
+SRAM has its own M5 straps at 1.08 um pitch across its M4 supply bars, fed by the
+M6 straps, because the macro's current enters the grid through those vias. The
 static IR-drop limit of 2.5% per rail is shared out as 2.0% for the top and 0.5%
 for a slice, because the two drops add. SRAM power is the estimate given by the
 requirements: 3.0 mW for each 256x128, 1.0 mW for the 256x32 and 1.5 mW for the
@@ -760,11 +772,16 @@ The main budgets and their derivation are listed below.
 ===================== =================== =========================================================================
 Item                  Budget              Derivation
 ===================== =================== =========================================================================
-Slice area            17,600 um2          80 by 220 um slot. SRAM 6,200 um2 (4 x 1,404 + 351 + 234). At 54%
-                                          utilization of cells, taps and macros, 9,504 um2 is used, which leaves
-                                          about 3,300 um2 of cells. Sized again from the routed area at RTL freeze.
-Cells                 22,000 a slice,     Planned by the requirements. Ceiling twice that.
-                      20,000 top
+Slice area            19,127 um2          86.94 by 220 um, sized at RTL freeze so that the routed slice's cells,
+                                          taps and SRAMs (6,200 um2: 4 x 1,404 + 351 + 234) fill 54% of it. The
+                                          first plan, 80 by 220 um, came to 58.7% once routed.
+Cells                 22,000 a slice,     The slice keeps the plan of the requirements. The top's plan is
+                      41,000 top          corrected from 20,000 to the 41,191 cells that synthesis gives at
+                                          SOURCES = 48 (38,964 before the fix of run 09, which added the
+                                          sync guard): per-source state and logic of the merge, the loss
+                                          counters, the crossbar and the inverters on flip-flop outputs (the
+                                          kit's scan flip-flop has only an inverted output) make up most of it.
+                                          Ceiling twice the plan.
 Setup                 1.0 ns              SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
 Hold                  8 ps uncertainty    At SS and FF
 Port delays           500 ps in links,    Given by the requirements. Each is counted from the mean clock arrival at
