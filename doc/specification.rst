@@ -781,7 +781,7 @@ Cells                 22,000 a slice,     The slice keeps the plan of the requir
                                           sync guard): per-source state and logic of the merge, the loss
                                           counters, the crossbar and the inverters on flip-flop outputs (the
                                           kit's scan flip-flop has only an inverted output) make up most of it.
-                                          Ceiling twice the plan.
+                                          The sign-off ceiling stays 1.5 times its setting of 40,000 cells.
 Setup                 1.0 ns              SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
 Hold                  8 ps uncertainty    At SS and FF
 Port delays           500 ps in links,    Given by the requirements. Each is counted from the mean clock arrival at
