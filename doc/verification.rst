@@ -108,7 +108,11 @@ passes over the plane, because skips and rejoin gaps of a plane in the mask are
 flagged whether or not the source still stripes onto it, and on one cell of each
 source after the failover timer has run out. The late drop of a first cell on a
 rejoining plane may flag one cell more. ``out_lost`` in any other place where
-nothing was lost is an error.
+nothing was lost is an error. Where every source has sat idle past the failover
+timer of a plane that stays dead, and two rounds of every source have since
+drained on the other planes, the bench tells the model that every mark of the
+plane has cleared and that no flag owed to a rejoin is left. A flag on a later
+pass of that plane is then an error.
 
 A pick that passes over four or more cells still in flight is followed by their
 late drops, which may unsynchronize the source. Until those cells have surely
@@ -236,23 +240,30 @@ Run               Traffic and events                                        Chec
 ``races``         16 cells of one source, started in rounds 512 to 912,     Both descriptor words on every plane
                   queued on every plane, then 256 rounds over all sources   with the 16 cells held and after they
                   with credits held, which puts 256 cells on every plane    drain, no drop for 256 cells a plane,
-                  whatever ``SOURCES`` is, and one more, then, with planes  exactly one drop a plane for the 257th,
-                  0 and 1 only, a one-cell queue whose next cell arrives at flag on the next round, word 1 of the
-                  24 offsets around its dequeue, over every write-phase     swept queue's descriptor after each
-                  alignment, while 66 cells of another source wait on plane trial (depth 1, equal head and tail
-                  1 with RESEQ_TIMEOUT 0 for their plane 0 cells, which     addresses of 66 or more), the held
-                  are sent after the sweep, so that the swept queue takes   source's tail address 65 after two of
-                  addresses of 66 and more                                  its rounds are released
+                  whatever ``SOURCES`` is, and one more, then, with planes  word 1 of the last source's record on
+                  0 and 1 only, a one-cell queue whose next cell arrives at every plane with the buffer full (head
+                  24 offsets around its dequeue, over every write-phase     address ``SOURCES`` - 1, its tail
+                  alignment, while 66 cells of another source wait on plane address and depth), exactly one drop a
+                  1 with RESEQ_TIMEOUT 0 for their plane 0 cells, which     plane for the 257th, flag on the next
+                  are sent after the sweep, so that the swept queue takes   round, word 1 of the swept queue's
+                  addresses of 66 and more                                  descriptor after each trial (depth 1,
+                                                                            equal head and tail addresses of 66 or
+                                                                            more), the held source's tail address
+                                                                            65 after two of its rounds are released
 ``failures``      PLANE_TIMEOUT 800 and one source at full rate while       At least one flag for each round lost on
                   plane 3 dies and recovers, then plane 5 dying during a    the dead link before the failure,
                   credit stall under every source, then plane 0 dying       PLANE_STATUS failed bits, also with
                   under every source with credits flowing, then every       PLANE_TIMEOUT 8 (bit 3 alone) applied to
                   plane dying and staying dead for 65,636 cycles, with      the dead links and after 65,636 dead
-                  PLANE_TIMEOUT 8 applied while the links are dead, and     cycles, LOSS_COUNT
-                  recovering, then plane 3, lagging by 30 cycles,
-                  rejoining under a source at one cell every 100 cycles,
-                  one at a round every 16 cycles and one idle until after
-                  the rejoin
+                  PLANE_TIMEOUT 8 applied while the links are dead, then    cycles, no flag in the third round that
+                  every plane but 6 recovering for three rounds of every    passes plane 6 after every source sat
+                  source on the other seven, then plane 6 recovering,       idle past its failover timer, LOSS_COUNT
+                  then plane 3, lagging by 30 cycles, rejoining under a
+                  source at one cell every 100 cycles, one at a round every
+                  16 cycles and one idle until after the rejoin, then four
+                  late drops of one source while plane 7 rejoins for it,
+                  so that it resynchronizes with cells of plane 7 behind
+                  the new position
 ``core_reset``    RESEQ_TIMEOUT 8, then a core reset in traffic with        PLANE_STATUS read raised in the first
                   sources at random rounds, with a read in the first        cycle, at most 12 more cells with 20
                   ``clk_reg`` cycle and a round in the first ``clk_core``   held and then all 12, CREDIT_STATUS
@@ -280,10 +291,13 @@ Run               Traffic and events                                        Chec
                   reset at each of 8 edges of a read and of a write         zero, the settings applied afterwards
 ================= ========================================================= ========================================
 
-Together the runs take about 185,000 ``clk_core`` cycles at ``SOURCES`` of 48,
-of which 65,636 are the dead links of ``failures``. The sign-off command's bench
-check simulated them on the RTL in 37.5 seconds, six runs at a time, with
-``failures`` alone taking 15 seconds.
+Together the runs take about 190,000 ``clk_core`` cycles at ``SOURCES`` of 48, of
+which 65,636 are the dead links of ``failures``. The sign-off command's bench
+check simulated them on the RTL in 47 seconds in all at commit f576ed9, on a
+shared machine, with ``failures`` alone taking 21.6 seconds. The same check took
+48 seconds at commit 85f36f6, before the runs were extended as section 6
+describes. The command notes any total above 40 seconds, because its netlist and
+mutant checks repeat every run.
 
 Five of the checks were each seen to fail on a copy of the RTL changed by hand,
 as listed below. Each copy was built outside the sources and run with the bench.
@@ -367,25 +381,34 @@ Code coverage                          90% of lines and of branches over the twe
 4.1 Latency and four-state checks
 ---------------------------------
 
-Two of these checks are short simulations of the RTL in the four-state
-simulator, run by ``make latency`` and ``make four-state``. Each bench drives
-the design through its pins, writes its log to ``build/checks/`` and ends with a
-nonzero exit on a miss or when the run does not reach its closing line. Each run
-takes about a second.
+Two of these checks are short simulations in the four-state simulator, run by
+``make latency`` and ``make four-state``. Each bench drives the design through
+its pins and ends with a nonzero exit on a miss or when the run does not reach
+its closing line. Each run takes about a second. The latency check writes its
+log to ``build/checks-latency/rtl``. ``make latency-netlist`` runs the same bench
+on the routed netlists of both levels and writes to
+``build/checks-latency/netlist``, and ``make latency-table`` puts both results
+into the table of the document Grant-to-output latency of each plane. The
+four-state check writes to ``build/checks/``.
 
 The latency bench ``latency_tb`` applies both resets together and reads
 PLANE_STATUS through the register port until bit 16 is set. It then sends 12
 rounds of four sources (0, 13, 30 and ``SOURCES`` - 1) on every plane, with a skew
 of 0 to 7 cycles between planes, and returns each credit in the cycle after its
 cell. Every cell carries its plane number below the header. Unlike the main
-testbench, this bench also reads signals inside the design. It takes the cycle in
-which the merge's slot register (``slot_valid_pipe[0]`` and the one-hot
-``slot_plane_pipe[0]`` in ``u_merge``) holds a pick that reads a plane, with its
-source and requested round, and the cycle in which the cell of that source, round
-and plane is on ``out_valid``. Their difference is the grant-to-output latency of
-specification section 7. The run fails on a cell without a pick, a pick without
-its cell, a plane with no pick measured, two latencies on one plane, planes that
-differ, or a latency above 7 cycles.
+testbench, this bench also reads the pins of the slices, which keep their names
+in the routed netlist. A pick is taken from the request pins of each slice
+(``req_valid``, ``req_source`` and ``req_round``) and from ``adv_valid``, which is
+raised for every pick, with or without a read. The bench takes the cycle in which
+a slice's ``req_valid`` shows a pick, with its source and requested round, and
+the cycle in which the cell of that source, round and plane is on ``out_valid``.
+Their difference is the grant-to-output latency of specification section 7. The
+run fails on a cell without a pick, a pick without its cell, a plane with no
+pick measured, two latencies on one plane, planes that differ, or a latency
+above 7 cycles. On the RTL it also checks in every cycle that the pins show the
+merge's slot register of the same cycle (``slot_valid_pipe[0]``,
+``slot_plane_pipe[0]`` and ``slot_source_pipe[0]`` in ``u_merge``), so that no
+stage can hide between the pick and the pins.
 
 The four-state bench ``four_state_tb`` holds both resets for six ``clk_reg``
 cycles with every input known and the links idle, and releases them together. At
@@ -397,14 +420,19 @@ whose enable is unknown before reset is still clocked by the unknown edges in
 simulation, so the check does not show a missing reset on such a register.
 
 Both checks take the RTL from the folder named by ``CHECKS_RTL`` (``rtl`` by
-default), so that a changed copy can be run without touching the sources. The
-latency check failed on a copy in which plane 3's read data passed through one
-more register at the crossbar, because plane 3 then had no pick measured, and on
-one with three more registers before the output pins, which gave 8 cycles on every
-plane. The four-state check failed on copies in which ``reg_rdata`` or
-``out_source`` was left without a reset.
+default), so that a changed copy can be run without touching the sources.
+``make latency-fault`` runs the latency bench on two such copies. In the first,
+plane 3's crossbar grant is taken one stage early, and the run failed with no
+pick measured on plane 3. In the second, the requests leave the merge one cycle
+late, and the run failed because the slices' pins differed from the slot
+register from cycle 205 on. The same target makes the table fail on a log in
+which plane 3 alone is one cycle late (5 and 6 cycles). ``make
+latency-netlist-fault`` repeats the netlist run on a copy of the top netlist in
+which the last flip-flop of plane 3's grant is bypassed. The four-state check
+failed on copies in which ``reg_rdata`` or ``out_source`` was left without a
+reset.
 
-The results at commit ac4b971 are listed below.
+The results at commit f576ed9 are listed below.
 
 =================== ===================================================================
 Check               Result
@@ -484,20 +512,44 @@ so they are not merged.
 
 The sign-off command's mutant check draws 30 mutants over all modules of the
 top and 20 more in its control logic, and needs 26 and 14 of them caught. The
-bench was extended for the survivors that change behaviour at the pins, with
-the results below.
+draw follows the text of each expression, so the RTL of commit 9af645c, which
+reports queues left behind by a synchronization and holds a taken source
+briefly, gave a new draw. The runs were extended for the survivors of each draw
+that change behaviour at the pins, with the results below. Each count comes
+from the command's run with ``--only lock,design,bench,mutants`` at the commit
+given. The RTL did not change between the last two runs, and the extended runs
+were run from the work tree on top of commit f576ed9.
 
-============================ ============ ============
-Draw                         Before       After
-============================ ============ ============
-All modules (26 needed)      23 of 30     25 of 30
-Control logic (14 needed)    14 of 20     16 of 20
-============================ ============ ============
+============================ ================== ================== ==================
+Draw                         Earlier RTL,       RTL of 9af645c     RTL of 9af645c,
+                             extended runs                         extended runs
+============================ ================== ================== ==================
+All modules (26 needed)      25 of 30           27 of 30           27 of 30
+Control logic (14 needed)    16 of 20           17 of 20           19 of 20
+Commit of the run            c852610            85f36f6            f576ed9
+============================ ================== ================== ==================
 
-The mutants now caught, and the check that catches each, are listed below.
+The new draw over all modules set one mutant aside by the command's rule for
+RAM pins (an address bit of slice 7's cell buffer, inverted at every access) and
+drew another in its place. The mutants that the extended runs catch, and the
+check that fails on each, are listed below.
 
 ======================================== ================================================= ============
 Mutant                                   Check that fails                                  Run
+======================================== ================================================= ============
+Slice 6 never loads the head address of  Word 1 of the last source's record on plane 6     ``races``
+its enqueue record (control draw)        reads head address 0 with the buffer full, not 47
+The merge never takes source 44 as       A cell of source 44 in the third round past dead  ``failures``
+drained (control draw)                   plane 6 carries ``out_lost``, although the mark
+                                         of plane 6 cleared while the source sat idle
+======================================== ================================================= ============
+
+The mutants of the earlier draw that its extension of the runs caught are
+listed below. All but the first are in the new draw as well, and are still
+caught.
+
+======================================== ================================================= ============
+Mutant of the earlier draw               Check that fails                                  Run
 ======================================== ================================================= ============
 Slice 1's late-purge search names source Source 6 is unsynchronized by late drops of       ``timeout``
 6 when only source 7 is owed             source 7, and its next cell carries a flag
@@ -510,34 +562,99 @@ A late drop of source 11 unsynchronizes  Cells of source 11 never come out after
 it (control draw)                        is disabled
 ======================================== ================================================= ============
 
-The survivors of the draw over all modules are listed below with the reason
-that no run catches them. Three change nothing that the interface document
-lets a check see, and two show only in a corner that no run builds.
+The survivors of the new draw are listed below with the reason that no run
+catches them. None of them changes what the interface document lets a check
+see.
 
 ======================================== =============================================================
 Survivor                                 Reason
 ======================================== =============================================================
-Slice 7 clears its stored-unsynchronized Changes only whether the purge of a cell stored while the
-flag in every cycle                      source was unsynchronized is reported. Such purges follow a
-                                         synchronization inside its resync hold, where a late drop
-                                         changes nothing. It would show only while plane 7 rejoins for
-                                         that source, which no run builds.
-Slice 3's event register loads in every  The merge samples each event before a later load could reach
-cycle                                    it, so the top's outputs never change
+Slice 3's event register loads its valid The merge samples each event before a later load could reach
+bit in every cycle                       it, so the top's outputs never change
 In-flight expiry compare, bit 4, source  Also matches source 54, which does not exist at 48 sources
 38
-Register-file read clock inverted        A descriptor read returns the record one cycle fresher, and the
-                                         order of a read and an update is free
-Slice 3's purge takes a lower candidate  The removal still applies to the head that was read. It differs
-while it reads a head                    only when that source gets a broadcast or a request in the
-                                         removal cycle just as a lower candidate appears.
+Register-file read clock of slice 3      A descriptor read returns the record one cycle fresher, and the
+inverted                                 order of a read and an update is free
+Slice 3 reads a purge candidate in the   A request that hits asks for the round that the slice expects,
+cycle after a request of the same source because the request and the advance of a pick reach the slices
+(control draw)                           together and a taken source is not picked until its
+                                         synchronization has reached every slice. Such a head is never a
+                                         purge candidate. A request that misses removes nothing, so the
+                                         purge only reads one cycle earlier.
 ======================================== =============================================================
 
-The edit of the slice's source select changed two mutants of the draw, both
-caught before. Of the two drawn in their place, a loss counter bit is caught
-and the other is the first survivor above. The four survivors of the control draw were not pursued, because that
-bar is met. The dead links of ``failures`` cost about 12 seconds of the 40
-allowed for all runs.
+The earlier draw's survivor in which slice 3's purge takes a lower candidate
+while it reads a head is not in the new draw. It changes the top's outputs only
+if a lower candidate appears in the very cycle of the read and the source read
+then meets a synchronization, a request, or an advance of a head ahead of the
+window in the removal cycle. A copy of the RTL that prints each of these events
+showed none of them on slice 3 in any of the twelve runs. A head ahead of the
+window needs a cell 320 rounds ahead of the expected round, far beyond the skew
+of section 4 of the specification. A request of a candidate head needs a pick of
+a head that its slice has stopped reporting ready, and a synchronization of a
+source with a candidate head needs a take that lands in the one cycle of the
+removal, so no run builds this race from the pins.
+
+6.1 Slice
+---------
+
+The slice's mutants sit in ``dut.u_slice_0``, and three survivors of its draw
+over all modules were in the rejoin reports that slice 0 owes the merge. No run
+rejoined plane 0, so slice 0 never owed such a report. Run ``failures`` now
+repeats its resynchronization while a plane rejoins on plane 0, for sources 17,
+22 and 25 in turn, after the case on plane 7. Each source leaves a queue behind
+in slice 0. Source 17 is the upper input of a leaf of the owed-report search,
+and the later sources' reports wait behind any owed bit that fails to clear.
+The mutant check was run with ``--only lock,design,bench,mutants`` on commit
+f576ed9 with this testbench, and gave the counts below.
+
+============================ ============ ============
+Draw                         Before       After
+============================ ============ ============
+All modules (26 needed)      24 of 30     27 of 30
+Control logic (14 needed)    18 of 20     18 of 20
+============================ ============ ============
+
+The mutants now caught are listed below, with the failure seen in ``failures``.
+
+========================================= ===================================================
+Mutant                                    Failure
+========================================= ===================================================
+Source 25's rejoin bit is never cleared   Cells of source 25 never come out after its
+by its report                             resynchronization (304 still owed after 1,000
+                                          cycles)
+Source 22's rejoin bit clears in every    Cell (0, 770) of source 22 is passed without a
+cycle in which it is not reported         flag
+The owed search always names source 16    Cell (0, 952) of source 17 is passed without a
+for the pair of sources 16 and 17         flag
+========================================= ===================================================
+
+The three survivors below change nothing at the slice's pins.
+
+========================================= =============================================================
+Survivor                                  Reason
+========================================= =============================================================
+Purge source resets to 1 instead of 0     The purge register takes the first candidate at the edge that
+                                          leaves the select state. Until then it drives only the source
+                                          select in cycles with no write and no request, and nothing in
+                                          such a cycle uses the selected state, because the cell buffer,
+                                          the link RAM, the snapshot and the purge read are all enabled
+                                          by a write, a request or a purge read.
+Staging clock gate not opened by reset    The staged cell keeps its old contents through a reset.
+                                          Every use of it is qualified by the staged-valid bit, which
+                                          is reset, and in normal operation the register already holds
+                                          a dropped cell with that bit low.
+Link word bit 3 stuck at 1                Bits 5 to 0 of the link word carry the cell's source, which
+                                          only the assertion ``link_word_names_source`` reads. The slice
+                                          uses bits 23 to 6 (next address and round), and the mutant
+                                          check simulates without assertions.
+========================================= =============================================================
+
+The three plane-0 cases add about 6,200 cycles to ``failures``. The sign-off
+command's bench check passed, with a note that the twelve runs took 41 s against
+the 40 s it asks for. All twelve runs also passed in the team's simulator at
+seed 1. The two survivors of the control draw were not pursued, because that bar
+is met.
 
 7. Readings of the specification
 ================================
@@ -589,10 +706,10 @@ The drop of a cell whose source field is ``SOURCES`` or more is shown only while
 ``test_mode`` are held low. The write-phase alignment of the dequeue sweep, the
 meeting of a gap and a forced skip, and the phase of a reset within a register
 transfer are swept rather than observed, because none of them is visible at the
-pins. Descriptor fields are compared for two sources in ``races`` and otherwise
-only for the queue-valid bit.
+pins. Descriptor fields are compared for three sources in ``races`` and
+otherwise only for the queue-valid bit.
 Throughput is measured at 1.0 GHz alone, and only the workload's figure is
 reported to the sign-off command. The 100 us credit stall of case R7 is shortened
-to the 4,800 cycles of case S2 to keep all runs within 40 seconds. Each run uses
+to the 4,800 cycles of case S2 to keep all runs near 40 seconds. Each run uses
 one seed, so the skews and offsets that it draws are the same from run to run
 of one simulator, and differ between simulators.

@@ -218,6 +218,19 @@ package resequencer_model;
       end
     endfunction
 
+    // Every source has sat idle past the failover timer of the plane, so
+    // every mark of the plane has cleared. Two rounds of every source have
+    // drained since the last rejoin, which took up any flag that a late drop
+    // owed.
+    function void marks_cleared(input int q);
+      if (fail_time[q] < 0 || now < failover_end[q])
+        fail($sformatf("marks of plane %0d cleared before its failover timer ran out", q));
+      for (int s = 0; s < SOURCES; s++) begin
+        mark_gone[s][q] = 1'b1;
+        spare_flags[s]  = 0;
+      end
+    endfunction
+
     // Recovery leaves the failure-loss marks as they are
     function void plane_recovered(input int q);
       for (int s = 0; s < SOURCES; s++)

@@ -49,6 +49,9 @@ module resequencer_tb;
   localparam int REJOIN_ROUNDS       = 40;
   localparam int REJOIN_LOSSY_ROUNDS = 7;
 
+  // Sources that rejoin plane 0 in turn, each owing slice 0 a rejoin report
+  localparam int REJOIN_SEARCH_SOURCES [3] = '{17, 22, 25};
+
   // Cycles after which a quiet count of 16 bits would wrap
   localparam longint LIVENESS_WRAP = 65536;
 
@@ -876,6 +879,8 @@ module resequencer_tb;
       int     s;
       int     other;
       int     extra;
+      int     last;
+      int     last_rounds;
       int     sources[$];
       int     drops_before[PLANES];
       int     drops_after[PLANES];
@@ -936,6 +941,8 @@ module resequencer_tb;
       // 256 cells on every plane with the output blocked, then one more
       note("full buffer");
       fill_credits(other);
+      last        = SOURCES - 1;
+      last_rounds = BUFFER_CELLS / SOURCES;
       start = cycle + 16;
       fork
         round_robin(sources, 8, BUFFER_CELLS, start, 0);
@@ -945,6 +952,16 @@ module resequencer_tb;
       wait_fabric_idle(200);
       tick(64);
       read_drops(drops_after);
+
+      // Round k went to address k on every plane, so the last source's queue
+      // starts above address 0
+      for (int p = 0; p < plane_count; p++) begin
+        read_register(DESCRIPTOR + 16'(128 * p + 2 * last + 1), record_high);
+        if (record_high[31:24] !== 8'(last) || record_high[23:16] !== 8'(last + SOURCES * (last_rounds - 1))
+            || record_high[15:7] !== 9'(last_rounds))
+          fail($sformatf("full buffer: DESCRIPTOR[%0d][%0d] word 1 reads %08h, expected head address %0d, tail address %0d and depth %0d",
+                         p, last, record_high, last, last + SOURCES * (last_rounds - 1), last_rounds));
+      end
       for (int p = 0; p < plane_count; p++)
         if (drops_after[p] != drops_before[p])
           fail($sformatf("plane %0d dropped %0d of %0d cells", p, drops_after[p] - drops_before[p], BUFFER_CELLS));
@@ -1207,8 +1224,32 @@ module resequencer_tb;
       tick(300);
       expect_register(PLANE_STATUS, STATUS_RUNNING | 32'hFF, "dead planes with PLANE_TIMEOUT 8");
       write_register(PLANE_TIMEOUT, 32'd400);
+
+      // Plane 6 stays dead while the others come back. Every source has been
+      // idle since its failover timer ran out, so no mark of plane 6 is left.
+      // Two rounds of each source take up the flags that the rejoins owe, and
+      // nothing in the third may carry one.
+      note("plane 6 still dead after an idle failover");
       for (int p = 0; p < plane_count; p++)
-        revive_plane(p);
+        if (p != 6)
+          revive_plane(p);
+      expect_register(PLANE_STATUS, STATUS_RUNNING | 32'h40, "every plane but 6 restored");
+      for (int k = 0; k < source_count; k++)
+        u_fabric.set_service(k, 8'hBF);
+      for (int pass = 0; pass < 3; pass++) begin
+        if (pass == 2)
+          model.marks_cleared(6);
+        start = cycle + 64;
+        fork
+          round_robin(sources, 8, SOURCES, start, 0);
+        join_none
+        wait_until(start + 8 * SOURCES);
+        stop_traffic();
+        drain(1500, "rounds without plane 6");
+      end
+      revive_plane(6);
+      for (int k = 0; k < source_count; k++)
+        u_fabric.set_service(k, 8'hFF);
       expect_register(PLANE_STATUS, STATUS_RUNNING, "every plane restored");
       start = cycle + 64;
       fork
@@ -1256,38 +1297,49 @@ module resequencer_tb;
       check_loss_count(lagging);
       check_loss_count(idle);
 
-      rejoin_resync((s + 20) % SOURCES);
+      rejoin_resync((s + 20) % SOURCES, 7);
+
+      // Source 17 is the upper input of a leaf of slice 0's owed-report
+      // search, and each later source's report waits behind any owed bit of
+      // an earlier one that fails to clear
+      foreach (REJOIN_SEARCH_SOURCES[k])
+        rejoin_resync(REJOIN_SEARCH_SOURCES[k], 0);
     endtask
 
-    // Plane 7 fails and recovers while the source is idle, so that its
+    // Plane q fails and recovers while the source is idle, so that its
     // failure-loss mark has cleared and only the rejoin mark stands. Four late
-    // drops then unsynchronize the source, and plane 7 goes back into service
+    // drops then unsynchronize the source, and plane q goes back into service
     // with the full-rate rounds that follow. The resynchronization lands on a
-    // later round, and plane 7 still holds cells from before it.
-    task rejoin_resync(input int s);
-      int     plane;
-      int     owed;
-      longint declared;
-      longint start;
+    // later round, and plane q still holds cells from before it.
+    task rejoin_resync(input int s, input int q);
+      int                plane;
+      int                owed;
+      bit                late;
+      logic [PLANES-1:0] others;
+      longint            declared;
+      longint            start;
 
       // Two whole rounds first clear any rejoin mark that an earlier recovery
       // left, so that every late drop below counts
-      note($sformatf("resynchronization of source %0d while plane 7 rejoins", s));
+      note($sformatf("resynchronization of source %0d while plane %0d rejoins", s, q));
+      others = ~(PLANES'(1) << q);
       for (int k = 0; k < 2; k++)
         send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
-      drain(1000, "rounds before plane 7 fails");
-      kill_plane(7, 400, declared);
+      drain(1000, $sformatf("rounds before plane %0d fails", q));
+      kill_plane(q, 400, declared);
       wait_until(declared + 16);
-      u_fabric.set_service(s, 8'h7F);
+      u_fabric.set_service(s, others);
       wait_until(declared + 400 + 64 + 32);
-      revive_plane(7);
+      revive_plane(q);
       apply_settings(8'hFF, 400, 1, RESET_CREDIT_LIMIT);
 
+      // The four planes after plane q are held back
       owed  = backlog(s);
       start = cycle + 4;
       do begin
         plane = u_fabric.next_plane(s);
-        send_cell(s, start + (plane < 4 ? LATE_HOLD : 0), FATE_GOOD, plane < 4, plane);
+        late  = (plane + PLANES - 1 - q) % PLANES < 4;
+        send_cell(s, start + (late ? LATE_HOLD : 0), FATE_GOOD, late, plane);
       end while (!u_fabric.at_round_start(s));
       while (backlog(s) > owed + 4 && cycle < start + LATE_HOLD / 2)
         @(posedge clk_core);
@@ -1295,8 +1347,8 @@ module resequencer_tb;
         fail($sformatf("source %0d: %0d cells still owed before the late ones arrive", s, backlog(s) - owed));
       write_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT);
 
-      // Plane 7 comes back into service as the late cells arrive. Its first
-      // rounds lose the cells of every other plane, so that plane 7 holds more
+      // Plane q comes back into service as the late cells arrive. Its first
+      // rounds lose the cells of every other plane, so that plane q holds more
       // cells behind the new position than the plane the source lands on.
       wait_until(start + LATE_HOLD);
       model.resync_expected(s);
@@ -1304,7 +1356,7 @@ module resequencer_tb;
       start = start + LATE_HOLD + 16;
       for (int k = 0; k < REJOIN_LOSSY_ROUNDS; k++) begin
         wait_until(start + 8 * k - 2);
-        send_round_losing(s, start + 8 * k, 8'h7F);
+        send_round_losing(s, start + 8 * k, others);
       end
       start = start + 8 * REJOIN_LOSSY_ROUNDS;
       fork
@@ -1312,7 +1364,7 @@ module resequencer_tb;
       join_none
       wait_until(start + 8 * REJOIN_ROUNDS);
       stop_traffic();
-      drain(1000, "resynchronization while plane 7 rejoins");
+      drain(1000, $sformatf("resynchronization while plane %0d rejoins", q));
       check_loss_count(s);
     endtask
 
