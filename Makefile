@@ -81,12 +81,18 @@ CI_TARGETS += plane_slice-final scan-shift-plane_slice scan-shift-fault coverage
 # Both levels from the committed files to GDS, then the whole sign-off run
 # of each level, the slice first, and the project's own checks. Every step
 # runs, and the target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS := resequencer-flat-timing scan-shift check-layout latency four-state coverage
+SIGNOFF_SCRIPTS := resequencer-flat-timing scan-shift check-layout latency latency-netlist latency-table \
+	four-state coverage
+
+# SIGNOFF_RECORD=--record makes the runs write their figures into
+# runs/signoff.csv rather than compare them with it, for a run whose figures
+# are to be committed.
+SIGNOFF_RECORD ?=
 
 signoff: plane_slice-final plane_slice-abstract resequencer-final
 	@failed=""; \
-	$(SIGNOFF) run signoff/plane_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed plane_slice"; \
-	$(SIGNOFF) run signoff/resequencer.toml -j $(SIGNOFF_CORES) || failed="$$failed resequencer"; \
+	$(SIGNOFF) run signoff/plane_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed plane_slice"; \
+	$(SIGNOFF) run signoff/resequencer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed="$$failed resequencer"; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every run completed; see each verdict above"
