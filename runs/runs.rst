@@ -31,8 +31,18 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 06e resequencer 48        routed           +43.9      0.0      +14.3     --       1,042  7,882                  before ddeed26
 06  resequencer 48        routed, sign-off +43.2      0.0      +21.9     25       0      7,882                  ddeed26
 07  both        48        flat timing      +34.5      0.0      +13.5     --       --     --                     ddeed26
+10a plane_slice 48        routed, sign-off +26.5      0.0      +13.9     2        0      4,158                  23d2c07
+10  plane_slice 48        routed           +14.9      0.0      +13.5     2        0      3,919                  c91c205
+11a resequencer 48        routed           +41.3      0.0      +22.5     --       0      8,242                  f576ed9
+11  resequencer 48        routed           +12.6      -0.06    +22.6     10       0      8,229                  6947dda
+11f both        48        flat timing      +12.6      0.0      +13.5     --       --     --                     6947dda
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
 gives the caught shares. Run 08 records the RTL freeze and the outline that 54%
-utilization of the routed slice gives.
+utilization of the routed slice gives, and run 09 the RTL fix that a directed
+bench run called for. Runs 10 and 11 are the layouts at the frozen outline. The
+WNS of run 11 is the worst flip-flop endpoint; its TNS comes from five scan
+outputs that the layout's constraints hold 80 ps tighter than the shift mode
+(run 11, section 1). The release run (run 12) gives the sign-off figures of the
+final layouts.
