@@ -90,6 +90,29 @@ between a cell and its via stack to the M5 straps. With the core M5 straps at
             fail drop/VSS: 0.50071 % (at most 0.5), 3.5 mV at clkbuf_3_2__f_clk_core (28.782, 106.92)
     PASS  ir           2 of 2 items passed, 825 s
 
+The five worst nodes of each net, from the sign-off command's voltage files
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``), are listed below, in mV of
+drop at TT with 0.5% being 3.5 mV. The VSS file of run 05 was overwritten by a
+later run before it was read, so only its VDD nodes are given.
+
+============================================ ============================================ ============================================
+Run 05, 80 um (fba0399)                      First at 86.94 um (23d2c07)                  Final (c91c205)
+============================================ ============================================ ============================================
+VDD: descriptor file (4.18, 13.92) 9.61      VDD: filler (28.84, 107.19) 2.77             VDD: descriptor file (4.18, 18.24) 2.71
+VDD: link RAM (75.78, 21.17) 2.33            VDD: filler (28.94, 107.19) 2.77             VDD: west SRAM clock buffer (19.33, 174.69) 2.25
+VDD: filler (24.79, 78.57) 2.17              VDD: clkbuf_3_2 (28.78, 107.19) 2.77         VDD: filler (18.90, 174.69) 2.20
+VDD: filler (24.89, 78.57) 2.17              VDD: descriptor file (4.18, 18.24) 2.71      VDD: row end (18.79, 174.69) 2.20
+VDD: clkbuf_leaf_8 (24.95, 78.57) 2.17       VDD: filler (29.05, 107.19) 2.61             VDD: row end (18.79, 174.69) 2.20
+--                                           VSS: clkbuf_3_2 (28.78, 106.92) 3.51         VSS: east SRAM clock buffer (67.55, 174.42) 2.35
+--                                           VSS: filler (28.84, 106.92) 3.51             VSS: descriptor file (4.18, 18.24) 2.35
+--                                           VSS: filler (28.73, 106.92) 3.51             VSS: row end (68.09, 174.42) 2.31
+--                                           VSS: filler (29.05, 106.92) 3.28             VSS: row end (68.09, 174.42) 2.31
+--                                           VSS: filler (28.94, 106.92) 3.28             VSS: filler (68.01, 174.42) 2.31
+============================================ ============================================ ============================================
+
+Every SRAM was checked in the final files: the descriptor file is the worst
+macro on both nets at 0.39% and 0.34%, and the other five lie below it.
+
 4. Pins at the top
 ==================
 
