@@ -1,98 +1,482 @@
 .. ==========================================================================
-.. integration.rst  Notes for chip integration
+.. integration.rst  Hand-off notes for chip integration
 .. ==========================================================================
 
 ==========================================
 Egress cell resequencer: integration notes
 ==========================================
 
-1. Outline
-==========
+The resequencer top ``resequencer`` is an L-shaped hard block in a bounding box
+of 582 by 540 um. The egress traffic manager takes the notch, the upper-right
+quarter of the box (x 291 to 582 um, y 270 to 540 um), and meets the block
+along the notch's two inner edges. The eight ``plane_slice`` partitions, each
+86.94 by 220 um, are hardened once and placed in slots of the top, so the chip
+sees a single block with its own supply mesh and bumps.
 
-The resequencer is an L-shaped block in a 540 by 540 um bounding box. The notch,
-x 270 to 540 um and y 270 to 540 um, is left to the egress traffic manager and
-lies outside the block's outline, which is drawn as a six-point polygon. The block
-routes signals up to M7 and uses M8 and M9 for its supply mesh. The figures below
-come from the routed top of run 06 (runs/06_top_route.rst).
+Every figure below is read from the final layouts, the slice of run 10 and the
+top of run 11, unless its source says otherwise. Runs are cited by their number
+in *Egress cell resequencer: runs*. The outline, keep-out and pin tables are
+generated from the top's final DEF by ``make notch-pins``, and section 8 lists
+how every other figure is refreshed.
 
-2. Pins facing the traffic manager
-==================================
+1. Floorplan
+============
 
-The cell output sits on the notch's west edge (x = 270 um), in the order listed
-below from south to north. Pins alternate between M4 and M6 at a pitch of about
-0.19 um. Each pin is 0.5 um long and ends 96 nm inside the outline, because the
-router treats the notch as an obstruction and a pin that touches its edge breaks
-spacing to it. The traffic manager's wires reach across that gap.
+1.1 Outline and layers
+----------------------
 
-============================= ================ ==========================
-Pins                          y (um)           Layers
-============================= ================ ==========================
-``out_valid``                 322.0            M4
-``out_lost``                  322.2            M6
-``out_source[0]`` to ``[5]``  322.4 to 323.3   M4, M6 alternating
-``out_data[0]`` to ``[511]``  323.5 to 421.6   M4, M6 alternating
-============================= ================ ==========================
+The die area of the top is the L itself, drawn as a six-point polygon, and the
+core is the same polygon.
 
-``credit_return`` sits on the notch's south edge (y = 270 um) at x = 275.0 um, on
-M5, also 96 nm inside the outline. The output pins come straight from the output register, and their budget is
-400 ps of the 1.0 ns cycle outside the block, counted from the mean clock arrival
-at the output register. ``credit_return`` has a 400 ps input budget.
+.. include:: notch_pins.rst
+   :start-after: .. section: notch corners
+   :end-before: .. section: pin summary
 
-3. Other pins
-=============
+The use of each metal layer is listed below. The slices are closed to the top
+on M1 to M6 except within 0.5 um of their edges, where their abstract keeps the
+real shapes (section 3.1).
 
-The other interfaces are placed as listed below.
+=========== ========================================================= ==================================
+Layer       Top                                                       Slice
+=========== ========================================================= ==================================
+M1, M2      Cell rails and local routing                              Cell rails and routing
+M3          Pins of the register port, scan, clocks and resets        Routing
+M4          Notch-edge output pins with M6, west plane-link pins      Plane-link pins, routing
+M5          South plane-link pins, ``credit_return``, supply straps   Other signal pins, supply straps
+M6          Notch-edge output pins with M4, supply straps             Supply pins and straps
+M7          Highest signal layer, vertical, supply straps             Not used
+M8, M9      Supply mesh, bumps on M9                                  Not used
+=========== ========================================================= ==================================
 
-========================================= ======================================================
+The SRAMs of the slice block M1 to M4, so the slice routes over them on M5 and
+M6 only.
+
+1.2 Slots
+---------
+
+Six slices stand along the south edge and two along the north edge of the left
+leg. A band between the two rows carries the crossbar and the read-path
+registers (*Egress cell resequencer: specification*, section 10.1). The slots
+are 86.94 um wide at a pitch of 96.96 um, which leaves a channel of 10.02 um
+west of each slice. Slices of the south row are mirrored about the x axis, so
+that every slice faces the band with its pin edge.
+
+The placement of each slice is listed below from the top's final DEF. The
+origin is the lower-left corner of the placed slice, and the channel widths
+come from the channel check of ``make check-layout``, which asks for 10.0 um
+within 0.048 um.
+
+=========== ============= ============= =========== ====================
+Slice       Origin x (um) Origin y (um) Orientation West channel (um)
+=========== ============= ============= =========== ====================
+u_slice_0   10.048        0.008         FS          10.048, to die edge
+u_slice_1   107.008       0.008         FS          10.020
+u_slice_2   203.968       0.008         FS          10.020
+u_slice_3   300.928       0.008         FS          10.020
+u_slice_4   397.888       0.008         FS          10.020
+u_slice_5   494.848       0.008         FS          10.020
+u_slice_6   10.048        319.968       N           10.048, to die edge
+u_slice_7   107.008       319.968       N           10.020
+=========== ============= ============= =========== ====================
+
+The band is therefore 99.96 um tall across the left leg and 49.99 um tall under
+the notch.
+
+1.3 Keep-outs at the notch edges
+--------------------------------
+
+No cell, row, pin, route or supply wire of the block enters the notch. The
+floorplan check of the placed top fails on any such shape, and the pin table
+script fails on a pin or supply wire inside the notch. The router
+takes the notch as an obstruction, so every pin on a notch edge ends a small
+gap inside the outline, and the traffic manager's wires cross that gap to
+reach the pin. The pin gaps are listed with the pin order (section 2.1).
+
+Standard-cell rows under the notch stop four rows (1.08 um) short of its
+south edge, so that the top rail of the last row does not lie on the edge and
+the credit pin cuts no rail. Rows west of the notch run up to its west edge,
+so their M1 and M2 rails end close to it and the traffic manager must keep its
+own spacing to them.
+
+.. include:: notch_pins.rst
+   :start-after: .. section: keep-outs
+   :end-before: .. section: pin order
+
+1.4 Bump map
+------------
+
+The mesh is fed from bumps on M9, each on a crossing of an M8 and an M9 strap
+of its own net. The pattern of each rail is listed below, with the counts that
+``make power-sources`` wrote into the top's sign-off power settings from the
+final layout. Each bump centre keeps at least 8 um inside the outline, so pads
+of up to 16 um stay within the block.
+
+====== ================= ============ ============ ==============================
+Rail   First bump (um)   Pitch (um)   Bumps        Nearest bump of the other rail
+====== ================= ============ ============ ==============================
+VDD    (36.7, 36.7)      50 by 50     80           35.4 um
+VSS    (11.7, 11.7)      50 by 50     102          35.4 um
+====== ================= ============ ============ ==============================
+
+No bump stands in the notch. The VSS row at y = 261.7 um lies 8.3 um below the
+notch's south edge, and the VSS column at x = 261.7 um lies 29.3 um west of its
+west edge. The worst static drop of both nets lies at the notch's inner corner
+(section 6.1).
+
+2. Pins
+=======
+
+2.1 Notch-edge pin order
+------------------------
+
+The cell output leaves on the notch's west edge and ``credit_return`` enters on
+its south edge, next to the elbow. Output pins alternate between M4 and M6 and
+come straight from the output register. Every notch-edge pin is 0.5 um long.
+
+.. include:: notch_pins.rst
+   :start-after: .. section: pin summary
+   :end-before: .. section: keep-outs
+
+.. include:: notch_pins.rst
+   :start-after: .. section: pin order
+
+2.2 Other pins
+--------------
+
+The other interfaces are placed by edge as listed below, with the span of their
+pin centres in the top's final DEF.
+
+========================================= ===========================================================
 Interface                                 Place
-========================================= ======================================================
-Plane links of planes 0 to 5              South edge, in the 10 um channel west of each slice
-                                          (x = 90p to 90p + 10 um for plane p), M5
-Plane links of planes 6 and 7             West edge, within the band, M4
-Register port, scan, clocks and resets    South edge, in the channel at x = 270 to 280 um, M3
-========================================= ======================================================
+========================================= ===========================================================
+Plane links of planes 0 to 5              South edge, at the mouth of the channel west of each slice,
+                                          x 1.9 to 492.9 um, M5
+Plane links of planes 6 and 7             West edge, within the band, y 294.9 to 313.1 um, M4
+Register port, scan, clocks and resets    South edge, in the channel west of plane 3,
+                                          x 291.9 to 299.9 um, M3
+========================================= ===========================================================
 
-4. Plane slice views
-====================
+3. Plane slice
+==============
 
-The slice is hardened once and placed eight times, planes 0 to 5 mirrored about
-the x axis along the south edge and planes 6 and 7 unrotated along the north edge
-of the left leg. ``make plane_slice-abstract`` writes its LEF and a Liberty view
-for each corner from the routed slice and its extracted parasitics, each corner in
-a session of its own and from constraints without a driving cell. The LEF closes
-every layer inside the slice and keeps the real shapes within 0.5 um of its edges,
-so that the pins can be reached from outside. The slice's clock tree has 217 to
-232 ps of insertion delay at SS, which its Liberty views carry, and the top's
-tree is balanced against it. The slice's port budgets, written for its worst
-placement, are given in its sign-off configuration: 700 ps of outside delay on
-the plane link, 650 ps on every other input and output, all from the mean clock
-arrival at the slice's port registers.
+3.1 Views
+---------
 
-5. Power
+``make plane_slice-abstract`` writes the slice's LEF and a Liberty view for
+each of SS, TT and FF from the routed slice and its extracted parasitics, each
+corner in a session of its own. The Liberty views are made from constraints
+without a driving cell.
+
+The LEF closes every layer inside the slice and keeps the real shapes within
+0.5 um of its edges, so that the pins can be reached from outside. Its 788
+signal pins are each 0.3 um long, so that a wire that the top brings to a pin
+ends inside it. The 66 plane-link pins are on M4 at the west edge, and the other
+722 are on M5 at the edge that faces the band (the south edge in the slice's own
+frame). The supply pins are on M6.
+
+The obstructions that the LEF keeps near the edges are cut back 72 nm from
+every signal pin on their layer. That is one M4 and M5 track pitch, more than
+the kit's 48 nm end-of-line keep-out. Without the cut, a top wire that ended on
+a pin had its keep-out reach the copy of the pin and its own wire behind it,
+which the routing check read as another net's metal (run 10, section 4). The
+metal removed belongs to the pin's own net, so the real layout keeps its
+spacing to anything the top draws there.
+
+The Liberty views carry the slice's own clock insertion delay for a rising
+clock with zero input slew, from 148.8 to 287.3 ps at SS and from 115.2 to
+183.0 ps at FF.
+
+The SRAMs have a single typical timing view, which serves every corner with a
+derate of 10% (twice that of the cells). Every slice view at SS and FF, and
+every figure timed through a slice, therefore rests on that typical model and
+is an estimate at the SRAM pins.
+
+3.2 Port budgets
+----------------
+
+The slice's port budgets are listed below from its constraints. Each budget is
+the delay outside the slice, counted from the mean clock arrival at the slice's
+registers, and every port is driven by ``BUFx4_ASAP7_75t_R`` into 4 fF. The
+ports are grouped as the flat timing of both levels groups them. Beside each
+budget stand the worst flat slack of the eight placed slices, over both modes
+at SS and FF, and the least margin, which is the budget less the delay that the
+top spends outside the slice. Margins of the first three interfaces are those
+of the functional mode, and margins of the scan ports those of shift mode. The
+slice with the worst figure is given in parentheses.
+
+============= ================================ ===== ========== ====================== ======================
+Interface     Ports                            Dir   Budget     Worst flat slack       Least margin
+                                                     (ps),      (ps), setup / hold     (ps), setup / hold
+                                                     max / min
+============= ================================ ===== ========== ====================== ======================
+Plane link    ``link_valid``, ``link_sop``,    in    700 / 20   +20.2 (5) / +36.2 (6)  -14.8 (5) / +11.3 (4)
+              ``link_data``
+Merge inputs  ``req_*``, ``adv_*``,            in    650 / 20   +143.0 (5) / +49.6 (7) +46.2 (6) / +25.7 (7)
+              ``sync_*``, ``phase``,
+              ``cfg_timeout``, ``desc_addr``,
+              ``rst_core_n``, ``plane_id``
+Merge outputs ``head_ready``, ``rd_*``,        out   650 / 0    +96.7 (3) / +60.2 (7)  -19.2 (3) / -27.7 (2)
+              ``evt_*``, ``link_failed``,
+              ``drop``, ``desc_data``
+Scan input    ``scan_in``                      in    2,000 / 0  +1,427.1 (6) /         -1,281.2 (6) /
+                                                                +218.9 (0)             +198.3 (0)
+Scan output   ``scan_out``                     out   2,000 / 0  +51.9 (7) /            -223.8 (7) /
+                                                                +2,630.6 (4)           +86.1 (4)
+============= ================================ ===== ========== ====================== ======================
+
+The flat slack is positive through every interface of every slice in every
+session. The delay outside the slice nevertheless exceeds the budget in the
+functional-mode cases below, while the flat slack holds.
+
+* The plane link of slice 5 exceeds its setup budget by 14.8 ps, and the merge
+  outputs of slice 3 exceed theirs by 19.2 ps. The slice's own part of these
+  paths is shorter than its budget leaves it, so the whole path still meets
+  the cycle.
+* The merge outputs of slices 1, 2 and 7 fall short of their hold budget of
+  0 ps by up to 27.7 ps. These outputs drive top registers whose clock arrives
+  later than the slice's mean clock arrival, and the slice's own
+  clock-to-output delay covers the difference.
+
+The outside delay is also counted pessimistically. The net across the slice
+edge counts as outside in setup and as inside in hold, and the clock
+reconvergence credit is left out, which the flat slack keeps. The budgets are
+therefore no check on their own for these paths, and the flat timing judges
+them.
+
+In shift mode the slice keeps its functional budgets on the functional ports,
+while the top's shift constraints give its inputs 2,000 ps of the 5 ns cycle
+outside. The plane links and merge inputs then exceed their budgets by up to
+1,514.8 ps, on ports that carry no functional data while shifting. Slices 1 to
+7 take their scan inputs from the lockup latch at the end of the previous
+slice's chain, which opens on the falling edge, so half a shift cycle counts as
+outside. Slice 0 takes them from the top's scan input pins, which the top's
+shift constraints also give 2,000 ps outside. The scan outputs of slice 7 end
+their chains at the top's scan output pins on the south edge, 320 um below the
+slice, and exceed their budget by up to 223.8 ps. The flat slack in shift mode
+is at least +51.9 ps in setup, at those scan outputs, and +13.5 ps in hold.
+
+The top gives the descriptor address and data two cycles, because a read holds
+its address until the result is taken. ``scan_out`` ends on a lockup latch and
+is timed for setup in shift mode only.
+
+4. Clocks
+=========
+
+4.1 Insertion delay and port delays
+-----------------------------------
+
+The clock figures of the routed top are listed below, one session a corner,
+with propagated clocks, the extracted parasitics and the functional
+constraints. They were measured by ``make notes-clocks`` on the final database
+of the top. Insertion delay counts from the clock pin of the top. Port delays
+count from the clock edge at the clock pin to an output pin, or from an input
+pin to its first register. The slack is taken against the port budgets of
+*Egress cell resequencer: specification*, section 12, which count from the mean
+clock arrival at the top's registers.
+
+================================================ ===================== =====================
+Figure (ps)                                      SS                    FF
+================================================ ===================== =====================
+``clk_core`` to the top's registers              491.1 to 603.0        299.0 to 371.5
+``clk_core`` to the slices' clock pins           258.1 to 307.3        160.4 to 195.3
+``clk_reg`` to its registers                     225.9 to 279.1        143.8 to 177.8
+``clk_core`` to the output pins                  664.0 to 1,024.8      388.1 to 581.0
+Output pins, setup and hold slack                +110.7 and +130.3     +323.1 and +47.0
+``credit_return`` to its registers               267.6 to 324.8        132.2 to 160.6
+``credit_return``, setup and hold slack          +152.8 and +198.3     +358.7 and +83.8
+``clk_reg`` to ``reg_ack`` and ``reg_rdata``     665.3 to 978.2        382.0 to 539.6
+``reg_ack`` and ``reg_rdata``, setup and hold    +4,256.5 and +400.1   +4,598.6 and +210.8
+slack
+Register-port inputs to registers                332.2 to 1,383.9      202.9 to 671.1
+Register-port inputs, setup and hold slack       +3,513.5 and +292.9   +4,260.0 and +173.9
+================================================ ===================== =====================
+
+The slices' own trees add their insertion delay (section 3.1) behind their
+clock pins. The latest output pin is ``out_data[269]`` at SS and
+``out_data[484]`` at FF. Setup binds at SS and hold at FF.
+
+4.2 Clock-domain crossings
+--------------------------
+
+The top has two clock domains, ``clk_core`` and ``clk_reg``, and the slices run
+on ``clk_core`` alone. Four single-bit levels cross in two-stage synchronizers:
+the request and the acknowledge of each of the two four-phase handshakes, the
+core's settings-applied status and the register domain's reset state. Every
+other crossing carries data held stable from the request until the acknowledge
+has been seen. The constraints bound each crossing to one core period and
+check no hold across the domains. The crossing list beside the top's sign-off
+configuration covers the functional mode.
+
+5. Resets
+=========
+
+Each domain has its own reset pin, active low. A pin asserts its domain's reset
+asynchronously at a two-stage synchronizer, and two further flip-flops make
+both assertion and release take effect on a clock edge of the domain. The
+slices enter and leave reset one cycle after the merge (*Egress cell
+resequencer: specification*, section 2.2). The outcome of each reset, alone and
+together, is listed below from *Egress cell resequencer: interface*, section
+1.5.
+
+=============================== ======================================== ========================================
+Event                           Traffic manager                          Register host
+=============================== ======================================== ========================================
+``rst_core_n`` low alone        ``out_valid`` is held low and the other  Core-domain reads are not acknowledged.
+                                outputs are zero. ``credit_return`` is   Register-domain registers stay
+                                still counted, and every pick in flight  accessible.
+                                gives its credit back inside the block.
+``rst_core_n`` released         Cells resume once the register domain    Core-domain reads complete once the
+                                has sent the settings again and the core settings are applied (PLANE_STATUS bit
+                                has applied them. Every source is        16). Counters and status read their
+                                unsynchronized, so its first cell leaves values after reset.
+                                with ``out_lost`` high.
+``rst_reg_n`` low alone         Traffic goes on with the settings last   Settings return to their defaults. An
+                                applied.                                 access in progress ends without
+                                                                         ``reg_ack`` and must be raised again.
+``rst_reg_n`` released          The default settings are applied, which  ``reg_req`` is first sampled in the
+                                may change the credit counter by the     fourth ``clk_reg`` cycle after the
+                                difference of the limits.                release.
+Both low together               As each alone, and the credit counter    As each alone.
+                                and the applied limit are set to the
+                                default limit of 32.
+=============================== ======================================== ========================================
+
+With both resets together the credit counter restarts at the full limit, so it
+assumes that the traffic manager holds no cell. A traffic manager that keeps
+cells across this reset and returns their credits afterwards will be sent more
+cells than it has places, so it must be reset with the block or discard those
+credits.
+
+6. Power
 ========
 
-The supply mesh on M8 and M9 is fed from bumps 50 um apart on each rail, with
-straps down to M6 over the block's own logic and onto the slices' M6 supply pins.
-The bumps are 16 um pads: VSS bumps at (11.7 + 50i, 11.7 + 50j) um and VDD bumps
-at (36.7 + 50i, 36.7 + 50j) um, each on a crossing of an M9 and an M8 strap of its
-own net, 75 VDD and 96 VSS bumps inside the outline. ``make power-sources``
-writes them into the top's sign-off configuration as feed points on M9, and the
-project's own drop check reads the same list. The static drop budget is 2.0% for the top and 0.5% for a slice.
-The measured drops are given in the README's target table.
+6.1 Static drop
+---------------
 
-6. Clock-domain crossings
+The static IR-drop limit of 2.5% per rail is shared out as 2.0% for the top and
+0.5% for a slice, because the two drops add. The drops are listed below at TT
+and 0.7 V. The sign-off analysis of the slice ran on its final layout, and that
+of the top on the first layout at this outline. The project's own drop check
+(``make check-ir``) ran on both final layouts. It draws the timer's static
+power estimate for the cells and the SRAM estimates of section 6.2, so its
+figures are estimates. It feeds each slice through the top's vias in each of
+its placements, where the sign-off analysis feeds the slice over its M6 supply
+pins. The sum adds the top's worst drop at a slice's supply pins to that
+slice's own worst drop in its placement, which bounds the drop at the slice's
+cells.
+
+==================================== ================== ================== ======= ==================================
+Figure                               VDD                VSS                Budget  Source
+==================================== ================== ================== ======= ==================================
+Slice, sign-off                      Passed (0.39%)     Passed (0.34%)     0.5%    Run 10, final layout
+Top, sign-off                        1.45% (10.1 mV)    1.91% (13.3 mV)    2.0%    Run 11, first layout at this
+                                                                                   outline
+Slice, own check (estimate)          0.51% (3.54 mV),   0.50% (3.49 mV),   0.5%    Final layouts, worst placement
+                                     u_slice_2          u_slice_0 and 6
+Top, own check (estimate)            1.39% (9.76 mV)    1.07% (7.48 mV)    2.0%    Final layout
+Top at slice pins (estimate)         0.64% (4.46 mV),   0.62% (4.31 mV),   none    Final layout, worst slice
+                                     u_slice_6          u_slice_5
+Sum at the slices (estimate)         1.14% (7.98 mV),   1.09% (7.66 mV),   2.5%    Final layouts, worst slice
+                                     u_slice_6          u_slice_5
+==================================== ================== ================== ======= ==================================
+
+The sign-off command prints no figure for a net that passes. The slice's
+figures in parentheses are the worst nodes that run 10, section 3, reads from
+the sign-off analysis's voltage files, 2.71 mV on VDD and 2.35 mV on VSS, both
+at the descriptor register file. The top's worst nodes lie at the notch's inner
+corner, among the output buffers that drive the notch-edge pins, VDD at (286.6,
+316.7) um and VSS at (290.4, 317.0) um (run 11, section 3). The VSS node keeps
+only 0.09% of the supply in hand. The sign-off drop of the final top has not
+been measured yet.
+
+The own check reads 0.51% on VDD for the slice in the placement of
+``u_slice_2``, and 3.52 mV, also above the 3.50 mV budget, in the placements of
+``u_slice_0``, ``u_slice_1``, ``u_slice_6`` and ``u_slice_7``. This is a listed
+miss of the own check. The sign-off analysis passes the slice, and the sum
+stays within 2.5% at every slice.
+
+6.2 Power
+---------
+
+The power figures are listed below. The SRAMs have a typical view only, and
+their power is the estimate given by the requirements, so every figure that
+includes them is an estimate.
+
+========================================== =============== ==============================================
+Figure                                     Value           Source
+========================================== =============== ==============================================
+Slice, sign-off workload at TT (estimate)  39.5 mW         Run 10, sign-off power check of the first
+                                                           layout at this outline
+Top, sign-off workload at TT               Not measured    Not measured at this outline
+Slice, static estimate at TT               33.0 mW         Own drop check, final layout
+Top with eight slices, static estimate     314.0 mW        Own drop check, final layouts
+SRAM 256x128, each of four a slice         3.0 mW          Specification, section 11
+SRAM 256x32 (link RAM)                     1.0 mW          Specification, section 11
+Register file 64x64 (descriptors)          1.5 mW          Specification, section 11
+SRAMs of one slice                         14.5 mW         Specification, section 11
+========================================== =============== ==============================================
+
+7. Scan
+=======
+
+The design has full scan with 12 chains at the top. Chains 0 to 3 hold the
+top's own flip-flops and chains 4 to 11 each run through chain ``k`` of all
+eight slices in plane order, from ``u_slice_0`` to ``u_slice_7``. Each slice
+chain ends on a lockup latch at the slice's scan output, and each of the top's
+own chains ends on a lockup latch at its ``scan_out`` pin. The four
+synchronizer flip-flops with an asynchronous clear are left out of the chains.
+In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at
+200 MHz.
+
+The chains of the final netlists are listed below, with the polarity that the
+shift simulation (``make scan-shift``) found from ``scan_in`` to ``scan_out``.
+Every chain passed.
+
+======== ========== ================================== ========== ============
+Chain    Clock      Contents                           Length     Polarity
+======== ========== ================================== ========== ============
+0 to 2   clk_core   Top's core-domain flip-flops       2,585 each Inverted
+3        clk_reg    Top's register-domain flip-flops   140        True
+4 to 11  clk_core   Chain ``k`` of slices 0 to 7       5,224 for  True
+                    (653 or 654 flip-flops a slice)    even k,
+                                                       5,232 for
+                                                       odd k
+======== ========== ================================== ========== ============
+
+On the slice netlist alone, the chains of 653 flip-flops are inverted and those
+of 654 are true. The longest chain takes 5,232 shift cycles, 26.2 us a load at
+200 MHz. The links of the slice chains run from slice 5 in the south row to
+slice 6 in the north row, and the chains leave slice 7 at the band, 320 um
+above their pins on the south edge. These links are timed in shift mode, whose
+flat timing had a worst setup slack of +51.9 ps at SS and a worst hold slack of
++13.5 ps at FF (run 11, section 4).
+
+8. Sources of the figures
 =========================
 
-The top has two clock domains, ``clk_core`` and ``clk_reg``, and the slices have
-one, so the slice lists no crossings. Each reset pin clears only the two first
-stages of its own reset synchronizer, which release it on the domain's clock.
-Four single-bit levels cross in two-stage synchronizers: the request and the
-acknowledge of each of the two four-phase handshakes, the core's settings-applied
-status and the register domain's reset state. All other crossings carry held
-data. The settings bundle and the read address are loaded before their request
-rises and stay unchanged until the acknowledge is seen, and the core takes them
-only under the apply or capture strobe that follows the synchronized request. The
-read data is taken by the register port only when the synchronized acknowledge
-has arrived. The crossing list is kept beside the top's sign-off configuration and
-covers the functional mode. The shift mode only moves the scan chains and is not
-searched.
+The sources of the figures above, and the step that refreshes each, are listed
+below.
+
+========================================== ============================================ ==================================
+Figures                                    Source                                       Refreshed by
+========================================== ============================================ ==================================
+Outline, notch corners, pins, keep-outs    Top's final DEF                              ``make notch-pins``, generated
+                                                                                        into the pin table
+Slot origins                               Top's final DEF                              Read by hand
+Channel widths                             Top's final DEF                              ``make check-layout``
+Clock insertion and port delays            Top's final database, SS and FF sessions     ``make notes-clocks``, reports in
+                                                                                        ``build/handoff-notes``
+Slice clock insertion, slice pins          Slice's LEF and Liberty views                ``make plane_slice-abstract``
+Bump map                                   Top's sign-off power settings                ``make power-sources``
+Slice port slack and margins               Flat timing of both levels                   ``make resequencer-flat-timing``,
+                                                                                        table beside its reports
+Static drop, own check                     Final layouts of both levels                 ``make check-ir``
+Static drop and power, sign-off            Run records                                  Whole or partial sign-off runs
+Scan chains                                Chain reports of both levels, shift run      ``make scan-shift``
+========================================== ============================================ ==================================
+
+``make notch-pins-fault`` shows the pin table script failing on a missing
+DEF, an outline that is not an L, a pin that cannot be parsed, a pin inside
+the notch and a pin list cut short, and passing on an excerpt of the real DEF.
+``make notes-clocks-fault`` shows the clock report failing without its
+database.
