@@ -36,6 +36,8 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 11a resequencer 48        routed           +41.3      0.0      +22.5     --       0      8,242                  f576ed9
 11  resequencer 48        routed           +12.6      -0.06    +22.6     10       0      8,229                  6947dda
 11f both        48        flat timing      +12.6      0.0      +13.5     --       --     --                     6947dda
+12  plane_slice 48        release sign-off +12.5      0.0      +13.2     2        0      3,919                  054f01e
+12  resequencer 48        release sign-off -4.0       -0.004   +21.9     10       0      8,229                  054f01e
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -45,4 +47,5 @@ bench run called for. Runs 10 and 11 are the layouts at the frozen outline. The
 WNS of run 11 is the worst flip-flop endpoint; its TNS comes from five scan
 outputs that the layout's constraints hold 80 ps tighter than the shift mode
 (run 11, section 1). The release run (run 12) gives the sign-off figures of the
-final layouts.
+final layouts; the top's run had reported its timing but not every check when
+the release was landed.

@@ -6,67 +6,72 @@ speedup. Eight `plane_slice` partitions, each with six SRAMs, buffer the cells o
 their plane; the `resequencer` top picks one ready source per cycle, reads its
 cell through an 8-to-1 crossbar and sends it on a 512-bit credit-based link to the
 egress traffic manager. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), as an
-L-shaped 540 by 540 um top with the traffic manager in the notch.
+L-shaped top in a 582 by 540 um box, with the traffic manager in the notch (the
+box's upper-right quarter).
 
 ![Routed top level](runs/images/resequencer_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS from the committed
-files, and the sign-off command has run whole on both, in both modes. RTL is
-frozen (runs/08). The checks that still fail are listed in `signoff/pending`
-and below; no level has SIGNOFF PASS.
+**Status: release 1.0, not signed off.** Release 1.0 (tag `v1.0`) is built from commit 054f01e, whose clean clone ran `make signoff` (run 12). The slice has SIGNOFF PASS. The top is not signed off: its run missed setup by 4.0 ps at one endpoint, a plane input into slice 5's link pin timed through the slice's Liberty view, which flat timing meets by 20.3 ps. Its routing, drop, LVS, DRC, clock and constraint checks had not reported when the release was landed, although the routing and drop checks passed on the first layout at this outline (run 11). The open items are listed below and in `signoff/pending`.**
 
 ## Targets and results
 
 The table gives each target with the figure measured for it, the run that
 measured it (records in `runs/`) and the commit of the layout or RTL it was
-measured on.
+measured on. Runs 10 and 11 are the layouts at the frozen outline; run 12 is
+the release run, `make signoff` from a clean clone.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +35.2 ps | runs/05, fba0399 |
-| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +43.2 ps (func, SS) | runs/06, ddeed26 |
-| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +12.3 ps; top +21.9 ps (FF) | runs/05, runs/06 |
-| Flat timing across both levels, extracted | met in every mode at SS and FF | setup +34.5 ps (func, SS), hold +13.5 ps (FF) | runs/07, ddeed26 |
-| Slice cells | 22,000 planned | 19,407 synthesized, 27,606 routed | runs/05, fba0399 |
-| Top cells | 20,000 planned | 38,964 synthesized, 61,412 routed (miss, listed) | runs/06, ddeed26 |
-| Slice utilization | 54% | 58.73% routed (miss, listed); 54% needs 86.94 by 220 um | runs/05, runs/08 |
-| Channels between slices | 10 um, at most 12 | 10.000 um, all eight | runs/06, ddeed26 |
-| SLVT share | <= 32% at each level | slice 1.83%, top 11.75% | runs/05, runs/06 |
-| Throughput | >= 500 Gb/s | 512.0 Gb/s (bench run `workload`) | runs/05, fba0399 |
-| Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane (`make latency`) | 2659d53 |
-| Static drop, slice (sign-off) | 0.5% | 1.37% VDD, 1.24% VSS at the descriptor file (miss, listed) | runs/05, fba0399 |
-| Static drop, top (sign-off) | 2.0% | not reported by the whole run when landed (listed); own check 1.61% | runs/06, ddeed26 |
-| Static drop, own check | 0.5% slice, 2.0% top | slice 1.76% (miss, listed); top 1.61% | runs/06, ddeed26 |
-| Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/06, ddeed26 |
-| Coverage, all runs | 90% of lines and branches | 100% and 100% with 3 written exclusions (94.0% and 99.4% without) | c852610 |
-| Mutants caught, all modules | 85% of 30 at each level | slice 26 of 30; top 25 of 30 (miss, listed); control bar met at both | runs/04, c852610 |
-| Power (sign-off workload, TT) | -- | slice 39.6 mW; top check passed | runs/05, runs/06 |
+| Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +12.5 ps (SIGNOFF PASS) | runs/12, 054f01e |
+| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | -4.0 ps at one endpoint, func at SS (miss, listed); every other endpoint meets | runs/12, 054f01e |
+| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +13.2 ps; top +21.9 ps (FF) | runs/12, 054f01e |
+| Flat timing across both levels, extracted | met in every mode at SS and FF | setup +12.6 ps at flip-flops (func, SS; a lockup latch borrows to 0.0), +51.9 ps (shift, SS); hold +13.5 ps (FF) | runs/11, 6947dda |
+| Port budgets in all eight placements | flat slack >= 0 through every slice port | met; outside delay over the budget at 5 interface and slice pairs, listed in run 11 | runs/11, 6947dda |
+| Slice cells | 22,000 planned | 19,823 synthesized, 26,038 routed | runs/10, c91c205 |
+| Top cells | 41,000 planned (corrected from 20,000, specification section 12) | 41,191 synthesized, 65,188 routed | runs/11, 6947dda |
+| Slice utilization (own check) | 54% within one point | 53.30% of the routed core | runs/10, c91c205 |
+| Outline | slice 86.94 by 220 um, top box 582 by 540 um | both, as laid out | runs/10, runs/11 |
+| Channels between slices (own check) | 10 um within 0.048 um, at most 12 | 10.020 um, and 10.048 um west of slices 0 and 6 | runs/11, 6947dda |
+| SLVT share (own check) | <= 32% at each level | slice 1.47%, top 12.98% | runs/10, runs/11 |
+| Throughput | >= 500 Gb/s | 512.0 Gb/s (bench run `workload`) | runs/12, 054f01e |
+| Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane, on the RTL and on both routed netlists ([table](doc/latency_table.rst)) | 011973e |
+| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/10, c91c205 |
+| Static drop, top (sign-off) | 2.0% | 1.45% VDD, 1.91% VSS, both at the notch's inner corner | runs/11, f576ed9 |
+| Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.39% VDD, 1.07% VSS | runs/10, c91c205 |
+| Routing (sign-off check) | no violation | slice passes; top passes every rule | runs/10a, runs/11 |
+| Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | 6947dda |
+| Coverage, all runs | 90% of lines and branches | 100% of lines and of branches with 3 written exclusions; the sign-off coverage check passes at both levels | runs/12, 054f01e |
+| Mutants caught, all modules | 85% of 30 at each level | slice 27 of 30, top 27 of 30; control bars met | verification plan, section 6; 142110b |
+| Power (sign-off workload, TT) | -- | slice 39.3 mW; the top's check passes, each slice counted at 39.32 mW (estimates: typical-only SRAM models) | runs/12, 054f01e |
 
 ## Open items
 
-- **Static drop of the slice.** Sign-off reads 1.37% on VDD and 1.24% on VSS
-  against 0.5%, at the descriptor file's feed point; the own check reads 1.76%.
-  The register file is 8.36 um wide and one M5 strap pair crosses it. A denser
-  macro grid was refused by the pin placement (runs/05).
-- **Slice utilization.** The routed slice fills 58.73% of its core against 54%;
-  the outline that gives 54% is 86.94 by 220 um, with a 582 by 540 um top box
-  (runs/08). The layouts still use 80 by 220 um.
-- **Top mutants.** 25 of 30 caught against 26; the survivors are described in the
-  verification plan, section 6.
-- **Top cell count.** 38,964 synthesized cells against the planned 20,000 (the
-  sign-off size limit, 40,000 at 1.5 times, passes).
-- **Top checks the whole run had not reported when landed.** Routing, ir,
-  clocks, sdc, constrained, exceptions and the record; the run was still in its
-  timing audit after 80 minutes. The router ended with no violation, and the
-  early constraint checks pass in CI.
-- **Top port buffers.** Six ports met logic with no buffer in run 06; placement
-  buffers every port since commit 8ae23c7, which a whole run has not yet seen.
-- **Weak points found by reasoning, not simulated.** If a source is
-  resynchronized while a plane is rejoining for it and cells stored on that plane
-  are left behind, the merge may skip the plane while those cells wait to be
-  purged, which would be a loss without the flag. The top's drop margin moved
-  between 1.45% and 2.13% across placements of the day with the static power
-  estimate.
+- **Top setup.** The top's sign-off run missed setup by 3.96 ps at one
+  endpoint in func mode at SS, from `plane_data[377]` to
+  `u_slice_5/link_data[57]`, where timing through the slice's Liberty view
+  reads the path 18 ps worse than the layout's own timing. Flat timing meets it
+  by 20.3 ps.
+- **Top checks not reported at release.** Routing, ir, lvs, drc, clocks, sdc,
+  constrained, exceptions, levels and goals of the top's release run had not
+  reported when the release was landed; its record row is therefore not in
+  `runs/signoff.csv`. Routing and the drop passed on the first layout at this
+  outline (run 11).
+
+- **Own drop check of the slice.** Fed through the vias that the top's straps
+  drop onto its M6 pins, the slice reads 0.51% on VDD at slice 2 against 0.5%;
+  the sign-off command, which feeds it over all its M6 pins, passes it.
+- **Top drop margin.** Sign-off reads 1.91% on VSS against 2.0%, at the notch's
+  inner corner among the output buffers; no bump stands in the notch. The grid
+  there was not strengthened (run 11, section 3).
+- **Hold buffers.** 3,174 of the slice's 26,038 cells are hold buffers, most on
+  scan-shift paths between flip-flops on different clock leaves and at the
+  per-source registers; a chain stitch by clock leaf was not tried (run 10).
+- **Weak points found by reasoning, not simulated.** A rejoin report served
+  after the sync guard has run out is not exercised by any run, and a plane
+  that fails and recovers while the source stays unsynchronized could have its
+  rejoin mark cleared by a stale report (run 09). No run needs the purge of a
+  head behind the expected round through advances; it answers a starvation
+  found by reasoning.
 
 ## Building and testing
 
@@ -80,18 +85,22 @@ equivalence proof of the placed netlist and the scan shift of its routed
 netlist (with the check's failure on a broken chain), the top's synthesis,
 floorplan, placement and floorplan check, the sign-off command's early
 constraint checks on both levels, line and branch coverage, and the project's
-own grant-to-output latency and four-state checks. Other targets:
+own grant-to-output latency (with its failure on a late plane) and four-state
+checks. Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | Both levels from the committed files to GDS, the whole sign-off run of each, then every own check below |
+| `make signoff` | Both levels from the committed files to GDS, the whole sign-off run of each, then every own check below (`SIGNOFF_RECORD=--record` writes the figures into `runs/signoff.csv`) |
 | `make plane_slice-final`, `make resequencer-final` | A level to routed GDS, a database after each stage in `build/` |
 | `make plane_slice-abstract` | LEF and a Liberty view a corner of the routed slice, for the top |
-| `make resequencer-flat-timing` | Both routed levels timed flat, each mode at SS and FF (`-fault`: the check on bad inputs) |
+| `make handoff` | The hand-off views of both levels in `build/handoff`, each read back, with a manifest (`handoff-fault`: bad inputs) |
+| `make resequencer-flat-timing` | Both routed levels timed flat, each mode at SS and FF, with the port budgets of the eight placements (`-fault`: bad inputs) |
 | `make scan-shift` | Scan shift through every chain of both routed netlists (`scan-shift-fault`: a broken chain) |
 | `make check-layout` | Utilization, channels, SLVT share and static drop per rail (`check-layout-faults`: bad inputs) |
 | `make coverage` | Line and branch coverage over all bench runs, with the written exclusions |
-| `make latency`, `make four-state` | Grant-to-output latency of each plane; no unknown output after reset |
+| `make latency`, `make latency-netlist`, `make latency-table` | Grant-to-output latency of each plane on the RTL and the routed netlists, and its table (`latency-fault`: bad inputs) |
+| `make four-state` | No unknown output after reset |
+| `make notch-pins`, `make notes-clocks` | The notch-edge pin table and the clock figures of the integration notes |
 | `make model` | The two protocol models, outside CI |
 | `make images` | The scaled layout pictures in `runs/images` |
 
@@ -113,5 +122,5 @@ package `rumur`.
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and their fixes |
 | [doc/models.rst](doc/models.rst) | Protocol models, their findings and what they leave out |
 | [doc/verification.rst](doc/verification.rst) | Testbench, reference model, runs, coverage and mutants |
-| [doc/integration.rst](doc/integration.rst) | Outline, notch-edge pins, slice views, power and crossings for chip integration |
+| [doc/integration.rst](doc/integration.rst) | Outline, notch-edge pins, slice views and budgets, clocks, resets, power and scan for chip integration |
 | [runs/](runs/) | Run table, records and sign-off report excerpts |
