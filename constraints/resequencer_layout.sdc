@@ -24,6 +24,16 @@ set_input_delay {*}$core_edge -min 0   [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
 
 # ----------------------------------------------------------------------------
+# Plane links into the slices
+# ----------------------------------------------------------------------------
+
+# Sign-off times the path from a plane input to a slice's link pin through the
+# slice's Liberty view, and read it 18 ps worse than the layout's timing did
+# (plane_data[377] to slice 5, -4.0 ps against +13.8 ps). The layout keeps
+# 30 ps more outside delay on the plane inputs.
+set_input_delay {*}$core_edge -max 530 [get_ports {plane_valid[*] plane_sop[*] plane_data[*]}]
+
+# ----------------------------------------------------------------------------
 # Slice chains at the top's scan outputs
 # ----------------------------------------------------------------------------
 

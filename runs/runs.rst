@@ -38,6 +38,7 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 11f both        48        flat timing      +12.6      0.0      +13.5     --       --     --                     6947dda
 12  plane_slice 48        release sign-off +12.5      0.0      +13.2     2        0      3,919                  054f01e
 12  resequencer 48        release sign-off -4.0       -0.004   +21.9     10       0      8,229                  054f01e
+13  resequencer 48        slack check      +2.1       0.0      +21.9     --       0      --                     after v1.0
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record

@@ -50,7 +50,11 @@ the release run, `make signoff` from a clean clone.
   endpoint in func mode at SS, from `plane_data[377]` to
   `u_slice_5/link_data[57]`, where timing through the slice's Liberty view
   reads the path 18 ps worse than the layout's own timing. Flat timing meets it
-  by 20.3 ps.
+  by 20.3 ps. After the release, the layout's constraints keep 30 ps more
+  outside delay on the plane inputs: the top laid out again then passes the
+  sign-off slack check alone, at +2.1 ps of setup and +21.9 ps of hold (run 13).
+  Its whole sign-off run is the next one, so the row is off `signoff/pending`
+  from that commit on.
 - **Top checks not reported at release.** Routing, ir, lvs, drc, clocks, sdc,
   constrained, exceptions, levels and goals of the top's release run had not
   reported when the release was landed; its record row is therefore not in
