@@ -2,9 +2,9 @@
 .. 13_plane_input_margin.rst  Plane inputs after the release
 .. ==========================================================================
 
-==========================================
+============================================
 Run 13: plane input margin after release 1.0
-==========================================
+============================================
 
 1. Cause
 ========
