@@ -80,20 +80,20 @@ def move_source(args):
 
 
 # Supply points with every strap moved along x
-def move_straps(args):
+def drop_straps(args):
     lines = read_lines(args.source)
-    moved = 0
-    for index, line in enumerate(lines):
+    kept, dropped = [], 0
+    for line in lines:
         fields = line.split()
-        if fields and fields[0] == "strap":
-            fields[3] = f"{float(fields[3]) + args.dx:.4f}"
-            fields[5] = f"{float(fields[5]) + args.dx:.4f}"
-            lines[index] = " ".join(fields)
-            moved += 1
-    if not moved:
-        raise InputError(f"no strap in {args.source}")
-    Path(args.copy).write_text("\n".join(lines))
-    return f"{moved} straps moved {args.dx:g} um east"
+        if fields and fields[0] == "strap" and fields[1] == args.net and fields[2] == args.layer \
+                and float(fields[5]) < args.west_of:
+            dropped += 1
+            continue
+        kept.append(line)
+    if not dropped:
+        raise InputError(f"no {args.layer} strap of {args.net} west of {args.west_of:g} um in {args.source}")
+    Path(args.copy).write_text("\n".join(kept))
+    return f"{dropped} {args.layer} straps of {args.net} west of {args.west_of:g} um dropped"
 
 
 # Analysis results whose first voltage file has a line that is no record
@@ -115,7 +115,7 @@ def spoil_voltages(args):
 def main():
     parser = argparse.ArgumentParser(description="Write a faulty copy of a layout or list")
     commands = parser.add_subparsers(dest="command", required=True)
-    for name, function in (("move", move), ("move-source", move_source), ("move-straps", move_straps),
+    for name, function in (("move", move), ("move-source", move_source), ("drop-straps", drop_straps),
                            ("spoil-voltages", spoil_voltages)):
         command = commands.add_parser(name)
         command.add_argument("source")
@@ -123,9 +123,12 @@ def main():
         command.set_defaults(function=function)
         if name == "move":
             command.add_argument("--instance", required=True)
-        if name == "move-source":
+        if name in ("move-source", "drop-straps"):
             command.add_argument("--net", required=True)
-        if name != "spoil-voltages":
+        if name == "drop-straps":
+            command.add_argument("--layer", required=True)
+            command.add_argument("--west-of", type=float, required=True, help="um")
+        elif name != "spoil-voltages":
             command.add_argument("--dx", type=float, required=True, help="um")
     args = parser.parse_args()
 

@@ -231,8 +231,8 @@ check-layout-faults: $(LAYOUT_IR)/plane_slice.power $(LAYOUT_IR)/resequencer.pow
 	@head -c 2000000 $(LAYOUT_TOP_DEF) > $(LAYOUT_FAULTS)/truncated_top.def
 	@python3 flow/checks/bad_inputs.py move-source $(LAYOUT_SOURCES) $(LAYOUT_FAULTS)/off_strap.toml \
 		--net VDD --dx 2.5
-	@python3 flow/checks/bad_inputs.py move-straps $(LAYOUT_IR)/supply_points.txt \
-		$(LAYOUT_FAULTS)/moved_straps.txt --dx 5
+	@python3 flow/checks/bad_inputs.py drop-straps $(LAYOUT_IR)/supply_points.txt \
+		$(LAYOUT_FAULTS)/dropped_straps.txt --net VDD --layer M9 --west-of 200
 	@python3 flow/checks/bad_inputs.py spoil-voltages $(LAYOUT_IR)/plane_slice.results \
 		$(LAYOUT_FAULTS)/spoiled.results
 
@@ -270,8 +270,8 @@ check-layout-faults: $(LAYOUT_IR)/plane_slice.power $(LAYOUT_IR)/resequencer.pow
 		$(LAYOUT_MAKE) check-ir LAYOUT_TOP_DEF=$(LAYOUT_FAULTS)/missing.def \
 		LAYOUT_OUT=$(LAYOUT_FAULTS)/ir-missing-def)
 
-	@$(call layout_expect,fails,power-sources-moved-straps,is on no M9 strap of VDD, \
-		python3 flow/checks/bumps.py --points $(LAYOUT_FAULTS)/moved_straps.txt --layout $(LAYOUT_TOP_DEF) \
+	@$(call layout_expect,fails,power-sources-dropped-straps,is on no M9 strap of VDD, \
+		python3 flow/checks/bumps.py --points $(LAYOUT_FAULTS)/dropped_straps.txt --layout $(LAYOUT_TOP_DEF) \
 		--target power-sources --out $(LAYOUT_FAULTS)/power_sources.toml)
 
 	@if [ -s $(LAYOUT_FAULTS)/missed ]; then echo "failure demonstrations that went otherwise:" \
