@@ -244,7 +244,7 @@ check-layout-faults: $(LAYOUT_IR)/plane_slice.power $(LAYOUT_IR)/resequencer.pow
 	@$(call layout_expect,passes,utilization-high-bar,meets the bar of 60.0%, \
 		$(LAYOUT_MAKE) check-utilization UTILIZATION_BAR=60.0 LAYOUT_OUT=$(LAYOUT_FAULTS)/utilization-high-bar)
 
-	@$(call layout_expect,fails,channels-moved-slice,west of u_slice_3 is 15.000 um$(LAYOUT_COMMA) above 12.0 um, \
+	@$(call layout_expect,fails,channels-moved-slice,west of u_slice_3 is 15.020 um$(LAYOUT_COMMA) above 12.0 um, \
 		$(LAYOUT_MAKE) check-channels LAYOUT_TOP_DEF=$(LAYOUT_FAULTS)/moved_slice.def \
 		LAYOUT_OUT=$(LAYOUT_FAULTS)/channels-moved-slice)
 	@$(call layout_expect,fails,channels-truncated-def,DEF parser returns an error, \
@@ -266,7 +266,7 @@ check-layout-faults: $(LAYOUT_IR)/plane_slice.power $(LAYOUT_IR)/resequencer.pow
 	@$(call layout_expect,fails,ir-bump-off-strap,on no M9 strap of VDD in this layout, \
 		$(LAYOUT_MAKE) check-ir LAYOUT_SOURCES=$(LAYOUT_FAULTS)/off_strap.toml \
 		LAYOUT_OUT=$(LAYOUT_FAULTS)/ir-bump-off-strap)
-	@$(call layout_expect,fails,ir-missing-def,cannot read $(LAYOUT_FAULTS)/missing.def, \
+	@$(call layout_expect,fails,ir-missing-def,$(LAYOUT_FAULTS)/missing.def: No such file or directory, \
 		$(LAYOUT_MAKE) check-ir LAYOUT_TOP_DEF=$(LAYOUT_FAULTS)/missing.def \
 		LAYOUT_OUT=$(LAYOUT_FAULTS)/ir-missing-def)
 
