@@ -106,22 +106,29 @@ own spacing to them.
 ------------
 
 The mesh is fed from bumps on M9, each on a crossing of an M8 and an M9 strap
-of its own net. The pattern of each rail is listed below, with the counts that
-``make power-sources`` wrote into the top's sign-off power settings from the
-final layout. Each bump centre keeps at least 8 um inside the outline, so pads
-of up to 16 um stay within the block.
+of its own net. ``make power-sources`` chooses the pattern from the final
+layout's outline and straps and writes it into the top's sign-off power
+settings: each rail gets a column within 25 um west of the notch's west edge,
+where the output stage draws the top's densest current, and VSS a row within
+10 um below the notch's south edge, along the band; bumps of the two rails
+stay at least 25 um apart; and of those patterns the one is taken whose
+longest distance from a point of the outline to a bump of its rail (the
+coverage radius) is smallest. Each bump centre keeps at least 8 um inside the
+outline, so pads of up to 16 um stay within the block.
 
-====== ================= ============ ============ ==============================
-Rail   First bump (um)   Pitch (um)   Bumps        Nearest bump of the other rail
-====== ================= ============ ============ ==============================
-VDD    (36.7, 36.7)      50 by 50     80           35.4 um
-VSS    (11.7, 11.7)      50 by 50     102          35.4 um
-====== ================= ============ ============ ==============================
+====== ================= ============ ======= ================ ==============================
+Rail   First bump (um)   Pitch (um)   Bumps   Coverage radius  Nearest bump of the other rail
+====== ================= ============ ======= ================ ==============================
+VDD    (16.7, 36.7)      50 by 50     90      56.0 um          25.5 um
+VSS    (21.7, 11.7)      50 by 50     102     35.4 um          25.5 um
+====== ================= ============ ======= ================ ==============================
 
-No bump stands in the notch. The VSS row at y = 261.7 um lies 8.3 um below the
-notch's south edge, and the VSS column at x = 261.7 um lies 29.3 um west of its
-west edge. The worst static drop of both nets lies at the notch's inner corner
-(section 6.1).
+No bump stands in the notch. The VSS column at x = 271.7 um and the VDD
+column at x = 266.7 um lie 19.3 and 24.3 um west of the notch's west edge, and
+the VSS row at y = 261.7 um lies 8.3 um below its south edge. The first
+pattern, typed for an earlier outline, had no VDD column within 54 um and no
+VSS column within 29 um of the notch's west edge, where the sign-off analysis
+found the worst drop of both nets (section 6.1).
 
 2. Pins
 =======

@@ -754,7 +754,11 @@ Channel between south slices (M3, M5, M7,   385      70 link, 83 register port, 
 =========
 
 The top's grid is a mesh on M8 and M9 fed from bumps 50 um apart on each rail, with
-straps down to M6 in its own regions and onto the slices' M6 straps. A slice's grid
+straps down to M6 in its own regions and onto the slices' M6 straps. The bump
+pattern is chosen from the outline and the straps: each rail has a column within
+25 um of the notch's west edge, where the output stage draws, bumps of the two
+rails stay 25 um apart, and the pattern with the smallest coverage radius is
+taken (the integration notes, section 1.4). A slice's grid
 uses M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. Each
 SRAM has its own M5 straps at 1.08 um pitch across its M4 supply bars, fed by the
 M6 straps, because the macro's current enters the grid through those vias. The
