@@ -5,6 +5,11 @@
 include = ["signoff/resequencer.limits.toml", "signoff/resequencer_crossings.toml", "signoff/resequencer_power.toml"]
 design  = "design.json"
 
+# The constraint audit of one mode took 57 minutes (shift at SS) and another
+# had not ended after 60 (func at SS), the time-out at the default patience
+# of 3, in the whole run of run 14. 6 doubles every time-out.
+patience = 6
+
 [files]
 synth = "build/resequencer/synth/resequencer.v"
 def   = "build/resequencer/final/6_final.def"
