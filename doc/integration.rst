@@ -14,7 +14,8 @@ along the notch's two inner edges. The eight ``plane_slice`` partitions, each
 sees a single block with its own supply mesh and bumps.
 
 Every figure below is read from the final layouts, the slice of run 10 and the
-top of run 11, unless its source says otherwise. Runs are cited by their number
+top of run 14 (laid out again after run 13's constraint change), unless its
+source says otherwise. Runs are cited by their number
 in *Egress cell resequencer: runs*. The outline, keep-out and pin tables are
 generated from the top's final DEF by ``make notch-pins``, and section 8 lists
 how every other figure is refreshed.
@@ -216,31 +217,32 @@ Interface     Ports                            Dir   Budget     Worst flat slack
                                                      (ps),      (ps), setup / hold     (ps), setup / hold
                                                      max / min
 ============= ================================ ===== ========== ====================== ======================
-Plane link    ``link_valid``, ``link_sop``,    in    700 / 20   +20.2 (5) / +36.2 (6)  -14.8 (5) / +11.3 (4)
+Plane link    ``link_valid``, ``link_sop``,    in    700 / 20   +29.8 (4) / +37.6 (6)  -13.5 (5) / -0.6 (0)
               ``link_data``
-Merge inputs  ``req_*``, ``adv_*``,            in    650 / 20   +143.0 (5) / +49.6 (7) +46.2 (6) / +25.7 (7)
+Merge inputs  ``req_*``, ``adv_*``,            in    650 / 20   +149.7 (6) / +49.1 (7) +52.3 (6) / +25.4 (7)
               ``sync_*``, ``phase``,
               ``cfg_timeout``, ``desc_addr``,
               ``rst_core_n``, ``plane_id``
-Merge outputs ``head_ready``, ``rd_*``,        out   650 / 0    +96.7 (3) / +60.2 (7)  -19.2 (3) / -27.7 (2)
+Merge outputs ``head_ready``, ``rd_*``,        out   650 / 0    +68.4 (3) / +53.6 (3)  -47.2 (3) / -31.2 (2)
               ``evt_*``, ``link_failed``,
               ``drop``, ``desc_data``
-Scan input    ``scan_in``                      in    2,000 / 0  +1,427.1 (6) /         -1,281.2 (6) /
-                                                                +218.9 (0)             +198.3 (0)
-Scan output   ``scan_out``                     out   2,000 / 0  +51.9 (7) /            -223.8 (7) /
-                                                                +2,630.6 (4)           +86.1 (4)
+Scan input    ``scan_in``                      in    2,000 / 0  +1,396.8 (6) /         -1,311.1 (6) /
+                                                                +226.5 (0)             +205.2 (0)
+Scan output   ``scan_out``                     out   2,000 / 0  +59.6 (7) /            -209.7 (7) /
+                                                                +2,634.1 (7)           +114.1 (7)
 ============= ================================ ===== ========== ====================== ======================
 
 The flat slack is positive through every interface of every slice in every
 session. The delay outside the slice nevertheless exceeds the budget in the
 functional-mode cases below, while the flat slack holds.
 
-* The plane link of slice 5 exceeds its setup budget by 14.8 ps, and the merge
-  outputs of slice 3 exceed theirs by 19.2 ps. The slice's own part of these
-  paths is shorter than its budget leaves it, so the whole path still meets
-  the cycle.
+* The plane links of slices 4 and 5 exceed their setup budget by 7.4 and
+  13.5 ps, and the merge outputs of slices 3 and 7 exceed theirs by 47.2 and
+  21.9 ps. The slice's own part of these paths is shorter than its budget
+  leaves it, so the whole path still meets the cycle.
 * The merge outputs of slices 1, 2 and 7 fall short of their hold budget of
-  0 ps by up to 27.7 ps. These outputs drive top registers whose clock arrives
+  0 ps by up to 31.2 ps, and the plane link of slice 0 falls 0.6 ps short of
+  its hold budget of 20 ps. These outputs drive top registers whose clock arrives
   later than the slice's mean clock arrival, and the slice's own
   clock-to-output delay covers the difference.
 
@@ -253,14 +255,14 @@ them.
 In shift mode the slice keeps its functional budgets on the functional ports,
 while the top's shift constraints give its inputs 2,000 ps of the 5 ns cycle
 outside. The plane links and merge inputs then exceed their budgets by up to
-1,514.8 ps, on ports that carry no functional data while shifting. Slices 1 to
+1,513.5 ps, on ports that carry no functional data while shifting. Slices 1 to
 7 take their scan inputs from the lockup latch at the end of the previous
 slice's chain, which opens on the falling edge, so half a shift cycle counts as
 outside. Slice 0 takes them from the top's scan input pins, which the top's
 shift constraints also give 2,000 ps outside. The scan outputs of slice 7 end
 their chains at the top's scan output pins on the south edge, 320 um below the
-slice, and exceed their budget by up to 223.8 ps. The flat slack in shift mode
-is at least +51.9 ps in setup, at those scan outputs, and +13.5 ps in hold.
+slice, and exceed their budget by up to 209.7 ps. The flat slack in shift mode
+is at least +59.6 ps in setup, at those scan outputs, and +13.5 ps in hold.
 
 The top gives the descriptor address and data two cycles, because a read holds
 its address until the result is taken. ``scan_out`` ends on a lockup latch and
@@ -284,23 +286,23 @@ clock arrival at the top's registers.
 ================================================ ===================== =====================
 Figure (ps)                                      SS                    FF
 ================================================ ===================== =====================
-``clk_core`` to the top's registers              491.1 to 603.0        299.0 to 371.5
-``clk_core`` to the slices' clock pins           258.1 to 307.3        160.4 to 195.3
-``clk_reg`` to its registers                     225.9 to 279.1        143.8 to 177.8
-``clk_core`` to the output pins                  664.0 to 1,024.8      388.1 to 581.0
-Output pins, setup and hold slack                +110.7 and +130.3     +323.1 and +47.0
-``credit_return`` to its registers               267.6 to 324.8        132.2 to 160.6
-``credit_return``, setup and hold slack          +152.8 and +198.3     +358.7 and +83.8
-``clk_reg`` to ``reg_ack`` and ``reg_rdata``     665.3 to 978.2        382.0 to 539.6
-``reg_ack`` and ``reg_rdata``, setup and hold    +4,256.5 and +400.1   +4,598.6 and +210.8
+``clk_core`` to the top's registers              491.0 to 621.6        299.1 to 388.5
+``clk_core`` to the slices' clock pins           258.8 to 310.7        162.1 to 198.2
+``clk_reg`` to its registers                     225.2 to 276.8        143.5 to 175.4
+``clk_core`` to the output pins                  662.1 to 1,023.9      387.2 to 579.9
+Output pins, setup and hold slack                +111.4 and +128.7     +326.9 and +43.3
+``credit_return`` to its registers               276.3 to 343.6        137.0 to 164.8
+``credit_return``, setup and hold slack          +150.4 and +188.6     +364.1 and +77.3
+``clk_reg`` to ``reg_ack`` and ``reg_rdata``     639.0 to 1,018.1      370.7 to 559.7
+``reg_ack`` and ``reg_rdata``, setup and hold    +4,213.6 and +376.7   +4,576.1 and +201.7
 slack
-Register-port inputs to registers                332.2 to 1,383.9      202.9 to 671.1
-Register-port inputs, setup and hold slack       +3,513.5 and +292.9   +4,260.0 and +173.9
+Register-port inputs to registers                324.8 to 1,334.7      196.5 to 657.8
+Register-port inputs, setup and hold slack       +3,563.0 and +286.2   +4,273.5 and +167.8
 ================================================ ===================== =====================
 
 The slices' own trees add their insertion delay (section 3.1) behind their
-clock pins. The latest output pin is ``out_data[269]`` at SS and
-``out_data[484]`` at FF. Setup binds at SS and hold at FF.
+clock pins. The latest output pin is ``out_data[370]`` at SS and
+``out_data[448]`` at FF. Setup binds at SS and hold at FF.
 
 4.2 Clock-domain crossings
 --------------------------
@@ -362,8 +364,8 @@ credits.
 
 The static IR-drop limit of 2.5% per rail is shared out as 2.0% for the top and
 0.5% for a slice, because the two drops add. The drops are listed below at TT
-and 0.7 V. The sign-off analysis of the slice ran on its final layout, and that
-of the top on the first layout at this outline. The project's own drop check
+and 0.7 V. The sign-off analyses of both levels ran on their final layouts
+(run 14). The project's own drop check
 (``make check-ir``) ran on both final layouts. It draws the timer's static
 power estimate for the cells and the SRAM estimates of section 6.2, so its
 figures are estimates. It feeds each slice through the top's vias in each of
@@ -375,26 +377,26 @@ cells.
 ==================================== ================== ================== ======= ==================================
 Figure                               VDD                VSS                Budget  Source
 ==================================== ================== ================== ======= ==================================
-Slice, sign-off                      Passed (0.39%)     Passed (0.34%)     0.5%    Run 10, final layout
-Top, sign-off                        1.45% (10.1 mV)    1.91% (13.3 mV)    2.0%    Run 11, first layout at this
-                                                                                   outline
+Slice, sign-off                      Passed (0.39%)     Passed (0.34%)     0.5%    Run 10, final layout; passed
+                                                                                   again in run 14
+Top, sign-off                        1.21% (8.48 mV)    1.80% (12.58 mV)   2.0%    Run 14, final layout
 Slice, own check (estimate)          0.51% (3.54 mV),   0.50% (3.49 mV),   0.5%    Final layouts, worst placement
                                      u_slice_2          u_slice_0 and 6
-Top, own check (estimate)            1.39% (9.76 mV)    1.07% (7.48 mV)    2.0%    Final layout
-Top at slice pins (estimate)         0.64% (4.46 mV),   0.62% (4.31 mV),   none    Final layout, worst slice
-                                     u_slice_6          u_slice_5
-Sum at the slices (estimate)         1.14% (7.98 mV),   1.09% (7.66 mV),   2.5%    Final layouts, worst slice
-                                     u_slice_6          u_slice_5
+Top, own check (estimate)            1.36% (9.52 mV)    1.10% (7.68 mV)    2.0%    Final layout, run 14
+Top at slice pins (estimate)         0.67% (4.67 mV),   0.64% (4.49 mV),   none    Final layout, worst slice,
+                                     u_slice_2          u_slice_2                  run 14
+Sum at the slices (estimate)         1.17% (8.21 mV),   1.11% (7.79 mV),   2.5%    Final layouts, worst slice,
+                                     u_slice_2          u_slice_3                  run 14
 ==================================== ================== ================== ======= ==================================
 
 The sign-off command prints no figure for a net that passes. The slice's
 figures in parentheses are the worst nodes that run 10, section 3, reads from
 the sign-off analysis's voltage files, 2.71 mV on VDD and 2.35 mV on VSS, both
-at the descriptor register file. The top's worst nodes lie at the notch's inner
-corner, among the output buffers that drive the notch-edge pins, VDD at (286.6,
-316.7) um and VSS at (290.4, 317.0) um (run 11, section 3). The VSS node keeps
-only 0.09% of the supply in hand. The sign-off drop of the final top has not
-been measured yet.
+at the descriptor register file. The top's worst nodes lie at the notch's west
+edge, among the output buffers that drive the notch-edge pins, VDD at (286.4,
+317.3) um and VSS at (290.3, 318.1) um (run 14, section 3). With the bump
+pattern of section 1.4 the VSS node keeps 0.20% of the supply in hand; on the
+first layout at this outline, with the earlier pattern, it kept 0.09%.
 
 The own check reads 0.51% on VDD for the slice in the placement of
 ``u_slice_2``, and 3.52 mV, also above the 3.50 mV budget, in the placements of
@@ -412,9 +414,10 @@ includes them is an estimate.
 ========================================== =============== ==============================================
 Figure                                     Value           Source
 ========================================== =============== ==============================================
-Slice, sign-off workload at TT (estimate)  39.5 mW         Run 10, sign-off power check of the first
-                                                           layout at this outline
-Top, sign-off workload at TT               Not measured    Not measured at this outline
+Slice, sign-off workload at TT (estimate)  39.3 mW         Runs 12 and 14, sign-off power check of the
+                                                           final layout
+Top, sign-off workload at TT (estimate)    339.4 mW        Run 14, sign-off power check: eight slices
+                                                           at 39.32 mW each and 24.9 mW of the top's own
 Slice, static estimate at TT               33.0 mW         Own drop check, final layout
 Top with eight slices, static estimate     314.0 mW        Own drop check, final layouts
 SRAM 256x128, each of four a slice         3.0 mW          Specification, section 11
@@ -455,8 +458,8 @@ of 654 are true. The longest chain takes 5,232 shift cycles, 26.2 us a load at
 200 MHz. The links of the slice chains run from slice 5 in the south row to
 slice 6 in the north row, and the chains leave slice 7 at the band, 320 um
 above their pins on the south edge. These links are timed in shift mode, whose
-flat timing had a worst setup slack of +51.9 ps at SS and a worst hold slack of
-+13.5 ps at FF (run 11, section 4).
+flat timing had a worst setup slack of +59.6 ps at SS and a worst hold slack of
++13.5 ps at FF (run 14, section 2).
 
 8. Sources of the figures
 =========================
