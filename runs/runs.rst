@@ -39,6 +39,10 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 12  plane_slice 48        release sign-off +12.5      0.0      +13.2     2        0      3,919                  054f01e
 12  resequencer 48        release sign-off -4.0       -0.004   +21.9     10       0      8,229                  054f01e
 13  resequencer 48        slack check      +2.1       0.0      +21.9     --       0      --                     after v1.0
+14  plane_slice 48        whole sign-off   +12.5      0.0      +13.2     --       0      3,919                  5566706
+14  resequencer 48        whole sign-off   +2.1       0.0      +21.9     --       18     8,237                  5566706
+14f both        48        flat timing      +11.3      0.0      +13.5     --       --     --                     5566706
+14t resequencer 48        trial, abstract  +33.7      0.0      +21.8     --       24     --                     after 5566706
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -49,4 +53,8 @@ WNS of run 11 is the worst flip-flop endpoint; its TNS comes from five scan
 outputs that the layout's constraints hold 80 ps tighter than the shift mode
 (run 11, section 1). The release run (run 12) gives the sign-off figures of the
 final layouts; the top's run had reported its timing but not every check when
-the release was landed.
+the release was landed. Run 14 is the whole sign-off run of both levels on the
+final layouts: the slice passed, and the top failed drc with 18 spacing errors
+behind slice pins and timed out in the constraint audit. Its DRC column counts
+the sign-off drc markers. Row 14t is a trial layout of the top on the slice
+abstract that run 14 fixed, judged by the slack and drc checks alone.
