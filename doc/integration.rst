@@ -182,13 +182,16 @@ ends inside it. The 66 plane-link pins are on M4 at the west edge, and the other
 722 are on M5 at the edge that faces the band (the south edge in the slice's own
 frame). The supply pins are on M6.
 
-The obstructions that the LEF keeps near the edges are cut back 72 nm from
-every signal pin on their layer. That is one M4 and M5 track pitch, more than
-the kit's 48 nm end-of-line keep-out. Without the cut, a top wire that ended on
-a pin had its keep-out reach the copy of the pin and its own wire behind it,
-which the routing check read as another net's metal (run 10, section 4). The
-metal removed belongs to the pin's own net, so the real layout keeps its
-spacing to anything the top draws there.
+Every obstruction that the LEF keeps near the edges and that touches a signal
+pin on its layer is written into that pin's port: it is the pin's own metal
+(the copy of the pin and the wire and via landing behind it), so the top may
+join it and other nets keep their spacing to it. The layout tool's abstract
+writes no via layer; the cuts of V1 to V5 that reach within 1.0 um of an edge
+are therefore added from the slice's GDS as obstructions on their via layers.
+An earlier abstract cut the obstructions back 72 nm from every pin instead
+(run 10, section 4); that hid the slice's own metal behind the pins, and the
+top's router put other nets' V4 cuts 24 nm from the slice's (run 14,
+section 4).
 
 The Liberty views carry the slice's own clock insertion delay for a rising
 clock with zero input slew, from 148.8 to 287.3 ps at SS and from 115.2 to

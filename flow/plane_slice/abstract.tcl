@@ -7,7 +7,8 @@ source flow/common/hooks.tcl
 read_db $::env(SLICE_DATABASE)
 
 # Without a hook, every shape of the slice goes into the abstract. The make
-# stage then cuts the obstructions back from the pins.
+# stage then joins the obstructions that touch a pin to its port and adds
+# the via cuts near the edges.
 set abstract_file    $::env(SLICE_VIEWS)/plane_slice_raw.lef
 set abstract_written 0
 run_hooks abstract

@@ -1,26 +1,24 @@
 #!/usr/bin/env python3
 # ============================================================================
-# abstract_pins.py  Pin clearance in the slice's LEF abstract
+# abstract_pins.py  Pins' own metal in the slice's LEF abstract
 # ============================================================================
 
-"""Cut the obstructions of each routing layer back from the signal pins on it.
+"""Give each signal pin of the slice's LEF abstract its own metal behind it.
 
 The abstract keeps the real shapes near the edges as obstructions, pin
-copies and the pin's own wire behind it included. At the top, a wire that
-ends on a pin then has its end-of-line keep-out reach that obstruction, which
-the router and the routing check read as another net's metal. Every
-obstruction that touches a pin on its layer loses the part within CLEARANCE
-of the pin. The metal removed belongs to the pin's own net, so the real
-layout keeps its spacing to anything the top draws there.
+copies and the pin's own wire and via landing behind it included. At the
+top, a wire that ends on a pin then has its end-of-line keep-out reach that
+obstruction, which the router and the routing check read as another net's
+metal. Every obstruction that touches a pin on its layer is therefore moved
+into that pin's port: it is the pin's own net, so the top may join it, and
+other nets keep their spacing to it. Cutting those obstructions away instead
+hid the slice's metal behind each pin, and the top's router put other nets'
+vias 24 nm from the slice's own (V4.S.1-2-3 in the merged layout).
 """
 
 import argparse
 import re
 import sys
-
-# One track pitch of M4 and M5, which is more than the kit's 48 nm
-# end-of-line keep-out
-CLEARANCE = 0.048 + 0.024
 
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
@@ -39,7 +37,8 @@ def read_lef(path):
 
 
 def pin_boxes(lines, macro):
-    """Signal pin rectangles by layer, from the PIN sections of the macro.
+    """Signal pin rectangles by layer, each with its pin's name, from the PIN
+    sections of the macro.
 
     Supply pins are left out: the obstructions that touch them are their own
     rails and straps."""
@@ -65,7 +64,7 @@ def pin_boxes(lines, macro):
             if match:
                 if layer is None:
                     raise InputError(f"line {number}: a rectangle of pin {pin} without a layer")
-                boxes.setdefault(layer, []).append(tuple(float(v) for v in match.groups()[1:]))
+                boxes.setdefault(layer, []).append((pin, tuple(float(v) for v in match.groups()[1:])))
     if not in_macro:
         raise InputError(f"no macro {macro}")
     if pin is not None:
@@ -83,29 +82,14 @@ def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def subtract(box, cut):
-    """The parts of box outside cut, as up to four rectangles."""
-    if not (box[0] < cut[2] and cut[0] < box[2] and box[1] < cut[3] and cut[1] < box[3]):
-        return [box]
-    parts = []
-    if box[0] < cut[0]:
-        parts.append((box[0], box[1], cut[0], box[3]))
-    if cut[2] < box[2]:
-        parts.append((cut[2], box[1], box[2], box[3]))
-    x0, x1 = max(box[0], cut[0]), min(box[2], cut[2])
-    if box[1] < cut[1]:
-        parts.append((x0, box[1], x1, cut[1]))
-    if cut[3] < box[3]:
-        parts.append((x0, cut[3], x1, box[3]))
-    return [part for part in parts if part[2] - part[0] > 1e-6 and part[3] - part[1] > 1e-6]
+def move_obstructions(lines, pins):
+    """Move each obstruction that touches a pin into that pin's port.
 
-
-def clear_obstructions(lines, pins):
-    """Rewrite the OBS section; returns new lines and the count of cuts."""
-    out = []
+    Returns the new lines and the count of moved rectangles."""
+    moved = {}
+    kept = []
     in_obs = False
     layer = None
-    cuts = 0
     for line in lines:
         words = line.split()
         if words[:1] == ["OBS"]:
@@ -119,21 +103,40 @@ def clear_obstructions(lines, pins):
             match = RECT.match(line)
             if match and layer in pins:
                 box = tuple(float(v) for v in match.groups()[1:])
-                parts = [box]
-                for pin in pins[layer]:
-                    if not touches(box, pin):
-                        continue
-                    grown = (pin[0] - CLEARANCE, pin[1] - CLEARANCE, pin[2] + CLEARANCE, pin[3] + CLEARANCE)
-                    parts = [piece for part in parts for piece in subtract(part, grown)]
-                if parts != [box]:
-                    cuts += 1
-                    indent = match.group(1)
-                    out.extend(f"{indent}RECT  " + " ".join(number(v) for v in part) + " ;" for part in parts)
+                owners = sorted({name for name, pin in pins[layer] if touches(box, pin)})
+                if len(owners) > 1:
+                    raise InputError(f"an obstruction on {layer} at {' '.join(number(v) for v in box)} "
+                                     f"touches pins {', '.join(owners)}")
+                if owners:
+                    moved.setdefault((owners[0], layer), []).append(box)
                     continue
-        out.append(line)
+        kept.append(line)
     if in_obs:
         raise InputError("the OBS section has no END")
-    return out, cuts
+
+    out = []
+    pin = layer = None
+    placed = set()
+    for line in kept:
+        words = line.split()
+        if pin is None and words[:1] == ["PIN"] and len(words) == 2:
+            pin, layer = words[1], None
+        elif pin is not None and words == ["END", pin]:
+            pin = None
+        elif pin is not None:
+            match = LAYER.match(line)
+            if match:
+                layer = match.group(1)
+        out.append(line)
+        match = RECT.match(line)
+        if pin is not None and match and (pin, layer) in moved and (pin, layer) not in placed:
+            placed.add((pin, layer))
+            out.extend(f"{match.group(1)}RECT  " + " ".join(number(v) for v in box) + " ;"
+                       for box in moved[(pin, layer)])
+    missing = set(moved) - placed
+    if missing:
+        raise InputError(f"no port rectangle to join for {len(missing)} pins, first {sorted(missing)[0]}")
+    return out, sum(len(boxes) for boxes in moved.values())
 
 
 def main():
@@ -147,13 +150,13 @@ def main():
         pins = pin_boxes(lines, args.macro)
         if not any(line.split()[:1] == ["OBS"] for line in lines):
             raise InputError(f"{args.lef} has no OBS section")
-        result, cuts = clear_obstructions(lines, pins)
+        result, count = move_obstructions(lines, pins)
     except InputError as error:
         print(f"abstract pins: {error}", file=sys.stderr)
         return 1
     with open(args.output, "w") as handle:
         handle.write("\n".join(result) + "\n")
-    print(f"abstract pins: {cuts} obstructions cut back {CLEARANCE:.3f} um from "
+    print(f"abstract pins: {count} obstructions moved into the ports of "
           f"{sum(len(boxes) for boxes in pins.values())} pin shapes")
     return 0
 

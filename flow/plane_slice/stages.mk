@@ -178,16 +178,22 @@ PLANE_SLICE_ABSTRACT_CMD = $(PLANE_SLICE_ENV) SLICE_VIEWS=$(PLANE_SLICE_VIEWS) \
 	SLICE_DATABASE=$(PLANE_SLICE_FINAL)/6_final.odb \
 	$(call PNR_RUN,flow/plane_slice/abstract.tcl,$(PLANE_SLICE_VIEWS)/abstract.log)
 
-$(PLANE_SLICE_STAMPS)/abstract.sum: FORCE $(PLANE_SLICE_FINAL)/6_final.odb
-	$(call content_stamp,$@,$(PLANE_SLICE_FINAL)/6_final.odb flow/plane_slice/abstract.tcl flow/common/hooks.tcl \
-		flow/plane_slice/abstract_pins.py $(LAYOUT_HOOK_FILES),$(PLANE_SLICE_ABSTRACT_CMD))
+$(PLANE_SLICE_STAMPS)/abstract.sum: FORCE $(PLANE_SLICE_FINAL)/6_final.odb $(PLANE_SLICE_FINAL)/6_final.gds
+	$(call content_stamp,$@,$(PLANE_SLICE_FINAL)/6_final.odb $(PLANE_SLICE_FINAL)/6_final.gds \
+		flow/plane_slice/abstract.tcl flow/common/hooks.tcl flow/plane_slice/abstract_pins.py \
+		flow/plane_slice/abstract_cuts.py $(LAYOUT_HOOK_FILES),$(PLANE_SLICE_ABSTRACT_CMD))
 
-# The layout tool's abstract, then the obstructions cut back from the pins
+# The layout tool's abstract; then the obstructions that touch a pin join its
+# port, and the via cuts near the edges, which that abstract leaves out, are
+# added from the slice's GDS as obstructions.
 $(PLANE_SLICE_VIEWS)/plane_slice.lef: $(PLANE_SLICE_STAMPS)/abstract.sum
 	@mkdir -p $(PLANE_SLICE_VIEWS)
 	$(PLANE_SLICE_ABSTRACT_CMD)
 	python3 flow/plane_slice/abstract_pins.py $(PLANE_SLICE_VIEWS)/plane_slice_raw.lef --macro plane_slice \
-		--output $@
+		--output $(PLANE_SLICE_VIEWS)/plane_slice_pins.lef
+	$(KLAYOUT) -zz -rd gds=$(PLANE_SLICE_FINAL)/6_final.gds -rd lyt=$(PLANE_SLICE_FINAL)/klayout.lyt \
+		-rd lef_in=$(PLANE_SLICE_VIEWS)/plane_slice_pins.lef -rd lef_out=$@ -rd macro=plane_slice \
+		-r flow/plane_slice/abstract_cuts.py
 
 # Timing views come from an SDC without the driving cells, which would
 # otherwise count into every arc, and each corner is written in a session
