@@ -11,7 +11,9 @@ ASAP7_GDS   := $(foreach flavor,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)
 
 # $(call GDS_MERGE,top,final folder,macro masters,extra LEF and GDS pairs)
 # The technology file lists its LEFs relative to the DEF's folder, as the
-# reader expects; memories without a layout are allowed to stay empty.
+# reader expects; memories without a layout are allowed to stay empty. The
+# merged file is written again without dates, so that a rebuild of the same
+# layout gives the same file.
 define GDS_MERGE
 	$(GDS_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(2)/klayout.lyt \
@@ -23,4 +25,6 @@ define GDS_MERGE
 		-r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 \
 		|| { tail -20 $(2)/gds.log; exit 1; }
 	@if grep -q '^\[ERROR\]' $(2)/gds.log; then grep '^\[ERROR\]' $(2)/gds.log | head; exit 1; fi
+	$(KLAYOUT) -zz -rd gds=$(2)/6_final.gds -r flow/common/gds_plain.py >> $(2)/gds.log 2>&1 \
+		|| { tail -5 $(2)/gds.log; exit 1; }
 endef

@@ -165,7 +165,7 @@ plane_slice-final: $(PLANE_SLICE_FINAL)/6_final.gds
 # ----------------------------------------------------------------------------
 
 # The SRAM models have no layout of their own, so their cells stay empty.
-$(PLANE_SLICE_FINAL)/6_final.gds: $(PLANE_SLICE_FINAL)/6_final.def flow/common/gds.mk
+$(PLANE_SLICE_FINAL)/6_final.gds: $(PLANE_SLICE_FINAL)/6_final.def flow/common/gds.mk flow/common/gds_plain.py
 	$(call GDS_MERGE,plane_slice,$(PLANE_SLICE_FINAL),$(PLANE_SLICE_MACROS),)
 
 # ----------------------------------------------------------------------------

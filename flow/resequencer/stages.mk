@@ -159,7 +159,7 @@ $(RESEQUENCER_FINAL)/6_final.def $(RESEQUENCER_FINAL)/6_final.v $(RESEQUENCER_FI
 
 # The slices' own GDS is merged under their instances.
 $(RESEQUENCER_FINAL)/6_final.gds: $(RESEQUENCER_FINAL)/6_final.def $(PLANE_SLICE_FINAL)/6_final.gds \
-		$(RESEQUENCER_SLICE_LEF) flow/common/gds.mk
+		$(RESEQUENCER_SLICE_LEF) flow/common/gds.mk flow/common/gds_plain.py
 	$(call GDS_MERGE,resequencer,$(RESEQUENCER_FINAL),$(PLANE_SLICE_MACROS),$(RESEQUENCER_SLICE_LEF) $(PLANE_SLICE_FINAL)/6_final.gds)
 
 resequencer-cts: $(RESEQUENCER_LAYOUT)/4_cts.odb
