@@ -8,17 +8,24 @@ import re
 import sys
 
 
-def move_pin(lines, pin, step):
+def move_pin(lines, pin, step, rank=0):
+    """Move the pin's rectangle of the given rank (0 for its first) by step in x."""
     inside = False
+    seen = 0
     for index, line in enumerate(lines):
         words = line.split()
         if words[:2] == ["PIN", pin]:
             inside = True
+        elif inside and words[:2] == ["END", pin]:
+            break
         elif inside and words[:1] == ["RECT"]:
+            if seen < rank:
+                seen += 1
+                continue
             x0, y0, x1, y1 = (float(word) for word in words[1:5])
             lines[index] = f"        RECT {x0 + step:.3f} {y0:.3f} {x1 + step:.3f} {y1:.3f} ;\n"
             return lines
-    raise SystemExit(f"bad views: no pin {pin}")
+    raise SystemExit(f"bad views: no pin {pin} with a rectangle of rank {rank}")
 
 
 def rename_pin(lines, pin, name):
@@ -63,6 +70,7 @@ def main():
     parser.add_argument("--pin")
     parser.add_argument("--name")
     parser.add_argument("--step", type=float, default=1.0)
+    parser.add_argument("--rank", type=int, default=0, help="which rectangle of the pin move-pin moves")
     parser.add_argument("--layer")
     parser.add_argument("--box", nargs=4)
     parser.add_argument("--size", nargs=2)
@@ -75,7 +83,7 @@ def main():
     with open(arguments.source) as source:
         lines = source.readlines()
     if arguments.action == "move-pin":
-        lines = move_pin(lines, arguments.pin, arguments.step)
+        lines = move_pin(lines, arguments.pin, arguments.step, arguments.rank)
     elif arguments.action == "rename-pin":
         lines = rename_pin(lines, arguments.pin, arguments.name)
     elif arguments.action == "resize":

@@ -257,8 +257,9 @@ def main():
     if top.bbox() != expected:
         faults.append(f"the GDS cell spans {microns(top.bbox())}, the LEF size and shapes {microns(expected)}")
 
-    # Pins: each LEF rectangle is a pin shape of the GDS on its layer, and
-    # each pin has a label of its name on one of its shapes.
+    # Pins: each LEF rectangle is a pin shape of the GDS on its layer or the
+    # pin's own metal, every GDS pin shape is matched, and each pin has a
+    # label of its name on one of its shapes.
     pin_shapes = {}
     labels = {}
     for name, (number, datatype) in mapping["layers"].items():
@@ -272,37 +273,75 @@ def main():
             labels[name[:-len(mapping["labels"])]] = [
                 (shape.text_string, shape.text_pos) for shape in top.shapes(index).each(db.Shapes.STexts)]
 
+    def drawn(layer, box):
+        """The GDS metal of a LEF layer over box, drawn and pin shapes."""
+        region = db.Region()
+        for index in (layer_index(layer), layer_index(layer + mapping["pins"])
+                      if layer + mapping["pins"] in mapping["layers"] else None):
+            if index is not None:
+                region += db.Region(top.begin_shapes_rec_overlapping(index, box))
+        return region
+
+    # A LEF pin may hold more than the GDS's pin shape: the pin's own wire and
+    # via landing behind it, which the slice's abstract gives to the port.
+    # Such a shape must lie on the GDS's metal of its layer and join one of
+    # the pin's own matched shapes through the pin's shapes on that layer.
     matched = {}
+    own_metal = {}
     missing_shapes = []
     missing_labels = []
     for pin in macro.pins.values():
         if not pin.shapes:
             faults.append(f"pin {pin.name} has no shape in the LEF")
             continue
+        exact = {}
+        others = []
         for layer, rect in pin.shapes:
-            if to_box(rect) in pin_shapes.get(layer, set()):
-                matched[layer] = matched.get(layer, 0) + 1
+            box = to_box(rect)
+            if box in pin_shapes.get(layer, set()):
+                matched.setdefault(layer, set()).add((box.left, box.bottom, box.right, box.top))
+                exact.setdefault(layer, []).append(box)
             else:
-                missing_shapes.append(f"{pin.name} on {layer} at {microns(to_box(rect))}")
+                others.append((layer, box))
+        for layer, box in others:
+            joined = db.Region()
+            for shape_layer, rect in pin.shapes:
+                if shape_layer == layer:
+                    joined.insert(to_box(rect))
+            joined.merge()
+            anchors = db.Region()
+            for anchor in exact.get(layer, []):
+                anchors.insert(anchor)
+            piece = joined.interacting(db.Region(box))
+            anchored = not anchors.is_empty() and not piece.interacting(anchors).is_empty()
+            covered = (db.Region(box) - drawn(layer, box)).is_empty()
+            if anchored and covered:
+                own_metal[layer] = own_metal.get(layer, 0) + 1
+            else:
+                missing_shapes.append(f"{pin.name} on {layer} at {microns(box)}")
         if not any(text == pin.name and to_box(rect).contains(position)
                    for layer, rect in pin.shapes for text, position in labels.get(layer, [])):
             missing_labels.append(pin.name)
 
     gds_pin_count = sum(len(shapes) for shapes in pin_shapes.values())
     lef_shape_count = sum(len(pin.shapes) for pin in macro.pins.values())
+    # A copy of a pin shape among the pin's own metal matches it once
+    matched_count = sum(len(boxes) for boxes in matched.values())
     label_names = {text for entries in labels.values() for text, _ in entries}
     extra_labels = sorted(label_names - set(macro.pins))
     note(f"LEF pins            {len(macro.pins)}, {lef_shape_count} shapes")
     note(f"GDS pin shapes      {gds_pin_count}, labels {sum(len(entries) for entries in labels.values())}")
-    note("matched by layer    " + ", ".join(f"{layer} {count}" for layer, count in sorted(matched.items())))
+    note("matched by layer    " + ", ".join(f"{layer} {len(boxes)}" for layer, boxes in sorted(matched.items())))
+    note("pins' own metal     " + (", ".join(f"{layer} {count}" for layer, count in sorted(own_metal.items()))
+                                   or "none"))
     if missing_shapes:
         faults.append(f"{len(missing_shapes)} LEF pin shapes have no GDS pin shape at the same place "
-                      f"and layer, first {missing_shapes[0]}")
+                      f"and layer, nor lie on the pin's own metal, first {missing_shapes[0]}")
     if missing_labels:
         faults.append(f"{len(missing_labels)} pins have no label of their name on their shapes, "
                       f"first {missing_labels[0]}")
-    if gds_pin_count != lef_shape_count:
-        faults.append(f"the GDS has {gds_pin_count} pin shapes, the LEF {lef_shape_count}")
+    if gds_pin_count != matched_count:
+        faults.append(f"the GDS has {gds_pin_count} pin shapes, the LEF {matched_count} at their places")
     if extra_labels:
         faults.append(f"{len(extra_labels)} GDS labels name no LEF pin, first {extra_labels[0]}")
 

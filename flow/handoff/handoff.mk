@@ -291,8 +291,13 @@ handoff-fault: $(HANDOFF)/manifest.tsv
 
 	@python3 flow/handoff/bad_views.py move-pin $(HANDOFF_SLICE)/plane_slice.lef $(HANDOFF_FAULTS)/moved_pin.lef \
 		--pin 'drop' --step 1.0
-	@$(call handoff_expect,gds-moved-pin,1 LEF pin shapes have no GDS pin shape at the same place, \
+	@$(call handoff_expect,gds-moved-pin,2 LEF pin shapes have no GDS pin shape at the same place, \
 		$(call handoff_check_gds,$(HANDOFF_SLICE)/plane_slice.gds,$(HANDOFF_FAULTS)/moved_pin.lef,$(HANDOFF_FAULTS)/gds-moved-pin.rpt))
+
+	@python3 flow/handoff/bad_views.py move-pin $(HANDOFF_SLICE)/plane_slice.lef $(HANDOFF_FAULTS)/moved_metal.lef \
+		--pin 'drop' --step 1.0 --rank 1
+	@$(call handoff_expect,gds-moved-metal,1 LEF pin shapes have no GDS pin shape at the same place and layer$(HANDOFF_COMMA) nor lie on the pin.s own metal, \
+		$(call handoff_check_gds,$(HANDOFF_SLICE)/plane_slice.gds,$(HANDOFF_FAULTS)/moved_metal.lef,$(HANDOFF_FAULTS)/gds-moved-metal.rpt))
 
 	@python3 flow/handoff/bad_views.py resize $(HANDOFF_SLICE)/plane_slice.lef $(HANDOFF_FAULTS)/resized.lef --size 80 221
 	@$(call handoff_expect,gds-resized,the GDS outline spans, \
