@@ -1,4 +1,4 @@
-.. Made by make latency-table (tests/latency_table.py) at commit 5566706
+.. Made by make latency-table (tests/latency_table.py) at commit 87eed4f
 .. ==========================================================================
 .. latency_table.rst  Grant-to-output latency, RTL and routed netlists
 .. ==========================================================================
@@ -42,6 +42,6 @@ checksums of the netlists are listed below.
 =====  =====================================  ============
 Level  File                                   SHA-256
 =====  =====================================  ============
-Top    ``build/resequencer/final/6_final.v``  cedfdc2a2716
+Top    ``build/resequencer/final/6_final.v``  2504c4f23465
 Slice  ``build/plane_slice/final/6_final.v``  9e573e641c54
 =====  =====================================  ============
