@@ -166,7 +166,9 @@ resequencer-cts: $(RESEQUENCER_LAYOUT)/4_cts.odb
 resequencer-grt: $(RESEQUENCER_LAYOUT)/5_1_grt.odb
 resequencer-route: $(RESEQUENCER_LAYOUT)/5_2_route.odb
 resequencer-eco: $(RESEQUENCER_LAYOUT)/5_3_eco.odb
-resequencer-final: $(RESEQUENCER_FINAL)/6_final.gds
+# The top's sign-off reads the slice's views at every corner, the typical one
+# too, which no layout stage needs.
+resequencer-final: $(RESEQUENCER_FINAL)/6_final.gds plane_slice-abstract
 
 $(RESEQUENCER_FINAL)/resequencer.png: $(RESEQUENCER_FINAL)/6_final.def flow/resequencer/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESEQUENCER_FINAL)/6_final.def \
