@@ -14,8 +14,8 @@ along the notch's two inner edges. The eight ``plane_slice`` partitions, each
 sees a single block with its own supply mesh and bumps.
 
 Every figure below is read from the final layouts, the slice of run 10 and the
-top of run 14 (laid out again after run 13's constraint change), unless its
-source says otherwise. Runs are cited by their number
+top of run 15 (laid out again on the slice abstract that carries the pins'
+own metal and the via cuts near the edges), unless its source says otherwise. Runs are cited by their number
 in *Egress cell resequencer: runs*. The outline, keep-out and pin tables are
 generated from the top's final DEF by ``make notch-pins``, and section 8 lists
 how every other figure is refreshed.
@@ -220,33 +220,31 @@ Interface     Ports                            Dir   Budget     Worst flat slack
                                                      (ps),      (ps), setup / hold     (ps), setup / hold
                                                      max / min
 ============= ================================ ===== ========== ====================== ======================
-Plane link    ``link_valid``, ``link_sop``,    in    700 / 20   +29.8 (4) / +37.6 (6)  -13.5 (5) / -0.6 (0)
+Plane link    ``link_valid``, ``link_sop``,    in    700 / 20   +52.4 (4) / +30.3 (2)  -2.7 (6) / +1.7 (5)
               ``link_data``
-Merge inputs  ``req_*``, ``adv_*``,            in    650 / 20   +149.7 (6) / +49.1 (7) +52.3 (6) / +25.4 (7)
+Merge inputs  ``req_*``, ``adv_*``,            in    650 / 20   +147.4 (6) / +45.6 (7) +19.7 (0) / +24.0 (7)
               ``sync_*``, ``phase``,
               ``cfg_timeout``, ``desc_addr``,
               ``rst_core_n``, ``plane_id``
-Merge outputs ``head_ready``, ``rd_*``,        out   650 / 0    +68.4 (3) / +53.6 (3)  -47.2 (3) / -31.2 (2)
+Merge outputs ``head_ready``, ``rd_*``,        out   650 / 0    +87.9 (7) / +51.7 (1)  +25.2 (0) / -31.1 (1)
               ``evt_*``, ``link_failed``,
               ``drop``, ``desc_data``
-Scan input    ``scan_in``                      in    2,000 / 0  +1,396.8 (6) /         -1,311.1 (6) /
-                                                                +226.5 (0)             +205.2 (0)
-Scan output   ``scan_out``                     out   2,000 / 0  +59.6 (7) /            -209.7 (7) /
-                                                                +2,634.1 (7)           +114.1 (7)
+Scan input    ``scan_in``                      in    2,000 / 0  +1,358.1 (6) /         -1,352.8 (6) /
+                                                                +248.0 (0)             +191.1 (0)
+Scan output   ``scan_out``                     out   2,000 / 0  +50.9 (7) /            -228.5 (7) /
+                                                                +2,633.1 (7)           +83.1 (4)
 ============= ================================ ===== ========== ====================== ======================
 
 The flat slack is positive through every interface of every slice in every
 session. The delay outside the slice nevertheless exceeds the budget in the
 functional-mode cases below, while the flat slack holds.
 
-* The plane links of slices 4 and 5 exceed their setup budget by 7.4 and
-  13.5 ps, and the merge outputs of slices 3 and 7 exceed theirs by 47.2 and
-  21.9 ps. The slice's own part of these paths is shorter than its budget
-  leaves it, so the whole path still meets the cycle.
+* The plane link of slice 6 exceeds its setup budget by 2.7 ps. The slice's
+  own part of these paths is shorter than its budget leaves it, so the whole
+  path still meets the cycle.
 * The merge outputs of slices 1, 2 and 7 fall short of their hold budget of
-  0 ps by up to 31.2 ps, and the plane link of slice 0 falls 0.6 ps short of
-  its hold budget of 20 ps. These outputs drive top registers whose clock arrives
-  later than the slice's mean clock arrival, and the slice's own
+  0 ps by 31.1, 24.5 and 14.6 ps. These outputs drive top registers whose
+  clock arrives later than the slice's mean clock arrival, and the slice's own
   clock-to-output delay covers the difference.
 
 The outside delay is also counted pessimistically. The net across the slice
@@ -258,14 +256,15 @@ them.
 In shift mode the slice keeps its functional budgets on the functional ports,
 while the top's shift constraints give its inputs 2,000 ps of the 5 ns cycle
 outside. The plane links and merge inputs then exceed their budgets by up to
-1,513.5 ps, on ports that carry no functional data while shifting. Slices 1 to
+1,502.7 ps, on ports that carry no functional data while shifting. Slices 1 to
 7 take their scan inputs from the lockup latch at the end of the previous
 slice's chain, which opens on the falling edge, so half a shift cycle counts as
 outside. Slice 0 takes them from the top's scan input pins, which the top's
 shift constraints also give 2,000 ps outside. The scan outputs of slice 7 end
 their chains at the top's scan output pins on the south edge, 320 um below the
-slice, and exceed their budget by up to 209.7 ps. The flat slack in shift mode
-is at least +59.6 ps in setup, at those scan outputs, and +13.5 ps in hold.
+slice, and exceed their budget by up to 228.5 ps. The flat slack in shift mode
+is at least +50.9 ps in setup, at those scan outputs, and +13.5 ps in hold
+(run 15).
 
 The top gives the descriptor address and data two cycles, because a read holds
 its address until the result is taken. ``scan_out`` ends on a lockup latch and
@@ -289,23 +288,23 @@ clock arrival at the top's registers.
 ================================================ ===================== =====================
 Figure (ps)                                      SS                    FF
 ================================================ ===================== =====================
-``clk_core`` to the top's registers              491.0 to 621.6        299.1 to 388.5
-``clk_core`` to the slices' clock pins           258.8 to 310.7        162.1 to 198.2
-``clk_reg`` to its registers                     225.2 to 276.8        143.5 to 175.4
-``clk_core`` to the output pins                  662.1 to 1,023.9      387.2 to 579.9
-Output pins, setup and hold slack                +111.4 and +128.7     +326.9 and +43.3
-``credit_return`` to its registers               276.3 to 343.6        137.0 to 164.8
-``credit_return``, setup and hold slack          +150.4 and +188.6     +364.1 and +77.3
-``clk_reg`` to ``reg_ack`` and ``reg_rdata``     639.0 to 1,018.1      370.7 to 559.7
-``reg_ack`` and ``reg_rdata``, setup and hold    +4,213.6 and +376.7   +4,576.1 and +201.7
+``clk_core`` to the top's registers              504.6 to 605.3        304.1 to 365.1
+``clk_core`` to the slices' clock pins           265.2 to 313.9        164.9 to 198.4
+``clk_reg`` to its registers                     188.4 to 234.2        118.7 to 153.3
+``clk_core`` to the output pins                  688.9 to 1,033.7      394.2 to 582.5
+Output pins, setup and hold slack                +99.7 and +150.5      +325.8 and +67.7
+``credit_return`` to its registers               197.0 to 210.6        95.7 to 100.6
+``credit_return``, setup and hold slack          +245.0 and +117.8     +408.7 and +41.3
+``clk_reg`` to ``reg_ack`` and ``reg_rdata``     595.8 to 930.5        359.1 to 510.8
+``reg_ack`` and ``reg_rdata``, setup and hold    +4,262.7 and +371.9   +4,606.0 and +211.9
 slack
-Register-port inputs to registers                324.8 to 1,334.7      196.5 to 657.8
-Register-port inputs, setup and hold slack       +3,563.0 and +286.2   +4,273.5 and +167.8
+Register-port inputs to registers                333.8 to 1,232.8      195.8 to 612.9
+Register-port inputs, setup and hold slack       +3,673.3 and +295.7   +4,322.8 and +166.6
 ================================================ ===================== =====================
 
 The slices' own trees add their insertion delay (section 3.1) behind their
-clock pins. The latest output pin is ``out_data[370]`` at SS and
-``out_data[448]`` at FF. Setup binds at SS and hold at FF.
+clock pins. The latest output pin is ``out_data[505]`` at both corners. Setup
+binds at SS and hold at FF. The figures are those of run 15's top.
 
 4.2 Clock-domain crossings
 --------------------------
@@ -368,7 +367,7 @@ credits.
 The static IR-drop limit of 2.5% per rail is shared out as 2.0% for the top and
 0.5% for a slice, because the two drops add. The drops are listed below at TT
 and 0.7 V. The sign-off analyses of both levels ran on their final layouts
-(run 14). The project's own drop check
+(run 15). The project's own drop check
 (``make check-ir``) ran on both final layouts. It draws the timer's static
 power estimate for the cells and the SRAM estimates of section 6.2, so its
 figures are estimates. It feeds each slice through the top's vias in each of
@@ -381,25 +380,26 @@ cells.
 Figure                               VDD                VSS                Budget  Source
 ==================================== ================== ================== ======= ==================================
 Slice, sign-off                      Passed (0.39%)     Passed (0.34%)     0.5%    Run 10, final layout; passed
-                                                                                   again in run 14
-Top, sign-off                        1.21% (8.48 mV)    1.80% (12.58 mV)   2.0%    Run 14, final layout
-Slice, own check (estimate)          0.51% (3.54 mV),   0.50% (3.49 mV),   0.5%    Final layouts, worst placement
-                                     u_slice_2          u_slice_0 and 6
-Top, own check (estimate)            1.36% (9.52 mV)    1.10% (7.68 mV)    2.0%    Final layout, run 14
-Top at slice pins (estimate)         0.67% (4.67 mV),   0.64% (4.49 mV),   none    Final layout, worst slice,
-                                     u_slice_2          u_slice_2                  run 14
-Sum at the slices (estimate)         1.17% (8.21 mV),   1.11% (7.79 mV),   2.5%    Final layouts, worst slice,
-                                     u_slice_2          u_slice_3                  run 14
+                                                                                   again in runs 14 and 15
+Top, sign-off                        1.21% (8.46 mV)    1.63% (11.43 mV)   2.0%    Run 15, final layout
+Slice, own check (estimate)          0.51% (3.54 mV),   0.50% (3.49 mV),   0.5%    Final layouts, worst placement,
+                                     u_slice_2          u_slice_0 and 6            run 15
+Top, own check (estimate)            1.66% (11.60 mV)   1.39% (9.72 mV)    2.0%    Final layout, run 15
+Top at slice pins (estimate)         0.67% (4.72 mV),   0.65% (4.55 mV),   none    Final layout, worst slice,
+                                     u_slice_2          u_slice_2                  run 15
+Sum at the slices (estimate)         1.18% (8.26 mV),   1.12% (7.81 mV),   2.5%    Final layouts, worst slice,
+                                     u_slice_2          u_slice_3                  run 15
 ==================================== ================== ================== ======= ==================================
 
 The sign-off command prints no figure for a net that passes. The slice's
 figures in parentheses are the worst nodes that run 10, section 3, reads from
 the sign-off analysis's voltage files, 2.71 mV on VDD and 2.35 mV on VSS, both
 at the descriptor register file. The top's worst nodes lie at the notch's west
-edge, among the output buffers that drive the notch-edge pins, VDD at (286.4,
-317.3) um and VSS at (290.3, 318.1) um (run 14, section 3). With the bump
-pattern of section 1.4 the VSS node keeps 0.20% of the supply in hand; on the
-first layout at this outline, with the earlier pattern, it kept 0.09%.
+edge, among the output buffers that drive the notch-edge pins, VDD at (286.3,
+317.3) um and VSS at (289.6, 318.1) um (run 15, section 4). With the bump
+pattern of section 1.4 the VSS node keeps 0.37% of the supply in hand (0.20%
+on run 14's placement); on the first layout at this outline, with the earlier
+pattern, it kept 0.09%.
 
 The own check reads 0.51% on VDD for the slice in the placement of
 ``u_slice_2``, and 3.52 mV, also above the 3.50 mV budget, in the placements of
@@ -461,8 +461,8 @@ of 654 are true. The longest chain takes 5,232 shift cycles, 26.2 us a load at
 200 MHz. The links of the slice chains run from slice 5 in the south row to
 slice 6 in the north row, and the chains leave slice 7 at the band, 320 um
 above their pins on the south edge. These links are timed in shift mode, whose
-flat timing had a worst setup slack of +59.6 ps at SS and a worst hold slack of
-+13.5 ps at FF (run 14, section 2).
+flat timing had a worst setup slack of +50.9 ps at SS and a worst hold slack of
++13.5 ps at FF (run 15, section 3).
 
 8. Sources of the figures
 =========================

@@ -1,4 +1,4 @@
-.. Made by make latency-table (tests/latency_table.py) at commit 87eed4f
+.. Made by make latency-table (tests/latency_table.py) at commit aa90a9f
 .. ==========================================================================
 .. latency_table.rst  Grant-to-output latency, RTL and routed netlists
 .. ==========================================================================

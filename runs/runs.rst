@@ -43,6 +43,11 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 14  resequencer 48        whole sign-off   +2.1       0.0      +21.9     --       18     8,237                  5566706
 14f both        48        flat timing      +11.3      0.0      +13.5     --       --     --                     5566706
 14t resequencer 48        trial, abstract  +33.7      0.0      +21.8     --       24     --                     after 5566706
+15  plane_slice 48        whole sign-off   +12.5      0.0      +13.2     --       0      3,919                  a0bb3c0
+15  resequencer 48        whole, cut       +34.7      0.0      +21.8     18       0      8,343                  a0bb3c0
+15f both        48        flat timing      +29.0      0.0      +13.5     --       --     --                     a0bb3c0
+16  plane_slice 48        release sign-off +12.5      0.0      +13.2     --       0      3,919                  69187b9
+16  resequencer 48        whole sign-off   --         --       --        --       --     --                     69187b9
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -57,4 +62,10 @@ the release was landed. Run 14 is the whole sign-off run of both levels on the
 final layouts: the slice passed, and the top failed drc with 18 spacing errors
 behind slice pins and timed out in the constraint audit. Its DRC column counts
 the sign-off drc markers. Row 14t is a trial layout of the top on the slice
-abstract that run 14 fixed, judged by the slack and drc checks alone.
+abstract that run 14 fixed, judged by the slack and drc checks alone. Run 15
+laid the top out again on a slice abstract that also carries the slice's via
+cuts near its edges, and ran the whole sign-off of both levels on it; the
+top's run was ended by a machine stop before its last checks (row "whole,
+cut"). Run 16 rebuilt both levels from the committed files on the replaced
+machine, with the same files by SHA-256, and ran the whole sign-off of both
+levels on them, and the slice's release run.

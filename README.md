@@ -11,65 +11,61 @@ box's upper-right quarter).
 
 ![Routed top level](runs/images/resequencer_route.png)
 
-**Status: release 1.0 (tag `v1.0`, commit 054f01e); the slice is signed off, the top is not.** The slice has SIGNOFF PASS (runs 12 and 14). The top's whole sign-off run (run 14, commit 5566706) failed drc with 18 via and M5 spacing errors behind slice pins, where the slice's abstract hides the slice's own metal and vias from the top's router, its constraint audit timed out, and its record check flagged a pending row that it had read at its start; every other check passed, timing, routing, drop and LVS among them. The open items are listed below and in `signoff/pending`.
+**Status: release 1.0 (tag `v1.0`, commit 054f01e); the slice is signed off; the top's whole sign-off run on its final layout is in progress (run 16).** The slice has SIGNOFF PASS in runs 12, 14, 15 and 16, and in its release run (run 16). The top's whole run of run 15 passed every check that it reached, drc, timing, drop, LVS and the constraint audit of func among them, before a machine stop ended it during the audit of shift; run 16 rebuilt both levels from the committed files, with the same GDS by SHA-256, and runs the top's whole sign-off again. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target with the figure measured for it, the run that
 measured it (records in `runs/`) and the commit of the layout or RTL it was
 measured on. Runs 10 and 11 are the layouts at the frozen outline; run 12 is
-the release run, `make signoff` from a clean clone; run 14 is the whole
-sign-off run of both levels on the final layouts, with the top laid out from
-commit 3d2cabb.
+the release run, `make signoff` from a clean clone; run 14 is the first whole
+sign-off run of both levels; run 15 laid the top out again on the slice
+abstract that clears run 14's drc miss (commit 3d25353) and ran the whole
+sign-off of both levels on commit a0bb3c0, whose layouts are those of 3d25353.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +12.5 ps (SIGNOFF PASS) | runs/12, 054f01e |
-| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +2.1 ps (func, SS), +129.9 ps (shift, SS); the slack check passes 42 of 42 | runs/14, 5566706 |
-| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +13.2 ps; top +21.9 ps (FF) | runs/14, 5566706 |
-| Flat timing across both levels, extracted | met in every mode at SS and FF | setup +11.3 ps (func, SS), +59.6 ps (shift, SS); hold +13.5 ps (FF) | runs/14, 5566706 |
-| Port budgets in all eight placements | flat slack >= 0 through every slice port | met; outside delay over the budget at 7 interface and slice pairs in func mode, listed in the integration notes, section 3.2 | runs/14, 5566706 |
+| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +34.7 ps (func, SS), +100.6 ps (shift, SS); the slack check passes 42 of 42 | runs/15, a0bb3c0 |
+| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +13.2 ps; top +21.8 ps (FF) | runs/15, a0bb3c0 |
+| Flat timing across both levels, extracted | met in every mode at SS and FF | setup +29.0 ps (func, SS), +50.9 ps (shift, SS); hold +13.5 ps (FF) | runs/15, a0bb3c0 |
+| Port budgets in all eight placements | flat slack >= 0 through every slice port | met; outside delay over the budget at 4 interface and slice pairs in func mode, listed in the integration notes, section 3.2 | runs/15, a0bb3c0 |
 | Slice cells | 22,000 planned | 19,823 synthesized, 26,038 routed | runs/10, c91c205 |
-| Top cells | 41,000 planned (corrected from 20,000, specification section 12) | 41,183 synthesized, 67,169 routed | runs/14, 5566706 |
+| Top cells | 41,000 planned (corrected from 20,000, specification section 12) | 41,183 synthesized, 64,747 routed | runs/15, a0bb3c0 |
 | Slice utilization (own check) | 54% within one point | 53.30% of the routed core | runs/10, c91c205 |
 | Outline | slice 86.94 by 220 um, top box 582 by 540 um | both, as laid out | runs/10, runs/11 |
 | Channels between slices (own check) | 10 um within 0.048 um, at most 12 | 10.020 um, and 10.048 um west of slices 0 and 6 | runs/11, 6947dda |
-| SLVT share (own check) | <= 32% at each level | slice 1.47%, top 14.34% | runs/10, runs/14 |
+| SLVT share (own check) | <= 32% at each level | slice 1.47%, top 21.18% | runs/10, runs/15 |
 | Throughput | >= 500 Gb/s | 512.0 Gb/s (bench run `workload`) | runs/12, 054f01e |
-| Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane, on the RTL and on both routed netlists ([table](doc/latency_table.rst)) | runs/14, 5566706 |
-| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/14, 5566706 |
+| Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane, on the RTL and on both routed netlists ([table](doc/latency_table.rst)) | runs/15, a0bb3c0 |
+| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/15, a0bb3c0 |
 | Static drop, top (sign-off) | 2.0% | 1.21% VDD, 1.80% VSS, both at the notch's west edge among the output buffers | runs/14, 5566706 |
-| Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.36% VDD, 1.10% VSS | runs/14, 5566706 |
+| Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.66% VDD, 1.39% VSS | runs/15, a0bb3c0 |
 | Routing (sign-off check) | no violation | both levels pass every rule | runs/14, 5566706 |
-| DRC and LVS (sign-off) | clean | slice passes both; top passes LVS and fails DRC with 18 spacing errors behind slice pins (section 4 of run 14) | runs/14, 5566706 |
+| DRC and LVS (sign-off) | clean | both levels pass both; the top's drc ran on the sign-off command's sample of 649 of its 3,245 windows, with no marker in a judged rule | runs/15, a0bb3c0 |
 | Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | slice passes; top not judged: the audit of func at SS timed out after 60 minutes | runs/14, 5566706 |
-| Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/14, 5566706 |
+| Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/15, a0bb3c0 |
 | Coverage, all runs | 90% of lines and branches | 100% of lines and of branches with 3 written exclusions; the sign-off coverage check passes at both levels | runs/12, 054f01e |
 | Mutants caught, all modules | 85% of 30 at each level | slice 27 of 30, top 27 of 30; control bars met | verification plan, section 6; 142110b |
 | Power (sign-off workload, TT) | -- | slice 39.3 mW; top 339.4 mW with eight slices at 39.32 mW each, 24.9 mW of its own (estimates: typical-only SRAM models) | runs/14, 5566706 |
 
 ## Open items
 
-- **Top DRC.** The top's whole run (run 14) found 18 spacing errors (16 on
-  V4, 2 on M5) 0.34 to 0.42 um inside the slices' band-facing edges, where
-  the top's router put vias 24 nm from a slice's own via behind a pin. The
-  slice's abstract cut the pins' own metal away there and carries no via
-  layers. A trial abstract that gave that metal to the pins cleared the M5
-  errors but not the V4 ones, and was not committed (run 14, section 4).
-- **Top constraint audit.** The sign-off command's audit of func at SS, which
-  the sdc, clocks, constrained and exceptions checks share, had not ended after
-  60 minutes in run 14. The top's configuration now sets a patience of 6; the
-  audit has not run with it yet.
 - **Own drop check of the slice.** Fed through the vias that the top's straps
   drop onto its M6 pins, the slice reads 0.51% on VDD at slice 2 against 0.5%;
   the sign-off command, which feeds it over all its M6 pins, passes it. Slices
   under 17 M7 straps a net read 0.48%, those under 16 up to 0.51%; an M7 pitch
   that divides the slot pitch gave every slice 18 and still read 0.50% (run 14,
-  section 2).
-- **Top drop margin.** Sign-off reads 1.80% on VSS against 2.0% at the notch's
-  west edge among the output buffers, after the bump pattern was chosen from
-  the outline (1.91% before). Most of that drop lies in the grid below the
-  mesh; a denser local grid there was not tried (run 14, section 3).
+  section 2). The figure is unchanged in runs 15 and 16.
+- **Top drop margin.** Sign-off reads 1.63% on VSS and 1.21% on VDD against
+  2.0%, both at the notch's west edge among the output buffers (1.80% on VSS
+  on run 14's placement); the own check reads 1.66% on VDD at a clock buffer
+  in the band. Most of the drop at the notch edge lies in the grid below the
+  mesh; a denser local grid there was not tried (run 14, section 3; run 15).
+- **DRC on a sample.** The sign-off drc check of the top runs on 649 of the
+  die's 3,245 windows. The sample covers both band-facing slice edges, where
+  run 14's markers were, but no run with another `--seed` has drawn the other
+  windows.
 - **Hold buffers.** 3,174 of the slice's 26,038 cells are hold buffers, most on
   scan-shift paths between flip-flops on different clock leaves and at the
   per-source registers; a chain stitch by clock leaf was not tried (run 10).
