@@ -11,7 +11,7 @@ box's upper-right quarter).
 
 ![Routed top level](runs/images/resequencer_route.png)
 
-**Status: release 1.0 (tag `v1.0`, commit 054f01e); the slice is signed off; the top's whole sign-off run on its final layout is in progress (run 16).** The slice has SIGNOFF PASS in runs 12, 14, 15 and 16, and in its release run (run 16). The top's whole run of run 15 passed every check that it reached, drc, timing, drop, LVS and the constraint audit of func among them, before a machine stop ended it during the audit of shift; run 16 rebuilt both levels from the committed files, with the same GDS by SHA-256, and runs the top's whole sign-off again. The open items are listed below and in `signoff/pending`.
+**Status: release 1.0 (tag `v1.0`, commit 054f01e); the slice is signed off; the top's whole sign-off run on its final layout is in progress (run 16).** The slice has SIGNOFF PASS in runs 12, 14, 15 and 16, and in its release run (run 16). The top's whole run of run 15 passed every check that it reached, drc, timing, drop and LVS among them, before a machine stop ended it during the audit of shift; run 16 rebuilt both levels from the committed files, with the same GDS by SHA-256, and runs the top's whole sign-off again. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
