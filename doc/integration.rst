@@ -15,8 +15,11 @@ sees a single block with its own supply mesh and bumps.
 
 Every figure below is read from the final layouts, the slice of run 10 and the
 top of run 15 (laid out again on the slice abstract that carries the pins'
-own metal and the via cuts near the edges), unless its source says otherwise. Runs are cited by their number
-in *Egress cell resequencer: runs*. The outline, keep-out and pin tables are
+own metal and the via cuts near the edges), unless its source says otherwise.
+Run 16 built both levels again from the committed files and gave the same
+GDS of each level by SHA-256, and the project's own checks gave the same
+figures on them. Runs are cited by their number in *Egress cell resequencer:
+runs*. The outline, keep-out and pin tables are
 generated from the top's final DEF by ``make notch-pins``, and section 8 lists
 how every other figure is refreshed.
 
