@@ -383,8 +383,8 @@ cells.
 Figure                               VDD                VSS                Budget  Source
 ==================================== ================== ================== ======= ==================================
 Slice, sign-off                      Passed (0.39%)     Passed (0.34%)     0.5%    Run 10, final layout; passed
-                                                                                   again in runs 14 and 15
-Top, sign-off                        1.21% (8.46 mV)    1.63% (11.43 mV)   2.0%    Run 15, final layout
+                                                                                   again in runs 14 to 16
+Top, sign-off                        1.21% (8.46 mV)    1.63% (11.43 mV)   2.0%    Runs 15 and 16, final layout
 Slice, own check (estimate)          0.51% (3.54 mV),   0.50% (3.49 mV),   0.5%    Final layouts, worst placement,
                                      u_slice_2          u_slice_0 and 6            run 15
 Top, own check (estimate)            1.66% (11.60 mV)   1.39% (9.72 mV)    2.0%    Final layout, run 15
@@ -420,12 +420,13 @@ includes them is an estimate.
 ========================================== =============== ==============================================
 Figure                                     Value           Source
 ========================================== =============== ==============================================
-Slice, sign-off workload at TT (estimate)  39.3 mW         Runs 12 and 14, sign-off power check of the
-                                                           final layout
-Top, sign-off workload at TT (estimate)    339.4 mW        Run 14, sign-off power check: eight slices
-                                                           at 39.32 mW each and 24.9 mW of the top's own
+Slice, sign-off workload at TT (estimate)  39.3 mW         Runs 12, 14 and 16, sign-off power check of
+                                                           the final layout
+Top, sign-off workload at TT (estimate)    339.7 mW        Run 16, sign-off power check: eight slices
+                                                           at 39.32 mW each and 25.2 mW of the top's own
 Slice, static estimate at TT               33.0 mW         Own drop check, final layout
-Top with eight slices, static estimate     314.0 mW        Own drop check, final layouts
+Top with eight slices, static estimate     327.0 mW        Own drop check, final layouts, runs 15
+                                                           and 16
 SRAM 256x128, each of four a slice         3.0 mW          Specification, section 11
 SRAM 256x32 (link RAM)                     1.0 mW          Specification, section 11
 Register file 64x64 (descriptors)          1.5 mW          Specification, section 11

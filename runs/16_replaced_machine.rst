@@ -74,4 +74,88 @@ listed miss.
 
 The top's whole run (``signoff run signoff/resequencer.toml --record -j 8``)
 started at 19:28 on the rebuilt files, after the slice's whole run had given
-SIGNOFF PASS, and is in progress as this record is written.
+SIGNOFF PASS, and read that run's report for its levels check. The checks,
+as the run printed them, with figures read from its reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, ``ir/NET.log`` and
+``ir/NET.voltage.csv``):
+
+============ ======== =====================================================================
+Check        Verdict  Figure or note
+============ ======== =====================================================================
+slack        Pass     42 of 42; setup +34.7 ps (func, SS), +100.6 ps (shift, SS); hold
+                      +21.8 ps (func and shift, FF); as in run 15
+electrical   Pass     13 of 13: 0 ports meet logic with no buffer or pad between; worst
+                      slew 0.283 ns against 0.32 ns, worst load 11.2 fF against 23.04 fF
+drc          Pass     3 of 3, after 5,356 s; 649 of the die's 3,245 windows; no marker in
+                      a judged rule, 608,820 in the 14 rules that stock blocks break too
+ir           Pass     VDD 1.21% (8.46 mV) at (286.3, 317.3) um; VSS 1.63% (11.43 mV) at
+                      (289.6, 318.1) um; as in run 15
+lvs          Pass     7 of 7
+mutants      Pass     2 of 2; survivors 13, 16 and 19 of the draw of all modules and 107
+                      of the control draw
+others       Pass     lock, size, structure, design, equiv, bench, coverage, placement,
+                      rtl, gatesim, crossings, power, parasitics, corners, grid and macros
+sdc, clocks, Pass     21, 16, 19 and 3 items, after 12,521 s: the constraint audit of both
+constrained,          modes ended within the patience of 6. Port skew of clk_core 38.5 ps
+exceptions            at SS against 50 ps in func
+routing      Pass     6 of 6, after 13,155 s: 0 violations, 0 opens of 70,343 signal nets,
+                      0 shorts
+levels       Pass     1 of 1: it read ``build/signoff/plane_slice-release/report.json``,
+                      the slice's release run on the same files, which says PASS
+goals        Pass     3 of 3: 512 Gb/s; die area 314,280 um2 within 313,900 to 314,300
+power        Pass     339.7 mW at TT, 314.5 mW of it the eight slices at 39.32 mW each and
+                      25.2 mW the top's own (estimates: typical-only SRAM models)
+record       N/A      16 figures written to ``runs/signoff.csv``, not compared
+============ ======== =====================================================================
+
+The run ended at 23:08 after 219 minutes with **SIGNOFF PASS resequencer: 29
+passed; not applicable: frozen, antenna, rebuilt, faults, record**. It is the
+top's first whole run to pass. Its printout is in
+``runs/signoff/resequencer.txt``; its figures replaced run 14's top rows in
+``runs/signoff.csv``.
+
+The levels check took the newer of the slice's two reports, that of the
+release run; both runs judged the same files and gave SIGNOFF PASS. The top's
+release run (``--release``) was not run; it would take as long as this one.
+
+The worst drop nodes lie in a small spot: the 291 nodes of VSS above 1.5%
+all lie within x = 283.4 to 290.9 um and y = 316.4 to 319.1 um, among the
+output buffers at the notch's west edge just below the north row, and the
+five worst nodes of VDD lie at y = 317.25 um between x = 285.9 and 286.6 um.
+
+5. Reviews with other draws
+===========================
+
+The sign-off command's ``--seed`` draws other sampled windows and mutants,
+for a review; these runs are no sign-off.
+
+* ``signoff run signoff/resequencer.toml --only drc --seed 2 -j 4 --out
+  build/signoff/resequencer-drc-seed2``, beside the whole run: PASS, 3 of 3
+  items, after 6,687 s. The deck ran on another draw of 649 of the 3,245
+  windows and found no marker in a judged rule (605,952 in the stock
+  rules). How far the two draws overlap was not read; at most 1,298 of the
+  3,245 windows have been checked.
+* ``signoff run signoff/resequencer.toml --only mutants --seed 2 -j 8`` and
+  the same for the slice with ``-j 4``, each with its own ``--out``, after the
+  whole runs: both **FAIL**. The top's bench caught 23 of another draw of 30
+  mutants of all modules (76.7%, one more proved equivalent) against the bar
+  of 85%, the slice's bench 24 of 30 (80%). The survivors of the draw of all
+  modules:
+
+  - top: ``merge_pick`` (an inverted bit of ``open_high``), ``source_state``
+    (slice 1's reset of ``tail_round`` stuck off), ``purge_control``
+    (``!head_behind`` inverted in ``purge_read``), ``round_robin_arbiter``
+    (bit 42 of ``after_last`` inverted), ``inflight_mask`` (``inflight[216]``
+    stuck at 0), ``descriptor_access`` (``enqueue`` stuck at 1 in the write
+    enable), ``output_stage`` (``!slot_forced`` stuck at 1 in ``benign_gap``);
+  - slice: ``find_first`` (a ``found`` node stuck at 0), ``link_ram`` (the
+    macro's enable stuck at 1), ``source_state`` (a reset constant bit of
+    ``tail_address``), ``plane_slice`` (the clear of ``left_behind`` stuck
+    off; ``purge_candidate`` stuck at 1 in ``rejoin_owed``; a reset bit of
+    ``request_source``).
+
+  The control draws left 4 survivors at each level. The bench's mutant
+  score on the sign-off's own draw (27 of 30 at each level) therefore does
+  not hold for other draws; these survivors need better tests, which were
+  not written in this run. The list is in ``mutants/mutants.csv`` of each
+  run's folder, which is not kept.

@@ -47,7 +47,7 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 15  resequencer 48        whole, cut       +34.7      0.0      +21.8     18       0      8,343                  a0bb3c0
 15f both        48        flat timing      +29.0      0.0      +13.5     --       --     --                     a0bb3c0
 16  plane_slice 48        release sign-off +12.5      0.0      +13.2     --       0      3,919                  69187b9
-16  resequencer 48        whole sign-off   --         --       --        --       --     --                     69187b9
+16  resequencer 48        whole sign-off   +34.7      0.0      +21.8     18       0      8,343                  69187b9
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -68,4 +68,4 @@ cuts near its edges, and ran the whole sign-off of both levels on it; the
 top's run was ended by a machine stop before its last checks (row "whole,
 cut"). Run 16 rebuilt both levels from the committed files on the replaced
 machine, with the same files by SHA-256, and ran the whole sign-off of both
-levels on them, and the slice's release run.
+levels on them, and the slice's release run: both levels gave SIGNOFF PASS.

@@ -15,12 +15,17 @@ plane_slice,timed_endpoints,23670
 plane_slice,wire_length_um,243250
 resequencer,bench_cycles,5935
 resequencer,bench_output_gbps,512
-resequencer,cell_area_um2,8236.68
+resequencer,cell_area_um2,8342.85
 resequencer,core_area_um2,313000
 resequencer,die_area_um2,314280
-resequencer,hold_slack_ns,0.021919
+resequencer,excepted_endpoints,884
+resequencer,exceptions,22
+resequencer,hold_slack_ns,0.021776
+resequencer,max_delays_ns,1
+resequencer,multicycles,3
 resequencer,period_ns,1
-resequencer,power_mw,339.419
-resequencer,setup_slack_ns,0.00207
+resequencer,power_mw,339.705
+resequencer,setup_slack_ns,0.034732
 resequencer,synth_cells,41183
-resequencer,wire_length_um,1.65414e+06
+resequencer,timed_endpoints,35316
+resequencer,wire_length_um,1.62149e+06

@@ -11,7 +11,7 @@ box's upper-right quarter).
 
 ![Routed top level](runs/images/resequencer_route.png)
 
-**Status: release 1.0 (tag `v1.0`, commit 054f01e); the slice is signed off; the top's whole sign-off run on its final layout is in progress (run 16).** The slice has SIGNOFF PASS in runs 12, 14, 15 and 16, and in its release run (run 16). The top's whole run of run 15 passed every check that it reached, drc, timing, drop and LVS among them, before a machine stop ended it during the audit of shift; run 16 rebuilt both levels from the committed files, with the same GDS by SHA-256, and runs the top's whole sign-off again. The open items are listed below and in `signoff/pending`.
+**Status: both levels are signed off: the whole sign-off runs give SIGNOFF PASS for `plane_slice` and `resequencer` on both levels built by make from an empty build folder (run 16, commit 69187b9, layouts of commit 3d25353); release 1.0 (tag `v1.0`, commit 054f01e) predates this and did not sign the top off.** The slice also passes its release run (`--release`); the top's release run was not run. Of the own checks, all pass but the slice's own drop check, a listed miss of 0.04 mV. A review with another draw of mutants (`--seed 2`) left 7 survivors at the top and 6 at the slice, under the 85% bar, which need better tests. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -20,14 +20,15 @@ measured it (records in `runs/`) and the commit of the layout or RTL it was
 measured on. Runs 10 and 11 are the layouts at the frozen outline; run 12 is
 the release run, `make signoff` from a clean clone; run 14 is the first whole
 sign-off run of both levels; run 15 laid the top out again on the slice
-abstract that clears run 14's drc miss (commit 3d25353) and ran the whole
-sign-off of both levels on commit a0bb3c0, whose layouts are those of 3d25353.
+abstract that clears run 14's drc miss (commit 3d25353), and run 16 built both
+levels again from the committed files on commit 69187b9, with the same GDS by
+SHA-256, and ran the whole sign-off of both to SIGNOFF PASS.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +12.5 ps (SIGNOFF PASS) | runs/12, 054f01e |
-| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +34.7 ps (func, SS), +100.6 ps (shift, SS); the slack check passes 42 of 42 | runs/15, a0bb3c0 |
-| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +13.2 ps; top +21.8 ps (FF) | runs/15, a0bb3c0 |
+| Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +12.5 ps (SIGNOFF PASS, and in the release run) | runs/16, 69187b9 |
+| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +34.7 ps (func, SS), +100.6 ps (shift, SS); SIGNOFF PASS | runs/16, 69187b9 |
+| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +13.2 ps; top +21.8 ps (FF) | runs/16, 69187b9 |
 | Flat timing across both levels, extracted | met in every mode at SS and FF | setup +29.0 ps (func, SS), +50.9 ps (shift, SS); hold +13.5 ps (FF) | runs/15, a0bb3c0 |
 | Port budgets in all eight placements | flat slack >= 0 through every slice port | met; outside delay over the budget at 4 interface and slice pairs in func mode, listed in the integration notes, section 3.2 | runs/15, a0bb3c0 |
 | Slice cells | 22,000 planned | 19,823 synthesized, 26,038 routed | runs/10, c91c205 |
@@ -38,16 +39,16 @@ sign-off of both levels on commit a0bb3c0, whose layouts are those of 3d25353.
 | SLVT share (own check) | <= 32% at each level | slice 1.47%, top 21.18% | runs/10, runs/15 |
 | Throughput | >= 500 Gb/s | 512.0 Gb/s (bench run `workload`) | runs/12, 054f01e |
 | Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane, on the RTL and on both routed netlists ([table](doc/latency_table.rst)) | runs/15, a0bb3c0 |
-| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/15, a0bb3c0 |
-| Static drop, top (sign-off) | 2.0% | 1.21% VDD, 1.80% VSS, both at the notch's west edge among the output buffers | runs/14, 5566706 |
+| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/16, 69187b9 |
+| Static drop, top (sign-off) | 2.0% | 1.21% VDD, 1.63% VSS, both at the notch's west edge among the output buffers | runs/16, 69187b9 |
 | Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.66% VDD, 1.39% VSS | runs/15, a0bb3c0 |
-| Routing (sign-off check) | no violation | both levels pass every rule | runs/14, 5566706 |
-| DRC and LVS (sign-off) | clean | both levels pass both; the top's drc ran on the sign-off command's sample of 649 of its 3,245 windows, with no marker in a judged rule | runs/15, a0bb3c0 |
-| Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | slice passes; top not judged: the audit of func at SS timed out after 60 minutes | runs/14, 5566706 |
+| Routing (sign-off check) | no violation | both levels pass every rule; the top 0 of 70,343 signal nets open | runs/16, 69187b9 |
+| DRC and LVS (sign-off) | clean | both levels pass both; the top's drc ran on the sign-off command's sample of 649 of its 3,245 windows, and on another draw of 649 with `--seed 2`, with no marker in a judged rule | runs/16, 69187b9 |
+| Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | both levels pass | runs/16, 69187b9 |
 | Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/15, a0bb3c0 |
 | Coverage, all runs | 90% of lines and branches | 100% of lines and of branches with 3 written exclusions; the sign-off coverage check passes at both levels | runs/12, 054f01e |
-| Mutants caught, all modules | 85% of 30 at each level | slice 27 of 30, top 27 of 30; control bars met | verification plan, section 6; 142110b |
-| Power (sign-off workload, TT) | -- | slice 39.3 mW; top 339.4 mW with eight slices at 39.32 mW each, 24.9 mW of its own (estimates: typical-only SRAM models) | runs/14, 5566706 |
+| Mutants caught, all modules | 85% of 30 at each level | sign-off draw: slice 27 of 30, top 27 of 30, control bars met; review draw `--seed 2`: slice 24 of 30, top 23 of 30 (miss, listed) | verification plan, section 6; runs/16 |
+| Power (sign-off workload, TT) | -- | slice 39.3 mW; top 339.7 mW with eight slices at 39.32 mW each, 25.2 mW of its own (estimates: typical-only SRAM models) | runs/16, 69187b9 |
 
 ## Open items
 
@@ -66,6 +67,13 @@ sign-off of both levels on commit a0bb3c0, whose layouts are those of 3d25353.
   die's 3,245 windows. The sample covers both band-facing slice edges, where
   run 14's markers were, but no run with another `--seed` has drawn the other
   windows.
+- **Mutants of another draw.** With `--seed 2` the sign-off command drew 30
+  other mutants of all modules: the top's bench caught 23 (76.7%) and the
+  slice's 24 (80%), under the 85% bar, with survivors in the merge pick, the
+  arbiter, the in-flight mask, the output stage, the purge and source state,
+  the descriptor access, the free-slot search and the link RAM's enable (run
+  16, section 5). The sign-off's own draw passes at both levels; better tests
+  for these survivors were not written.
 - **Hold buffers.** 3,174 of the slice's 26,038 cells are hold buffers, most on
   scan-shift paths between flip-flops on different clock leaves and at the
   per-source registers; a chain stitch by clock leaf was not tried (run 10).
