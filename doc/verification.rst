@@ -656,6 +656,37 @@ the 40 s it asks for. All twelve runs also passed in the team's simulator at
 seed 1. The two survivors of the control draw were not pursued, because that bar
 is met.
 
+6.2 Another draw
+----------------
+
+The sign-off command draws other mutants with ``--seed``, for a review. With
+``--seed 2`` (run 16, section 5, on the RTL and bench of commit 69187b9) the
+bench caught 23 of 30 mutants of all modules at the top (76.7%) and 24 of 30
+at the slice (80%), under the 26 needed, and the control draws left 4
+survivors at each level. The runs were not extended for these survivors, and
+no survivor was judged for whether it changes the pins; the bench's mutant
+score is therefore shown for the sign-off's own draw only. The survivors of
+the draw over all modules:
+
+======================================== =============================================================
+Level                                    Survivor
+======================================== =============================================================
+Top                                      ``merge_pick``: one bit of ``open_high`` inverted in the
+                                         search of source 9; ``round_robin_arbiter``: bit 42 of
+                                         ``after_last`` inverted; ``inflight_mask``: ``inflight[216]``
+                                         stuck at 0; ``output_stage``: ``!slot_forced`` stuck at 1 in
+                                         ``benign_gap``; slice 1's reset of ``tail_round`` of source
+                                         15 never taken; slice 2's ``!head_behind`` inverted in the
+                                         purge read; slice 2's descriptor write enable stuck on by
+                                         ``enqueue``
+Slice                                    a ``found`` node of the unsynchronized-source search stuck at
+                                         0; the link RAM's enable stuck at 1; a reset bit of source
+                                         21's ``tail_address`` inverted; the clear of ``left_behind``
+                                         on a removal never taken; ``purge_candidate`` of source 15
+                                         stuck at 1 in ``rejoin_owed``; a reset bit of
+                                         ``request_source`` inverted
+======================================== =============================================================
+
 7. Readings of the specification
 ================================
 
