@@ -65,8 +65,9 @@ SHA-256, and ran the whole sign-off of both to SIGNOFF PASS.
   mesh; a denser local grid there was not tried (run 14, section 3; run 15).
 - **DRC on a sample.** The sign-off drc check of the top runs on 649 of the
   die's 3,245 windows. The sample covers both band-facing slice edges, where
-  run 14's markers were, but no run with another `--seed` has drawn the other
-  windows.
+  run 14's markers were, and a second draw of 649 windows (`--seed 2`) also
+  found no marker in a judged rule (run 16, section 5); at most 1,298 windows
+  have been checked, and the rest have not.
 - **Mutants of another draw.** With `--seed 2` the sign-off command drew 30
   other mutants of all modules: the top's bench caught 23 (76.7%) and the
   slice's 24 (80%), under the 85% bar, with survivors in the merge pick, the
