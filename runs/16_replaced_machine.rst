@@ -14,9 +14,10 @@ again from the committed files, and both whole sign-off runs ran on them.
 ===================================
 
 ``build/`` was linked to an empty folder, and ``make plane_slice-final`` and
-``make resequencer-final`` ran at the fixed thread counts. The slice reached
-routed GDS in about two minutes, the top in about fifteen (its stages from
-18:47 to 19:01 by their databases' times).
+``make resequencer-final`` ran at the fixed thread counts. The slice went from synthesis to routed GDS
+in under two minutes, and the top's stages took about five minutes of work
+by their databases' times: floorplan and placement from 18:47 to 18:48, and
+the clock tree to GDS from 18:57 to 19:01, after the stop described below.
 
 The build from an empty folder found two faults in the make rules, both
 fixed in the rules alone:
@@ -61,20 +62,27 @@ minutes beside the top's run. Its printout is in
 The own checks ran again on the rebuilt layouts (``make
 resequencer-flat-timing scan-shift check-layout``, then ``make latency
 latency-netlist latency-table four-state coverage``, since check-layout
-fails on its listed miss and stops make). Every figure equals run 15's,
+fails on its listed miss and stops make). The figures read equal run 15's,
 section 3: flat timing setup +29.0 ps (func, SS) and +50.9 ps (shift, SS),
 hold +13.5 ps (FF), the port budgets pass, the 8 slice and 12 top chains
 shift with their lengths and polarities, utilization 53.30%, SLVT 1.47% and
 21.18%, the top's own drop 1.66% on VDD within 2.0%, and the slice's own
 drop 3.54 mV (0.51%) on VDD in slice 2's placement against 3.50 mV, the
-listed miss.
+listed miss. Coverage reads 428 of 428 lines and 349 of 349 branches, every
+plane's latency is 5 cycles on the RTL and both netlists, and the four-state
+run shows no unknown output after reset.
+
+``make handoff`` built the 18 views from the rebuilt files and read each
+back, and ``make handoff-fault`` failed as expected on every bad input. The
+CI script, run with an empty home folder in a clean clone of commit f7a04a3,
+passed in 17 minutes.
 
 4. The top's whole run
 ======================
 
 The top's whole run (``signoff run signoff/resequencer.toml --record -j 8``)
 started at 19:28 on the rebuilt files, after the slice's whole run had given
-SIGNOFF PASS, and read that run's report for its levels check. The checks,
+SIGNOFF PASS. The checks,
 as the run printed them, with figures read from its reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, ``ir/NET.log`` and
 ``ir/NET.voltage.csv``):
