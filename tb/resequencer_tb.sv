@@ -52,6 +52,13 @@ module resequencer_tb;
   // Sources that rejoin plane 0 in turn, each owing slice 0 a rejoin report
   localparam int REJOIN_SEARCH_SOURCES [3] = '{17, 22, 25};
 
+  // Rounds of every source waiting on one plane for the turn check
+  localparam int TURN_ROUNDS = 2;
+
+  // Source read on planes 0 and 7 alone, back on plane 0 inside the
+  // in-flight window
+  localparam int RETURN_SOURCE = 27;
+
   // Cycles after which a quiet count of 16 bits would wrap
   localparam longint LIVENESS_WRAP = 65536;
 
@@ -262,6 +269,7 @@ module resequencer_tb;
 
     int skew      [PLANES];
     int corrupted [PLANES];
+    int turn_left [SOURCES];
     bit traffic_stop;
     int generators;
 
@@ -1619,6 +1627,121 @@ module resequencer_tb;
       tm_return_percent = 100;
       drain(1000, "after both resets, filled");
       check_loss_count(x);
+      turns_on_one_plane();
+      two_planes_one_source();
+    endtask
+
+    // Smallest source above 'previous' with a cell left, else the smallest
+    function int next_turn(input int previous);
+      for (int k = previous + 1; k < source_count; k++)
+        if (turn_left[k] > 0)
+          return k;
+      for (int k = 0; k <= previous && k < source_count; k++)
+        if (turn_left[k] > 0)
+          return k;
+      return -1;
+    endfunction
+
+    // Limit 1 and plane 7 alone. Every source's cells wait in slice 7 before
+    // the first credit returns, and then each pick sees every source with a
+    // cell left on the one plane, so the round robin must serve them in turn.
+    task turns_on_one_plane();
+      int     delivered_before[SOURCES];
+      int     previous;
+      int     expected;
+      int     source;
+      int     served;
+      int     remaining;
+      longint start;
+      longint deadline;
+
+      // Sources not yet synchronized since the last core reset send a round
+      // first, so that no synchronization holds a source back from its turn
+      note("limit 1 on plane 7 alone");
+      tm_return_percent = 100;
+      for (int k = 0; k < source_count; k++)
+        if (model.sync_pending[k])
+          send_round(k, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1500, "rounds before the turns");
+
+      apply_settings(8'h80, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, 1);
+      for (int k = 0; k < source_count; k++) begin
+        u_fabric.set_service(k, 8'h80);
+        delivered_before[k] = model.delivered[k];
+        turn_left[k]        = TURN_ROUNDS;
+      end
+      tm_return_percent = 0;
+      start = cycle + 4;
+      for (int round = 0; round < TURN_ROUNDS; round++)
+        for (int k = 0; k < source_count; k++)
+          send_round(k, start, -1, FATE_GOOD, 0, 1'b0);
+      wait_fabric_idle(8 * TURN_ROUNDS * SOURCES + 200);
+      tick(64);
+
+      // The one credit has taken the first cell to arrive
+      previous = -1;
+      served   = 0;
+      for (int k = 0; k < source_count; k++)
+        if (model.delivered[k] != delivered_before[k]) begin
+          previous     = k;
+          served      += model.delivered[k] - delivered_before[k];
+          turn_left[k] -= model.delivered[k] - delivered_before[k];
+        end
+      if (served != 1 || u_tm.occupancy != 1)
+        fail($sformatf("limit 1: %0d cells out and %0d held before credits returned, expected 1", served,
+                       u_tm.occupancy));
+
+      remaining         = TURN_ROUNDS * source_count - served;
+      deadline          = cycle + 16 * remaining + 400;
+      tm_return_percent = 100;
+      while (remaining > 0 && cycle < deadline) begin
+        @(posedge clk_core);
+        if (out_valid === 1'b1) begin
+          source   = int'(out_source);
+          expected = next_turn(previous);
+          if (source != expected)
+            fail($sformatf("limit 1: source %0d came out after source %0d, source %0d was next in turn", source,
+                           previous, expected));
+          if (source < source_count && turn_left[source] > 0)
+            turn_left[source]--;
+          previous = source;
+          remaining--;
+        end
+      end
+      if (remaining != 0)
+        fail($sformatf("limit 1: %0d cells not out in turn", remaining));
+      drain(1000, "turns on plane 7");
+    endtask
+
+    // Source 27 alone on planes 0 and 7. Its cells fill the traffic manager,
+    // and one more round waits in slices 0 and 7. As the credits come back,
+    // the merge reads plane 0, then plane 7, and is back on plane 0 before
+    // it sees plane 0's head-ready bit fall. The read still in flight there
+    // must hold the source until the next cell of plane 0 arrives.
+    task two_planes_one_source();
+      longint start;
+
+      note("planes 0 and 7 under one source");
+      apply_settings(8'h81, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      u_fabric.set_service(RETURN_SOURCE, 8'h81);
+      tm_return_percent = 0;
+      for (int k = 0; k < tm_limit / 2 + 1; k++)
+        send_round(RETURN_SOURCE, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      wait_fabric_idle(8 * tm_limit + 200);
+      tick(64);
+      if (u_tm.occupancy != tm_limit)
+        fail($sformatf("traffic manager holds %0d cells of source %0d, limit %0d", u_tm.occupancy, RETURN_SOURCE,
+                       tm_limit));
+      tm_return_percent = 100;
+      start = cycle + 16;
+      fork
+        round_robin('{RETURN_SOURCE}, 8, 16, start, 0);
+      join_none
+      wait_until(start + 8 * 16);
+      stop_traffic();
+      drain(1000, "planes 0 and 7 under one source");
+      check_loss_count(RETURN_SOURCE);
     endtask
 
     // Resequencing timeout and a gap meeting a forced skip
@@ -2036,7 +2159,7 @@ module resequencer_tb;
       "failures":      watchdog_cycles = 120000;
       "core_reset":    watchdog_cycles = 15000;
       "long_stall":    watchdog_cycles = 13000;
-      "credits":       watchdog_cycles = 10000;
+      "credits":       watchdog_cycles = 14500;
       "timeout":       watchdog_cycles = 22000;
       "reg_reset":     watchdog_cycles = 19000;
       default:         watchdog_cycles = 1000;
