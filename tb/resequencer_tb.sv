@@ -52,6 +52,11 @@ module resequencer_tb;
   // Sources that rejoin plane 0 in turn, each owing slice 0 a rejoin report
   localparam int REJOIN_SEARCH_SOURCES [3] = '{17, 22, 25};
 
+  // Sources left with one queued cell after four late drops. Source 37 lies
+  // in the upper half of slice 0's search for unsynchronized sources.
+  localparam int LONE_CELL_SOURCES [2] = '{15, 37};
+  localparam int LONE_CELL_DELAY       = 40;
+
   // Rounds of every source waiting on one plane for the turn check
   localparam int TURN_ROUNDS = 2;
 
@@ -1866,6 +1871,7 @@ module resequencer_tb;
         if (drops_after[q] == drops_before[q])
           fail($sformatf("plane %0d counted no drop for its late cell", q));
       check_loss_count(s);
+      lone_cells_in_hold();
 
       // Plane 1 disabled while it holds a cell of every source. The merge
       // passes it without loss, and slice 1 purges every cell and reports
@@ -1906,6 +1912,79 @@ module resequencer_tb;
       stop_traffic();
       drain(1500, "after plane 1 was disabled");
       check_loss_count(other);
+
+      // Plane 7 disabled as well. A source read at plane 6 then has no
+      // enabled plane from its current one onwards, and must wrap to plane 0
+      // of its next round.
+      note("planes 1 and 7 disabled");
+      apply_settings(8'h7D, RESET_PLANE_TIMEOUT, 0, RESET_CREDIT_LIMIT);
+      for (int k = 0; k < source_count; k++)
+        u_fabric.set_service(k, 8'h7D);
+      start = cycle + 16;
+      fork
+        round_robin(sources, 8, 2 * SOURCES, start, 0);
+      join_none
+      wait_until(start + 16 * SOURCES);
+      stop_traffic();
+      drain(1500, "planes 1 and 7 disabled");
+      check_loss_count(other);
+    endtask
+
+    // Four late drops unsynchronize each source, which then sends only its
+    // next cell of plane 0. The cell is stored inside the resync hold, while
+    // the merge ignores the slice's request, so afterwards only slice 0's
+    // search for queued cells of unsynchronized sources can report it.
+    task lone_cells_in_hold();
+      int     x;
+      int     plane;
+      int     owed[$];
+      bit     passed;
+      longint start;
+
+      note("lone cells inside the resync hold");
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 1, RESET_CREDIT_LIMIT);
+      start = cycle + 4;
+      foreach (LONE_CELL_SOURCES[k]) begin
+        x = LONE_CELL_SOURCES[k];
+        if (!u_fabric.at_round_start(x))
+          fail($sformatf("source %0d not at a round boundary", x));
+        owed.push_back(backlog(x));
+        do begin
+          plane = u_fabric.next_plane(x);
+          send_cell(x, start + (plane < 4 ? LATE_HOLD : 0), FATE_GOOD, plane < 4, plane);
+        end while (!u_fabric.at_round_start(x));
+      end
+
+      // Forced skips pass planes 0 to 3 of both sources
+      do begin
+        @(posedge clk_core);
+        passed = 1'b1;
+        foreach (LONE_CELL_SOURCES[k])
+          if (backlog(LONE_CELL_SOURCES[k]) > owed[k] + 4)
+            passed = 1'b0;
+      end while (!passed && cycle < start + LATE_HOLD / 2);
+      foreach (LONE_CELL_SOURCES[k])
+        if (backlog(LONE_CELL_SOURCES[k]) != owed[k] + 4)
+          fail($sformatf("source %0d: %0d cells still owed before the late ones arrive", LONE_CELL_SOURCES[k],
+                         backlog(LONE_CELL_SOURCES[k]) - owed[k]));
+      write_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT);
+
+      // The lone cells follow the late ones once the fourth drop of each
+      // source has been served, well inside the hold
+      wait_until(start + LATE_HOLD);
+      foreach (LONE_CELL_SOURCES[k]) begin
+        x = LONE_CELL_SOURCES[k];
+        model.resync_expected(x);
+        send_cell(x, start + LATE_HOLD + LONE_CELL_DELAY, FATE_GOOD, 1'b0, plane);
+      end
+      drain(1000, "lone cells inside the resync hold");
+
+      // The rest of each source's round
+      foreach (LONE_CELL_SOURCES[k])
+        send_round(LONE_CELL_SOURCES[k], cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds after the lone cells");
+      foreach (LONE_CELL_SOURCES[k])
+        check_loss_count(LONE_CELL_SOURCES[k]);
     endtask
 
     // Register map, register reset in traffic, resets at every phase of a transfer
@@ -2160,7 +2239,7 @@ module resequencer_tb;
       "core_reset":    watchdog_cycles = 15000;
       "long_stall":    watchdog_cycles = 13000;
       "credits":       watchdog_cycles = 14500;
-      "timeout":       watchdog_cycles = 22000;
+      "timeout":       watchdog_cycles = 25500;
       "reg_reset":     watchdog_cycles = 19000;
       default:         watchdog_cycles = 1000;
     endcase
