@@ -57,6 +57,9 @@ module resequencer_tb;
   localparam int LONE_CELL_SOURCES [2] = '{15, 37};
   localparam int LONE_CELL_DELAY       = 40;
 
+  // Address of slice 0 freed between queued cells of another source
+  localparam int FREE_GAP_ADDRESS = 18;
+
   // Rounds of every source waiting on one plane for the turn check
   localparam int TURN_ROUNDS = 2;
 
@@ -903,6 +906,7 @@ module resequencer_tb;
       int     first_round;
       int     held;
       int     held_round;
+      int     other_rounds;
       int     round;
       int     seq;
       cell_t  content;
@@ -954,8 +958,9 @@ module resequencer_tb;
       // 256 cells on every plane with the output blocked, then one more
       note("full buffer");
       fill_credits(other);
-      last        = SOURCES - 1;
-      last_rounds = BUFFER_CELLS / SOURCES;
+      last         = SOURCES - 1;
+      last_rounds  = BUFFER_CELLS / SOURCES;
+      other_rounds = (BUFFER_CELLS - 1 - other) / SOURCES + 1;
       start = cycle + 16;
       fork
         round_robin(sources, 8, BUFFER_CELLS, start, 0);
@@ -974,6 +979,16 @@ module resequencer_tb;
             || record_high[15:7] !== 9'(last_rounds))
           fail($sformatf("full buffer: DESCRIPTOR[%0d][%0d] word 1 reads %08h, expected head address %0d, tail address %0d and depth %0d",
                          p, last, record_high, last, last + SOURCES * (last_rounds - 1), last_rounds));
+      end
+
+      // The fill of credits left every slice's last read on source 'other',
+      // whose record each of its enqueues since must have rewritten
+      for (int p = 0; p < plane_count; p++) begin
+        read_register(DESCRIPTOR + 16'(128 * p + 2 * other + 1), record_high);
+        if (record_high[31:24] !== 8'(other) || record_high[23:16] !== 8'(other + SOURCES * (other_rounds - 1))
+            || record_high[15:7] !== 9'(other_rounds))
+          fail($sformatf("full buffer: DESCRIPTOR[%0d][%0d] word 1 reads %08h, expected head address %0d, tail address %0d and depth %0d",
+                         p, other, record_high, other, other + SOURCES * (other_rounds - 1), other_rounds));
       end
       for (int p = 0; p < plane_count; p++)
         if (drops_after[p] != drops_before[p])
@@ -1064,6 +1079,83 @@ module resequencer_tb;
       for (int k = 2; k < HELD_ROUNDS; k++)
         u_fabric.push(0, held_cells[k], held, held_seqs[k], cycle + 2, FATE_GOOD);
       drain(8 * HELD_ROUNDS + 1000, "one-cell queue");
+      free_gap(s, held);
+    endtask
+
+    // With planes 0 and 1 and no forced skip. Both sources wait for a held
+    // cell of plane 1 while their later cells of plane 0 queue in slice 0:
+    // b's at addresses 0 to 17 and 19, a's at 18. Once a's cell of plane 1
+    // arrives, a's cell at 18 leaves, and a's next cell of plane 0 must take
+    // address 18, the lowest free one.
+    task free_gap(input int a, input int b);
+      int          plane;
+      int          round;
+      int          seq;
+      int          first_a;
+      int          count;
+      cell_t       content;
+      cell_t       cells[$];
+      int          sources[$];
+      int          seqs[$];
+      int          planes[$];
+      logic [31:0] record_high;
+      longint      deadline;
+
+      note("free address between queued cells");
+      if (!u_fabric.at_round_start(a) || !u_fabric.at_round_start(b))
+        fail($sformatf("sources %0d and %0d not at a round boundary", a, b));
+
+      // Cells in stripe order: FREE_GAP_ADDRESS + 2 rounds of b, then three
+      // rounds of a
+      first_a = 2 * (FREE_GAP_ADDRESS + 2);
+      for (int k = 0; k < first_a + 6; k++) begin
+        sources.push_back(k < first_a ? b : a);
+        u_fabric.next_cell(sources[k], plane, round, seq, content);
+        model.created(sources[k], seq, plane, round, 1'b0);
+        cells.push_back(content);
+        seqs.push_back(seq);
+        planes.push_back(plane);
+      end
+
+      // The first cell of plane 0 of each source comes out
+      count = model.delivered[a] + model.delivered[b];
+      u_fabric.push(0, cells[0], b, seqs[0], cycle + 2, FATE_GOOD);
+      u_fabric.push(0, cells[first_a], a, seqs[first_a], cycle + 2, FATE_GOOD);
+      deadline = cycle + 300;
+      while (model.delivered[a] + model.delivered[b] != count + 2 && cycle < deadline)
+        @(posedge clk_core);
+
+      // Slice 0 fills 0 to 17 with b, 18 with a and 19 with b
+      for (int k = 1; k <= FREE_GAP_ADDRESS; k++)
+        u_fabric.push(0, cells[2 * k], b, seqs[2 * k], cycle + 2, FATE_GOOD);
+      u_fabric.push(0, cells[first_a + 2], a, seqs[first_a + 2], cycle + 2, FATE_GOOD);
+      u_fabric.push(0, cells[first_a - 2], b, seqs[first_a - 2], cycle + 2, FATE_GOOD);
+      wait_fabric_idle(8 * FREE_GAP_ADDRESS + 200);
+      tick(32);
+
+      // a's first cell of plane 1 lets its cell at 18 out
+      count = model.delivered[a];
+      u_fabric.push(1, cells[first_a + 1], a, seqs[first_a + 1], cycle + 2, FATE_GOOD);
+      deadline = cycle + 300;
+      while (model.delivered[a] != count + 2 && cycle < deadline)
+        @(posedge clk_core);
+      if (model.delivered[a] != count + 2)
+        fail($sformatf("source %0d's cell at address %0d never came out", a, FREE_GAP_ADDRESS));
+
+      u_fabric.push(0, cells[first_a + 4], a, seqs[first_a + 4], cycle + 2, FATE_GOOD);
+      wait_fabric_idle(200);
+      tick(32);
+      read_register(DESCRIPTOR + 16'(2 * a + 1), record_high);
+      if (record_high[31:24] !== 8'(FREE_GAP_ADDRESS) || record_high[23:16] !== 8'(FREE_GAP_ADDRESS)
+          || record_high[15:7] !== 9'd1)
+        fail($sformatf("free address: DESCRIPTOR[0][%0d] word 1 reads %08h, expected head and tail address %0d and depth 1",
+                       a, record_high, FREE_GAP_ADDRESS));
+
+      // The cells of plane 1 release both sources
+      for (int k = 0; k < cells.size(); k++)
+        if (planes[k] == 1 && k != first_a + 1)
+          u_fabric.push(1, cells[k], sources[k], seqs[k], cycle + 2, FATE_GOOD);
+      drain(8 * cells.size() + 1000, "free address between queued cells");
     endtask
 
     // Holds every credit in the traffic manager with exactly that many cells
@@ -2234,7 +2326,7 @@ module resequencer_tb;
       "equal_skew":    watchdog_cycles = 5000;
       "single_source": watchdog_cycles = 8500;
       "crc_errors":    watchdog_cycles = 28000;
-      "races":         watchdog_cycles = 27000;
+      "races":         watchdog_cycles = 29500;
       "failures":      watchdog_cycles = 120000;
       "core_reset":    watchdog_cycles = 15000;
       "long_stall":    watchdog_cycles = 13000;
