@@ -231,6 +231,16 @@ package resequencer_model;
       end
     endfunction
 
+    // The source owed nothing from before the plane failed until its
+    // failover timer ran out, so the drain cleared its mark of the plane
+    function void idle_through_failover(input int s, input int q);
+      if (fail_time[q] < 0 || now < failover_end[q])
+        fail($sformatf("mark of source %0d on plane %0d taken as cleared before its failover timer ran out", s, q));
+      if (pending[s].size() != 0 || last_out_time[s] >= fail_time[q] - FAIL_MARGIN)
+        fail($sformatf("source %0d was not idle through the failover of plane %0d", s, q));
+      mark_gone[s][q] = 1'b1;
+    endfunction
+
     // Recovery leaves the failure-loss marks as they are
     function void plane_recovered(input int q);
       for (int s = 0; s < SOURCES; s++)

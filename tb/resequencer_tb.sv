@@ -60,6 +60,11 @@ module resequencer_tb;
   // Address of slice 0 freed between queued cells of another source
   localparam int FREE_GAP_ADDRESS = 18;
 
+  // Source that jumps rounds while a recovered plane 0 stays out of its
+  // service
+  localparam int JUMP_SOURCE = 15;
+  localparam int ROUND_JUMP  = 400;
+
   // Rounds of every source waiting on one plane for the turn check
   localparam int TURN_ROUNDS = 2;
 
@@ -1409,6 +1414,32 @@ module resequencer_tb;
       // an earlier one that fails to clear
       foreach (REJOIN_SEARCH_SOURCES[k])
         rejoin_resync(REJOIN_SEARCH_SOURCES[k], 0);
+      resync_without_rejoin(JUMP_SOURCE, 0);
+    endtask
+
+    // The source sat idle through the last failure of plane q, so the drain
+    // at the end of its failover timer cleared its mark of plane q, and the
+    // recovery left plane q in its rejoin mask. It then jumps rounds and
+    // resynchronizes while it keeps plane q out of service. No slice holds
+    // cells of it behind the new position, so no rejoin report may clear
+    // the mask, and the merge must pass plane q in every round without loss.
+    task resync_without_rejoin(input int s, input int q);
+      longint start;
+
+      note($sformatf("resynchronization of source %0d with plane %0d out of its service", s, q));
+      model.idle_through_failover(s, q);
+      apply_settings(8'hFF, 400, 8, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      model.resync_expected(s);
+      u_fabric.start_source(s, (u_fabric.next_round(s) + ROUND_JUMP) % 1024, ~(PLANES'(1) << q));
+      start = cycle + 4;
+      fork
+        round_robin('{s}, 16, 12, start, 0);
+      join_none
+      wait_until(start + 16 * 12);
+      stop_traffic();
+      drain(1500, $sformatf("resynchronization with plane %0d out of service", q));
+      check_loss_count(s);
     endtask
 
     // Plane q fails and recovers while the source is idle, so that its
