@@ -60,6 +60,11 @@ module resequencer_tb;
   // Address of slice 0 freed between queued cells of another source
   localparam int FREE_GAP_ADDRESS = 18;
 
+  // Sources that leave queues behind on planes 6 and 0, and planes disabled
+  // with a cell of each queued
+  localparam int LEFT_BEHIND_SOURCES [2] = '{35, 20};
+  localparam int PURGED_PLANES       [4] = '{0, 1, 2, 6};
+
   // Source that jumps rounds while a recovered plane 0 stays out of its
   // service
   localparam int JUMP_SOURCE = 15;
@@ -1407,14 +1412,57 @@ module resequencer_tb;
       check_loss_count(lagging);
       check_loss_count(idle);
 
-      rejoin_resync((s + 20) % SOURCES, 7);
+      rejoin_resync((s + 20) % SOURCES, 7, 8'h0F);
 
       // Source 17 is the upper input of a leaf of slice 0's owed-report
       // search, and each later source's report waits behind any owed bit of
       // an earlier one that fails to clear
       foreach (REJOIN_SEARCH_SOURCES[k])
-        rejoin_resync(REJOIN_SEARCH_SOURCES[k], 0);
+        rejoin_resync(REJOIN_SEARCH_SOURCES[k], 0, 8'h1E);
+
+      // Sources 35 and 20 leave queues behind on planes 6 and 0, and later
+      // each plane's purge of a cell passed over must still be reported
+      rejoin_resync(LEFT_BEHIND_SOURCES[0], 6, 8'h0F);
+      rejoin_resync(LEFT_BEHIND_SOURCES[1], 0, 8'h1E);
+      late_purges_unsynchronize();
       resync_without_rejoin(JUMP_SOURCE, 0);
+    endtask
+
+    // A round of each source waits on every plane while the traffic manager
+    // holds the credits, and planes 0, 1, 2 and 6 are then disabled. The
+    // picks of planes 3, 4, 5 and 7 pass the disabled planes, whose slices
+    // purge the cells and report four late drops after the source's last
+    // pick, which unsynchronizes it.
+    task late_purges_unsynchronize();
+      int fill;
+
+      note("late purges of disabled planes");
+      foreach (LEFT_BEHIND_SOURCES[k])
+        for (int j = 0; j < 2; j++)
+          send_round(LEFT_BEHIND_SOURCES[k], cycle + 4 + 16 * j, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds before the late purges");
+
+      fill = (LEFT_BEHIND_SOURCES[1] + 1) % SOURCES;
+      fill_credits(fill);
+      foreach (LEFT_BEHIND_SOURCES[k])
+        send_round(LEFT_BEHIND_SOURCES[k], cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      wait_fabric_idle(200);
+      tick(64);
+      apply_settings(8'hB8, 400, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      foreach (PURGED_PLANES[k])
+        model.plane_disabled(PURGED_PLANES[k]);
+      tm_return_percent = 100;
+      drain(1000, "late purges of disabled planes");
+
+      // The next round of each source synchronizes it again, flagged
+      apply_settings(8'hFF, 400, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      foreach (LEFT_BEHIND_SOURCES[k]) begin
+        model.resync_expected(LEFT_BEHIND_SOURCES[k]);
+        send_round(LEFT_BEHIND_SOURCES[k], cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      end
+      drain(1000, "rounds after the late purges");
+      foreach (LEFT_BEHIND_SOURCES[k])
+        check_loss_count(LEFT_BEHIND_SOURCES[k]);
     endtask
 
     // The source sat idle through the last failure of plane q, so the drain
@@ -1447,7 +1495,7 @@ module resequencer_tb;
     // drops then unsynchronize the source, and plane q goes back into service
     // with the full-rate rounds that follow. The resynchronization lands on a
     // later round, and plane q still holds cells from before it.
-    task rejoin_resync(input int s, input int q);
+    task rejoin_resync(input int s, input int q, input logic [PLANES-1:0] held_back);
       int                plane;
       int                owed;
       bit                late;
@@ -1469,12 +1517,13 @@ module resequencer_tb;
       revive_plane(q);
       apply_settings(8'hFF, 400, 1, RESET_CREDIT_LIMIT);
 
-      // The four planes after plane q are held back
+      // The planes in held_back are held back, and a later plane of the
+      // round stays on time, so that forced skips pass them
       owed  = backlog(s);
       start = cycle + 4;
       do begin
         plane = u_fabric.next_plane(s);
-        late  = (plane + PLANES - 1 - q) % PLANES < 4;
+        late  = held_back[plane];
         send_cell(s, start + (late ? LATE_HOLD : 0), FATE_GOOD, late, plane);
       end while (!u_fabric.at_round_start(s));
       while (backlog(s) > owed + 4 && cycle < start + LATE_HOLD / 2)
@@ -2358,7 +2407,7 @@ module resequencer_tb;
       "single_source": watchdog_cycles = 8500;
       "crc_errors":    watchdog_cycles = 28000;
       "races":         watchdog_cycles = 29500;
-      "failures":      watchdog_cycles = 120000;
+      "failures":      watchdog_cycles = 135000;
       "core_reset":    watchdog_cycles = 15000;
       "long_stall":    watchdog_cycles = 13000;
       "credits":       watchdog_cycles = 14500;
