@@ -2141,8 +2141,9 @@ module resequencer_tb;
                          backlog(LONE_CELL_SOURCES[k]) - owed[k]));
       write_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT);
 
-      // The lone cells follow the late ones once the fourth drop of each
-      // source has been served, well inside the hold
+      // The lone cells reach plane 0's link 40 cycles after the late cells,
+      // once the fourth drop of each source has been served and before its
+      // resync hold of at least 64 cycles runs out
       wait_until(start + LATE_HOLD);
       foreach (LONE_CELL_SOURCES[k]) begin
         x = LONE_CELL_SOURCES[k];
