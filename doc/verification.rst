@@ -660,32 +660,118 @@ is met.
 ----------------
 
 The sign-off command draws other mutants with ``--seed``, for a review. With
-``--seed 2`` (run 16, section 5, on the RTL and bench of commit 69187b9) the
-bench caught 23 of 30 mutants of all modules at the top (76.7%) and 24 of 30
-at the slice (80%), under the 26 needed, and the control draws left 4
-survivors at each level. The runs were not extended for these survivors, and
-no survivor was judged for whether it changes the pins; the bench's mutant
-score is therefore shown for the sign-off's own draw only. The survivors of
-the draw over all modules:
+``--seed 2``, on the RTL and bench of commit 69187b9 (run 16, section 5), the
+bench caught 23 of 30 mutants of all modules at the top and 24 of 30 at the
+slice, under the 26 needed. Checks for these survivors were then added to four
+of the twelve runs, since the sign-off command allows no thirteenth. Each
+sets up the situation that a survivor changes and compares the pins with the
+model or with a figure of the specification.
 
-======================================== =============================================================
-Level                                    Survivor
-======================================== =============================================================
-Top                                      ``merge_pick``: one bit of ``open_high`` inverted in the
-                                         search of source 9; ``round_robin_arbiter``: bit 42 of
-                                         ``after_last`` inverted; ``inflight_mask``: ``inflight[216]``
-                                         stuck at 0; ``output_stage``: ``!slot_forced`` stuck at 1 in
-                                         ``benign_gap``; slice 1's reset of ``tail_round`` of source
-                                         15 never taken; slice 2's ``!head_behind`` inverted in the
-                                         purge read; slice 2's descriptor write enable stuck on by
-                                         ``enqueue``
-Slice                                    a ``found`` node of the unsynchronized-source search stuck at
-                                         0; the link RAM's enable stuck at 1; a reset bit of source
-                                         21's ``tail_address`` inverted; the clear of ``left_behind``
-                                         on a removal never taken; ``purge_candidate`` of source 15
-                                         stuck at 1 in ``rejoin_owed``; a reset bit of
-                                         ``request_source`` inverted
-======================================== =============================================================
+=========== ==================================================================
+Run         Added case
+=========== ==================================================================
+credits     Limit 1 with plane 7 alone and two rounds of every source waiting,
+            so that each pick must serve the next source in turn after the
+            last one served; source 27 alone on planes 0 and 7, back on plane
+            0 while its read there is still in flight
+timeout     Four late drops, then one cell of plane 0 stored inside the resync
+            hold, for sources 15 and 37; planes 1 and 7 disabled, so that a
+            source read at plane 6 must wrap to plane 0 of its next round
+races       The descriptor of the source whose cells filled the credits, read
+            on every plane after the full buffer; an address of slice 0 freed
+            between another source's queued cells, which the next cell must
+            take
+failures    Sources 35 and 20 leave queues behind on planes 6 and 0, planes 0,
+            1, 2 and 6 are then disabled with a round queued, and the four
+            late purges must unsynchronize each source; source 15 jumps 400
+            rounds while the recovered plane 0 stays out of its service, with
+            no rejoin report and no loss allowed
+=========== ==================================================================
+
+The sign-off command's mutant check, run with ``--only design,bench,mutants``
+on the bench of commit c06364b (run 17, section 3), gave the counts below.
+
+================================== ============== ============== ============== ==============
+Draw                               Top, before    Top, after     Slice, before  Slice, after
+================================== ============== ============== ============== ==============
+All modules, ``--seed 2``          23 of 30       27 of 30       24 of 30       27 of 30
+Control logic, ``--seed 2``        16 of 20       18 of 20       16 of 20       17 of 20
+All modules, own draw              27 of 30       27 of 30       27 of 30       27 of 30
+Control logic, own draw            19 of 20       19 of 20       18 of 20       18 of 20
+================================== ============== ============== ============== ==============
+
+Ten survivors are now caught, each in the run named by the sign-off command's
+list of mutants:
+
+========================================================= =========== ==================================================
+Mutant                                                    Run         Failure
+========================================================= =========== ==================================================
+Top: bit 6 of ``open_high`` inverted in source 9's        timeout     A cell of source 9 is lost
+search for its effective plane
+Top: bit 42 of the arbiter's ``after_last`` inverted      credits     Source 44 comes out after source 42, while
+                                                                      source 43 was next in turn
+Top: in-flight bit of source 27 on plane 0 stuck at 0     credits     A cell of source 27 is lost
+Top: slice 2's descriptor write enable held by            races       DESCRIPTOR[2][6] reads depth 0, expected 6
+``enqueue``
+Top, control: source 15's late drops on a rejoin never    timeout     The first cell after the resynchronization has
+counted                                                               no ``out_lost``
+Top, control: slice 6's ``left_behind`` never cleared     failures    The next round's first cell has no ``out_lost``
+Slice: a node of the search for queued cells of           timeout     Source 37's lone cell never comes out
+unsynchronized sources stuck at 0
+Slice: ``left_behind`` never cleared (source 20)          failures    The next round's first cell has no ``out_lost``
+Slice: ``purge_candidate`` of source 15 stuck at 1 in     failures    ``out_lost`` with no cell lost
+``rejoin_owed``
+Slice, control: a node of the free-address search stuck   races       Head address 20, expected 18
+at 0
+========================================================= =========== ==================================================
+
+The survivors below are left. The reasons come from reading the RTL and from
+the runs tried, and none is proved: the sign-off command's proof did not
+decide them.
+
+========================================================= =============================================================
+Survivor                                                  Reason
+========================================================= =============================================================
+Top: slice 1's reset of ``tail_round`` of source 15       Every use of a queue's tail is qualified by a queue that is
+never taken; slice: a reset bit of source 21's            not empty, and the first enqueue after a reset writes it.
+``tail_address`` inverted
+Slice: the link RAM's enable held on                      Every removal uses the link word read in the cycle before,
+                                                          so the extra reads are never used.
+Slice: a reset bit of ``request_source`` inverted         The request source is used only with the request-valid bit,
+                                                          which is reset and loaded with it.
+Slice, control: ``expected_round`` loaded on the          Every use is qualified by the synchronized bit, which the
+unsynchronize broadcast (sources 14 and 6)                same broadcast clears, and the next synchronization loads
+                                                          the value again.
+Top: ``!slot_forced`` stuck at 1 in the output stage's    A forced slot cannot carry the rejoin flag, because the
+``benign_gap``                                            merge's skip of a rejoining plane with no ready head is
+                                                          registered from the sample that the pick uses.
+Top: slice 2's ``!head_behind`` inverted in the purge     Seen only for a head 320 or more rounds ahead, outside the
+read; slice, control: the advance's source compare        specification's assumptions, or for a head behind the
+inverted in ``advance_hits``                              window whose purges find no free cycle. A source picked
+                                                          almost every cycle with plane 2 disabled left a free cycle
+                                                          in 22 of 24 rounds, and the outputs matched.
+Top, control: slice 5's purge compare inverted in         Needs a synchronization of the purged source to land in the
+``sync_hits``                                             one cycle of the purge read or removal. No run aims at it.
+Top, control: source 34's sync guard never set            Seen only if a rejoin report came out more than one write
+                                                          cycle later than it does. In a traced rejoin on plane 5 the
+                                                          report was served 9 cycles after the take, and the landing
+                                                          cell's head-ready reached the pick after 15.
+========================================================= =============================================================
+
+The added cases lengthen four runs by about 12,300 cycles in all (``failures``
+from 90,195 to 96,235 cycles), and the twelve runs took 32.5 to 37.4 s in the
+sign-off runs of run 17, against 46 s in run 16 on a machine under another
+load. Line and branch coverage are unchanged, and gate-level simulation of
+every run passes on both netlists of both levels.
+
+Some of the new cases rest on timing inside the design. The lone cells of
+``timeout`` must be stored after the fourth late drop is served (about 8
+cycles of margin) and before the resync hold runs out (about 5 to 20 cycles);
+with less, the first would fail and the second would stop testing the search.
+The late-purge case of ``failures`` needs the four purge reports, at least
+about 8 cycles, to come after the source's last pick, about 4 cycles. The
+cases name sources 15, 20, 27, 34, 35 and 37 and address 18, and stay valid
+for ``SOURCES`` from 48 to 64.
 
 7. Readings of the specification
 ================================
@@ -707,6 +793,9 @@ Where the documents leave a rule open, the bench takes the reading below.
 - Two events of one source in the same round: only the first served takes
   effect (interface document, section 2.2). A later request that moves the source
   again, so that a cell already stored comes out of order or is lost, is an error.
+- Round-robin picking starts at the source after the last one picked, so
+  with every source ready the sources come out in turn. The turn check of
+  ``credits`` takes this reading.
 - The wait timer runs only while another plane holds a ready head of the source
   (specification 6.8), so a source idle for longer than RESEQ_TIMEOUT delivers
   its next round without a flag.
