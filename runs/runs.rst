@@ -48,6 +48,7 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 15f both        48        flat timing      +29.0      0.0      +13.5     --       --     --                     a0bb3c0
 16  plane_slice 48        release sign-off +12.5      0.0      +13.2     --       0      3,919                  69187b9
 16  resequencer 48        whole sign-off   +34.7      0.0      +21.8     18       0      8,343                  69187b9
+17  resequencer 48        release sign-off +34.7      0.0      +21.8     18       0      8,343                  b16d717
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -68,4 +69,6 @@ cuts near its edges, and ran the whole sign-off of both levels on it; the
 top's run was ended by a machine stop before its last checks (row "whole,
 cut"). Run 16 rebuilt both levels from the committed files on the replaced
 machine, with the same files by SHA-256, and ran the whole sign-off of both
-levels on them, and the slice's release run: both levels gave SIGNOFF PASS.
+levels on them, and the slice's release run: both levels gave SIGNOFF PASS. Run
+17 is the top's release run on the same files, which gave SIGNOFF PASS, and
+the bench cases that raise the second mutant draw to 27 of 30 at both levels.

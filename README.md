@@ -11,7 +11,7 @@ box's upper-right quarter).
 
 ![Routed top level](runs/images/resequencer_route.png)
 
-**Status: both levels are signed off: the whole sign-off runs give SIGNOFF PASS for `plane_slice` and `resequencer` on both levels built by make from an empty build folder (run 16, commit 69187b9, layouts of commit 3d25353); release 1.0 (tag `v1.0`, commit 054f01e) predates this and did not sign the top off.** The slice also passes its release run (`--release`); the top's release run was not run. Of the own checks, all pass but the slice's own drop check, a listed miss of 0.04 mV. A review with another draw of mutants (`--seed 2`) left 7 survivors at the top and 6 at the slice, under the 85% bar, which need better tests. The open items are listed below and in `signoff/pending`.
+**Status: both levels are signed off: the whole sign-off runs give SIGNOFF PASS for `plane_slice` and `resequencer` on both levels built by make from an empty build folder (run 16, commit 69187b9, layouts of commit 3d25353), and so do the release runs (`--release`) of both levels on the same files (slice in run 16, top in run 17 on commit b16d717); release 1.0 (tag `v1.0`, commit 054f01e) predates this and did not sign the top off.** Of the own checks, all pass but the slice's own drop check, a listed miss of 0.04 mV. A review with another draw of mutants (`--seed 2`) first left 7 survivors at the top and 6 at the slice; with the bench cases added in run 17 it catches 27 of 30 at both levels. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,12 +22,14 @@ the release run, `make signoff` from a clean clone; run 14 is the first whole
 sign-off run of both levels; run 15 laid the top out again on the slice
 abstract that clears run 14's drc miss (commit 3d25353), and run 16 built both
 levels again from the committed files on commit 69187b9, with the same GDS by
-SHA-256, and ran the whole sign-off of both to SIGNOFF PASS.
+SHA-256, and ran the whole sign-off of both to SIGNOFF PASS. Run 17 passed
+the top's release run on the same files and added bench cases for a second
+draw of mutants.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +12.5 ps (SIGNOFF PASS, and in the release run) | runs/16, 69187b9 |
-| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +34.7 ps (func, SS), +100.6 ps (shift, SS); SIGNOFF PASS | runs/16, 69187b9 |
+| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +34.7 ps (func, SS), +100.6 ps (shift, SS); SIGNOFF PASS, and in the release run (run 17) | runs/16, 69187b9 |
 | Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +13.2 ps; top +21.8 ps (FF) | runs/16, 69187b9 |
 | Flat timing across both levels, extracted | met in every mode at SS and FF | setup +29.0 ps (func, SS), +50.9 ps (shift, SS); hold +13.5 ps (FF) | runs/15, a0bb3c0 |
 | Port budgets in all eight placements | flat slack >= 0 through every slice port | met; outside delay over the budget at 4 interface and slice pairs in func mode, listed in the integration notes, section 3.2 | runs/15, a0bb3c0 |
@@ -47,7 +49,7 @@ SHA-256, and ran the whole sign-off of both to SIGNOFF PASS.
 | Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | both levels pass | runs/16, 69187b9 |
 | Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/15, a0bb3c0 |
 | Coverage, all runs | 90% of lines and branches | 100% of lines and of branches with 3 written exclusions; the sign-off coverage check passes at both levels | runs/12, 054f01e |
-| Mutants caught, all modules | 85% of 30 at each level | sign-off draw: slice 27 of 30, top 27 of 30, control bars met; review draw `--seed 2`: slice 24 of 30, top 23 of 30 (miss, listed) | verification plan, section 6; runs/16 |
+| Mutants caught, all modules | 85% of 30 at each level | sign-off draw: slice 27 of 30, top 27 of 30, control bars met; review draw `--seed 2`: slice 27 of 30 (17 of 20 in control), top 27 of 30 (18 of 20) | verification plan, section 6; runs/17, 1b45f52 |
 | Power (sign-off workload, TT) | -- | slice 39.3 mW; top 339.7 mW with eight slices at 39.32 mW each, 25.2 mW of its own (estimates: typical-only SRAM models) | runs/16, 69187b9 |
 
 ## Open items
@@ -69,12 +71,12 @@ SHA-256, and ran the whole sign-off of both to SIGNOFF PASS.
   found no marker in a judged rule (run 16, section 5); at most 1,298 windows
   have been checked, and the rest have not.
 - **Mutants of another draw.** With `--seed 2` the sign-off command drew 30
-  other mutants of all modules: the top's bench caught 23 (76.7%) and the
-  slice's 24 (80%), under the 85% bar, with survivors in the merge pick, the
-  arbiter, the in-flight mask, the output stage, the purge and source state,
-  the descriptor access, the free-slot search and the link RAM's enable (run
-  16, section 5). The sign-off's own draw passes at both levels; better tests
-  for these survivors were not written.
+  other mutants of all modules, of which the bench first caught 23 at the top
+  and 24 at the slice (run 16). Cases added to four runs catch 27 of 30 at
+  both levels (run 17). Eleven survivors of both draws of that seed are left;
+  the verification plan, section 6.2, gives for each the reason read from
+  the RTL, which no proof confirms. Two of the new cases rest on timing
+  margins inside the design of 4 to 8 cycles, listed there too.
 - **Hold buffers.** 3,174 of the slice's 26,038 cells are hold buffers, most on
   scan-shift paths between flip-flops on different clock leaves and at the
   per-source registers; a chain stitch by clock leaf was not tried (run 10).
