@@ -703,60 +703,62 @@ Control logic, own draw            19 of 20       19 of 20       18 of 20       
 Ten survivors are now caught, each in the run named by the sign-off command's
 list of mutants:
 
-========================================================= =========== ==================================================
-Mutant                                                    Run         Failure
-========================================================= =========== ==================================================
-Top: bit 6 of ``open_high`` inverted in source 9's        timeout     A cell of source 9 is lost
-search for its effective plane
-Top: bit 42 of the arbiter's ``after_last`` inverted      credits     Source 44 comes out after source 42, while
-                                                                      source 43 was next in turn
-Top: in-flight bit of source 27 on plane 0 stuck at 0     credits     A cell of source 27 is lost
-Top: slice 2's descriptor write enable held by            races       DESCRIPTOR[2][6] reads depth 0, expected 6
-``enqueue``
-Top, control: source 15's late drops on a rejoin never    timeout     The first cell after the resynchronization has
-counted                                                               no ``out_lost``
-Top, control: slice 6's ``left_behind`` never cleared     failures    The next round's first cell has no ``out_lost``
-Slice: a node of the search for queued cells of           timeout     Source 37's lone cell never comes out
-unsynchronized sources stuck at 0
-Slice: ``left_behind`` never cleared (source 20)          failures    The next round's first cell has no ``out_lost``
-Slice: ``purge_candidate`` of source 15 stuck at 1 in     failures    ``out_lost`` with no cell lost
-``rejoin_owed``
-Slice, control: a node of the free-address search stuck   races       Head address 20, expected 18
-at 0
-========================================================= =========== ==================================================
+============== ============================================== =========== ===========================================
+Level          Mutant                                         Run         Failure
+============== ============================================== =========== ===========================================
+Top            Bit 6 of ``open_high`` inverted in source 9's  timeout     A cell of source 9 is lost
+               search for its effective plane
+Top            Bit 42 of the arbiter's ``after_last``         credits     Source 44 comes out after source 42,
+               inverted                                                   while source 43 was next in turn
+Top            In-flight bit of source 27 on plane 0 stuck    credits     A cell of source 27 is lost
+               at 0
+Top            Slice 2's descriptor write enable held by      races       DESCRIPTOR[2][6] reads depth 0,
+               ``enqueue``                                                expected 6
+Top, control   Source 15's late drops on a rejoin never       timeout     The first cell after the
+               counted                                                    resynchronization has no ``out_lost``
+Top, control   Slice 6's ``left_behind`` never cleared        failures    The next round's first cell has no
+                                                                          ``out_lost``
+Slice          A node of the search for queued cells of       timeout     Source 37's lone cell never comes out
+               unsynchronized sources stuck at 0
+Slice          ``left_behind`` never cleared (source 20)      failures    The next round's first cell has no
+                                                                          ``out_lost``
+Slice          ``purge_candidate`` of source 15 stuck at 1    failures    ``out_lost`` with no cell lost
+               in ``rejoin_owed``
+Slice, control A node of the free-address search stuck at 0   races       Head address 20, expected 18
+============== ============================================== =========== ===========================================
 
 The survivors below are left. The reasons come from reading the RTL and from
 the runs tried, and none is proved: the sign-off command's proof did not
 decide them.
 
-========================================================= =============================================================
-Survivor                                                  Reason
-========================================================= =============================================================
-Top: slice 1's reset of ``tail_round`` of source 15       Every use of a queue's tail is qualified by a queue that is
-never taken; slice: a reset bit of source 21's            not empty, and the first enqueue after a reset writes it.
-``tail_address`` inverted
-Slice: the link RAM's enable held on                      Every removal uses the link word read in the cycle before,
-                                                          so the extra reads are never used.
-Slice: a reset bit of ``request_source`` inverted         The request source is used only with the request-valid bit,
-                                                          which is reset and loaded with it.
-Slice, control: ``expected_round`` loaded on the          Every use is qualified by the synchronized bit, which the
-unsynchronize broadcast (sources 14 and 6)                same broadcast clears, and the next synchronization loads
-                                                          the value again.
-Top: ``!slot_forced`` stuck at 1 in the output stage's    A forced slot cannot carry the rejoin flag, because the
-``benign_gap``                                            merge's skip of a rejoining plane with no ready head is
-                                                          registered from the sample that the pick uses.
-Top: slice 2's ``!head_behind`` inverted in the purge     Seen only for a head 320 or more rounds ahead, outside the
-read; slice, control: the advance's source compare        specification's assumptions, or for a head behind the
-inverted in ``advance_hits``                              window whose purges find no free cycle. A source picked
-                                                          almost every cycle with plane 2 disabled left a free cycle
-                                                          in 22 of 24 rounds, and the outputs matched.
-Top, control: slice 5's purge compare inverted in         Needs a synchronization of the purged source to land in the
-``sync_hits``                                             one cycle of the purge read or removal. No run aims at it.
-Top, control: source 34's sync guard never set            Seen only if a rejoin report came out more than one write
-                                                          cycle later than it does. In a traced rejoin on plane 5 the
-                                                          report was served 9 cycles after the take, and the landing
-                                                          cell's head-ready reached the pick after 15.
-========================================================= =============================================================
+============== ============================================== =============================================================
+Level          Survivor                                       Reason
+============== ============================================== =============================================================
+Both           Slice 1's reset of ``tail_round`` of source    Every use of a queue's tail is qualified by a queue that is
+               15 never taken (top); a reset bit of source    not empty, and the first enqueue after a reset writes it.
+               21's ``tail_address`` inverted (slice)
+Slice          The link RAM's enable held on                  Every removal uses the link word read in the cycle before,
+                                                              so the extra reads are never used.
+Slice          A reset bit of ``request_source`` inverted     The request source is used only with the request-valid bit,
+                                                              which is reset and loaded with it.
+Slice, control ``expected_round`` loaded on the               Every use is qualified by the synchronized bit, which the
+               unsynchronize broadcast (sources 14 and 6)     same broadcast clears, and the next synchronization loads
+                                                              the value again.
+Top            ``!slot_forced`` stuck at 1 in the output      A forced slot cannot carry the rejoin flag, because the
+               stage's ``benign_gap``                         merge's skip of a rejoining plane with no ready head is
+                                                              registered from the sample that the pick uses.
+Both           Slice 2's ``!head_behind`` inverted in the     Seen only for a head 320 or more rounds ahead, outside the
+               purge read (top); the advance's source         specification's assumptions, or for a head behind the
+               compare inverted in ``advance_hits`` (slice,   window whose purges find no free cycle. A source picked
+               control)                                       almost every cycle with plane 2 disabled left a free cycle
+                                                              in 22 of 24 rounds, and the outputs matched.
+Top, control   Slice 5's purge compare inverted in            Needs a synchronization of the purged source to land in the
+               ``sync_hits``                                  one cycle of the purge read or removal. No run aims at it.
+Top, control   Source 34's sync guard never set               Seen only if a rejoin report came out more than one write
+                                                              cycle later than it does. In a traced rejoin on plane 5 the
+                                                              report was served 9 cycles after the take, and the landing
+                                                              cell's head-ready reached the pick after 15.
+============== ============================================== =============================================================
 
 The added cases lengthen four runs by about 12,300 cycles in all (``failures``
 from 90,195 to 96,235 cycles), and the twelve runs took 32.5 to 37.4 s in the
