@@ -87,7 +87,19 @@ lines and 349 of 349 branches, as before. The twelve runs took 32.5 to
 in a clean clone of commit 241e2be, passed in 19 minutes, and its top bench
 check noted 43 s against the 40 s asked for.
 
-3. Not done
+3. Other drc draws
+==================
+
+``signoff run signoff/resequencer.toml --only drc --seed N -j 7`` ran for
+seeds 3 and 4 side by side after the release run, each with its own
+``--out``, on the same files. Both passed, 3 of 3 items, after 4,932 and
+4,889 s: each deck ran on another draw of 649 of the 3,245 windows and found
+no marker in a judged rule (602,372 and 602,622 markers in the 16 rules that
+stock blocks break too). With the sign-off draw and that of seed 2 (run
+16), at most 2,596 windows have been checked; how far the draws overlap was
+not read.
+
+4. Not done
 ===========
 
 * Eleven survivors of the second draw are left, with the reasons in the

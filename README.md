@@ -45,7 +45,7 @@ draw of mutants.
 | Static drop, top (sign-off) | 2.0% | 1.21% VDD, 1.63% VSS, both at the notch's west edge among the output buffers | runs/16, 69187b9 |
 | Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.66% VDD, 1.39% VSS | runs/15, a0bb3c0 |
 | Routing (sign-off check) | no violation | both levels pass every rule; the top 0 of 70,343 signal nets open | runs/16, 69187b9 |
-| DRC and LVS (sign-off) | clean | both levels pass both; the top's drc ran on the sign-off command's sample of 649 of its 3,245 windows, and on another draw of 649 with `--seed 2`, with no marker in a judged rule | runs/16, 69187b9 |
+| DRC and LVS (sign-off) | clean | both levels pass both; the top's drc ran on the sign-off command's sample of 649 of its 3,245 windows, and on three other draws of 649 with `--seed 2`, 3 and 4, with no marker in a judged rule | runs/16 and 17, 69187b9 |
 | Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | both levels pass | runs/16, 69187b9 |
 | Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/15, a0bb3c0 |
 | Coverage, all runs | 90% of lines and branches | 100% of lines and of branches with 3 written exclusions; the sign-off coverage check passes at both levels | runs/12, 054f01e |
@@ -67,9 +67,9 @@ draw of mutants.
   mesh; a denser local grid there was not tried (run 14, section 3; run 15).
 - **DRC on a sample.** The sign-off drc check of the top runs on 649 of the
   die's 3,245 windows. The sample covers both band-facing slice edges, where
-  run 14's markers were, and a second draw of 649 windows (`--seed 2`) also
-  found no marker in a judged rule (run 16, section 5); at most 1,298 windows
-  have been checked, and the rest have not.
+  run 14's markers were, and three other draws of 649 windows (`--seed 2`, 3
+  and 4) also found no marker in a judged rule (runs 16 and 17); at most
+  2,596 windows have been checked, and the rest have not.
 - **Mutants of another draw.** With `--seed 2` the sign-off command drew 30
   other mutants of all modules, of which the bench first caught 23 at the top
   and 24 at the slice (run 16). Cases added to four runs catch 27 of 30 at
