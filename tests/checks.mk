@@ -153,3 +153,32 @@ four-state:
 	@grep -E '^four-state: no unknown output after reset$$' $(CHECKS_OUT)/four_state.log
 
 CI_TARGETS += latency latency-fault four-state
+
+# ----------------------------------------------------------------------------
+# Rejoin weak points
+# ----------------------------------------------------------------------------
+
+WEAK_OUT       ?= build/checks-weak
+WEAK_SCENARIOS := late_report stale_report late_head
+WEAK_BENCH     := tb/resequencer_cell_pkg.sv tb/resequencer_model.sv tb/fabric_model.sv \
+	tb/traffic_manager_model.sv tb/register_host.sv tests/rejoin_tb.sv
+
+CLEAN_DIRS += $(WEAK_OUT)
+
+.PHONY: weak-points
+
+# One run a scenario, chosen by a define
+weak-point-%:
+	$(call check_files,$(WEAK_OUT)/$*.f,+define+WEAK_SCENARIO_$* $(WEAK_BENCH))
+	$(call SIM_RUN,$(WEAK_OUT)/$*.f,rejoin_tb,1,$(WEAK_OUT)/$*.log)
+	@grep -E '^weak points: $* reached, 0 errors, PASS$$' $(WEAK_OUT)/$*.log
+
+# Every scenario runs, and the target fails at the end if any of them failed
+weak-points:
+	@failed=""; \
+	for scenario in $(WEAK_SCENARIOS); do \
+		$(MAKE) --no-print-directory weak-point-$$scenario > /dev/null 2>&1 || failed="$$failed $$scenario"; \
+		grep -h -E '^weak points: ' $(WEAK_OUT)/$$scenario.log || echo "weak points: $$scenario ended without a summary"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "weak points: failed:$$failed"; exit 1; fi
+
