@@ -182,3 +182,20 @@ weak-points:
 	done; \
 	if [ -n "$$failed" ]; then echo "weak points: failed:$$failed"; exit 1; fi
 
+# The merge's flag for a rejoin report served after the sync guard is taken
+# out of a copy of the RTL. The late-report run must fail on it.
+WEAK_FAULT         := $(WEAK_OUT)/fault
+WEAK_NO_LATE_FLAG  := 's/^\(    assign rejoin_passed = \).*;$$/\11\x27b0;/'
+
+.PHONY: weak-points-fault
+
+weak-points-fault:
+	@rm -rf $(WEAK_FAULT) && mkdir -p $(WEAK_FAULT)
+	cp -r $(CHECKS_RTL) $(WEAK_FAULT)/rtl
+	sed -i $(WEAK_NO_LATE_FLAG) $(WEAK_FAULT)/rtl/merge.sv
+	grep -q "assign rejoin_passed = 1'b0;" $(WEAK_FAULT)/rtl/merge.sv
+	! $(MAKE) --no-print-directory weak-point-late_report CHECKS_RTL=$(WEAK_FAULT)/rtl WEAK_OUT=$(WEAK_FAULT)/run \
+		> $(WEAK_FAULT)/run.log 2>&1
+	grep -E -m 4 '^BENCH FAIL' $(WEAK_FAULT)/run/late_report.log
+	grep -E '^weak points: late_report reached, [1-9][0-9]* errors, FAIL$$' $(WEAK_FAULT)/run/late_report.log
+	@echo "weak points: the late-report run fails without the late rejoin report's flag"
