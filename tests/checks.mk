@@ -182,6 +182,17 @@ weak-points:
 	done; \
 	if [ -n "$$failed" ]; then echo "weak points: failed:$$failed"; exit 1; fi
 
+# The bench also builds in Verilator, which the sign-off command runs
+.PHONY: weak-points-lint
+
+weak-points-lint:
+	$(call check_files,$(WEAK_OUT)/lint.f,$(WEAK_BENCH))
+	verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD --top-module rejoin_tb -Itb -Irtl -f $(WEAK_OUT)/lint.f > $(WEAK_OUT)/lint.log 2>&1 \
+		|| { tail -20 $(WEAK_OUT)/lint.log; exit 1; }
+	@! grep -E '^%(Error|Warning)' $(WEAK_OUT)/lint.log
+	@echo "weak points: the bench lints clean in Verilator"
+
 # The merge's flag for a rejoin report served after the sync guard is taken
 # out of a copy of the RTL. The late-report run must fail on it.
 WEAK_FAULT         := $(WEAK_OUT)/fault

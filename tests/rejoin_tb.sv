@@ -54,6 +54,7 @@ module rejoin_tb;
   localparam int WHOLE_ROUNDS      = 3;
 
   // Fresh sources whose first cells keep slice 3's write cycles busy
+  localparam int NOISE_FIRST = 0;
   localparam int NOISE_CELLS = 8;
   localparam int NOISE_LEAD  = 24;
 
@@ -267,7 +268,6 @@ module rejoin_tb;
   longint            late_report_cycle;
   int                late_reports;
   int                stale_reports;
-  int                guarded_reports;
   int                skips_before_report;
   int                forced_slots;
   longint            first_pick_after;
@@ -305,7 +305,6 @@ module rejoin_tb;
     late_report_cycle   = -1;
     late_reports        = 0;
     stale_reports       = 0;
-    guarded_reports     = 0;
     skips_before_report = 0;
     forced_slots        = 0;
     first_pick_after    = -1;
@@ -350,8 +349,6 @@ module rejoin_tb;
       // Rejoin report served
       served = dut.u_merge.served_plane;
       if (dut.u_merge.event_rejoin && dut.u_merge.event_hit[watched]) begin
-        if (dut.u_merge.guarded[watched])
-          guarded_reports++;
         if (dut.u_merge.synchronized[watched] && |(dut.u_merge.rejoin[watched] & served)) begin
           if (plane_unused && served[REJOIN_PLANE])
             stale_reports++;
@@ -697,7 +694,7 @@ module rejoin_tb;
       send_round(SOURCE, cycle + 8 * k, '0, -1, 0);
 
     for (int k = 0; k < NOISE_CELLS; k++) begin
-      noise = TRIAL_FIRST + k;
+      noise = NOISE_FIRST + k;
       u_fabric.start_source(noise, 100 + k, PLANES'(1) << REJOIN_PLANE);
       model.resync_expected(noise);
       send_round(noise, hold_end - NOISE_LEAD, '0, -1, 0);
