@@ -153,3 +153,60 @@ four-state:
 	@grep -E '^four-state: no unknown output after reset$$' $(CHECKS_OUT)/four_state.log
 
 CI_TARGETS += latency latency-fault four-state
+
+# ----------------------------------------------------------------------------
+# Rejoin weak points
+# ----------------------------------------------------------------------------
+
+WEAK_OUT       ?= build/checks-weak
+WEAK_SCENARIOS := late_report stale_report late_head
+WEAK_BENCH     := tb/resequencer_cell_pkg.sv tb/resequencer_model.sv tb/fabric_model.sv \
+	tb/traffic_manager_model.sv tb/register_host.sv tests/rejoin_tb.sv
+
+CLEAN_DIRS += $(WEAK_OUT)
+
+.PHONY: weak-points
+
+# One run a scenario, chosen by a define
+weak-point-%:
+	$(call check_files,$(WEAK_OUT)/$*.f,+define+WEAK_SCENARIO_$* $(WEAK_BENCH))
+	$(call SIM_RUN,$(WEAK_OUT)/$*.f,rejoin_tb,1,$(WEAK_OUT)/$*.log)
+	@grep -E '^weak points: $* reached, 0 errors, PASS$$' $(WEAK_OUT)/$*.log
+
+# Every scenario runs, and the target fails at the end if any of them failed
+weak-points:
+	@failed=""; \
+	for scenario in $(WEAK_SCENARIOS); do \
+		$(MAKE) --no-print-directory weak-point-$$scenario > /dev/null 2>&1 || failed="$$failed $$scenario"; \
+		grep -h -E '^weak points: ' $(WEAK_OUT)/$$scenario.log || echo "weak points: $$scenario ended without a summary"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "weak points: failed:$$failed"; exit 1; fi
+
+# The bench also builds in Verilator, which the sign-off command runs
+.PHONY: weak-points-lint
+
+weak-points-lint:
+	$(call check_files,$(WEAK_OUT)/lint.f,$(WEAK_BENCH))
+	verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD --top-module rejoin_tb -Itb -Irtl -f $(WEAK_OUT)/lint.f > $(WEAK_OUT)/lint.log 2>&1 \
+		|| { tail -20 $(WEAK_OUT)/lint.log; exit 1; }
+	@! grep -E '^%(Error|Warning)' $(WEAK_OUT)/lint.log
+	@echo "weak points: the bench lints clean in Verilator"
+
+# The merge's flag for a rejoin report served after the sync guard is taken
+# out of a copy of the RTL. The late-report run must fail on it.
+WEAK_FAULT         := $(WEAK_OUT)/fault
+WEAK_NO_LATE_FLAG  := 's/^\(    assign rejoin_passed = \).*;$$/\11\x27b0;/'
+
+.PHONY: weak-points-fault
+
+weak-points-fault:
+	@rm -rf $(WEAK_FAULT) && mkdir -p $(WEAK_FAULT)
+	cp -r $(CHECKS_RTL) $(WEAK_FAULT)/rtl
+	sed -i $(WEAK_NO_LATE_FLAG) $(WEAK_FAULT)/rtl/merge.sv
+	grep -q "assign rejoin_passed = 1'b0;" $(WEAK_FAULT)/rtl/merge.sv
+	! $(MAKE) --no-print-directory weak-point-late_report CHECKS_RTL=$(WEAK_FAULT)/rtl WEAK_OUT=$(WEAK_FAULT)/run \
+		> $(WEAK_FAULT)/run.log 2>&1
+	grep -E -m 4 '^BENCH FAIL' $(WEAK_FAULT)/run/late_report.log
+	grep -E '^weak points: late_report reached, [1-9][0-9]* errors, FAIL$$' $(WEAK_FAULT)/run/late_report.log
+	@echo "weak points: the late-report run fails without the late rejoin report's flag"
