@@ -386,8 +386,11 @@ module merge
 
     // A rejoin report clears the plane's rejoin mark. One that arrives after
     // the guard has run out may follow a pick that passed the plane, so it
-    // also flags the next cell.
-    assign rejoin_plane  = served_plane & {PLANES{event_hit[source] && event_rejoin && synchronized[source]}};
+    // also flags the next cell. A report of a plane still in the failure-loss
+    // mask is ignored, because the cells left behind may all predate the
+    // failure, and every skip of the plane is flagged while the mark stands.
+    assign rejoin_plane  = served_plane & ~failure_loss[source]
+                           & {PLANES{event_hit[source] && event_rejoin && synchronized[source]}};
     assign rejoin_passed = |(rejoin[source] & rejoin_plane) && !guarded[source];
 
     // Position, flags and late count
