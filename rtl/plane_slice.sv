@@ -185,6 +185,7 @@ module plane_slice
   logic                  in_sync        [SOURCES];
   logic [ROUND_BITS-1:0] expected_round [SOURCES];
   logic [SOURCES-1:0]    purge_candidate;
+  logic [SOURCES-1:0]    late_unserved;
 
   // Update values shared by all sources, driven further down
   logic                   enqueue;
@@ -226,6 +227,7 @@ module plane_slice
       .synchronize          (sync_pending & (sync_target == SOURCE_BITS'(s))),
       .synchronize_set      (sync_to_set),
       .synchronize_expected (sync_expected),
+      .late_unserved        (late_unserved[s]),
       .head_address         (head_address[s]),
       .tail_address         (tail_address[s]),
       .head_round           (head_round[s]),
@@ -758,6 +760,17 @@ module plane_slice
   end
 
   assign report_valid = event_valid | owed_report | resync_report;
+
+  // Late drops not yet served
+  // A source shows no ready head while a late drop of it is owed or stands
+  // in the event register. The merge acts on the event at the third edge
+  // after the load, and the register holds it for eight, so the drop clears
+  // a rejoin mark before the merge can read the next head on this plane,
+  // whose delivery would clear the mark without a flag.
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++)
+      late_unserved[s] = late_owed[s] | (evt_valid & (evt_kind == EVENT_LATE) & (evt_source == SOURCE_BITS'(s)));
+  end
 
   event_reporter u_event_reporter (
     .clk          (clk_core),

@@ -30,6 +30,9 @@ module source_state
   input  logic                  synchronize_set,
   input  logic [ROUND_BITS-1:0] synchronize_expected,
 
+  // A late drop not yet served
+  input  logic                  late_unserved,
+
   // State
   output logic [ADDR_BITS-1:0]  head_address,
   output logic [ADDR_BITS-1:0]  tail_address,
@@ -128,7 +131,7 @@ module source_state
       head_ready      <= 1'b0;
       purge_candidate <= 1'b0;
     end else begin
-      head_ready      <= queue_valid & in_sync & head_accepted;
+      head_ready      <= queue_valid & in_sync & head_accepted & !late_unserved;
       purge_candidate <= queue_valid & in_sync & !head_accepted;
     end
   end
