@@ -81,6 +81,12 @@ The traffic manager holds the credit limit of buffer places (register
 ``credit_return`` high frees one. The resequencer never sends a cell without a
 credit, so the traffic manager never holds more cells than the limit.
 
+A cell that reaches a rejoining plane after the merge has passed over it is
+dropped as late, and its ``out_lost`` lands on the first cell of the source
+picked after the slice has reported the drop (specification, section 6.6). That
+cell can come some cells after the gap, but it is never later than the next cell
+of the source from the same plane.
+
 ``SOURCES`` is 64 or less. A cell whose source field is ``SOURCES`` or more is
 dropped at the slice and counted.
 
@@ -313,7 +319,9 @@ sync_plane       in    3        New current plane of the source
 sync_round       in    10       New current round of the source
 desc_addr        in    7        Source (bits 6:1) and word (bit 0) of a descriptor read
 desc_data        out   32       Descriptor word, two cycles after desc_addr
-head_ready       out   SOURCES  Bit ``s`` is 1 when the head of source ``s`` can be read
+head_ready       out   SOURCES  Bit ``s`` is 1 when the head of source ``s`` can be read, and
+                                0 while a late drop of ``s`` is owed or held in the event
+                                register
 rd_valid         out   1        rd_data holds a cell
 rd_gap           out   1        A read request was answered without a cell
 rd_data          out   512      Cell read, zero when rd_valid is low

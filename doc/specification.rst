@@ -322,9 +322,12 @@ edges after the write edge.
 ---------------------------------
 
 ``head_ready[s]`` is registered every cycle as: queue valid, source synchronized,
-and a distance from ``E`` to the head round of 0 to 319. An equal round means the
+a distance from ``E`` to the head round of 0 to 319, and no late drop of ``s``
+owed or held in the event register (section 5.8). An equal round means the
 expected cell is present. A later round proves that the expected cell was lost,
-because one plane delivers a source's cells in order.
+because one plane delivers a source's cells in order. The late-drop term keeps
+the merge from reading the next head of a rejoining plane before it has served
+the drop (section 6.6).
 
 A read request carries the source and the round that the merge wants. The slice
 registers it at its pins (edge 1), selects that source's head address and presents
@@ -353,7 +356,9 @@ and the queue is left behind: its heads are purged silently until the source
 shows a ready head or the queue empties. The cells that a synchronization leaves
 behind its new position are not counted as late (section 6.6). Such a queue also
 shows that the source stripes onto this plane at the new position, so the slice
-owes the merge a rejoin report for the source (section 5.8).
+owes the merge a rejoin report for the source (section 5.8). That does not hold
+for cells stored before the plane last failed, which the merge allows for
+(section 6.6).
 
 Every other purged head whose distance from ``E`` is -64 to -1 is reported as a
 late drop (section 5.8). Such a head was stored in the few cycles before the
@@ -507,9 +512,10 @@ Late drop                 If the plane is in the source's rejoin mask, the mark 
                           unsynchronized, its resync hold set to 2, and the synchronization broadcast tells
                           the slices so. Inside the hold the late count is left alone, because cells sent
                           before the new position are expected to arrive late then.
-Rejoin report             The plane is cleared from the source's rejoin mask. If the plane was in the mask
-                          and the sync guard has already run out, the lost-next flag is set too, because
-                          the merge may have skipped the plane since the synchronization.
+Rejoin report             Ignored while the plane is in the source's failure-loss mask. Otherwise the plane
+                          is cleared from the source's rejoin mask. If the plane was in the mask and the
+                          sync guard has already run out, the lost-next flag is set too, because the merge
+                          may have skipped the plane since the synchronization.
 ========================= ===============================================================================
 
 A source that is synchronized again after a long stall first delivers the cells
@@ -528,6 +534,21 @@ outcome of its own to report. A plane that the source stripes onto again therefo
 leaves the rejoin mask before the first pick at the new position, and the merge
 waits for it while its slice purges the cells left behind. A report that comes
 later flags the next cell instead.
+
+A rejoin report of a plane that is still in the source's failure-loss mask is
+ignored, because the cells left behind may all have been stored before the
+failure, and a source resumes a recovered plane only at a round boundary of its
+own (section 4). The plane then stays in the rejoin mask and is visited only with
+a ready head. While the mark stands, every skip of the plane is flagged as a loss.
+
+Slice ``p`` loads its event at the edge that ends its write cycle, in merge phase
+``p + 1``, and the merge serves it three cycles after that write cycle, in phase
+``p + 4``. The slice holds the event until its next write edge and keeps
+``head_ready`` of a late drop's source low until then (section 5.7), so the first
+pick that can see a head of that source on the plane comes eleven cycles after the
+write cycle, eight after the serve. A late drop is therefore served before the
+plane can deliver its next cell of the source, and every cell that the merge
+passes on the plane in the meantime lies before the flagged cell.
 
 6.7 Plane failure and rejoin
 ----------------------------
@@ -572,7 +593,8 @@ a plane whose cells arrive after the merge has passed them costs one flagged gap
 after which the merge waits for that plane as usual. A rejoin report clears the
 mark without a loss when a synchronization finds cells of the source left behind
 on the plane (section 5.7), because the source then stripes onto the plane at the
-new position.
+new position, unless the plane is still in the source's failure-loss mask
+(section 6.6).
 
 A disabled plane is skipped without loss for every source.
 
