@@ -210,3 +210,5 @@ weak-points-fault:
 	grep -E -m 4 '^BENCH FAIL' $(WEAK_FAULT)/run/late_report.log
 	grep -E '^weak points: late_report reached, [1-9][0-9]* errors, FAIL$$' $(WEAK_FAULT)/run/late_report.log
 	@echo "weak points: the late-report run fails without the late rejoin report's flag"
+
+CI_TARGETS += weak-points weak-points-fault weak-points-lint
