@@ -620,6 +620,15 @@ module resequencer_tb;
       return u_fabric.source_seq[s] - model.delivered[s];
     endfunction
 
+    // A plane in the source's service that has recovered since the source
+    // last sent a cell on it
+    function bit rejoin_pending(input int s);
+      for (int q = 0; q < plane_count; q++)
+        if (u_fabric.source_service[s][q] && model.rejoin_open[s][q])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     // ==========================================================================
     // Plane failure
     // ==========================================================================
@@ -1183,6 +1192,19 @@ module resequencer_tb;
         tm_return_percent = 100;
         send_round(other, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
         drain(1500, "synchronizing round before the fill");
+      end
+
+      // The merge passes a plane still in the source's rejoin mask whenever
+      // another plane shows a head of the source first, and a fill cell that
+      // lands there afterwards is dropped as late and never takes its credit.
+      // A cell of the source on each such plane, with credits flowing, clears
+      // the mask first. Two rounds reach every plane from any position.
+      if (rejoin_pending(other)) begin
+        note($sformatf("rounds of source %0d over its rejoining planes", other));
+        tm_return_percent = 100;
+        for (int k = 0; k < 2 && rejoin_pending(other); k++)
+          send_round(other, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+        drain(1500, "rounds over rejoining planes before the fill");
       end
 
       tm_return_percent = 0;
