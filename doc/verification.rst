@@ -376,6 +376,8 @@ Scan shift simulation                  Every chain of both routed netlists shift
 Protocol models                        Order, no duplicate, no lost cell without the flag, no          ``make model``, outside CI
                                        deadlock (Egress cell resequencer: protocol models)
 Code coverage                          90% of lines and of branches over the twelve runs (section 5)   ``make coverage``, in CI
+Rejoin weak points                     Three directed rejoin cases end with the outcome of the         ``make weak-points`` and
+                                       specification (section 4.2)                                     ``weak-points-fault``, in CI
 ====================================== =============================================================== ==========================
 
 4.1 Latency and four-state checks
@@ -443,6 +445,36 @@ Check               Result
                     sources first synchronized.
 ``make four-state`` No output unknown in the 200 cycles after reset
 =================== ===================================================================
+
+4.2 Rejoin weak points
+----------------------
+
+The bench ``rejoin_tb`` builds three rejoin cases at the top level with the
+fabric, traffic manager, register host and reference models of the main
+testbench. Each run is chosen by a define and fails unless the merge's and
+slice 3's own signals show that its case occurred.
+
+=================== ===================================================================
+Run                 Case
+=================== ===================================================================
+``late_report``     Fresh sources fill slice 3's write cycles after a take at plane 4,
+                    so that the rejoin report of plane 3 is served after the sync
+                    guard has run out. The first cell of the source picked after it
+                    must carry ``out_lost``, and LOSS_COUNT must equal the flags seen.
+``stale_report``    Plane 3 fails and recovers while source 40 is unsynchronized with
+                    cells stored on it, and the take lands on plane 4. No cell may
+                    carry ``out_lost`` without a loss while the source keeps plane 3
+                    out of service.
+``late_head``       A source at full rate on a rejoining plane 3 whose cells arrive
+                    just after the merge passes them, in 16 trials with credits
+                    returned at random. Every cell passed over must be flagged.
+=================== ===================================================================
+
+The second and third runs failed on the RTL of commit 1273c6c and pass since
+the change of run 18. ``make weak-points-fault`` removes the flag of a late
+rejoin report from a copy of the merge, and the first run then fails. The
+third run reaches its race in one trial of 16, so it rests on the random
+credit returns of the bench's seed. Only seed 1 is run.
 
 5. Code coverage
 ================
@@ -774,6 +806,40 @@ The late-purge case of ``failures`` needs the four purge reports, at least
 about 8 cycles, to come after the source's last pick, about 4 cycles. The
 cases name sources 15, 20, 27, 34, 35 and 37 and address 18, and stay valid
 for ``SOURCES`` from 48 to 64.
+
+6.3 Draw after the rejoin change
+--------------------------------
+
+The RTL change of run 18 changed the text of three modules, so the sign-off
+command drew anew in them. Its whole runs on commit 808d8c7 gave the counts
+below.
+
+============================ ============ ============
+Draw                         Slice        Top
+============================ ============ ============
+All modules (26 needed)      26 of 30     27 of 30
+Control logic (14 needed)    18 of 20     18 of 20
+============================ ============ ============
+
+The top's survivors over all modules are the three of section 6, and its
+control draw keeps the purge-read survivor of that section. The new survivors
+are listed below. Their reasons are read from the RTL. No run was traced for
+them.
+
+============== ============================================== =============================================================
+Level, draw    Survivor                                       Reason
+============== ============================================== =============================================================
+Slice, all     The late-kind compare of the head-ready hold   The hold then covers other events of source 39 and misses
+               inverted for source 39                         its late drops. The first only delays a ready head of source
+                                                              39 on plane 0 by up to eight cycles, which no check of order,
+                                                              content or flags sees. The second needs a late head racing a
+                                                              pick on slice 0, which only the directed run ``late_head``
+                                                              builds, on slice 3.
+Top, control   Slice 0 never counts source 0 as               Slice 0 then sends no resynchronization request for a queued
+               unsynchronized with a queued cell              cell of source 0. That is seen only if source 0 becomes
+                                                              unsynchronized with a cell queued on plane 0 and sends
+                                                              nothing more, which no run sets up for source 0.
+============== ============================================== =============================================================
 
 7. Readings of the specification
 ================================
