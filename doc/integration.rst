@@ -13,15 +13,13 @@ along the notch's two inner edges. The eight ``plane_slice`` partitions, each
 86.94 by 220 um, are hardened once and placed in slots of the top, so the chip
 sees a single block with its own supply mesh and bumps.
 
-Every figure below is read from the final layouts, the slice of run 10 and the
-top of run 15 (laid out again on the slice abstract that carries the pins'
-own metal and the via cuts near the edges), unless its source says otherwise.
-Run 16 built both levels again from the committed files and gave the same
-GDS of each level by SHA-256, and the project's own checks gave the same
-figures on them. Runs are cited by their number in *Egress cell resequencer:
-runs*. The outline, keep-out and pin tables are
-generated from the top's final DEF by ``make notch-pins``, and section 8 lists
-how every other figure is refreshed.
+Every figure below is read from the final layouts of run 18, which laid out
+both levels again from the changed RTL of commit 808d8c7, unless its source
+says otherwise. The sign-off rows of the static drop and the power (section 6)
+are still those of the earlier layouts and name the run that made each. Runs
+are cited by their number in *Egress cell resequencer: runs*. The outline,
+keep-out and pin tables are generated from the top's final DEF by
+``make notch-pins``, and section 8 lists how every other figure is refreshed.
 
 1. Floorplan
 ============
@@ -197,8 +195,8 @@ top's router put other nets' V4 cuts 24 nm from the slice's (run 14,
 section 4).
 
 The Liberty views carry the slice's own clock insertion delay for a rising
-clock with zero input slew, from 148.8 to 287.3 ps at SS and from 115.2 to
-183.0 ps at FF.
+clock with zero input slew, from 149.8 to 281.8 ps at SS and from 116.1 to
+179.4 ps at FF.
 
 The SRAMs have a single typical timing view, which serves every corner with a
 derate of 10% (twice that of the cells). Every slice view at SS and FF, and
@@ -216,39 +214,48 @@ budget stand the worst flat slack of the eight placed slices, over both modes
 at SS and FF, and the least margin, which is the budget less the delay that the
 top spends outside the slice. Margins of the first three interfaces are those
 of the functional mode, and margins of the scan ports those of shift mode. The
-slice with the worst figure is given in parentheses.
+slice with the worst figure is given in parentheses. The figures are those of
+the flat timing of run 18.
 
 ============= ================================ ===== ========== ====================== ======================
 Interface     Ports                            Dir   Budget     Worst flat slack       Least margin
                                                      (ps),      (ps), setup / hold     (ps), setup / hold
                                                      max / min
 ============= ================================ ===== ========== ====================== ======================
-Plane link    ``link_valid``, ``link_sop``,    in    700 / 20   +52.4 (4) / +30.3 (2)  -2.7 (6) / +1.7 (5)
+Plane link    ``link_valid``, ``link_sop``,    in    700 / 20   +99.4 (7) / +9.0 (6)   +66.5 (7) / -15.7 (2)
               ``link_data``
-Merge inputs  ``req_*``, ``adv_*``,            in    650 / 20   +147.4 (6) / +45.6 (7) +19.7 (0) / +24.0 (7)
+Merge inputs  ``req_*``, ``adv_*``,            in    650 / 20   +121.3 (0) / +47.1 (7) -4.7 (0) / +42.1 (7)
               ``sync_*``, ``phase``,
               ``cfg_timeout``, ``desc_addr``,
               ``rst_core_n``, ``plane_id``
-Merge outputs ``head_ready``, ``rd_*``,        out   650 / 0    +87.9 (7) / +51.7 (1)  +25.2 (0) / -31.1 (1)
+Merge outputs ``head_ready``, ``rd_*``,        out   650 / 0    +27.2 (7) / +51.2 (7)  -40.0 (7) / -37.0 (7)
               ``evt_*``, ``link_failed``,
               ``drop``, ``desc_data``
-Scan input    ``scan_in``                      in    2,000 / 0  +1,358.1 (6) /         -1,352.8 (6) /
-                                                                +248.0 (0)             +191.1 (0)
-Scan output   ``scan_out``                     out   2,000 / 0  +50.9 (7) /            -228.5 (7) /
-                                                                +2,633.1 (7)           +83.1 (4)
+Scan input    ``scan_in``                      in    2,000 / 0  +1,208.6 (6) /         -1,506.7 (6) /
+                                                                +189.2 (0)             +193.0 (0)
+Scan output   ``scan_out``                     out   2,000 / 0  +48.3 (7) /            -236.4 (7) /
+                                                                +2,612.1 (4)           +100.7 (4)
 ============= ================================ ===== ========== ====================== ======================
 
-The flat slack is positive through every interface of every slice in every
+The flat timing of these layouts fails by 7.6 ps in setup, in the functional
+mode at SS, on a single path that passes through no slice port. It runs from
+the output register of ``out_data[351]`` to its pin, and section 4.1 gives its
+cause. Every path through a slice port has positive flat slack, in every
 session. The delay outside the slice nevertheless exceeds the budget in the
 functional-mode cases below, while the flat slack holds.
 
-* The plane link of slice 6 exceeds its setup budget by 2.7 ps. The slice's
-  own part of these paths is shorter than its budget leaves it, so the whole
-  path still meets the cycle.
+* The merge inputs of slice 0 exceed their setup budget by 4.7 ps, and the
+  merge outputs of slices 0, 6 and 7 exceed theirs by 23.4, 34.1 and 40.0 ps,
+  at SS. The slice's own part of these paths is shorter than its budget leaves
+  it, so the whole path still meets the cycle.
 * The merge outputs of slices 1, 2 and 7 fall short of their hold budget of
-  0 ps by 31.1, 24.5 and 14.6 ps. These outputs drive top registers whose
+  0 ps by 34.6, 23.4 and 37.0 ps at SS. These outputs drive top registers whose
   clock arrives later than the slice's mean clock arrival, and the slice's own
   clock-to-output delay covers the difference.
+* The plane links of all eight slices fall short of their hold budget of 20 ps
+  at FF, by 2.7 ps (slice 6) to 15.7 ps (slice 2). The slice's own delay from
+  the pin to its first register covers the difference, and the flat hold slack
+  of these paths is at least +9.0 ps.
 
 The outside delay is also counted pessimistically. The net across the slice
 edge counts as outside in setup and as inside in hold, and the clock
@@ -259,15 +266,15 @@ them.
 In shift mode the slice keeps its functional budgets on the functional ports,
 while the top's shift constraints give its inputs 2,000 ps of the 5 ns cycle
 outside. The plane links and merge inputs then exceed their budgets by up to
-1,502.7 ps, on ports that carry no functional data while shifting. Slices 1 to
+1,433.5 ps, on ports that carry no functional data while shifting. Slices 1 to
 7 take their scan inputs from the lockup latch at the end of the previous
 slice's chain, which opens on the falling edge, so half a shift cycle counts as
 outside. Slice 0 takes them from the top's scan input pins, which the top's
 shift constraints also give 2,000 ps outside. The scan outputs of slice 7 end
 their chains at the top's scan output pins on the south edge, 320 um below the
-slice, and exceed their budget by up to 228.5 ps. The flat slack in shift mode
-is at least +50.9 ps in setup, at those scan outputs, and +13.5 ps in hold
-(run 15).
+slice, and exceed their budget by up to 236.4 ps. The flat slack in shift mode
+is at least +48.3 ps in setup, at those scan outputs, and +9.0 ps in hold, at
+a plane link of slice 6 at FF (run 18).
 
 The top gives the descriptor address and data two cycles, because a read holds
 its address until the result is taken. ``scan_out`` ends on a lockup latch and
@@ -282,32 +289,41 @@ is timed for setup in shift mode only.
 The clock figures of the routed top are listed below, one session a corner,
 with propagated clocks, the extracted parasitics and the functional
 constraints. They were measured by ``make notes-clocks`` on the final database
-of the top. Insertion delay counts from the clock pin of the top. Port delays
-count from the clock edge at the clock pin to an output pin, or from an input
-pin to its first register. The slack is taken against the port budgets of
-*Egress cell resequencer: specification*, section 12, which count from the mean
-clock arrival at the top's registers.
+of the top of run 18. Insertion delay counts from the clock pin of the top.
+Port delays count from the clock edge at the clock pin to an output pin, or
+from an input pin to its first register. The slack is taken against the port
+budgets of *Egress cell resequencer: specification*, section 12, which count
+from the mean clock arrival at the top's registers.
 
 ================================================ ===================== =====================
 Figure (ps)                                      SS                    FF
 ================================================ ===================== =====================
-``clk_core`` to the top's registers              504.6 to 605.3        304.1 to 365.1
-``clk_core`` to the slices' clock pins           265.2 to 313.9        164.9 to 198.4
-``clk_reg`` to its registers                     188.4 to 234.2        118.7 to 153.3
-``clk_core`` to the output pins                  688.9 to 1,033.7      394.2 to 582.5
-Output pins, setup and hold slack                +99.7 and +150.5      +325.8 and +67.7
-``credit_return`` to its registers               197.0 to 210.6        95.7 to 100.6
-``credit_return``, setup and hold slack          +245.0 and +117.8     +408.7 and +41.3
-``clk_reg`` to ``reg_ack`` and ``reg_rdata``     595.8 to 930.5        359.1 to 510.8
-``reg_ack`` and ``reg_rdata``, setup and hold    +4,262.7 and +371.9   +4,606.0 and +211.9
+``clk_core`` to the top's registers              543.6 to 661.3        332.5 to 410.3
+``clk_core`` to the slices' clock pins           298.5 to 353.4        187.7 to 221.1
+``clk_reg`` to its registers                     243.5 to 299.9        153.1 to 187.5
+``clk_core`` to the output pins                  774.8 to 1,118.5      449.0 to 631.6
+Output pins, setup and hold slack                +65.5 and +146.9      +316.8 and +59.9
+``credit_return`` to its registers               172.2 to 189.0        85.5 to 95.8
+``credit_return``, setup and hold slack          +238.6 and +106.4     +397.1 and +44.5
+``clk_reg`` to ``reg_ack`` and ``reg_rdata``     689.2 to 1,063.1      391.2 to 562.5
+``reg_ack`` and ``reg_rdata``, setup and hold    +4,197.1 and +413.7   +4,588.8 and +216.4
 slack
-Register-port inputs to registers                333.8 to 1,232.8      195.8 to 612.9
-Register-port inputs, setup and hold slack       +3,673.3 and +295.7   +4,322.8 and +166.6
+Register-port inputs to registers                306.8 to 1,381.0      183.4 to 693.7
+Register-port inputs, setup and hold slack       +3,516.6 and +264.3   +4,237.7 and +153.8
 ================================================ ===================== =====================
 
 The slices' own trees add their insertion delay (section 3.1) behind their
-clock pins. The latest output pin is ``out_data[505]`` at both corners. Setup
-binds at SS and hold at FF. The figures are those of run 15's top.
+clock pins. The latest output pin is ``out_data[351]`` at both corners. Setup
+binds at SS and hold at FF.
+
+The flat timing of these layouts misses by 7.6 ps at that output, in the
+functional mode at SS, where the table above gives +65.5 ps. Its output
+register is clocked at 635.0 ps, about 47 ps later than the latest output of
+run 15 (``out_data[505]`` at 587.9 ps). Flat timing counts the capture edge
+from a mean clock arrival of 516.7 ps that it takes over the slices' registers
+as well as the top's own, so it leaves the output less time than the budget of
+the specification does. The next output, ``out_data[359]``, passes the flat
+timing by 0.7 ps, and every other mode and corner of the flat timing passes.
 
 4.2 Clock-domain crossings
 --------------------------
@@ -369,15 +385,15 @@ credits.
 
 The static IR-drop limit of 2.5% per rail is shared out as 2.0% for the top and
 0.5% for a slice, because the two drops add. The drops are listed below at TT
-and 0.7 V. The sign-off analyses of both levels ran on their final layouts
-(run 15). The project's own drop check
-(``make check-ir``) ran on both final layouts. It draws the timer's static
-power estimate for the cells and the SRAM estimates of section 6.2, so its
-figures are estimates. It feeds each slice through the top's vias in each of
-its placements, where the sign-off analysis feeds the slice over its M6 supply
-pins. The sum adds the top's worst drop at a slice's supply pins to that
-slice's own worst drop in its placement, which bounds the drop at the slice's
-cells.
+and 0.7 V. The sign-off rows are still those of the earlier layouts, with the
+run that made each, until the sign-off analyses of run 18 have finished. The
+project's own drop check (``make check-ir``) ran on both layouts of run 18. It
+draws the timer's static power estimate for the cells and the SRAM estimates of
+section 6.2, so its figures are estimates. It feeds each slice through the
+top's vias in each of its placements, where the sign-off analysis feeds the
+slice over its M6 supply pins. The sum adds the top's worst drop at a slice's
+supply pins to that slice's own worst drop in its placement, which bounds the
+drop at the slice's cells.
 
 ==================================== ================== ================== ======= ==================================
 Figure                               VDD                VSS                Budget  Source
@@ -386,12 +402,12 @@ Slice, sign-off                      Passed (0.39%)     Passed (0.34%)     0.5% 
                                                                                    again in runs 14 to 16
 Top, sign-off                        1.21% (8.46 mV)    1.63% (11.43 mV)   2.0%    Runs 15 and 16, final layout
 Slice, own check (estimate)          0.51% (3.54 mV),   0.50% (3.49 mV),   0.5%    Final layouts, worst placement,
-                                     u_slice_2          u_slice_0 and 6            run 15
-Top, own check (estimate)            1.66% (11.60 mV)   1.39% (9.72 mV)    2.0%    Final layout, run 15
-Top at slice pins (estimate)         0.67% (4.72 mV),   0.65% (4.55 mV),   none    Final layout, worst slice,
-                                     u_slice_2          u_slice_2                  run 15
-Sum at the slices (estimate)         1.18% (8.26 mV),   1.12% (7.81 mV),   2.5%    Final layouts, worst slice,
-                                     u_slice_2          u_slice_3                  run 15
+                                     u_slice_2          u_slice_0 and 6            run 18
+Top, own check (estimate)            1.58% (11.08 mV)   1.27% (8.86 mV)    2.0%    Final layout, run 18
+Top at slice pins (estimate)         0.70% (4.91 mV),   0.67% (4.72 mV),   none    Final layout, worst slice,
+                                     u_slice_2          u_slice_2                  run 18
+Sum at the slices (estimate)         1.21% (8.45 mV),   1.14% (7.99 mV),   2.5%    Final layouts, worst slice,
+                                     u_slice_2          u_slice_3                  run 18
 ==================================== ================== ================== ======= ==================================
 
 The sign-off command prints no figure for a net that passes. The slice's
@@ -405,10 +421,10 @@ on run 14's placement); on the first layout at this outline, with the earlier
 pattern, it kept 0.09%.
 
 The own check reads 0.51% on VDD for the slice in the placement of
-``u_slice_2``, and 3.52 mV, also above the 3.50 mV budget, in the placements of
+``u_slice_2``, and 3.53 mV, also above the 3.50 mV budget, in the placements of
 ``u_slice_0``, ``u_slice_1``, ``u_slice_6`` and ``u_slice_7``. This is a listed
-miss of the own check. The sign-off analysis passes the slice, and the sum
-stays within 2.5% at every slice.
+miss of the own check. The sign-off analysis passed the slice (run 10), and the
+sum stays within 2.5% at every slice.
 
 6.2 Power
 ---------
@@ -424,9 +440,8 @@ Slice, sign-off workload at TT (estimate)  39.3 mW         Runs 12, 14 and 16, s
                                                            the final layout
 Top, sign-off workload at TT (estimate)    339.7 mW        Run 16, sign-off power check: eight slices
                                                            at 39.32 mW each and 25.2 mW of the top's own
-Slice, static estimate at TT               33.0 mW         Own drop check, final layout
-Top with eight slices, static estimate     327.0 mW        Own drop check, final layouts, runs 15
-                                                           and 16
+Slice, static estimate at TT               34.5 mW         Own drop check, final layout, run 18
+Top with eight slices, static estimate     331.0 mW        Own drop check, final layouts, run 18
 SRAM 256x128, each of four a slice         3.0 mW          Specification, section 11
 SRAM 256x32 (link RAM)                     1.0 mW          Specification, section 11
 Register file 64x64 (descriptors)          1.5 mW          Specification, section 11
@@ -445,9 +460,9 @@ synchronizer flip-flops with an asynchronous clear are left out of the chains.
 In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at
 200 MHz.
 
-The chains of the final netlists are listed below, with the polarity that the
-shift simulation (``make scan-shift``) found from ``scan_in`` to ``scan_out``.
-Every chain passed.
+The chains of the final netlists of run 18 are listed below, with the polarity
+that the shift simulation (``make scan-shift``) found from ``scan_in`` to
+``scan_out``. Every chain passed.
 
 ======== ========== ================================== ========== ============
 Chain    Clock      Contents                           Length     Polarity
@@ -465,8 +480,8 @@ of 654 are true. The longest chain takes 5,232 shift cycles, 26.2 us a load at
 200 MHz. The links of the slice chains run from slice 5 in the south row to
 slice 6 in the north row, and the chains leave slice 7 at the band, 320 um
 above their pins on the south edge. These links are timed in shift mode, whose
-flat timing had a worst setup slack of +50.9 ps at SS and a worst hold slack of
-+13.5 ps at FF (run 15, section 3).
+flat timing had a worst setup slack of +48.3 ps at SS and a worst hold slack of
++9.0 ps at FF (run 18).
 
 8. Sources of the figures
 =========================
@@ -491,6 +506,11 @@ Static drop, own check                     Final layouts of both levels         
 Static drop and power, sign-off            Run records                                  Whole or partial sign-off runs
 Scan chains                                Chain reports of both levels, shift run      ``make scan-shift``
 ========================================== ============================================ ==================================
+
+The flat timing check stops before it writes the port budget table when any
+flat path fails, as it did for run 18. The table is then written by
+``flow/resequencer/port_budgets.py`` from the four flat reports, in the same
+order as the check gives them.
 
 ``make notch-pins-fault`` shows the pin table script failing on a missing
 DEF, an outline that is not an L, a pin that cannot be parsed, a pin inside
