@@ -1,5 +1,5 @@
 # ============================================================================
-# resequencer_layout.sdc  Scan additions read by the layout flow only
+# resequencer_layout.sdc  Additions read by the layout flow only
 # ============================================================================
 
 # The layout flow reads this after the functional constraints. The scan
@@ -32,6 +32,18 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
 # (plane_data[377] to slice 5, -4.0 ps against +13.8 ps). The layout keeps
 # 30 ps more outside delay on the plane inputs.
 set_input_delay {*}$core_edge -max 530 [get_ports {plane_valid[*] plane_sop[*] plane_data[*]}]
+
+# ----------------------------------------------------------------------------
+# Cell outputs
+# ----------------------------------------------------------------------------
+
+# Flat timing takes the output delay from the register nearest the mean
+# clock arrival over the slices' registers too, which is a slice register
+# captured 73 ps earlier than the top's own reference register once its
+# wider early-to-late spread and smaller reconvergence credit are counted.
+# It read out_data[351] at -7.6 ps against +65.5 ps here, so the cell
+# outputs keep 80 ps more outside delay.
+set_output_delay {*}$core_edge -max 480 [get_ports {out_valid out_data[*] out_source[*] out_lost}]
 
 # ----------------------------------------------------------------------------
 # Slice chains at the top's scan outputs
