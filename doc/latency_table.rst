@@ -1,4 +1,4 @@
-.. Made by make latency-table (tests/latency_table.py) at commit aa90a9f
+.. Made by make latency-table (tests/latency_table.py) at commit 8066f8c
 .. ==========================================================================
 .. latency_table.rst  Grant-to-output latency, RTL and routed netlists
 .. ==========================================================================
@@ -42,6 +42,6 @@ checksums of the netlists are listed below.
 =====  =====================================  ============
 Level  File                                   SHA-256
 =====  =====================================  ============
-Top    ``build/resequencer/final/6_final.v``  2504c4f23465
-Slice  ``build/plane_slice/final/6_final.v``  9e573e641c54
+Top    ``build/resequencer/final/6_final.v``  2be54665ce49
+Slice  ``build/plane_slice/final/6_final.v``  629dbd6b5423
 =====  =====================================  ============

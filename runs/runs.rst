@@ -49,6 +49,13 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 16  plane_slice 48        release sign-off +12.5      0.0      +13.2     --       0      3,919                  69187b9
 16  resequencer 48        whole sign-off   +34.7      0.0      +21.8     18       0      8,343                  69187b9
 17  resequencer 48        release sign-off +34.7      0.0      +21.8     18       0      8,343                  b16d717
+18  plane_slice 48        whole sign-off   +31.2      0.0      +12.0     --       0      3,911                  808d8c7
+18  resequencer 48        routed           +5.0       0.0      +22.4     --       --     8,390                  808d8c7
+18f both        48        flat timing      -7.6       -0.008   --        --       --     --                     808d8c7
+19  resequencer 48        routed           -1.2       -0.001   +22.4     --       --     8,446                  8066f8c
+19f both        48        flat timing      +9.4       0.0      +8.0      --       --     --                     8066f8c
+19  plane_slice 48        whole sign-off   +31.2      0.0      +12.0     --       0      3,911                  8066f8c
+19  resequencer 48        slack check      +21.1      0.0      +21.9     --       --     8,446                  8066f8c
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -72,3 +79,13 @@ machine, with the same files by SHA-256, and ran the whole sign-off of both
 levels on them, and the slice's release run: both levels gave SIGNOFF PASS. Run
 17 is the top's release run on the same files, which gave SIGNOFF PASS, and
 the bench cases that raise the second mutant draw to 27 of 30 at both levels.
+Run 18 laid both levels out again after the RTL change for the rejoin weak
+points: the slice's whole run gave SIGNOFF PASS, the top's whole run was
+ended by the machine's replacement before its last checks and gave no
+verdict, and flat timing missed at one cell output. Run 19 added an allowance
+for the cell outputs to the top's layout constraints and laid the top out
+again; its WNS row is the layout's own view, where one scan output misses by
+1.2 ps against a margin that the sign-off modes do not have (run 19,
+section 2). Flat timing passes on it, and the slice's whole run, on the same
+slice GDS as run 18, passed again. The top's whole sign-off run has not been
+made on the layouts of runs 18 and 19.
