@@ -11,59 +11,64 @@ box's upper-right quarter).
 
 ![Routed top level](runs/images/resequencer_route.png)
 
-**Status: both levels are signed off: the whole sign-off runs give SIGNOFF PASS for `plane_slice` and `resequencer` on both levels built by make from an empty build folder (run 16, commit 69187b9, layouts of commit 3d25353), and so do the release runs (`--release`) of both levels on the same files (slice in run 16, top in run 17 on commit b16d717); release 1.0 (tag `v1.0`, commit 054f01e) predates this and did not sign the top off.** Of the own checks, all pass but the slice's own drop check, a listed miss of 0.04 mV. A review with another draw of mutants (`--seed 2`) first left 7 survivors at the top and 6 at the slice; with the bench cases added in run 17 it catches 27 of 30 at both levels. The open items are listed below and in `signoff/pending`.
+**Status: the slice is signed off on the current RTL; the top is not.** The RTL was changed after run 16 to close two rejoin weak points that a directed bench reached (run 18). On the layouts of commit 8066f8c the slice's whole sign-off run gives SIGNOFF PASS (run 19, and run 18 on the same slice GDS), flat timing passes in every mode and corner, and the own checks pass except the slice's own drop check, a listed miss of 0.04 mV. The top's whole sign-off run has not been made on the current layout: the run on run 18's top was ended by the machine's replacement before drc, lvs, routing, the constraint audit and power, with every check printed until then passing, and the top was then laid out again (run 19) with an allowance that closes run 18's flat timing miss. On the current top, the sign-off command's slack and electrical checks pass (setup +21.1 ps, hold +21.9 ps; run 19), which is a partial run and no sign-off. The last top SIGNOFF PASS (runs 16 and 17, and the release run of run 17) is of the RTL before the rejoin change; release 1.0 (tag `v1.0`, commit 054f01e) predates both. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target with the figure measured for it, the run that
 measured it (records in `runs/`) and the commit of the layout or RTL it was
-measured on. Runs 10 and 11 are the layouts at the frozen outline; run 12 is
-the release run, `make signoff` from a clean clone; run 14 is the first whole
-sign-off run of both levels; run 15 laid the top out again on the slice
-abstract that clears run 14's drc miss (commit 3d25353), and run 16 built both
-levels again from the committed files on commit 69187b9, with the same GDS by
-SHA-256, and ran the whole sign-off of both to SIGNOFF PASS. Run 17 passed
-the top's release run on the same files and added bench cases for a second
-draw of mutants.
+measured on. Run 18 laid both levels out again after the RTL change for the
+rejoin weak points (commit 808d8c7); run 19 laid the top out again with an
+allowance on the cell outputs (commit 8066f8c) and ran the slice's whole
+sign-off, the top's slack and electrical checks and every own check on it.
+Rows that name run 16 or 17 are of the layouts before the RTL change (commit
+69187b9): the top's whole sign-off run has not been made since.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +12.5 ps (SIGNOFF PASS, and in the release run) | runs/16, 69187b9 |
-| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +34.7 ps (func, SS), +100.6 ps (shift, SS); SIGNOFF PASS, and in the release run (run 17) | runs/16, 69187b9 |
-| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +13.2 ps; top +21.8 ps (FF) | runs/16, 69187b9 |
-| Flat timing across both levels, extracted | met in every mode at SS and FF | setup +29.0 ps (func, SS), +50.9 ps (shift, SS); hold +13.5 ps (FF) | runs/15, a0bb3c0 |
-| Port budgets in all eight placements | flat slack >= 0 through every slice port | met; outside delay over the budget at 4 interface and slice pairs in func mode, listed in the integration notes, section 3.2 | runs/15, a0bb3c0 |
-| Slice cells | 22,000 planned | 19,823 synthesized, 26,038 routed | runs/10, c91c205 |
-| Top cells | 41,000 planned (corrected from 20,000, specification section 12) | 41,183 synthesized, 64,747 routed | runs/15, a0bb3c0 |
-| Slice utilization (own check) | 54% within one point | 53.30% of the routed core | runs/10, c91c205 |
+| Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +31.2 ps (SIGNOFF PASS) | runs/19, 8066f8c |
+| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +21.1 ps in the slack check alone (`--only slack,electrical`, SIGNOFF PARTIAL); the top's whole run has not been made on this layout. The last SIGNOFF PASS was +34.7 ps on run 16's layout | runs/19, 8066f8c |
+| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +12.0 ps; top +21.9 ps (slack check alone) | runs/19, 8066f8c |
+| Flat timing across both levels, extracted | met in every mode at SS and FF | setup +9.4 ps (func, SS), +40.4 ps (shift, SS); hold +8.0 ps (FF); run 18's top missed by 7.6 ps at `out_data[351]` | runs/19, 8066f8c |
+| Port budgets in all eight placements | flat slack >= 0 through every slice port | met; outside delay over the budget at several interface and slice pairs, listed beside the flat timing reports | runs/19, 8066f8c |
+| Slice cells | 22,000 planned | 19,894 synthesized, 25,710 routed | runs/18 and 19 |
+| Top cells | 41,000 planned (corrected from 20,000, specification section 12) | 40,924 synthesized, 66,425 routed | runs/19, 8066f8c |
+| Slice utilization (own check) | 54% within one point | 53.26% of the routed core | runs/19, 8066f8c |
 | Outline | slice 86.94 by 220 um, top box 582 by 540 um | both, as laid out | runs/10, runs/11 |
-| Channels between slices (own check) | 10 um within 0.048 um, at most 12 | 10.020 um, and 10.048 um west of slices 0 and 6 | runs/11, 6947dda |
-| SLVT share (own check) | <= 32% at each level | slice 1.47%, top 21.18% | runs/10, runs/15 |
-| Throughput | >= 500 Gb/s | 512.0 Gb/s (bench run `workload`) | runs/12, 054f01e |
-| Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane, on the RTL and on both routed netlists ([table](doc/latency_table.rst)) | runs/15, a0bb3c0 |
-| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/16, 69187b9 |
-| Static drop, top (sign-off) | 2.0% | 1.21% VDD, 1.63% VSS, both at the notch's west edge among the output buffers | runs/16, 69187b9 |
-| Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.66% VDD, 1.39% VSS | runs/15, a0bb3c0 |
-| Routing (sign-off check) | no violation | both levels pass every rule; the top 0 of 70,343 signal nets open | runs/16, 69187b9 |
-| DRC and LVS (sign-off) | clean | both levels pass both; the top's drc ran on the sign-off command's sample of 649 of its 3,245 windows, and on three other draws of 649 with `--seed 2`, 3 and 4, with no marker in a judged rule | runs/16 and 17, 69187b9 |
-| Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | both levels pass | runs/16, 69187b9 |
-| Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/15, a0bb3c0 |
-| Coverage, all runs | 90% of lines and branches | 100% of lines and of branches with 3 written exclusions; the sign-off coverage check passes at both levels | runs/12, 054f01e |
-| Mutants caught, all modules | 85% of 30 at each level | sign-off draw: slice 27 of 30, top 27 of 30, control bars met; review draw `--seed 2`: slice 27 of 30 (17 of 20 in control), top 27 of 30 (18 of 20) | verification plan, section 6; runs/17, 1b45f52 |
-| Power (sign-off workload, TT) | -- | slice 39.3 mW; top 339.7 mW with eight slices at 39.32 mW each, 25.2 mW of its own (estimates: typical-only SRAM models) | runs/16, 69187b9 |
+| Channels between slices (own check) | 10 um within 0.048 um, at most 12 | all 8 channels within the limits | runs/19, 8066f8c |
+| SLVT share (own check) | <= 32% at each level | slice 4.08%, top 17.58% | runs/19, 8066f8c |
+| Throughput | >= 500 Gb/s | 512.0 Gb/s (bench run `workload`, and the slice's sign-off bench figure) | runs/18 and 19 |
+| Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane, on the RTL and on both routed netlists ([table](doc/latency_table.rst)) | runs/19, 8066f8c |
+| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/19, 8066f8c |
+| Static drop, top (sign-off) | 2.0% | 1.21% VDD, 1.63% VSS on the layout of run 16; not run on the current top | runs/16, 69187b9 |
+| Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.59% VDD | runs/19, 8066f8c |
+| Routing (sign-off check) | no violation | slice passes; the top passed on the layout of run 16 and has not been checked since | runs/19; runs/16 |
+| DRC and LVS (sign-off) | clean | slice passes both (drc on 42 of its 207 windows); the top passed on run 16's layout, on a sample of 649 of 3,245 windows, and has not been checked since | runs/19; runs/16 and 17 |
+| Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | slice passes; the top passed on run 16's layout | runs/19; runs/16 |
+| Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/19, 8066f8c |
+| Coverage, all runs | 90% of lines and branches | 431 of 431 lines and 349 of 349 branches with the written exclusions; the slice's sign-off coverage check passes | runs/19, 8066f8c |
+| Mutants caught, all modules | 85% of 30 at each level | sign-off draw: slice 26 of 30 (18 of 20 in control, run 19), top 27 of 30 (18 of 20, printed by run 18's stopped top run); review draw `--seed 2` on the RTL before the change: slice and top 27 of 30 | verification plan, section 6; runs/17, 18, 19 |
+| Power (sign-off workload, TT) | -- | slice 39.4 mW (run 19); top 339.7 mW on run 16's layout (estimates: typical-only SRAM models) | runs/19; runs/16 |
 
 ## Open items
 
+- **Top's whole sign-off on the current layout.** Not run: the run on run 18's
+  top was ended by the machine's replacement before drc, lvs, routing, the
+  constraint audit, power, goals and record, and run 19's top has only the
+  slack and electrical checks (SIGNOFF PARTIAL, both pass). The top's rows of
+  `runs/signoff.csv` are still run 16's, so the next whole run needs
+  `SIGNOFF_RECORD=--record`. The integration notes give the top's figures
+  of run 18, not yet read again from run 19's layout.
 - **Own drop check of the slice.** Fed through the vias that the top's straps
   drop onto its M6 pins, the slice reads 0.51% on VDD at slice 2 against 0.5%;
   the sign-off command, which feeds it over all its M6 pins, passes it. Slices
   under 17 M7 straps a net read 0.48%, those under 16 up to 0.51%; an M7 pitch
   that divides the slot pitch gave every slice 18 and still read 0.50% (run 14,
-  section 2). The figure is unchanged in runs 15 and 16.
+  section 2). The figure is unchanged in runs 15 to 19.
 - **Top drop margin.** Sign-off reads 1.63% on VSS and 1.21% on VDD against
   2.0%, both at the notch's west edge among the output buffers (1.80% on VSS
-  on run 14's placement); the own check reads 1.66% on VDD at a clock buffer
-  in the band. Most of the drop at the notch edge lies in the grid below the
+  on run 14's placement); the own check reads 1.59% on VDD on run 19's top
+  (1.66% in run 15). The sign-off figures are of run 16's layout. Most of the drop at the notch edge lies in the grid below the
   mesh; a denser local grid there was not tried (run 14, section 3; run 15).
 - **DRC on a sample.** The sign-off drc check of the top runs on 649 of the
   die's 3,245 windows. The sample covers both band-facing slice edges, where
@@ -77,15 +82,22 @@ draw of mutants.
   the verification plan, section 6.2, gives for each the reason read from
   the RTL, which no proof confirms. Two of the new cases rest on timing
   margins inside the design of 4 to 8 cycles, listed there too.
-- **Hold buffers.** 3,174 of the slice's 26,038 cells are hold buffers, most on
-  scan-shift paths between flip-flops on different clock leaves and at the
-  per-source registers; a chain stitch by clock leaf was not tried (run 10).
-- **Weak points found by reasoning, not simulated.** A rejoin report served
-  after the sync guard has run out is not exercised by any run, and a plane
-  that fails and recovers while the source stays unsynchronized could have its
-  rejoin mark cleared by a stale report (run 09). No run needs the purge of a
-  head behind the expected round through advances; it answers a starvation
-  found by reasoning.
+- **Hold buffers.** 2,663 of the slice's 25,710 cells are hold buffers
+  (run 18), most on scan-shift paths between flip-flops on different clock
+  leaves and at the per-source registers; a chain stitch by clock leaf was
+  not tried (run 10).
+- **Weak points found by reasoning, not simulated.** The merge's rule that
+  ignores a rejoin report is exact only while the failure mark stands: a take
+  after the failover timer has cleared the mark, or a drain that clears it
+  while a left-behind queue is purging, is not covered. A rejoin report can
+  meet the same race as a late drop, which the slice's hold does not cover.
+  The hold can keep a head held on a failed plane that does not rejoin, and
+  makes the source look drained while it stands. The protocol models were not
+  changed for the hold and were not run again (run 18, section 6).
+- **Mutant survivors of the new rules.** Survivor 28 of the slice's sign-off
+  draw inverts the hold's late-kind compare for source 39, and 96 in the
+  top's control draw; no bench run reaches either (verification plan,
+  section 6.3).
 
 ## Building and testing
 
