@@ -21,6 +21,13 @@ are cited by their number in *Egress cell resequencer: runs*. The outline,
 keep-out and pin tables are generated from the top's final DEF by
 ``make notch-pins``, and section 8 lists how every other figure is refreshed.
 
+Run 19 laid the top out again from the same RTL and slice, with 80 ps more
+outside delay on the cell outputs in the layout's constraints, and its flat
+timing passes (section 4.1). The top's figures below were not read again
+from that layout: they remain those of run 18 until the notes are refreshed
+by the targets of section 8. The slice's figures hold for both runs, whose
+slice GDS is the same by SHA-256.
+
 1. Floorplan
 ============
 
@@ -324,6 +331,9 @@ from a mean clock arrival of 516.7 ps that it takes over the slices' registers
 as well as the top's own, so it leaves the output less time than the budget of
 the specification does. The next output, ``out_data[359]``, passes the flat
 timing by 0.7 ps, and every other mode and corner of the flat timing passes.
+On the top of run 19, laid out with the allowance above on the cell
+outputs, flat timing passes in every mode and corner: +9.4 ps at func SS,
+with the worst path inside the merge.
 
 4.2 Clock-domain crossings
 --------------------------
