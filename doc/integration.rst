@@ -23,9 +23,10 @@ keep-out and pin tables are generated from the top's final DEF by
 
 Run 19 laid the top out again from the same RTL and slice, with 80 ps more
 outside delay on the cell outputs in the layout's constraints, and its flat
-timing passes (section 4.1). The top's figures below were not read again
-from that layout: they remain those of run 18 until the notes are refreshed
-by the targets of section 8. The slice's figures hold for both runs, whose
+timing passes (section 4.1). The notch pin table and the clock figures of
+section 4.1 were read again from that layout; the top's other figures were
+not, and remain those of run 18 until the notes are refreshed by the targets
+of section 8. The slice's figures hold for both runs, whose
 slice GDS is the same by SHA-256.
 
 1. Floorplan
@@ -244,8 +245,8 @@ Scan output   ``scan_out``                     out   2,000 / 0  +48.3 (7) /     
                                                                 +2,612.1 (4)           +100.7 (4)
 ============= ================================ ===== ========== ====================== ======================
 
-The flat timing of these layouts fails by 7.6 ps in setup, in the functional
-mode at SS, on a single path that passes through no slice port. It runs from
+The flat timing of run 18's layouts, from which the table above is taken,
+fails by 7.6 ps in setup, in the functional mode at SS, on a single path that passes through no slice port. It runs from
 the output register of ``out_data[351]`` to its pin, and section 4.1 gives its
 cause. Every path through a slice port has positive flat slack, in every
 session. The delay outside the slice nevertheless exceeds the budget in the
@@ -296,7 +297,7 @@ is timed for setup in shift mode only.
 The clock figures of the routed top are listed below, one session a corner,
 with propagated clocks, the extracted parasitics and the functional
 constraints. They were measured by ``make notes-clocks`` on the final database
-of the top of run 18. Insertion delay counts from the clock pin of the top.
+of the top of run 19. Insertion delay counts from the clock pin of the top.
 Port delays count from the clock edge at the clock pin to an output pin, or
 from an input pin to its first register. The slack is taken against the port
 budgets of *Egress cell resequencer: specification*, section 12, which count
@@ -305,25 +306,27 @@ from the mean clock arrival at the top's registers.
 ================================================ ===================== =====================
 Figure (ps)                                      SS                    FF
 ================================================ ===================== =====================
-``clk_core`` to the top's registers              543.6 to 661.3        332.5 to 410.3
-``clk_core`` to the slices' clock pins           298.5 to 353.4        187.7 to 221.1
-``clk_reg`` to its registers                     243.5 to 299.9        153.1 to 187.5
-``clk_core`` to the output pins                  774.8 to 1,118.5      449.0 to 631.6
-Output pins, setup and hold slack                +65.5 and +146.9      +316.8 and +59.9
-``credit_return`` to its registers               172.2 to 189.0        85.5 to 95.8
-``credit_return``, setup and hold slack          +238.6 and +106.4     +397.1 and +44.5
-``clk_reg`` to ``reg_ack`` and ``reg_rdata``     689.2 to 1,063.1      391.2 to 562.5
-``reg_ack`` and ``reg_rdata``, setup and hold    +4,197.1 and +413.7   +4,588.8 and +216.4
+``clk_core`` to the top's registers              545.1 to 667.8        333.7 to 415.3
+``clk_core`` to the slices' clock pins           302.4 to 354.5        190.4 to 221.9
+``clk_reg`` to its registers                     243.0 to 300.0        152.7 to 187.5
+``clk_core`` to the output pins                  788.9 to 1,049.2      457.0 to 612.4
+Output pins, setup and hold slack                +138.8 and +156.8     +339.0 and +64.8
+``credit_return`` to its registers               173.7 to 190.8        86.4 to 96.8
+``credit_return``, setup and hold slack          +234.2 and +109.8     +394.1 and +46.9
+``clk_reg`` to ``reg_ack`` and ``reg_rdata``     690.6 to 1,015.8      392.7 to 528.7
+``reg_ack`` and ``reg_rdata``, setup and hold    +4,244.6 and +415.1   +4,622.8 and +217.7
 slack
-Register-port inputs to registers                306.8 to 1,381.0      183.4 to 693.7
-Register-port inputs, setup and hold slack       +3,516.6 and +264.3   +4,237.7 and +153.8
+Register-port inputs to registers                329.8 to 1,368.4      192.4 to 690.7
+Register-port inputs, setup and hold slack       +3,529.0 and +288.0   +4,240.7 and +170.3
 ================================================ ===================== =====================
 
 The slices' own trees add their insertion delay (section 3.1) behind their
-clock pins. The latest output pin is ``out_data[351]`` at both corners. Setup
-binds at SS and hold at FF.
+clock pins. The latest output pin is ``out_data[334]`` at SS and
+``out_data[482]`` at FF. Setup binds at SS and hold at FF.
 
-The flat timing of these layouts misses by 7.6 ps at that output, in the
+On run 18's top, where the layout's constraints gave the cell outputs no
+allowance, the latest output was ``out_data[351]`` with +65.5 ps at SS, and
+the flat timing of those layouts missed by 7.6 ps at that output, in the
 functional mode at SS, where the table above gives +65.5 ps. Its output
 register is clocked at 635.0 ps, about 47 ps later than the latest output of
 run 15 (``out_data[505]`` at 587.9 ps). Flat timing counts the capture edge
@@ -333,7 +336,8 @@ the specification does. The next output, ``out_data[359]``, passes the flat
 timing by 0.7 ps, and every other mode and corner of the flat timing passes.
 On the top of run 19, laid out with the allowance above on the cell
 outputs, flat timing passes in every mode and corner: +9.4 ps at func SS,
-with the worst path inside the merge.
+with the worst path inside the merge, and the table above gives the output
+pins +138.8 ps.
 
 4.2 Clock-domain crossings
 --------------------------
