@@ -114,3 +114,15 @@ Own drop                slice 0.51% on VDD at the placement of slice 2
 ``make check-layout`` therefore fails, on the slice's own drop alone, as in
 runs 15 to 18. The checks ran as separate make invocations, not through
 ``make signoff``, because the top's whole run was left out.
+
+6. Further partial checks of the top
+====================================
+
+After the above, ``signoff run signoff/resequencer.toml --only
+lvs,drc,power,ir,routing -j 8`` ran on the same top with its own output
+folder. Power (4 of 4), lvs (7 of 7), ir (2 of 2) and routing (6 of 6)
+printed PASS; drc had not finished when this record was written and has no
+result here. The printouts are in ``runs/signoff/resequencer_partial.txt``.
+The constraint audit (sdc, clocks, constrained, exceptions), drc, the
+functional checks (bench, mutants, gatesim, equiv, rtl) and goals have not
+been run on this top, so the top is still not signed off.

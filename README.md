@@ -55,7 +55,8 @@ Rows that name run 16 or 17 are of the layouts before the RTL change (commit
 - **Top's whole sign-off on the current layout.** Not run: the run on run 18's
   top was ended by the machine's replacement before drc, lvs, routing, the
   constraint audit, power, goals and record, and run 19's top has only the
-  slack and electrical checks (SIGNOFF PARTIAL, both pass). The top's rows of
+  slack, electrical, power, lvs, ir and routing checks, each passing in
+  partial runs (SIGNOFF PARTIAL); drc had not finished (run 19, section 6). The top's rows of
   `runs/signoff.csv` are still run 16's, so the next whole run needs
   `SIGNOFF_RECORD=--record`. The integration notes give the top's figures
   of run 18, not yet read again from run 19's layout.
