@@ -365,24 +365,30 @@ together, is listed below from *Egress cell resequencer: interface*, section
 =============================== ======================================== ========================================
 Event                           Traffic manager                          Register host
 =============================== ======================================== ========================================
-``rst_core_n`` low alone        ``out_valid`` is held low and the other  Core-domain reads are not acknowledged.
-                                outputs are zero. ``credit_return`` is   Register-domain registers stay
-                                still counted, and every pick in flight  accessible.
-                                gives its credit back inside the block.
+``rst_core_n`` low alone        ``out_valid`` is held low and the other  Core-domain reads are not answered. A
+                                outputs are zero. ``credit_return`` is   read that the core answered before its
+                                still counted, and every pick in flight  reset took effect can still be
+                                gives its credit back inside the block.  acknowledged, with the value from
+                                                                         before it. Register-domain registers
+                                                                         stay accessible.
 ``rst_core_n`` released         Cells resume once the register domain    Core-domain reads complete once the
                                 has sent the settings again and the core settings are applied (PLANE_STATUS bit
                                 has applied them. Every source is        16). Counters and status read their
                                 unsynchronized, so its first cell leaves values after reset.
                                 with ``out_lost`` high.
-``rst_reg_n`` low alone         Traffic goes on with the settings last   Settings return to their defaults. An
-                                applied.                                 access in progress ends without
-                                                                         ``reg_ack`` and must be raised again.
-``rst_reg_n`` released          The default settings are applied, which  ``reg_req`` is first sampled in the
-                                may change the credit counter by the     fourth ``clk_reg`` cycle after the
+``rst_reg_n`` low alone         Traffic goes on with the settings last   Settings return to their defaults. The
+                                applied.                                 reset takes effect at the third
+                                                                         ``clk_reg`` edge after the fall. An
+                                                                         access that completes at one of the
+                                                                         two edges before is still acknowledged,
+                                                                         and any other ends without ``reg_ack``
+                                                                         and must be raised again.
+``rst_reg_n`` released          The default settings are applied, which  ``reg_req`` is first sampled at the
+                                may change the credit counter by the     fifth ``clk_reg`` edge after the
                                 difference of the limits.                release.
-Both low together               As each alone, and the credit counter    As each alone.
-                                and the applied limit are set to the
-                                default limit of 32.
+Both low together               As each alone, and the credit counter    As each alone. Both pins are held low
+                                and the applied limit are set to the     together for at least three ``clk_reg``
+                                default limit of 32.                     cycles.
 =============================== ======================================== ========================================
 
 With both resets together the credit counter restarts at the full limit, so it

@@ -87,7 +87,7 @@ picked after the slice has reported the drop (specification, section 6.6). That
 cell can come some cells after the gap, but it is never later than the next cell
 of the source from the same plane.
 
-``SOURCES`` is 64 or less. A cell whose source field is ``SOURCES`` or more is
+``SOURCES`` is 48. A cell whose source field is ``SOURCES`` or more is
 dropped at the slice and counted.
 
 1.4 Register port
@@ -115,11 +115,14 @@ takes no new request until it has seen ``reg_req`` low for at least one cycle.
 
 A register in the core domain (section 2.2) is read through a handshake across
 the clock domains, so its ``reg_ack`` comes between 6 and 20 ``clk_reg`` cycles
-after ``reg_req``. A register of the register domain is acknowledged in the
-second cycle after ``reg_req`` is sampled high. A read of a core-domain register
-is not acknowledged while the core is in reset, and completes after the core
-leaves reset. An access to an address that is not in the map is acknowledged,
-reads zero and changes nothing.
+after ``reg_req``. For a register of the register domain, ``reg_ack`` rises at
+the ``clk_reg`` edge after the one that first samples ``reg_req`` high. Writes to
+RO registers and accesses to addresses outside the map are acknowledged like a
+register of the register domain. An access to an address that is not in the map
+reads zero and changes nothing. A read of a core-domain register is not answered
+while the core is in reset, and completes after the core leaves reset. A read
+that the core answered before its reset took effect can still be acknowledged
+during the reset, with the value from before it.
 
 1.5 Reset of one domain alone
 -----------------------------
@@ -138,19 +141,22 @@ Event                            Outcome
                                  its credit back. Every source becomes unsynchronized.
 After ``rst_core_n`` rises       The register domain sends all settings again. Picks
                                  resume only when the settings have been applied in the
-                                 core. Core-domain reads wait until then.
-``rst_reg_n`` low alone          The settings return to their defaults. A register
-                                 access in progress is abandoned without ``reg_ack``.
-                                 The core keeps the settings last applied, and traffic
-                                 goes on.
+                                 core. Core-domain reads wait until then. Plane link
+                                 beats are first sampled at the sixth ``clk_core`` edge
+                                 after ``rst_core_n`` rises.
+``rst_reg_n`` low alone          The settings return to their defaults. The register
+                                 reset takes effect at the third ``clk_reg`` edge after
+                                 ``rst_reg_n`` falls. An access that completes at one of
+                                 the two edges before is still acknowledged, and any
+                                 other is abandoned without ``reg_ack``. The core keeps
+                                 the settings last applied, and traffic goes on.
 After ``rst_reg_n`` rises        The default settings are sent to the core and applied
                                  there, which may change the credit counter by the
                                  difference of the limits. ``reg_req`` is first sampled
-                                 once the reset has passed the four flip-flops of the
-                                 register domain's reset synchronizer, in the fourth
-                                 ``clk_reg`` cycle after the release.
+                                 at the fifth ``clk_reg`` edge after ``rst_reg_n`` rises.
 Both low together                As each alone, and the credit counter and applied limit
-                                 are set to the default limit (32).
+                                 are set to the default limit (32). Both pins are held
+                                 low together for at least three ``clk_reg`` cycles.
 ================================ ==================================================
 
 2. Registers
@@ -201,7 +207,7 @@ Bits     Field
 55:48    Tail cell address
 47:39    Depth, 0 to 256
 38:29    Head round
-28:19    Round of the last arrival
+28:19    Round of the last cell stored (tail round)
 18       Queue valid
 17       Source synchronized
 16:0     Zero
@@ -243,11 +249,15 @@ Enqueue and dequeue of one source in one cycle      The dequeue is applied first
                                                     queue's last cell is dequeued becomes the new head.
 Read of the cell buffer and the write phase of one  Cannot happen. The merge grants no read that would fall on
 slice                                               the slice's write cycle (specification section 5.3).
-``reg_req`` and ``rst_reg_n`` falling together      The request is not acknowledged. The host must raise it
-                                                    again after the reset.
-Core-domain read during a core reset                Not acknowledged until the core leaves reset and the
-                                                    settings are applied. The value then read is the value after
-                                                    reset.
+``reg_req`` and ``rst_reg_n`` falling together      The request is acknowledged only if the access completes at
+                                                    the first or second ``clk_reg`` edge after ``rst_reg_n``
+                                                    falls (section 1.5). Otherwise the host must raise it again
+                                                    after the reset.
+Core-domain read during a core reset                A read that the core answered before its reset took effect
+                                                    can still be acknowledged during the reset, with the value
+                                                    from before it. Any other is not acknowledged until the core
+                                                    leaves reset and the settings are applied, and reads the
+                                                    value after reset.
 =================================================== ================================================================
 
 2.3 Crossing of the settings

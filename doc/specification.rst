@@ -51,9 +51,8 @@ the top.
 ``SOURCES`` is the number of sources tracked, set in the package
 ``resequencer_pkg``. The plan is 64 and the accepted range 48 to 64. It is set
 from the first synthesis to come nearest 22,000 cells a slice and 20,000 at the
-top. The value chosen and the counts are recorded in the run records. At 48 the
-top came to about 41,000 cells, and its planned size is corrected to that figure
-(section 12).
+top. ``SOURCES`` is 48. At that value the top came to about 41,000 cells, and its
+planned size is corrected to that figure (section 12).
 
 2. Clocks and resets
 ====================
@@ -153,11 +152,15 @@ purpose.
 - A source stripes its cells round-robin over the planes that it has in service,
   in plane order, and raises the round after plane 7. A plane that it has taken out
   of service gets no cell in later rounds.
+- A source stripes only onto planes enabled in PLANE_ENABLE, and PLANE_ENABLE is
+  changed only while no cells are offered.
 - A plane's cells of one source arrive in order.
 - A source takes a failed plane out of service no earlier than the resequencer
   declares the plane failed, and no later than PLANE_TIMEOUT cycles after it. This
   holds when the fabric detects the failure with the same timeout and tells the
   sources within that time.
+- A source that has not taken a failed plane out of service when the plane
+  recovers keeps it in service.
 - The skew between any two planes, from a source's send to the slice's write
   cycle, is at most 56 cycles.
 - A source resumes striping onto a recovered plane at a round boundary of its own.
