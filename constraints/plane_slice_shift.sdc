@@ -26,7 +26,10 @@ set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
-set_load 4 [all_outputs]
+
+# The top's wires load the slice outputs with up to 30.2 fF (slice 2), and
+# the output driver's delay into that load falls inside the slice's budget.
+set_load 31 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
@@ -43,21 +46,39 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
+# Each budget covers the worst of the eight placements at the top in this
+# mode with at least 10 ps to spare, as derived in Egress cell resequencer:
+# integration notes, section 3.2. Slices 1 to 7 take their scan inputs from
+# the previous slice's lockup latch, which opens on the falling edge.
+
 # Scan chains, from and to the neighbouring slices through the top
-set_input_delay  {*}$core_edge -max 2000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_edge -max 3495 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_edge -min 0    [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 2240 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0    [get_ports {scan_out[*]}]
 
-# Functional ports keep their functional budgets
+# Plane link, from the top's plane inputs at their shift delay
 set link_inputs [get_ports {link_valid link_sop link_data[*]}]
-set_input_delay {*}$core_edge -max 700 $link_inputs
-set_input_delay {*}$core_edge -min 20  $link_inputs
+set_input_delay {*}$core_edge -max 2150 $link_inputs
+set_input_delay {*}$core_edge -min -10  $link_inputs
 
-set slice_inputs [get_ports {req_* adv_* sync_* phase[*] cfg_timeout[*] desc_addr[*] rst_core_n plane_id[*]}]
-set_input_delay {*}$core_edge -max 650 $slice_inputs
-set_input_delay {*}$core_edge -min 20  $slice_inputs
+# Merge requests, advances and syncs
+set merge_inputs [get_ports {req_* adv_* sync_* phase[*]}]
+set_input_delay {*}$core_edge -max 665 $merge_inputs
+set_input_delay {*}$core_edge -min 20  $merge_inputs
 
-set slice_outputs [get_ports {head_ready[*] rd_* evt_* link_failed drop desc_data[*]}]
-set_output_delay {*}$core_edge -max 650 $slice_outputs
-set_output_delay {*}$core_edge -min 0   $slice_outputs
+# Merge outputs, the link state and the drop count
+set merge_outputs [get_ports {head_ready[*] rd_* evt_* link_failed drop}]
+set_output_delay {*}$core_edge -max 700 $merge_outputs
+set_output_delay {*}$core_edge -min -45 $merge_outputs
+
+# Descriptor reads. The address has no multicycle path in this mode.
+set_input_delay  {*}$core_edge -max 985 [get_ports {desc_addr[*]}]
+set_input_delay  {*}$core_edge -min 20  [get_ports {desc_addr[*]}]
+set_output_delay {*}$core_edge -max 650 [get_ports {desc_data[*]}]
+set_output_delay {*}$core_edge -min 0   [get_ports {desc_data[*]}]
+
+# Settings, reset and plane number
+set other_inputs [get_ports {cfg_timeout[*] rst_core_n plane_id[*]}]
+set_input_delay {*}$core_edge -max 650 $other_inputs
+set_input_delay {*}$core_edge -min 20  $other_inputs

@@ -127,10 +127,10 @@ if {![info exists ::layout_times_slice_chains]} {
 # ----------------------------------------------------------------------------
 
 # A descriptor read holds its address from the start of the read until the
-# result is taken five cycles later, which an assertion in the read select
-# checks. The address wires to the farthest slice and the data wires back
-# therefore get two cycles each.
-set_multicycle_path -setup 2 -to   [get_pins {u_slice_*/desc_addr[*]}]
-set_multicycle_path -hold  1 -to   [get_pins {u_slice_*/desc_addr[*]}]
-set_multicycle_path -setup 2 -through [get_pins {u_slice_*/desc_data[*]}]
-set_multicycle_path -hold  1 -through [get_pins {u_slice_*/desc_data[*]}]
+# result is taken, which an assertion in the read select checks, so the
+# address wires to the farthest slice get two cycles. The data wires back
+# keep one cycle, because the slice's descriptor register and the top's
+# capture register both load on every edge and the word can change while
+# the read is in flight.
+set_multicycle_path -setup 2 -to [get_pins {u_slice_*/desc_addr[*]}]
+set_multicycle_path -hold  1 -to [get_pins {u_slice_*/desc_addr[*]}]

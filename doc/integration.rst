@@ -214,79 +214,100 @@ is an estimate at the SRAM pins.
 3.2 Port budgets
 ----------------
 
-The slice's port budgets are listed below from its constraints. Each budget is
-the delay outside the slice, counted from the mean clock arrival at the slice's
-registers, and every port is driven by ``BUFx4_ASAP7_75t_R`` into 4 fF. The
-ports are grouped as the flat timing of both levels groups them. Beside each
-budget stand the worst flat slack of the eight placed slices, over both modes
-at SS and FF, and the least margin, which is the budget less the delay that the
-top spends outside the slice. Margins of the first three interfaces are those
-of the functional mode, and margins of the scan ports those of shift mode. The
-slice with the worst figure is given in parentheses. The figures are those of
-the flat timing of run 18.
+Each port budget of the slice is the delay outside the slice, counted from the
+mean clock arrival at the slice's registers. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 31 fF, which covers the largest
+load that the top's wires put on a slice output (30.2 fF, at slice 2).
+The delay of a slice's output driver into the top's wire counts inside the
+slice, so the slice must be closed against that load. The budgets are derived
+from the flat timing of both levels. For each interface, the worst outside
+delay over the eight placed slices and both corners is taken, the largest for
+setup and the smallest for hold. A margin of 10 ps is added to it for the
+maximum budget, or taken from it for the minimum budget, and the result is
+rounded outward to 5 ps. Where the earlier budget already covered that figure,
+it is kept, so that no path inside the slice gets more time than before. The
+figures below were measured on the layouts built from commit d6b8aeb, with the
+descriptor data timed in one cycle (section 3.3).
 
-============= ================================ ===== ========== ====================== ======================
-Interface     Ports                            Dir   Budget     Worst flat slack       Least margin
-                                                     (ps),      (ps), setup / hold     (ps), setup / hold
-                                                     max / min
-============= ================================ ===== ========== ====================== ======================
-Plane link    ``link_valid``, ``link_sop``,    in    700 / 20   +99.4 (7) / +9.0 (6)   +66.5 (7) / -15.7 (2)
-              ``link_data``
-Merge inputs  ``req_*``, ``adv_*``,            in    650 / 20   +121.3 (0) / +47.1 (7) -4.7 (0) / +42.1 (7)
-              ``sync_*``, ``phase``,
-              ``cfg_timeout``, ``desc_addr``,
-              ``rst_core_n``, ``plane_id``
-Merge outputs ``head_ready``, ``rd_*``,        out   650 / 0    +27.2 (7) / +51.2 (7)  -40.0 (7) / -37.0 (7)
-              ``evt_*``, ``link_failed``,
-              ``drop``, ``desc_data``
-Scan input    ``scan_in``                      in    2,000 / 0  +1,208.6 (6) /         -1,506.7 (6) /
-                                                                +189.2 (0)             +193.0 (0)
-Scan output   ``scan_out``                     out   2,000 / 0  +48.3 (7) /            -236.4 (7) /
-                                                                +2,612.1 (4)           +100.7 (4)
-============= ================================ ===== ========== ====================== ======================
+The outside delay of an input is its arrival at the slice pin, less the
+launch edge and the slice's mean clock arrival. The outside delay of an output
+is the delay from the slice pin to the capturing register, with its setup or
+hold time, less the lateness of the capturing clock against the slice's mean
+clock arrival. The net across the slice edge counts as outside in setup and as
+inside in hold, and the clock reconvergence credit is left out, so both
+figures are pessimistic.
 
-The flat timing of run 18's layouts, from which the table above is taken,
-fails by 7.6 ps in setup, in the functional mode at SS, on a single path that passes through no slice port. It runs from
-the output register of ``out_data[351]`` to its pin, and section 4.1 gives its
-cause. Every path through a slice port has positive flat slack, in every
-session. The delay outside the slice nevertheless exceeds the budget in the
-functional-mode cases below, while the flat slack holds.
+The functional-mode budgets are given in the following table, with the worst
+outside delay of the eight placements, the slice where it occurs in
+parentheses, and the margin that remains.
 
-* The merge inputs of slice 0 exceed their setup budget by 4.7 ps, and the
-  merge outputs of slices 0, 6 and 7 exceed theirs by 23.4, 34.1 and 40.0 ps,
-  at SS. The slice's own part of these paths is shorter than its budget leaves
-  it, so the whole path still meets the cycle.
-* The merge outputs of slices 1, 2 and 7 fall short of their hold budget of
-  0 ps by 34.6, 23.4 and 37.0 ps at SS. These outputs drive top registers whose
-  clock arrives later than the slice's mean clock arrival, and the slice's own
-  clock-to-output delay covers the difference.
-* The plane links of all eight slices fall short of their hold budget of 20 ps
-  at FF, by 2.7 ps (slice 6) to 15.7 ps (slice 2). The slice's own delay from
-  the pin to its first register covers the difference, and the flat hold slack
-  of these paths is at least +9.0 ps.
+================== ================================ ===== ==================== ============ =============
+Interface          Ports                            Dir   Worst outside (ps),  Budget (ps), Margin (ps),
+                                                          setup / hold         max / min    setup / hold
+================== ================================ ===== ==================== ============ =============
+Plane link         ``link_valid``, ``link_sop``,    in    635.4 (7) / 4.9 (2)  700 / -10    64.6 / 14.9
+                   ``link_data``
+Merge inputs       ``req_*``, ``adv_*``,            in    652.5 (5) /          665 / 20     12.5 / 46.3
+                   ``sync_*``, ``phase``                  66.3 (2)
+Merge outputs      ``head_ready``, ``rd_*``,        out   688.2 (6) /          700 / -45    11.8 / 11.7
+                   ``evt_*``, ``link_failed``,            -33.3 (1)
+                   ``drop``
+Descriptor address ``desc_addr``                    in    -27.2 (5) /          650 / 20     677.2 / 75.7
+                                                          95.7 (2)
+Descriptor data    ``desc_data``                    out   620.4 (5) /          650 / 0      29.6 / 63.8
+                                                          63.8 (7)
+Other inputs       ``cfg_timeout``, ``rst_core_n``, in    447.6 (0) /          650 / 20     202.4 / 40.9
+                   ``plane_id``                           60.9 (7)
+================== ================================ ===== ==================== ============ =============
 
-The outside delay is also counted pessimistically. The net across the slice
-edge counts as outside in setup and as inside in hold, and the clock
-reconvergence credit is left out, which the flat slack keeps. The budgets are
-therefore no check on their own for these paths, and the flat timing judges
-them.
+The descriptor address has two cycles at the top, and the added cycle counts
+as a credit of 1,000 ps against its outside delay. In one cycle its outside
+delay would be 972.8 ps. The slice closes the address in one cycle against its
+650 ps budget, which is stricter than the top requires.
 
-In shift mode the slice keeps its functional budgets on the functional ports,
-while the top's shift constraints give its inputs 2,000 ps of the 5 ns cycle
-outside. The plane links and merge inputs then exceed their budgets by up to
-1,433.5 ps, on ports that carry no functional data while shifting. Slices 1 to
-7 take their scan inputs from the lockup latch at the end of the previous
-slice's chain, which opens on the falling edge, so half a shift cycle counts as
-outside. Slice 0 takes them from the top's scan input pins, which the top's
-shift constraints also give 2,000 ps outside. The scan outputs of slice 7 end
-their chains at the top's scan output pins on the south edge, 320 um below the
-slice, and exceed their budget by up to 236.4 ps. The flat slack in shift mode
-is at least +48.3 ps in setup, at those scan outputs, and +9.0 ps in hold, at
-a plane link of slice 6 at FF (run 18).
+In shift mode the clock period is 5 ns, and the top's shift constraints give
+its plane inputs and scan inputs 2,000 ps outside. The shift budgets of the
+slice follow the same derivation, and differ from the functional ones on the
+interfaces in the following table. The other interfaces keep their functional
+budgets, which hold in shift mode with the same margins.
 
-The top gives the descriptor address and data two cycles, because a read holds
-its address until the result is taken. ``scan_out`` ends on a lockup latch and
-is timed for setup in shift mode only.
+============ ============== ===== ======================= ============== =============
+Interface    Ports          Dir   Worst outside (ps),     Budget (ps),   Margin (ps),
+                                  setup / hold            max / min      setup / hold
+============ ============== ===== ======================= ============== =============
+Plane link   ``link_*``     in    2,135.4 (7) / 4.9 (2)   2,150 / -10    14.6 / 14.9
+Descriptor   ``desc_addr``  in    972.8 (5) / 95.7 (2)    985 / 20       12.2 / 75.7
+address
+Scan input   ``scan_in``    in    3,483.3 (6) /           3,495 / 0      11.7 / 201.4
+                                  201.4 (0)
+Scan output  ``scan_out``   out   2,228.0 (7) / 98.4 (4)  2,240 / 0      12.0 / 98.4
+============ ============== ===== ======================= ============== =============
+
+Slices 1 to 7 take their scan inputs from the lockup latch at the end of the
+previous slice's chain, which opens on the falling edge, so half a shift cycle
+counts as outside. Slice 0 takes them from the top's scan input pins. The scan
+outputs of slice 7 end their chains at the top's scan output pins on the south
+edge, 320 um below the slice.
+
+``make resequencer-flat-timing`` reports the least margin of each interface
+over the eight slices in each mode, beside the flat timing reports, and fails
+if any slice exceeds a budget in either mode, as well as on any negative flat
+slack. On the layouts above, the flat slack through the slice ports is at
+least +49.4 ps in setup (merge outputs of slice 7) and +7.2 ps in hold (plane
+link of slice 2, at FF).
+
+3.3 Descriptor reads
+--------------------
+
+The top gives the descriptor address two cycles, because a read holds its
+address until the result is taken, which an assertion in the read select
+checks. The descriptor data is timed in one cycle at both levels. The slice's
+``desc_data`` register and the top's capture register load on every edge, so
+a record that is written during a read must reach the top whole within one
+cycle. On the layouts above, the worst flat slack of the descriptor data is
++161.5 ps in setup at SS and +97.0 ps in hold at FF, both in the functional
+mode. ``scan_out`` ends on a lockup latch and is timed for setup in shift mode
+only.
 
 4. Clocks
 =========

@@ -33,9 +33,11 @@ module core_registers
   logic [4:0]  stage;
   logic [31:0] descriptor;
 
-  // A descriptor word returns two cycles after its address reaches the slice.
-  // The wires to and from the farthest slice get two cycles each, which the
-  // constraints state as multicycle paths, so every read takes six cycles.
+  // A descriptor word returns two cycles after its address reaches the slice,
+  // and every read takes six cycles. The address wires to the farthest slice
+  // get two cycles, a multicycle path. The data wires get one, because the
+  // record can change in the middle of a read and every bit of the captured
+  // word must come from the same cycle.
   assign desc_addr   = address[6:0];
   assign loss_source = address[SOURCE_BITS-1:0];
 
@@ -47,7 +49,7 @@ module core_registers
     end
   end
 
-  // The multicycle paths hold only while the address stays put during a read.
+  // The multicycle path holds only while the address stays put during a read.
   // The check is armed by the first reset, because the synchronizer's plain
   // flip-flops can read deasserted for the first edges after power-up, and
   // the address history means nothing before then.

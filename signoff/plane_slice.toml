@@ -42,12 +42,101 @@ model = ["macros/fakeregfile_64x64.v"]
 # Port budgets of the slice, from its worst placement at the top
 # ----------------------------------------------------------------------------
 
+# Merge outputs, the link state and the drop count, ahead of the plane
+# link so that link_failed takes its own entry
+[[timing.port]]
+name      = "head_ready*"
+output_ns = [-0.045, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 31.0
+
+[[timing.port]]
+name      = "rd_*"
+output_ns = [-0.045, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 31.0
+
+[[timing.port]]
+name      = "evt_*"
+output_ns = [-0.045, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 31.0
+
+[[timing.port]]
+name      = "link_failed"
+output_ns = [-0.045, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 31.0
+
+[[timing.port]]
+name      = "drop"
+output_ns = [-0.045, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 31.0
+
 # Plane link, from the die-edge pin through the channel
 [[timing.port]]
 name     = "link_*"
-input_ns = [0.02, 0.7]
+modes    = ["func"]
+input_ns = [-0.01, 0.7]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4.0
+
+[[timing.port]]
+name     = "link_*"
+modes    = ["shift"]
+input_ns = [-0.01, 2.15]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+# Merge requests, advances and syncs
+[[timing.port]]
+name     = "req_*"
+input_ns = [0.02, 0.665]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "adv_*"
+input_ns = [0.02, 0.665]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "sync_*"
+input_ns = [0.02, 0.665]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "phase*"
+input_ns = [0.02, 0.665]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+# Descriptor address, which has two cycles at the top in functional mode
+# and one in the slice
+[[timing.port]]
+name     = "desc_addr*"
+modes    = ["shift"]
+input_ns = [0.02, 0.985]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+# Scan chains in shift mode, from the previous slice's lockup latch
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 3.495]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.24]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 31.0
 
 # Scan data in functional mode, where the chain still has a setup check
 [[timing.port]]
@@ -62,9 +151,16 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.65]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
+load_ff   = 31.0
 
-# Merge interface: registered at the slice's pins on both sides
+# Descriptor data in one cycle
+[[timing.port]]
+name      = "desc_data*"
+output_ns = [0.0, 0.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 31.0
+
+# Settings, reset and plane number; clock and test pins
 [[timing.port]]
 name      = "*"
 input_ns  = [0.02, 0.65]

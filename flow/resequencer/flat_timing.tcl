@@ -173,17 +173,22 @@ if {![llength $slice_budgets]} {
 # Interfaces as the port entries of the slice's sign-off configuration group
 # the ports: the first entry that matches a port's direction and name takes it.
 set interfaces {
-    link      input  link_*
-    scan_in   input  scan_in*
-    scan_out  output scan_out*
-    merge_in  input  *
-    merge_out output *
+    link      input  {link_*}
+    scan_in   input  {scan_in*}
+    scan_out  output {scan_out*}
+    desc_addr input  {desc_addr*}
+    desc_data output {desc_data*}
+    merge_in  input  {req_* adv_* sync_* phase*}
+    merge_out output {*}
+    others    input  {*}
 }
 
 proc interface_of {port direction} {
-    foreach {name side pattern} $::interfaces {
-        if {$side eq $direction && [string match $pattern $port]} {
-            return $name
+    foreach {name side patterns} $::interfaces {
+        foreach pattern $patterns {
+            if {$side eq $direction && [string match $pattern $port]} {
+                return $name
+            }
         }
     }
 }
@@ -290,7 +295,7 @@ foreach plane $planes {
         }
     }
 
-    foreach {interface side pattern} $interfaces {
+    foreach {interface side patterns} $interfaces {
         foreach check {setup hold} {
             set key $interface,$check
             set count [expr {[info exists pins($key)] ? $pins($key) : 0}]

@@ -8,7 +8,7 @@ import sys
 import textwrap
 
 SLICES = tuple(range(8))
-INTERFACES = ("link", "scan_in", "scan_out", "merge_in", "merge_out")
+INTERFACES = ("link", "merge_in", "merge_out", "desc_addr", "desc_data", "others", "scan_in", "scan_out")
 CHECKS = ("setup", "hold")
 LEVELS = ("inside one slice", "at the top")
 WORST_PATHS = 10
@@ -16,7 +16,7 @@ WORST_PATHS = 10
 # The top's functional constraints make the slice chains false paths, so
 # only shift mode times the scan ports.
 TIMED = {
-    "func": ("link", "merge_in", "merge_out"),
+    "func": ("link", "merge_in", "merge_out", "desc_addr", "desc_data", "others"),
     "shift": INTERFACES,
 }
 
@@ -110,9 +110,8 @@ def read_report(path):
 
 
 def judge(path, mode, corner, budgets):
-    """Failures and budget notes of one report."""
+    """Failures of one report: an untimed interface, a negative flat slack or a budget exceeded."""
     failures = []
-    over = {}
     for (plane, interface, check), row in sorted(budgets.items()):
         name = f"slice {plane} {interface} {check}"
         if row["timed"] == 0:
@@ -122,12 +121,9 @@ def judge(path, mode, corner, budgets):
         if row["slack"] < 0:
             failures.append(f"{path}: {name}: flat slack {row['slack']:.1f} ps")
         if row["margin"] < 0:
-            slices, least = over.get((interface, check), ([], 0.0))
-            over[(interface, check)] = (slices + [plane], min(least, row["margin"]))
-    notes = [f"{mode} {corner} {interface} {check}: outside the budget on slice "
-             f"{', '.join(str(plane) for plane in slices)}, least margin {least:.1f} ps"
-             for (interface, check), (slices, least) in over.items()]
-    return failures, notes
+            failures.append(f"{path}: {name}: outside delay {row['outside']:.1f} ps against a budget "
+                            f"of {row['budget']:.1f} ps at {row['margin_pin']}, margin {row['margin']:.1f} ps")
+    return failures
 
 
 def pair(values):
@@ -150,6 +146,33 @@ def least(reports, field, plane, interface, check, modes):
               for mode, _, budgets in reports
               if mode in modes and budgets[(plane, interface, check)]["timed"]]
     return min(values) if values else None
+
+
+def worst_margin(reports, mode, interface, check):
+    """The slice and corner with the least margin of one interface, or None if no session times it."""
+    worst = None
+    for report_mode, corner, budgets in reports:
+        if report_mode != mode:
+            continue
+        for plane in SLICES:
+            row = budgets[(plane, interface, check)]
+            if row["timed"] and (worst is None or row["margin"] < worst[0]["margin"]):
+                worst = (row, plane, corner)
+    return worst
+
+
+def interface_table(reports, mode):
+    rows = [["Interface", "Check", "Budget", "Outside", "Margin", "Slice", "Corner", "Pin"]]
+    for interface in TIMED[mode]:
+        for check in CHECKS:
+            worst = worst_margin(reports, mode, interface, check)
+            if worst is None:
+                rows.append([interface, check] + ["--"] * 6)
+                continue
+            row, plane, corner = worst
+            rows.append([interface, check, f"{row['budget']:.1f}", f"{row['outside']:.1f}",
+                         f"{row['margin']:.1f}", str(plane), corner, row["margin_pin"]])
+    return rst_table(rows)
 
 
 def summary(paths, reports):
@@ -178,6 +201,11 @@ def summary(paths, reports):
                                               for check in CHECKS])
                                         for interface in TIMED[mode]])
         lines += rst_table(rows)
+
+        lines += [""] + textwrap.wrap(f"The table gives the least margin of each interface over the eight "
+                                      f"slices in {mode} mode, with the budget, the outside delay, the "
+                                      f"slice, corner and pin where it occurs, in ps.", 80) + [""]
+        lines += interface_table(reports, mode)
     return lines
 
 
@@ -192,7 +220,6 @@ def main(argv):
 
     reports = []
     failures = []
-    notes = []
     for path in arguments.reports:
         try:
             mode, corner, budgets = read_report(path)
@@ -203,9 +230,7 @@ def main(argv):
             print(f"port budgets: {path}: {error}")
             return 1
         reports.append((mode, corner, budgets))
-        found, noted = judge(path, mode, corner, budgets)
-        failures += found
-        notes += noted
+        failures += judge(path, mode, corner, budgets)
 
     tables = summary(arguments.reports, reports)
     print("\n".join(tables))
@@ -213,8 +238,6 @@ def main(argv):
         with open(arguments.output, "w") as output:
             output.write("\n".join(tables) + "\n")
     print()
-    for note in notes:
-        print(f"port budgets: note: {note}")
     for failure in failures:
         print(f"port budgets: {failure}")
     print("port budgets: " + ("FAIL" if failures else "PASS"))

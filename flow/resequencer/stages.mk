@@ -214,7 +214,8 @@ $(RESEQUENCER_FLAT)/flat_%.rpt: $(RESEQUENCER_STAMPS)/flat_%.sum
 
 # Every report must give both slacks, and neither may be negative. Each
 # slice interface must be timed in the modes that time it, with no negative
-# slack through any of the eight slices.
+# slack and no outside delay over the slice's budget at any of the eight
+# slices.
 resequencer-flat-timing: $(RESEQUENCER_FLAT_REPORTS)
 	@python3 flow/resequencer/flat_verdict.py $(RESEQUENCER_FLAT_REPORTS)
 	@python3 flow/resequencer/port_budgets.py -o $(RESEQUENCER_FLAT)/port_budgets.rst $(RESEQUENCER_FLAT_REPORTS)
@@ -254,16 +255,20 @@ resequencer-flat-timing-fault: $(RESEQUENCER_FLAT)/flat_func_ss.rpt resequencer-
 	grep -q 'flat timing: no file .*missing.spef' $(RESEQUENCER_FLAT_FAULTS)/missing.log
 	@echo "flat timing: each bad input fails"
 
-# A slice interface with a negative slack, one cut out, one that cannot be
-# read and one with no path must each fail with their own message.
+# A slice interface with a negative slack, one over its budget, one cut out,
+# one that cannot be read and one with no path must each fail with their own
+# message.
 resequencer-flat-budgets-fault: $(RESEQUENCER_FLAT)/flat_func_ss.rpt
 	@mkdir -p $(RESEQUENCER_FLAT_FAULTS)
 	sed -E 's/^(5 +link +setup +[0-9]+ +[0-9]+ +)[0-9.]+/\1-12.5/' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_miss.rpt
+	sed -E 's/^(1 +merge_out +setup( +\S+){5} +)\S+/\1-3.0/' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_over.rpt
 	sed -E '/^3 +merge_out +hold /d' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_cut.rpt
 	sed -E 's/^(6 +merge_in +setup +[0-9]+ +[0-9]+ +)[0-9.]+/\1n\/a/' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_unread.rpt
 	sed -E 's/^(2 +link +hold +[0-9]+) +[0-9]+ .*/\1 0 none none none none -/' $< > $(RESEQUENCER_FLAT_FAULTS)/budget_untimed.rpt
 	! python3 flow/resequencer/port_budgets.py $(RESEQUENCER_FLAT_FAULTS)/budget_miss.rpt > $(RESEQUENCER_FLAT_FAULTS)/budget_miss.log
 	grep -q 'slice 5 link setup: flat slack -12.5 ps' $(RESEQUENCER_FLAT_FAULTS)/budget_miss.log
+	! python3 flow/resequencer/port_budgets.py $(RESEQUENCER_FLAT_FAULTS)/budget_over.rpt > $(RESEQUENCER_FLAT_FAULTS)/budget_over.log
+	grep -q 'slice 1 merge_out setup: outside delay .* margin -3.0 ps' $(RESEQUENCER_FLAT_FAULTS)/budget_over.log
 	! python3 flow/resequencer/port_budgets.py $(RESEQUENCER_FLAT_FAULTS)/budget_cut.rpt > $(RESEQUENCER_FLAT_FAULTS)/budget_cut.log
 	grep -q 'no line for slice 3 merge_out hold' $(RESEQUENCER_FLAT_FAULTS)/budget_cut.log
 	! python3 flow/resequencer/port_budgets.py $(RESEQUENCER_FLAT_FAULTS)/budget_unread.rpt > $(RESEQUENCER_FLAT_FAULTS)/budget_unread.log
