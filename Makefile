@@ -52,14 +52,14 @@ SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 4
 MUTANT_CORES  ?= 12
 
-# Lock, design, bench and mutants of each level, each in a folder of its own.
-# The mutants repeat the whole bench for every mutant, so they get most of
-# the machine.
+# Lock, design, bench, mutants and coverage of each level, each in a folder
+# of its own. The mutants repeat the whole bench for every mutant, so they get
+# most of the machine.
 signoff-bench-plane_slice:
-	$(SIGNOFF) run signoff/plane_slice.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) --out build/signoff/plane_slice-bench
+	$(SIGNOFF) run signoff/plane_slice.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_CORES) --out build/signoff/plane_slice-bench
 
 signoff-bench-resequencer:
-	$(SIGNOFF) run signoff/resequencer.toml --only lock,design,bench,mutants -j $(MUTANT_CORES) --out build/signoff/resequencer-bench
+	$(SIGNOFF) run signoff/resequencer.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_CORES) --out build/signoff/resequencer-bench
 
 # Constraints and taps before routing: the placed slice, the top's netlist
 signoff-early-plane_slice: plane_slice-place
