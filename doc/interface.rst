@@ -81,11 +81,23 @@ The traffic manager holds the credit limit of buffer places (register
 ``credit_return`` high frees one. The resequencer never sends a cell without a
 credit, so the traffic manager never holds more cells than the limit.
 
-A cell that reaches a rejoining plane after the merge has passed over it is
-dropped as late, and its ``out_lost`` lands on the first cell of the source
-picked after the slice has reported the drop (specification, section 6.6). That
-cell can come some cells after the gap, but it is never later than the next cell
-of the source from the same plane.
+A plane rejoins for a source after it recovers, and after a core reset if it was
+failed or rejoining, or still marked for losses of the source, when the reset
+began. It rejoins until its slice stores a new cell of the source. A cell lost
+on a rejoining plane is flagged late: a cell that arrives after the merge has
+passed over it is dropped as late, and its ``out_lost`` lands on the first cell
+of the source picked after the slice has reported the drop. A cell that never
+arrives is flagged on the source's next slot on that plane once the slice
+reports the source's first new cell there (specification, sections 6.6 and 6.7).
+Either cell can come some cells after the gap, but it is never later than the
+next cell of the source from the same plane. A source that resumes a plane after
+the merge has passed over it gets one such flag with no cell lost. A plane that
+is disabled is never a loss.
+
+After a plane fails, each skip of it is flagged until the merge has seen every
+plane without a cell of the source that was sent before the failover time. A
+source that keeps cells queued on every plane can therefore get flags with no
+cell lost for some time after the failure (specification, section 6.7).
 
 ``SOURCES`` is 48. A cell whose source field is ``SOURCES`` or more is
 dropped at the slice and counted.
@@ -139,6 +151,10 @@ Event                            Outcome
                                  ``credit_return`` is still counted. Every pick in
                                  flight whose cell has not reached ``out_valid`` gives
                                  its credit back. Every source becomes unsynchronized.
+                                 A plane that was failed or rejoining for a source, or
+                                 marked for its losses, rejoins for it, so a plane that
+                                 the source has taken out of service is skipped. Only
+                                 both resets together clear these marks.
 After ``rst_core_n`` rises       The register domain sends all settings again. Picks
                                  resume only when the settings have been applied in the
                                  core. Core-domain reads wait until then. Plane link
@@ -337,8 +353,8 @@ rd_gap           out   1        A read request was answered without a cell
 rd_data          out   512      Cell read, zero when rd_valid is low
 evt_valid        out   1        An event is reported
 evt_kind         out   2        0 resynchronization request, cell stored; 1 the same, cell
-                                dropped; 2 late cell dropped; 3 rejoin report, cells of the
-                                source left behind by its synchronization
+                                dropped; 2 late cell dropped; 3 rejoin report, first cell of
+                                the source stored after the plane's failure or a core reset
 evt_source       out   6        Source of the event
 evt_round        out   10       Round of the cell, zero for a late drop of a purged head and
                                 for a rejoin report

@@ -297,7 +297,11 @@ distance from the tail round to ``r`` of 1 to 319.
                                                      tail and a cell is free, else dropped. Event 0
                                                      (stored) or 1 (dropped) reported
 3   ``d`` from 0 to 319                              Stored if the queue is empty or ``r`` is after the
-                                                     tail and a cell is free, else dropped
+                                                     tail and a cell is free, else dropped. Dropped
+                                                     instead if ``d`` is not 0, the queue is empty, the
+                                                     source is in its synchronization hold and the tail
+                                                     round, stored under this row, is 1 to 319 rounds
+                                                     after ``E``
 4   ``d`` from -64 to -1                             Dropped; event 2 (late) reported
 5   otherwise (outside the window)                   Stored if the queue is empty or ``r`` is after the
                                                      tail and a cell is free, else dropped. Event 0 or 1
@@ -309,6 +313,23 @@ free map. If the queue was empty, the cell becomes head and tail. Otherwise the
 link RAM word at the tail address is written with the new cell's address, its
 round and the source, and the cell becomes the tail. Every dropped cell pulses
 ``drop``.
+
+A synchronization that sets a source starts its synchronization hold in the
+slice, which lasts 65 to 96 cycles (three ticks of a 32-cycle counter). The tail
+round keeps the round of the last cell stored after the queue empties, and each
+source keeps one bit that tells whether that cell was stored under row 3. An empty
+queue whose tail round was stored under row 3 and lies ahead of ``E`` shows a
+backward round jump, so a cell ahead of ``E`` that arrives then was sent before
+the jump and is dropped rather than kept ahead of the new position. The hold
+covers the largest skew of section 4. A cell at ``E`` is stored as usual, so the
+first cell of the new position on the plane is kept. A tail stored under row 2
+or 5 proves nothing, because such a cell may lie anywhere. A jump back by one or
+two rounds leaves no tail ahead of ``E`` and is not caught.
+
+One plane delivers a source's cells in send order, so a cell of an unsynchronized
+source that finds the queue not empty and is not after the tail shows that the
+queued cells were sent before a round jump. The cell is dropped under row 2, and
+the queue is left behind (section 5.7).
 
 The cell is classified against the state before the write edge, and the SRAM
 writes and the event register take it at that edge. The queue state, the free map
@@ -354,14 +375,19 @@ timeout bounds the wait of the source at that plane.
 
 Two edges after a synchronization broadcast that sets a source, the slice checks
 the source's head. A head that is then a purge candidate lies behind the new
-position (a head ahead of the window would break the assumptions of section 4),
-and the queue is left behind: its heads are purged silently until the source
-shows a ready head or the queue empties. The cells that a synchronization leaves
-behind its new position are not counted as late (section 6.6). Such a queue also
-shows that the source stripes onto this plane at the new position, so the slice
-owes the merge a rejoin report for the source (section 5.8). That does not hold
-for cells stored before the plane last failed, which the merge allows for
-(section 6.6).
+position, and its heads are purged silently until the source shows a ready head
+or the queue empties. The cells that a synchronization leaves behind its new
+position are not counted as late (section 6.6).
+
+A queue can also be left whole. A synchronization that sets a source and moves
+its expected round back by 1 to 704 rounds, while the last cell queued was stored
+under row 3, shows a backward round jump, because the expected round is kept
+while the source is unsynchronized. A cell dropped under row 2 because it is not
+after the tail shows the same (section 5.6). Every queued cell was then sent
+before the jump, also one ahead of the new position that the window accepts.
+Such a queue shows no ready head, every head of it is a purge candidate and
+advances do not hold its purge off, until the queue empties. The mark costs one
+bit for each source.
 
 Every other purged head whose distance from ``E`` is -64 to -1 is reported as a
 late drop (section 5.8). Such a head was stored in the few cycles before the
@@ -372,15 +398,24 @@ and must learn of it as it would of a late arrival.
 ----------
 
 The event register is loaded at the write edge with the outcome of rows 2, 4 and 5
-of section 5.6, and holds until the next write edge. In a write cycle that has no
-such outcome, the slice reports instead the lowest source with a report owed,
-with round zero. A late purge owes a late drop, and a queue left behind by a
-synchronization owes a rejoin report (kind 3). Each source holds one bit for
-each kind, set by the purge or by the check after the synchronization and cleared
-when the report is loaded. A late drop goes before a rejoin report of the same
-source. With no report owed, the slice reports the lowest unsynchronized source
-that has a queued cell, as a resynchronization request with the cell stored and
-the round of its head. Without this, a source that became unsynchronized while one
+of section 5.6, and holds until the next write edge.
+
+Each source has a first-store bit, set by the core reset and in every cycle in
+which ``link_failed`` is high. A cell of the source stored while the bit is set
+is reported as a rejoin (kind 3, round zero), which means that the source stores
+cells on this plane again after the plane's failure or the core reset. A store of
+row 3 loads the report at its own write edge and clears the bit, so the merge
+serves it before it can see the new head (section 6.6). A store of row 2 or 5
+reports its own event, owes the rejoin report and leaves the bit set, so a later
+store of row 3 is still reported at once.
+
+In a write cycle that has no other outcome, the slice reports instead the lowest
+source with a report owed, with round zero. A late purge owes a late drop, and a
+store of row 2 or 5 owes a rejoin report. Each source holds one bit for each kind,
+cleared when the report is loaded. A late drop goes before a rejoin report of the
+same source. With no report owed, the slice reports the lowest unsynchronized source
+that has a queued cell and whose queue is not left behind (section 5.7), as a
+resynchronization request with the cell stored and the round of its head. Without this, a source that became unsynchronized while one
 of its cells was queued, and then sent nothing more, would keep that cell for ever.
 The merge samples the event of each slice once in each eight-cycle period.
 
@@ -407,8 +442,12 @@ State                Bits   Meaning
 Current plane        3      Plane of the next cell to deliver
 Current round        10     Round of the next cell to deliver
 Synchronized         1      The position is known
-Rejoin mask          8      Plane ``q`` rejoined and has not yet delivered a cell of this source
+Rejoin mask          8      Plane ``q`` rejoined and its slice has not yet reported a new cell of this source
+Rejoin-passed mask   8      A pick passed plane ``q``, or read a gap there, while it was rejoining
+Plane-loss mask      8      The next slot of this source whose effective plane is ``q`` carries a loss
 Failure-loss mask    8      Plane ``q`` failed and skips of it are still counted as losses
+Seen-empty mask      8      Plane ``q`` has shown no ready head of this source since a failover timer
+                            last ran out
 Lost next            1      The next pick of this source carries a loss
 Late count           2      Late drops since the last pick
 Resync hold          2      Ticks of 64 cycles left in which resynchronization requests are ignored
@@ -453,9 +492,10 @@ served (section 6.6).
 
 The pick produces one output slot: source, plane, round, a forced flag (set when
 the source was due and not ready), a loss flag and a rejoin flag. The loss flag is
-set when the source's lost-next flag is set, or when a plane skipped between the
+set when the source's lost-next flag is set, when a plane skipped between the
 current and the effective plane because it is failed or rejoining is in its
-failure-loss mask. A plane skipped because it is disabled is never a loss. The rejoin flag is
+failure-loss mask, or when the effective plane is in its plane-loss mask. A plane
+skipped because it is disabled is never a loss. The rejoin flag is
 set when the effective plane is in the rejoin mask. A slot that is not forced sends
 a read request to the slice of its plane, with the source and round.
 
@@ -507,18 +547,19 @@ Resynchronization request Ignored while the source's resync hold is not zero. Ot
                           are set, the late count and wait timer cleared, the resync hold set to 2, the
                           sync guard set to 3, and the new position goes out on the synchronization
                           broadcast.
-Late drop                 If the plane is in the source's rejoin mask, the mark is cleared and the lost-next
-                          flag set: the plane lags the source and the merge waits for it from the next
-                          round. The late count is then left alone, because planes that rejoin together
-                          can each cost one such drop after the source's last pick. On any other plane and
+Late drop                 If the plane is in the source's rejoin mask, the mark is cleared and the late count
+                          left alone, because planes that rejoin together can each cost one such drop after
+                          the source's last pick. If the plane is also in the rejoin-passed mask, the
+                          lost-next flag is set: the plane lags the source and the merge waits for it from
+                          the next round. Otherwise the cell lay behind a synchronization and is no loss. On any other plane and
                           outside the resync hold the late count rises, and at four the source is
                           unsynchronized, its resync hold set to 2, and the synchronization broadcast tells
                           the slices so. Inside the hold the late count is left alone, because cells sent
                           before the new position are expected to arrive late then.
-Rejoin report             Ignored while the plane is in the source's failure-loss mask. Otherwise the plane
-                          is cleared from the source's rejoin mask. If the plane was in the mask and the
-                          sync guard has already run out, the lost-next flag is set too, because the merge
-                          may have skipped the plane since the synchronization.
+Rejoin report             The plane is cleared from the source's rejoin and failure-loss masks. If the
+                          plane was in the rejoin mask and in the rejoin-passed mask, or was passed by the
+                          pick of the cycle before, and the source is synchronized, the plane is set in
+                          the plane-loss mask.
 ========================= ===============================================================================
 
 A source that is synchronized again after a long stall first delivers the cells
@@ -528,21 +569,11 @@ lowest plane of its round, so the cells of that round on lower planes arrive lat
 and are dropped without a flag. The resync hold falls by one at every tick of a shared 64-cycle counter,
 so requests are ignored for 64 to 128 cycles after a resynchronization. A cell sent
 before a round jump and delayed on a lagging plane then arrives inside the hold and
-is dropped or purged, rather than pulling the source back to an older position.
+is dropped or purged by its slice (sections 5.6 and 5.7), rather than pulling the
+source back to an older position.
 
 The sync guard falls by one every 8 cycles, so a source is not picked for 17 to 24
-cycles after its request is taken. A slice's rejoin report is served within 16
-cycles of the take, unless each of the slice's write cycles in that time has an
-outcome of its own to report. A plane that the source stripes onto again therefore
-leaves the rejoin mask before the first pick at the new position, and the merge
-waits for it while its slice purges the cells left behind. A report that comes
-later flags the next cell instead.
-
-A rejoin report of a plane that is still in the source's failure-loss mask is
-ignored, because the cells left behind may all have been stored before the
-failure, and a source resumes a recovered plane only at a round boundary of its
-own (section 4). The plane then stays in the rejoin mask and is visited only with
-a ready head. While the mark stands, every skip of the plane is flagged as a loss.
+cycles after its request is taken.
 
 Slice ``p`` loads its event at the edge that ends its write cycle, in merge phase
 ``p + 1``, and the merge serves it three cycles after that write cycle, in phase
@@ -560,44 +591,68 @@ The merge registers ``link_failed`` once more before the skip rule uses it, so a
 failure reaches the skip rule in the same cycle as the failure-loss mark that it
 sets, and the first skip of a newly failed plane is already counted.
 
-A plane's ``link_failed`` rising sets that plane in every source's failure-loss
-mask and starts the plane's failover timer, which runs for PLANE_TIMEOUT plus 64
-cycles (the time the sources may take to stop using the plane, plus the largest
-skew and the event period). A
-skip of a failed plane in the failure-loss mask is a loss (section 6.3), and so is
-a gap on a rejoin slot of a plane in the mask (section 6.10). The mark of
-``(s, q)`` clears when any of the following happens:
+A plane's ``link_failed`` rising sets that plane in the failure-loss mask of
+every source for which the plane is enabled, and starts the plane's failover
+timer, which runs for PLANE_TIMEOUT plus 64 cycles (the time the sources may take
+to stop using the plane, plus the largest skew and the event period). A skip of a
+failed plane in the failure-loss mask is a loss (section 6.3), and so is a gap on
+a rejoin slot of a plane in the mask (section 6.10). A cell delivered from the
+plane does not clear the mark, because it may have been stored before the
+failure and tells nothing of the cells sent after it. The mark of ``(s, q)``
+clears when any of the following happens:
 
-- a cell of ``s`` from plane ``q`` leaves the output stage;
+- the slice of ``q`` reports a rejoin of ``s`` (section 5.8);
 - a late drop of ``s`` on ``q`` is served;
-- the failover timer of ``q`` has run out and ``s`` has drained (no head-ready bit
-  of ``s`` on any plane and no read of ``s`` in flight). This clear also sets the
-  source's lost-next flag.
+- the failover timer of ``q`` has run out, and every plane has been seen empty
+  for ``s`` since a failover timer last ran out;
+- the failover timer of ``q`` has run out, and a pick of ``s`` reads a plane,
+  not rejoining, that has been seen empty for ``s`` since a failover timer last
+  ran out.
+
+A plane is seen empty for ``s`` in a cycle in which it shows no ready head of
+``s``, no read of ``s`` is in flight on it and no late drop of ``s`` stands in its
+event register. The record restarts when a failover timer runs out and when a late
+drop of ``s`` is served, because a slice shows no ready head while a late drop is
+owed, even if cells are queued behind it. Neither clear sets a flag.
 
 By the assumptions of section 4, once the failover timer has run out the source
 has stopped striping onto the failed plane and every cell that it sent before has
-arrived, so a drained backlog holds no round that used the plane. Every skip of
-the plane while the source still had such cells buffered behind it is counted and
-flagged. The lost-next flag set by the third clear covers a round that used the
-plane and was still queued behind the picked cell when the backlog drained, at a
-cost of at most one flagged cell for each source and failure. A source that never
-drains keeps the mark, so every later skip of the plane is flagged and LOSS_COUNT
-then counts rounds. With the 28% speedup the output outruns the planes, so a
-backlog drains unless the traffic manager withholds credits. The mark is not
-cleared when the plane recovers.
+arrived. A plane's queue is in send order, so a plane seen empty after that holds
+no such cell. Once every plane has been seen empty, every cell sent before the
+failover time has left, and every skip of the failed plane among them was flagged
+while the mark stood. The next cell read from a plane seen empty arrived after the
+failover time, so it was sent after the source stopped using the failed plane,
+and no later round of the source used it. A source that keeps cells queued on
+every plane meets neither test until its backlog thins out, and the skips of the
+failed plane in the meantime are flagged. A late drop that is owed and not yet
+loaded is not seen by the merge, so a queue can then count as seen empty while it
+still holds cells sent before the failover time, and the mark may clear early.
+The mark is not cleared when the plane recovers.
 
-A plane's ``link_failed`` falling sets that plane in every source's rejoin mask. A rejoining plane is visited only when
-its slice has a ready head of the source. A head at the expected round is
-delivered and clears the mark. A later head gives a gap that is not a loss, and the
-mark stays. With no ready head the plane is skipped, without loss unless the plane
-is still in the source's failure-loss mask (section 6.3). A late drop on a
-rejoining plane clears the mark and flags the source's next cell (section 6.6), so
-a plane whose cells arrive after the merge has passed them costs one flagged gap,
-after which the merge waits for that plane as usual. A rejoin report clears the
-mark without a loss when a synchronization finds cells of the source left behind
-on the plane (section 5.7), because the source then stripes onto the plane at the
-new position, unless the plane is still in the source's failure-loss mask
-(section 6.6).
+A plane's ``link_failed`` falling sets the plane in every source's rejoin mask,
+because the merge cannot know which sources have taken it out of service. A core
+reset alone sets the rejoin mark of ``(s, q)`` if the plane was failed, or
+``(s, q)`` was in the rejoin or failure-loss mask, when the reset began, and it
+clears the failure-loss mask. The planes that a source may have left are exactly
+those that failed since it last used them. Both resets asserted together clear
+both masks, detected as for the credit counter (section 6.9). A rejoining plane is visited only when its slice
+has a ready head of the source, and is otherwise skipped, without loss unless
+the plane is still in the source's failure-loss mask (section 6.3). A head read
+there was stored before the rejoin report, and its delivery leaves the mark as
+it is. The mark clears when the slice reports a rejoin of the source (section
+5.8), which it serves before the merge can see the reported cell, or when a late
+drop of the source on the plane is served (section 6.6).
+
+A pick that passes a rejoining plane, or a rejoin slot that leaves without a cell,
+sets the plane in the source's rejoin-passed mask, and setting the rejoin mark
+clears it. The merge cannot tell a lost first cell of a resumed plane from a
+source that resumes one round later, so a rejoin report of a plane in the
+rejoin-passed mask sets the plane in the plane-loss mask, and the next slot of the
+source on that plane carries the loss. The flag lands on the next cell of the
+source from the plane at the latest, or on an earlier cell through the gap that
+the merge then reads. A source that resumes a plane after the merge has passed it
+therefore gets one flagged cell with nothing lost. A rejoin gap that reaches the
+output after the report has cleared the mark sets the plane-loss mask directly.
 
 A disabled plane is skipped without loss for every source.
 
@@ -639,7 +694,7 @@ so the flag lands on exactly the next cell of the source.
 
 Each cell that leaves with ``out_lost`` raises its source's loss counter by one,
 through one shared incrementer, at most once a cycle. A rejoin slot that leaves
-with a cell tells the merge to clear that plane from the source's rejoin mask.
+without a cell is reported to the merge (section 6.7).
 
 7. Read pipeline
 ================

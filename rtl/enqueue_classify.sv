@@ -15,12 +15,15 @@ module enqueue_classify
   input  logic [ROUND_BITS-1:0]  expected_round,
   input  logic [ROUND_BITS-1:0]  tail_round,
   input  logic                   drained_now,
+  input  logic                   sync_held,
+  input  logic                   tail_in_step,
   input  logic                   free_available,
 
   output logic                   store,
   output logic                   store_as_head,
   output logic                   occupied,
   output logic                   dropped,
+  output logic                   jump_seen,
   output logic                   event_valid,
   output logic [1:0]             event_kind
 );
@@ -30,6 +33,8 @@ module enqueue_classify
 
   logic [ROUND_BITS-1:0] expected_distance;
   logic [ROUND_BITS-1:0] tail_distance;
+  logic [ROUND_BITS-1:0] tail_lead;
+  logic                  tail_ahead;
   logic                  known_source;
   logic                  accepted;
   logic                  late;
@@ -37,6 +42,7 @@ module enqueue_classify
   logic                  queue_empty;
   logic                  placeable;
   logic                  late_drop;
+  logic                  held_drop;
 
   // Round windows
   assign expected_distance = cell_round - expected_round;
@@ -44,6 +50,8 @@ module enqueue_classify
   assign accepted          = expected_distance < ACCEPT_LIMIT;
   assign late              = expected_distance >= LATE_START;
   assign after_tail        = (tail_distance != '0) & (tail_distance < ACCEPT_LIMIT);
+  assign tail_lead         = tail_round - expected_round;
+  assign tail_ahead        = (tail_lead != '0) & (tail_lead < ACCEPT_LIMIT);
 
   // A removal of the last cell at this edge counts first
   assign queue_empty = !queue_valid | drained_now;
@@ -52,10 +60,17 @@ module enqueue_classify
   // Classification
   assign known_source  = {1'b0, cell_source} < (SOURCE_BITS + 1)'(SOURCES);
   assign late_drop     = in_sync & late;
-  assign store         = staged_valid & known_source & placeable & !late_drop;
+  // The last cell stored is kept in the tail round after the queue empties.
+  // Stored in step and ahead of the expected round, it shows a backward round
+  // jump, and a cell that arrives ahead of the new position was sent before
+  // the jump.
+  assign held_drop     = in_sync & sync_held & queue_empty & tail_in_step & tail_ahead & accepted
+                         & (expected_distance != '0);
+  assign store         = staged_valid & known_source & placeable & !late_drop & !held_drop;
   assign store_as_head = queue_empty;
   assign occupied      = staged_valid & known_source & !queue_empty;
   assign dropped       = staged_valid & !store;
+  assign jump_seen     = staged_valid & known_source & !in_sync & !queue_empty & !after_tail;
   assign event_valid   = staged_valid & known_source & !(in_sync & accepted);
 
   always_comb begin

@@ -7,6 +7,7 @@ module merge
 (
   input  logic                               clk,
   input  logic                               reset_n,
+  input  logic                               register_side_alive,
 
   // Settings and credits
   input  logic [PLANES-1:0]                  bundle_enable,
@@ -82,6 +83,7 @@ module merge
   logic [PLANES-1:0]                  failed_before;
   logic [PLANES-1:0]                  fail_rise;
   logic [PLANES-1:0]                  fail_fall;
+  logic                               both_in_reset;
   logic [PLANES-1:0]                  event_valid;
   logic [PLANES-1:0][1:0]             event_kind;
   logic [PLANES-1:0][SOURCE_BITS-1:0] event_source;
@@ -107,7 +109,8 @@ module merge
     end
   end
 
-  assign fail_rise = plane_failed & ~failed_before;
+  assign both_in_reset = !reset_n && !register_side_alive;
+  assign fail_rise     = plane_failed & ~failed_before;
   assign fail_fall = ~plane_failed & failed_before;
 
   // ==========================================================================
@@ -180,6 +183,8 @@ module merge
   // Each runs for PLANE_TIMEOUT + 64 cycles from its plane's failure, the
   // time after which no cell sent to the plane can still arrive
   logic [PLANES-1:0] failover_done;
+  logic [PLANES-1:0] failover_done_before;
+  logic              failover_ended;
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : gen_failover
     logic [16:0] remaining;
@@ -196,6 +201,16 @@ module merge
 
     assign failover_done[plane] = (remaining == '0);
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      failover_done_before <= '1;
+    end else begin
+      failover_done_before <= failover_done;
+    end
+  end
+
+  assign failover_ended = |(failover_done & ~failover_done_before);
 
   // ==========================================================================
   // Event service
@@ -218,6 +233,7 @@ module merge
   logic                   event_resync;
   logic                   event_late;
   logic                   event_rejoin;
+  logic [PLANES-1:0][SOURCES-1:0] late_held;
 
   assign serve_plane   = phase - PLANE_BITS'(3);
   assign serve_dropped = (event_kind[serve_plane] == EVENT_SYNC_DROPPED);
@@ -251,6 +267,12 @@ module merge
                        + ROUND_BITS'(serve_dropped && (serve_plane == PLANE_BITS'(PLANES - 1)));
   end
 
+  // Late drops standing in the slices' event registers, whose sources show
+  // no ready head there
+  for (genvar plane = 0; plane < PLANES; plane++) begin : gen_late_held
+    assign late_held[plane] = SOURCES'(event_valid[plane] && (event_kind[plane] == EVENT_LATE)) << event_source[plane];
+  end
+
   assign event_resync = served_valid && ((served_kind == EVENT_SYNC_STORED) || (served_kind == EVENT_SYNC_DROPPED));
   assign event_late   = served_valid && (served_kind == EVENT_LATE);
   assign event_rejoin = served_valid && (served_kind == EVENT_REJOIN);
@@ -268,6 +290,9 @@ module merge
   logic [SOURCES-1:0][PLANES-1:0] rejoin;
   logic [SOURCES-1:0][PLANES-1:0] rejoin_next;
   logic [SOURCES-1:0][PLANES-1:0] failure_loss;
+  logic [SOURCES-1:0][PLANES-1:0] rejoin_skipped;
+  logic [SOURCES-1:0][PLANES-1:0] plane_loss;
+  logic [SOURCES-1:0][PLANES-1:0] seen_empty;
   logic [1:0]                     late_count [SOURCES];
   logic [1:0]                     resync_hold [SOURCES];
   logic [1:0]                     sync_guard [SOURCES];
@@ -315,8 +340,9 @@ module merge
   logic [4:1][PLANES-1:0]         slot_passed_pipe;
   logic [4:0][SOURCE_BITS-1:0]    slot_source_pipe;
   logic [4:0][PLANES-1:0]         slot_plane_pipe;
-  logic [PLANES-1:0]              rejoin_delivered;
-  logic [PLANES-1:0]              mark_delivered;
+  logic [PLANES-1:0]              slot_effective;
+  logic [PLANES-1:0]              slot_passed_now;
+  logic [PLANES-1:0]              rejoin_gap;
 
   // Timers restart whenever a new bundle has been applied
   always_ff @(posedge clk) begin
@@ -334,16 +360,22 @@ module merge
     logic                  late;
     logic                  late_counted;
     logic                  late_on_rejoin;
+    logic                  late_passed;
     logic [PLANES-1:0]     drain_clear;
+    logic                  picked_before;
+    logic                  at_output;
+    logic [PLANES-1:0]     passed_rejoining;
+    logic [PLANES-1:0]     gap_rejoining;
     logic                  restart_timer;
     logic [7:0]            wait_next;
     logic                  timer_zero;
-    logic                  at_output;
     logic [PLANES-1:0]     late_plane;
     logic [PLANES-1:0]     rejoin_plane;
     logic                  rejoin_passed;
     logic [PLANES-1:0]     rejoin_clear;
     logic [PLANES-1:0]     mark_clear;
+    logic [PLANES-1:0]     empty_now;
+    logic [PLANES-1:0]     fresh_read;
 
     // Position after a pick
     assign round_plus_one          = current_round[source] + 1'b1;
@@ -360,15 +392,18 @@ module merge
     // An enabled plane is only skipped when it is failed or rejoining, so the
     // enable alone keeps disabled planes out of the loss.
     assign loss_flag[source]   = lost_next[source]
-                                 || |(passed[source] & failure_loss[source] & plane_enable[source / PICK_GROUP]);
+                                 || |(passed[source] & failure_loss[source] & plane_enable[source / PICK_GROUP])
+                                 || |(effective[source] & plane_loss[source]);
     assign rejoin_flag[source] = |(effective[source] & rejoin[source]);
     assign marked_flag[source] = |(effective[source] & failure_loss[source]);
 
     // Events
-    // A late drop on a rejoining plane is the cell that the merge passed
-    // before it arrived. It is flagged and clears the mark, but it does not
-    // count towards unsynchronizing the source, because several planes can
-    // rejoin together and each may cost one such drop after the last pick.
+    // A late drop on a rejoining plane clears the mark. If a pick passed the
+    // plane while it was rejoining, the drop is the cell that the merge
+    // passed before it arrived, and it is flagged. Otherwise it lies behind
+    // a synchronization and is no loss. Neither counts towards
+    // unsynchronizing the source, because several planes can rejoin together
+    // and each may cost one such drop after the last pick.
     always_comb begin
       drained = !(|inflight[source]);
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -383,15 +418,16 @@ module merge
     assign late_unsync[source] = late_counted && (late_count[source] == 2'd3);
     assign late_plane          = served_plane & {PLANES{late}};
     assign late_on_rejoin      = |(rejoin[source] & late_plane);
+    assign late_passed         = |(rejoin[source] & late_plane & (rejoin_skipped[source] | passed_rejoining));
 
-    // A rejoin report clears the plane's rejoin mark. One that arrives after
-    // the guard has run out may follow a pick that passed the plane, so it
-    // also flags the next cell. A report of a plane still in the failure-loss
-    // mask is ignored, because the cells left behind may all predate the
-    // failure, and every skip of the plane is flagged while the mark stands.
-    assign rejoin_plane  = served_plane & ~failure_loss[source]
-                           & {PLANES{event_hit[source] && event_rejoin && synchronized[source]}};
-    assign rejoin_passed = |(rejoin[source] & rejoin_plane) && !guarded[source];
+    // A rejoin report shows that the source stores cells on the plane again,
+    // and clears both marks of the plane. If a pick passed the plane while it
+    // was rejoining, or read a gap there, a cell of the plane may have been
+    // lost unseen, so the next slot of the source on the plane is flagged.
+    // The pass of the last pick is recorded one edge late, so it is taken
+    // here directly.
+    assign rejoin_plane  = served_plane & {PLANES{event_hit[source] && event_rejoin}};
+    assign rejoin_passed = |(rejoin[source] & rejoin_plane & (rejoin_skipped[source] | passed_rejoining)) && synchronized[source];
 
     // Position, flags and late count
     always_ff @(posedge clk) begin
@@ -417,15 +453,13 @@ module merge
       end
     end
 
-    // A drained source can be neither ready nor due, so the drain clear of a
-    // failure mark never meets a pick of the same source
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         lost_next[source] <= 1'b0;
+      end else if (take[source] || late_passed) begin
+        lost_next[source] <= 1'b1;
       end else if (grant[source]) begin
         lost_next[source] <= 1'b0;
-      end else if (take[source] || late_on_rejoin || rejoin_passed || |drain_clear) begin
-        lost_next[source] <= 1'b1;
       end
     end
 
@@ -458,20 +492,75 @@ module merge
     assign guarded[source] = (sync_guard[source] != '0);
 
     // Rejoin and failure-loss masks
-    assign at_output    = (slot_source == SOURCE_BITS'(source));
-    assign drain_clear  = failure_loss[source] & failover_done & {PLANES{drained}};
-    assign rejoin_clear = (rejoin_delivered & {PLANES{at_output}}) | (rejoin[source] & (late_plane | rejoin_plane));
-    assign mark_clear   = (mark_delivered & {PLANES{at_output}}) | late_plane | drain_clear;
+    assign rejoin_clear = rejoin[source] & (late_plane | rejoin_plane);
+    assign mark_clear   = late_plane | rejoin_plane | drain_clear;
 
     assign rejoin_next[source] = (rejoin[source] & ~rejoin_clear) | fail_fall;
 
+    // A core reset alone keeps every plane that the source may have left since
+    // it last used it, because the merge cannot see which planes each source
+    // has taken out of service. Only both resets together clear the masks.
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (both_in_reset) begin
         rejoin[source]       <= '0;
+        failure_loss[source] <= '0;
+      end else if (!reset_n) begin
+        rejoin[source]       <= rejoin[source] | failure_loss[source] | plane_failed;
         failure_loss[source] <= '0;
       end else begin
         rejoin[source]       <= rejoin_next[source];
-        failure_loss[source] <= (failure_loss[source] & ~mark_clear) | fail_rise;
+        failure_loss[source] <= (failure_loss[source] & ~mark_clear) | (fail_rise & plane_enable[source / PICK_GROUP]);
+      end
+    end
+
+    // Rejoining planes that a pick of the source passed, taken from the slot
+    // one edge after the pick, or on which it read a gap, and flags owed to
+    // the next slot of the source on a plane. A gap that reaches the output
+    // after the report has cleared the mark is flagged at once.
+    assign picked_before    = slot_valid_pipe[0] && (slot_source_pipe[0] == SOURCE_BITS'(source));
+    assign at_output        = (slot_source == SOURCE_BITS'(source));
+    assign passed_rejoining = slot_passed_now & rejoin[source] & {PLANES{picked_before}};
+    assign gap_rejoining    = rejoin_gap & {PLANES{at_output}};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        rejoin_skipped[source] <= '0;
+        plane_loss[source]     <= '0;
+      end else begin
+        rejoin_skipped[source] <= (rejoin_skipped[source] | passed_rejoining | (gap_rejoining & rejoin[source]))
+                                  & rejoin_next[source] & ~fail_fall;
+        plane_loss[source]     <= (plane_loss[source] & ~(slot_effective & {PLANES{picked_before}}))
+                                  | (rejoin_plane & {PLANES{rejoin_passed}})
+                                  | (gap_rejoining & ~rejoin[source] & {PLANES{synchronized[source]}});
+      end
+    end
+
+    // Failure-loss drain
+    // Once a failover timer has run out, every cell that the source sent
+    // before it has arrived, and a plane's queue is in send order. A plane
+    // seen once without a ready head and without a read of the source holds
+    // no such cell any more, and the next cell read from it was sent after
+    // the source stopped using the failed plane, so no later skip is a loss.
+    // A late drop hides the head behind it, so the record starts again when
+    // one is served. The record of the cycle in which a timer runs out still
+    // predates it and is not used.
+    always_comb begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        empty_now[plane] = !ready_matrix[plane][source] && !inflight[source][plane] && !late_held[plane][source];
+      end
+    end
+
+    assign fresh_read  = slot_plane_pipe[0] & seen_empty[source] & ~rejoin[source] & {PLANES{picked_before}};
+    assign drain_clear = failure_loss[source] & failover_done
+                         & {PLANES{(&seen_empty[source] || |fresh_read) && !failover_ended}};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        seen_empty[source] <= '0;
+      end else if (failover_ended || late) begin
+        seen_empty[source] <= '0;
+      end else begin
+        seen_empty[source] <= seen_empty[source] | empty_now | ~plane_enable[source / PICK_GROUP];
       end
     end
 
@@ -727,6 +816,20 @@ module merge
     end
   end
 
+  // Effective plane of the last pick, which a forced slot does not read
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_effective <= '0;
+    end else begin
+      slot_effective <= pick_plane;
+    end
+  end
+
+  assign slot_passed_now = pick_passed_held & {PLANES{slot_valid_pipe[0]}};
+
+  // A rejoin slot whose read found no cell
+  assign rejoin_gap = slot_plane_pipe[4] & {PLANES{slot_valid_pipe[4] && !slot_delivered && slot_rejoin_pipe[4]}};
+
   assign req_valid       = slot_plane_pipe[0];
   assign req_source      = slot_source_pipe[0];
   assign adv_valid       = slot_valid_pipe[0];
@@ -741,10 +844,6 @@ module merge
   assign slot_marked = slot_marked_pipe[4];
   assign slot_source = slot_source_pipe[4];
 
-  // A cell leaving the output clears its plane's rejoin mark, and its failure
-  // mark if the plane was marked when the slot was picked
-  assign rejoin_delivered = slot_plane_pipe[4] & {PLANES{slot_delivered && slot_rejoin_pipe[4]}};
-  assign mark_delivered   = slot_plane_pipe[4] & {PLANES{slot_delivered && slot_marked_pipe[4]}};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

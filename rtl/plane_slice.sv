@@ -186,6 +186,11 @@ module plane_slice
   logic [ROUND_BITS-1:0] expected_round [SOURCES];
   logic [SOURCES-1:0]    purge_candidate;
   logic [SOURCES-1:0]    late_unserved;
+  logic [SOURCES-1:0]    sync_held;
+  logic [SOURCES-1:0]    tail_in_step;
+  logic [SOURCES-1:0]    queue_left;
+  logic                  jump_seen;
+  logic [SOURCES-1:0]    fresh_pending;
 
   // Update values shared by all sources, driven further down
   logic                   enqueue;
@@ -228,6 +233,8 @@ module plane_slice
       .synchronize_set      (sync_to_set),
       .synchronize_expected (sync_expected),
       .late_unserved        (late_unserved[s]),
+      .tail_in_step         (tail_in_step[s]),
+      .jump_seen            (write_cycle & jump_seen & (staged_source == SOURCE_BITS'(s))),
       .head_address         (head_address[s]),
       .tail_address         (tail_address[s]),
       .head_round           (head_round[s]),
@@ -237,8 +244,39 @@ module plane_slice
       .in_sync              (in_sync[s]),
       .expected_round       (expected_round[s]),
       .head_ready           (head_ready[s]),
-      .purge_candidate      (purge_candidate[s])
+      .purge_candidate      (purge_candidate[s]),
+      .queue_left           (queue_left[s])
     );
+  end
+
+  // Hold after a synchronization, in ticks of 32 cycles
+  // For 65 to 96 cycles after a synchronization sets a source, a cell that
+  // finds the source's queue empty and lies ahead of the expected round is
+  // dropped. It can be a cell sent before a backward round jump and delayed
+  // on this plane, which must not be kept ahead of the new position.
+  logic [4:0] hold_ticks;
+  logic [1:0] hold_count [SOURCES];
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      hold_ticks <= '0;
+    end else begin
+      hold_ticks <= hold_ticks + 1'b1;
+    end
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : gen_sync_hold
+    always_ff @(posedge clk_core) begin
+      if (!reset_n) begin
+        hold_count[s] <= '0;
+      end else if (sync_pending && sync_to_set && sync_target == SOURCE_BITS'(s)) begin
+        hold_count[s] <= 2'd3;
+      end else if ((&hold_ticks) && hold_count[s] != '0) begin
+        hold_count[s] <= hold_count[s] - 1'b1;
+      end
+    end
+
+    assign sync_held[s] = (hold_count[s] != '0);
   end
 
   // ==========================================================================
@@ -309,6 +347,9 @@ module plane_slice
   logic                  selected_valid;
   logic                  selected_in_sync;
   logic [ROUND_BITS-1:0] selected_expected;
+  logic                  selected_held;
+  logic                  selected_tail_in_step;
+  logic                  selected_fresh;
 
   always_comb begin
     selected_head       = '0;
@@ -319,6 +360,9 @@ module plane_slice
     selected_valid      = 1'b0;
     selected_in_sync    = 1'b0;
     selected_expected   = '0;
+    selected_held       = 1'b0;
+    selected_tail_in_step = 1'b0;
+    selected_fresh      = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
       selected_head       |= head_address[s] & {ADDR_BITS{select_onehot[s]}};
       selected_tail       |= tail_address[s] & {ADDR_BITS{select_onehot[s]}};
@@ -328,6 +372,9 @@ module plane_slice
       selected_valid      |= queue_valid[s] & select_onehot[s];
       selected_in_sync    |= in_sync[s] & select_onehot[s];
       selected_expected   |= expected_round[s] & {ROUND_BITS{select_onehot[s]}};
+      selected_held       |= sync_held[s] & select_onehot[s];
+      selected_tail_in_step |= tail_in_step[s] & select_onehot[s];
+      selected_fresh      |= fresh_pending[s] & select_onehot[s];
     end
   end
 
@@ -387,7 +434,7 @@ module plane_slice
     .clk               (clk_core),
     .reset_n           (reset_n),
     .candidates        (purge_candidate),
-    .head_behind       (selected_distance[ROUND_BITS-1]),
+    .head_behind       (selected_distance[ROUND_BITS-1] | |(queue_left & select_onehot)),
     .link_ram_free     (!write_cycle & !request_valid),
     .request_valid     (request_valid),
     .request_source    (request_source),
@@ -443,14 +490,28 @@ module plane_slice
     .expected_round (selected_expected),
     .tail_round     (selected_tail_round),
     .drained_now    (drained_now),
+    .sync_held      (selected_held),
+    .tail_in_step   (selected_tail_in_step),
     .free_available (free_available),
     .store          (store),
     .store_as_head  (store_as_head),
     .occupied       (occupied),
     .dropped        (enqueue_dropped),
+    .jump_seen      (jump_seen),
     .event_valid    (event_valid),
     .event_kind     (event_kind)
   );
+
+  // Last cell stored in step, without an event of its own. Only such a tail
+  // round can show a backward jump, because a cell stored outside the window
+  // may lie anywhere.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      tail_in_step <= '0;
+    end else if (write_cycle && store) begin
+      tail_in_step <= (tail_in_step & ~select_onehot) | (select_onehot & {SOURCES{!event_valid}});
+    end
+  end
 
   logic [ADDR_BITS-1:0]  head_after;
   logic [ROUND_BITS-1:0] head_round_after;
@@ -606,7 +667,8 @@ module plane_slice
   // A write cycle without an outcome to report names instead the lowest
   // unsynchronized source with a queued cell, so that the merge can take the
   // source back. Such a head cannot move until the source is synchronized, so
-  // the cycle that this search lags costs nothing.
+  // the cycle that this search lags costs nothing. A queue left by a round
+  // jump is not named, because its cells predate the source's position.
   logic [2**SOURCE_BITS-1:0] unsynchronized_queued;
   logic                      unsynchronized_found;
   logic [SOURCE_BITS-1:0]    unsynchronized_first;
@@ -617,7 +679,7 @@ module plane_slice
   always_comb begin
     unsynchronized_queued = '0;
     for (int s = 0; s < SOURCES; s++)
-      unsynchronized_queued[s] = queue_valid[s] & !in_sync[s];
+      unsynchronized_queued[s] = queue_valid[s] & !in_sync[s] & !queue_left[s];
   end
 
   find_first #(.WIDTH(2 ** SOURCE_BITS)) u_unsynchronized_first (
@@ -644,9 +706,7 @@ module plane_slice
   // round. A head behind the new position is left behind: it and the cells
   // after it up to the new position are purged silently. The bit clears
   // when the source shows a ready head or its queue empties, so a cell that
-  // the merge passes later is still reported. Such a queue also proves that
-  // the source stripes onto this plane again, which the slice reports so
-  // that the merge stops skipping a rejoining plane for the source.
+  // the merge passes later is still reported.
   logic                   settle_valid;
   logic [SOURCE_BITS-1:0] settle_source;
   logic                   settled_valid;
@@ -679,15 +739,40 @@ module plane_slice
     end
   end
 
+  // First store after a failure or reset
+  // Each source holds a bit that is set by the core reset and while the link
+  // is failed. A cell of the source stored while it is set is reported as a
+  // rejoin: the source stores cells on this plane again. A store without an
+  // event of its own loads the report at its write edge, so the merge serves
+  // it before it can see the new head, and clears the bit. A store that
+  // reports a resynchronization owes the rejoin report and leaves the bit
+  // set, because the owed report can wait long behind other events and the
+  // next store in step is then reported at once. A second report is
+  // harmless.
+  logic fresh_store;
+  logic fresh_now;
+
+  assign fresh_store = store & selected_fresh & !link_failed;
+  assign fresh_now   = fresh_store & !event_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      fresh_pending <= '1;
+    end else if (link_failed) begin
+      fresh_pending <= '1;
+    end else if (write_cycle && fresh_now) begin
+      fresh_pending <= fresh_pending & ~select_onehot;
+    end
+  end
+
   // Owed reports
   // A head can be stored just before the advance that passes its plane
   // reaches the slice, after the merge has skipped the plane. The head then
   // falls behind the expected round and is purged, and it is reported as a
   // late drop so that the merge flags the loss and clears a rejoin mark.
-  // Late purges and left-behind queues wait in a bit each until a write
-  // cycle has no outcome of its own to report, and they go ahead of the
-  // search above. A late report goes before a rejoin report of the same
-  // source.
+  // Late purges and owed rejoins wait in a bit each until a write cycle has
+  // no outcome of its own to report, and they go ahead of the search above.
+  // A late report goes before a rejoin report of the same source.
   logic [SOURCES-1:0]        late_owed;
   logic [SOURCES-1:0]        rejoin_owed;
   logic                      owed_found;
@@ -698,7 +783,7 @@ module plane_slice
   logic                      owed_taken;
   logic [2**SOURCE_BITS-1:0] late_owed_bits;
 
-  assign owed_taken     = write_cycle & !event_valid & owed_report;
+  assign owed_taken     = write_cycle & !event_valid & !fresh_now & owed_report;
   assign late_owed_bits = (2 ** SOURCE_BITS)'(late_owed);
 
   always_ff @(posedge clk_core) begin
@@ -712,7 +797,7 @@ module plane_slice
         else if (owed_taken && owed_late && owed_source == SOURCE_BITS'(s))
           late_owed[s] <= 1'b0;
 
-        if (settled_valid && settled_source == SOURCE_BITS'(s) && purge_candidate[s])
+        if (write_cycle && fresh_store && event_valid && select_onehot[s])
           rejoin_owed[s] <= 1'b1;
         else if (owed_taken && !owed_late && owed_source == SOURCE_BITS'(s))
           rejoin_owed[s] <= 1'b0;
@@ -748,6 +833,10 @@ module plane_slice
       report_kind   = event_kind;
       report_source = staged_source;
       report_round  = staged_round;
+    end else if (fresh_now) begin
+      report_kind   = EVENT_REJOIN;
+      report_source = staged_source;
+      report_round  = '0;
     end else if (owed_report) begin
       report_kind   = owed_late ? EVENT_LATE : EVENT_REJOIN;
       report_source = owed_source;
@@ -759,7 +848,7 @@ module plane_slice
     end
   end
 
-  assign report_valid = event_valid | owed_report | resync_report;
+  assign report_valid = event_valid | fresh_now | owed_report | resync_report;
 
   // Late drops not yet served
   // A source shows no ready head while a late drop of it is owed or stands

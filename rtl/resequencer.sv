@@ -214,6 +214,7 @@ module resequencer
   merge u_merge (
     .clk                  (clk_core),
     .reset_n              (core_reset_n),
+    .register_side_alive  (register_side_alive),
     .bundle_enable        (bundle_enable),
     .bundle_reseq_timeout (bundle_reseq_timeout),
     .plane_timeout        (applied_plane_timeout),

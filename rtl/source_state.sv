@@ -30,8 +30,10 @@ module source_state
   input  logic                  synchronize_set,
   input  logic [ROUND_BITS-1:0] synchronize_expected,
 
-  // A late drop not yet served
+  // A late drop not yet served, and the last cell stored without an event
   input  logic                  late_unserved,
+  input  logic                  tail_in_step,
+  input  logic                  jump_seen,
 
   // State
   output logic [ADDR_BITS-1:0]  head_address,
@@ -45,7 +47,8 @@ module source_state
 
   // Registered every cycle
   output logic                  head_ready,
-  output logic                  purge_candidate
+  output logic                  purge_candidate,
+  output logic                  queue_left
 );
 
   // --------------------------------------------------------------------------
@@ -117,6 +120,34 @@ module source_state
   end
 
   // --------------------------------------------------------------------------
+  // Queue left by a backward jump
+  // --------------------------------------------------------------------------
+
+  // A synchronization that moves the expected round back, while the last
+  // cell queued was stored in step, shows that the source's rounds jumped
+  // back. The expected round is kept while the source is out of sync, so
+  // this also holds for a synchronization after an unsynchronization. Every
+  // queued cell was sent before the jump, so the whole queue is purged, also
+  // cells ahead of the new position that the window would accept.
+  logic [ROUND_BITS-1:0] jump_back;
+
+  assign jump_back = expected_round - synchronize_expected;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_left <= 1'b0;
+    end else if (synchronize) begin
+      queue_left <= queue_valid & (queue_left | jump_seen
+                                   | (synchronize_set & tail_in_step & (jump_back != '0)
+                                      & (jump_back <= ROUND_BITS'(2 ** ROUND_BITS - ACCEPT_SPAN))));
+    end else if (jump_seen) begin
+      queue_left <= 1'b1;
+    end else if (!queue_valid) begin
+      queue_left <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Head ready and purge
   // --------------------------------------------------------------------------
 
@@ -131,8 +162,8 @@ module source_state
       head_ready      <= 1'b0;
       purge_candidate <= 1'b0;
     end else begin
-      head_ready      <= queue_valid & in_sync & head_accepted & !late_unserved;
-      purge_candidate <= queue_valid & in_sync & !head_accepted;
+      head_ready      <= queue_valid & in_sync & head_accepted & !late_unserved & !queue_left;
+      purge_candidate <= queue_valid & in_sync & (!head_accepted | queue_left);
     end
   end
 
