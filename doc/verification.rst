@@ -91,28 +91,50 @@ Lost on a dead link while the source's       On the next cell delivered        S
 failure-loss mark of the plane stands
 Lost on a dead link after that mark may      Not required                      Specification 6.7
 have cleared
-First cells on a rejoining plane             On the next cell, or on a cell    Specification 6.6, 6.7
-                                             after their late drop
+First cells on a rejoining plane that        On the next cell, or on a cell    Specification 6.6, 6.7
+arrive after the merge passed them           after their late drop
+Lost on the link while its plane rejoins     On a later cell, at the latest    Interface 1.3, specification
+for the source                               the source's next cell from that  6.7
+                                             plane
 Queued on a plane that is then disabled      Not required                      Specification 6.2, 6.3
 Any other cell                               Never lost: an error              Specification 13
 ============================================ ================================= ==============================
 
 The model follows the failure-loss mark of each source and failed plane from the
-estimated failure on. The mark has surely cleared once a cell of the source from
-that plane has come out. It may have cleared after a cell of the plane was passed
-over before it arrived (its late drop), or once the failover timer has run out
-while the source was idle or had no other cell surely ready. A cell counts as
-surely ready once it has been on its link for 32 cycles. While the mark may stand,
-``out_lost`` is allowed on a cell whose gap from the previous cell of the source
-passes over the plane, because skips and rejoin gaps of a plane in the mask are
-flagged whether or not the source still stripes onto it, and on one cell of each
-source after the failover timer has run out. The late drop of a first cell on a
-rejoining plane may flag one cell more. ``out_lost`` in any other place where
-nothing was lost is an error. Where every source has sat idle past the failover
-timer of a plane that stays dead, and two rounds of every source have since
-drained on the other planes, the bench tells the model that every mark of the
-plane has cleared and that no flag owed to a rejoin is left. A flag on a later
-pass of that plane is then an error.
+estimated failure on. A cell of the plane stored before the failure clears
+nothing when it comes out, because it tells nothing of the cells sent after it.
+The mark has surely cleared once a cell of the source from that plane that went
+onto its link after the plane recovered has come out, because the slice's rejoin
+report of that cell is served before the merge can read it. Once the failover
+timer has run out, it has also surely cleared when a cell of the source comes out
+from another plane that held no cell of the source for 32 cycles before that cell
+arrived, or when the source has had no cell anywhere for 32 cycles, because the
+plane, or every plane, has then been seen empty. The empty time counts only after
+the last failover timer to run out (estimate plus 8 cycles) and after the late
+drops of any cells passed over in flight. Neither clear allows a flag. The mark
+may have cleared after a cell of the plane was passed over before it arrived (its
+late drop), or once the failover timer has run out while the source was idle or
+had no other cell surely ready. A cell counts as surely ready once it has been on
+its link for 32 cycles. While the mark may stand, ``out_lost`` is allowed on a
+cell whose gap from the previous cell of the source passes over the plane,
+because skips and rejoin gaps of a plane in the mask are flagged whether or not
+the source still stripes onto it. The late drop of a first cell on a rejoining
+plane may flag one cell more. ``out_lost`` in any other place where nothing was lost is
+an error. Where every source has sat idle past the failover timer of a plane that
+stays dead, and two rounds of every source have since drained on the other
+planes, the bench tells the model that every mark of the plane has cleared and
+that no flag owed to a rejoin is left. A flag on a later pass of that plane is
+then an error.
+
+A plane rejoins for every source when it recovers. After a core reset it rejoins
+for a source that may have left it: the plane was failed, its failure-loss mark
+may have stood, or it was still rejoining. The first cell that the source sends
+on a rejoining plane allows one ``out_lost`` with nothing lost, because the merge
+may have passed the plane while it rejoined and then flags the source's next slot
+on it (specification, section 6.7). The flag of a cell lost on the link of a
+rejoining plane may be deferred. It must come on a later cell of the source, at
+the latest on the source's next cell from that plane, and a cell from that plane
+without it is an error.
 
 A pick that passes over four or more cells still in flight is followed by their
 late drops, which may unsynchronize the source. Until those cells have surely
@@ -291,6 +313,13 @@ Run               Traffic and events                                        Chec
                   reset at each of 8 edges of a read and of a write         zero, the settings applied afterwards
 ================= ========================================================= ========================================
 
+In ``failures`` the merge keeps flagging skips of planes 5 and 0 after the cells
+stored on them before the failure have left, until the source's planes have been
+seen empty past the failover timer or the source has sent a cell on the plane
+after its recovery. The model allows these flags and no others (section 1.3). In ``core_reset`` no plane fails, so
+no plane rejoins after the resets and every source delivers each round whole
+after its first, flagged cell.
+
 Together the runs take about 190,000 ``clk_core`` cycles at ``SOURCES`` of 48, of
 which 65,636 are the dead links of ``failures``. The sign-off command's bench
 check simulated them on the RTL in 47 seconds in all at commit f576ed9, on a
@@ -377,7 +406,10 @@ Protocol models                        Order, no duplicate, no lost cell without
                                        deadlock (Egress cell resequencer: protocol models)
 Code coverage                          90% of lines and of branches over the twelve runs (section 5)   ``make coverage``, in CI
 Rejoin weak points                     Three directed rejoin cases end with the outcome of the         ``make weak-points`` and
-                                       specification (section 4.2)                                     ``weak-points-fault``, in CI
+                                       specification at the outputs (section 4.2)                      ``weak-points-fault``, in CI
+Failure, rejoin and resync runs        Eight directed runs of plane failure, rejoin, core reset and    ``make failover-runs`` and
+                                       round jumps, each failing on the RTL before the mend of its     ``failover-lint``, in CI,
+                                       rule (section 4.3)                                              ``failover-before`` outside
 ====================================== =============================================================== ==========================
 
 4.1 Latency and four-state checks
@@ -451,30 +483,97 @@ Check               Result
 
 The bench ``rejoin_tb`` builds three rejoin cases at the top level with the
 fabric, traffic manager, register host and reference models of the main
-testbench. Each run is chosen by a define and fails unless the merge's and
-slice 3's own signals show that its case occurred.
+testbench. Each run is chosen by a define. Probes on the merge and slice 3 tell
+whether the case occurred and which picks passed plane 3 while it rejoined. Every
+check is made at the outputs: flags, delivery, order, LOSS_COUNT and the time a
+round takes. After a pick that passes a rejoining plane 3, or a forced rejoin slot
+there, a cell of the source must carry ``out_lost`` no later than its next cell
+from plane 3 (specification, section 6.7).
 
 =================== ===================================================================
-Run                 Case
+Run                 Case and checks
 =================== ===================================================================
-``late_report``     Fresh sources fill slice 3's write cycles after a take at plane 4,
-                    so that the rejoin report of plane 3 is served after the sync
-                    guard has run out. The first cell of the source picked after it
-                    must carry ``out_lost``, and LOSS_COUNT must equal the flags seen.
+``late_report``     Plane 3 fails and recovers while source 40 is idle. The source
+                    stripes 30 rounds onto plane 3 alone, late cells unsynchronize
+                    it, and the take lands on plane 4 while fresh sources fill slice
+                    3's write cycles. The rejoin report comes with the source's first
+                    store on plane 3, before the take, so a report served after the
+                    sync guard can no longer arise. The run is reached when the take
+                    leaves slice 3's queue behind after the report. Those cells are
+                    purged without a flag, no rejoin report of plane 3 follows the
+                    take, from the take on the source has exactly one flag (the
+                    take's) and no forced slot, and plane 3 is never passed while
+                    it rejoins.
 ``stale_report``    Plane 3 fails and recovers while source 40 is unsynchronized with
-                    cells stored on it, and the take lands on plane 4. No cell may
-                    carry ``out_lost`` without a loss while the source keeps plane 3
-                    out of service.
-``late_head``       A source at full rate on a rejoining plane 3 whose cells arrive
-                    just after the merge passes them, in 16 trials with credits
-                    returned at random. Every cell passed over must be flagged.
+                    cells stored on it, the source takes plane 3 out of service, and
+                    the take lands on plane 4. Slice 3 stores nothing of the source
+                    after the recovery, so a rejoin report without a new cell can no
+                    longer arise. The run is reached when the take leaves cells from
+                    before the failure behind on slice 3. Rounds without plane 3 must
+                    leave unflagged, with no forced slot, within 86 cycles of their
+                    send, no rejoin report may come, and the return to plane 3 must
+                    carry exactly one flag, at its first cell there at the latest.
+``late_head``       Plane 3 fails and recovers while every source is idle. In each of
+                    20 trials one source sends at full rate, first on seven planes
+                    and then on all eight, with plane 3's cell 6 to 14 cycles behind
+                    its round and credits returned in 84% of cycles. In the last four
+                    trials the first cell on plane 3 is lost on its link. The run is
+                    reached when slice 3 purges a late head through an advance of its
+                    source and at least one trial passes plane 3 while it rejoins. No
+                    trial may have a forced slot, and every pass of the rejoining
+                    plane must be flagged by the source's next cell from plane 3.
 =================== ===================================================================
 
-The second and third runs failed on the RTL of commit 1273c6c and pass since
-the change of run 18. ``make weak-points-fault`` removes the flag of a late
-rejoin report from a copy of the merge, and the first run then fails. The
-third run reaches its race in one trial of 16, so it rests on the random
-credit returns of the bench's seed. Only seed 1 is run.
+All three runs fail on the RTL of commit d6b8aeb, before the mend of the
+failure, rejoin and resync rules. ``make weak-points-fault`` sets
+``rejoin_passed`` to zero in a copy of the merge, which removes the flag owed to
+a rejoin report of a plane passed while rejoining, and ``late_head`` must then
+fail. On that copy the run fails both on its probe and in the reference model,
+which sees the cells lost on plane 3 in the last trials without a flag. Only
+seed 1 is run.
+
+4.3 Failure, rejoin and resync runs
+-----------------------------------
+
+The bench ``failover_tb`` drives the design with the fabric, traffic manager and
+register host of the main testbench and a scoreboard of its own, which checks
+order, duplicates and data of every cell and the flag of each named cell. Each
+run is chosen by a define and builds one fault's input. ``make failover-runs``
+runs all eight on the RTL, and ``make failover-lint`` builds the bench in
+Verilator. ``make failover-before`` runs them on the RTL of commit d6b8aeb, taken
+from the repository's history, and fails unless every run reaches its case there
+and fails. It needs that history and stays out of CI.
+
+=================== ===================================================================
+Run                 Input and expected outcome
+=================== ===================================================================
+``fault1``          Source 14 resumes plane 4 after its recovery, and its first cell
+                    there (966, 4) is dropped for a bad CRC. (966, 5) or, at the
+                    latest, (967, 4) carries ``out_lost``, and LOSS_COUNT counts the
+                    gap.
+``fault2``          With PLANE_TIMEOUT 400 and no credits, round 497 of source 19 is
+                    stored, then plane 2 dies and (498, 2) is lost with the link.
+                    Round 497 leaves whole, and (498, 3) carries ``out_lost``.
+``fault3``          Round 61 of source 5 is stored before plane 6 fails and leaves
+                    after its recovery, (61, 6) on a rejoin slot. Rounds 62 to 65
+                    over seven planes leave within 150 cycles each, with no flag
+                    but the one that the failover drain may put on round 62.
+``fault4``          A core reset while source 39 has plane 1 out of service and the
+                    link still silent. After the reset only the first cell is
+                    flagged, and rounds 255 to 258 leave within 150 cycles each.
+``fault5``          Plane 7 lags by 34 cycles and source 19 jumps back 82 rounds while
+                    (267, 7) is on its link. The old cell is never delivered after a
+                    newer one, and every new round after the first three leaves
+                    whole, unflagged, within 150 cycles.
+``fault5b``         As ``fault5``, with jumps back by 64 and then 386 rounds, and the
+                    same checks.
+``fault6``          PLANE_TIMEOUT 800, one source at 78% load with plane 7 failing for
+                    12,000 cycles. Once the cells sent before the failover time have
+                    left, at most one more cell carries ``out_lost``.
+``fault7``          Plane 5 disabled and failing for 3,000 cycles under every source
+                    at half load. No flag beyond each source's synchronization, and
+                    LOSS_COUNT reads 1 for each.
+=================== ===================================================================
 
 5. Code coverage
 ================

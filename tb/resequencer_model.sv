@@ -80,11 +80,15 @@ package resequencer_model;
     longint    lossy_close_after [SOURCES];
     bit        mark_gone         [SOURCES][PLANES];
     bit        mark_maybe_gone   [SOURCES][PLANES];
-    bit        failover_flag     [SOURCES][PLANES];
+    longint    plane_busy_until  [SOURCES][PLANES];
+    longint    late_restart      [SOURCES];
     bit        rejoin_open       [SOURCES][PLANES];
     longint    rejoin_start      [SOURCES][PLANES];
+    bit        flag_owed_plane   [SOURCES][PLANES];
+    longint    idle_from         [SOURCES];
     longint    fail_time         [PLANES];
     longint    failover_end      [PLANES];
+    longint    recover_time      [PLANES];
 
     bit        in_reset;
     longint    reset_assert;
@@ -120,17 +124,21 @@ package resequencer_model;
         lossy_open[s]        = 1'b0;
         lossy_from[s]        = 0;
         lossy_close_after[s] = -1;
+        idle_from[s]         = 0;
+        late_restart[s]      = -1;
         for (int q = 0; q < PLANES; q++) begin
-          mark_gone[s][q]       = 1'b0;
-          mark_maybe_gone[s][q] = 1'b0;
-          failover_flag[s][q]   = 1'b0;
+          mark_gone[s][q]        = 1'b0;
+          mark_maybe_gone[s][q]  = 1'b0;
+          plane_busy_until[s][q] = -1;
           rejoin_open[s][q]     = 1'b0;
           rejoin_start[s][q]    = -1;
+          flag_owed_plane[s][q] = 1'b0;
         end
       end
       for (int q = 0; q < PLANES; q++) begin
         fail_time[q]    = -1;
         failover_end[q] = -1;
+        recover_time[q] = -1;
       end
     endfunction
 
@@ -149,9 +157,18 @@ package resequencer_model;
       if (seq != next_seq[s])
         fail($sformatf("source %0d created seq %0d, expected %0d", s, seq, next_seq[s]));
       next_seq[s] = seq + 1;
+      if (pending[s].size() == 0)
+        idle_cleared(s);
+      idle_from[s] = -1;
+
+      // The first cell on a rejoining plane allows one flag with nothing
+      // lost. The merge cannot tell a lost first cell from a source that
+      // resumes a round later, so a pass of the plane while it rejoined
+      // flags the source's next slot there.
       if (rejoin_open[s][plane]) begin
         rejoin_open[s][plane]  = 1'b0;
         rejoin_start[s][plane] = now;
+        spare_flags[s]++;
       end
       record.seq       = seq;
       record.plane     = plane;
@@ -168,12 +185,20 @@ package resequencer_model;
     endfunction
 
     // Every cell not yet delivered may be lost, with a flag if it falls after
-    // the position at which the source synchronizes again
+    // the position at which the source synchronizes again. A plane that the
+    // source may have left rejoins after the reset: one still rejoining,
+    // failed, or with a failure-loss mark that may stand.
     function void core_reset_asserted();
+      bit left [SOURCES][PLANES];
       in_reset     = 1'b1;
       reset_assert = now;
       if (trace_source >= 0)
         $display("trace %0d: core reset asserted", now);
+      for (int s = 0; s < SOURCES; s++)
+        for (int q = 0; q < PLANES; q++)
+          left[s][q] = rejoin_open[s][q]
+                       || (rejoin_start[s][q] >= 0 && now <= rejoin_start[s][q] + REJOIN_WINDOW)
+                       || (fail_time[q] >= 0 && (!mark_gone[s][q] || recover_time[q] < fail_time[q]));
       for (int s = 0; s < SOURCES; s++) begin
         foreach (pending[s][i])
           pending[s][i].lossy = 1'b1;
@@ -184,16 +209,18 @@ package resequencer_model;
         late_until[s]   = -1;
         flags[s]        = 0;
         for (int q = 0; q < PLANES; q++) begin
-          mark_gone[s][q]       = 1'b0;
-          mark_maybe_gone[s][q] = 1'b0;
-          failover_flag[s][q]   = 1'b0;
-          rejoin_open[s][q]     = 1'b0;
+          mark_gone[s][q]        = 1'b0;
+          mark_maybe_gone[s][q]  = 1'b0;
+          plane_busy_until[s][q] = -1;
+          rejoin_open[s][q]      = left[s][q];
           rejoin_start[s][q]    = -1;
+          flag_owed_plane[s][q] = 1'b0;
         end
       end
       for (int q = 0; q < PLANES; q++) begin
         fail_time[q]    = -1;
         failover_end[q] = -1;
+        recover_time[q] = -1;
       end
     endfunction
 
@@ -213,7 +240,6 @@ package resequencer_model;
       for (int s = 0; s < SOURCES; s++) begin
         mark_gone[s][q]       = 1'b0;
         mark_maybe_gone[s][q] = 1'b0;
-        failover_flag[s][q]   = 1'b0;
         rejoin_open[s][q]     = 1'b0;
       end
     endfunction
@@ -243,8 +269,37 @@ package resequencer_model;
 
     // Recovery leaves the failure-loss marks as they are
     function void plane_recovered(input int q);
+      recover_time[q] = now;
       for (int s = 0; s < SOURCES; s++)
         rejoin_open[s][q] = 1'b1;
+    endfunction
+
+    // The last failover timer to have run out, with the estimate's margin
+    function longint failover_record_start();
+      longint latest;
+      latest = -1;
+      for (int q = 0; q < PLANES; q++)
+        if (failover_end[q] >= 0 && failover_end[q] <= now && failover_end[q] + FAIL_MARGIN > latest)
+          latest = failover_end[q] + FAIL_MARGIN;
+      return latest;
+    endfunction
+
+    // A source with no cell anywhere is seen empty on every plane. Once
+    // that has lasted past the last failover timer to run out, its
+    // failure-loss marks of every plane whose timer has run out have
+    // cleared, without a flag.
+    function void idle_cleared(input int s);
+      longint start;
+      if (idle_from[s] < 0)
+        return;
+      start = failover_record_start();
+      if (idle_from[s] > start)
+        start = idle_from[s];
+      if (now < start + READY_LATENCY)
+        return;
+      for (int q = 0; q < PLANES; q++)
+        if (fail_time[q] >= 0 && failover_end[q] + FAIL_MARGIN <= now - READY_LATENCY)
+          mark_gone[s][q] = 1'b1;
     endfunction
 
     // A skip of a disabled plane is never a loss, so the cells already
@@ -382,18 +437,15 @@ package resequencer_model;
 
     // Skips of a failed plane and gaps on it while it rejoins are flagged as
     // long as the failure-loss mark stands, whether or not the source still
-    // stripes onto the plane. The clear at the end of the failover timer also
-    // flags one cell of each source.
+    // stripes onto the plane. The mark outlives the cells of the plane stored
+    // before the failure, so these flags go on until the source has resumed
+    // the plane or its planes have been seen empty after the failover timer.
     function bit failure_flag_allowed(input int s, input int position);
       for (int q = 0; q < PLANES; q++) begin
         if (fail_time[q] < 0 || now < fail_time[q] - FAIL_MARGIN || mark_gone[s][q])
           continue;
         if (passes_plane(last_out_position[s], position, q))
           return 1'b1;
-        if (now >= failover_end[q] - FAIL_MARGIN && !failover_flag[s][q]) begin
-          failover_flag[s][q] = 1'b1;
-          return 1'b1;
-        end
       end
       return 1'b0;
     endfunction
@@ -453,6 +505,8 @@ package resequencer_model;
       int      deferred_skips;
       longint  deferred_end;
       longint  late_end;
+      longint  empty_from;
+      longint  settle;
       bit      sync;
       bit      need_flag;
       bit      deferred_skip;
@@ -506,6 +560,11 @@ package resequencer_model;
       late_end       = -1;
       for (int i = 0; i < index; i++) begin
         skipped = pending[s][i];
+        settle  = (skipped.t_tx < 0 ? now : skipped.t_tx) + SKEW_LIMIT + READY_LATENCY;
+        if (settle > plane_busy_until[s][skipped.plane])
+          plane_busy_until[s][skipped.plane] = settle;
+        if (in_flight(skipped) && settle > late_restart[s])
+          late_restart[s] = settle;
         if (in_flight(skipped)) begin
           late_passed++;
           if ((skipped.fate == FATE_NONE ? now : skipped.t_tx) + SKEW_LIMIT + READY_LATENCY > late_end)
@@ -518,6 +577,16 @@ package resequencer_model;
         end
         if (skipped.silent)
           continue;
+
+        // A cell lost on a rejoining plane may be flagged late, on the
+        // source's next slot on that plane once the slice reports its first
+        // new cell there, so the flag is owed until the next cell of the
+        // source from that plane
+        if (skipped.deferred && (skipped.lossy || skipped.fate == FATE_CORRUPT || skipped.fate == FATE_LOST
+                                 || (skipped.fate == FATE_DEAD && !dead_silent(s, skipped)))) begin
+          flag_owed_plane[s][skipped.plane] = 1'b1;
+          continue;
+        end
         if (skipped.lossy) begin
           need_flag = 1'b1;
           continue;
@@ -556,6 +625,8 @@ package resequencer_model;
         resync_owed[s]  = 1'b0;
         late_until[s]   = -1;
         owed_flag[s]    = 1'b0;
+        for (int q = 0; q < PLANES; q++)
+          flag_owed_plane[s][q] = 1'b0;
       end else begin
         // A cell passed over on a rejoining plane needs a flag now or on a
         // cell after its late drop, and that drop may add one more flag
@@ -573,6 +644,14 @@ package resequencer_model;
                          s, seq, record.plane, record.round));
           unflagged_losses++;
         end
+        if (flag_owed_plane[s][record.plane] && !lost) begin
+          fail($sformatf("source %0d seq %0d (plane %0d round %0d): a cell lost before it on the rejoining plane was never flagged",
+                         s, seq, record.plane, record.round));
+          unflagged_losses++;
+        end
+        if (lost || flag_owed_plane[s][record.plane])
+          for (int q = 0; q < PLANES; q++)
+            flag_owed_plane[s][q] = 1'b0;
         if (lost && !need_flag && !owed_flag[s]) begin
           if (spare_flags[s] > 0)
             spare_flags[s]--;
@@ -589,13 +668,25 @@ package resequencer_model;
       if (!sync && late_passed >= LATE_LIMIT && late_end > late_until[s])
         late_until[s] = late_end;
 
-      // Failure-loss marks: cleared by a cell of the plane, perhaps by a late
-      // drop of a cell passed over before it arrived, perhaps by a source that
-      // drained, or sat idle, once the failover timer had run out
+      // Failure-loss marks: cleared by the rejoin report of the source's
+      // first cell on the plane after its recovery, and by a read of a plane
+      // seen empty since the last failover timer ran out and the last late
+      // drop, perhaps by a late drop of a cell passed over before it arrived,
+      // perhaps by a source with no other cell surely ready once the failover
+      // timer had run out. A cell stored before the failure clears nothing.
+      empty_from = failover_record_start();
+      if (late_restart[s] > empty_from)
+        empty_from = late_restart[s];
+      if (plane_busy_until[s][record.plane] > empty_from)
+        empty_from = plane_busy_until[s][record.plane];
       for (int q = 0; q < PLANES; q++) begin
         if (fail_time[q] < 0 || now < fail_time[q] + PICK_TO_OUTPUT)
           continue;
-        if (record.plane == q)
+        if (record.plane == q && recover_time[q] > fail_time[q] && record.t_tx >= recover_time[q])
+          mark_gone[s][q] = 1'b1;
+        if (failover_end[q] + FAIL_MARGIN <= empty_from && record.plane != q && empty_from >= 0
+            && record.t_tx >= empty_from + READY_LATENCY
+            && !(recover_time[record.plane] >= 0 && record.t_tx < recover_time[record.plane]))
           mark_gone[s][q] = 1'b1;
         for (int i = 0; i < index; i++)
           if (pending[s][i].plane == q && in_flight(pending[s][i]))
@@ -610,6 +701,9 @@ package resequencer_model;
 
       for (int i = 0; i <= index; i++)
         void'(pending[s].pop_front());
+      if (pending[s].size() == 0)
+        idle_from[s] = now;
+      plane_busy_until[s][record.plane] = now;
       last_out_time[s]     = now;
       last_out_plane[s]    = record.plane;
       last_out_position[s] = position;

@@ -193,22 +193,96 @@ weak-points-lint:
 	@! grep -E '^%(Error|Warning)' $(WEAK_OUT)/lint.log
 	@echo "weak points: the bench lints clean in Verilator"
 
-# The merge's flag for a rejoin report served after the sync guard is taken
-# out of a copy of the RTL. The late-report run must fail on it.
+# The flag that a rejoin report owes when the merge passed the plane while
+# it rejoined is taken out of a copy of the RTL. The late-head run must fail
+# on it, because the source's next cell from the plane then leaves unflagged.
 WEAK_FAULT         := $(WEAK_OUT)/fault
-WEAK_NO_LATE_FLAG  := 's/^\(    assign rejoin_passed = \).*;$$/\11\x27b0;/'
+WEAK_NO_PASS_FLAG  := 's/^\(    assign rejoin_passed = \).*;$$/\11\x27b0;/'
 
 .PHONY: weak-points-fault
 
 weak-points-fault:
 	@rm -rf $(WEAK_FAULT) && mkdir -p $(WEAK_FAULT)
 	cp -r $(CHECKS_RTL) $(WEAK_FAULT)/rtl
-	sed -i $(WEAK_NO_LATE_FLAG) $(WEAK_FAULT)/rtl/merge.sv
+	sed -i $(WEAK_NO_PASS_FLAG) $(WEAK_FAULT)/rtl/merge.sv
 	grep -q "assign rejoin_passed = 1'b0;" $(WEAK_FAULT)/rtl/merge.sv
-	! $(MAKE) --no-print-directory weak-point-late_report CHECKS_RTL=$(WEAK_FAULT)/rtl WEAK_OUT=$(WEAK_FAULT)/run \
+	! $(MAKE) --no-print-directory weak-point-late_head CHECKS_RTL=$(WEAK_FAULT)/rtl WEAK_OUT=$(WEAK_FAULT)/run \
 		> $(WEAK_FAULT)/run.log 2>&1
-	grep -E -m 4 '^BENCH FAIL' $(WEAK_FAULT)/run/late_report.log
-	grep -E '^weak points: late_report reached, [1-9][0-9]* errors, FAIL$$' $(WEAK_FAULT)/run/late_report.log
-	@echo "weak points: the late-report run fails without the late rejoin report's flag"
+	grep -E -m 4 '^BENCH FAIL' $(WEAK_FAULT)/run/late_head.log
+	grep -E '^weak points: late_head reached, [1-9][0-9]* errors, FAIL$$' $(WEAK_FAULT)/run/late_head.log
+	@echo "weak points: the late-head run fails without the flag of a plane passed while rejoining"
 
 CI_TARGETS += weak-points weak-points-fault weak-points-lint
+
+# ----------------------------------------------------------------------------
+# Plane failure, rejoin and resync runs
+# ----------------------------------------------------------------------------
+
+FAILOVER_OUT       ?= build/checks-failover
+FAILOVER_SCENARIOS := fault1 fault2 fault3 fault4 fault5 fault5b fault6 fault7
+FAILOVER_BENCH     := tb/resequencer_cell_pkg.sv tb/fabric_model.sv tb/traffic_manager_model.sv \
+	tb/register_host.sv tests/failover_tb.sv
+
+# The RTL as it stood before the mend of these faults
+FAILOVER_BEFORE_COMMIT ?= d6b8aeb
+
+CLEAN_DIRS += $(FAILOVER_OUT)
+
+.PHONY: failover-runs failover-lint failover-before
+
+# One run a scenario, chosen by a define
+failover-%:
+	$(call check_files,$(FAILOVER_OUT)/$*.f,+define+FAILOVER_SCENARIO_$* $(FAILOVER_BENCH))
+	$(call SIM_RUN,$(FAILOVER_OUT)/$*.f,failover_tb,1,$(FAILOVER_OUT)/$*.log)
+	@grep -E '^failover runs: $* reached, 0 errors, PASS$$' $(FAILOVER_OUT)/$*.log
+
+# Runs that still fail on the current RTL, each listed as a miss in the
+# README. A listed run must still fail: one that passes is taken off the list.
+FAILOVER_MISSES := fault5b fault6
+
+# Every scenario runs. The target fails at the end if a run off the list
+# failed or a listed run passed.
+failover-runs:
+	@failed=""; passed_listed=""; \
+	for scenario in $(FAILOVER_SCENARIOS); do \
+		if $(MAKE) --no-print-directory failover-$$scenario > /dev/null 2>&1; then \
+			case " $(FAILOVER_MISSES) " in *" $$scenario "*) passed_listed="$$passed_listed $$scenario";; esac; \
+		else \
+			case " $(FAILOVER_MISSES) " in *" $$scenario "*) echo "failover runs: $$scenario is a listed miss";; \
+			*) failed="$$failed $$scenario";; esac; \
+		fi; \
+		grep -h -E '^failover runs: ' $(FAILOVER_OUT)/$$scenario.log || echo "failover runs: $$scenario ended without a summary"; \
+	done; \
+	if [ -n "$$passed_listed" ]; then echo "failover runs: listed as a miss but passed:$$passed_listed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "failover runs: failed:$$failed"; exit 1; fi
+
+failover-lint:
+	$(call check_files,$(FAILOVER_OUT)/lint.f,$(FAILOVER_BENCH))
+	verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD --top-module failover_tb -Itb -Irtl -f $(FAILOVER_OUT)/lint.f > $(FAILOVER_OUT)/lint.log 2>&1 \
+		|| { tail -20 $(FAILOVER_OUT)/lint.log; exit 1; }
+	@! grep -E '^%(Error|Warning)' $(FAILOVER_OUT)/lint.log
+	@echo "failover runs: the bench lints clean in Verilator"
+
+# Every run must fail on the RTL before the mend, each for its own fault:
+# a run that passes there does not catch its fault. The check needs the
+# repository's history, so it stays out of CI.
+FAILOVER_BEFORE := $(FAILOVER_OUT)/before
+
+failover-before:
+	@rm -rf $(FAILOVER_BEFORE) && mkdir -p $(FAILOVER_BEFORE)
+	git archive $(FAILOVER_BEFORE_COMMIT) rtl | tar -x -C $(FAILOVER_BEFORE)
+	@passed=""; \
+	for scenario in $(FAILOVER_SCENARIOS); do \
+		if $(MAKE) --no-print-directory failover-$$scenario CHECKS_RTL=$(FAILOVER_BEFORE)/rtl \
+			FAILOVER_OUT=$(FAILOVER_BEFORE)/run > /dev/null 2>&1; then passed="$$passed $$scenario"; fi; \
+		grep -h -E '^failover runs: ' $(FAILOVER_BEFORE)/run/$$scenario.log \
+			|| echo "failover runs: $$scenario ended without a summary"; \
+		grep -h -m 2 -E '^BENCH FAIL' $(FAILOVER_BEFORE)/run/$$scenario.log; \
+		grep -q -E "^failover runs: $$scenario reached, [1-9][0-9]* errors, FAIL$$" $(FAILOVER_BEFORE)/run/$$scenario.log \
+			|| passed="$$passed $$scenario"; \
+	done; \
+	if [ -n "$$passed" ]; then echo "failover runs: not failing on the RTL before the mend:$$passed"; exit 1; fi
+	@echo "failover runs: every run fails on the RTL before the mend"
+
+CI_TARGETS += failover-runs failover-lint

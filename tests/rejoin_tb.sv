@@ -43,6 +43,12 @@ module rejoin_tb;
   // Cycles from a pick to the cell on out_valid
   localparam int OUT_DELAY = PICK_TO_OUTPUT + 1;
 
+  // A round of one source from its send to the end of the drain: eight
+  // cycles of sends, the output delay, 24 quiet cycles and two steps of 8,
+  // plus half the resequencing timeout, which a wait for a plane that the
+  // source has left would exceed
+  localparam int ROUND_LIMIT = 8 + OUT_DELAY + 24 + 2 * 8 + WAIT_TICKS * 16 / 2;
+
   // Tick count at which the late cells go onto the links, so that the resync
   // hold that they start lasts close to its longest
   localparam int HOLD_ALIGN = 48;
@@ -62,6 +68,8 @@ module rejoin_tb;
   // own number of cycles
   localparam int TRIALS       = 16;
   localparam int TRIAL_FIRST  = 8;
+  // Trials after these lose the first cell of plane 3 on its link
+  localparam int LOSS_TRIALS  = 4;
   localparam int TRIAL_ROUNDS  = 24;
   localparam int TRIAL_CREDITS = 8;
 
@@ -265,16 +273,16 @@ module rejoin_tb;
   int                take_round;
   int                takes;
   longint            guard_end;
-  longint            late_report_cycle;
-  int                late_reports;
   int                stale_reports;
-  int                skips_before_report;
   int                forced_slots;
-  longint            first_pick_after;
-  bit                flag_checked;
-  bit                report_follow;
-  int                report_plane;
-  bit                late_follow;
+  longint            report_cycle;
+  int                reports_after_take;
+  int                rejoin_passes;
+  longint            flag_due;
+  int                resume_flags;
+  int                left_purges;
+  int                flags_at_take;
+  int                forced_at_take;
   int                late_rejoin_drops;
   logic [PLANES-1:0] served;
   logic [PLANES-1:0] passed;
@@ -302,15 +310,16 @@ module rejoin_tb;
     take_round          = -1;
     takes               = 0;
     guard_end           = -1;
-    late_report_cycle   = -1;
-    late_reports        = 0;
     stale_reports       = 0;
-    skips_before_report = 0;
     forced_slots        = 0;
-    first_pick_after    = -1;
-    flag_checked        = 1'b0;
-    report_follow       = 1'b0;
-    late_follow         = 1'b0;
+    report_cycle        = -1;
+    reports_after_take  = 0;
+    rejoin_passes       = 0;
+    flag_due            = -1;
+    resume_flags        = 0;
+    left_purges         = 0;
+    flags_at_take       = 0;
+    forced_at_take      = 0;
     late_rejoin_drops   = 0;
     fail_rise_cycle     = -1;
     fail_fall_cycle     = -1;
@@ -320,20 +329,6 @@ module rejoin_tb;
   always @(posedge clk_core) begin
     if (probing) begin
 
-      // Outcome of a report or late drop served in the cycle before
-      if (report_follow) begin
-        report_follow = 1'b0;
-        if (dut.u_merge.lost_next[watched] !== 1'b1 || dut.u_merge.rejoin[watched][report_plane] !== 1'b0)
-          fail($sformatf("late rejoin report of plane %0d: lost next %b, rejoin mask %b afterwards",
-                         report_plane, dut.u_merge.lost_next[watched], dut.u_merge.rejoin[watched]));
-      end
-      if (late_follow) begin
-        late_follow = 1'b0;
-        if (dut.u_merge.lost_next[watched] !== 1'b1 || dut.u_merge.rejoin[watched][REJOIN_PLANE] !== 1'b0)
-          fail($sformatf("late drop on rejoining plane %0d: lost next %b, rejoin mask %b afterwards",
-                         REJOIN_PLANE, dut.u_merge.lost_next[watched], dut.u_merge.rejoin[watched]));
-      end
-
       // Take
       if (dut.u_merge.take[watched]) begin
         takes++;
@@ -341,6 +336,8 @@ module rejoin_tb;
         take_plane = plane_index(dut.u_merge.served_plane);
         take_round = int'(dut.u_merge.position_round);
         guard_end  = -1;
+        flags_at_take  = model.flags[watched];
+        forced_at_take = forced_slots;
         note($sformatf("source %0d taken at plane %0d round %0d", watched, take_plane, take_round));
       end
       if (take_cycle >= 0 && cycle > take_cycle && guard_end < 0 && !dut.u_merge.guarded[watched])
@@ -349,18 +346,14 @@ module rejoin_tb;
       // Rejoin report served
       served = dut.u_merge.served_plane;
       if (dut.u_merge.event_rejoin && dut.u_merge.event_hit[watched]) begin
-        if (dut.u_merge.synchronized[watched] && |(dut.u_merge.rejoin[watched] & served)) begin
-          if (plane_unused && served[REJOIN_PLANE])
-            stale_reports++;
-          if (!dut.u_merge.guarded[watched]) begin
-            late_reports++;
-            late_report_cycle = cycle;
-            report_plane      = plane_index(served);
-            report_follow     = 1'b1;
-            first_pick_after  = -1;
-            flag_checked      = 1'b0;
-          end
+        if (served[REJOIN_PLANE] && |(dut.u_merge.rejoin[watched] & served)) begin
+          report_cycle = cycle;
+          if (take_cycle >= 0)
+            reports_after_take++;
         end
+        if (dut.u_merge.synchronized[watched] && |(dut.u_merge.rejoin[watched] & served) && plane_unused
+            && served[REJOIN_PLANE])
+          stale_reports++;
         note($sformatf("rejoin report of source %0d from plane %0d, guard %0d, mask %b%s", watched,
                        plane_index(served), dut.u_merge.sync_guard[watched], dut.u_merge.rejoin[watched],
                        plane_unused ? ", no cell of the source on plane 3 since its failure" : ""));
@@ -371,7 +364,6 @@ module rejoin_tb;
           && dut.u_merge.synchronized[watched]) begin
         if (dut.u_merge.rejoin[watched][REJOIN_PLANE]) begin
           late_rejoin_drops++;
-          late_follow = 1'b1;
           note($sformatf("late drop of source %0d on rejoining plane %0d", watched, REJOIN_PLANE));
         end else begin
           note($sformatf("late drop of source %0d on plane %0d served after its rejoin mark cleared, late count %0d",
@@ -379,14 +371,16 @@ module rejoin_tb;
         end
       end
 
-      // Picks
+      // Picks. A pick that passes plane 3 while it rejoins, or a forced
+      // rejoin slot there, owes a flag on the source's output.
       if (dut.u_merge.pick && dut.u_merge.grant[watched]) begin
         passed = dut.u_merge.passed[watched];
-        if (passed[REJOIN_PLANE] && dut.u_merge.rejoin[watched][REJOIN_PLANE] && guard_end >= 0
-            && late_report_cycle < take_cycle)
-          skips_before_report++;
-        if (late_report_cycle >= 0 && first_pick_after < 0 && cycle > late_report_cycle)
-          first_pick_after = cycle;
+        if (dut.u_merge.rejoin[watched][REJOIN_PLANE]
+            && (passed[REJOIN_PLANE] || (!dut.u_merge.pick_ready && dut.u_merge.effective[watched][REJOIN_PLANE]))) begin
+          rejoin_passes++;
+          if (flag_due < 0)
+            flag_due = cycle;
+        end
         if (!dut.u_merge.pick_ready) begin
           forced_slots++;
           if (forced_slots <= 40)
@@ -395,15 +389,17 @@ module rejoin_tb;
         end
       end
 
-      // The first cell of the source from a pick after the late report
-      if (first_pick_after >= 0 && !flag_checked && out_valid === 1'b1 && int'(out_source) == watched
-          && cycle >= first_pick_after + OUT_DELAY) begin
-        flag_checked = 1'b1;
-        if (out_lost !== 1'b1)
-          fail($sformatf("source %0d: first cell picked after the late rejoin report at cycle %0d without out_lost",
-                         watched, late_report_cycle));
-        else
-          note($sformatf("source %0d: first cell picked after the late rejoin report leaves with out_lost", watched));
+      // After such a pass the source's next cell from plane 3 carries
+      // out_lost, unless an earlier cell after the pass did
+      if (flag_due >= 0 && out_valid === 1'b1 && int'(out_source) == watched && cycle >= flag_due + OUT_DELAY) begin
+        if (out_lost === 1'b1) begin
+          resume_flags++;
+          flag_due = -1;
+        end else if (int'(out_data[PLANE_MSB:PLANE_LSB]) == REJOIN_PLANE) begin
+          fail($sformatf("source %0d: plane 3 passed while rejoining at cycle %0d, and its next cell from plane 3 (round %0d) leaves without out_lost",
+                         watched, flag_due, cell_round(out_data)));
+          flag_due = -1;
+        end
       end
 
       // Failure and recovery of plane 3
@@ -430,6 +426,8 @@ module rejoin_tb;
       end
       if (dut.u_slice_3.u_purge_control.purge_remove) begin
         purge_through = purge_through || dut.u_slice_3.u_purge_control.advance_hits;
+        if (int'(dut.u_slice_3.remove_source) == watched && take_cycle >= 0)
+          left_purges++;
         if (dut.u_slice_3.purge_late) begin
           late_head_purges++;
           if (purge_through)
@@ -639,15 +637,19 @@ module rejoin_tb;
   endtask
 
   // ==========================================================================
-  // Scenario 1: rejoin report served after the sync guard
+  // Scenario 1: slice 3's queue left behind by a take after its rejoin
   // ==========================================================================
 
   // Plane 3 fails and recovers while the source is idle, so only its rejoin
-  // mark stands. Late cells unsynchronize the source, which first stripes
-  // onto plane 3 alone and then onto every plane. Slice 4 is
+  // mark stands. The source first stripes onto plane 3 alone, and late cells
+  // then unsynchronize it before it stripes onto every plane. Slice 4 is
   // served first after the hold and the source lands on its head, which
-  // leaves slice 3's queue behind. Fresh sources then fill every write cycle
-  // of slice 3, so its rejoin report waits until the guard has run out.
+  // leaves slice 3's queue behind. Fresh sources fill every write cycle of
+  // slice 3 around the take. The rejoin report of plane 3 comes with the
+  // source's first store there, long before the take, so no report is left
+  // to arrive after the sync guard. The queue left behind is purged without
+  // a flag, and the rounds after the take leave whole, unflagged and without
+  // a forced slot.
   task automatic late_report();
     longint declared;
     longint hold_end;
@@ -685,11 +687,6 @@ module rejoin_tb;
     push_late_cells(SOURCE);
     wait_unsynchronized(SOURCE, hold_end);
 
-    // The take will leave plane 3 in the rejoin mask with the report still
-    // owed, so the merge may pass plane 3's cells at the new position before
-    // the report flags the next cell. The model is told that plane 3 rejoins
-    // from these rounds on, which allows exactly that.
-    model.plane_recovered(REJOIN_PLANE);
     for (int k = 0; k < WHOLE_ROUNDS; k++)
       send_round(SOURCE, cycle + 8 * k, '0, -1, 0);
 
@@ -703,33 +700,51 @@ module rejoin_tb;
     wait_until(hold_end + 40);
     for (int k = 0; k < 4; k++)
       send_round(SOURCE, cycle + 8 * k, '0, -1, 0);
-    drain(2000, "late rejoin report");
+    drain(2000, "rounds after the take");
     check_loss_count(SOURCE);
 
-    reached = takes == 1 && take_plane != REJOIN_PLANE && late_reports >= 1 && skips_before_report >= 1;
-    reached_text = $sformatf("take at plane %0d cycle %0d, guard out at %0d, %0d late rejoin reports (first at %0d), %0d skips of plane 3 before it",
-                             take_plane, take_cycle, guard_end, late_reports, late_report_cycle, skips_before_report);
+    // Outputs after the take
+    if (reports_after_take != 0)
+      fail($sformatf("%0d rejoin reports of plane 3 served after the take", reports_after_take));
+    if (model.flags[SOURCE] - flags_at_take != 1)
+      fail($sformatf("%0d flags from the take on, expected the take's own", model.flags[SOURCE] - flags_at_take));
+    if (forced_slots != forced_at_take)
+      fail($sformatf("%0d forced slots after the take", forced_slots - forced_at_take));
+    if (rejoin_passes != 0)
+      fail($sformatf("plane 3 passed %0d times while rejoining", rejoin_passes));
+
+    // The report that the old rules left until after the guard no longer
+    // exists, so the run is reached when the take leaves slice 3's queue
+    // behind after the report
+    reached = takes == 1 && take_plane != REJOIN_PLANE && report_cycle >= 0 && report_cycle < take_cycle
+              && left_purges >= 1;
+    reached_text = $sformatf("rejoin report of plane 3 at cycle %0d, take at plane %0d cycle %0d, guard out at %0d, %0d cells left behind on slice 3 and purged, %0d flags from the take on (situation of a report after the guard cannot arise)",
+                             report_cycle, take_plane, take_cycle, guard_end, left_purges,
+                             model.flags[SOURCE] - flags_at_take);
     $display("late_report: %s", reached_text);
-    if (!flag_checked)
-      fail("no cell of the source picked after the late rejoin report");
   endtask
 
   // ==========================================================================
-  // Scenario 2: stale rejoin report after a failure while unsynchronized
+  // Scenario 2: cells from before a failure left behind while unsynchronized
   // ==========================================================================
 
-  // Late cells unsynchronize the source, and slice 3 stores two of its cells
+  // Late cells unsynchronize the source, and slice 3 stores cells of it
   // before plane 3 dies. The source takes plane 3 out of service once the
   // plane is declared failed, and the plane recovers inside the hold. Slice
   // 4's report is taken first, so slice 3's cells from before the failure
-  // are left behind and reported, although the source no longer stripes
-  // onto plane 3.
+  // are left behind and purged. Slice 3 stores nothing of the source after
+  // the recovery, so it sends no rejoin report, and plane 3 stays rejoining.
+  // Rounds without plane 3 must then leave at once and unflagged, and the
+  // source's return to plane 3 costs exactly one flag, at its first cell
+  // there at the latest.
   task automatic stale_report();
     longint declared;
     longint hold_end;
     longint start;
     longint round_start;
     int     flags_before;
+    int     forced_before;
+    int     slowest;
 
     start_up();
     keepalive_fill = 1'b1;
@@ -768,33 +783,57 @@ module rejoin_tb;
     join
     drain(4000, "backlog after the stale report");
 
-    // Two rounds take up the flag of the drain clear, then every round is judged
+    // Two rounds let the failure-loss mark of plane 3 clear, and may carry
+    // its flags, then every round is judged. The drain measures a round from its send to 24 quiet cycles
+    // after its last cell, so a round that waited for plane 3 would show
+    // the resequencing timeout here.
+    slowest       = 0;
+    forced_before = forced_slots;
     for (int k = 0; k < 6; k++) begin
       if (k == 2) begin
         expect_marks_cleared(REJOIN_PLANE);
         note($sformatf("rejoin mask of the source %b; plane 3 out of its service", dut.u_merge.rejoin[SOURCE]));
+        forced_before = forced_slots;
       end
       flags_before = model.flags[SOURCE];
       round_start = cycle;
       send_round(SOURCE, cycle + 4, '0, -1, 0);
       drain(1000, "round without plane 3");
-      if (k >= 2)
+      if (k >= 2) begin
         note($sformatf("round without plane 3 out in %0d cycles, %0d flags", cycle - round_start,
                        model.flags[SOURCE] - flags_before));
+        if (model.flags[SOURCE] != flags_before)
+          fail("a round without plane 3 carries out_lost");
+        if (cycle - round_start > slowest)
+          slowest = int'(cycle - round_start);
+      end
     end
+    if (slowest > ROUND_LIMIT)
+      fail($sformatf("a round without plane 3 took %0d cycles, more than %0d", slowest, ROUND_LIMIT));
+    if (forced_slots != forced_before)
+      fail($sformatf("%0d forced slots in rounds without plane 3", forced_slots - forced_before));
+    if (stale_reports != 0)
+      fail($sformatf("%0d rejoin reports of plane 3 with no cell of the source stored there since its failure",
+                     stale_reports));
 
     note("the source stripes onto plane 3 again");
+    flags_before = model.flags[SOURCE];
     u_fabric.set_service(SOURCE, '1);
     for (int k = 0; k < 4; k++)
       send_round(SOURCE, cycle + 4 + 8 * k, '0, -1, 0);
     drain(1000, "rounds with plane 3");
     check_loss_count(SOURCE);
+    if (model.flags[SOURCE] - flags_before != 1 || resume_flags < 1)
+      fail($sformatf("%0d flags when the source resumes plane 3, expected one", model.flags[SOURCE] - flags_before));
 
+    // The stale report of the old rules no longer exists, so the run is
+    // reached when the take leaves cells from before the failure behind on
+    // slice 3 while plane 3 rejoins
     reached = unsynchronized_at_rise && unsynchronized_at_fall && takes == 1 && take_cycle > fail_fall_cycle
-              && take_plane != REJOIN_PLANE && stale_reports >= 1;
-    reached_text = $sformatf("plane 3 failed at %0d and recovered at %0d while unsynchronized %0b %0b, take at plane %0d cycle %0d, %0d stale reports",
+              && take_plane != REJOIN_PLANE && left_purges >= 1;
+    reached_text = $sformatf("plane 3 failed at %0d and recovered at %0d while unsynchronized %0b %0b, take at plane %0d cycle %0d, %0d cells left behind on slice 3 and purged, slowest round without plane 3 %0d cycles, %0d passes of rejoining plane 3 (stale report cannot arise)",
                              fail_rise_cycle, fail_fall_cycle, unsynchronized_at_rise, unsynchronized_at_fall,
-                             take_plane, take_cycle, stale_reports);
+                             take_plane, take_cycle, left_purges, slowest, rejoin_passes);
     $display("stale_report: %s", reached_text);
   endtask
 
@@ -808,7 +847,11 @@ module rejoin_tb;
   // at fixed phases of the write cycles, which never lets a cell be stored
   // just before the advance that passes its plane, so the traffic manager
   // returns credits at a rate a little below the source's and its stalls
-  // shift the picks.
+  // shift the picks. The merge passes plane 3 while it rejoins, and the
+  // first cell there is either stored in time, purged as a late head, or
+  // dropped as late. The last trials lose that cell on the link instead. In
+  // every case the source's next cell from plane 3 carries out_lost at the
+  // latest, and no trial waits for plane 3.
   task automatic late_head();
     longint declared;
     longint start;
@@ -816,6 +859,8 @@ module rejoin_tb;
     int     heads;
     int     warm_rounds;
     int     delay;
+    int     passed_trials;
+    int     flagged_trials;
 
     start_up();
     apply_settings(LONG_TIMEOUT, 64);
@@ -825,14 +870,14 @@ module rejoin_tb;
     reset_probes(TRIAL_FIRST);
     probing = 1'b1;
 
-    for (int k = 0; k < TRIALS; k++) begin
+    for (int k = 0; k < TRIALS + LOSS_TRIALS; k++) begin
       synchronize(TRIAL_FIRST + k);
       drain(1000, "rounds before plane 3 fails");
     end
     tick(200);
 
-    // The drain at the end of the failover timer flags each source's next
-    // cell, which the model allows once
+    // Every source is idle through the failover timer, so the marks of
+    // plane 3 clear without a flag
     note("plane 3 fails and recovers while every source is idle");
     kill_plane(REJOIN_PLANE, LONG_TIMEOUT, declared);
     wait_until(declared + LONG_TIMEOUT + 64 + 32);
@@ -841,7 +886,9 @@ module rejoin_tb;
       if (dut.u_merge.failure_loss[q][REJOIN_PLANE] !== 1'b0)
         fail($sformatf("failure-loss mark of plane 3 still set for source %0d", q));
 
-    for (int k = 0; k < TRIALS; k++) begin
+    passed_trials  = 0;
+    flagged_trials = 0;
+    for (int k = 0; k < TRIALS + LOSS_TRIALS; k++) begin
       s           = TRIAL_FIRST + k;
       warm_rounds = 4 + k % 4;
       delay       = 6 + 2 * (k / 4);
@@ -856,19 +903,30 @@ module rejoin_tb;
         wait_until(start + 8 * r - 2);
         if (r == warm_rounds)
           u_fabric.set_service(s, '1);
-        send_round(s, start + 8 * r, '0, REJOIN_PLANE, delay);
+        send_round(s, start + 8 * r, (k >= TRIALS && r == warm_rounds) ? PLANES'(1) << REJOIN_PLANE : '0,
+                   REJOIN_PLANE, delay);
       end
       wait_until(start + 8 * (warm_rounds + TRIAL_ROUNDS) + 64);
       tm_return_percent = 100;
       drain(2000, $sformatf("trial with plane 3 %0d cycles late", delay));
-      note($sformatf("trial %0d: source %0d, plane 3 %0d cycles late after %0d rounds, %0d late heads, %0d late drops on plane 3",
-                     k, s, delay, warm_rounds, late_head_purges - heads, late_rejoin_drops));
+      note($sformatf("trial %0d: source %0d, plane 3 %0d cycles late after %0d rounds%s, %0d late heads, %0d late drops on plane 3, %0d passes of rejoining plane 3, %0d flagged after them",
+                     k, s, delay, warm_rounds, k >= TRIALS ? ", its first cell lost" : "",
+                     late_head_purges - heads, late_rejoin_drops, rejoin_passes, resume_flags));
       check_loss_count(s);
+      if (flag_due >= 0)
+        fail($sformatf("source %0d: plane 3 passed while rejoining at cycle %0d and nothing flagged afterwards",
+                       s, flag_due));
+      if (forced_slots != 0)
+        fail($sformatf("source %0d: %0d forced slots", s, forced_slots));
+      if (rejoin_passes != 0)
+        passed_trials++;
+      if (resume_flags != 0)
+        flagged_trials++;
     end
 
-    reached = late_heads_through >= 1;
-    reached_text = $sformatf("%0d late heads purged from slice 3, %0d of them through an advance of their source, %0d purge reads through an advance",
-                             late_head_purges, late_heads_through, purge_reads_through);
+    reached = late_heads_through >= 1 && passed_trials >= 1;
+    reached_text = $sformatf("%0d late heads purged from slice 3, %0d of them through an advance of their source, %0d purge reads through an advance, %0d trials passed plane 3 while rejoining and %0d of them flagged",
+                             late_head_purges, late_heads_through, purge_reads_through, passed_trials, flagged_trials);
     $display("late_head: %s", reached_text);
   endtask
 

@@ -1,0 +1,1288 @@
+// ============================================================================
+// failover_tb.sv  Directed runs of plane failure, rejoin and resync
+// ============================================================================
+
+module failover_tb;
+
+  import resequencer_pkg::*;
+  import resequencer_cell_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] PLANE_ENABLE  = 16'h0000;
+  localparam logic [15:0] PLANE_TIMEOUT = 16'h0001;
+  localparam logic [15:0] RESEQ_TIMEOUT = 16'h0002;
+  localparam logic [15:0] CREDIT_LIMIT  = 16'h0003;
+  localparam logic [15:0] PLANE_STATUS  = 16'h0008;
+  localparam logic [15:0] CREDIT_STATUS = 16'h0009;
+  localparam logic [15:0] DROP_COUNT    = 16'h0010;
+  localparam logic [15:0] LOSS_COUNT    = 16'h0100;
+
+  localparam logic [31:0] STATUS_RUNNING = 32'h0001_0000;
+  localparam int          DONE           = 0;
+  localparam real         REG_PERIOD_NS  = 10.0;
+
+  // ==========================================================================
+  // Scenario settings
+  // ==========================================================================
+
+  localparam int TIMEOUT_DEFAULT = 300;
+  localparam int RESEQ_DEFAULT   = 64;
+  localparam int CREDITS         = 32;
+
+  // A source takes a failed plane out of service this long after it is
+  // declared failed
+  localparam int OUT_OF_SERVICE_DELAY = 20;
+
+  // Rounds sent after a recovery or reset, one every ROUND_PERIOD cycles.
+  // Each must be out within ROUND_BOUND cycles of its first cell, far below
+  // the default resequencing timeout of 1,024 cycles.
+  localparam int ROUND_PERIOD = 250;
+  localparam int ROUND_BOUND  = 150;
+
+  // Cycles from a pick to the cell on out_valid
+  localparam int OUT_DELAY = PICK_TO_OUTPUT + 1;
+
+  // Fault 1: plane 4 rejoins with its first cell corrupted
+  localparam int F1_SOURCE        = 14;
+  localparam int F1_PLANE         = 4;
+  localparam int F1_FIRST_ROUND   = 960;
+  localparam int F1_DOWN_CYCLES   = 1000;
+  localparam int F1_RESUME_DELAY  = 50;
+  localparam int F1_OTHER_DELAY   = 30;
+
+  // Fault 2: a stored cell of the failing plane leaves after the failure
+  localparam int F2_SOURCE      = 19;
+  localparam int F2_PLANE       = 2;
+  localparam int F2_TIMEOUT     = 400;
+  localparam int F2_FIRST_ROUND = 495;
+  localparam int F2_SILENT_GAP  = 80;
+
+  // Fault 3: the plane recovers once the failover timer has run out and the
+  // source has left it, well inside the hold of round 61
+  localparam int F3_SOURCE         = 5;
+  localparam int F3_PLANE          = 6;
+  localparam int F3_FIRST_ROUND    = 59;
+  localparam int F3_SILENT_GAP     = 80;
+  localparam int F3_RECOVERY_DELAY = 500;
+  localparam int F3_CREDIT_DELAY   = 100;
+
+  // Fault 4: core reset while the plane is still silent
+  localparam int F4_SOURCE       = 39;
+  localparam int F4_PLANE        = 1;
+  localparam int F4_FIRST_ROUND  = 251;
+  localparam int F4_RESET_DELAY  = 600;
+  localparam int F4_RESET_CYCLES = 30;
+
+  // Faults 5 and 5b: backward round jumps with plane 7 lagging
+  localparam int F5_SOURCE       = 19;
+  localparam int F5_LATE_PLANE   = 7;
+  localparam int F5_LATE_DELAY   = 34;
+  localparam int F5_FIRST_ROUND  = 264;
+  localparam int F5_OLD_ROUNDS   = 4;
+  localparam int F5_PAUSE        = 12;
+  localparam int F5_JUMP         = 82;
+  localparam int F5B_JUMP        = 64;
+  localparam int F5B_SECOND_JUMP = 386;
+  localparam int F5B_MIDDLE      = 6;
+  localparam int F5_NEW_ROUNDS   = 90;
+  // Offsets from the 64-cycle tick at which the old rounds start, chosen so
+  // that the merge takes the resynchronization while (267, 7) is on its link
+  localparam int F5_PHASE        = 29;
+  localparam int F5B_PHASE       = 39;
+  // New rounds in which the resynchronization may drop cells
+  localparam int F5_SETTLE       = 3;
+
+  // Fault 6: a source that keeps sending over seven planes
+  localparam int F6_SOURCE        = 30;
+  localparam int F6_PLANE         = 7;
+  localparam int F6_TIMEOUT       = 800;
+  localparam int F6_LOAD_PERCENT  = 78;
+  localparam int F6_MAX_DELAY     = 8;
+  localparam int F6_LEAD          = 2000;
+  localparam int F6_RECOVERY      = 12000;
+  localparam int F6_TAIL          = 500;
+  // Failover timer beyond PLANE_TIMEOUT
+  localparam int FAILOVER_EXTRA   = 64;
+
+  // Fault 7: a disabled plane fails under all sources at half load
+  localparam int F7_PLANE         = 5;
+  localparam int F7_FIRST_ROUND   = 100;
+  localparam int F7_LOAD_PERCENT  = 50;
+  localparam int F7_LEAD          = 500;
+  localparam int F7_SILENT_CYCLES = 3000;
+  localparam int F7_TRAFFIC       = 4500;
+
+  // Queues are sized by the 6-bit source field, as in the reference model,
+  // because Verilator mishandles queues in arrays of other sizes
+  localparam int SOURCE_SLOTS = 1 << SOURCE_BITS;
+
+  // ==========================================================================
+  // Design and bench models
+  // ==========================================================================
+
+  logic                        clk_core;
+  logic                        clk_reg;
+  logic                        rst_core_n;
+  logic                        rst_reg_n;
+  logic [11:0]                 scan_out;
+  logic [PLANES-1:0]           plane_valid;
+  logic [PLANES-1:0]           plane_sop;
+  logic [PLANES*BEAT_BITS-1:0] plane_data;
+  logic                        out_valid;
+  logic [CELL_BITS-1:0]        out_data;
+  logic [SOURCE_BITS-1:0]      out_source;
+  logic                        out_lost;
+  logic                        credit_return;
+  logic                        reg_req;
+  logic                        reg_write;
+  logic [15:0]                 reg_addr;
+  logic [31:0]                 reg_wdata;
+  logic                        reg_ack;
+  logic [31:0]                 reg_rdata;
+
+  logic [PLANES-1:0]                  tx_valid;
+  logic [PLANES-1:0][SOURCE_BITS-1:0] tx_source;
+  logic [PLANES-1:0][31:0]            tx_seq;
+  logic [PLANES-1:0][2:0]             tx_fate;
+
+  longint cycle;
+  logic   tm_checking;
+  logic   host_checking;
+  int     tm_return_percent;
+  int     tm_limit;
+
+  resequencer dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (12'h000),
+    .scan_out      (scan_out),
+    .plane_valid   (plane_valid),
+    .plane_sop     (plane_sop),
+    .plane_data    (plane_data),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .out_source    (out_source),
+    .out_lost      (out_lost),
+    .credit_return (credit_return),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata)
+  );
+
+  fabric_model u_fabric (
+    .clk_core    (clk_core),
+    .cycle       (cycle),
+    .plane_valid (plane_valid),
+    .plane_sop   (plane_sop),
+    .plane_data  (plane_data),
+    .tx_valid    (tx_valid),
+    .tx_source   (tx_source),
+    .tx_seq      (tx_seq),
+    .tx_fate     (tx_fate)
+  );
+
+  traffic_manager_model u_tm (
+    .clk_core       (clk_core),
+    .cycle          (cycle),
+    .checking       (tm_checking),
+    .out_valid      (out_valid),
+    .credit_return  (credit_return),
+    .return_percent (tm_return_percent),
+    .limit          (tm_limit)
+  );
+
+  register_host u_host (
+    .clk_reg   (clk_reg),
+    .rst_reg_n (rst_reg_n),
+    .checking  (host_checking),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // clk_reg starts 0.37 ns late, so its edges never meet those of clk_core
+  initial begin
+    clk_core = 1'b0;
+    forever begin
+      #0.5;
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #0.37;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  initial
+    cycle = 0;
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string  scenario;
+  longint watchdog_cycles;
+  int     bench_errors;
+  string  reached_text;
+  bit     reached;
+  bit     verbose;
+  int     cells_pushed;
+  int     delivered_total;
+  int     flags_total;
+
+  function automatic void fail(input string text);
+    bench_errors++;
+    if (bench_errors <= 30)
+      $display("BENCH FAIL cycle %0d %s: %s", cycle, scenario, text);
+  endfunction
+
+  function automatic void note(input string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int all_errors();
+    return bench_errors + u_tm.errors + u_host.errors;
+  endfunction
+
+  task automatic finish_run();
+    int errors;
+    if (!reached)
+      fail($sformatf("the situation was not reached: %s", reached_text));
+    errors = all_errors();
+    $display("cells sent %0d, delivered %0d, flagged %0d", cells_pushed, delivered_total, flags_total);
+    $display("failover runs: %s %s, %0d errors, %s", scenario, reached ? "reached" : "NOT reached",
+             errors, errors == 0 ? "PASS" : "FAIL");
+    if (errors != 0)
+      $error("%s failed: %s", scenario, reached_text);
+    $finish;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog at %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  typedef struct {
+    int     plane;
+    int     round;
+    int     fate;
+    longint created;
+    longint on_link;
+    bit     out;
+    bit     lost;
+    longint out_cycle;
+    bit     may_drop;
+  } cell_record_t;
+
+  cell_codec    codec;
+  cell_record_t cells       [SOURCE_SLOTS][$];
+  int           seq_at      [SOURCE_SLOTS][int];
+  int           out_order   [SOURCE_SLOTS][$];
+  int           last_seq    [SOURCE_SLOTS];
+  int           flags       [SOURCE_SLOTS];
+  logic         check_output;
+
+  function automatic int position_key(input int round, input int plane);
+    return (round % 1024) * PLANES + plane;
+  endfunction
+
+  function automatic void reset_scoreboard();
+    for (int s = 0; s < SOURCE_SLOTS; s++) begin
+      cells[s].delete();
+      seq_at[s].delete();
+      out_order[s].delete();
+      last_seq[s] = -1;
+      flags[s]    = 0;
+    end
+    cells_pushed    = 0;
+    delivered_total = 0;
+    flags_total     = 0;
+  endfunction
+
+  // Fate of each cell as its link takes it
+  always @(posedge clk_core) begin
+    int s;
+    int seq;
+    for (int p = 0; p < PLANES; p++)
+      if (tx_valid[p]) begin
+        s   = int'(tx_source[p]);
+        seq = int'(tx_seq[p]);
+        if (seq >= cells[s].size()) begin
+          fail($sformatf("link report of source %0d seq %0d with no record", s, seq));
+        end else begin
+          cells[s][seq].fate    = int'(tx_fate[p]);
+          cells[s][seq].on_link = cycle;
+        end
+      end
+  end
+
+  // Every cell delivered was sent, is whole, and comes after the source's
+  // previous one
+  function automatic void deliver(input cell_t content, input int s, input bit lost);
+    int           seq;
+    cell_record_t record;
+
+    if (cell_type(content) != TYPE_DATA)
+      fail($sformatf("cell type %0d on the output", cell_type(content)));
+    if (cell_source(content) != s)
+      fail($sformatf("out_source %0d but header source %0d", s, cell_source(content)));
+    if (s >= SOURCES) begin
+      fail($sformatf("out_source %0d out of range", s));
+      return;
+    end
+    seq = cell_seq(content);
+    if (seq < 0 || seq >= cells[s].size()) begin
+      fail($sformatf("source %0d seq %0d round %0d delivered but never sent", s, seq, cell_round(content)));
+      return;
+    end
+    record = cells[s][seq];
+    if (content !== codec.data_cell(s, record.round, seq, record.plane))
+      fail($sformatf("source %0d seq %0d: out_data differs from the cell sent", s, seq));
+    if (record.fate != FATE_GOOD)
+      fail($sformatf("source %0d seq %0d (round %0d plane %0d) delivered although its fate was %0d",
+                     s, seq, record.round, record.plane, record.fate));
+    if (record.out)
+      fail($sformatf("source %0d seq %0d delivered twice", s, seq));
+    else if (seq < last_seq[s])
+      fail($sformatf("source %0d seq %0d (round %0d plane %0d) delivered after seq %0d: per-source order broken",
+                     s, seq, record.round, record.plane, last_seq[s]));
+
+    cells[s][seq].out       = 1'b1;
+    cells[s][seq].lost      = lost;
+    cells[s][seq].out_cycle = cycle;
+    out_order[s].push_back(seq);
+    if (seq > last_seq[s])
+      last_seq[s] = seq;
+    delivered_total++;
+    if (lost) begin
+      flags[s]++;
+      flags_total++;
+    end
+    if (verbose)
+      note($sformatf("out source %0d seq %0d round %0d plane %0d%s", s, seq, record.round, record.plane,
+                     lost ? " out_lost" : ""));
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (check_output) begin
+      if ($isunknown(out_valid))
+        fail("out_valid unknown");
+      else if (out_valid === 1'b1) begin
+        if ($isunknown({out_data, out_source, out_lost}))
+          fail("out_data, out_source or out_lost unknown with out_valid");
+        else
+          deliver(out_data, int'(out_source), out_lost);
+      end else if ({out_data, out_source, out_lost} !== '0)
+        fail("out_data, out_source or out_lost not zero with out_valid low");
+    end
+  end
+
+  // Cells sent and not yet out, apart from those that may be dropped
+  function automatic int owed();
+    int count;
+    count = 0;
+    for (int s = 0; s < SOURCES; s++)
+      foreach (cells[s][i])
+        if (!cells[s][i].out && !cells[s][i].may_drop
+            && (cells[s][i].fate == FATE_NONE || cells[s][i].fate == FATE_GOOD))
+          count++;
+    return count;
+  endfunction
+
+  function automatic string owed_list();
+    string text;
+    int    listed;
+    text   = "";
+    listed = 0;
+    for (int s = 0; s < SOURCES && listed < 4; s++)
+      foreach (cells[s][i])
+        if (listed < 4 && !cells[s][i].out && !cells[s][i].may_drop
+            && (cells[s][i].fate == FATE_NONE || cells[s][i].fate == FATE_GOOD)) begin
+          text = {text, $sformatf(" (source %0d round %0d plane %0d)", s, cells[s][i].round, cells[s][i].plane)};
+          listed++;
+        end
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Cell checks
+  // ==========================================================================
+
+  function automatic int find_seq(input int s, input int round, input int plane);
+    int key;
+    key = position_key(round, plane);
+    if (!seq_at[s].exists(key))
+      return -1;
+    return seq_at[s][key];
+  endfunction
+
+  function automatic void expect_out(input int s, input int round, input int plane, input int flag);
+    int seq;
+    seq = find_seq(s, round, plane);
+    if (seq < 0)
+      fail($sformatf("source %0d round %0d plane %0d was never sent", s, round, plane));
+    else if (!cells[s][seq].out)
+      fail($sformatf("source %0d (%0d, %0d) never delivered", s, round, plane));
+    else if (flag >= 0 && int'(cells[s][seq].lost) != flag)
+      fail($sformatf("source %0d (%0d, %0d) left with out_lost %0b, expected %0d", s, round, plane,
+                     cells[s][seq].lost, flag));
+  endfunction
+
+  function automatic void expect_missing(input int s, input int round, input int plane);
+    int seq;
+    seq = find_seq(s, round, plane);
+    if (seq >= 0 && cells[s][seq].out)
+      fail($sformatf("source %0d (%0d, %0d) delivered, although it must be dropped", s, round, plane));
+  endfunction
+
+  function automatic bit flagged(input int s, input int round, input int plane);
+    int seq;
+    seq = find_seq(s, round, plane);
+    return seq >= 0 && cells[s][seq].out && cells[s][seq].lost;
+  endfunction
+
+  // The round's cells on the planes in 'planes' all leave, with no flag
+  // unless 'flag_ok' names the plane, and the last leaves within the bound
+  function automatic void expect_round(input int s, input int round, input logic [PLANES-1:0] planes,
+                                       input logic [PLANES-1:0] flag_ok, input int bound);
+    int     seq;
+    longint first;
+    longint last;
+    first = -1;
+    last  = -1;
+    for (int p = 0; p < PLANES; p++)
+      if (planes[p]) begin
+        seq = find_seq(s, round, p);
+        if (seq < 0 || !cells[s][seq].out) begin
+          fail($sformatf("source %0d (%0d, %0d) never delivered", s, round, p));
+          return;
+        end
+        if (cells[s][seq].lost && !flag_ok[p])
+          fail($sformatf("source %0d (%0d, %0d) left with out_lost, and nothing was lost", s, round, p));
+        if (first < 0 || cells[s][seq].created < first)
+          first = cells[s][seq].created;
+        if (cells[s][seq].out_cycle > last)
+          last = cells[s][seq].out_cycle;
+      end
+    if (bound > 0 && last - first > bound)
+      fail($sformatf("source %0d round %0d out %0d cycles after its first cell was sent, bound %0d",
+                     s, round, last - first, bound));
+    else if (bound > 0)
+      note($sformatf("source %0d round %0d out in %0d cycles", s, round, last - first));
+  endfunction
+
+  // ==========================================================================
+  // Waiting and registers
+  // ==========================================================================
+
+  task automatic tick(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(posedge clk_core);
+  endtask
+
+  // Every cell owed has come out and the output has been quiet for a while
+  task automatic drain(input int limit, input string what);
+    longint deadline;
+    int     quiet;
+    deadline = cycle + limit;
+    quiet    = 0;
+    while (cycle < deadline) begin
+      @(posedge clk_core);
+      if (out_valid === 1'b1)
+        quiet = 0;
+      else
+        quiet++;
+      if (quiet >= 24 && cycle % 8 == 0 && cells_pushed == u_fabric.cells_sent && owed() == 0)
+        return;
+    end
+    fail($sformatf("%s: %0d cells still owed after %0d cycles:%s", what, owed(), limit, owed_list()));
+  endtask
+
+  task automatic register_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                 output logic [31:0] rdata);
+    int latency;
+    int outcome;
+    u_host.access(write, addr, wdata, 1'b0, 64, rdata, latency, outcome);
+    if (outcome != DONE)
+      fail($sformatf("%s of %04h not acknowledged", write ? "write" : "read", addr));
+  endtask
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    register_access(1'b1, addr, data, rdata);
+  endtask
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+    register_access(1'b0, addr, 32'h0, data);
+  endtask
+
+  task automatic poll_register(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                               input string what);
+    logic [31:0] value;
+    for (int k = 0; k < 12; k++) begin
+      read_register(addr, value);
+      if ((value & mask) === (expected & mask))
+        return;
+    end
+    fail($sformatf("%s: %04h reads %08h, expected %08h under mask %08h", what, addr, value, expected, mask));
+  endtask
+
+  task automatic apply_settings(input int plane_timeout, input logic [PLANES-1:0] enable);
+    write_register(PLANE_TIMEOUT, 32'(plane_timeout));
+    write_register(RESEQ_TIMEOUT, 32'(RESEQ_DEFAULT));
+    write_register(PLANE_ENABLE, 32'(enable));
+    poll_register(PLANE_STATUS, STATUS_RUNNING | (32'(enable) << 8), 32'h0001_FF00, "settings applied");
+    tick(64);
+  endtask
+
+  task automatic set_credit_limit(input int limit);
+    write_register(CREDIT_LIMIT, 32'(limit));
+  endtask
+
+  // Returns whether PLANE_STATUS shows the plane as failed (or not) within
+  // a few reads
+  task automatic check_plane_status(input int p, input bit failed, input string what, output bit seen);
+    logic [31:0] value;
+    seen = 1'b0;
+    for (int k = 0; k < 6 && !seen; k++) begin
+      read_register(PLANE_STATUS, value);
+      seen = value[p] == failed;
+    end
+    if (!seen)
+      fail($sformatf("%s: PLANE_STATUS reads %08h, plane %0d %s", what, value, p,
+                     failed ? "not failed" : "still failed"));
+    else
+      note($sformatf("%s: PLANE_STATUS reads %08h", what, value));
+  endtask
+
+  task automatic read_loss_count(input int s, output int count);
+    logic [31:0] value;
+    read_register(LOSS_COUNT + 16'(s), value);
+    count = int'(value);
+  endtask
+
+  // LOSS_COUNT against the flags that the output carried since the start
+  // or the last core reset
+  task automatic check_loss_count(input int s, input int flags_before);
+    int count;
+    read_loss_count(s, count);
+    if (count != flags[s] - flags_before)
+      fail($sformatf("LOSS_COUNT[%0d] reads %0d, the output carried %0d flags", s, count,
+                     flags[s] - flags_before));
+    else
+      note($sformatf("LOSS_COUNT[%0d] reads %0d, as many as the flags on the output", s, count));
+  endtask
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    #(4.0 * REG_PERIOD_NS + 0.2);
+    tm_checking  = 1'b1;
+    check_output = 1'b1;
+    #(4.0 * REG_PERIOD_NS);
+    rst_core_n    = 1'b1;
+    rst_reg_n     = 1'b1;
+    host_checking = 1'b1;
+    poll_register(PLANE_STATUS, STATUS_RUNNING, 32'h0001_0000, "start-up");
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  int plane_delay [PLANES];
+
+  function automatic void clear_delays();
+    for (int p = 0; p < PLANES; p++)
+      plane_delay[p] = 0;
+  endfunction
+
+  // The source's next cell goes onto its link no earlier than 'send' plus
+  // the plane's delay
+  function automatic void send_cell(input int s, input longint send, input int fate, input int extra_delay,
+                                    output int plane, output int round);
+    int    seq;
+    cell_t content;
+    cell_record_t record;
+    u_fabric.next_cell(s, plane, round, seq, content);
+    if (seq != cells[s].size())
+      fail($sformatf("source %0d seq %0d out of step with its %0d records", s, seq, cells[s].size()));
+    record.plane     = plane;
+    record.round     = round;
+    record.fate      = FATE_NONE;
+    record.created   = send;
+    record.on_link   = -1;
+    record.out       = 1'b0;
+    record.lost      = 1'b0;
+    record.out_cycle = -1;
+    record.may_drop  = 1'b0;
+    cells[s].push_back(record);
+    seq_at[s][position_key(round, plane)] = seq;
+    u_fabric.push(plane, content, s, seq, send + plane_delay[plane] + extra_delay, fate);
+    cells_pushed++;
+  endfunction
+
+  // The rest of the source's round, one cell a cycle from 'start'; the cell
+  // on 'corrupt_plane' carries a bad CRC. Returns the cycle after the last.
+  function automatic longint send_round(input int s, input longint start, input int corrupt_plane);
+    int     plane;
+    int     round;
+    longint t;
+    t = start;
+    do begin
+      plane = u_fabric.next_plane(s);
+      send_cell(s, t, plane == corrupt_plane ? FATE_CORRUPT : FATE_GOOD, 0, plane, round);
+      t++;
+    end while (!u_fabric.at_round_start(s));
+    return t;
+  endfunction
+
+  function automatic longint send_rounds(input int s, input longint start, input int count, input int pause);
+    longint t;
+    t = start;
+    for (int k = 0; k < count; k++)
+      t = send_round(s, t, -1) + pause;
+    return t;
+  endfunction
+
+  // Returns the bench's estimate of the cycle in which the plane is declared
+  // failed: the end of the last good cell or keepalive plus PLANE_TIMEOUT
+  task automatic kill_plane(input int p, input int timeout, output longint declared);
+    u_fabric.set_dead(p, 1'b1);
+    tick(12);
+    declared = u_fabric.last_good_end[p] + timeout;
+    note($sformatf("plane %0d silent, declared failed at about cycle %0d", p, declared));
+  endtask
+
+  task automatic revive_plane(input int p, output longint recovered);
+    u_fabric.set_dead(p, 1'b0);
+    u_fabric.push_raw(p, codec.keepalive_cell(99000 + p), 8, 1'b1, 1'b1, cycle);
+    recovered = cycle + 12;
+    note($sformatf("plane %0d carries keepalives again", p));
+  endtask
+
+  function automatic logic [PLANES-1:0] without(input int p);
+    return ~(PLANES'(1) << p);
+  endfunction
+
+  // ==========================================================================
+  // Fault 1: a cell lost on a plane that its source is rejoining
+  // ==========================================================================
+
+  task automatic fault1();
+    localparam int S = F1_SOURCE;
+    localparam int P = F1_PLANE;
+    longint declared;
+    longint recovered;
+    longint t;
+    bit     failed_seen;
+    bit     back_seen;
+    bit     allowed_flag;
+    int     loss_before;
+    int     loss_after;
+    int     flags_before;
+    int     resume_flags;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    u_fabric.start_source(S, F1_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 3, 0));
+    drain(1000, "rounds 960 to 962");
+
+    kill_plane(P, TIMEOUT_DEFAULT, declared);
+    wait_until(declared + OUT_OF_SERVICE_DELAY);
+    u_fabric.set_service(S, without(P));
+    t = send_rounds(S, cycle + 1, 2, 0);
+    check_plane_status(P, 1'b1, "plane 4 after its declaration", failed_seen);
+    drain(1000, "rounds 963 and 964 over seven planes");
+
+    wait_until(t + F1_DOWN_CYCLES);
+    revive_plane(P, recovered);
+    wait_until(recovered);
+    check_plane_status(P, 1'b0, "plane 4 after its keepalives", back_seen);
+    read_register(DROP_COUNT + 16'(P), drops_before);
+    read_loss_count(S, loss_before);
+    flags_before = flags[S];
+
+    // Round 965 over seven planes, then plane 4 back at the boundary and
+    // ahead of the others
+    wait_until(recovered + F1_RESUME_DELAY);
+    t = send_round(S, cycle, -1);
+    u_fabric.set_service(S, '1);
+    for (int p = 0; p < PLANES; p++)
+      plane_delay[p] = p == P ? 0 : F1_OTHER_DELAY;
+    t = send_round(S, t, P);
+    t = send_rounds(S, t, 2, 0);
+    drain(2000, "rounds 965 to 968");
+    read_register(DROP_COUNT + 16'(P), drops_after);
+
+    // (966, 4) is gone, and its gap is flagged at (966, 5) or, deferred, at
+    // (967, 4), the source's next cell from plane 4. The cells between them
+    // carry no flag either way.
+    expect_missing(S, 966, P);
+    for (int p = 0; p < P; p++)
+      expect_out(S, 966, p, 0);
+    expect_out(S, 966, P + 1, -1);
+    for (int p = P + 2; p < PLANES; p++)
+      expect_out(S, 966, p, 0);
+    for (int p = 0; p < P; p++)
+      expect_out(S, 967, p, 0);
+    for (int p = P; p < PLANES; p++)
+      expect_out(S, 967, p, -1);
+    for (int p = 0; p < PLANES; p++)
+      expect_out(S, 968, p, -1);
+    allowed_flag = flagged(S, 966, P + 1) || flagged(S, 967, P);
+    if (!allowed_flag)
+      fail("neither (966, 5) nor (967, 4) carries out_lost: the cell lost on the rejoining plane is never flagged");
+
+    read_loss_count(S, loss_after);
+    if (loss_after - loss_before != flags[S] - flags_before)
+      fail($sformatf("LOSS_COUNT[14] rose by %0d, the output carried %0d flags", loss_after - loss_before,
+                     flags[S] - flags_before));
+    // Round 965 may carry the flag of the failover drain
+    resume_flags = 0;
+    for (int p = 0; p < PLANES; p++)
+      if (p != P && flagged(S, 965, p))
+        resume_flags++;
+    if (loss_after - loss_before - resume_flags < 1)
+      fail($sformatf("LOSS_COUNT[14] rose by %0d, %0d of them in round 965: the gap at (966, 4) is not counted",
+                     loss_after - loss_before, resume_flags));
+    check_loss_count(S, 0);
+
+    reached = failed_seen && back_seen && drops_after == drops_before + 1;
+    reached_text = $sformatf("plane 4 failed %0b, recovered %0b, %0d drops on plane 4 at the rejoin",
+                             failed_seen, back_seen, drops_after - drops_before);
+  endtask
+
+  // ==========================================================================
+  // Fault 2: a cell stored before its plane failed leaves after the failure
+  // ==========================================================================
+
+  task automatic fault2();
+    localparam int S = F2_SOURCE;
+    localparam int P = F2_PLANE;
+    longint declared;
+    bit     failed_seen;
+    int     lost_seq;
+
+    start_up();
+    apply_settings(F2_TIMEOUT, '1);
+    u_fabric.start_source(S, F2_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 2, 0));
+    drain(1000, "rounds 495 and 496");
+
+    set_credit_limit(0);
+    poll_register(CREDIT_STATUS, 0, 32'h3FF, "credit limit 0 applied");
+    void'(send_round(S, cycle + 2, -1));
+    tick(F2_SILENT_GAP);
+
+    // Round 498's plane-2 cell dies with the link
+    kill_plane(P, F2_TIMEOUT, declared);
+    void'(send_round(S, cycle, -1));
+    wait_until(declared + OUT_OF_SERVICE_DELAY);
+    check_plane_status(P, 1'b1, "plane 2 after its declaration", failed_seen);
+    set_credit_limit(CREDITS);
+    drain(1000, "rounds 497 and 498");
+
+    for (int p = 0; p < PLANES; p++)
+      expect_out(S, 497, p, 0);
+    expect_out(S, 498, 0, 0);
+    expect_out(S, 498, 1, 0);
+    expect_missing(S, 498, P);
+    expect_out(S, 498, 3, 1);
+    for (int p = 4; p < PLANES; p++)
+      expect_out(S, 498, p, -1);
+    check_loss_count(S, 0);
+
+    lost_seq = find_seq(S, 498, P);
+    reached = failed_seen && lost_seq >= 0 && cells[S][lost_seq].fate == FATE_DEAD
+              && cells[S][find_seq(S, 497, P)].out_cycle > declared;
+    reached_text = $sformatf("plane 2 failed %0b, (498, 2) fate %0d, (497, 2) out at %0d after the declaration at %0d",
+                             failed_seen, lost_seq >= 0 ? cells[S][lost_seq].fate : -1,
+                             cells[S][find_seq(S, 497, P)].out_cycle, declared);
+  endtask
+
+  // ==========================================================================
+  // Fault 3: a cell stored before its plane failed leaves on a rejoin slot
+  // ==========================================================================
+
+  task automatic fault3();
+    localparam int S = F3_SOURCE;
+    localparam int P = F3_PLANE;
+    longint declared;
+    longint recovered;
+    longint start;
+    bit     failed_seen;
+    bit     back_seen;
+    int     held_seq;
+    logic [PLANES-1:0] first_flag;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    u_fabric.start_source(S, F3_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 2, 0));
+    drain(1000, "rounds 59 and 60");
+
+    set_credit_limit(0);
+    poll_register(CREDIT_STATUS, 0, 32'h3FF, "credit limit 0 applied");
+    void'(send_round(S, cycle + 2, -1));
+    tick(F3_SILENT_GAP);
+
+    kill_plane(P, TIMEOUT_DEFAULT, declared);
+    wait_until(declared + OUT_OF_SERVICE_DELAY);
+    u_fabric.set_service(S, without(P));
+    check_plane_status(P, 1'b1, "plane 6 after its declaration", failed_seen);
+    wait_until(declared + F3_RECOVERY_DELAY);
+    revive_plane(P, recovered);
+    wait_until(recovered);
+    check_plane_status(P, 1'b0, "plane 6 after its keepalives", back_seen);
+
+    wait_until(recovered + F3_CREDIT_DELAY);
+    held_seq = find_seq(S, 61, P);
+    set_credit_limit(CREDITS);
+    drain(1000, "round 61");
+
+    start = cycle + 4;
+    for (int k = 0; k < 4; k++) begin
+      wait_until(start + k * ROUND_PERIOD);
+      void'(send_round(S, cycle, -1));
+    end
+    drain(6000, "rounds 62 to 65 over seven planes");
+
+    for (int p = 0; p < PLANES; p++)
+      expect_out(S, 61, p, 0);
+
+    // The drain clear at the end of the failover timer may flag the first
+    // cell after the backlog, once for the failure
+    first_flag = PLANES'(1);
+    for (int k = 0; k < 4; k++)
+      expect_round(S, 62 + k, without(P), k == 0 ? first_flag : '0, ROUND_BOUND);
+    check_loss_count(S, 0);
+
+    reached = failed_seen && back_seen && held_seq >= 0 && cells[S][held_seq].out_cycle > recovered;
+    reached_text = $sformatf("plane 6 failed %0b, recovered %0b at %0d, (61, 6) out at %0d",
+                             failed_seen, back_seen, recovered, held_seq >= 0 ? cells[S][held_seq].out_cycle : -1);
+  endtask
+
+  // ==========================================================================
+  // Fault 4: core reset while a source has a plane out of service
+  // ==========================================================================
+
+  task automatic fault4();
+    localparam int S = F4_SOURCE;
+    localparam int P = F4_PLANE;
+    longint declared;
+    longint recovered;
+    longint start;
+    longint t;
+    bit     failed_seen;
+    bit     back_seen;
+    int     flags_before;
+    int     out_before;
+    int     sync_seq;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    u_fabric.start_source(S, F4_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 2, 0));
+    drain(1000, "rounds 251 and 252");
+
+    kill_plane(P, TIMEOUT_DEFAULT, declared);
+    wait_until(declared + OUT_OF_SERVICE_DELAY);
+    u_fabric.set_service(S, without(P));
+    t = send_rounds(S, cycle + 1, 2, 0);
+    check_plane_status(P, 1'b1, "plane 1 after its declaration", failed_seen);
+    drain(1000, "rounds 253 and 254 over seven planes");
+
+    // Core reset alone; plane 1 carries keepalives from the release
+    wait_until(t + F4_RESET_DELAY);
+    note("core reset");
+    rst_core_n = 1'b0;
+    tick(F4_RESET_CYCLES);
+    rst_core_n = 1'b1;
+    revive_plane(P, recovered);
+    flags_before = flags[S];
+    poll_register(PLANE_STATUS, STATUS_RUNNING | 32'h0000_FF00, 32'h0001_FF00, "settings applied after the reset");
+    check_plane_status(P, 1'b0, "plane 1 after the reset", back_seen);
+
+    out_before = out_order[S].size();
+    start = cycle + 4;
+    for (int k = 0; k < 4; k++) begin
+      wait_until(start + k * ROUND_PERIOD);
+      void'(send_round(S, cycle, -1));
+      if (k == 0)
+        foreach (cells[S][i])
+          if (cells[S][i].round == 255)
+            cells[S][i].may_drop = 1'b1;
+    end
+    drain(6000, "rounds 255 to 258 over seven planes");
+
+    // The first cell after the reset is a synchronization and carries the
+    // flag. Cells of round 255 ahead of it may be dropped as late.
+    if (out_order[S].size() <= out_before) begin
+      fail("nothing delivered after the core reset");
+    end else begin
+      sync_seq = out_order[S][out_before];
+      if (cells[S][sync_seq].round != 255 || !cells[S][sync_seq].lost)
+        fail($sformatf("first cell after the reset (%0d, %0d) out_lost %0b, expected a flagged cell of round 255",
+                       cells[S][sync_seq].round, cells[S][sync_seq].plane, cells[S][sync_seq].lost));
+      for (int p = cells[S][sync_seq].plane + 1; p < PLANES; p++)
+        if (p != P)
+          expect_out(S, 255, p, 0);
+    end
+    for (int k = 1; k < 4; k++)
+      expect_round(S, 255 + k, without(P), '0, ROUND_BOUND);
+    check_loss_count(S, flags_before);
+
+    reached = failed_seen && back_seen;
+    reached_text = $sformatf("plane 1 failed %0b before the reset, healthy %0b after it", failed_seen, back_seen);
+  endtask
+
+  // ==========================================================================
+  // Faults 5 and 5b: backward round jumps with plane 7 lagging
+  // ==========================================================================
+
+  // Rounds 264 to 267 go out whole with plane 7 lagging, and the source's
+  // round counter then jumps back once or twice. Cells of the rounds before
+  // the last jump, and of the first new rounds, may be dropped.
+  task automatic round_jump(input bit twice);
+    localparam int S = F5_SOURCE;
+    longint t;
+    int     old_seq;
+    int     first_new;
+    int     last_round;
+    int     settle_seq;
+    int     jump_seq;
+    int     phase;
+    longint first_out;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    clear_delays();
+    plane_delay[F5_LATE_PLANE] = F5_LATE_DELAY;
+    u_fabric.start_source(S, F5_FIRST_ROUND, '1);
+    if (!$value$plusargs("phase=%d", phase))
+      phase = twice ? F5B_PHASE : F5_PHASE;
+    wait_until((cycle / 64 + 1) * 64 + phase);
+    t = send_rounds(S, cycle, F5_OLD_ROUNDS, F5_PAUSE);
+    old_seq = find_seq(S, F5_FIRST_ROUND + F5_OLD_ROUNDS - 1, F5_LATE_PLANE);
+
+    last_round = F5_FIRST_ROUND + F5_OLD_ROUNDS;
+    jump_seq   = cells[S].size();
+    if (twice) begin
+      last_round -= F5B_JUMP;
+      note($sformatf("the source jumps back by %0d to round %0d", F5B_JUMP, last_round));
+      u_fabric.start_source(S, last_round, '1);
+      t = send_rounds(S, t, F5B_MIDDLE, F5_PAUSE);
+      last_round += F5B_MIDDLE;
+      last_round -= F5B_SECOND_JUMP;
+      if (last_round < 0)
+        last_round += 1024;
+      note($sformatf("the source jumps back by %0d to round %0d", F5B_SECOND_JUMP, last_round));
+    end else begin
+      last_round -= F5_JUMP;
+      note($sformatf("the source jumps back by %0d to round %0d", F5_JUMP, last_round));
+    end
+    u_fabric.start_source(S, last_round, '1);
+    first_new = cells[S].size();
+    t = send_rounds(S, t, F5_NEW_ROUNDS, F5_PAUSE);
+    settle_seq = first_new + F5_SETTLE * PLANES;
+    for (int i = 0; i < settle_seq; i++)
+      cells[S][i].may_drop = 1'b1;
+    drain(8000, "rounds after the jump");
+
+    // The old cell leaves ahead of every new one or not at all, and every
+    // new cell after the first rounds leaves in time
+    first_out = -1;
+    for (int i = jump_seq; i < cells[S].size(); i++)
+      if (cells[S][i].out && (first_out < 0 || cells[S][i].out_cycle < first_out))
+        first_out = cells[S][i].out_cycle;
+    if (cells[S][old_seq].out && first_out >= 0 && cells[S][old_seq].out_cycle > first_out)
+      fail($sformatf("(%0d, 7) sent before the jump delivered at cycle %0d, after cells sent after the jump",
+                     F5_FIRST_ROUND + F5_OLD_ROUNDS - 1, cells[S][old_seq].out_cycle));
+    if (!cells[S][old_seq].out)
+      note($sformatf("(%0d, 7) sent before the jump was dropped", F5_FIRST_ROUND + F5_OLD_ROUNDS - 1));
+    for (int k = F5_SETTLE; k < F5_NEW_ROUNDS; k++)
+      expect_round(S, (last_round + k) % 1024, '1, '0, ROUND_BOUND);
+    check_loss_count(S, 0);
+
+    // Fault 5: the source's last old cell was picked before the old cell's
+    // last beat was on its link, so the source could count as drained.
+    // Fault 5b: the old cell reached its link after the first cell sent
+    // after the jump.
+    if (twice)
+      reached = cells[S][old_seq].on_link > cells[S][jump_seq].on_link;
+    else
+      reached = cells[S][old_seq - 1].out
+                && cells[S][old_seq - 1].out_cycle - OUT_DELAY < cells[S][old_seq].on_link + 8;
+    reached_text = $sformatf("(267, 7) on its link at %0d, (267, 6) out at %0d, first cell after the jump on its link at %0d",
+                             cells[S][old_seq].on_link, cells[S][old_seq - 1].out_cycle, cells[S][jump_seq].on_link);
+  endtask
+
+  // ==========================================================================
+  // Fault 6: a source keeps sending after a plane fails
+  // ==========================================================================
+
+  task automatic fault6();
+    localparam int S = F6_SOURCE;
+    localparam int P = F6_PLANE;
+    longint declared;
+    longint recovered;
+    longint service_cycle;
+    longint failover_end;
+    longint stop;
+    longint backlog_done;
+    longint first_late_flag;
+    longint last_late_flag;
+    int     late_flags;
+    int     plane;
+    int     round;
+    bit     failed_seen;
+    bit     back_seen;
+    bit     running;
+
+    start_up();
+    apply_settings(F6_TIMEOUT, '1);
+    u_fabric.start_source(S, 0, '1);
+    stop     = cycle + F6_LEAD + F6_RECOVERY + 2 * F6_TIMEOUT + F6_TAIL;
+    declared = -1;
+    running  = 1'b1;
+
+    fork
+      begin
+        while (cycle < stop) begin
+          @(posedge clk_core);
+          if (int'($urandom_range(99)) < F6_LOAD_PERCENT)
+            send_cell(S, cycle, FATE_GOOD, int'($urandom_range(F6_MAX_DELAY)), plane, round);
+        end
+        running = 1'b0;
+      end
+      begin
+        tick(F6_LEAD);
+        kill_plane(P, F6_TIMEOUT, declared);
+        service_cycle = declared + $urandom_range(F6_TIMEOUT);
+        wait_until(service_cycle);
+        u_fabric.set_service(S, without(P));
+        note("the source takes plane 7 out of service");
+        check_plane_status(P, 1'b1, "plane 7 after its declaration", failed_seen);
+        wait_until(declared + F6_RECOVERY);
+        revive_plane(P, recovered);
+        wait_until(recovered);
+        check_plane_status(P, 1'b0, "plane 7 after its keepalives", back_seen);
+      end
+    join
+    drain(4000, "cells over seven planes");
+
+    // Cells sent before the failover timer ran out
+    failover_end = declared + F6_TIMEOUT + FAILOVER_EXTRA;
+    backlog_done = -1;
+    foreach (cells[S][i])
+      if (cells[S][i].created < failover_end && cells[S][i].out && cells[S][i].out_cycle > backlog_done)
+        backlog_done = cells[S][i].out_cycle;
+    note($sformatf("failover timer out at %0d, cells sent before it out by %0d (%0d cycles after the failure)",
+                   failover_end, backlog_done, backlog_done - declared));
+
+    late_flags      = 0;
+    first_late_flag = -1;
+    last_late_flag  = -1;
+    foreach (out_order[S][i])
+      if (cells[S][out_order[S][i]].lost && cells[S][out_order[S][i]].out_cycle > backlog_done) begin
+        late_flags++;
+        if (first_late_flag < 0)
+          first_late_flag = cells[S][out_order[S][i]].out_cycle;
+        last_late_flag = cells[S][out_order[S][i]].out_cycle;
+      end
+    if (late_flags > 1)
+      fail($sformatf("%0d cells left with out_lost after the backlog had drained, from %0d to %0d cycles after the failure",
+                     late_flags, first_late_flag - declared, last_late_flag - declared));
+    else
+      note($sformatf("%0d flagged cells after the backlog had drained", late_flags));
+    check_loss_count(S, 0);
+
+    reached = failed_seen && back_seen && service_cycle >= declared && backlog_done > failover_end;
+    reached_text = $sformatf("plane 7 failed %0b, recovered %0b, out of service %0d cycles after the declaration, backlog out %0d cycles after it",
+                             failed_seen, back_seen, service_cycle - declared, backlog_done - declared);
+  endtask
+
+  // ==========================================================================
+  // Fault 7: a disabled plane fails
+  // ==========================================================================
+
+  task automatic fault7();
+    localparam int P = F7_PLANE;
+    longint declared;
+    longint recovered;
+    longint stop;
+    int     plane;
+    int     round;
+    int     s;
+    int     count;
+    int     extra_flags;
+    bit     failed_seen;
+    bit     back_seen;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, without(P));
+    for (int k = 0; k < SOURCES; k++)
+      u_fabric.start_source(k, F7_FIRST_ROUND + 5 * k, without(P));
+    stop = cycle + F7_TRAFFIC;
+
+    fork
+      begin
+        while (cycle < stop) begin
+          @(posedge clk_core);
+          if (int'($urandom_range(99)) < F7_LOAD_PERCENT) begin
+            s = $urandom_range(SOURCES - 1);
+            send_cell(s, cycle, FATE_GOOD, 0, plane, round);
+          end
+        end
+      end
+      begin
+        tick(F7_LEAD);
+        kill_plane(P, TIMEOUT_DEFAULT, declared);
+        wait_until(declared + OUT_OF_SERVICE_DELAY);
+        check_plane_status(P, 1'b1, "plane 5 after its declaration", failed_seen);
+        wait_until(declared - TIMEOUT_DEFAULT + F7_SILENT_CYCLES);
+        revive_plane(P, recovered);
+        wait_until(recovered);
+        check_plane_status(P, 1'b0, "plane 5 after its keepalives", back_seen);
+      end
+    join
+
+    // The synchronization of each source may drop cells of its first round
+    // ahead of the cell it lands on
+    for (int k = 0; k < SOURCES; k++)
+      foreach (cells[k][i])
+        if (cells[k][i].round == F7_FIRST_ROUND + 5 * k)
+          cells[k][i].may_drop = 1'b1;
+    drain(4000, "cells of every source");
+
+    // Each source's first cell carries the synchronization's flag, and no
+    // other cell is flagged
+    extra_flags = 0;
+    for (int k = 0; k < SOURCES; k++) begin
+      if (out_order[k].size() == 0) begin
+        fail($sformatf("source %0d delivered nothing", k));
+        continue;
+      end
+      if (!cells[k][out_order[k][0]].lost)
+        fail($sformatf("source %0d: first cell without the synchronization's out_lost", k));
+      foreach (out_order[k][i])
+        if (i > 0 && cells[k][out_order[k][i]].lost) begin
+          extra_flags++;
+          if (extra_flags <= 4)
+            fail($sformatf("source %0d (%0d, %0d) left with out_lost at cycle %0d, %0d cycles after plane 5 failed, and nothing was lost",
+                           k, cells[k][out_order[k][i]].round, cells[k][out_order[k][i]].plane,
+                           cells[k][out_order[k][i]].out_cycle, cells[k][out_order[k][i]].out_cycle - declared));
+        end
+    end
+    if (extra_flags > 0)
+      fail($sformatf("%0d cells flagged beyond the synchronizations", extra_flags));
+    for (int k = 0; k < SOURCES; k++) begin
+      read_loss_count(k, count);
+      if (count != 1)
+        fail($sformatf("LOSS_COUNT[%0d] reads %0d, expected 1 (the synchronization)", k, count));
+    end
+
+    reached = failed_seen && back_seen;
+    reached_text = $sformatf("disabled plane 5 failed %0b, recovered %0b", failed_seen, back_seen);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    bench_errors      = 0;
+    tm_checking       = 1'b0;
+    host_checking     = 1'b0;
+    check_output      = 1'b0;
+    tm_return_percent = 100;
+    tm_limit          = CREDITS;
+    rst_core_n        = 1'b0;
+    rst_reg_n         = 1'b0;
+    reached           = 1'b0;
+    reached_text      = "";
+    clear_delays();
+`ifdef FAILOVER_SCENARIO_fault2
+    scenario = "fault2";
+`elsif FAILOVER_SCENARIO_fault3
+    scenario = "fault3";
+`elsif FAILOVER_SCENARIO_fault4
+    scenario = "fault4";
+`elsif FAILOVER_SCENARIO_fault5
+    scenario = "fault5";
+`elsif FAILOVER_SCENARIO_fault5b
+    scenario = "fault5b";
+`elsif FAILOVER_SCENARIO_fault6
+    scenario = "fault6";
+`elsif FAILOVER_SCENARIO_fault7
+    scenario = "fault7";
+`else
+    scenario = "fault1";
+`endif
+    void'($value$plusargs("scenario=%s", scenario));
+    verbose = $test$plusargs("verbose");
+    codec   = new(32'hC0DE_CE11);
+    reset_scoreboard();
+    u_fabric.reset_sources(32'hC0DE_CE11);
+    $display("scenario %s", scenario);
+
+    case (scenario)
+      "fault1":  begin watchdog_cycles = 20000; fault1();          end
+      "fault2":  begin watchdog_cycles = 20000; fault2();          end
+      "fault3":  begin watchdog_cycles = 30000; fault3();          end
+      "fault4":  begin watchdog_cycles = 30000; fault4();          end
+      "fault5":  begin watchdog_cycles = 30000; round_jump(1'b0);  end
+      "fault5b": begin watchdog_cycles = 30000; round_jump(1'b1);  end
+      "fault6":  begin watchdog_cycles = 40000; fault6();          end
+      "fault7":  begin watchdog_cycles = 40000; fault7();          end
+      default: begin
+        watchdog_cycles = 1000;
+        fail($sformatf("unknown scenario %s", scenario));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
