@@ -940,6 +940,15 @@ Top, control   Slice 0 never counts source 0 as               Slice 0 then sends
                                                               nothing more, which no run sets up for source 0.
 ============== ============================================== =============================================================
 
+After the failure and rejoin change the slice's draw over all modules caught
+25 of 30. A store under row 3 now reports the rejoin itself, so a lost owed
+report shows only on a plane that lags before that store. Run ``failures``
+therefore ends with a round jump of source 22 whose first cell reaches slice 0
+alone, stored outside the window while plane 0 still rejoins, and plane 0 lags
+by 40 cycles in the next round. With source 22's owed rejoin bit cleared in
+every cycle in which it is not reported, the merge passes that late cell and
+the model reports it lost.
+
 7. Readings of the specification
 ================================
 

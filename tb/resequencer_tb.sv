@@ -70,6 +70,13 @@ module resequencer_tb;
   localparam int JUMP_SOURCE = 15;
   localparam int ROUND_JUMP  = 400;
 
+  // Source that jumps rounds onto plane 0 while the plane still rejoins for
+  // it, the lead of its first cell on plane 0 and the lag of plane 0 in the
+  // round after
+  localparam int OWED_REJOIN_SOURCE = 22;
+  localparam int OWED_REJOIN_LEAD   = 32;
+  localparam int OWED_REJOIN_LAG    = 40;
+
   // Rounds of every source waiting on one plane for the turn check
   localparam int TURN_ROUNDS = 2;
 
@@ -1448,6 +1455,7 @@ module resequencer_tb;
       rejoin_resync(LEFT_BEHIND_SOURCES[1], 0, 8'h1E);
       late_purges_unsynchronize();
       resync_without_rejoin(JUMP_SOURCE, 0);
+      owed_rejoin_after_jump(OWED_REJOIN_SOURCE);
     endtask
 
     // A round of each source waits on every plane while the traffic manager
@@ -1509,6 +1517,37 @@ module resequencer_tb;
       wait_until(start + 16 * 12);
       stop_traffic();
       drain(1500, $sformatf("resynchronization with plane %0d out of service", q));
+      check_loss_count(s);
+    endtask
+
+    // Plane 0 still rejoins for the source, idle since the plane last
+    // recovered. The source jumps rounds, and its first cell reaches slice 0
+    // alone and is stored outside the window, so the slice owes the rejoin
+    // report and the jump lands on plane 0. Once the report is served the
+    // plane no longer rejoins, and the merge must wait for the lagging cell
+    // of the next round rather than pass it.
+    task owed_rejoin_after_jump(input int s);
+      longint start;
+
+      note($sformatf("rejoin report owed by a round jump of source %0d onto plane 0", s));
+      if (!model.rejoin_open[s][0])
+        fail($sformatf("plane 0 does not rejoin for source %0d", s));
+      set_skew(SKEW_ZERO);
+      for (int p = 1; p < plane_count; p++)
+        skew[p] = OWED_REJOIN_LEAD;
+      model.resync_expected(s);
+      u_fabric.start_source(s, (u_fabric.next_round(s) + ROUND_JUMP) % 1024, '1);
+      start = cycle + 4;
+      send_round(s, start, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "round jump onto plane 0");
+
+      // Outside the model's rejoin window, so the late cell may not be lost
+      set_skew(SKEW_ZERO);
+      skew[0] = OWED_REJOIN_LAG;
+      wait_until(start + 2 * REJOIN_WINDOW);
+      send_round(s, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "plane 0 lagging after the owed rejoin report");
+      set_skew(SKEW_ZERO);
       check_loss_count(s);
     endtask
 
