@@ -19,6 +19,11 @@ register. ``make model`` builds both with rumur, compiles the verifiers with
 five minutes. It runs outside CI. The fragment ``model/model.mk`` holds the
 target and writes into ``build/model``.
 
+The models follow the failure, rejoin and resynchronization rules as they
+stood before run 20 changed them (specification, sections 5.6 to 5.8 and 6.6
+to 6.7). They have not been brought up to the present rules or run on them,
+so the findings below are of the earlier rules.
+
 1.1 Message model
 -----------------
 

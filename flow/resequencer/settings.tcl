@@ -77,9 +77,11 @@ set m8_cut_pitch  0.114
 # Placement
 # ----------------------------------------------------------------------------
 
-# The merge's pick logic is dense in wires: at 0.6 it formed a blob at the
-# elbow that global routing could not serve, so it is spread further.
-set density       0.4
+# The merge's pick logic is dense in wires. With its failure and rejoin
+# masks, densities of 0.3 and 0.4 spread it into the band at the elbow, where
+# the crossbar's data runs, and global routing overflowed there; 0.5 left
+# detailed routing violations at the elbow. At 0.6 both route clean.
+set density       0.6
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
