@@ -82,7 +82,7 @@ CI_TARGETS += plane_slice-final scan-shift-plane_slice scan-shift-fault coverage
 # of each level, the slice first, and the project's own checks. Every step
 # runs, and the target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS := resequencer-flat-timing scan-shift check-layout latency latency-netlist latency-table \
-	four-state weak-points coverage
+	four-state weak-points failover-runs coverage
 
 # SIGNOFF_RECORD=--record makes the runs write their figures into
 # runs/signoff.csv rather than compare them with it, for a run whose figures
