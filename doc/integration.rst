@@ -21,13 +21,12 @@ are cited by their number in *Egress cell resequencer: runs*. The outline,
 keep-out and pin tables are generated from the top's final DEF by
 ``make notch-pins``, and section 8 lists how every other figure is refreshed.
 
-Run 19 laid the top out again from the same RTL and slice, with 80 ps more
-outside delay on the cell outputs in the layout's constraints, and its flat
-timing passes (section 4.1). The notch pin table and the clock figures of
-section 4.1 were read again from that layout; the top's other figures were
-not, and remain those of run 18 until the notes are refreshed by the targets
-of section 8. The slice's figures hold for both runs, whose
-slice GDS is the same by SHA-256.
+Run 20 laid both levels out again after the failure and rejoin rules of the
+merge and the slices were changed, with the slice closed against the budgets of
+section 3.2 and the descriptor data timed in one cycle. The notch pin table, the
+clock figures of section 4.1 and the port margins of section 3.2 were read
+from those layouts; the top's other figures were not, and remain those of run
+18 until the notes are refreshed by the targets of section 8.
 
 1. Floorplan
 ============
@@ -296,6 +295,34 @@ slack. On the layouts above, the flat slack through the slice ports is at
 least +49.4 ps in setup (merge outputs of slice 7) and +7.2 ps in hold (plane
 link of slice 2, at FF).
 
+On the layouts of run 20 the budgets do not hold at every interface. The
+least margins over the eight slices are given in the following table. The
+top's merge grew with the changed rules, and its crossbar and descriptor wires
+became longer than on the layouts that the budgets were derived from. The flat
+slack through these ports stays positive, at least +12.6 ps in setup at the
+merge outputs, except at slice 7's last scan output (section 4.1).
+
+================== ======= ==================== =====================================
+Interface          Check   Least margin (ps)    Where
+================== ======= ==================== =====================================
+Plane link         setup   +87.2 (func),        slice 0, ``link_data[56]``, SS
+                           +37.2 (shift)
+Plane link         hold    +12.9                slice 4, ``link_data[52]``, FF
+Merge inputs       setup   +8.2                 slice 6, ``sync_round[8]``, SS
+Merge inputs       hold    +70.4                slice 2, ``adv_round[2]``, FF
+Merge outputs      setup   -77.8                slice 0, ``rd_data[49]``, SS
+Merge outputs      hold    +0.6                 slice 4, ``evt_round[4]``, SS
+Descriptor address setup   +425.6 (func),       slice 5, ``desc_addr[0]``, SS
+                           -239.4 (shift)
+Descriptor data    setup   -20.1                slice 3, ``desc_data[19]``, SS
+Scan input         setup   -100.0               slice 6, ``scan_in[6]``, SS, shift
+Scan output        setup   +7.1                 slice 7, ``scan_out[0]``, SS, shift
+================== ======= ==================== =====================================
+
+Other interfaces keep at least +22.0 ps. The budgets must be derived again
+from these placements and the slice closed against them, or the top's crossbar
+brought back to its earlier length; neither was done in run 20.
+
 3.3 Descriptor reads
 --------------------
 
@@ -318,7 +345,7 @@ only.
 The clock figures of the routed top are listed below, one session a corner,
 with propagated clocks, the extracted parasitics and the functional
 constraints. They were measured by ``make notes-clocks`` on the final database
-of the top of run 19. Insertion delay counts from the clock pin of the top.
+of the top of run 20. Insertion delay counts from the clock pin of the top.
 Port delays count from the clock edge at the clock pin to an output pin, or
 from an input pin to its first register. The slack is taken against the port
 budgets of *Egress cell resequencer: specification*, section 12, which count
@@ -327,38 +354,34 @@ from the mean clock arrival at the top's registers.
 ================================================ ===================== =====================
 Figure (ps)                                      SS                    FF
 ================================================ ===================== =====================
-``clk_core`` to the top's registers              545.1 to 667.8        333.7 to 415.3
-``clk_core`` to the slices' clock pins           302.4 to 354.5        190.4 to 221.9
-``clk_reg`` to its registers                     243.0 to 300.0        152.7 to 187.5
-``clk_core`` to the output pins                  788.9 to 1,049.2      457.0 to 612.4
-Output pins, setup and hold slack                +138.8 and +156.8     +339.0 and +64.8
-``credit_return`` to its registers               173.7 to 190.8        86.4 to 96.8
-``credit_return``, setup and hold slack          +234.2 and +109.8     +394.1 and +46.9
-``clk_reg`` to ``reg_ack`` and ``reg_rdata``     690.6 to 1,015.8      392.7 to 528.7
-``reg_ack`` and ``reg_rdata``, setup and hold    +4,244.6 and +415.1   +4,622.8 and +217.7
+``clk_core`` to the top's registers              539.7 to 666.6        323.9 to 412.9
+``clk_core`` to the slices' clock pins           275.2 to 336.9        169.8 to 213.5
+``clk_reg`` to its registers                     189.1 to 240.6        120.6 to 158.3
+``clk_core`` to the output pins                  717.0 to 1,034.9      435.8 to 609.4
+Output pins, setup and hold slack                +136.2 and +137.3     +340.0 and +63.7
+``credit_return`` to its registers               168.9 to 184.9        92.1 to 103.6
+``credit_return``, setup and hold slack          +267.6 and +74.5      +408.2 and +27.8
+``clk_reg`` to ``reg_ack`` and ``reg_rdata``     582.3 to 1,016.4      357.5 to 562.6
+``reg_ack`` and ``reg_rdata``, setup and hold    +4,173.2 and +360.1   +4,553.8 and +206.2
 slack
-Register-port inputs to registers                329.8 to 1,368.4      192.4 to 690.7
-Register-port inputs, setup and hold slack       +3,529.0 and +288.0   +4,240.7 and +170.3
+Register-port inputs to registers                362.9 to 1,473.2      197.7 to 728.6
+Register-port inputs, setup and hold slack       +3,427.8 and +321.3   +4,203.9 and +170.8
 ================================================ ===================== =====================
 
 The slices' own trees add their insertion delay (section 3.1) behind their
-clock pins. The latest output pin is ``out_data[334]`` at SS and
-``out_data[482]`` at FF. Setup binds at SS and hold at FF.
+clock pins. The latest output pin is ``out_data[377]`` at SS and
+``out_data[472]`` at FF. Setup binds at SS and hold at FF.
 
-On run 18's top, where the layout's constraints gave the cell outputs no
-allowance, the latest output was ``out_data[351]`` with +65.5 ps at SS, and
-the flat timing of those layouts missed by 7.6 ps at that output, in the
-functional mode at SS, where the table above gives +65.5 ps. Its output
-register is clocked at 635.0 ps, about 47 ps later than the latest output of
-run 15 (``out_data[505]`` at 587.9 ps). Flat timing counts the capture edge
-from a mean clock arrival of 516.7 ps that it takes over the slices' registers
-as well as the top's own, so it leaves the output less time than the budget of
-the specification does. The next output, ``out_data[359]``, passes the flat
-timing by 0.7 ps, and every other mode and corner of the flat timing passes.
-On the top of run 19, laid out with the allowance above on the cell
-outputs, flat timing passes in every mode and corner: +9.4 ps at func SS,
-with the worst path inside the merge, and the table above gives the output
-pins +138.8 ps.
+Flat timing counts the capture edge from a mean clock arrival that it takes
+over the slices' registers as well as the top's own, so it leaves the ports
+less time than the budgets of the specification do. On the top of run 20 it
+misses in two places. In shift mode at SS, slice 7's last scan output reaches
+the top's ``scan_out[4]`` 10.7 ps late (``scan_out[6]`` 5.5 ps), over the
+320 um from the slice to the south edge. In hold at FF, ``credit_return``
+reaches its register 3.1 ps early, where the table above, against the top's
+own registers, gives +27.8 ps. Every other mode and corner passes: setup
++5.0 ps at func SS, +228.9 ps at func FF and +156.2 ps at shift FF; hold
++29.9 ps at SS.
 
 4.2 Clock-domain crossings
 --------------------------
