@@ -56,6 +56,11 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 19f both        48        flat timing      +9.4       0.0      +8.0      --       --     --                     8066f8c
 19  plane_slice 48        whole sign-off   +31.2      0.0      +12.0     --       0      3,911                  8066f8c
 19  resequencer 48        slack check      +21.1      0.0      +21.9     --       --     8,446                  8066f8c
+20a resequencer 48        global route     --         --       --        10,806   --     --                     before 56b19ac
+20b resequencer 48        detailed route   --         --       --        77       43     --                     before 56b19ac
+20  plane_slice 48        whole sign-off   +5.7       0.0      +11.8     --       0      4,373                  56b19ac
+20  resequencer 48        routed           -22.0      -0.088   +20.1     31       0      9,601                  56b19ac
+20f both        48        flat timing      -10.7      -0.016   -3.1      --       --     --                     56b19ac
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -88,4 +93,11 @@ again; its WNS row is the layout's own view, where one scan output misses by
 1.2 ps against a margin that the sign-off modes do not have (run 19,
 section 2). Flat timing passes on it, and the slice's whole run, on the same
 slice GDS as run 18, passed again. The top's whole sign-off run has not been
-made on the layouts of runs 18 and 19.
+made on the layouts of runs 18 and 19. Run 20 laid both levels out after the
+failure and rejoin rules were changed. The top's larger merge overflowed
+global routing at the elbow at a placement density of 0.4 (row 20a) and left
+detailed-routing violations there at 0.5 (row 20b); at 0.6 it routed clean.
+Its WNS row is the layout's own view, where two scan outputs and ten plane
+inputs miss (run 20, section 2). The slice's whole run gave SIGNOFF PASS;
+flat timing misses at one scan output in shift mode and in hold at
+``credit_return``.
