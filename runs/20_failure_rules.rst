@@ -138,10 +138,11 @@ coverage     pass, 3 of 3
 rtl          pass, 6 of 6
 gatesim      pass, 24 of 24
 mutants      pass, 2 of 2
+crossings    pass, 12 of 12
 ============ ================================================================
 
 Placement, the constraint audit (sdc, clocks, constrained, exceptions),
-crossings, macros, grid, routing, power, ir, drc, lvs, corners and goals had
+macros, grid, routing, power, ir, drc, lvs, corners and goals had
 not printed, so they are unchecked on this top; slack, electrical and
 parasitics had not printed either, and passed in the partial run above. The printouts are in
 ``runs/signoff/resequencer_partial.txt``.
