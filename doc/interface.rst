@@ -83,21 +83,23 @@ credit, so the traffic manager never holds more cells than the limit.
 
 A plane rejoins for a source after it recovers, and after a core reset if it was
 failed or rejoining, or still marked for losses of the source, when the reset
-began. It rejoins until its slice stores a new cell of the source. A cell lost
-on a rejoining plane is flagged late: a cell that arrives after the merge has
-passed over it is dropped as late, and its ``out_lost`` lands on the first cell
-of the source picked after the slice has reported the drop. A cell that never
-arrives is flagged on the source's next slot on that plane once the slice
-reports the source's first new cell there (specification, sections 6.6 and 6.7).
-Either cell can come some cells after the gap, but it is never later than the
-next cell of the source from the same plane. A source that resumes a plane after
-the merge has passed over it gets one such flag with no cell lost. A plane that
-is disabled is never a loss.
+began. It rejoins until the merge reaches the source's first cell stored on the
+plane after the failure or reset, and in the rounds before that cell it is
+skipped. A cell lost on a rejoining plane is flagged late: a cell that arrives
+after the merge has passed over it is dropped as late, and its ``out_lost`` lands
+on the first cell of the source picked after the slice has reported the drop. A
+cell that never arrives is flagged on the first cell that the merge reads from
+the plane after passing over it (specification, sections 6.6 and 6.7). Either
+cell can come some cells after the gap, but it is never later than the next cell
+of the source from the same plane. A source that resumes a plane after the merge
+has passed over it gets one such flag with no cell lost for that plane. A plane
+that is disabled is never a loss.
 
-After a plane fails, each skip of it is flagged until the merge has seen every
-plane without a cell of the source that was sent before the failover time. A
-source that keeps cells queued on every plane can therefore get flags with no
-cell lost for some time after the failure (specification, section 6.7).
+After a plane fails, each skip of it is flagged until the merge reaches the first
+cell of the source stored after the plane's failover time, PLANE_TIMEOUT plus 64
+cycles after the failure is declared. The merge cannot see when a source takes
+the plane out of service, so a skip in a round that the source sent after it did
+so, and before the failover time, is also flagged (specification, section 6.7).
 
 ``SOURCES`` is 48. A cell whose source field is ``SOURCES`` or more is
 dropped at the slice and counted.
@@ -354,10 +356,13 @@ rd_data          out   512      Cell read, zero when rd_valid is low
 evt_valid        out   1        An event is reported
 evt_kind         out   2        0 resynchronization request, cell stored; 1 the same, cell
                                 dropped; 2 late cell dropped; 3 rejoin report, first cell of
-                                the source stored after the plane's failure or a core reset
+                                the source stored after the plane's failure, a core reset or
+                                a failover broadcast
 evt_source       out   6        Source of the event
-evt_round        out   10       Round of the cell, zero for a late drop of a purged head and
-                                for a rejoin report
+evt_round        out   10       Round of the cell, zero for a late drop of a purged head
+evt_proof        out   1        The rejoin report names a cell stored at this write edge after
+                                a failover broadcast and may serve as a failover proof; 0 for
+                                every other event, an owed rejoin report included
 link_failed      out   1        The plane link is failed
 drop             out   1        One cycle for each cell dropped
 ================ ===== ======== ===========================================================

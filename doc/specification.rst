@@ -51,8 +51,9 @@ the top.
 ``SOURCES`` is the number of sources tracked, set in the package
 ``resequencer_pkg``. The plan is 64 and the accepted range 48 to 64. It is set
 from the first synthesis to come nearest 22,000 cells a slice and 20,000 at the
-top. ``SOURCES`` is 48. At that value the top came to about 41,000 cells, and its
-planned size is corrected to that figure (section 12).
+top. ``SOURCES`` is 48. At that value the top came to about 41,000 cells at RTL
+freeze and to 59,369 cells once the failure, rejoin and failover rules were
+mended, and its planned size is corrected to the latter figure (section 12).
 
 2. Clocks and resets
 ====================
@@ -137,10 +138,21 @@ skipped, and a plane that rejoins already expects the right rounds.
 
 Each source has a synchronized flag in the merge, with a copy in each slice. A core
 reset clears it. A slice that receives a cell of an unsynchronized source or a
-cell outside the window, or that holds a queued cell of an unsynchronized source,
-reports it to the merge (section 5.8). The merge moves the source to that cell's
-position, sets the flag, broadcasts the new position and marks the source's next
-cell lost. A slice whose source is unsynchronized reports no ready head for it.
+cell outside the window, or that holds a queued cell of an unsynchronized source
+or a head that it keeps after a backward round jump, reports it to the merge
+(section 5.8). The merge moves the source to that cell's position, sets the flag,
+broadcasts the new position and marks the source's next cell lost. A slice whose
+source is unsynchronized reports no ready head for it.
+
+A backward round jump of 65 to 511 rounds puts the cells that the source sends
+after it 65 to 511 rounds behind the merge's position, while every cell sent
+before it lies ahead of the new position. A cell that finds queued cells of its
+source and is not after the tail starts a new sequence, and the slice links it
+behind those cells (section 5.6). The merge takes a request that lies 65 to 511
+rounds behind its position even inside the resync hold (section 6.6), and the
+slices keep such heads through their synchronization hold (section 5.7). A jump
+of 1 to 64 rounds shows as late drops. A jump of exactly 512 rounds reads both
+ways and is synchronized as after a long stall.
 
 4. Assumptions about the sources
 ================================
@@ -219,7 +231,9 @@ linked behind ``c``. Its fields are listed below.
 ====== ====================================
 Bits   Field
 ====== ====================================
-31:24  Zero
+31:26  Zero
+25     Fresh mark: the next cell is the first stored after a failure (section 5.8)
+24     Jump mark: the next cell starts a new sequence (section 5.6)
 23:16  Address of the next cell
 15:6   Round of the next cell
 5:0    Source
@@ -286,50 +300,58 @@ received while the plane is failed are handled as usual.
 
 In the write cycle a staged cell of source ``s`` with round ``r`` is classified in
 the order below, against the state before that edge. ``E`` is the expected round
-of ``s``, ``d`` the distance from ``E`` to ``r``, and "after the tail" means a
-distance from the tail round to ``r`` of 1 to 319.
+of ``s`` and ``d`` the distance from ``E`` to ``r``. "After the tail" means a
+distance from the tail round to ``r`` of 1 to 319. "Placeable" means that a cell
+is free and that the queue is empty, ``r`` is after the tail, or the cell starts
+a new sequence (below).
 
 === ================================================ ====================================================
 #   Condition                                        Outcome
 === ================================================ ====================================================
 1   ``s`` is ``SOURCES`` or more                     Dropped
-2   ``s`` unsynchronized                             Stored if the queue is empty or ``r`` is after the
-                                                     tail and a cell is free, else dropped. Event 0
-                                                     (stored) or 1 (dropped) reported
-3   ``d`` from 0 to 319                              Stored if the queue is empty or ``r`` is after the
-                                                     tail and a cell is free, else dropped. Dropped
-                                                     instead if ``d`` is not 0, the queue is empty, the
-                                                     source is in its synchronization hold and the tail
-                                                     round, stored under this row, is 1 to 319 rounds
-                                                     after ``E``
+2   ``s`` unsynchronized                             Stored if placeable, else dropped. Event 0 (stored)
+                                                     or 1 (dropped) reported
+3   ``d`` from 0 to 319                              Stored if placeable, else dropped. Dropped instead if
+                                                     ``d`` is not 0, the queue is empty, the source is in
+                                                     its synchronization hold, and ``d`` is 65 to 319 or
+                                                     the tail round, stored under this row, is 1 to 319
+                                                     rounds after ``E``
 4   ``d`` from -64 to -1                             Dropped; event 2 (late) reported
-5   otherwise (outside the window)                   Stored if the queue is empty or ``r`` is after the
-                                                     tail and a cell is free, else dropped. Event 0 or 1
+5   otherwise (outside the window)                   Stored if placeable, else dropped. Event 0 or 1
                                                      reported
 === ================================================ ====================================================
 
 A stored cell is written to the lowest free cell address, taken from a 256-bit
 free map. If the queue was empty, the cell becomes head and tail. Otherwise the
 link RAM word at the tail address is written with the new cell's address, its
-round and the source, and the cell becomes the tail. Every dropped cell pulses
-``drop``.
+round, the source, the jump mark and the fresh mark (section 5.8), and the cell
+becomes the tail. Every dropped cell pulses ``drop``.
 
 A synchronization that sets a source starts its synchronization hold in the
-slice, which lasts 65 to 96 cycles (three ticks of a 32-cycle counter). The tail
-round keeps the round of the last cell stored after the queue empties, and each
-source keeps one bit that tells whether that cell was stored under row 3. An empty
-queue whose tail round was stored under row 3 and lies ahead of ``E`` shows a
-backward round jump, so a cell ahead of ``E`` that arrives then was sent before
-the jump and is dropped rather than kept ahead of the new position. The hold
-covers the largest skew of section 4. A cell at ``E`` is stored as usual, so the
-first cell of the new position on the plane is kept. A tail stored under row 2
+slice, which lasts 65 to 96 cycles (three ticks of a 32-cycle counter). The hold
+covers the largest skew of section 4. Inside it, no cell sent after the cell on
+which the merge synchronized can lie 65 or more rounds ahead of ``E``, so such a
+cell was sent before a backward round jump and is dropped rather than kept ahead of
+the new position. The tail round keeps the round of the last cell stored after the
+queue empties, and each source keeps one bit that tells whether that cell was
+stored under row 3. An empty queue whose tail round was stored under row 3 and
+lies ahead of ``E`` shows a backward round jump too, so inside the hold every cell
+ahead of ``E`` that arrives then is dropped. A cell at ``E`` is stored as usual, so
+the first cell of the new position on the plane is kept. A tail stored under row 2
 or 5 proves nothing, because such a cell may lie anywhere. A jump back by one or
 two rounds leaves no tail ahead of ``E`` and is not caught.
 
-One plane delivers a source's cells in send order, so a cell of an unsynchronized
-source that finds the queue not empty and is not after the tail shows that the
-queued cells were sent before a round jump. The cell is dropped under row 2, and
-the queue is left behind (section 5.7).
+One plane delivers a source's cells in send order, so a cell that finds the queue
+not empty and is not after the tail was sent after every queued cell. It starts a
+new sequence if the source is unsynchronized, if the queue is left (section 5.7),
+or, inside the synchronization hold, if ``d`` is 0 to 319 or -511 to -65. Such a
+cell is linked behind the tail with the jump mark set in the tail's link word. An
+unsynchronized source, or a cell with ``d`` of 0 to 319 inside the hold, also
+leaves the queued cells behind (section 5.7), because they were sent before a
+round jump. A cell 65 to 511 rounds behind ``E`` inside the hold leaves them in
+place, so that the merge can still deliver the cells at its position before it
+takes the request. Outside these cases a cell that is not after the tail is
+dropped.
 
 The cell is classified against the state before the write edge, and the SRAM
 writes and the event register take it at that edge. The queue state, the free map
@@ -346,12 +368,18 @@ edges after the write edge.
 ---------------------------------
 
 ``head_ready[s]`` is registered every cycle as: queue valid, source synchronized,
-a distance from ``E`` to the head round of 0 to 319, and no late drop of ``s``
-owed or held in the event register (section 5.8). An equal round means the
-expected cell is present. A later round proves that the expected cell was lost,
-because one plane delivers a source's cells in order. The late-drop term keeps
-the merge from reading the next head of a rejoining plane before it has served
-the drop (section 6.6).
+queue not left, a distance from ``E`` to the head round of 0 to 319, and no late
+drop of ``s`` owed or held in the event register (section 5.8). An equal round
+means the expected cell is present. A later round proves that the expected cell
+was lost, because one plane delivers a source's cells in order. The late-drop term
+keeps the merge from reading the next head of a rejoining plane before it has
+served the drop (section 6.6).
+
+A head is shown only at distance 0 while the source's failure bit is set and its
+old-queue bit clear, or while its resume bit is set (section 5.8). Such a head ahead of ``E`` may belong to rounds in which the
+source had left the plane, so the merge skips the plane until ``E`` reaches it
+instead of reading gaps. A head that is shown only at distance 0 and lies 1 to 319
+rounds ahead is hidden. Cells stored before a failure are shown as usual.
 
 A read request carries the source and the round that the merge wants. The slice
 registers it at its pins (edge 1), selects that source's head address and presents
@@ -362,37 +390,53 @@ link word, the depth falls by one, and the cell address returns to the free map.
 Otherwise the read port is zero with ``rd_gap`` high and the queue is unchanged.
 
 A queue whose head is valid, synchronized and outside the accepted window is
-purged. The purge reads the link RAM at the head in a cycle with no read and no
-write, and at the next edge removes the head as a dequeue would, without output.
-A source with a read request in flight is not purged, and neither cycle may carry
-a synchronization broadcast of the source. An advance broadcast of the source
-holds the purge off only for a head ahead of the expected round, which the
-advance can bring into the window. A head behind the expected round stays
-outside the window through any advance, so its purge goes ahead, and a source
-that is picked in nearly every cycle cannot hold it off. Each purged cell pulses
-``drop``. A purge that finds no free cycle waits, and the merge's resequencing
-timeout bounds the wait of the source at that plane.
+purged, and so is every left queue, whether or not its source is synchronized.
+The purge reads the link RAM at the head in a cycle with no read and no write, and
+at the next edge removes the head as a dequeue would, without output. A source with
+a read request in flight is not purged, and neither cycle may carry a
+synchronization broadcast of the source. An advance broadcast of the source holds
+the purge off only for a head ahead of the expected round, which the advance can
+bring into the window. A head behind the expected round, or of a left queue, stays
+a candidate through any advance, so its purge goes ahead, and a source that is
+picked in nearly every cycle cannot hold it off. Each purged cell pulses ``drop``.
+A purge that finds no free cycle waits, and the merge's resequencing timeout bounds
+the wait of the source at that plane.
+
+Inside the synchronization hold a head 65 to 511 rounds behind ``E`` is kept
+rather than purged, unless it was left behind (below). It was sent after a backward
+round jump, and the slice reports it as a request (section 5.8). A cell stored
+behind a kept head reports the head's round instead of its own, so the merge lands
+on the oldest cell of the new sequence on the plane once the source has drained.
+From the synchronization broadcast of the source until the left-behind bit has
+been loaded, no head is kept, because the bits that decide it lag the new
+expected round.
 
 Two edges after a synchronization broadcast that sets a source, the slice checks
 the source's head. A head that is then a purge candidate lies behind the new
-position, and its heads are purged silently until the source shows a ready head
-or the queue empties. The cells that a synchronization leaves behind its new
-position are not counted as late (section 6.6).
+position, and its heads are purged silently until the source shows a ready head or
+the queue empties. A head that is then 65 to 319 rounds ahead of the new position
+was sent before a backward round jump, because no cell sent after the cell on
+which the merge synchronized can be that far ahead, and the queue is left. The
+cells that a synchronization leaves behind its new position are not counted as
+late (section 6.6).
 
 A queue can also be left whole. A synchronization that sets a source and moves
 its expected round back by 1 to 704 rounds, while the last cell queued was stored
 under row 3, shows a backward round jump, because the expected round is kept
-while the source is unsynchronized. A cell dropped under row 2 because it is not
-after the tail shows the same (section 5.6). Every queued cell was then sent
-before the jump, also one ahead of the new position that the window accepts.
-Such a queue shows no ready head, every head of it is a purge candidate and
-advances do not hold its purge off, until the queue empties. The mark costs one
-bit for each source.
+while the source is unsynchronized. A cell that starts a new sequence of an
+unsynchronized source, or inside the hold with ``d`` of 0 to 319, shows the same
+(section 5.6). Every queued cell was then sent before the jump, also one ahead of
+the new position that the window accepts. Such a queue shows no ready head, every
+head of it is a purge candidate and advances do not hold its purge off. The queue
+stays left until it empties or until a removal reads a link word with the jump
+mark set, whose next cell is the first of the new sequence. The mark costs one bit
+of the link word, and the left state one bit for each source.
 
 Every other purged head whose distance from ``E`` is -64 to -1 is reported as a
 late drop (section 5.8). Such a head was stored in the few cycles before the
 advance that passed its plane reached the slice, so the merge skipped it unseen
-and must learn of it as it would of a late arrival.
+and must learn of it as it would of a late arrival. A head of a left queue is
+never reported as late.
 
 5.8 Events
 ----------
@@ -401,22 +445,52 @@ The event register is loaded at the write edge with the outcome of rows 2, 4 and
 of section 5.6, and holds until the next write edge.
 
 Each source has a first-store bit, set by the core reset and in every cycle in
-which ``link_failed`` is high. A cell of the source stored while the bit is set
-is reported as a rejoin (kind 3, round zero), which means that the source stores
-cells on this plane again after the plane's failure or the core reset. A store of
-row 3 loads the report at its own write edge and clears the bit, so the merge
-serves it before it can see the new head (section 6.6). A store of row 2 or 5
-reports its own event, owes the rejoin report and leaves the bit set, so a later
-store of row 3 is still reported at once.
+which ``link_failed`` is high, and a failure bit, set only while ``link_failed``
+is high. A store of row 3 while the first-store bit is set, of a cell that becomes
+the head of an empty queue, loads a rejoin report (kind 3) with the cell's round at
+its own write edge, so the merge serves it before it can see the new head. The
+report clears both bits. If the cell lies ahead of ``E`` the source's resume bit is
+set, and the head is then shown only at its own round (section 5.7). The resume bit
+clears when the head is removed, at a synchronization broadcast of the source,
+while ``link_failed`` is high and at reset.
+
+Each source also has an old-queue bit, loaded with the queue's valid flag in
+every cycle in which ``link_failed`` is high: the queue then holds cells stored
+before the failure. The first cell stored behind them while the first-store bit is
+set is not reported at its store, because the merge must first deliver the older
+cells. It clears the first-store bit and sets the fresh mark (bit 25) in the link
+word that links it. The removal that reads the mark, whose next cell is that first
+new cell, clears the old-queue bit and owes the rejoin report. The old-queue bit
+also clears when the queue empties.
+
+A rejoin report is owed by a store of row 2 or 5 while the first-store bit is set
+and the old-queue bit clear, and by the removal that reads a fresh mark. An owed
+report carries the head round of the source when it is loaded, and sets the resume
+bit if the head is then hidden. A queue keeps the round of its last cell as head
+round once it empties, so a report loaded after the merge has read the source's
+cells names a round behind the merge's position.
+
+The merge's failover broadcast (section 6.7) sets an epoch bit for every source.
+A store of row 3 while the epoch bit is set and the first-store bit is clear loads
+a report of kind 3 with the cell's round. Every report loaded at a store of row 3
+clears the epoch bit, and if the bit was set the report carries ``evt_proof``
+high, because the cell was stored after the failover time. All other events carry
+``evt_proof`` low. This includes an owed rejoin report, since the cell that it
+names may have been stored before the broadcast. A store of row 2 or 5, or the
+first store linked behind old cells, leaves the epoch bit set for the next store
+of the source.
 
 In a write cycle that has no other outcome, the slice reports instead the lowest
-source with a report owed, with round zero. A late purge owes a late drop, and a
-store of row 2 or 5 owes a rejoin report. Each source holds one bit for each kind,
-cleared when the report is loaded. A late drop goes before a rejoin report of the
-same source. With no report owed, the slice reports the lowest unsynchronized source
-that has a queued cell and whose queue is not left behind (section 5.7), as a
-resynchronization request with the cell stored and the round of its head. Without this, a source that became unsynchronized while one
-of its cells was queued, and then sent nothing more, would keep that cell for ever.
+source with a report owed. A late purge owes a late drop, held in one bit for each
+source, and a store of row 2 or 5 a rejoin report, held in a second bit. Both clear
+when the report is loaded. A late drop goes before a rejoin report of the same
+source. With no report owed, the slice reports the lowest source that is unsynchronized
+with a queued cell and a queue that is not left, or that has a kept head (section
+5.7), as a resynchronization request with the cell stored and the round of its
+head. Without this, a source that became unsynchronized while one of its cells was
+queued, and then sent nothing more, would keep that cell for ever, and after a
+backward round jump the merge would land on the last cell to arrive rather than
+on the oldest one kept.
 The merge samples the event of each slice once in each eight-cycle period.
 
 5.9 Descriptor record
@@ -442,15 +516,18 @@ State                Bits   Meaning
 Current plane        3      Plane of the next cell to deliver
 Current round        10     Round of the next cell to deliver
 Synchronized         1      The position is known
-Rejoin mask          8      Plane ``q`` rejoined and its slice has not yet reported a new cell of this source
+Rejoin mask          8      Plane ``q`` rejoins: the merge has not yet reached the source's first cell
+                            stored there after the failure or reset
+Resume-ahead mask    8      The slice of rejoining plane ``q`` reported a first cell ahead of the merge
 Rejoin-passed mask   8      A pick passed plane ``q``, or read a gap there, while it was rejoining
 Plane-loss mask      8      The next slot of this source whose effective plane is ``q`` carries a loss
 Failure-loss mask    8      Plane ``q`` failed and skips of it are still counted as losses
-Seen-empty mask      8      Plane ``q`` has shown no ready head of this source since a failover timer
-                            last ran out
+Proof                31     Armed, valid and stale flags, plane and round of the earliest cell
+                            reported after a failover timer ran out, and a second point kept while
+                            the first is stale
 Lost next            1      The next pick of this source carries a loss
 Late count           2      Late drops since the last pick
-Resync hold          2      Ticks of 64 cycles left in which resynchronization requests are ignored
+Resync hold          2      Ticks of 64 cycles left in which requests that are not behind are ignored
 Sync guard           2      Ticks of 8 cycles left in which the source is not picked after it is taken
 Wait timer           8      Ticks of 16 cycles waited at the current plane
 ==================== ====== =============================================================================
@@ -477,6 +554,14 @@ cyclic order, that is not skipped. Its round is the current round, plus one if t
 search wrapped past plane 7. A source whose eight planes are all skipped has no
 effective plane and is not picked.
 
+A synchronized source whose enabled planes are all skipped while one of them is in
+its resume-ahead mask would never be picked, because its slices hide the heads
+ahead of the merge (section 5.7). Its resume-ahead planes are then no longer
+skipped, and the source is due at once, so it is stepped over them by forced slots,
+one plane a pick, until the merge reaches a reported round. The test is made two
+cycles late from registered skip terms, which at worst gives a forced slot where a
+skip would have done.
+
 6.3 Pick
 --------
 
@@ -494,8 +579,11 @@ The pick produces one output slot: source, plane, round, a forced flag (set when
 the source was due and not ready), a loss flag and a rejoin flag. The loss flag is
 set when the source's lost-next flag is set, when a plane skipped between the
 current and the effective plane because it is failed or rejoining is in its
-failure-loss mask, or when the effective plane is in its plane-loss mask. A plane
-skipped because it is disabled is never a loss. The rejoin flag is
+failure-loss mask, when the effective plane is in its plane-loss mask, or when the
+effective plane is rejoining and in its rejoin-passed mask. The last term flags the
+first cell read from a rejoining plane after the merge passed it, because the
+plane's first cell of the source may have been lost unseen. A plane skipped because
+it is disabled is never a loss. The rejoin flag is
 set when the effective plane is in the rejoin mask. A slot that is not forced sends
 a read request to the slice of its plane, with the source and round.
 
@@ -514,6 +602,7 @@ A pick of ``(s, p)`` changes slice ``p``'s head-ready bit of ``s`` only five cyc
 later (section 7). The merge keeps the slots of the last five picks, and a plane
 with a read of ``s`` among them is neither ready nor skippable for ``s``. The
 same holds for an enabled plane that one of these picks passed over (section 6.2),
+or that was the effective plane of a forced slot among them,
 because the advance moves that slice's expected round on and its head-ready bit
 at the merge is stale until edge 5. A cell stored there just before the advance
 would otherwise still show as ready, and the merge would read that plane for the
@@ -539,38 +628,56 @@ unsynchronized or drained, and such a source is neither ready nor due.
 ========================= ===============================================================================
 Event                     Action
 ========================= ===============================================================================
-Resynchronization request Ignored while the source's resync hold is not zero. Otherwise taken if the
-                          source is unsynchronized, or if it is synchronized and drained: no head-ready
-                          bit of it set on any plane and no read of it in flight. When taken, the source
-                          moves to the cell's plane and round if the slice stored the cell, or to the
-                          position after it if the slice dropped it. The synchronized and lost-next flags
-                          are set, the late count and wait timer cleared, the resync hold set to 2, the
-                          sync guard set to 3, and the new position goes out on the synchronization
-                          broadcast.
+Resynchronization request The request is behind when its round lies 65 to 511 rounds behind the round
+                          that the merge expects next on the request's plane (section 3.2). While the
+                          source's resync hold is not zero, a request that is not behind is ignored.
+                          Otherwise the request is taken if the source is unsynchronized, or if it is
+                          synchronized and drained: no head-ready bit of it set on any plane and no read
+                          of it in flight. When taken, the source moves to the cell's plane and round if
+                          the slice stored the cell, or to the position after it if the slice dropped it.
+                          The synchronized and lost-next flags are set, the late count and wait timer
+                          cleared, the resync hold set to 2, the sync guard set to 3, and the new
+                          position goes out on the synchronization broadcast.
 Late drop                 If the plane is in the source's rejoin mask, the mark is cleared and the late count
                           left alone, because planes that rejoin together can each cost one such drop after
                           the source's last pick. If the plane is also in the rejoin-passed mask, the
                           lost-next flag is set: the plane lags the source and the merge waits for it from
-                          the next round. Otherwise the cell lay behind a synchronization and is no loss. On any other plane and
-                          outside the resync hold the late count rises, and at four the source is
-                          unsynchronized, its resync hold set to 2, and the synchronization broadcast tells
-                          the slices so. Inside the hold the late count is left alone, because cells sent
-                          before the new position are expected to arrive late then.
-Rejoin report             The plane is cleared from the source's rejoin and failure-loss masks. If the
-                          plane was in the rejoin mask and in the rejoin-passed mask, or was passed by the
-                          pick of the cycle before, and the source is synchronized, the plane is set in
-                          the plane-loss mask.
+                          the next round. Otherwise the cell lay behind a synchronization and is no loss. On
+                          any other plane and outside the resync hold the late count rises, and at four the
+                          source is unsynchronized, its resync hold set to 2, and the synchronization
+                          broadcast tells the slices so. Inside the hold the late count is left alone,
+                          because cells sent before the new position are expected to arrive late then.
+Rejoin report             The report's round is compared with the round that the merge expects next on
+                          the plane (section 3.2). If the source is synchronized and the round lies 1 to
+                          511 rounds ahead, the plane stays rejoining and is set in the resume-ahead
+                          mask. Otherwise the plane is cleared from the source's rejoin, resume-ahead and
+                          failure-loss masks, and if it was in the rejoin mask and in the rejoin-passed
+                          mask, or was passed by the pick of the cycle before, and the source is
+                          synchronized, the plane is set in the plane-loss mask. An armed source also
+                          takes the report as a failover proof if ``evt_proof`` is high (section 6.7).
 ========================= ===============================================================================
 
 A source that is synchronized again after a long stall first delivers the cells
 that its slices still hold, because the request is taken only when the source has
 drained. A synchronization lands on whichever cell is reported first, often not the
 lowest plane of its round, so the cells of that round on lower planes arrive late
-and are dropped without a flag. The resync hold falls by one at every tick of a shared 64-cycle counter,
-so requests are ignored for 64 to 128 cycles after a resynchronization. A cell sent
-before a round jump and delayed on a lagging plane then arrives inside the hold and
-is dropped or purged by its slice (sections 5.6 and 5.7), rather than pulling the
-source back to an older position.
+and are dropped without a flag.
+
+The resync hold falls by one at every tick of a shared 64-cycle counter, so
+requests that are not behind are ignored for 64 to 128 cycles after a
+resynchronization or an unsynchronization. After a backward round jump every cell
+sent before the jump lies 65 to 511 rounds ahead of the new position, or in the
+accepted window. Such a cell that is delayed on a lagging plane and arrives inside
+the hold is dropped or purged by its slice (sections 5.6 and 5.7), and its request
+is ignored, rather than pulling the source back to an older position. A request
+that is behind comes from a cell sent after a further backward jump, so the merge
+takes it inside the hold and does not lose the new sequence for the length of the
+hold. A synchronized source still drains first, because its slices keep the heads
+of the new sequence for that time (section 5.7). The rule rests on the limit of
+section 4 that a source is at most 255 rounds ahead of the merge. A forward jump
+of 320 to 511 rounds breaks it, and a cell sent before such a jump lies 320 to 511
+rounds behind the new position. If that cell arrives inside the hold, the merge
+takes it and moves the source back, so the source's order is not kept.
 
 The sync guard falls by one every 8 cycles, so a source is not picked for 17 to 24
 cycles after its request is taken.
@@ -595,39 +702,50 @@ A plane's ``link_failed`` rising sets that plane in the failure-loss mask of
 every source for which the plane is enabled, and starts the plane's failover
 timer, which runs for PLANE_TIMEOUT plus 64 cycles (the time the sources may take
 to stop using the plane, plus the largest skew and the event period). A skip of a
-failed plane in the failure-loss mask is a loss (section 6.3), and so is a gap on
-a rejoin slot of a plane in the mask (section 6.10). A cell delivered from the
-plane does not clear the mark, because it may have been stored before the
-failure and tells nothing of the cells sent after it. The mark of ``(s, q)``
-clears when any of the following happens:
+failed plane in the failure-loss mask is a loss (section 6.3), and so is a slot
+without a cell on a rejoin slot of a plane in the mask (section 6.10). A cell
+delivered from the plane does not clear the mark, because it may have been stored
+before the failure and tells nothing of the cells sent after it. The mark of
+``(s, q)`` clears when any of the following happens:
 
-- the slice of ``q`` reports a rejoin of ``s`` (section 5.8);
+- a rejoin report of ``s`` from ``q`` at or behind the merge's position is served,
+  or a pick reads the reported cell of ``q`` while ``q`` is in the resume-ahead mask;
 - a late drop of ``s`` on ``q`` is served;
-- the failover timer of ``q`` has run out, and every plane has been seen empty
-  for ``s`` since a failover timer last ran out;
-- the failover timer of ``q`` has run out, and a pick of ``s`` reads a plane,
-  not rejoining, that has been seen empty for ``s`` since a failover timer last
-  ran out.
-
-A plane is seen empty for ``s`` in a cycle in which it shows no ready head of
-``s``, no read of ``s`` is in flight on it and no late drop of ``s`` stands in its
-event register. The record restarts when a failover timer runs out and when a late
-drop of ``s`` is served, because a slice shows no ready head while a late drop is
-owed, even if cells are queued behind it. Neither clear sets a flag.
+- the failover timer of ``q`` has run out and a pick of ``s`` reaches the source's
+  proof point.
 
 By the assumptions of section 4, once the failover timer has run out the source
 has stopped striping onto the failed plane and every cell that it sent before has
-arrived. A plane's queue is in send order, so a plane seen empty after that holds
-no such cell. Once every plane has been seen empty, every cell sent before the
-failover time has left, and every skip of the failed plane among them was flagged
-while the mark stood. The next cell read from a plane seen empty arrived after the
-failover time, so it was sent after the source stopped using the failed plane,
-and no later round of the source used it. A source that keeps cells queued on
-every plane meets neither test until its backlog thins out, and the skips of the
-failed plane in the meantime are flagged. A late drop that is owed and not yet
-loaded is not seen by the merge, so a queue can then count as seen empty while it
-still holds cells sent before the failover time, and the mark may clear early.
-The mark is not cleared when the plane recovers.
+arrived. When a timer runs out, the merge sends the failover broadcast, a
+synchronization broadcast with the set flag low that names source 63, which no
+source uses, and arms every source that has a failure-loss mark. Each slice then
+reports the next cell of each source that it stores, with ``evt_proof`` high
+(section 5.8). Such a cell was stored after the failover time, so it was sent after
+the source stopped using the failed plane, and so was every cell after it in stripe
+order. The merge keeps the earliest position among these reports of an armed
+source, by round and then plane, as its proof point. A report is served before the
+merge can read the reported cell, so the point is known before a pick reaches it.
+One edge after a pick whose effective round and plane are at or past the proof
+point, the marks of every plane whose failover timer has run out clear, and the
+proof is disarmed. That pick still counts the skips that it made, because the
+rounds that it skipped may have been sent before.
+
+A timer that runs out while a source's point is kept and not yet reached makes the
+point stale. A stale point still proves the planes whose timers had run out
+before, but not those whose timers ran out at that edge, which a register shared
+by all sources holds. The first report after that edge that is not earlier than
+the point is kept as a second point. When the stale point is reached, only the
+older planes' marks clear, and the second point takes its place. A report earlier
+than the kept point was stored after the latest edge, so it replaces the point and
+proves every plane. A point made stale twice clears nothing when it is reached. A
+source without a point is armed again at each edge.
+
+Skips of the failed plane in rounds that the source sent between taking the plane
+out of service and the failover time are flagged although no cell was lost,
+because the merge cannot see when the source stopped. A source that is idle keeps
+its marks until it sends again. A resynchronization leaves the marks and the proof
+point as they are, because the position that it takes can lie before a cell lost
+with the failed plane.
 
 A plane's ``link_failed`` falling sets the plane in every source's rejoin mask,
 because the merge cannot know which sources have taken it out of service. A core
@@ -635,24 +753,37 @@ reset alone sets the rejoin mark of ``(s, q)`` if the plane was failed, or
 ``(s, q)`` was in the rejoin or failure-loss mask, when the reset began, and it
 clears the failure-loss mask. The planes that a source may have left are exactly
 those that failed since it last used them. Both resets asserted together clear
-both masks, detected as for the credit counter (section 6.9). A rejoining plane is visited only when its slice
-has a ready head of the source, and is otherwise skipped, without loss unless
-the plane is still in the source's failure-loss mask (section 6.3). A head read
-there was stored before the rejoin report, and its delivery leaves the mark as
-it is. The mark clears when the slice reports a rejoin of the source (section
-5.8), which it serves before the merge can see the reported cell, or when a late
-drop of the source on the plane is served (section 6.6).
+both masks, detected as for the credit counter (section 6.9).
 
-A pick that passes a rejoining plane, or a rejoin slot that leaves without a cell,
-sets the plane in the source's rejoin-passed mask, and setting the rejoin mark
-clears it. The merge cannot tell a lost first cell of a resumed plane from a
-source that resumes one round later, so a rejoin report of a plane in the
-rejoin-passed mask sets the plane in the plane-loss mask, and the next slot of the
-source on that plane carries the loss. The flag lands on the next cell of the
-source from the plane at the latest, or on an earlier cell through the gap that
-the merge then reads. A source that resumes a plane after the merge has passed it
-therefore gets one flagged cell with nothing lost. A rejoin gap that reaches the
-output after the report has cleared the mark sets the plane-loss mask directly.
+A rejoining plane is visited only when its slice shows a ready head of the source,
+and is otherwise skipped, without loss unless the plane is still in the source's
+failure-loss mask (section 6.3). Until the source's first cell after the failure or
+reset has been reported, its slice shows a head only at the expected round
+(section 5.7), so the plane is skipped in the rounds that the source left out. A
+head read there before the report was stored before the failure, and its delivery
+leaves the marks as they are. The rejoin report names the round of the source's
+first cell on the plane. At or behind the merge's position it clears the marks at
+once. Ahead of it, the plane is set in the resume-ahead mask and stays rejoining,
+its slice shows the cell when the merge reaches its round, and the pick that reads
+it clears the rejoin, resume-ahead and failure-loss marks one edge later. A late
+drop of the source on the plane also clears them (section 6.6). A taken
+resynchronization of the source clears the resume-ahead mask and the rejoin mark
+of each plane in it, because the slices then show the hidden heads at the new
+position or purge them behind it, and the take flags the next slot of the source.
+
+A pick that passes a rejoining plane, the effective plane of a forced slot
+included, or a rejoin slot whose read finds no cell, sets the plane in the
+source's rejoin-passed mask. The mask is kept until the rejoin mark clears, also
+through a new failure of the plane. The merge cannot tell a lost first cell of a
+resumed plane from a source that resumes one round later, so the first slot of the
+source on the plane after a pass carries a loss flag: through the rejoin-passed
+term of section 6.3 while the plane still rejoins, or through the plane-loss mask
+when a report at the merge's position clears the rejoin mark. A slot on the plane
+consumes the flag. The flag lands on the next cell of the source from the plane at
+the latest, or on an earlier cell through a gap that the merge reads. A source that
+resumes a plane after the merge has passed it therefore gets one flagged cell with
+nothing lost for that plane. A rejoin gap that reaches the output after the rejoin
+mark has cleared sets the plane-loss mask directly.
 
 A disabled plane is skipped without loss for every source.
 
@@ -661,7 +792,8 @@ A disabled plane is skipped without loss for every source.
 
 The wait timer of a source counts ticks of 16 cycles while its effective plane has
 no ready head, no read of it is in flight, and another plane holds a ready head of
-the source. It is cleared otherwise and at each pick. When it reaches
+the source or is in its resume-ahead mask, whose slice holds a later cell of the
+source hidden. It is cleared otherwise and at each pick. When it reaches
 RESEQ_TIMEOUT (and RESEQ_TIMEOUT is not zero) the source is due. A due source
 picked without a ready head gives a forced slot: no read is sent, the slot
 carries no cell, and the source moves on as after any pick.
@@ -688,13 +820,13 @@ arrives at the output register five cycles after its pick. If it carries a cell,
 the cell leaves with ``out_lost`` equal to its loss flag or its source's
 lost-pending flag, and the flag clears. If it carries no cell (a gap, a forced slot
 or a read that missed), its credit returns and its source's lost-pending flag is
-set, except for a gap on a rejoin slot of a plane that is not in the source's
-failure-loss mask, which only passes its loss flag on. Slots leave in pick order,
+set, except for a slot without a cell on a rejoin slot of a plane that is not in
+the source's failure-loss mask, which only passes its loss flag on. Slots leave in pick order,
 so the flag lands on exactly the next cell of the source.
 
 Each cell that leaves with ``out_lost`` raises its source's loss counter by one,
-through one shared incrementer, at most once a cycle. A rejoin slot that leaves
-without a cell is reported to the merge (section 6.7).
+through one shared incrementer, at most once a cycle. A rejoin slot whose read
+finds no cell is reported to the merge (section 6.7).
 
 7. Read pipeline
 ================
@@ -859,13 +991,16 @@ Item                  Budget              Derivation
 Slice area            19,127 um2          86.94 by 220 um, sized at RTL freeze so that the routed slice's cells,
                                           taps and SRAMs (6,200 um2: 4 x 1,404 + 351 + 234) fill 54% of it. The
                                           first plan, 80 by 220 um, came to 58.7% once routed.
-Cells                 22,000 a slice,     The slice keeps the plan of the requirements. The top's plan is
-                      41,000 top          corrected from 20,000 to the 41,191 cells that synthesis gives at
-                                          SOURCES = 48 (38,964 before the fix of run 09, which added the
-                                          sync guard): per-source state and logic of the merge, the loss
-                                          counters, the crossbar and the inverters on flip-flop outputs (the
-                                          kit's scan flip-flop has only an inverted output) make up most of it.
-                                          The sign-off ceiling stays 1.5 times its setting of 40,000 cells.
+Cells                 22,000 a slice,     The slice keeps the plan of the requirements; it synthesizes to
+                      59,400 top          26,027 cells with the mended rules. The top's plan is corrected
+                                          from 20,000 to the 59,369 cells that synthesis gives at SOURCES = 48
+                                          with the mended failure, rejoin and failover rules (41,191 at RTL
+                                          freeze, 48,067 in run 20): per-source state and logic of the merge,
+                                          its failure-loss, rejoin and resume-ahead masks and proof points, the
+                                          loss counters, the crossbar and the inverters on flip-flop outputs
+                                          (the kit's scan flip-flop has only an inverted output) make up most
+                                          of it. The sign-off ceiling stays 1.5 times its setting of 40,000
+                                          cells.
 Setup                 1.0 ns              SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
 Hold                  8 ps uncertainty    At SS and FF
 Port delays           500 ps in links,    Given by the requirements. Each is counted from the mean clock arrival at

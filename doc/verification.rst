@@ -102,29 +102,42 @@ Any other cell                               Never lost: an error              S
 
 The model follows the failure-loss mark of each source and failed plane from the
 estimated failure on. A cell of the plane stored before the failure clears
-nothing when it comes out, because it tells nothing of the cells sent after it.
-The mark has surely cleared once a cell of the source from that plane that went
-onto its link after the plane recovered has come out, because the slice's rejoin
-report of that cell is served before the merge can read it. Once the failover
-timer has run out, it has also surely cleared when a cell of the source comes out
-from another plane that held no cell of the source for 32 cycles before that cell
-arrived, or when the source has had no cell anywhere for 32 cycles, because the
-plane, or every plane, has then been seen empty. The empty time counts only after
-the last failover timer to run out (estimate plus 8 cycles) and after the late
-drops of any cells passed over in flight. Neither clear allows a flag. The mark
-may have cleared after a cell of the plane was passed over before it arrived (its
-late drop), or once the failover timer has run out while the source was idle or
-had no other cell surely ready. A cell counts as surely ready once it has been on
-its link for 32 cycles. While the mark may stand, ``out_lost`` is allowed on a
-cell whose gap from the previous cell of the source passes over the plane,
-because skips and rejoin gaps of a plane in the mask are flagged whether or not
-the source still stripes onto it. The late drop of a first cell on a rejoining
-plane may flag one cell more. ``out_lost`` in any other place where nothing was lost is
-an error. Where every source has sat idle past the failover timer of a plane that
-stays dead, and two rounds of every source have since drained on the other
-planes, the bench tells the model that every mark of the plane has cleared and
-that no flag owed to a rejoin is left. A flag on a later pass of that plane is
-then an error.
+nothing when it comes out, because it tells nothing of the cells sent after it,
+and a resynchronization clears nothing either. The mark has surely cleared once a
+cell of the source from that plane that went onto its link after the plane
+recovered has come out, because the slice's rejoin report of that cell is served
+before the merge can read it.
+
+The other clear is the source's failover proof point. Every good cell of the
+source that reaches its link once the plane's failover timer has run out
+(estimate plus 8 cycles) is stored after the failover broadcast, and the model
+takes the earliest such stripe position as the point. Positions are compared by
+round modulo 1024 and then plane, as the merge compares them. A cell that may
+still be lost, or passed before it arrives on a rejoining plane, counts only
+towards the earliest possible point, as does a cell that reaches its link up to
+40 cycles before the timer runs out. Once the timer has run out, the mark has
+surely cleared when a cell of the source at or past the point comes out, and may
+have cleared at or past the earliest possible point.
+
+The merge keeps one point for each source. If a cell of the source that went
+onto its link after an earlier failover had not come out by the time the timer
+runs out, the merge's point may have gone stale, and the plane is then proved by
+whichever report after the timer the merge serves first. The model then takes the
+latest of the first cells on each plane after the timer as the point. Where the
+point may have gone stale a second time, the older planes wait for that cell as
+well.
+
+The mark may also have cleared after a cell of the plane was passed over before
+it arrived (its late drop). While the mark may stand, ``out_lost`` is allowed on a
+cell whose gap from the previous cell of the source passes over the plane before
+the point, because skips and rejoin gaps of a plane in the mask are flagged
+whether or not the source still stripes onto it. The mark clears one edge after
+the pick that reaches the point, so the source's pick in the next cycle may still
+flag any skip of the plane. A cell lost on the dead link must be flagged until
+the earliest possible point has been reached. The late drop of a first cell on a
+rejoining plane may flag one cell more. ``out_lost`` in any other place where
+nothing was lost is an error. Where two rounds of every source have drained since
+the last rejoin, the bench tells the model that no flag owed to a rejoin is left.
 
 A plane rejoins for every source when it recovers. After a core reset it rejoins
 for a source that may have left it: the plane was failed, its failure-loss mark
@@ -279,13 +292,18 @@ Run               Traffic and events                                        Chec
                   plane dying and staying dead for 65,636 cycles, with      the dead links and after 65,636 dead
                   PLANE_TIMEOUT 8 applied while the links are dead, then    cycles, no flag in the third round that
                   every plane but 6 recovering for three rounds of every    passes plane 6 after every source sat
-                  source on the other seven, then plane 6 recovering,       idle past its failover timer, LOSS_COUNT
-                  then plane 3, lagging by 30 cycles, rejoining under a
-                  source at one cell every 100 cycles, one at a round every
+                  source on the other seven, then plane 6 recovering,       idle past its failover timer, LOSS_COUNT,
+                  then plane 3, lagging by 30 cycles, rejoining under a     flags of source 9 around the stale and
+                  source at one cell every 100 cycles, one at a round every the later proof point (below)
                   16 cycles and one idle until after the rejoin, then four
                   late drops of one source while plane 7 rejoins for it,
                   so that it resynchronizes with cells of plane 7 behind
-                  the new position
+                  the new position, then the proof point of source 9 left
+                  stale by a second failover (planes 5 and 2), then plane 0 No cell of sources 7 and 38 lost when
+                  failing and recovering before its failover time while     plane 0 lags after its short failure
+                  sources 7 and 38 are idle, with their next round on
+                  plane 0 32 cycles ahead of the other planes and a later
+                  round on plane 0 40 cycles behind them
 ``core_reset``    RESEQ_TIMEOUT 8, then a core reset in traffic with        PLANE_STATUS read raised in the first
                   sources at random rounds, with a read in the first        cycle, at most 12 more cells with 20
                   ``clk_reg`` cycle and a round in the first ``clk_core``   held and then all 12, CREDIT_STATUS
@@ -314,21 +332,47 @@ Run               Traffic and events                                        Chec
 ================= ========================================================= ========================================
 
 In ``failures`` the merge keeps flagging skips of planes 5 and 0 after the cells
-stored on them before the failure have left, until the source's planes have been
-seen empty past the failover timer or the source has sent a cell on the plane
-after its recovery. The model allows these flags and no others (section 1.3). In ``core_reset`` no plane fails, so
-no plane rejoins after the resets and every source delivers each round whole
-after its first, flagged cell.
+stored on them before the failure have left, until it reaches the source's first
+cell stored after the failover time or the source has sent a cell on the plane
+after its recovery. The model allows these flags and no others (section 1.3).
 
-Together the runs take about 190,000 ``clk_core`` cycles at ``SOURCES`` of 48, of
+The last part of ``failures`` leaves a proof point stale. Plane 5 fails while
+source 9 is idle. Once its failover timer has run out, a round of the source (R0)
+is stored while the traffic manager holds every credit, so its reports give the
+point. Plane 2 then dies under the next round (R1), whose cell there is lost, and
+its timer runs out before the merge reaches R0. Two more rounds (R2, R3) follow
+without planes 2 and 5, and credits then flow again. The bench records
+``out_lost`` for each cell of the source and checks the flags below.
+
+============================================= =================================
+Cell                                          ``out_lost``
+============================================= =================================
+First cell after plane 5 in R0, R1, R2 and R3 Low: the stale point clears the
+                                              mark of plane 5
+First cell after plane 2 in R1                High: the stale point leaves the
+                                              mark of plane 2
+First cell after plane 2 in R3                Low: the later point, in R2,
+                                              clears the mark of plane 2
+============================================= =================================
+
+The first cell after plane 2 in R2 is not checked, because the later point is the
+first report of R2 that the merge serves, which depends on the order of the
+slices' reports. The model allows its flag either way.
+
+In ``core_reset`` no plane fails, so no plane rejoins after the resets and every
+source delivers each round whole after its first, flagged cell.
+
+Together the runs take about 212,000 ``clk_core`` cycles at ``SOURCES`` of 48, of
 which 65,636 are the dead links of ``failures``. The sign-off command's bench
 check simulated them on the RTL in 47 seconds in all at commit f576ed9, on a
 shared machine, with ``failures`` alone taking 21.6 seconds. The same check took
 48 seconds at commit 85f36f6, before the runs were extended as section 6
 describes. The command notes any total above 40 seconds, because its netlist and
-mutant checks repeat every run.
+mutant checks repeat every run. With the stale-point part of ``failures``, the
+twelve runs took 46 seconds in all in Verilator, four at a time on a 15-core
+machine, with ``failures`` alone taking 20.9 seconds.
 
-Five of the checks were each seen to fail on a copy of the RTL changed by hand,
+Nine of the checks were each seen to fail on a copy of the RTL changed by hand,
 as listed below. Each copy was built outside the sources and run with the bench.
 
 ======================================= ================================= =============================
@@ -344,6 +388,12 @@ Bit 3 of plane 1's applied              Plane 1 left failed with          ``fail
 PLANE_TIMEOUT held at 0                 PLANE_TIMEOUT 8
 Bit 6 of the tail address in the        Tail address 3 for head address   ``races``
 slice's dequeue record held at 0        67 in the swept queue's record
+A pick at the proof point of source 9   Flags after plane 5 in R0 to R3   ``failures``
+clears no failure-loss mark             and after plane 2 in R3
+A stale point proves every plane        No flag after the cell of R1 lost ``failures``
+                                        on plane 2
+A stale point proves no plane           Flags after plane 5 in R0 to R2   ``failures``
+No later point kept                     Flag after plane 2 in R3          ``failures``
 ======================================= ================================= =============================
 
 3. Coverage of the design review
@@ -407,9 +457,9 @@ Protocol models                        Order, no duplicate, no lost cell without
 Code coverage                          90% of lines and of branches over the twelve runs (section 5)   ``make coverage``, in CI
 Rejoin weak points                     Three directed rejoin cases end with the outcome of the         ``make weak-points`` and
                                        specification at the outputs (section 4.2)                      ``weak-points-fault``, in CI
-Failure, rejoin and resync runs        Eight directed runs of plane failure, rejoin, core reset and    ``make failover-runs`` and
-                                       round jumps, each failing on the RTL before the mend of its     ``failover-lint``, in CI,
-                                       rule (section 4.3)                                              ``failover-before`` outside
+Failure, rejoin and resync runs        Twelve directed runs of plane failure, rejoin, core reset and   ``make failover-runs`` and
+                                       round jumps, each of which must pass (section 4.3)              ``failover-lint``, in CI,
+                                                                                                       ``failover-before`` outside
 ====================================== =============================================================== ==========================
 
 4.1 Latency and four-state checks
@@ -484,11 +534,21 @@ Check               Result
 The bench ``rejoin_tb`` builds three rejoin cases at the top level with the
 fabric, traffic manager, register host and reference models of the main
 testbench. Each run is chosen by a define. Probes on the merge and slice 3 tell
-whether the case occurred and which picks passed plane 3 while it rejoined. Every
-check is made at the outputs: flags, delivery, order, LOSS_COUNT and the time a
-round takes. After a pick that passes a rejoining plane 3, or a forced rejoin slot
-there, a cell of the source must carry ``out_lost`` no later than its next cell
-from plane 3 (specification, section 6.7).
+whether the case occurred, which picks passed plane 3 while it rejoined and what
+cleared a source's failure-loss mark of plane 3. The checks are made at the
+outputs: flags, delivery, order, LOSS_COUNT and the time a round takes. After a
+pick that passes a rejoining plane 3, or a forced rejoin slot there, a cell of
+the source must carry ``out_lost`` no later than its next cell from plane 3
+(interface, section 1.3).
+
+In each run plane 3 fails while the sources that are not under test sit idle.
+Such a source keeps its failure-loss mark of the plane past the failover time
+(PLANE_TIMEOUT plus 64 cycles), with the failover proof armed and no proof point
+recorded, until the merge reaches its first cell stored after that time
+(specification, section 6.7). Each run checks these marks once the timer has run
+out, and checks that the mark of the source under test has cleared once that
+cell has been picked. From then on the reference model allows no flag for a pass
+of plane 3 that only the failure would explain.
 
 =================== ===================================================================
 Run                 Case and checks
@@ -498,39 +558,66 @@ Run                 Case and checks
                     it, and the take lands on plane 4 while fresh sources fill slice
                     3's write cycles. The rejoin report comes with the source's first
                     store on plane 3, before the take, so a report served after the
-                    sync guard can no longer arise. The run is reached when the take
-                    leaves slice 3's queue behind after the report. Those cells are
-                    purged without a flag, no rejoin report of plane 3 follows the
-                    take, from the take on the source has exactly one flag (the
-                    take's) and no forced slot, and plane 3 is never passed while
-                    it rejoins.
+                    sync guard cannot arise. That report is at the merge's round, so
+                    it clears the rejoin and failure-loss marks of plane 3, and the
+                    take disarms the proof. The run is reached when the take leaves
+                    slice 3's queue behind after the report. Those cells are purged
+                    without a flag, no rejoin report of plane 3 follows the take,
+                    from the take on the source has exactly one flag (the take's) and
+                    no forced slot, and plane 3 is never passed while it rejoins.
 ``stale_report``    Plane 3 fails and recovers while source 40 is unsynchronized with
                     cells stored on it, the source takes plane 3 out of service, and
-                    the take lands on plane 4. Slice 3 stores nothing of the source
-                    after the recovery, so a rejoin report without a new cell can no
-                    longer arise. The run is reached when the take leaves cells from
-                    before the failure behind on slice 3. Rounds without plane 3 must
-                    leave unflagged, with no forced slot, within 86 cycles of their
-                    send, no rejoin report may come, and the return to plane 3 must
-                    carry exactly one flag, at its first cell there at the latest.
+                    the take lands on plane 4 before the failover time. Slice 3
+                    stores nothing of the source after the recovery, so a rejoin
+                    report without a new cell cannot arise. The run is reached when
+                    the take leaves cells from before the failure behind on slice 3
+                    and the mark of plane 3 stands until a pick reaches the failover
+                    proof point. Each skip of plane 3 in a round stored more than 16
+                    cycles before the failover time must carry ``out_lost``, and no
+                    cell of a round sent more than 16 cycles after it may. The mark
+                    must be cleared by that pick, not by the slices' queues emptying,
+                    while every idle source keeps its own. Rounds without plane 3
+                    must then leave unflagged, with no forced slot, within 86 cycles
+                    of their send, no rejoin report may come, and the return to plane
+                    3 must carry exactly one flag, at its first cell there at the
+                    latest.
 ``late_head``       Plane 3 fails and recovers while every source is idle. In each of
                     20 trials one source sends at full rate, first on seven planes
                     and then on all eight, with plane 3's cell 6 to 14 cycles behind
                     its round and credits returned in 84% of cycles. In the last four
                     trials the first cell on plane 3 is lost on its link. The run is
                     reached when slice 3 purges a late head through an advance of its
-                    source and at least one trial passes plane 3 while it rejoins. No
-                    trial may have a forced slot, and every pass of the rejoining
-                    plane must be flagged by the source's next cell from plane 3.
+                    source and at least one trial passes plane 3 while it rejoins.
+                    Each trial source must still hold its mark of plane 3 at its
+                    start, and the mark must be gone by its end. No trial may have a
+                    forced slot, every pass of the rejoining plane must be flagged by
+                    the source's next cell from plane 3, and a trial must carry
+                    exactly one flag if plane 3 was passed or its first cell lost,
+                    and none otherwise.
 =================== ===================================================================
 
-All three runs fail on the RTL of commit d6b8aeb, before the mend of the
-failure, rejoin and resync rules. ``make weak-points-fault`` sets
-``rejoin_passed`` to zero in a copy of the merge, which removes the flag owed to
-a rejoin report of a plane passed while rejoining, and ``late_head`` must then
-fail. On that copy the run fails both on its probe and in the reference model,
-which sees the cells lost on plane 3 in the last trials without a flag. Only
-seed 1 is run.
+``make weak-points-fault`` runs two of the cases on copies of the merge, each
+with a piece of the rules removed, and each run must fail. The results are
+listed below.
+
+=================================================== ================ ==================================
+Change in the copy                                  Run              Failure
+=================================================== ================ ==================================
+``rejoin_passed`` held at zero, so a rejoin report  ``late_head``    The next cell from plane 3 leaves
+owes no flag for a plane passed while rejoining                      without ``out_lost``, the trial
+                                                                     has no flag, and the reference
+                                                                     model finds the cells lost on
+                                                                     plane 3 unflagged
+A pick at the failover proof point no longer        ``stale_report`` Rounds 23 to 27, sent after the
+clears the failure-loss mark                                         failover time, carry ``out_lost``
+=================================================== ================ ==================================
+
+Each check that the runs gained with the failover proof was also seen to fail on
+a copy of the merge changed by hand. With the skip of a marked plane no longer
+flagged, ``stale_report`` failed on the unflagged skips of plane 3 in rounds 16
+to 18. With the proof never armed, ``late_report`` and ``late_head`` failed on
+the marks after the failover time, and ``late_head`` also on five flags in its
+first trial. Only seed 1 is run.
 
 4.3 Failure, rejoin and resync runs
 -----------------------------------
@@ -538,11 +625,11 @@ seed 1 is run.
 The bench ``failover_tb`` drives the design with the fabric, traffic manager and
 register host of the main testbench and a scoreboard of its own, which checks
 order, duplicates and data of every cell and the flag of each named cell. Each
-run is chosen by a define and builds one fault's input. ``make failover-runs``
-runs all eight on the RTL, and ``make failover-lint`` builds the bench in
-Verilator. ``make failover-before`` runs them on the RTL of commit d6b8aeb, taken
-from the repository's history, and fails unless every run reaches its case there
-and fails. It needs that history and stays out of CI.
+run is chosen by a define and builds one fault's input. PLANE_TIMEOUT is 300 and
+RESEQ_TIMEOUT its default unless a run says otherwise, and a source takes a
+failed plane out of service 20 cycles after it is declared failed. ``make
+failover-runs`` runs all twelve on the RTL and fails if any of them fails, and
+``make failover-lint`` builds the bench in Verilator.
 
 =================== ===================================================================
 Run                 Input and expected outcome
@@ -556,8 +643,8 @@ Run                 Input and expected outcome
                     Round 497 leaves whole, and (498, 3) carries ``out_lost``.
 ``fault3``          Round 61 of source 5 is stored before plane 6 fails and leaves
                     after its recovery, (61, 6) on a rejoin slot. Rounds 62 to 65
-                    over seven planes leave within 150 cycles each, with no flag
-                    but the one that the failover drain may put on round 62.
+                    over seven planes leave within 150 cycles each, with no flag but
+                    one on round 62 for the failure.
 ``fault4``          A core reset while source 39 has plane 1 out of service and the
                     link still silent. After the reset only the first cell is
                     flagged, and rounds 255 to 258 leave within 150 cycles each.
@@ -565,15 +652,47 @@ Run                 Input and expected outcome
                     (267, 7) is on its link. The old cell is never delivered after a
                     newer one, and every new round after the first three leaves
                     whole, unflagged, within 150 cycles.
-``fault5b``         As ``fault5``, with jumps back by 64 and then 386 rounds, and the
-                    same checks.
-``fault6``          PLANE_TIMEOUT 800, one source at 78% load with plane 7 failing for
-                    12,000 cycles. Once the cells sent before the failover time have
-                    left, at most one more cell carries ``out_lost``.
+``fault5b``         Plane 7 lags by 34 cycles. Six sources in turn, each at its own
+                    phase, send three whole rounds and a fourth 300 cycles later,
+                    jump back by 64 rounds, send 2 to 6 rounds with a 12-cycle pause
+                    after each, jump back by 386 rounds and send 40 more. Every cell
+                    from the second round after the second jump on leaves, in order,
+                    and a flag there needs a lost cell before it, except on the
+                    first cell out after the jump.
+``fault6``          PLANE_TIMEOUT 800, one source at 78% load with 0 to 8 cycles of
+                    fabric delay, and plane 7 failing for 12,000 cycles. Once the
+                    cells sent before the failover time have left, at most one more
+                    cell carries ``out_lost``.
 ``fault7``          Plane 5 disabled and failing for 3,000 cycles under every source
                     at half load. No flag beyond each source's synchronization, and
                     LOSS_COUNT reads 1 for each.
+``open_round``      Source 23 sends (703, 0) to (703, 2), then plane 3 dies and is
+                    declared failed. (703, 3) is lost with the link 150 cycles after
+                    the declaration, the source leaves plane 3 and sends the rest of
+                    round 703 and round 704 after the failover timer has run out.
+                    (703, 4) carries ``out_lost``, and LOSS_COUNT counts the gap.
+``resume_gap``      Plane 2 fails, source 33 leaves it and it recovers. Plane 5 then
+                    dies under rounds 403 and 404, whose plane 5 cells are lost, and
+                    the source resumes plane 2 at round 405 while credits hold the
+                    merge at round 403. (403, 6) and (404, 6) carry ``out_lost``,
+                    and at most one more flag falls from (403, 3) to (405, 2).
+``resume_behind``   Plane 6 fails and recovers, and source 41 resumes it at round 129
+                    while the other planes lag by 48 cycles, so that the merge is
+                    some rounds behind. Skips of plane 6 in rounds 123 and 124, sent
+                    before the failover time, may be flagged. From round 125 on
+                    nothing is lost, and at most one cell carries ``out_lost``.
+``second_failure``  Source 9 resumes plane 4 at round 513 and its first cell there is
+                    dropped for a bad CRC. Plane 4 then fails again and recovers
+                    before the source leaves it, and the source sends rounds 514 and
+                    515 on all eight planes. Exactly one cell from (513, 5) to (514,
+                    4) carries ``out_lost``, and LOSS_COUNT counts the gap.
 =================== ===================================================================
+
+``make failover-before`` runs the twelve on the RTL of commit 386cc22, taken
+from the repository's history, the last before the mend of the loss-flag rules.
+It fails unless ``fault5b``, ``fault6``, ``open_round``, ``resume_gap``,
+``resume_behind`` and ``second_failure`` each reach their case there and fail.
+It needs that history and stays out of CI.
 
 5. Code coverage
 ================
@@ -948,6 +1067,60 @@ alone, stored outside the window while plane 0 still rejoins, and plane 0 lags
 by 40 cycles in the next round. With source 22's owed rejoin bit cleared in
 every cycle in which it is not reported, the merge passes that late cell and
 the model reports it lost.
+
+6.4 Draw after the mended proof rules
+-------------------------------------
+
+On the RTL of commit 9d038de the slice's draw caught 22 of 30 mutants over all
+modules and 12 of 20 in control logic. Two survivors clear source 7's or source
+38's first-store bit on slice 0 without a rejoin report, which shows only when no
+failover broadcast follows the failure, because the epoch report then stands in
+for the lost one. Run ``failures`` therefore ends with plane 0 failing and
+recovering 50 cycles after it is declared failed, while sources 7 and 38 are
+idle. Their next round reaches plane 0 32 cycles before the other planes, and
+after the model's rejoin window a round reaches plane 0 40 cycles late. With
+either mutant, plane 0 stays rejoining, the merge passes the late cell and the
+model reports it lost. The case adds about 1,400 cycles to ``failures``.
+
+============================ ============ ============
+Slice draw                   Before       After
+============================ ============ ============
+All modules (26 needed)      22 of 30     23 of 30
+Control logic (14 needed)    12 of 20     13 of 20
+============================ ============ ============
+
+The counts come from the sign-off command's run with ``--only
+lock,design,bench,mutants,coverage``, whose bench check noted 67 s for the
+twelve runs while the coverage check ran beside it. All twelve runs also passed
+in the simulator at seed 1. Both bars are still missed. The slice's
+survivors that change nothing at its pins are listed below.
+
+========================================= =============================================================
+Survivor                                  Reason
+========================================= =============================================================
+Purge source, staging clock gate and      As in section 6.1
+link word bit 3
+``advance_valid`` stuck at 1 for source   The merge drives ``adv_source`` from the pick register, which
+41                                        holds zero in a cycle without a pick, so the source number
+                                          reaches the slice only with ``adv_valid`` high
+Source 41's head-ready register not reset The register follows queue and synchronized state that the
+                                          reset clears, one edge later, and the merge takes no pick of an
+                                          unsynchronized source after a core reset
+========================================= =============================================================
+
+The survivors in the kept-head, settle, hold and leave logic (sources 2, 5, 16
+and 43) and in the hidden-head and failure-bit logic (source 9) are not caught.
+Single and double backward round jumps of 70 to 300 rounds, with plane 0
+leading, lagging or at zero skew, were tried for these sources and changed no
+output that the model or a flag check reads. A cell that a synchronization
+passes over is allowed to be lost, so these mutants, which move the landing or
+purge cells of the new sequence, stay unseen. A check that a double backward
+jump lands on the oldest cell of the new sequence was tried outside the bench
+and failed on the RTL without a mutant, which landed up to 14 cells later.
+Specification section 6.6 lets a synchronization land on whichever cell is
+reported first and drop the cells of that round on lower planes, but 14 cells
+span two rounds. The check was not added to the bench, the landing is listed as
+an open weakness, and these survivors remain open.
 
 7. Readings of the specification
 ================================

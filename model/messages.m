@@ -15,29 +15,37 @@ const
   CELLS        : 4;
   LINK_DEPTH   : 1;
   QUEUE_DEPTH  : 2;
-  FAULTS       : 1;
   LATE_LIMIT   : 2;
 
-  -- Fault kinds that a run may inject, and the plane that may go down (-1
-  -- for any)
+  -- Rounds that a source may be ahead of the merge, scaled from 255
+  AHEAD_LIMIT  : 3;
+
+  -- Faults that a run may inject, the plane that may go down (-1 for any)
+  -- and the number of times it may go down
+  FAULTS           : 1;
   FAULT_CELL_LOSS  : 1;
   FAULT_PLANE_DOWN : 1;
   FAULT_ROUND_JUMP : 1;
   DOWN_PLANE       : -1;
+  DOWN_TIMES       : 1;
+  LOSS_TIMES       : 1;
 
-  -- Rule variants. Zero gives the first rules and one the current rules.
-  -- FIX_FAILURE_MARK 2 also sets the lost-next flag when a failover clear
-  -- removes a mark. REJOIN_SKIP_LOSS 1 makes a skip of a rejoining plane that
-  -- is still in the failure-loss mask a loss.
-  FIX_FAILURE_MARK  : 2;
-  FIX_RESYNC_HOLD   : 1;
-  FIX_UNSYNC_REPORT : 1;
-  REJOIN_SKIP_LOSS  : 1;
+  -- A failed plane may recover before every source has taken it out of
+  -- service, and the sources that still use it keep it
+  KEEP_ON_RECOVERY : 0;
 
-  -- Flagged skips allowed for a source after the failover timer has run out
-  -- and the source has held no cell
-  OVERFLAG_CHECK    : 0;
-  OVERFLAG_LIMIT    : 1;
+  -- A plane may recover before the liveness timer declares it failed
+  SHORT_OUTAGE     : 1;
+
+  -- Flags with no cell lost allowed for a source once the merge has passed
+  -- its first cell stored after a failover timer ran out, and for each plane
+  -- that the source resumes
+  OVERFLAG_LIMIT   : 1;
+  RESUME_ALLOWANCE : 1;
+
+  -- Mutant that breaks one rule, for the runs that show the checks failing
+  -- (0 for the design as it is)
+  MUTANT           : 0;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -52,7 +60,7 @@ type
   Sent     : 0..CELLS;
 
   -- The two marks tell which cells were sent before a failover timer or a
-  -- resync hold started. At most one plane fails in a run.
+  -- resync hold started. One plane is down at a time.
   Cell : record
     source          : Source;
     round           : Round;
@@ -66,17 +74,22 @@ type
     count : 0..LINK_DEPTH;
   end;
 
+  -- The fresh mark stands in the link word that links the entry
   Entry : record
     round    : Round;
     sequence : Sequence;
+    fresh    : boolean;
   end;
 
+  -- An empty queue keeps the round of its last cell as head round. It is
+  -- held only while a rejoin report is owed, the one reader.
   Queue : record
-    cells : array [0..QUEUE_DEPTH-1] of Entry;
-    count : 0..QUEUE_DEPTH;
+    cells      : array [0..QUEUE_DEPTH-1] of Entry;
+    count      : 0..QUEUE_DEPTH;
+    last_round : Round;
   end;
 
-  EventKind : enum { SYNC_STORED, SYNC_DROPPED, LATE };
+  EventKind : enum { SYNC_STORED, SYNC_DROPPED, LATE, REJOIN };
 
   Event : record
     valid           : boolean;
@@ -85,9 +98,12 @@ type
     round           : Round;
     before_failover : boolean;
     before_hold     : boolean;
+    owed            : boolean;
+    proof           : boolean;
+    age             : 0..PLANES-1;
   end;
 
-  Failover : enum { IDLE, RUNNING, ARMED, EXPIRED };
+  Failover : enum { IDLE, RUNNING, ARMED };
 
   PlaneSet : array [Plane] of boolean;
 
@@ -98,16 +114,38 @@ type
     sent       : Sent;
   end;
 
+  -- Per source and plane at a slice
+  SliceSource : record
+    fresh        : boolean;
+    failure      : boolean;
+    resume_wait  : boolean;
+    epoch        : boolean;
+    store_owed   : boolean;
+    old_queue    : boolean;
+  end;
+
   MergeState : record
     plane         : Plane;
     round         : Round;
     synchronized  : boolean;
     rejoin        : PlaneSet;
+    rejoin_passed : PlaneSet;
+    plane_loss    : PlaneSet;
+    resume_ahead  : PlaneSet;
     failure_loss  : PlaneSet;
     lost_next     : boolean;
     late_count    : 0..LATE_LIMIT-1;
     lost_pending  : boolean;
     resync_hold   : boolean;
+    sync_sent     : boolean;
+    proof_armed   : boolean;
+    proof_valid   : boolean;
+    proof_stale   : 0..2;
+    proof_round   : Round;
+    proof_plane   : Plane;
+    later_valid   : boolean;
+    later_round   : Round;
+    later_plane   : Plane;
   end;
 
   -- Position as the slices hold it. The merge keeps at most one broadcast of
@@ -116,6 +154,22 @@ type
     plane        : Plane;
     round        : Round;
     synchronized : boolean;
+  end;
+
+  -- Record of the checks for one source
+  Ledger : record
+    delivered      : Sent;
+    plane_of       : array [Sequence] of Plane;
+    deferrable     : array [Sequence] of boolean;
+    deferred       : boolean;
+    deferred_plane : Plane;
+    watch          : boolean;
+    first_valid    : boolean;
+    first_round    : Round;
+    first_plane    : Plane;
+    settled        : boolean;
+    allowed        : 0..OVERFLAG_LIMIT+PLANES*RESUME_ALLOWANCE;
+    overflags      : 0..OVERFLAG_LIMIT+PLANES*RESUME_ALLOWANCE;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -128,19 +182,17 @@ var
   plane_down  : PlaneSet;
   link_failed : PlaneSet;
   failover    : array [Plane] of Failover;
+  last_ended  : PlaneSet;
   queues      : array [Plane] of array [Source] of Queue;
+  slices      : array [Plane] of array [Source] of SliceSource;
   events      : array [Plane] of Event;
   merge       : array [Source] of MergeState;
   view        : array [Source] of SliceView;
+  ledger      : array [Source] of Ledger;
   faults      : 0..FAULTS;
+  downs       : 0..DOWN_TIMES;
+  losses      : 0..LOSS_TIMES;
   jumped      : boolean;
-
-  -- Next sequence number that each source may deliver without a loss flag
-  delivered   : array [Source] of Sent;
-
-  -- Over-flag count after the failover timer ran out and the source drained
-  settled     : array [Source] of boolean;
-  overflags   : array [Source] of 0..OVERFLAG_LIMIT;
 
 -- ----------------------------------------------------------------------------
 -- Round arithmetic
@@ -171,6 +223,14 @@ begin
   return d < 0 & d >= -LATE_SPAN;
 end;
 
+-- Slot (r, e) at or past position (pr, pp) in stripe order
+function at_or_past(r : Round; e : Plane; pr : Round; pp : Plane) : boolean;
+var d : Distance;
+begin
+  d := distance(pr, r);
+  return d > 0 | (d = 0 & e >= pp);
+end;
+
 -- ----------------------------------------------------------------------------
 -- Slice state
 -- ----------------------------------------------------------------------------
@@ -183,11 +243,91 @@ begin
   return next_round(view[s].round);
 end;
 
+function head_distance(p : Plane; s : Source) : Distance;
+begin
+  return distance(expected_round(p, s), queues[p][s].cells[0].round);
+end;
+
+-- Heads stored after a failure, and a reported head that lies ahead, are
+-- shown only at the expected round
+function head_exact(p : Plane; s : Source) : boolean;
+begin
+  return (slices[p][s].failure & !slices[p][s].old_queue | slices[p][s].resume_wait)
+       & MUTANT != 7;
+end;
+
+-- A late drop of the source in the event register hides its head. So does
+-- a rejoin report loaded at the store, which the merge serves before the new
+-- head reaches it.
+function event_waiting(p : Plane; s : Source) : boolean;
+begin
+  return events[p].valid & events[p].source = s
+       & (events[p].kind = LATE | events[p].kind = REJOIN & !events[p].owed);
+end;
+
 function head_ready(p : Plane; s : Source) : boolean;
 begin
-  return queues[p][s].count > 0
-       & view[s].synchronized
-       & accepted(distance(expected_round(p, s), queues[p][s].cells[0].round));
+  if queues[p][s].count = 0 | !view[s].synchronized | event_waiting(p, s) then
+    return false;
+  end;
+  if head_exact(p, s) then
+    return head_distance(p, s) = 0;
+  end;
+  return accepted(head_distance(p, s));
+end;
+
+function head_hidden(p : Plane; s : Source) : boolean;
+begin
+  return queues[p][s].count > 0 & view[s].synchronized
+       & !event_waiting(p, s)
+       & accepted(head_distance(p, s)) & !head_ready(p, s);
+end;
+
+function purge_due(p : Plane; s : Source) : boolean;
+begin
+  return queues[p][s].count > 0 & view[s].synchronized
+       & !accepted(head_distance(p, s));
+end;
+
+-- A head stored just before an advance passed its plane is purged within a
+-- few cycles, before the next event of its source is served
+function purge_owed(s : Source) : boolean;
+begin
+  return exists q : Plane do
+           purge_due(q, s) & late(head_distance(q, s))
+         endexists;
+end;
+
+-- A head behind the late window is purged before the merge moves its
+-- source on. The purge takes a few cycles, and the merge needs more than
+-- 64 rounds to leave a head that far behind. Without this, the small round
+-- modulus would bring the head back into the window.
+function purge_far(s : Source) : boolean;
+begin
+  return exists q : Plane do
+           purge_due(q, s) & head_distance(q, s) < -LATE_SPAN
+         endexists;
+end;
+
+-- Events are served a fixed time after they are loaded, so in load order
+procedure load_event(p : Plane);
+begin
+  events[p].owed := false;
+  events[p].proof := false;
+  for q : Plane do
+    if q != p & events[q].valid then
+      events[q].age := events[q].age + 1;
+    end;
+  end;
+  events[p].valid := true;
+  events[p].age := 0;
+end;
+
+function oldest_event(p : Plane) : boolean;
+begin
+  return forall q : Plane do
+           !(events[q].valid & events[q].age > events[p].age)
+         endforall;
 end;
 
 function ready_elsewhere(p : Plane; s : Source) : boolean;
@@ -210,16 +350,51 @@ begin
   return false;
 end;
 
-procedure pop_head(var queue : Queue);
-var i : 0..QUEUE_DEPTH;
+function rejoin_owed(p : Plane; s : Source) : boolean;
 begin
-  i := 1;
-  while i < QUEUE_DEPTH do
-    queue.cells[i-1] := queue.cells[i];
-    i := i + 1;
+  return !link_failed[p]
+       & (slices[p][s].store_owed
+          | MUTANT = 11 & slices[p][s].fresh & slices[p][s].failure & head_hidden(p, s));
+end;
+
+-- Round of an owed report
+function report_round(p : Plane; s : Source) : Round;
+begin
+  if queues[p][s].count > 0 then
+    return queues[p][s].cells[0].round;
   end;
-  undefine queue.cells[QUEUE_DEPTH-1];
-  queue.count := queue.count - 1;
+  return queues[p][s].last_round;
+end;
+
+procedure pop_head(p : Plane; s : Source);
+var i : 0..QUEUE_DEPTH;
+    r : Round;
+begin
+  alias queue : queues[p][s] do
+    r := queue.cells[0].round;
+    i := 1;
+    while i < QUEUE_DEPTH do
+      queue.cells[i-1] := queue.cells[i];
+      i := i + 1;
+    end;
+    undefine queue.cells[QUEUE_DEPTH-1];
+    queue.count := queue.count - 1;
+
+    -- Removal that reads a fresh mark
+    if queue.count = 0 then
+      slices[p][s].old_queue := false;
+      if slices[p][s].store_owed then
+        queue.last_round := r;
+      end;
+    elsif queue.cells[0].fresh then
+      queue.cells[0].fresh := false;
+      if !link_failed[p] then
+        slices[p][s].old_queue := false;
+        slices[p][s].store_owed := true;
+      end;
+    end;
+  end;
+  slices[p][s].resume_wait := false;
 end;
 
 procedure pop_link(p : Plane);
@@ -236,20 +411,23 @@ end;
 
 -- Store if the queue is empty, or the round is after the tail and a place is
 -- free. Returns false when the cell is dropped.
-function store(p : Plane; c : Cell) : boolean;
+function store(p : Plane; c : Cell; fresh : boolean) : boolean;
 var d : Distance;
 begin
   alias queue : queues[p][c.source] do
     if queue.count = 0 then
       queue.cells[0].round := c.round;
       queue.cells[0].sequence := c.sequence;
+      queue.cells[0].fresh := false;
       queue.count := 1;
+      undefine queue.last_round;
       return true;
     end;
     d := distance(queue.cells[queue.count-1].round, c.round);
     if d >= 1 & d < ACCEPT_SPAN & queue.count < QUEUE_DEPTH then
       queue.cells[queue.count].round := c.round;
       queue.cells[queue.count].sequence := c.sequence;
+      queue.cells[queue.count].fresh := fresh;
       queue.count := queue.count + 1;
       return true;
     end;
@@ -261,9 +439,22 @@ end;
 -- Merge
 -- ----------------------------------------------------------------------------
 
-function skipped(q : Plane; s : Source) : boolean;
+function plain_skip(q : Plane; s : Source) : boolean;
 begin
   return (link_failed[q] | merge[s].rejoin[q]) & !head_ready(q, s);
+end;
+
+-- Every plane is skipped while a plane waits for a reported round ahead
+function stuck(s : Source) : boolean;
+begin
+  return MUTANT != 8
+       & forall q : Plane do plain_skip(q, s) endforall
+       & exists q : Plane do merge[s].resume_ahead[q] endexists;
+end;
+
+function skipped(q : Plane; s : Source) : boolean;
+begin
+  return plain_skip(q, s) & !(merge[s].resume_ahead[q] & stuck(s));
 end;
 
 function has_effective(s : Source) : boolean;
@@ -294,20 +485,21 @@ begin
   return merge[s].round;
 end;
 
--- A skipped plane between the current and the effective plane that is still
--- in the failure-loss mask makes the slot a loss
-function marked_skip(s : Source; q : Plane) : boolean;
-begin
-  return merge[s].failure_loss[q]
-       & (link_failed[q] | FIX_FAILURE_MARK = 0 | REJOIN_SKIP_LOSS = 1);
-end;
-
-function skip_loss(s : Source; e : Plane) : boolean;
+-- Loss flag of a slot on e: lost-next, a passed plane in the failure-loss
+-- mask, a plane-loss mark of e, or the first slot on a rejoining e that a
+-- pick has passed
+function slot_loss(s : Source; e : Plane) : boolean;
 var q : Plane;
 begin
+  if merge[s].lost_next | merge[s].plane_loss[e] then
+    return true;
+  end;
+  if merge[s].rejoin[e] & merge[s].rejoin_passed[e] & MUTANT != 10 then
+    return true;
+  end;
   q := merge[s].plane;
   while q != e do
-    if marked_skip(s, q) then
+    if merge[s].failure_loss[q] then
       return true;
     end;
     q := (q + 1) % PLANES;
@@ -315,18 +507,22 @@ begin
   return false;
 end;
 
--- The slot is flagged by a mark of a plane whose failover timer has run out
-function expired_skip_loss(s : Source; e : Plane) : boolean;
+-- Rejoining planes passed by a slot on e, and e itself for a forced slot
+procedure record_passes(s : Source; e : Plane; forced : boolean);
 var q : Plane;
 begin
+  merge[s].plane_loss[e] := false;
+  merge[s].rejoin_passed[e] := false;
   q := merge[s].plane;
   while q != e do
-    if marked_skip(s, q) & failover[q] = EXPIRED then
-      return true;
+    if merge[s].rejoin[q] then
+      merge[s].rejoin_passed[q] := true;
     end;
     q := (q + 1) % PLANES;
   end;
-  return false;
+  if forced & merge[s].rejoin[e] then
+    merge[s].rejoin_passed[e] := true;
+  end;
 end;
 
 function in_step(s : Source) : boolean;
@@ -356,42 +552,210 @@ begin
   merge[s].late_count := 0;
 end;
 
+procedure clear_rejoin(s : Source; p : Plane);
+begin
+  merge[s].rejoin[p] := false;
+  merge[s].rejoin_passed[p] := false;
+  merge[s].resume_ahead[p] := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Failover proof
+-- ----------------------------------------------------------------------------
+
+-- A stale point proves only the planes whose timers ran out before it went
+-- stale, and a point made stale twice proves none
+function proven(s : Source; q : Plane) : boolean;
+begin
+  if failover[q] != IDLE then
+    return false;
+  end;
+  if merge[s].proof_stale = 0 | MUTANT = 14 then
+    return true;
+  end;
+  return merge[s].proof_stale = 1 & !last_ended[q];
+end;
+
+procedure clear_later(s : Source);
+begin
+  merge[s].later_valid := false;
+  undefine merge[s].later_round;
+  undefine merge[s].later_plane;
+end;
+
+procedure clear_proof(s : Source);
+begin
+  merge[s].proof_armed := false;
+  merge[s].proof_valid := false;
+  merge[s].proof_stale := 0;
+  undefine merge[s].proof_round;
+  undefine merge[s].proof_plane;
+  clear_later(s);
+end;
+
+-- The second point, if any, takes the place of the one reached
+procedure reach_point(s : Source);
+begin
+  for q : Plane do
+    if proven(s, q) then
+      merge[s].failure_loss[q] := false;
+    end;
+  end;
+  merge[s].proof_armed := merge[s].later_valid | merge[s].proof_stale != 0;
+  merge[s].proof_valid := merge[s].later_valid;
+  merge[s].proof_stale := 0;
+  if merge[s].later_valid then
+    merge[s].proof_round := merge[s].later_round;
+    merge[s].proof_plane := merge[s].later_plane;
+  else
+    undefine merge[s].proof_round;
+    undefine merge[s].proof_plane;
+  end;
+  clear_later(s);
+end;
+
+-- Earliest reported position, and the first one not earlier than a stale
+-- point
+procedure record_report(s : Source; p : Plane; r : Round);
+var earlier : boolean;
+    d : Distance;
+begin
+  earlier := false;
+  if merge[s].proof_valid then
+    d := distance(merge[s].proof_round, r);
+    earlier := d < 0 | d = 0 & p < merge[s].proof_plane;
+  end;
+  if MUTANT = 6 then
+    return;
+  end;
+  if merge[s].proof_armed & (!merge[s].proof_valid | earlier & MUTANT != 15) then
+    merge[s].proof_valid := true;
+    merge[s].proof_stale := 0;
+    merge[s].proof_round := r;
+    merge[s].proof_plane := p;
+    clear_later(s);
+  elsif merge[s].proof_valid & !earlier & merge[s].proof_stale != 0
+        & !merge[s].later_valid & MUTANT != 16 then
+    merge[s].later_valid := true;
+    merge[s].later_round := r;
+    merge[s].later_plane := p;
+  end;
+end;
+
+-- Old rule: a take cleared the marks of the planes whose timer had run out
+procedure take_settles(s : Source);
+begin
+  for q : Plane do
+    if failover[q] = IDLE then
+      merge[s].failure_loss[q] := false;
+    end;
+  end;
+  clear_proof(s);
+end;
+
 -- ----------------------------------------------------------------------------
 -- Output stage and checks
 -- ----------------------------------------------------------------------------
 
-procedure deliver(s : Source; n : Sequence; slot_loss : boolean);
+-- A cell lost on a rejoining plane may be flagged as late as the next cell
+-- of the source from that plane
+procedure deliver(s : Source; n : Sequence; plane : Plane; flagged : boolean);
 var lost : boolean;
 begin
-  lost := slot_loss | merge[s].lost_pending;
+  lost := flagged | merge[s].lost_pending;
   merge[s].lost_pending := false;
-  assert n >= delivered[s] "cell out of order or duplicated";
-  assert lost | n = delivered[s] "cell lost without the flag on the next cell";
-  delivered[s] := n + 1;
+  alias book : ledger[s] do
+    assert n >= book.delivered "cell out of order or duplicated";
+    if lost then
+      if book.settled & n = book.delivered & !book.deferred then
+        assert book.overflags < book.allowed
+          "flag with no cell lost after the first cell stored after the failover";
+        book.overflags := book.overflags + 1;
+      end;
+      book.deferred := false;
+    else
+      assert !(book.deferred & book.deferred_plane = plane)
+        "cell lost on a rejoining plane not flagged by the next cell of that plane";
+      for m : Sequence do
+        if m >= book.delivered & m < n then
+          assert book.deferrable[m] & book.plane_of[m] != plane
+            "cell lost without the flag on the next cell";
+          book.deferred := true;
+          book.deferred_plane := book.plane_of[m];
+        end;
+      end;
+    end;
+    book.delivered := n + 1;
+  end;
 end;
 
-procedure empty_slot(s : Source; slot_loss : boolean; rejoin_slot : boolean;
-                     marked : boolean);
+-- A slot without a cell on a rejoining plane without a failure mark passes
+-- on only its own flag
+procedure empty_slot(s : Source; flagged : boolean; rejoin_slot : boolean;
+                     marked : boolean; forced : boolean);
 begin
-  if rejoin_slot & !(FIX_FAILURE_MARK >= 1 & marked) then
-    merge[s].lost_pending := merge[s].lost_pending | slot_loss;
+  if rejoin_slot & !marked & !(forced & MUTANT = 9) then
+    merge[s].lost_pending := merge[s].lost_pending | flagged;
   else
     merge[s].lost_pending := true;
   end;
 end;
 
+-- The check starts once the merge has reached the first cell of the source
+-- stored after the failover time
+procedure note_position(s : Source; r : Round; e : Plane);
+begin
+  alias book : ledger[s] do
+    if book.first_valid & !book.settled
+       & at_or_past(r, e, book.first_round, book.first_plane) then
+      book.settled := true;
+      book.overflags := 0;
+    end;
+  end;
+end;
+
+procedure stop_watch(s : Source);
+begin
+  ledger[s].watch := false;
+  ledger[s].first_valid := false;
+  undefine ledger[s].first_round;
+  undefine ledger[s].first_plane;
+  ledger[s].settled := false;
+  ledger[s].allowed := OVERFLAG_LIMIT;
+  ledger[s].overflags := 0;
+end;
+
 -- ----------------------------------------------------------------------------
--- Link failure seen by the merge
+-- Link failure seen by the slices and the merge
 -- ----------------------------------------------------------------------------
+
+procedure link_declared(p : Plane);
+begin
+  link_failed[p] := true;
+  for s : Source do
+    merge[s].failure_loss[p] := true;
+    merge[s].resume_ahead[p] := false;
+    slices[p][s].fresh := true;
+    slices[p][s].failure := true;
+    slices[p][s].resume_wait := false;
+    slices[p][s].store_owed := false;
+    slices[p][s].old_queue := queues[p][s].count > 0 & MUTANT != 11;
+    if queues[p][s].count = 0 then
+      undefine queues[p][s].last_round;
+    end;
+    stop_watch(s);
+  end;
+end;
 
 procedure link_recovered(p : Plane);
 begin
   link_failed[p] := false;
   for s : Source do
-    if FIX_FAILURE_MARK = 0 then
-      merge[s].failure_loss[p] := false;
-    end;
     merge[s].rejoin[p] := true;
+    merge[s].resume_ahead[p] := false;
+    if MUTANT = 5 then
+      merge[s].rejoin_passed[p] := false;
+    end;
   end;
 end;
 
@@ -399,11 +763,18 @@ end;
 -- Failover timer
 -- ----------------------------------------------------------------------------
 
-function stopped_using(p : Plane) : boolean;
+function dropped_by_all(p : Plane) : boolean;
 begin
   return forall s : Source do
            sources[s].sent = CELLS | !sources[s].in_service[p]
          endforall;
+end;
+
+-- Every source has taken the plane out of service, sent its last cell, or
+-- kept the plane because it recovered first
+function stopped_using(p : Plane) : boolean;
+begin
+  return !link_failed[p] | dropped_by_all(p);
 end;
 
 -- Once every source has stopped using a failed plane, mark every cell still
@@ -429,7 +800,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Over-flag count
+-- State reduction
 -- ----------------------------------------------------------------------------
 
 function has_cells(s : Source) : boolean;
@@ -458,20 +829,33 @@ begin
   merge[s].late_count := 0;
   merge[s].lost_pending := false;
   merge[s].resync_hold := false;
+  merge[s].sync_sent := false;
+  clear_proof(s);
   for q : Plane do
     merge[s].rejoin[q] := false;
+    merge[s].rejoin_passed[q] := false;
+    merge[s].plane_loss[q] := false;
+    merge[s].resume_ahead[q] := false;
     merge[s].failure_loss[q] := false;
+    slices[q][s].fresh := false;
+    slices[q][s].failure := false;
+    slices[q][s].resume_wait := false;
+    slices[q][s].epoch := false;
+    slices[q][s].store_owed := false;
+    slices[q][s].old_queue := false;
+    undefine queues[q][s].last_round;
   end;
   view[s].plane := 0;
   view[s].round := 0;
   view[s].synchronized := true;
-  delivered[s] := 0;
-  settled[s] := false;
-  overflags[s] := 0;
+  ledger[s].delivered := 0;
+  undefine ledger[s].plane_of;
+  undefine ledger[s].deferrable;
+  ledger[s].deferred := false;
+  undefine ledger[s].deferred_plane;
+  stop_watch(s);
 end;
 
--- Called after every step that can remove a cell. It sets state that no
--- later step reads to one value, so that such states collapse.
 procedure collapse();
 begin
   for s : Source do
@@ -481,43 +865,28 @@ begin
     end;
   end;
 
-  -- A failover timer that no mark depends on any more is of no interest
-  if OVERFLAG_CHECK = 0 then
+  -- A failover report that can change nothing at the merge, now or later,
+  -- is dropped
+  if (FAULT_PLANE_DOWN = 0 | downs = DOWN_TIMES | faults = FAULTS)
+     & forall q : Plane do
+         failover[q] = IDLE & !plane_down[q] & !link_failed[q]
+       endforall then
     for p : Plane do
-      if failover[p] != IDLE
-         & forall s : Source do !merge[s].failure_loss[p] endforall then
-        failover[p] := IDLE;
-        for q : Plane do
-          for i : 0..LINK_DEPTH-1 do
-            if i < links[q].count then
-              links[q].cells[i].before_failover := false;
-            end;
-          end;
-          if events[q].valid then
-            events[q].before_failover := false;
-          end;
+      for s : Source do
+        if slices[p][s].epoch & !merge[s].proof_armed
+           & !merge[s].rejoin[p] & !merge[s].failure_loss[p] then
+          slices[p][s].epoch := false;
         end;
       end;
     end;
   end;
 
-  -- A source that holds no cell after a failover timer ran out has drained
-  if OVERFLAG_CHECK = 1 then
-    for s : Source do
-      if !settled[s] & !has_cells(s)
-         & exists q : Plane do failover[q] = EXPIRED endexists then
-        settled[s] := true;
-      end;
+  -- The planes of the last timer to run out matter only to a point made
+  -- stale once
+  if forall s : Source do merge[s].proof_stale != 1 endforall then
+    for q : Plane do
+      last_ended[q] := false;
     end;
-  end;
-end;
-
-procedure count_overflag(s : Source; flagged : boolean);
-begin
-  if OVERFLAG_CHECK = 1 & settled[s] & flagged then
-    assert overflags[s] < OVERFLAG_LIMIT
-      "plane skipped with a loss after its failover and the source's drain";
-    overflags[s] := overflags[s] + 1;
   end;
 end;
 
@@ -535,6 +904,14 @@ begin
   return p;
 end;
 
+function target_round(s : Source) : Round;
+begin
+  if target_plane(s) < sources[s].plane then
+    return next_round(sources[s].round);
+  end;
+  return sources[s].round;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Start
 -- ----------------------------------------------------------------------------
@@ -546,22 +923,15 @@ startstate "synchronized and empty"
     sources[s].sent := 0;
     for q : Plane do
       sources[s].in_service[q] := true;
-      merge[s].rejoin[q] := false;
-      merge[s].failure_loss[q] := false;
+      slices[q][s].fresh := false;
+      slices[q][s].failure := false;
+      slices[q][s].resume_wait := false;
+      slices[q][s].epoch := false;
+      slices[q][s].store_owed := false;
+      slices[q][s].old_queue := false;
     end;
-    merge[s].plane := 0;
-    merge[s].round := 0;
-    merge[s].synchronized := true;
-    merge[s].lost_next := false;
-    merge[s].late_count := 0;
-    merge[s].lost_pending := false;
-    merge[s].resync_hold := false;
-    view[s].plane := 0;
-    view[s].round := 0;
-    view[s].synchronized := true;
-    delivered[s] := 0;
-    settled[s] := false;
-    overflags[s] := 0;
+    undefine merge[s];
+    retire(s);
   end;
   for p : Plane do
     undefine links[p].cells;
@@ -569,14 +939,18 @@ startstate "synchronized and empty"
     plane_down[p] := false;
     link_failed[p] := false;
     failover[p] := IDLE;
+    last_ended[p] := false;
     for s : Source do
       undefine queues[p][s].cells;
       queues[p][s].count := 0;
+      undefine queues[p][s].last_round;
     end;
     undefine events[p];
     events[p].valid := false;
   end;
   faults := 0;
+  downs := 0;
+  losses := 0;
   jumped := false;
 end;
 
@@ -591,6 +965,8 @@ ruleset s : Source do
     sources[s].sent < CELLS
     & exists q : Plane do sources[s].in_service[q] endexists
     & (plane_down[target_plane(s)] | links[target_plane(s)].count < LINK_DEPTH)
+    & (jumped | !merge[s].synchronized
+       | distance(merge[s].round, target_round(s)) <= AHEAD_LIMIT)
   ==>
   var p : Plane;
       r : Round;
@@ -605,6 +981,9 @@ ruleset s : Source do
         p := p + 1;
       end;
     end;
+
+    ledger[s].plane_of[sources[s].sent] := p;
+    ledger[s].deferrable[sources[s].sent] := merge[s].rejoin[p];
 
     if !plane_down[p] then
       links[p].cells[links[p].count].source := s;
@@ -642,10 +1021,12 @@ ruleset s : Source do
 
     -- Resume only at a round boundary of the source
     rule "source resumes a recovered plane"
-      sources[s].sent < CELLS & !plane_down[q] & !sources[s].in_service[q]
-      & forall p : Plane do
-          p >= sources[s].plane -> !sources[s].in_service[p]
-        endforall
+      sources[s].sent < CELLS & !link_failed[q] & !plane_down[q]
+      & !sources[s].in_service[q]
+      & (sources[s].plane = 0
+         | forall p : Plane do
+             p >= sources[s].plane -> !sources[s].in_service[p]
+           endforall)
     ==>
     begin
       if sources[s].plane != 0 then
@@ -653,6 +1034,9 @@ ruleset s : Source do
         sources[s].round := next_round(sources[s].round);
       end;
       sources[s].in_service[q] := true;
+      if ledger[s].watch then
+        ledger[s].allowed := ledger[s].allowed + RESUME_ALLOWANCE;
+      end;
     end;
 
   end;
@@ -677,47 +1061,58 @@ end;
 ruleset p : Plane do
 
   rule "fault: cell lost on the link"
-    FAULT_CELL_LOSS = 1 & faults < FAULTS & links[p].count > 0
+    FAULT_CELL_LOSS = 1 & faults < FAULTS & losses < LOSS_TIMES
+    & links[p].count > 0
   ==>
   begin
     faults := faults + 1;
+    losses := losses + 1;
     pop_link(p);
     collapse();
   end;
 
   rule "fault: plane goes down"
     FAULT_PLANE_DOWN = 1 & (DOWN_PLANE < 0 | p = DOWN_PLANE)
-    & faults < FAULTS & !plane_down[p]
+    & faults < FAULTS & downs < DOWN_TIMES & !plane_down[p]
+    & (DOWN_PLANE >= 0 | forall q : Plane do !plane_down[q] endforall)
   ==>
   begin
     faults := faults + 1;
+    downs := downs + 1;
     plane_down[p] := true;
     undefine links[p].cells;
     links[p].count := 0;
     collapse();
   end;
 
+  -- The liveness timer outlasts the event period, so the event register of
+  -- the plane has been served
   rule "liveness timer declares the plane failed"
-    plane_down[p] & !link_failed[p]
+    plane_down[p] & !link_failed[p] & !events[p].valid
   ==>
   begin
-    link_failed[p] := true;
-    for s : Source do
-      merge[s].failure_loss[p] := true;
-      settled[s] := false;
-      overflags[s] := 0;
+    link_declared(p);
+    failover[p] := RUNNING;
+    for q : Plane do
+      for i : 0..LINK_DEPTH-1 do
+        if i < links[q].count then
+          links[q].cells[i].before_failover := false;
+        end;
+      end;
+      if events[q].valid then
+        events[q].before_failover := false;
+      end;
     end;
-    if FIX_FAILURE_MARK >= 1 then
-      failover[p] := RUNNING;
-      arm_when_stopped();
-    end;
+    arm_when_stopped();
     collapse();
   end;
 
   -- The failover timer outlasts the time the sources take to stop using the
   -- plane plus the skew and the event period. It runs out at any time after
   -- every source has stopped using the plane and every cell on a link at that
-  -- moment has arrived and had its event served.
+  -- moment has arrived and had its event served. The merge then arms the
+  -- proof of every source with a failure-loss mark, and its broadcast makes
+  -- each slice report the next store of every source.
   rule "failover timer runs out"
     failover[p] = ARMED
     & forall q : Plane do
@@ -728,21 +1123,50 @@ ruleset p : Plane do
       endforall
   ==>
   begin
-    failover[p] := EXPIRED;
+    failover[p] := IDLE;
+    for q : Plane do
+      last_ended[q] := q = p;
+    end;
+    for s : Source do
+      if merge[s].proof_valid then
+        if merge[s].proof_stale = 0 then
+          merge[s].proof_stale := 1;
+        else
+          merge[s].proof_stale := 2;
+        end;
+        clear_later(s);
+      else
+        merge[s].proof_armed := exists q : Plane do merge[s].failure_loss[q] endexists;
+      end;
+      if MUTANT = 3 & !any_ready(s) then
+        for q : Plane do
+          merge[s].failure_loss[q] := false;
+        end;
+      end;
+      for q : Plane do
+        slices[q][s].epoch := true;
+      end;
+      stop_watch(s);
+      ledger[s].watch := true;
+    end;
     collapse();
   end;
 
-  -- The fabric restores a plane only after every source has stopped using it,
-  -- unless the outage was too short to be declared. The first keepalive
-  -- clears link_failed at once, before any source resumes the plane.
+  -- The fabric restores a plane only after every source has stopped using
+  -- it, unless the outage was too short to be declared or the sources keep
+  -- it. The first keepalive clears link_failed at once, before any source
+  -- resumes the plane.
   rule "plane repaired"
-    plane_down[p] & (!link_failed[p] | stopped_using(p))
+    plane_down[p]
+    & (!link_failed[p] & SHORT_OUTAGE = 1
+       | link_failed[p] & (dropped_by_all(p) | KEEP_ON_RECOVERY = 1))
   ==>
   begin
     plane_down[p] := false;
     if link_failed[p] then
       link_recovered(p);
     end;
+    arm_when_stopped();
   end;
 
   -- Enqueue in the write cycle. The merge has served the previous event of
@@ -752,36 +1176,80 @@ ruleset p : Plane do
   ==>
   var c : Cell;
       d : Distance;
+      s : Source;
       stored : boolean;
+      as_head : boolean;
+      linked_fresh : boolean;
   begin
     c := links[p].cells[0];
+    s := c.source;
     pop_link(p);
     if link_failed[p] then
       link_recovered(p);
     end;
 
-    d := distance(expected_round(p, c.source), c.round);
-    if !view[c.source].synchronized | !(accepted(d) | late(d)) then
-      stored := store(p, c);
-      events[p].valid := true;
-      events[p].source := c.source;
+    d := distance(expected_round(p, s), c.round);
+    as_head := queues[p][s].count = 0;
+
+    -- First cell stored behind cells queued before the failure
+    linked_fresh := !as_head & slices[p][s].fresh & slices[p][s].old_queue;
+
+    if !view[s].synchronized | !(accepted(d) | late(d)) then
+      stored := store(p, c, linked_fresh);
+      load_event(p);
+      events[p].source := s;
       events[p].round := c.round;
       events[p].before_failover := c.before_failover;
-      events[p].before_hold := c.before_hold | stale_hold(c.source);
+      events[p].before_hold := c.before_hold | stale_hold(s);
       if stored then
         events[p].kind := SYNC_STORED;
+        if slices[p][s].fresh & !slices[p][s].old_queue then
+          slices[p][s].store_owed := true;
+        end;
+        if linked_fresh then
+          slices[p][s].fresh := false;
+        end;
       else
         events[p].kind := SYNC_DROPPED;
       end;
     elsif late(d) then
-      events[p].valid := true;
+      stored := false;
+      load_event(p);
       events[p].kind := LATE;
-      events[p].source := c.source;
+      events[p].source := s;
       events[p].round := c.round;
       events[p].before_failover := c.before_failover;
-      events[p].before_hold := c.before_hold | stale_hold(c.source);
+      events[p].before_hold := c.before_hold | stale_hold(s);
     else
-      stored := store(p, c);
+      stored := store(p, c, linked_fresh);
+
+      -- First head after a failure, or first store after a failover
+      if stored & linked_fresh then
+        slices[p][s].fresh := false;
+      elsif stored & (slices[p][s].fresh & as_head
+                      | slices[p][s].epoch & !slices[p][s].fresh) then
+        load_event(p);
+        events[p].kind := REJOIN;
+        events[p].source := s;
+        events[p].round := c.round;
+        events[p].before_failover := c.before_failover;
+        events[p].before_hold := c.before_hold | stale_hold(s);
+        events[p].proof := slices[p][s].epoch;
+        if slices[p][s].fresh then
+          slices[p][s].fresh := false;
+          slices[p][s].failure := false;
+          if d != 0 then
+            slices[p][s].resume_wait := true;
+          end;
+        end;
+        slices[p][s].epoch := false;
+      end;
+    end;
+
+    if stored & ledger[s].watch & !ledger[s].first_valid then
+      ledger[s].first_valid := true;
+      ledger[s].first_round := c.round;
+      ledger[s].first_plane := p;
     end;
     collapse();
   end;
@@ -789,23 +1257,21 @@ ruleset p : Plane do
   ruleset s : Source do
 
     rule "slice purges a head outside the window"
-      queues[p][s].count > 0 & !events[p].valid
-      & view[s].synchronized
-      & !accepted(distance(expected_round(p, s), queues[p][s].cells[0].round))
+      purge_due(p, s)
     ==>
     begin
-      pop_head(queues[p][s]);
+      pop_head(p, s);
       collapse();
     end;
 
     -- In a write cycle without an event of its own, a slice reports a queued
     -- cell of an unsynchronized source as a resynchronization request
     rule "slice reports a queued cell of an unsynchronized source"
-      FIX_UNSYNC_REPORT = 1
+      MUTANT != 2
       & queues[p][s].count > 0 & !events[p].valid & !view[s].synchronized
     ==>
     begin
-      events[p].valid := true;
+      load_event(p);
       events[p].kind := SYNC_STORED;
       events[p].source := s;
       events[p].round := queues[p][s].cells[0].round;
@@ -813,20 +1279,56 @@ ruleset p : Plane do
       events[p].before_hold := stale_hold(s);
     end;
 
+    -- An owed rejoin report carries the head round. With mutant 18 an
+    -- emptied queue gives any round, as a head loaded from the last link
+    -- word would.
+    ruleset r : Round do
+      rule "slice reports an owed rejoin"
+        !events[p].valid & rejoin_owed(p, s)
+        & (MUTANT = 18 & queues[p][s].count = 0 | r = report_round(p, s))
+      ==>
+      begin
+        if head_hidden(p, s) then
+          slices[p][s].resume_wait := true;
+        end;
+        slices[p][s].fresh := false;
+        slices[p][s].failure := false;
+        slices[p][s].store_owed := false;
+        undefine queues[p][s].last_round;
+        load_event(p);
+        events[p].kind := REJOIN;
+        events[p].owed := true;
+        events[p].source := s;
+        events[p].round := r;
+        events[p].before_failover := false;
+        events[p].before_hold := stale_hold(s);
+      end;
+    end;
+
   end;
 
   -- One event a cycle. The merge holds no broadcast of that source in flight.
   rule "merge serves a slice event"
-    events[p].valid & in_step(events[p].source)
+    events[p].valid & oldest_event(p) & in_step(events[p].source)
+    & !purge_owed(events[p].source)
   ==>
   var s : Source;
       r : Round;
+      d : Distance;
   begin
     s := events[p].source;
     r := events[p].round;
     switch events[p].kind
     case SYNC_STORED, SYNC_DROPPED:
-      if !merge[s].resync_hold
+      -- A request far behind the round expected next on the plane is taken
+      -- inside the hold too
+      if p < merge[s].plane then
+        d := distance(next_round(merge[s].round), r);
+      else
+        d := distance(merge[s].round, r);
+      end;
+      if (!merge[s].resync_hold
+          | d < -LATE_SPAN & d != -(ROUNDS/2) & MUTANT != 17)
          & (!merge[s].synchronized | !any_ready(s)) then
         if events[p].kind = SYNC_STORED then
           merge[s].plane := p;
@@ -841,7 +1343,21 @@ ruleset p : Plane do
         merge[s].synchronized := true;
         merge[s].lost_next := true;
         merge[s].late_count := 0;
-        if FIX_RESYNC_HOLD = 1 then
+        merge[s].sync_sent := true;
+
+        -- The slices show the hidden heads at the new position or purge them
+        -- behind it, so no resume read may follow
+        for q : Plane do
+          if merge[s].resume_ahead[q] & MUTANT != 19 then
+            clear_rejoin(s, q);
+          end;
+        end;
+
+        if MUTANT = 12 then
+          take_settles(s);
+        end;
+        stop_watch(s);
+        if MUTANT != 1 then
           merge[s].resync_hold := true;
           for q : Plane do
             for i : 0..LINK_DEPTH-1 do
@@ -856,18 +1372,50 @@ ruleset p : Plane do
         end;
       end;
     case LATE:
-      if FIX_FAILURE_MARK >= 1 then
+      merge[s].failure_loss[p] := false;
+      if merge[s].rejoin[p] then
+        if merge[s].rejoin_passed[p] then
+          merge[s].lost_next := true;
+        end;
+        clear_rejoin(s, p);
+      else
+        merge[s].resume_ahead[p] := false;
+        if !merge[s].resync_hold then
+          if merge[s].late_count = LATE_LIMIT-1 then
+            merge[s].synchronized := false;
+            merge[s].late_count := 0;
+            merge[s].sync_sent := true;
+            if MUTANT != 1 then
+              merge[s].resync_hold := true;
+            end;
+          else
+            merge[s].late_count := merge[s].late_count + 1;
+          end;
+        end;
+      end;
+    case REJOIN:
+      -- A report ahead of the round expected next on the plane leaves the
+      -- plane rejoining until the pick reads the reported cell
+      if p < merge[s].plane then
+        d := distance(next_round(merge[s].round), r);
+      else
+        d := distance(merge[s].round, r);
+      end;
+      if d > 0 & merge[s].synchronized & MUTANT != 4 then
+        if merge[s].rejoin[p] then
+          merge[s].resume_ahead[p] := true;
+        end;
+      else
+        if merge[s].rejoin[p] & merge[s].rejoin_passed[p]
+           & merge[s].synchronized then
+          merge[s].plane_loss[p] := true;
+        end;
+        clear_rejoin(s, p);
         merge[s].failure_loss[p] := false;
       end;
-      if merge[s].rejoin[p] then
-        merge[s].rejoin[p] := false;
-        merge[s].lost_next := true;
-      end;
-      if merge[s].late_count = LATE_LIMIT-1 then
-        merge[s].synchronized := false;
-        merge[s].late_count := 0;
-      else
-        merge[s].late_count := merge[s].late_count + 1;
+      -- An owed report may name a cell stored before the broadcast
+      if events[p].proof then
+        record_report(s, p, r);
       end;
     end;
     undefine events[p];
@@ -890,6 +1438,12 @@ ruleset s : Source do
     view[s].plane := merge[s].plane;
     view[s].round := merge[s].round;
     view[s].synchronized := merge[s].synchronized;
+    if merge[s].sync_sent then
+      merge[s].sync_sent := false;
+      for q : Plane do
+        slices[q][s].resume_wait := false;
+      end;
+    end;
     collapse();
   end;
 
@@ -921,64 +1475,70 @@ end;
 -- Pick, read and output
 -- ----------------------------------------------------------------------------
 
+-- Slot of source s on its effective plane. A read finds the cell or a gap.
+-- The slot takes its marks before the pick changes any.
+procedure make_slot(s : Source; forced : boolean);
+var e : Plane;
+    r : Round;
+    flagged : boolean;
+    rejoin_slot : boolean;
+    marked : boolean;
+    resume_read : boolean;
+    found : boolean;
+    n : Sequence;
+begin
+  e := effective_plane(s);
+  r := effective_round(s, e);
+  flagged := slot_loss(s, e);
+  rejoin_slot := merge[s].rejoin[e];
+  marked := merge[s].failure_loss[e];
+  resume_read := !forced & merge[s].resume_ahead[e];
+  found := !forced & queues[e][s].count > 0;
+  if found then
+    found := queues[e][s].cells[0].round = r;
+  end;
+  record_passes(s, e, forced);
+
+  if found then
+    n := queues[e][s].cells[0].sequence;
+    pop_head(e, s);
+    deliver(s, n, e, flagged);
+  else
+    empty_slot(s, flagged, rejoin_slot, marked, forced);
+  end;
+
+  if resume_read then
+    clear_rejoin(s, e);
+    merge[s].failure_loss[e] := false;
+  end;
+
+  -- A gap read on a rejoin slot
+  if !forced & !found & rejoin_slot then
+    if merge[s].rejoin[e] then
+      merge[s].rejoin_passed[e] := true;
+    elsif merge[s].synchronized then
+      merge[s].plane_loss[e] := true;
+    end;
+  end;
+
+  -- Failover proof reached
+  if merge[s].proof_valid
+     & at_or_past(r, e, merge[s].proof_round, merge[s].proof_plane) then
+    reach_point(s);
+  end;
+
+  note_position(s, r, e);
+  advance(s, e, r);
+end;
+
 ruleset s : Source do
 
   rule "merge picks a ready source"
-    merge[s].synchronized & in_step(s) & has_effective(s)
+    merge[s].synchronized & in_step(s) & !purge_far(s) & has_effective(s)
     & head_ready(effective_plane(s), s)
   ==>
-  var e : Plane;
-      r : Round;
-      slot_loss : boolean;
-      rejoin_slot : boolean;
-      only_ready : boolean;
-      marked : boolean;
-      n : Sequence;
   begin
-    e := effective_plane(s);
-    r := effective_round(s, e);
-    slot_loss := merge[s].lost_next | skip_loss(s, e);
-    rejoin_slot := merge[s].rejoin[e];
-    marked := merge[s].failure_loss[e];
-    only_ready := !ready_elsewhere(e, s);
-    count_overflag(s, expired_skip_loss(s, e)
-                      | rejoin_slot & marked & failover[e] = EXPIRED
-                        & queues[e][s].cells[0].round != r);
-
-    -- The slot takes its marks before this pick clears any
-    if queues[e][s].cells[0].round = r then
-      n := queues[e][s].cells[0].sequence;
-      pop_head(queues[e][s]);
-      deliver(s, n, slot_loss);
-      if rejoin_slot then
-        merge[s].rejoin[e] := false;
-      end;
-      if FIX_FAILURE_MARK >= 1 then
-        merge[s].failure_loss[e] := false;
-      end;
-      if only_ready & FIX_FAILURE_MARK = 0 then
-        for q : Plane do
-          merge[s].failure_loss[q] := false;
-        end;
-      end;
-    else
-      empty_slot(s, slot_loss, rejoin_slot, marked);
-    end;
-
-    advance(s, e, r);
-
-    -- Failover clear: the timer of q has run out and the picked cell was the
-    -- source's only ready cell
-    if FIX_FAILURE_MARK >= 1 & only_ready then
-      for q : Plane do
-        if failover[q] = EXPIRED & merge[s].failure_loss[q] then
-          merge[s].failure_loss[q] := false;
-          if FIX_FAILURE_MARK = 2 then
-            merge[s].lost_next := true;
-          end;
-        end;
-      end;
-    end;
+    make_slot(s, false);
     collapse();
   end;
 
@@ -986,19 +1546,25 @@ ruleset s : Source do
   -- shortest timeout (16 cycles) outlasts the event period, so no event of
   -- the source is still waiting.
   rule "merge forces a slot after the timeout"
-    merge[s].synchronized & in_step(s) & has_effective(s)
+    merge[s].synchronized & in_step(s) & !purge_far(s) & has_effective(s)
     & forall p : Plane do !(events[p].valid & events[p].source = s) endforall
     & !head_ready(effective_plane(s), s)
-    & ready_elsewhere(effective_plane(s), s)
+    & (ready_elsewhere(effective_plane(s), s)
+       | MUTANT != 13 & exists q : Plane do merge[s].resume_ahead[q] endexists)
   ==>
-  var e : Plane;
-      r : Round;
   begin
-    e := effective_plane(s);
-    r := effective_round(s, e);
-    count_overflag(s, expired_skip_loss(s, e));
-    empty_slot(s, merge[s].lost_next | skip_loss(s, e), false, false);
-    advance(s, e, r);
+    make_slot(s, true);
+    collapse();
+  end;
+
+  -- A source whose every plane is skipped while a plane waits for a
+  -- reported round ahead is stepped over those planes by forced slots
+  rule "merge steps a stuck source"
+    merge[s].synchronized & in_step(s) & !purge_far(s) & stuck(s)
+  ==>
+  begin
+    make_slot(s, true);
+    collapse();
   end;
 
 end;

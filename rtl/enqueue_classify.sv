@@ -17,6 +17,7 @@ module enqueue_classify
   input  logic                   drained_now,
   input  logic                   sync_held,
   input  logic                   tail_in_step,
+  input  logic                   queue_left,
   input  logic                   free_available,
 
   output logic                   store,
@@ -24,6 +25,7 @@ module enqueue_classify
   output logic                   occupied,
   output logic                   dropped,
   output logic                   jump_seen,
+  output logic                   jump_mark,
   output logic                   event_valid,
   output logic [1:0]             event_kind
 );
@@ -43,6 +45,9 @@ module enqueue_classify
   logic                  placeable;
   logic                  late_drop;
   logic                  held_drop;
+  logic                  jump_cell;
+  logic                  far_behind;
+  logic                  far_ahead;
 
   // Round windows
   assign expected_distance = cell_round - expected_round;
@@ -55,7 +60,19 @@ module enqueue_classify
 
   // A removal of the last cell at this edge counts first
   assign queue_empty = !queue_valid | drained_now;
-  assign placeable   = (queue_empty | after_tail) & free_available;
+  assign placeable   = (queue_empty | after_tail | jump_cell) & free_available;
+
+  // One plane delivers a source's cells in send order, so a cell that is not
+  // after the tail was sent after every queued cell. It starts a new sequence
+  // if the source is unsynchronized, if the queue is left, or inside the
+  // synchronization hold if it is accepted or lies 65 to 511 rounds behind the
+  // expected round. It is then linked behind the tail with a mark, which ends
+  // the left cells. An unsynchronized source, or an accepted cell inside the
+  // hold, leaves the queued cells.
+  assign far_behind = expected_distance[ROUND_BITS-1] & !late
+                      & (expected_distance != ROUND_BITS'(2 ** (ROUND_BITS - 1)));
+  assign jump_cell  = !queue_empty & !after_tail
+                      & (!in_sync | queue_left | (sync_held & (accepted | far_behind)));
 
   // Classification
   assign known_source  = {1'b0, cell_source} < (SOURCE_BITS + 1)'(SOURCES);
@@ -63,14 +80,19 @@ module enqueue_classify
   // The last cell stored is kept in the tail round after the queue empties.
   // Stored in step and ahead of the expected round, it shows a backward round
   // jump, and a cell that arrives ahead of the new position was sent before
-  // the jump.
-  assign held_drop     = in_sync & sync_held & queue_empty & tail_in_step & tail_ahead & accepted
-                         & (expected_distance != '0);
+  // the jump. Within the skew no cell sent after the synchronization's own
+  // cell lies 65 or more rounds ahead, so such a cell was sent before a jump
+  // whatever the tail.
+  assign far_ahead     = accepted & (expected_distance > ROUND_BITS'(LATE_SPAN));
+  assign held_drop     = in_sync & sync_held & queue_empty & accepted & (expected_distance != '0)
+                         & ((tail_in_step & tail_ahead) | far_ahead);
   assign store         = staged_valid & known_source & placeable & !late_drop & !held_drop;
   assign store_as_head = queue_empty;
   assign occupied      = staged_valid & known_source & !queue_empty;
   assign dropped       = staged_valid & !store;
-  assign jump_seen     = staged_valid & known_source & !in_sync & !queue_empty & !after_tail;
+  assign jump_seen     = staged_valid & known_source & !queue_empty & !after_tail
+                         & (!in_sync | (sync_held & accepted));
+  assign jump_mark     = store & jump_cell;
   assign event_valid   = staged_valid & known_source & !(in_sync & accepted);
 
   always_comb begin

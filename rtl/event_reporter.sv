@@ -14,6 +14,7 @@ module event_reporter
   input  logic [1:0]             event_kind,
   input  logic [SOURCE_BITS-1:0] event_source,
   input  logic [ROUND_BITS-1:0]  event_round,
+  input  logic                   event_proof,
 
   // Drops seen at this edge
   input  logic                   receive_drop,
@@ -24,6 +25,7 @@ module event_reporter
   output logic [1:0]             evt_kind,
   output logic [SOURCE_BITS-1:0] evt_source,
   output logic [ROUND_BITS-1:0]  evt_round,
+  output logic                   evt_proof,
   output logic                   drop
 );
 
@@ -37,11 +39,13 @@ module event_reporter
       evt_kind   <= '0;
       evt_source <= '0;
       evt_round  <= '0;
+      evt_proof  <= 1'b0;
     end else if (write_cycle) begin
       evt_valid  <= event_valid;
       evt_kind   <= event_kind;
       evt_source <= event_source;
       evt_round  <= event_round;
+      evt_proof  <= event_proof;
     end
   end
 

@@ -8,6 +8,7 @@ module merge
   input  logic                               clk,
   input  logic                               reset_n,
   input  logic                               register_side_alive,
+  input  logic                               scan_en,
 
   // Settings and credits
   input  logic [PLANES-1:0]                  bundle_enable,
@@ -24,6 +25,7 @@ module merge
   input  logic [PLANES-1:0][1:0]             evt_kind,
   input  logic [PLANES-1:0][SOURCE_BITS-1:0] evt_source,
   input  logic [PLANES-1:0][ROUND_BITS-1:0]  evt_round,
+  input  logic [PLANES-1:0]                  evt_proof,
 
   // To the slices
   output logic [PLANE_BITS-1:0]              phase,
@@ -45,7 +47,6 @@ module merge
   output logic [4:0]                         slots_in_flight,
   output logic [PLANES-1:0]                  crossbar_grant,
   output logic                               slot_valid,
-  output logic                               slot_forced,
   output logic                               slot_loss,
   output logic                               slot_rejoin,
   output logic                               slot_marked,
@@ -88,6 +89,7 @@ module merge
   logic [PLANES-1:0][1:0]             event_kind;
   logic [PLANES-1:0][SOURCE_BITS-1:0] event_source;
   logic [PLANES-1:0][ROUND_BITS-1:0]  event_round;
+  logic [PLANES-1:0]                  event_proof;
 
   // Copies of slice flip-flops, which the slices clear in reset
   always_ff @(posedge clk) begin
@@ -95,6 +97,7 @@ module merge
     event_kind   <= evt_kind;
     event_source <= evt_source;
     event_round  <= evt_round;
+    event_proof  <= evt_proof;
   end
 
   always_ff @(posedge clk) begin
@@ -212,6 +215,17 @@ module merge
 
   assign failover_ended = |(failover_done & ~failover_done_before);
 
+  // Planes whose timers ran out at the last such edge
+  logic [PLANES-1:0] latest_ended;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      latest_ended <= '0;
+    end else if (failover_ended) begin
+      latest_ended <= failover_done & ~failover_done_before;
+    end
+  end
+
   // ==========================================================================
   // Event service
   // ==========================================================================
@@ -223,6 +237,7 @@ module merge
   logic                   serve_dropped;
   logic                   served_valid;
   logic [1:0]             served_kind;
+  logic                   served_proof;
   logic [SOURCE_BITS-1:0] served_source;
   logic [PLANES-1:0]      served_plane;
   logic [PLANE_BITS-1:0]  position_plane;
@@ -233,7 +248,7 @@ module merge
   logic                   event_resync;
   logic                   event_late;
   logic                   event_rejoin;
-  logic [PLANES-1:0][SOURCES-1:0] late_held;
+  logic                   proof_report;
 
   assign serve_plane   = phase - PLANE_BITS'(3);
   assign serve_dropped = (event_kind[serve_plane] == EVENT_SYNC_DROPPED);
@@ -259,6 +274,7 @@ module merge
   // New position: the cell itself if stored, the slot after it if dropped
   always_ff @(posedge clk) begin
     served_kind     <= event_kind[serve_plane];
+    served_proof    <= event_proof[serve_plane];
     served_source   <= event_source[serve_plane];
     served_plane    <= PLANES'(1) << serve_plane;
     position_plane  <= serve_plane + PLANE_BITS'(serve_dropped);
@@ -267,15 +283,10 @@ module merge
                        + ROUND_BITS'(serve_dropped && (serve_plane == PLANE_BITS'(PLANES - 1)));
   end
 
-  // Late drops standing in the slices' event registers, whose sources show
-  // no ready head there
-  for (genvar plane = 0; plane < PLANES; plane++) begin : gen_late_held
-    assign late_held[plane] = SOURCES'(event_valid[plane] && (event_kind[plane] == EVENT_LATE)) << event_source[plane];
-  end
-
   assign event_resync = served_valid && ((served_kind == EVENT_SYNC_STORED) || (served_kind == EVENT_SYNC_DROPPED));
   assign event_late   = served_valid && (served_kind == EVENT_LATE);
   assign event_rejoin = served_valid && (served_kind == EVENT_REJOIN);
+  assign proof_report = event_rejoin && served_proof;
 
   // ==========================================================================
   // Per-source state
@@ -292,7 +303,16 @@ module merge
   logic [SOURCES-1:0][PLANES-1:0] failure_loss;
   logic [SOURCES-1:0][PLANES-1:0] rejoin_skipped;
   logic [SOURCES-1:0][PLANES-1:0] plane_loss;
-  logic [SOURCES-1:0][PLANES-1:0] seen_empty;
+  logic [SOURCES-1:0][PLANES-1:0] resume_ahead;
+  logic [SOURCES-1:0]             proof_armed;
+  logic [SOURCES-1:0]             proof_valid;
+  logic [PLANE_BITS-1:0]          proof_plane [SOURCES];
+  logic [ROUND_BITS-1:0]          proof_round [SOURCES];
+  logic [SOURCES-1:0]             proof_reached;
+  logic [1:0]                     proof_stale [SOURCES];
+  logic [SOURCES-1:0]             later_valid;
+  logic [ROUND_BITS-1:0]          later_round [SOURCES];
+  logic [PLANE_BITS-1:0]          later_plane [SOURCES];
   logic [1:0]                     late_count [SOURCES];
   logic [1:0]                     resync_hold [SOURCES];
   logic [1:0]                     sync_guard [SOURCES];
@@ -353,6 +373,79 @@ module merge
     end
   end
 
+  // Rejoin report against the merge's position
+  // A report of a cell ahead of the round that the merge expects next on
+  // the plane shows that the source resumed the plane later. The served
+  // source is held back from the pick in this cycle, so its position holds.
+  logic [ROUND_BITS-1:0] served_round_now;
+  logic [PLANES-1:0]     served_onward_now;
+  logic [ROUND_BITS-1:0] report_expected;
+  logic [ROUND_BITS-1:0] report_distance;
+  logic                  report_ahead;
+
+  always_comb begin
+    served_round_now  = '0;
+    served_onward_now = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      served_round_now  |= current_round[source] & {ROUND_BITS{event_hit[source]}};
+      served_onward_now |= current_onward[source] & {PLANES{event_hit[source]}};
+    end
+  end
+
+  assign report_expected = served_round_now + ROUND_BITS'(!(|(served_onward_now & served_plane)));
+
+  // A report before the proof point already kept for its source replaces it
+  logic [ROUND_BITS-1:0] served_proof_round;
+  logic [PLANE_BITS-1:0] served_proof_plane;
+  logic [ROUND_BITS-1:0] report_lead;
+  logic                  report_earlier;
+
+  always_comb begin
+    served_proof_round = '0;
+    served_proof_plane = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      served_proof_round |= proof_round[source] & {ROUND_BITS{event_hit[source]}};
+      served_proof_plane |= proof_plane[source] & {PLANE_BITS{event_hit[source]}};
+    end
+  end
+
+  assign report_lead    = position_round - served_proof_round;
+  assign report_earlier = report_lead[ROUND_BITS-1] || ((report_lead == '0) && (position_plane < served_proof_plane));
+  assign report_distance = position_round - report_expected;
+  assign report_ahead    = (report_distance != '0) && !report_distance[ROUND_BITS-1];
+
+  // Request behind the position, past the late window
+  // Such a request comes from a cell sent after a backward round jump, while
+  // a cell sent before the jump lies ahead of the new position. It is taken
+  // inside the resync hold. A distance of exactly half the modulus reads
+  // both ways and waits for the hold.
+  logic request_behind;
+
+  assign request_behind = report_distance[ROUND_BITS-1]
+                          && (report_distance < ROUND_BITS'(2 ** ROUND_BITS - LATE_SPAN))
+                          && (report_distance != ROUND_BITS'(2 ** (ROUND_BITS - 1)));
+
+  // Failover proof of the last pick
+  // The slot's position is compared with the first cell of the source
+  // reported after a failover timer ran out, one edge after the pick.
+  logic [ROUND_BITS-1:0] picked_proof_round;
+  logic [PLANE_BITS-1:0] picked_proof_plane;
+  logic [ROUND_BITS-1:0] proof_distance;
+  logic                  proof_passed;
+
+  always_comb begin
+    picked_proof_round = '0;
+    picked_proof_plane = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      picked_proof_round |= proof_round[source] & {ROUND_BITS{last_grant[source]}};
+      picked_proof_plane |= proof_plane[source] & {PLANE_BITS{last_grant[source]}};
+    end
+  end
+
+  assign proof_distance = req_round - picked_proof_round;
+  assign proof_passed   = (proof_distance == '0) ? (plane_index(slot_effective) >= picked_proof_plane)
+                                                 : !proof_distance[ROUND_BITS-1];
+
   for (genvar source = 0; source < SOURCES; source++) begin : gen_source
     logic [ROUND_BITS-1:0] round_plus_one;
     logic                  drained;
@@ -361,7 +454,7 @@ module merge
     logic                  late_counted;
     logic                  late_on_rejoin;
     logic                  late_passed;
-    logic [PLANES-1:0]     drain_clear;
+    logic [PLANES-1:0]     settled_clear;
     logic                  picked_before;
     logic                  at_output;
     logic [PLANES-1:0]     passed_rejoining;
@@ -371,11 +464,16 @@ module merge
     logic                  timer_zero;
     logic [PLANES-1:0]     late_plane;
     logic [PLANES-1:0]     rejoin_plane;
+    logic [PLANES-1:0]     report_later;
+    logic [PLANES-1:0]     report_now;
+    logic [PLANES-1:0]     resume_read;
+    logic [PLANES-1:0]     resume_taken;
     logic                  rejoin_passed;
     logic [PLANES-1:0]     rejoin_clear;
     logic [PLANES-1:0]     mark_clear;
-    logic [PLANES-1:0]     empty_now;
-    logic [PLANES-1:0]     fresh_read;
+    logic                  proof_record;
+    logic                  later_record;
+    logic [PLANES-1:0]     proof_planes;
 
     // Position after a pick
     assign round_plus_one          = current_round[source] + 1'b1;
@@ -386,14 +484,17 @@ module merge
     assign effective_round[source] = wrapped[source] ? round_plus_one : current_round[source];
     assign advanced_round[source]  = (wrapped[source] || effective[source][PLANES-1]) ? round_plus_one
                                                                                        : current_round[source];
-    assign passed_open[source]     = passed[source] & plane_enable[source / PICK_GROUP];
+    assign passed_open[source]     = (passed[source] | (effective[source] & {PLANES{!ready[source]}}))
+                                     & plane_enable[source / PICK_GROUP];
 
     // Slot flags
     // An enabled plane is only skipped when it is failed or rejoining, so the
     // enable alone keeps disabled planes out of the loss.
+    // The first cell read from a rejoining plane after the merge passed it
+    // is flagged, because its first cell may have been lost there.
     assign loss_flag[source]   = lost_next[source]
                                  || |(passed[source] & failure_loss[source] & plane_enable[source / PICK_GROUP])
-                                 || |(effective[source] & plane_loss[source]);
+                                 || |(effective[source] & (plane_loss[source] | (rejoin[source] & rejoin_skipped[source])));
     assign rejoin_flag[source] = |(effective[source] & rejoin[source]);
     assign marked_flag[source] = |(effective[source] & failure_loss[source]);
 
@@ -412,7 +513,8 @@ module merge
     end
 
     assign held                = (resync_hold[source] != '0);
-    assign take[source]        = event_hit[source] && event_resync && !held && (!synchronized[source] || drained);
+    assign take[source]        = event_hit[source] && event_resync && (!held || request_behind)
+                                 && (!synchronized[source] || drained);
     assign late                = event_hit[source] && event_late && synchronized[source];
     assign late_counted        = late && !held && !late_on_rejoin;
     assign late_unsync[source] = late_counted && (late_count[source] == 2'd3);
@@ -420,14 +522,19 @@ module merge
     assign late_on_rejoin      = |(rejoin[source] & late_plane);
     assign late_passed         = |(rejoin[source] & late_plane & (rejoin_skipped[source] | passed_rejoining));
 
-    // A rejoin report shows that the source stores cells on the plane again,
-    // and clears both marks of the plane. If a pick passed the plane while it
-    // was rejoining, or read a gap there, a cell of the plane may have been
-    // lost unseen, so the next slot of the source on the plane is flagged.
-    // The pass of the last pick is recorded one edge late, so it is taken
-    // here directly.
+    // A rejoin report at or behind the merge's position shows that the
+    // source stores cells on the plane again, and clears both marks of the
+    // plane. If a pick passed the plane while it was rejoining, a cell of the
+    // plane may have been lost unseen, so the next slot of the source on the
+    // plane is flagged. The pass of the last pick is recorded one edge late,
+    // so it is taken here directly. A report ahead of the position leaves the
+    // plane rejoining until the pick reads the reported cell, which its slice
+    // shows only at its own round.
     assign rejoin_plane  = served_plane & {PLANES{event_hit[source] && event_rejoin}};
-    assign rejoin_passed = |(rejoin[source] & rejoin_plane & (rejoin_skipped[source] | passed_rejoining)) && synchronized[source];
+    assign report_later  = rejoin_plane & {PLANES{report_ahead && synchronized[source]}};
+    assign report_now    = rejoin_plane & ~report_later;
+    assign resume_read   = slot_plane_pipe[0] & resume_ahead[source] & {PLANES{picked_before}};
+    assign rejoin_passed = |(rejoin[source] & report_now & (rejoin_skipped[source] | passed_rejoining)) && synchronized[source];
 
     // Position, flags and late count
     always_ff @(posedge clk) begin
@@ -492,8 +599,13 @@ module merge
     assign guarded[source] = (sync_guard[source] != '0);
 
     // Rejoin and failure-loss masks
-    assign rejoin_clear = rejoin[source] & (late_plane | rejoin_plane);
-    assign mark_clear   = late_plane | rejoin_plane | drain_clear;
+    // A taken resynchronization ends the resume-ahead wait, because the
+    // slices show the hidden heads again at the new position or purge them
+    // behind it. The take flags the next slot of the source.
+    assign resume_taken  = resume_ahead[source] & {PLANES{take[source]}};
+    assign rejoin_clear  = rejoin[source] & (late_plane | report_now | resume_read | resume_taken);
+    assign settled_clear = failure_loss[source] & failover_done & {PLANES{proof_reached[source]}} & proof_planes;
+    assign mark_clear    = late_plane | report_now | resume_read | settled_clear;
 
     assign rejoin_next[source] = (rejoin[source] & ~rejoin_clear) | fail_fall;
 
@@ -513,6 +625,15 @@ module merge
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        resume_ahead[source] <= '0;
+      end else begin
+        resume_ahead[source] <= (resume_ahead[source] | (report_later & rejoin[source]))
+                                & ~(late_plane | report_now | resume_read | resume_taken | fail_rise | fail_fall);
+      end
+    end
+
     // Rejoining planes that a pick of the source passed, taken from the slot
     // one edge after the pick, or on which it read a gap, and flags owed to
     // the next slot of the source on a plane. A gap that reaches the output
@@ -527,42 +648,102 @@ module merge
         rejoin_skipped[source] <= '0;
         plane_loss[source]     <= '0;
       end else begin
-        rejoin_skipped[source] <= (rejoin_skipped[source] | passed_rejoining | (gap_rejoining & rejoin[source]))
-                                  & rejoin_next[source] & ~fail_fall;
+        rejoin_skipped[source] <= ((rejoin_skipped[source] & ~(slot_effective & {PLANES{picked_before}}))
+                                   | passed_rejoining | (gap_rejoining & rejoin[source]))
+                                  & rejoin_next[source];
         plane_loss[source]     <= (plane_loss[source] & ~(slot_effective & {PLANES{picked_before}}))
                                   | (rejoin_plane & {PLANES{rejoin_passed}})
                                   | (gap_rejoining & ~rejoin[source] & {PLANES{synchronized[source]}});
       end
     end
 
-    // Failure-loss drain
-    // Once a failover timer has run out, every cell that the source sent
-    // before it has arrived, and a plane's queue is in send order. A plane
-    // seen once without a ready head and without a read of the source holds
-    // no such cell any more, and the next cell read from it was sent after
-    // the source stopped using the failed plane, so no later skip is a loss.
-    // A late drop hides the head behind it, so the record starts again when
-    // one is served. The record of the cycle in which a timer runs out still
-    // predates it and is not used.
-    always_comb begin
-      for (int plane = 0; plane < PLANES; plane++) begin
-        empty_now[plane] = !ready_matrix[plane][source] && !inflight[source][plane] && !late_held[plane][source];
-      end
-    end
+    // Failover proof
+    // When a failover timer runs out, every cell that the source sent before
+    // it stopped using the failed plane has arrived. The slices then report
+    // the next cell of the source that each stores, which was sent later.
+    // Only those reports carry the proof bit. An owed rejoin report can name
+    // a cell stored before the broadcast and is never taken here.
+    // The earliest reported position is kept, and once a pick reaches it no
+    // later skip of a plane whose timer has run out is a loss. The pick that
+    // reaches it still counts the skips that it makes.
+    //
+    // A timer that runs out while a point is kept leaves the point stale: it
+    // still proves the planes whose timers ran out before, but not the new
+    // ones. The first report after that edge is kept beside it, and becomes
+    // the point once the stale point is reached.
+    // A point two edges stale proves nothing.
+    assign proof_record = event_hit[source] && proof_report && proof_armed[source]
+                          && (!proof_valid[source] || report_earlier);
+    assign later_record = event_hit[source] && proof_report && proof_valid[source] && !report_earlier
+                          && (proof_stale[source] != 2'd0) && !later_valid[source];
+    assign proof_planes = (proof_stale[source] == 2'd0) ? {PLANES{1'b1}}
+                        : (proof_stale[source] == 2'd1) ? ~latest_ended : {PLANES{1'b0}};
 
-    assign fresh_read  = slot_plane_pipe[0] & seen_empty[source] & ~rejoin[source] & {PLANES{picked_before}};
-    assign drain_clear = failure_loss[source] & failover_done
-                         & {PLANES{(&seen_empty[source] || |fresh_read) && !failover_ended}};
+    assign proof_reached[source] = just_picked[source] && proof_valid[source] && proof_passed;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        seen_empty[source] <= '0;
-      end else if (failover_ended || late) begin
-        seen_empty[source] <= '0;
-      end else begin
-        seen_empty[source] <= seen_empty[source] | empty_now | ~plane_enable[source / PICK_GROUP];
+        proof_armed[source] <= 1'b0;
+        proof_valid[source] <= 1'b0;
+        proof_stale[source] <= '0;
+        later_valid[source] <= 1'b0;
+      end else if (failover_ended) begin
+        if (proof_valid[source]) begin
+          proof_stale[source] <= (proof_stale[source] == 2'd0) ? 2'd1 : 2'd2;
+          later_valid[source] <= 1'b0;
+        end else begin
+          proof_armed[source] <= |(failure_loss[source] & ~mark_clear);
+        end
+      end else if (proof_reached[source]) begin
+        proof_armed[source] <= later_valid[source] || (proof_stale[source] != 2'd0);
+        proof_valid[source] <= later_valid[source];
+        proof_stale[source] <= '0;
+        later_valid[source] <= 1'b0;
+      end else if (proof_record) begin
+        proof_valid[source] <= 1'b1;
+        proof_stale[source] <= '0;
+        later_valid[source] <= 1'b0;
+      end else if (later_record) begin
+        later_valid[source] <= 1'b1;
       end
     end
+
+    // The points are not reset; the flags above qualify them
+    logic                  point_clk;
+    logic                  later_clk;
+    logic [PLANE_BITS-1:0] point_plane;
+    logic [ROUND_BITS-1:0] point_round;
+    logic [PLANE_BITS-1:0] second_plane;
+    logic [ROUND_BITS-1:0] second_round;
+
+    clock_gate u_point_gate (
+      .clk         (clk),
+      .enable      (proof_record || proof_reached[source]),
+      .test_enable (scan_en),
+      .gated_clk   (point_clk)
+    );
+
+    clock_gate u_later_gate (
+      .clk         (clk),
+      .enable      (later_record),
+      .test_enable (scan_en),
+      .gated_clk   (later_clk)
+    );
+
+    always_ff @(posedge point_clk) begin
+      point_plane <= proof_record ? position_plane : second_plane;
+      point_round <= proof_record ? position_round : second_round;
+    end
+
+    always_ff @(posedge later_clk) begin
+      second_plane <= position_plane;
+      second_round <= position_round;
+    end
+
+    assign proof_plane[source] = point_plane;
+    assign proof_round[source] = point_round;
+    assign later_plane[source] = second_plane;
+    assign later_round[source] = second_round;
 
     // Wait timer, counting down in ticks of 16 cycles
     // It restarts in the cycle after a pick, when the grant is registered,
@@ -600,24 +781,40 @@ module merge
   // The failed and rejoining part of the skip rule is registered here, from
   // the next values of the registers that it reads, which keeps the wide
   // fan-out of the failures out of the pick cycle.
+  // A source whose every enabled plane is skipped while a plane waits for a
+  // reported round ahead would never be picked. It is then stepped over
+  // those planes by forced slots, one plane a pick, until the merge reaches
+  // a reported round. The test is two cycles late, which only costs a forced
+  // slot in place of a skip.
   logic [SOURCES-1:0][PLANES-1:0] skippable;
+  logic [SOURCES-1:0]             force_step;
+  logic [SOURCES-1:0]             resume_held;
   logic [SOURCES-1:0][PLANES-1:0] source_enable;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      skippable <= '0;
+      skippable  <= '0;
+      force_step <= '0;
     end else begin
       for (int source = 0; source < SOURCES; source++) begin
         for (int plane = 0; plane < PLANES; plane++) begin
-          skippable[source][plane] <= !head_ready[plane][source]
-                                      && (plane_failed[plane] || rejoin_next[source][plane]);
+          skippable[source][plane]  <= !head_ready[plane][source]
+                                       && (plane_failed[plane] || rejoin_next[source][plane])
+                                       && !(resume_ahead[source][plane] && force_step[source]);
         end
+        force_step[source] <= (&(skippable[source] | (resume_ahead[source] & {PLANES{force_step[source]}})
+                                 | ~source_enable[source]))
+                              && |(resume_ahead[source] & source_enable[source]);
       end
     end
   end
 
+  // A plane in the resume-ahead mask holds a later cell of the source, which
+  // its slice hides, so it counts as a ready head elsewhere for the wait
+  // timer.
   for (genvar source = 0; source < SOURCES; source++) begin : gen_enable
     assign source_enable[source] = plane_enable[source / PICK_GROUP];
+    assign resume_held[source]   = |resume_ahead[source];
   end
 
   // ==========================================================================
@@ -640,6 +837,8 @@ module merge
     .synchronized   (synchronized),
     .held_back      (late_hit | guarded),
     .timer_expired  (timer_expired),
+    .force_step     (force_step),
+    .resume_held    (resume_held),
     .go             (go),
     .last_grant     (last_grant),
     .grant          (grant),
@@ -838,7 +1037,6 @@ module merge
   assign slots_in_flight = slot_valid_pipe;
 
   assign slot_valid  = slot_valid_pipe[4];
-  assign slot_forced = slot_valid_pipe[4] && !(|slot_plane_pipe[4]);
   assign slot_loss   = slot_loss_pipe[4];
   assign slot_rejoin = slot_rejoin_pipe[4];
   assign slot_marked = slot_marked_pipe[4];
@@ -861,19 +1059,28 @@ module merge
   // Synchronization broadcast
   // ==========================================================================
 
+  // A failover broadcast names no source (all ones) and has the set flag
+  // low. It waits for a cycle without a synchronization of a source.
+  logic failover_owed;
+  logic failover_send;
+
+  assign failover_send = (failover_owed || failover_ended) && !(|take) && !(|late_unsync);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      sync_valid  <= 1'b0;
-      sync_set    <= 1'b0;
-      sync_source <= '0;
-      sync_plane  <= '0;
-      sync_round  <= '0;
+      failover_owed <= 1'b0;
+      sync_valid    <= 1'b0;
+      sync_set      <= 1'b0;
+      sync_source   <= '0;
+      sync_plane    <= '0;
+      sync_round    <= '0;
     end else begin
-      sync_valid  <= (|take) || (|late_unsync);
-      sync_set    <= |take;
-      sync_source <= served_source;
-      sync_plane  <= position_plane;
-      sync_round  <= position_round;
+      failover_owed <= (failover_owed || failover_ended) && !failover_send;
+      sync_valid    <= (|take) || (|late_unsync) || failover_send;
+      sync_set      <= |take;
+      sync_source   <= failover_send ? '1 : served_source;
+      sync_plane    <= position_plane;
+      sync_round    <= position_round;
     end
   end
 

@@ -17,6 +17,8 @@ module merge_pick
   input  logic [SOURCES-1:0]             synchronized,
   input  logic [SOURCES-1:0]             held_back,
   input  logic [SOURCES-1:0]             timer_expired,
+  input  logic [SOURCES-1:0]             force_step,
+  input  logic [SOURCES-1:0]             resume_held,
   input  logic                           go,
   input  logic [SOURCES-1:0]             last_grant,
 
@@ -94,7 +96,7 @@ module merge_pick
     // ready head without a read in flight is on another plane.
     assign available  = ready_head & ~inflight[source] & ~blocked;
     assign empty_head = ~ready_head & ~inflight[source];
-    assign free_head  = |(ready_head & ~inflight[source]);
+    assign free_head  = |(ready_head & ~inflight[source]) || resume_held[source];
 
     assign waiting[source] = |(effective[source] & empty_head) && free_head;
     assign ready[source]   = synchronized[source] && |(effective[source] & available);
@@ -102,7 +104,7 @@ module merge_pick
     // Candidate
     // The planes where a pick may land are found beside the search, so the
     // candidate needs only the first open plane.
-    assign eligible      = available | (empty_head & {PLANES{timer_expired[source] && free_head}});
+    assign eligible      = available | (empty_head & {PLANES{(timer_expired[source] && free_head) || force_step[source]}});
     assign eligible_high = |(first_high & eligible);
     assign eligible_any  = |(first_any & eligible);
 

@@ -11,7 +11,6 @@ module output_stage
 
   // Slot leaving the pipeline
   input  logic                   slot_valid,
-  input  logic                   slot_forced,
   input  logic                   slot_loss,
   input  logic                   slot_rejoin,
   input  logic                   slot_marked,
@@ -40,7 +39,7 @@ module output_stage
 
   assign has_cell       = slot_valid && cell_present;
   assign pending        = lost_pending[slot_source];
-  assign benign_gap     = slot_rejoin && !slot_marked && !slot_forced;
+  assign benign_gap     = slot_rejoin && !slot_marked;
   assign slot_refund    = slot_valid && !cell_present;
   assign slot_delivered = has_cell;
 

@@ -43,6 +43,7 @@ module plane_slice
   output logic [1:0]             evt_kind,
   output logic [SOURCE_BITS-1:0] evt_source,
   output logic [ROUND_BITS-1:0]  evt_round,
+  output logic                   evt_proof,
   output logic                   link_failed,
   output logic                   drop
 );
@@ -185,12 +186,29 @@ module plane_slice
   logic                  in_sync        [SOURCES];
   logic [ROUND_BITS-1:0] expected_round [SOURCES];
   logic [SOURCES-1:0]    purge_candidate;
+  logic [SOURCES-1:0]    head_far_behind;
+  logic [SOURCES-1:0]    head_far_ahead;
+  logic [SOURCES-1:0]    head_kept;
   logic [SOURCES-1:0]    late_unserved;
   logic [SOURCES-1:0]    sync_held;
   logic [SOURCES-1:0]    tail_in_step;
   logic [SOURCES-1:0]    queue_left;
   logic                  jump_seen;
+  logic                  jump_mark;
+  logic                  left_end;
   logic [SOURCES-1:0]    fresh_pending;
+  logic [SOURCES-1:0]    failure_pending;
+  logic [SOURCES-1:0]    resume_wait;
+  logic [SOURCES-1:0]    epoch_pending;
+  logic [SOURCES-1:0]    head_hidden;
+  logic [SOURCES-1:0]    old_queued;
+  logic                  fresh_end;
+  logic                  rejoin_taken;
+  logic [SOURCE_BITS-1:0] owed_source;
+  logic                   settle_valid;
+  logic [SOURCE_BITS-1:0] settle_source;
+  logic                   settled_valid;
+  logic [SOURCE_BITS-1:0] settled_source;
 
   // Update values shared by all sources, driven further down
   logic                   enqueue;
@@ -233,8 +251,11 @@ module plane_slice
       .synchronize_set      (sync_to_set),
       .synchronize_expected (sync_expected),
       .late_unserved        (late_unserved[s]),
+      .head_exact           ((failure_pending[s] & !old_queued[s]) | resume_wait[s]),
       .tail_in_step         (tail_in_step[s]),
       .jump_seen            (write_cycle & jump_seen & (staged_source == SOURCE_BITS'(s))),
+      .left_end             (left_end & (remove_source == SOURCE_BITS'(s))),
+      .leave                (settled_valid & (settled_source == SOURCE_BITS'(s)) & head_far_ahead[s]),
       .head_address         (head_address[s]),
       .tail_address         (tail_address[s]),
       .head_round           (head_round[s]),
@@ -244,7 +265,10 @@ module plane_slice
       .in_sync              (in_sync[s]),
       .expected_round       (expected_round[s]),
       .head_ready           (head_ready[s]),
+      .head_hidden          (head_hidden[s]),
       .purge_candidate      (purge_candidate[s]),
+      .head_far_behind      (head_far_behind[s]),
+      .head_far_ahead       (head_far_ahead[s]),
       .queue_left           (queue_left[s])
     );
   end
@@ -349,7 +373,11 @@ module plane_slice
   logic [ROUND_BITS-1:0] selected_expected;
   logic                  selected_held;
   logic                  selected_tail_in_step;
+  logic                  selected_left;
+  logic                  selected_kept;
   logic                  selected_fresh;
+  logic                  selected_old;
+  logic                  selected_epoch;
 
   always_comb begin
     selected_head       = '0;
@@ -362,7 +390,11 @@ module plane_slice
     selected_expected   = '0;
     selected_held       = 1'b0;
     selected_tail_in_step = 1'b0;
+    selected_left       = 1'b0;
+    selected_kept       = 1'b0;
     selected_fresh      = 1'b0;
+    selected_old        = 1'b0;
+    selected_epoch      = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
       selected_head       |= head_address[s] & {ADDR_BITS{select_onehot[s]}};
       selected_tail       |= tail_address[s] & {ADDR_BITS{select_onehot[s]}};
@@ -374,7 +406,11 @@ module plane_slice
       selected_expected   |= expected_round[s] & {ROUND_BITS{select_onehot[s]}};
       selected_held       |= sync_held[s] & select_onehot[s];
       selected_tail_in_step |= tail_in_step[s] & select_onehot[s];
+      selected_left       |= queue_left[s] & select_onehot[s];
+      selected_kept       |= head_kept[s] & select_onehot[s];
       selected_fresh      |= fresh_pending[s] & select_onehot[s];
+      selected_old        |= old_queued[s] & select_onehot[s];
+      selected_epoch      |= epoch_pending[s] & select_onehot[s];
     end
   end
 
@@ -418,7 +454,7 @@ module plane_slice
     end else begin
       answer_pending <= request_valid;
       answer_hit     <= request_valid & selected_valid & (selected_head_round == request_round);
-      purge_late     <= (selected_distance >= LATE_START) & !(|(left_behind & select_onehot));
+      purge_late     <= (selected_distance >= LATE_START) & !selected_left & !(|(left_behind & select_onehot));
       if (link_read) begin
         remove_source       <= select_source;
         snapshot_head       <= selected_head;
@@ -433,8 +469,8 @@ module plane_slice
   purge_control u_purge_control (
     .clk               (clk_core),
     .reset_n           (reset_n),
-    .candidates        (purge_candidate),
-    .head_behind       (selected_distance[ROUND_BITS-1] | |(queue_left & select_onehot)),
+    .candidates        (purge_candidate & ~head_kept),
+    .head_behind       (selected_distance[ROUND_BITS-1] | selected_left),
     .link_ram_free     (!write_cycle & !request_valid),
     .request_valid     (request_valid),
     .request_source    (request_source),
@@ -458,6 +494,8 @@ module plane_slice
   assign remove_depth = snapshot_depth - DEPTH_BITS'(1);
   assign next_address = link_read_data[16 +: ADDR_BITS];
   assign next_round   = link_read_data[6 +: ROUND_BITS];
+  assign left_end     = remove & !remove_last & link_read_data[24];
+  assign fresh_end    = remove & !remove_last & link_read_data[25];
 
   // ==========================================================================
   // Enqueue
@@ -492,12 +530,14 @@ module plane_slice
     .drained_now    (drained_now),
     .sync_held      (selected_held),
     .tail_in_step   (selected_tail_in_step),
+    .queue_left     (selected_left),
     .free_available (free_available),
     .store          (store),
     .store_as_head  (store_as_head),
     .occupied       (occupied),
     .dropped        (enqueue_dropped),
     .jump_seen      (jump_seen),
+    .jump_mark      (jump_mark),
     .event_valid    (event_valid),
     .event_kind     (event_kind)
   );
@@ -633,7 +673,7 @@ module plane_slice
 
   assign link_write      = cell_write & occupied;
   assign link_address    = write_cycle ? selected_tail : selected_head;
-  assign link_write_data = {8'd0, free_lowest, staged_round, staged_source};
+  assign link_write_data = {6'd0, fresh_link, jump_mark, free_lowest, staged_round, staged_source};
 
   link_ram u_link_ram (
     .clk        (clk_core),
@@ -668,18 +708,19 @@ module plane_slice
   // unsynchronized source with a queued cell, so that the merge can take the
   // source back. Such a head cannot move until the source is synchronized, so
   // the cycle that this search lags costs nothing. A queue left by a round
-  // jump is not named, because its cells predate the source's position.
+  // jump is not named, because its cells predate the source's position. A
+  // kept head is named as well, so that the merge lands on the oldest cell
+  // after the jump rather than on the last one to arrive.
   logic [2**SOURCE_BITS-1:0] unsynchronized_queued;
   logic                      unsynchronized_found;
   logic [SOURCE_BITS-1:0]    unsynchronized_first;
   logic                      resync_report;
   logic [SOURCE_BITS-1:0]    resync_source;
-  logic [ROUND_BITS-1:0]     resync_round;
 
   always_comb begin
     unsynchronized_queued = '0;
     for (int s = 0; s < SOURCES; s++)
-      unsynchronized_queued[s] = queue_valid[s] & !in_sync[s] & !queue_left[s];
+      unsynchronized_queued[s] = (queue_valid[s] & !in_sync[s] & !queue_left[s]) | head_kept[s];
   end
 
   find_first #(.WIDTH(2 ** SOURCE_BITS)) u_unsynchronized_first (
@@ -692,11 +733,9 @@ module plane_slice
     if (!reset_n) begin
       resync_report <= 1'b0;
       resync_source <= '0;
-      resync_round  <= '0;
     end else begin
       resync_report <= unsynchronized_found;
       resync_source <= unsynchronized_first;
-      resync_round  <= head_round[unsynchronized_first];
     end
   end
 
@@ -706,11 +745,9 @@ module plane_slice
   // round. A head behind the new position is left behind: it and the cells
   // after it up to the new position are purged silently. The bit clears
   // when the source shows a ready head or its queue empties, so a cell that
-  // the merge passes later is still reported.
-  logic                   settle_valid;
-  logic [SOURCE_BITS-1:0] settle_source;
-  logic                   settled_valid;
-  logic [SOURCE_BITS-1:0] settled_source;
+  // the merge passes later is still reported. A head 65 to 319 rounds ahead
+  // of the new position was sent before a backward round jump, and its
+  // queue is left.
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -739,29 +776,119 @@ module plane_slice
     end
   end
 
-  // First store after a failure or reset
-  // Each source holds a bit that is set by the core reset and while the link
-  // is failed. A cell of the source stored while it is set is reported as a
-  // rejoin: the source stores cells on this plane again. A store without an
-  // event of its own loads the report at its write edge, so the merge serves
-  // it before it can see the new head, and clears the bit. A store that
-  // reports a resynchronization owes the rejoin report and leaves the bit
-  // set, because the owed report can wait long behind other events and the
-  // next store in step is then reported at once. A second report is
-  // harmless.
-  logic fresh_store;
-  logic fresh_now;
+  // Heads kept after a backward jump
+  // Inside the synchronization hold a head 65 to 511 rounds behind the
+  // expected round is kept rather than purged, unless a synchronization left
+  // it behind. It was sent after a backward round jump, and the merge takes
+  // its request once the source has drained. Nothing is kept from the
+  // broadcast until the left-behind bit has been loaded, because the bits
+  // that decide it lag the new expected round.
+  logic [SOURCES-1:0] settling;
 
-  assign fresh_store = store & selected_fresh & !link_failed;
-  assign fresh_now   = fresh_store & !event_valid;
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++)
+      settling[s] = (sync_pending && sync_target == SOURCE_BITS'(s))
+                    || (settle_valid && settle_source == SOURCE_BITS'(s))
+                    || (settled_valid && settled_source == SOURCE_BITS'(s));
+  end
+
+  assign head_kept = head_far_behind & sync_held & ~left_behind & ~settling;
+
+  // First store after a failure, reset or failover
+  // Each source holds a bit that is set by the core reset and while the link
+  // is failed. The first cell of the source that then becomes the head of an
+  // empty queue is reported as a rejoin with its round: the source stores
+  // cells on this plane again from that round on. The report is loaded at
+  // the store's own write edge, so the merge serves it before it can see the
+  // new head. A store with an event of its own owes the report instead.
+  //
+  // Cells queued when the link failed were stored before the failure. The
+  // first cell stored behind them is marked in the link word, and the removal
+  // that reads the mark owes the report, with the round of the new head, so
+  // the merge first delivers the older cells.
+  //
+  // Until the report, heads stored after the failure are shown only at the
+  // expected round, and so is a reported head ahead of it until it is
+  // removed. A rejoining plane is then skipped in the rounds that the source
+  // left out rather than read as gaps. Heads stored before the failure are
+  // shown as usual.
+  //
+  // The merge's failover broadcast sets a second bit for every source. The
+  // next cell of the source stored after it is reported the same way, with
+  // its round, because it was sent after the source stopped using the failed
+  // plane. Only such a report may serve the merge as a failover proof. An
+  // owed report can name a cell stored before the broadcast, and a store
+  // with an event of its own leaves the bit set for the next store.
+  logic rejoin_store;
+  logic fresh_link;
+  logic epoch_store;
+  logic report_store;
+  logic store_ahead;
+  logic failover_mark;
+
+  assign rejoin_store  = store & store_as_head & selected_fresh & !link_failed;
+  assign fresh_link    = store & !store_as_head & selected_fresh & selected_old & !link_failed;
+  assign epoch_store   = store & selected_epoch & !selected_fresh;
+  assign report_store  = (rejoin_store | epoch_store) & !event_valid;
+  assign store_ahead   = staged_round != selected_expected;
+  assign failover_mark = sync_pending & !sync_to_set & (sync_target == '1);
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      fresh_pending <= '1;
+      fresh_pending   <= '1;
+      failure_pending <= '0;
     end else if (link_failed) begin
-      fresh_pending <= '1;
-    end else if (write_cycle && fresh_now) begin
-      fresh_pending <= fresh_pending & ~select_onehot;
+      fresh_pending   <= '1;
+      failure_pending <= '1;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (write_cycle && select_onehot[s] && ((rejoin_store && !event_valid) || fresh_link))
+          fresh_pending[s] <= 1'b0;
+        else if (rejoin_taken && owed_source == SOURCE_BITS'(s))
+          fresh_pending[s] <= 1'b0;
+
+        if ((write_cycle && rejoin_store && !event_valid && select_onehot[s])
+            || (rejoin_taken && owed_source == SOURCE_BITS'(s)))
+          failure_pending[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Queues that hold cells stored before the link failed
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      old_queued <= '0;
+    end else if (link_failed) begin
+      for (int s = 0; s < SOURCES; s++)
+        old_queued[s] <= queue_valid[s];
+    end else begin
+      for (int s = 0; s < SOURCES; s++)
+        if (!queue_valid[s] || (remove && remove_source == SOURCE_BITS'(s) && (remove_last || fresh_end)))
+          old_queued[s] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n || link_failed) begin
+      resume_wait <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if ((write_cycle && rejoin_store && !event_valid && store_ahead && select_onehot[s])
+            || (rejoin_taken && owed_source == SOURCE_BITS'(s) && head_hidden[s]))
+          resume_wait[s] <= 1'b1;
+        else if ((remove && remove_source == SOURCE_BITS'(s)) || (sync_pending && sync_target == SOURCE_BITS'(s)))
+          resume_wait[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      epoch_pending <= '0;
+    end else if (failover_mark) begin
+      epoch_pending <= '1;
+    end else if (write_cycle && report_store) begin
+      epoch_pending <= epoch_pending & ~select_onehot;
     end
   end
 
@@ -770,26 +897,34 @@ module plane_slice
   // reaches the slice, after the merge has skipped the plane. The head then
   // falls behind the expected round and is purged, and it is reported as a
   // late drop so that the merge flags the loss and clears a rejoin mark.
-  // Late purges and owed rejoins wait in a bit each until a write cycle has
-  // no outcome of its own to report, and they go ahead of the search above.
-  // A late report goes before a rejoin report of the same source.
+  // Late purges wait in a bit each until a write cycle has no outcome of its
+  // own to report, and they go ahead of the search above. A late report goes
+  // before a rejoin report of the same source.
+  //
+  // A first store with an event of its own owes the rejoin report, and so
+  // does the removal that reaches a cell marked as the first stored after a
+  // failure. The owed report carries the head's round at the time it is
+  // loaded, and the merge skips the plane until that round if it lies ahead.
   logic [SOURCES-1:0]        late_owed;
+  logic [SOURCES-1:0]        store_owed;
   logic [SOURCES-1:0]        rejoin_owed;
   logic                      owed_found;
   logic [SOURCE_BITS-1:0]    owed_first;
   logic                      owed_report;
   logic                      owed_late;
-  logic [SOURCE_BITS-1:0]    owed_source;
+  logic [ROUND_BITS-1:0]     search_round;
   logic                      owed_taken;
   logic [2**SOURCE_BITS-1:0] late_owed_bits;
 
-  assign owed_taken     = write_cycle & !event_valid & !fresh_now & owed_report;
+  assign rejoin_owed    = store_owed & {SOURCES{!link_failed}};
+  assign owed_taken     = write_cycle & !event_valid & !report_store & owed_report;
+  assign rejoin_taken   = owed_taken & !owed_late;
   assign late_owed_bits = (2 ** SOURCE_BITS)'(late_owed);
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      late_owed   <= '0;
-      rejoin_owed <= '0;
+      late_owed  <= '0;
+      store_owed <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         if (purge_remove && purge_late && remove_source == SOURCE_BITS'(s))
@@ -797,10 +932,11 @@ module plane_slice
         else if (owed_taken && owed_late && owed_source == SOURCE_BITS'(s))
           late_owed[s] <= 1'b0;
 
-        if (write_cycle && fresh_store && event_valid && select_onehot[s])
-          rejoin_owed[s] <= 1'b1;
-        else if (owed_taken && !owed_late && owed_source == SOURCE_BITS'(s))
-          rejoin_owed[s] <= 1'b0;
+        if (link_failed || (rejoin_taken && owed_source == SOURCE_BITS'(s)))
+          store_owed[s] <= 1'b0;
+        else if ((write_cycle && store && event_valid && selected_fresh && !selected_old && select_onehot[s])
+                 || (fresh_end && remove_source == SOURCE_BITS'(s)))
+          store_owed[s] <= 1'b1;
       end
     end
   end
@@ -811,15 +947,18 @@ module plane_slice
     .index (owed_first)
   );
 
+  // One head-round select serves both searches, the owed report first
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       owed_report <= 1'b0;
       owed_late   <= 1'b0;
       owed_source <= '0;
+      search_round <= '0;
     end else begin
       owed_report <= owed_found;
       owed_late   <= late_owed_bits[owed_first];
       owed_source <= owed_first;
+      search_round <= head_round[owed_found ? owed_first : unsynchronized_first];
     end
   end
 
@@ -827,28 +966,31 @@ module plane_slice
   logic [1:0]             report_kind;
   logic [SOURCE_BITS-1:0] report_source;
   logic [ROUND_BITS-1:0]  report_round;
+  logic                   report_proof;
 
   always_comb begin
     if (event_valid) begin
       report_kind   = event_kind;
       report_source = staged_source;
-      report_round  = staged_round;
-    end else if (fresh_now) begin
+      // A cell stored behind a kept head names the head
+      report_round  = (store & selected_kept) ? selected_head_round : staged_round;
+    end else if (report_store) begin
       report_kind   = EVENT_REJOIN;
       report_source = staged_source;
-      report_round  = '0;
+      report_round  = staged_round;
     end else if (owed_report) begin
       report_kind   = owed_late ? EVENT_LATE : EVENT_REJOIN;
       report_source = owed_source;
-      report_round  = '0;
+      report_round  = search_round;
     end else begin
       report_kind   = EVENT_SYNC_STORED;
       report_source = resync_source;
-      report_round  = resync_round;
+      report_round  = search_round;
     end
   end
 
-  assign report_valid = event_valid | fresh_now | owed_report | resync_report;
+  assign report_valid = event_valid | report_store | owed_report | resync_report;
+  assign report_proof = report_store & selected_epoch;
 
   // Late drops not yet served
   // A source shows no ready head while a late drop of it is owed or stands
@@ -869,6 +1011,7 @@ module plane_slice
     .event_kind   (report_kind),
     .event_source (report_source),
     .event_round  (report_round),
+    .event_proof  (report_proof),
     .receive_drop (cell_complete & !cell_good),
     .enqueue_drop (enqueue_drop),
     .purge_drop   (purge_remove),
@@ -876,6 +1019,7 @@ module plane_slice
     .evt_kind     (evt_kind),
     .evt_source   (evt_source),
     .evt_round    (evt_round),
+    .evt_proof    (evt_proof),
     .drop         (drop)
   );
 
@@ -953,6 +1097,6 @@ module plane_slice
 
   link_word_names_source: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
     !remove || remove_last
-    || (link_read_data[SOURCE_BITS-1:0] == remove_source && link_read_data[LINK_BITS-1:24] == '0));
+    || (link_read_data[SOURCE_BITS-1:0] == remove_source && link_read_data[LINK_BITS-1:26] == '0));
 
 endmodule

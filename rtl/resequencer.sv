@@ -178,6 +178,7 @@ module resequencer
   logic [PLANES-1:0][1:0]             evt_kind;
   logic [PLANES-1:0][SOURCE_BITS-1:0] evt_source;
   logic [PLANES-1:0][ROUND_BITS-1:0]  evt_round;
+  logic [PLANES-1:0]                  evt_proof;
   logic [PLANES-1:0]                  link_failed;
   logic [PLANES-1:0]                  drop;
 
@@ -200,7 +201,6 @@ module resequencer
   logic [4:0]             slots_in_flight;
   logic [PLANES-1:0]      crossbar_grant;
   logic                   slot_valid;
-  logic                   slot_forced;
   logic                   slot_loss;
   logic                   slot_rejoin;
   logic                   slot_marked;
@@ -215,6 +215,7 @@ module resequencer
     .clk                  (clk_core),
     .reset_n              (core_reset_n),
     .register_side_alive  (register_side_alive),
+    .scan_en              (scan_en),
     .bundle_enable        (bundle_enable),
     .bundle_reseq_timeout (bundle_reseq_timeout),
     .plane_timeout        (applied_plane_timeout),
@@ -227,6 +228,7 @@ module resequencer
     .evt_kind             (evt_kind),
     .evt_source           (evt_source),
     .evt_round            (evt_round),
+    .evt_proof            (evt_proof),
     .phase                (phase),
     .req_valid            (req_valid),
     .req_source           (req_source),
@@ -244,7 +246,6 @@ module resequencer
     .slots_in_flight      (slots_in_flight),
     .crossbar_grant       (crossbar_grant),
     .slot_valid           (slot_valid),
-    .slot_forced          (slot_forced),
     .slot_loss            (slot_loss),
     .slot_rejoin          (slot_rejoin),
     .slot_marked          (slot_marked),
@@ -283,7 +284,6 @@ module resequencer
     .reset_n          (core_reset_n),
     .scan_en          (scan_en),
     .slot_valid       (slot_valid),
-    .slot_forced      (slot_forced),
     .slot_loss        (slot_loss),
     .slot_rejoin      (slot_rejoin),
     .slot_marked      (slot_marked),
@@ -409,6 +409,7 @@ module resequencer
     .evt_kind    (evt_kind[0]),
     .evt_source  (evt_source[0]),
     .evt_round   (evt_round[0]),
+    .evt_proof   (evt_proof[0]),
     .link_failed (link_failed[0]),
     .drop        (drop[0])
   );
@@ -448,6 +449,7 @@ module resequencer
     .evt_kind    (evt_kind[1]),
     .evt_source  (evt_source[1]),
     .evt_round   (evt_round[1]),
+    .evt_proof   (evt_proof[1]),
     .link_failed (link_failed[1]),
     .drop        (drop[1])
   );
@@ -487,6 +489,7 @@ module resequencer
     .evt_kind    (evt_kind[2]),
     .evt_source  (evt_source[2]),
     .evt_round   (evt_round[2]),
+    .evt_proof   (evt_proof[2]),
     .link_failed (link_failed[2]),
     .drop        (drop[2])
   );
@@ -526,6 +529,7 @@ module resequencer
     .evt_kind    (evt_kind[3]),
     .evt_source  (evt_source[3]),
     .evt_round   (evt_round[3]),
+    .evt_proof   (evt_proof[3]),
     .link_failed (link_failed[3]),
     .drop        (drop[3])
   );
@@ -565,6 +569,7 @@ module resequencer
     .evt_kind    (evt_kind[4]),
     .evt_source  (evt_source[4]),
     .evt_round   (evt_round[4]),
+    .evt_proof   (evt_proof[4]),
     .link_failed (link_failed[4]),
     .drop        (drop[4])
   );
@@ -604,6 +609,7 @@ module resequencer
     .evt_kind    (evt_kind[5]),
     .evt_source  (evt_source[5]),
     .evt_round   (evt_round[5]),
+    .evt_proof   (evt_proof[5]),
     .link_failed (link_failed[5]),
     .drop        (drop[5])
   );
@@ -643,6 +649,7 @@ module resequencer
     .evt_kind    (evt_kind[6]),
     .evt_source  (evt_source[6]),
     .evt_round   (evt_round[6]),
+    .evt_proof   (evt_proof[6]),
     .link_failed (link_failed[6]),
     .drop        (drop[6])
   );
@@ -682,6 +689,7 @@ module resequencer
     .evt_kind    (evt_kind[7]),
     .evt_source  (evt_source[7]),
     .evt_round   (evt_round[7]),
+    .evt_proof   (evt_proof[7]),
     .link_failed (link_failed[7]),
     .drop        (drop[7])
   );

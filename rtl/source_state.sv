@@ -30,10 +30,14 @@ module source_state
   input  logic                  synchronize_set,
   input  logic [ROUND_BITS-1:0] synchronize_expected,
 
-  // A late drop not yet served, and the last cell stored without an event
+  // A late drop not yet served, a head shown only at the expected round,
+  // the last cell stored without an event, and the ends of a left queue
   input  logic                  late_unserved,
+  input  logic                  head_exact,
   input  logic                  tail_in_step,
   input  logic                  jump_seen,
+  input  logic                  left_end,
+  input  logic                  leave,
 
   // State
   output logic [ADDR_BITS-1:0]  head_address,
@@ -47,7 +51,10 @@ module source_state
 
   // Registered every cycle
   output logic                  head_ready,
+  output logic                  head_hidden,
   output logic                  purge_candidate,
+  output logic                  head_far_behind,
+  output logic                  head_far_ahead,
   output logic                  queue_left
 );
 
@@ -78,7 +85,7 @@ module source_state
       if (enqueue & enqueue_as_head) begin
         head_address <= cell_address;
         head_round   <= cell_round;
-      end else if (remove) begin
+      end else if (remove && !remove_last) begin
         head_address <= next_address;
         head_round   <= next_round;
       end
@@ -128,7 +135,10 @@ module source_state
   // back. The expected round is kept while the source is out of sync, so
   // this also holds for a synchronization after an unsynchronization. Every
   // queued cell was sent before the jump, so the whole queue is purged, also
-  // cells ahead of the new position that the window would accept.
+  // cells ahead of the new position that the window would accept. A cell
+  // linked behind a left queue with the jump mark starts the new sequence:
+  // the removal that reads the mark ends the left cells. A left queue is
+  // purged whether or not the source is synchronized.
   logic [ROUND_BITS-1:0] jump_back;
 
   assign jump_back = expected_round - synchronize_expected;
@@ -137,12 +147,12 @@ module source_state
     if (!reset_n) begin
       queue_left <= 1'b0;
     end else if (synchronize) begin
-      queue_left <= queue_valid & (queue_left | jump_seen
+      queue_left <= queue_valid & ((queue_left & !left_end) | jump_seen
                                    | (synchronize_set & tail_in_step & (jump_back != '0)
                                       & (jump_back <= ROUND_BITS'(2 ** ROUND_BITS - ACCEPT_SPAN))));
-    end else if (jump_seen) begin
+    end else if (jump_seen || leave) begin
       queue_left <= 1'b1;
-    end else if (!queue_valid) begin
+    end else if (!queue_valid || left_end) begin
       queue_left <= 1'b0;
     end
   end
@@ -153,17 +163,32 @@ module source_state
 
   logic [ROUND_BITS-1:0] head_distance;
   logic                  head_accepted;
+  logic                  head_shown;
+  logic                  head_outside_behind;
 
   assign head_distance = head_round - expected_round;
   assign head_accepted = head_distance < ROUND_BITS'(ACCEPT_SPAN);
+  assign head_shown    = head_exact ? (head_round == expected_round) : head_accepted;
+
+  // 65 to 511 rounds behind, where a backward round jump puts a new cell
+  assign head_outside_behind = head_distance[ROUND_BITS-1]
+                               & (head_distance < ROUND_BITS'(2 ** ROUND_BITS - LATE_SPAN))
+                               & (head_distance != ROUND_BITS'(2 ** (ROUND_BITS - 1)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_ready      <= 1'b0;
+      head_hidden     <= 1'b0;
       purge_candidate <= 1'b0;
+      head_far_behind <= 1'b0;
+      head_far_ahead  <= 1'b0;
     end else begin
-      head_ready      <= queue_valid & in_sync & head_accepted & !late_unserved & !queue_left;
-      purge_candidate <= queue_valid & in_sync & (!head_accepted | queue_left);
+      head_ready      <= queue_valid & in_sync & head_shown & !late_unserved & !queue_left;
+      head_hidden     <= queue_valid & in_sync & head_accepted & !head_shown & !late_unserved & !queue_left;
+      purge_candidate <= queue_valid & ((in_sync & !head_accepted) | queue_left);
+      head_far_behind <= queue_valid & in_sync & head_outside_behind & !queue_left;
+      head_far_ahead  <= queue_valid & in_sync & head_accepted & (head_distance > ROUND_BITS'(LATE_SPAN))
+                         & !queue_left;
     end
   end
 

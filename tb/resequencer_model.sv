@@ -33,6 +33,10 @@ package resequencer_model;
   localparam longint FAIL_MARGIN     = 8;
   // Failover timer beyond PLANE_TIMEOUT
   localparam longint FAILOVER_EXTRA  = 64;
+  // Stripe position of a proof point not yet seen
+  localparam longint NO_POSITION     = 64'h7FFF_FFFF_FFFF_FFFF;
+  // Stripe positions before the round count wraps
+  localparam longint POSITION_SPAN   = longint'(1 << ROUND_BITS) * PLANES;
 
   // The cell queues are sized by the 6-bit source field, not by SOURCES,
   // because in Verilator a queue held in an array whose size is not a power
@@ -71,7 +75,6 @@ package resequencer_model;
     int        spare_flags       [SOURCES];
     longint    late_until        [SOURCES];
     longint    last_out_time     [SOURCES];
-    int        last_out_plane    [SOURCES];
     int        last_out_position [SOURCES];
     int        flags             [SOURCES];
     int        delivered         [SOURCES];
@@ -80,12 +83,17 @@ package resequencer_model;
     longint    lossy_close_after [SOURCES];
     bit        mark_gone         [SOURCES][PLANES];
     bit        mark_maybe_gone   [SOURCES][PLANES];
-    longint    plane_busy_until  [SOURCES][PLANES];
-    longint    late_restart      [SOURCES];
+    longint    proof_surely      [SOURCES][PLANES];
+    longint    proof_perhaps     [SOURCES][PLANES];
+    longint    proof_first       [SOURCES][PLANES][PLANES];
+    longint    proof_since       [SOURCES][PLANES];
+    bit        proof_stale       [SOURCES][PLANES];
+    int        proof_follow      [SOURCES][PLANES];
+    longint    proof_passed      [SOURCES][PLANES];
+    longint    proof_reached     [SOURCES][PLANES];
     bit        rejoin_open       [SOURCES][PLANES];
     longint    rejoin_start      [SOURCES][PLANES];
     bit        flag_owed_plane   [SOURCES][PLANES];
-    longint    idle_from         [SOURCES];
     longint    fail_time         [PLANES];
     longint    failover_end      [PLANES];
     longint    recover_time      [PLANES];
@@ -117,19 +125,16 @@ package resequencer_model;
         spare_flags[s]       = 0;
         late_until[s]        = -1;
         last_out_time[s]     = -100;
-        last_out_plane[s]    = -1;
         last_out_position[s] = -1;
         flags[s]             = 0;
         delivered[s]         = 0;
         lossy_open[s]        = 1'b0;
         lossy_from[s]        = 0;
         lossy_close_after[s] = -1;
-        idle_from[s]         = 0;
-        late_restart[s]      = -1;
         for (int q = 0; q < PLANES; q++) begin
-          mark_gone[s][q]        = 1'b0;
-          mark_maybe_gone[s][q]  = 1'b0;
-          plane_busy_until[s][q] = -1;
+          mark_gone[s][q]       = 1'b0;
+          mark_maybe_gone[s][q] = 1'b0;
+          proof_reset(s, q);
           rejoin_open[s][q]     = 1'b0;
           rejoin_start[s][q]    = -1;
           flag_owed_plane[s][q] = 1'b0;
@@ -157,9 +162,6 @@ package resequencer_model;
       if (seq != next_seq[s])
         fail($sformatf("source %0d created seq %0d, expected %0d", s, seq, next_seq[s]));
       next_seq[s] = seq + 1;
-      if (pending[s].size() == 0)
-        idle_cleared(s);
-      idle_from[s] = -1;
 
       // The first cell on a rejoining plane allows one flag with nothing
       // lost. The merge cannot tell a lost first cell from a source that
@@ -209,10 +211,10 @@ package resequencer_model;
         late_until[s]   = -1;
         flags[s]        = 0;
         for (int q = 0; q < PLANES; q++) begin
-          mark_gone[s][q]        = 1'b0;
-          mark_maybe_gone[s][q]  = 1'b0;
-          plane_busy_until[s][q] = -1;
-          rejoin_open[s][q]      = left[s][q];
+          mark_gone[s][q]       = 1'b0;
+          mark_maybe_gone[s][q] = 1'b0;
+          proof_reset(s, q);
+          rejoin_open[s][q]     = left[s][q];
           rejoin_start[s][q]    = -1;
           flag_owed_plane[s][q] = 1'b0;
         end
@@ -233,38 +235,26 @@ package resequencer_model;
 
     // 'declared' is the bench's estimate of the cycle in which the design
     // raises link_failed: the last good beat plus PLANE_TIMEOUT. The failure
-    // sets the failure-loss mark of every source.
+    // sets the failure-loss mark of every source, and the proof points of
+    // the plane are found afresh after its new failover time.
     function void plane_failed(input int q, input longint declared, input int timeout);
       fail_time[q]    = declared;
       failover_end[q] = declared + timeout + FAILOVER_EXTRA;
       for (int s = 0; s < SOURCES; s++) begin
         mark_gone[s][q]       = 1'b0;
         mark_maybe_gone[s][q] = 1'b0;
+        proof_reset(s, q);
         rejoin_open[s][q]     = 1'b0;
+        for (int r = 0; r < PLANES; r++)
+          if (proof_follow[s][r] == q)
+            proof_follow[s][r] = -1;
       end
     endfunction
 
-    // Every source has sat idle past the failover timer of the plane, so
-    // every mark of the plane has cleared. Two rounds of every source have
-    // drained since the last rejoin, which took up any flag that a late drop
-    // owed.
-    function void marks_cleared(input int q);
-      if (fail_time[q] < 0 || now < failover_end[q])
-        fail($sformatf("marks of plane %0d cleared before its failover timer ran out", q));
-      for (int s = 0; s < SOURCES; s++) begin
-        mark_gone[s][q] = 1'b1;
-        spare_flags[s]  = 0;
-      end
-    endfunction
-
-    // The source owed nothing from before the plane failed until its
-    // failover timer ran out, so the drain cleared its mark of the plane
-    function void idle_through_failover(input int s, input int q);
-      if (fail_time[q] < 0 || now < failover_end[q])
-        fail($sformatf("mark of source %0d on plane %0d taken as cleared before its failover timer ran out", s, q));
-      if (pending[s].size() != 0 || last_out_time[s] >= fail_time[q] - FAIL_MARGIN)
-        fail($sformatf("source %0d was not idle through the failover of plane %0d", s, q));
-      mark_gone[s][q] = 1'b1;
+    // Two rounds of the source have drained since its last rejoin, which
+    // took up any flag that a rejoin or a late drop owed
+    function void rejoin_flags_spent(input int s);
+      spare_flags[s] = 0;
     endfunction
 
     // Recovery leaves the failure-loss marks as they are
@@ -272,34 +262,6 @@ package resequencer_model;
       recover_time[q] = now;
       for (int s = 0; s < SOURCES; s++)
         rejoin_open[s][q] = 1'b1;
-    endfunction
-
-    // The last failover timer to have run out, with the estimate's margin
-    function longint failover_record_start();
-      longint latest;
-      latest = -1;
-      for (int q = 0; q < PLANES; q++)
-        if (failover_end[q] >= 0 && failover_end[q] <= now && failover_end[q] + FAIL_MARGIN > latest)
-          latest = failover_end[q] + FAIL_MARGIN;
-      return latest;
-    endfunction
-
-    // A source with no cell anywhere is seen empty on every plane. Once
-    // that has lasted past the last failover timer to run out, its
-    // failure-loss marks of every plane whose timer has run out have
-    // cleared, without a flag.
-    function void idle_cleared(input int s);
-      longint start;
-      if (idle_from[s] < 0)
-        return;
-      start = failover_record_start();
-      if (idle_from[s] > start)
-        start = idle_from[s];
-      if (now < start + READY_LATENCY)
-        return;
-      for (int q = 0; q < PLANES; q++)
-        if (fail_time[q] >= 0 && failover_end[q] + FAIL_MARGIN <= now - READY_LATENCY)
-          mark_gone[s][q] = 1'b1;
     endfunction
 
     // A skip of a disabled plane is never a loss, so the cells already
@@ -409,45 +371,155 @@ package resequencer_model;
       return record.fate == FATE_GOOD && record.t_tx + READY_LATENCY > now - PICK_TO_OUTPUT;
     endfunction
 
-    // False only when another head of the source was surely ready at the pick
-    function bit possibly_only_ready(input int s, input int index);
-      int     plane;
-      longint pick;
-      plane = pending[s][index].plane;
-      pick  = now - PICK_TO_OUTPUT;
-      if (last_out_plane[s] >= 0 && last_out_plane[s] != plane && now - last_out_time[s] < PICK_TO_OUTPUT)
-        return 1'b0;
-      for (int i = index + 1; i < pending[s].size(); i++)
-        if (pending[s][i].plane != plane && pending[s][i].fate == FATE_GOOD
-            && pending[s][i].t_tx >= 0 && pending[s][i].t_tx + READY_LATENCY <= pick)
-          return 1'b0;
-      return 1'b1;
+    // Stripe positions count rounds modulo 2^ROUND_BITS, as the merge does,
+    // so they are compared by their distance
+    function longint lead(input longint position, input longint from);
+      longint distance;
+      distance = (position - from) % POSITION_SPAN;
+      if (distance < 0)
+        distance += POSITION_SPAN;
+      if (distance >= POSITION_SPAN / 2)
+        distance -= POSITION_SPAN;
+      return distance;
     endfunction
 
-    function bit passes_plane(input int from_position, input int to_position, input int q);
+    // A position with no point yet is earlier than any
+    function bit earlier(input longint position, input longint point);
+      if (point == NO_POSITION)
+        return 1'b1;
+      return lead(position, point) < 0;
+    endfunction
+
+    function bit reaches(input longint position, input longint point);
+      return point != NO_POSITION && lead(position, point) >= 0;
+    endfunction
+
+    // The pick passed plane q at a position before 'limit'
+    function bit passes_plane(input int from_position, input int to_position, input int q,
+                              input longint limit);
+      longint last;
+      longint span;
       if (from_position < 0)
         return 1'b0;
-      if (to_position - from_position - 1 >= PLANES)
+      last = reaches(to_position, limit) ? limit : to_position;
+      span = lead(last, from_position);
+      if (span - 1 >= PLANES)
         return 1'b1;
-      for (int x = from_position + 1; x < to_position; x++)
-        if (x % PLANES == q)
+      for (longint k = 1; k < span; k++)
+        if ((from_position + k) % PLANES == q)
           return 1'b1;
       return 1'b0;
     endfunction
 
-    // Skips of a failed plane and gaps on it while it rejoins are flagged as
-    // long as the failure-loss mark stands, whether or not the source still
-    // stripes onto the plane. The mark outlives the cells of the plane stored
-    // before the failure, so these flags go on until the source has resumed
-    // the plane or its planes have been seen empty after the failover timer.
+    // Skips of a failed plane, and gaps on it while it rejoins, are flagged
+    // while the failure-loss mark stands, whether or not the source still
+    // stripes onto the plane. Only a skip in a round before the latest
+    // position at which the merge may keep the source's proof point may
+    // carry a flag with nothing lost. The mark clears one edge after the
+    // pick that reaches the point, so a pick of the source in the next cycle
+    // may still count its skips.
     function bit failure_flag_allowed(input int s, input int position);
+      bit lagging;
       for (int q = 0; q < PLANES; q++) begin
-        if (fail_time[q] < 0 || now < fail_time[q] - FAIL_MARGIN || mark_gone[s][q])
+        lagging = proof_reached[s][q] >= 0 && now - proof_reached[s][q] <= 1;
+        if (fail_time[q] < 0 || now < fail_time[q] - FAIL_MARGIN || (mark_gone[s][q] && !lagging))
           continue;
-        if (passes_plane(last_out_position[s], position, q))
+        if (passes_plane(last_out_position[s], position, q, lagging ? NO_POSITION : proof_latest(s, q)))
           return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // ========================================================================
+    // Failover proof points
+    // ========================================================================
+
+    function void proof_reset(input int s, input int q);
+      proof_surely[s][q]  = NO_POSITION;
+      proof_perhaps[s][q] = NO_POSITION;
+      proof_since[s][q]   = -1;
+      proof_stale[s][q]   = 1'b0;
+      proof_follow[s][q]  = -1;
+      proof_passed[s][q]  = -1;
+      proof_reached[s][q] = -1;
+      for (int p = 0; p < PLANES; p++)
+        proof_first[s][q][p] = NO_POSITION;
+    endfunction
+
+    // A good cell that reaches its link once the failover timer of plane q
+    // has run out is stored after the failover broadcast, so it was sent
+    // after the source took the plane out of service, and so was every later
+    // position. Each slice reports the first such cell of the source. Cells
+    // that may still be lost or passed before they arrive count only towards
+    // the earliest possible point.
+    function void proof_candidate(input int s, input record_t record);
+      longint position;
+      position = longint'(record.round) * PLANES + record.plane;
+      for (int q = 0; q < PLANES; q++) begin
+        if (fail_time[q] < 0 || now < failover_end[q] - FAIL_MARGIN - READY_LATENCY)
+          continue;
+        if (proof_since[s][q] < 0)
+          proof_since[s][q] = now;
+        if (now <= failover_end[q] + FAIL_MARGIN || proof_since[s][q] == now)
+          proof_check_stale(s, q);
+        if (earlier(position, proof_perhaps[s][q]))
+          proof_perhaps[s][q] = position;
+        if (now >= failover_end[q] + FAIL_MARGIN && !record.lossy && !record.deferred) begin
+          if (earlier(position, proof_surely[s][q]))
+            proof_surely[s][q] = position;
+          if (proof_first[s][q][record.plane] == NO_POSITION)
+            proof_first[s][q][record.plane] = position;
+        end
+      end
+    endfunction
+
+    // The merge keeps one point for each source. A point reported after an
+    // earlier failover and not yet reached when the timer of plane q runs out
+    // goes stale. Plane q is then proved by the first report after q's
+    // failover broadcast that is not earlier than the stale point, which can
+    // be the first cell stored on any plane. A point that goes stale a second
+    // time proves nothing, and its planes wait for the next point as well.
+    function void proof_check_stale(input int s, input int q);
+      bit pending [PLANES];
+      bit twice;
+      twice = 1'b0;
+      for (int r = 0; r < PLANES; r++) begin
+        pending[r] = r != q && failover_end[r] >= 0 && failover_end[r] <= failover_end[q] + FAIL_MARGIN
+                     && proof_since[s][r] >= 0 && proof_since[s][r] < failover_end[q] + FAIL_MARGIN
+                     && (proof_passed[s][r] < 0
+                         || proof_passed[s][r] - PICK_TO_OUTPUT >= failover_end[q] - FAIL_MARGIN);
+        if (pending[r])
+          proof_stale[s][q] = 1'b1;
+        if (pending[r] && proof_stale[s][r])
+          twice = 1'b1;
+      end
+      if (twice)
+        for (int r = 0; r < PLANES; r++)
+          if (pending[r])
+            proof_follow[s][r] = q;
+    endfunction
+
+    // Latest position at which the pick of the source may clear the mark of
+    // plane q: its own point, or the latest first cell on a plane after the
+    // failover where the point went stale
+    function longint proof_latest(input int s, input int q);
+      longint latest;
+      int     other;
+      latest = proof_surely[s][q];
+      if (proof_stale[s][q])
+        for (int p = 0; p < PLANES; p++)
+          if (proof_first[s][q][p] != NO_POSITION
+              && (latest == NO_POSITION || lead(proof_first[s][q][p], latest) > 0))
+            latest = proof_first[s][q][p];
+      other = proof_follow[s][q];
+      if (other < 0 || latest == NO_POSITION)
+        return latest;
+      if (proof_surely[s][other] == NO_POSITION)
+        return NO_POSITION;
+      for (int p = 0; p < PLANES; p++)
+        if (proof_first[s][other][p] != NO_POSITION && lead(proof_first[s][other][p], latest) > 0)
+          latest = proof_first[s][other][p];
+      return latest;
     endfunction
 
     // ========================================================================
@@ -471,6 +543,8 @@ package resequencer_model;
         pending[s][index].lossy = 1'b1;
       if (in_reset || (reset_release >= 0 && now <= reset_release + EDGE_MARGIN))
         pending[s][index].lossy = 1'b1;
+      if (fate == FATE_GOOD)
+        proof_candidate(s, pending[s][index]);
       if (s == trace_source)
         $display("trace %0d: source %0d seq %0d on the link, fate %0d", now, s, seq, fate);
     endfunction
@@ -505,8 +579,7 @@ package resequencer_model;
       int      deferred_skips;
       longint  deferred_end;
       longint  late_end;
-      longint  empty_from;
-      longint  settle;
+      longint  pick;
       bit      sync;
       bit      need_flag;
       bit      deferred_skip;
@@ -560,11 +633,6 @@ package resequencer_model;
       late_end       = -1;
       for (int i = 0; i < index; i++) begin
         skipped = pending[s][i];
-        settle  = (skipped.t_tx < 0 ? now : skipped.t_tx) + SKEW_LIMIT + READY_LATENCY;
-        if (settle > plane_busy_until[s][skipped.plane])
-          plane_busy_until[s][skipped.plane] = settle;
-        if (in_flight(skipped) && settle > late_restart[s])
-          late_restart[s] = settle;
         if (in_flight(skipped)) begin
           late_passed++;
           if ((skipped.fate == FATE_NONE ? now : skipped.t_tx) + SKEW_LIMIT + READY_LATENCY > late_end)
@@ -668,31 +736,32 @@ package resequencer_model;
       if (!sync && late_passed >= LATE_LIMIT && late_end > late_until[s])
         late_until[s] = late_end;
 
-      // Failure-loss marks: cleared by the rejoin report of the source's
-      // first cell on the plane after its recovery, and by a read of a plane
-      // seen empty since the last failover timer ran out and the last late
-      // drop, perhaps by a late drop of a cell passed over before it arrived,
-      // perhaps by a source with no other cell surely ready once the failover
-      // timer had run out. A cell stored before the failure clears nothing.
-      empty_from = failover_record_start();
-      if (late_restart[s] > empty_from)
-        empty_from = late_restart[s];
-      if (plane_busy_until[s][record.plane] > empty_from)
-        empty_from = plane_busy_until[s][record.plane];
+      // Failure-loss marks
+      // The rejoin report of the source's first cell on the plane after its
+      // recovery is served before the merge can read that cell. A pick at or
+      // past the proof point clears the marks of every plane whose failover
+      // timer has run out. A late drop of a cell passed over in flight may
+      // clear the mark of its plane. A cell stored before the failure and a
+      // resynchronization clear nothing.
+      pick = now - PICK_TO_OUTPUT;
       for (int q = 0; q < PLANES; q++) begin
         if (fail_time[q] < 0 || now < fail_time[q] + PICK_TO_OUTPUT)
           continue;
         if (record.plane == q && recover_time[q] > fail_time[q] && record.t_tx >= recover_time[q])
           mark_gone[s][q] = 1'b1;
-        if (failover_end[q] + FAIL_MARGIN <= empty_from && record.plane != q && empty_from >= 0
-            && record.t_tx >= empty_from + READY_LATENCY
-            && !(recover_time[record.plane] >= 0 && record.t_tx < recover_time[record.plane]))
-          mark_gone[s][q] = 1'b1;
+        if (pick >= failover_end[q] + FAIL_MARGIN && proof_passed[s][q] < 0
+            && reaches(position, proof_latest(s, q))) begin
+          proof_passed[s][q] = now;
+          if (!mark_gone[s][q]) begin
+            mark_gone[s][q]     = 1'b1;
+            proof_reached[s][q] = now;
+          end
+        end
+        if (pick >= failover_end[q] - FAIL_MARGIN && reaches(position, proof_perhaps[s][q]))
+          mark_maybe_gone[s][q] = 1'b1;
         for (int i = 0; i < index; i++)
           if (pending[s][i].plane == q && in_flight(pending[s][i]))
             mark_maybe_gone[s][q] = 1'b1;
-        if (now >= failover_end[q] && (last_out_time[s] < failover_end[q] || possibly_only_ready(s, index)))
-          mark_maybe_gone[s][q] = 1'b1;
       end
 
       // A lossy window closes at the resynchronization
@@ -701,11 +770,7 @@ package resequencer_model;
 
       for (int i = 0; i <= index; i++)
         void'(pending[s].pop_front());
-      if (pending[s].size() == 0)
-        idle_from[s] = now;
-      plane_busy_until[s][record.plane] = now;
       last_out_time[s]     = now;
-      last_out_plane[s]    = record.plane;
       last_out_position[s] = position;
     endfunction
 

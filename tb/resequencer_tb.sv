@@ -77,6 +77,20 @@ module resequencer_tb;
   localparam int OWED_REJOIN_LEAD   = 32;
   localparam int OWED_REJOIN_LAG    = 40;
 
+  // Sources that rejoin plane 0 after a failure shorter than the failover
+  // time, the lead of their first round on plane 0 and the lag of plane 0 in
+  // a later round
+  localparam int SHORT_FAILURE_SOURCES [2] = '{7, 38};
+  localparam int SHORT_FAILURE_LEAD        = 32;
+  localparam int SHORT_FAILURE_LAG         = 40;
+
+  // Source whose failover proof point goes stale at a second failover, the
+  // plane that fails while it is idle and the plane that fails while its
+  // next round waits behind withheld credits
+  localparam int STALE_POINT_SOURCE = 9;
+  localparam int STALE_FIRST_PLANE  = 5;
+  localparam int STALE_SECOND_PLANE = 2;
+
   // Rounds of every source waiting on one plane for the turn check
   localparam int TURN_ROUNDS = 2;
 
@@ -233,6 +247,17 @@ module resequencer_tb;
     if (model_checking)
       model.output_cycle(out_valid, out_data, out_source, out_lost);
   end
+
+  // Flags of one source's cells as they leave, by sequence number
+  int watched_source;
+  bit watched_flag [int];
+
+  initial
+    watched_source = -1;
+
+  always @(posedge clk_core)
+    if (out_valid === 1'b1 && int'(out_source) == watched_source)
+      watched_flag[cell_seq(out_data)] = out_lost;
 
   // ==========================================================================
   // Run control
@@ -422,6 +447,23 @@ module resequencer_tb;
                        model.flags[s]));
     endtask
 
+    // Sequence number of the round's first cell after plane q, -1 if none
+    function int seq_after(input int seqs [PLANES], input int q);
+      for (int p = q + 1; p < PLANES; p++)
+        if (seqs[p] >= 0)
+          return seqs[p];
+      return -1;
+    endfunction
+
+    // The watched source's cell has left, with out_lost as given
+    function void expect_flag(input int seq, input bit lost, input string what);
+      if (seq < 0 || !watched_flag.exists(seq))
+        fail($sformatf("%s: seq %0d of source %0d never left", what, seq, watched_source));
+      else if (watched_flag[seq] !== lost)
+        fail($sformatf("%s: seq %0d of source %0d left with out_lost %0b", what, seq, watched_source,
+                       watched_flag[seq]));
+    endfunction
+
     task check_credit_status(input int expected, input string what);
       logic [31:0] value;
       read_register(CREDIT_STATUS, value);
@@ -533,6 +575,21 @@ module resequencer_tb;
         delay = plane == odd_plane ? odd_delay : 0;
         lossy = plane == odd_plane ? odd_lossy : 1'b0;
         send_cell(s, t + skew[plane] + delay, fate, lossy, plane);
+      end while (!u_fabric.at_round_start(s));
+    endfunction
+
+    // As send_round, noting the sequence number of the cell on each plane
+    // (-1 where the round has none)
+    function void send_round_noted(input int s, input longint t, output int seqs [PLANES]);
+      int plane;
+      for (int p = 0; p < PLANES; p++)
+        seqs[p] = -1;
+      if (u_fabric.source_service[s] == '0)
+        return;
+      do begin
+        plane       = u_fabric.next_plane(s);
+        seqs[plane] = u_fabric.source_seq[s];
+        send_cell(s, t + skew[plane], FATE_GOOD, 1'b0, plane);
       end while (!u_fabric.at_round_start(s));
     endfunction
 
@@ -1370,8 +1427,9 @@ module resequencer_tb;
       write_register(PLANE_TIMEOUT, 32'd400);
 
       // Plane 6 stays dead while the others come back. Every source has been
-      // idle since its failover timer ran out, so no mark of plane 6 is left.
-      // Two rounds of each source take up the flags that the rejoins owe, and
+      // idle since its failover timer ran out, so its first cell after that is
+      // its proof point and no skip of plane 6 after it may carry a flag. Two
+      // rounds of each source take up the flags that the rejoins owe, and
       // nothing in the third may carry one.
       note("plane 6 still dead after an idle failover");
       for (int p = 0; p < plane_count; p++)
@@ -1382,7 +1440,8 @@ module resequencer_tb;
         u_fabric.set_service(k, 8'hBF);
       for (int pass = 0; pass < 3; pass++) begin
         if (pass == 2)
-          model.marks_cleared(6);
+          for (int k = 0; k < source_count; k++)
+            model.rejoin_flags_spent(k);
         start = cycle + 64;
         fork
           round_robin(sources, 8, SOURCES, start, 0);
@@ -1456,6 +1515,137 @@ module resequencer_tb;
       late_purges_unsynchronize();
       resync_without_rejoin(JUMP_SOURCE, 0);
       owed_rejoin_after_jump(OWED_REJOIN_SOURCE);
+      stale_proof_point(STALE_POINT_SOURCE, STALE_FIRST_PLANE, STALE_SECOND_PLANE);
+      short_failure_rejoin();
+    endtask
+
+    // Plane 0 fails and recovers while the sources are idle and before its
+    // failover timer runs out, so no failover broadcast follows and only the
+    // first cell of each source on plane 0 can report the rejoin. That cell
+    // arrives ahead of the rest of its round. Once the model's rejoin window
+    // has passed, plane 0 lags, and the merge must wait for its cell rather
+    // than pass the plane as still rejoining.
+    task short_failure_rejoin();
+      longint declared;
+
+      note("plane 0 back before its failover time");
+      apply_settings(8'hFF, 400, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      foreach (SHORT_FAILURE_SOURCES[k])
+        for (int j = 0; j < 2; j++)
+          send_round(SHORT_FAILURE_SOURCES[k], cycle + 4 + 16 * j, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds before plane 0 fails");
+      foreach (SHORT_FAILURE_SOURCES[k])
+        model.rejoin_flags_spent(SHORT_FAILURE_SOURCES[k]);
+
+      kill_plane(0, 400, declared);
+      wait_until(declared + 50);
+      revive_plane(0);
+      tick(40);
+
+      // First round with plane 0 ahead
+      for (int p = 1; p < plane_count; p++)
+        skew[p] = SHORT_FAILURE_LEAD;
+      foreach (SHORT_FAILURE_SOURCES[k])
+        send_round(SHORT_FAILURE_SOURCES[k], cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "first round on plane 0 after the short failure");
+
+      // Plane 0 lagging
+      set_skew(SKEW_ZERO);
+      skew[0] = SHORT_FAILURE_LAG;
+      tick(2 * REJOIN_WINDOW);
+      foreach (SHORT_FAILURE_SOURCES[k])
+        send_round(SHORT_FAILURE_SOURCES[k], cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "plane 0 lagging after the short failure");
+      set_skew(SKEW_ZERO);
+      foreach (SHORT_FAILURE_SOURCES[k])
+        check_loss_count(SHORT_FAILURE_SOURCES[k]);
+    endtask
+
+    // Plane 'first' fails and its failover timer runs out while the source
+    // is idle. A round of the source (R0) is then stored while the traffic
+    // manager holds every credit, and its reports give the source a proof
+    // point. Plane 'second' dies under the next round (R1), whose cell there
+    // is lost, and its timer runs out before the merge reaches the point,
+    // which leaves the point stale. The two rounds sent after that (R2, R3)
+    // give the later point. Credits then flow again.
+    //
+    // The stale point clears the mark of plane 'first' alone, so the skips
+    // of that plane carry no flag from R0 on, while the skip of the lost
+    // cell in R1 must. The later point lies in R2, so no skip in R3 may
+    // carry a flag. Whether the skip in R2 does depends on which report the
+    // merge serves first, and the model allows both.
+    task stale_proof_point(input int s, input int first, input int second);
+      int                fill;
+      int                seqs [4][PLANES];
+      logic [PLANES-1:0] without_first;
+      logic [PLANES-1:0] without_both;
+      longint            declared;
+
+      note($sformatf("proof point of source %0d left stale by the failovers of planes %0d and %0d",
+                     s, first, second));
+      apply_settings(8'hFF, 400, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      fill          = (s + 1) % SOURCES;
+      without_first = ~(PLANES'(1) << first);
+      without_both  = without_first & ~(PLANES'(1) << second);
+
+      // Two whole rounds first clear any rejoin mark that an earlier recovery
+      // left
+      for (int k = 0; k < 2; k++)
+        send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds before the first failure");
+      model.rejoin_flags_spent(s);
+      watched_source = s;
+      watched_flag.delete();
+
+      // First failover while the source is idle
+      kill_plane(first, 400, declared);
+      wait_until(declared + 16);
+      u_fabric.set_service(s, without_first);
+      u_fabric.set_service(fill, without_first);
+      wait_until(declared + 400 + 64 + 32);
+
+      // R0 stored behind withheld credits
+      fill_credits(fill);
+      send_round_noted(s, cycle + 4, seqs[0]);
+      wait_fabric_idle(200);
+
+      // R1 while plane 'second' dies, then its failover
+      kill_plane(second, 400, declared);
+      send_round_noted(s, cycle + 4, seqs[1]);
+      wait_until(declared + 16);
+      u_fabric.set_service(s, without_both);
+      u_fabric.set_service(fill, without_both);
+      wait_until(declared + 400 + 64 + 32);
+
+      // R2 and R3 after both timers
+      send_round_noted(s, cycle + 4, seqs[2]);
+      send_round_noted(s, cycle + 20, seqs[3]);
+      wait_fabric_idle(200);
+      tm_return_percent = 100;
+      drain(1500, "rounds across the second failover");
+
+      // Flags around the stale and the later point
+      for (int k = 0; k < 4; k++)
+        expect_flag(seq_after(seqs[k], first), 1'b0,
+                    $sformatf("skip of plane %0d in R%0d after the stale point", first, k));
+      expect_flag(seq_after(seqs[1], second), 1'b1,
+                  $sformatf("cell of R1 lost on plane %0d before its failover", second));
+      expect_flag(seq_after(seqs[3], second), 1'b0,
+                  $sformatf("skip of plane %0d in R3 after the later point", second));
+      watched_source = -1;
+
+      // Both planes back
+      revive_plane(first);
+      revive_plane(second);
+      expect_register(PLANE_STATUS, STATUS_RUNNING, "both planes restored after the stale proof point");
+      u_fabric.set_service(s, 8'hFF);
+      u_fabric.set_service(fill, 8'hFF);
+      for (int k = 0; k < 3; k++)
+        send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds after both planes recover");
+      check_loss_count(s);
     endtask
 
     // A round of each source waits on every plane while the traffic manager
@@ -1495,8 +1685,8 @@ module resequencer_tb;
         check_loss_count(LEFT_BEHIND_SOURCES[k]);
     endtask
 
-    // The source sat idle through the last failure of plane q, so the drain
-    // at the end of its failover timer cleared its mark of plane q, and the
+    // The source sat idle through the last failure of plane q, so it keeps
+    // its mark of plane q until a pick reaches its proof point, and the
     // recovery left plane q in its rejoin mask. It then jumps rounds and
     // resynchronizes while it keeps plane q out of service. No slice holds
     // cells of it behind the new position, so no rejoin report may clear
@@ -1505,7 +1695,6 @@ module resequencer_tb;
       longint start;
 
       note($sformatf("resynchronization of source %0d with plane %0d out of its service", s, q));
-      model.idle_through_failover(s, q);
       apply_settings(8'hFF, 400, 8, RESET_CREDIT_LIMIT);
       set_skew(SKEW_ZERO);
       model.resync_expected(s);
@@ -1551,11 +1740,12 @@ module resequencer_tb;
       check_loss_count(s);
     endtask
 
-    // Plane q fails and recovers while the source is idle, so that its
-    // failure-loss mark has cleared and only the rejoin mark stands. Four late
-    // drops then unsynchronize the source, and plane q goes back into service
-    // with the full-rate rounds that follow. The resynchronization lands on a
-    // later round, and plane q still holds cells from before it.
+    // Plane q fails and recovers while the source is idle. The first cells
+    // of the source after that prove the failover, so that only the rejoin
+    // mark stands. Four late drops then unsynchronize the source, and plane q
+    // goes back into service with the full-rate rounds that follow. The
+    // resynchronization lands on a later round, and plane q still holds
+    // cells from before it.
     task rejoin_resync(input int s, input int q, input logic [PLANES-1:0] held_back);
       int                plane;
       int                owed;

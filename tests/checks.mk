@@ -193,24 +193,35 @@ weak-points-lint:
 	@! grep -E '^%(Error|Warning)' $(WEAK_OUT)/lint.log
 	@echo "weak points: the bench lints clean in Verilator"
 
-# The flag that a rejoin report owes when the merge passed the plane while
-# it rejoined is taken out of a copy of the RTL. The late-head run must fail
-# on it, because the source's next cell from the plane then leaves unflagged.
+# Two copies of the RTL each lose a piece of the failure and rejoin rules.
+# In the first, a rejoin report no longer owes the flag of a plane that the
+# merge passed while it rejoined, and the late-head run must fail because
+# the source's next cell from the plane leaves unflagged. In the second, a
+# pick at the failover proof point no longer clears the failure-loss mark,
+# and the stale-report run must fail on the flags of rounds sent after the
+# failover time.
 WEAK_FAULT         := $(WEAK_OUT)/fault
 WEAK_NO_PASS_FLAG  := 's/^\(    assign rejoin_passed = \).*;$$/\11\x27b0;/'
+WEAK_NO_PROOF      := 's/{PLANES{proof_reached\[source\]}} & proof_planes;/{PLANES{1\x27b0}};/'
 
 .PHONY: weak-points-fault
 
+# $(call weak_fault,name,sed script,changed line,scenario,expected line)
+define weak_fault
+	@rm -rf $(WEAK_FAULT)/$(1) $(WEAK_FAULT)/$(1)_run && mkdir -p $(WEAK_FAULT)
+	cp -r $(CHECKS_RTL) $(WEAK_FAULT)/$(1)
+	sed -i $(2) $(WEAK_FAULT)/$(1)/merge.sv
+	grep -q -F $(3) $(WEAK_FAULT)/$(1)/merge.sv
+	! $(MAKE) --no-print-directory weak-point-$(4) CHECKS_RTL=$(WEAK_FAULT)/$(1) WEAK_OUT=$(WEAK_FAULT)/$(1)_run \
+		> $(WEAK_FAULT)/$(1)_run.log 2>&1
+	grep -E -m 4 $(5) $(WEAK_FAULT)/$(1)_run/$(4).log
+	grep -E '^weak points: $(4) reached, [1-9][0-9]* errors, FAIL$$' $(WEAK_FAULT)/$(1)_run/$(4).log
+endef
+
 weak-points-fault:
-	@rm -rf $(WEAK_FAULT) && mkdir -p $(WEAK_FAULT)
-	cp -r $(CHECKS_RTL) $(WEAK_FAULT)/rtl
-	sed -i $(WEAK_NO_PASS_FLAG) $(WEAK_FAULT)/rtl/merge.sv
-	grep -q "assign rejoin_passed = 1'b0;" $(WEAK_FAULT)/rtl/merge.sv
-	! $(MAKE) --no-print-directory weak-point-late_head CHECKS_RTL=$(WEAK_FAULT)/rtl WEAK_OUT=$(WEAK_FAULT)/run \
-		> $(WEAK_FAULT)/run.log 2>&1
-	grep -E -m 4 '^BENCH FAIL' $(WEAK_FAULT)/run/late_head.log
-	grep -E '^weak points: late_head reached, [1-9][0-9]* errors, FAIL$$' $(WEAK_FAULT)/run/late_head.log
-	@echo "weak points: the late-head run fails without the flag of a plane passed while rejoining"
+	$(call weak_fault,no_pass_flag,$(WEAK_NO_PASS_FLAG),"assign rejoin_passed = 1'b0;",late_head,'^BENCH FAIL .*(leaves without out_lost|flags in its trial)')
+	$(call weak_fault,no_proof,$(WEAK_NO_PROOF),"failover_done & {PLANES{1'b0}};",stale_report,'^BENCH FAIL .*out_lost in a round sent after the failover time')
+	@echo "weak points: the runs fail without the flag of a plane passed while rejoining and without the failover proof"
 
 CI_TARGETS += weak-points weak-points-fault weak-points-lint
 
@@ -219,12 +230,15 @@ CI_TARGETS += weak-points weak-points-fault weak-points-lint
 # ----------------------------------------------------------------------------
 
 FAILOVER_OUT       ?= build/checks-failover
-FAILOVER_SCENARIOS := fault1 fault2 fault3 fault4 fault5 fault5b fault6 fault7
+FAILOVER_SCENARIOS := fault1 fault2 fault3 fault4 fault5 fault5b fault6 fault7 \
+	open_round resume_gap resume_behind second_failure
 FAILOVER_BENCH     := tb/resequencer_cell_pkg.sv tb/fabric_model.sv tb/traffic_manager_model.sv \
 	tb/register_host.sv tests/failover_tb.sv
 
-# The RTL as it stood before the mend of these faults
-FAILOVER_BEFORE_COMMIT ?= d6b8aeb
+# The RTL as it stood before the mend of the loss-flag faults, and the runs
+# of those faults, which must each fail there
+FAILOVER_BEFORE_COMMIT ?= 386cc22
+FAILOVER_CAUGHT        := fault5b fault6 open_round resume_gap resume_behind second_failure
 
 CLEAN_DIRS += $(FAILOVER_OUT)
 
@@ -236,25 +250,15 @@ failover-%:
 	$(call SIM_RUN,$(FAILOVER_OUT)/$*.f,failover_tb,1,$(FAILOVER_OUT)/$*.log)
 	@grep -E '^failover runs: $* reached, 0 errors, PASS$$' $(FAILOVER_OUT)/$*.log
 
-# Runs that still fail on the current RTL, each listed as a miss in the
-# README. A listed run must still fail: one that passes is taken off the list.
-FAILOVER_MISSES := fault5b fault6
-
-# Every scenario runs. The target fails at the end if a run off the list
-# failed or a listed run passed.
+# Every scenario runs, and the target fails at the end if any run failed
 failover-runs:
-	@failed=""; passed_listed=""; \
+	@failed=""; \
 	for scenario in $(FAILOVER_SCENARIOS); do \
-		if $(MAKE) --no-print-directory failover-$$scenario > /dev/null 2>&1; then \
-			case " $(FAILOVER_MISSES) " in *" $$scenario "*) passed_listed="$$passed_listed $$scenario";; esac; \
-		else \
-			case " $(FAILOVER_MISSES) " in *" $$scenario "*) echo "failover runs: $$scenario is a listed miss";; \
-			*) failed="$$failed $$scenario";; esac; \
-		fi; \
+		$(MAKE) --no-print-directory failover-$$scenario > /dev/null 2>&1 || failed="$$failed $$scenario"; \
 		grep -h -E '^failover runs: ' $(FAILOVER_OUT)/$$scenario.log || echo "failover runs: $$scenario ended without a summary"; \
 	done; \
-	if [ -n "$$passed_listed" ]; then echo "failover runs: listed as a miss but passed:$$passed_listed"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "failover runs: failed:$$failed"; exit 1; fi
+	@echo "failover runs: every run passes"
 
 failover-lint:
 	$(call check_files,$(FAILOVER_OUT)/lint.f,$(FAILOVER_BENCH))
@@ -264,25 +268,31 @@ failover-lint:
 	@! grep -E '^%(Error|Warning)' $(FAILOVER_OUT)/lint.log
 	@echo "failover runs: the bench lints clean in Verilator"
 
-# Every run must fail on the RTL before the mend, each for its own fault:
-# a run that passes there does not catch its fault. The check needs the
-# repository's history, so it stays out of CI.
+# Every scenario runs on the RTL before the mend. A run of FAILOVER_CAUGHT
+# that passes there, or fails without reaching its situation, does not catch
+# its fault and fails the target. The other runs are listed as they end. The
+# check needs the repository's history, so it stays out of CI.
 FAILOVER_BEFORE := $(FAILOVER_OUT)/before
 
 failover-before:
 	@rm -rf $(FAILOVER_BEFORE) && mkdir -p $(FAILOVER_BEFORE)
 	git archive $(FAILOVER_BEFORE_COMMIT) rtl | tar -x -C $(FAILOVER_BEFORE)
-	@passed=""; \
+	@missed=""; passed=""; failed=""; \
 	for scenario in $(FAILOVER_SCENARIOS); do \
 		if $(MAKE) --no-print-directory failover-$$scenario CHECKS_RTL=$(FAILOVER_BEFORE)/rtl \
-			FAILOVER_OUT=$(FAILOVER_BEFORE)/run > /dev/null 2>&1; then passed="$$passed $$scenario"; fi; \
+			FAILOVER_OUT=$(FAILOVER_BEFORE)/run > /dev/null 2>&1; then result=pass; else result=fail; fi; \
 		grep -h -E '^failover runs: ' $(FAILOVER_BEFORE)/run/$$scenario.log \
 			|| echo "failover runs: $$scenario ended without a summary"; \
 		grep -h -m 2 -E '^BENCH FAIL' $(FAILOVER_BEFORE)/run/$$scenario.log; \
-		grep -q -E "^failover runs: $$scenario reached, [1-9][0-9]* errors, FAIL$$" $(FAILOVER_BEFORE)/run/$$scenario.log \
-			|| passed="$$passed $$scenario"; \
+		case " $(FAILOVER_CAUGHT) " in \
+		*" $$scenario "*) grep -q -E "^failover runs: $$scenario reached, [1-9][0-9]* errors, FAIL$$" \
+			$(FAILOVER_BEFORE)/run/$$scenario.log || missed="$$missed $$scenario";; \
+		*) if [ $$result = pass ]; then passed="$$passed $$scenario"; else failed="$$failed $$scenario"; fi;; \
+		esac; \
 	done; \
-	if [ -n "$$passed" ]; then echo "failover runs: not failing on the RTL before the mend:$$passed"; exit 1; fi
-	@echo "failover runs: every run fails on the RTL before the mend"
+	echo "failover runs: older runs passing on the RTL before the mend:$${passed:- none}"; \
+	echo "failover runs: older runs failing on the RTL before the mend:$${failed:- none}"; \
+	if [ -n "$$missed" ]; then echo "failover runs: not failing on the RTL before the mend:$$missed"; exit 1; fi
+	@echo "failover runs: every run of FAILOVER_CAUGHT fails on the RTL before the mend"
 
 CI_TARGETS += failover-runs failover-lint

@@ -87,16 +87,23 @@ module failover_tb;
   localparam int F5_OLD_ROUNDS   = 4;
   localparam int F5_PAUSE        = 12;
   localparam int F5_JUMP         = 82;
-  localparam int F5B_JUMP        = 64;
-  localparam int F5B_SECOND_JUMP = 386;
-  localparam int F5B_MIDDLE      = 6;
   localparam int F5_NEW_ROUNDS   = 90;
-  // Offsets from the 64-cycle tick at which the old rounds start, chosen so
+  // Offset from the 64-cycle tick at which the old rounds start, chosen so
   // that the merge takes the resynchronization while (267, 7) is on its link
   localparam int F5_PHASE        = 29;
-  localparam int F5B_PHASE       = 39;
   // New rounds in which the resynchronization may drop cells
   localparam int F5_SETTLE       = 3;
+
+  // Fault 5b: three whole rounds, a fourth after a pause, a jump back by 64,
+  // a few rounds and a jump back by 386, for six sources in turn
+  localparam int F5B_RUNS         = 6;
+  localparam int F5B_WHOLE_ROUNDS = 3;
+  localparam int F5B_FOURTH_DELAY = 300;
+  localparam int F5B_JUMP         = 64;
+  localparam int F5B_SECOND_JUMP  = 386;
+  localparam int F5B_NEW_ROUNDS   = 40;
+  // Rounds after the second jump in which cells may be dropped
+  localparam int F5B_SETTLE       = 1;
 
   // Fault 6: a source that keeps sending over seven planes
   localparam int F6_SOURCE        = 30;
@@ -109,6 +116,48 @@ module failover_tb;
   localparam int F6_TAIL          = 500;
   // Failover timer beyond PLANE_TIMEOUT
   localparam int FAILOVER_EXTRA   = 64;
+
+  // Open round: the failover timer runs out while round 703, which used the
+  // failed plane 3, is still to be passed
+  localparam int OR_SOURCE      = 23;
+  localparam int OR_PLANE       = 3;
+  localparam int OR_FIRST_ROUND = 700;
+  localparam int OR_OPEN_DELAY  = 200;
+  localparam int OR_SILENT_GAP  = 100;
+  localparam int OR_SEND_DELAY  = 150;
+  localparam int OR_REST_DELAY  = 300;
+
+  // Resume gap: plane 2 is resumed after plane 5 has failed, while the
+  // merge is held by credits at round 403
+  localparam int RG_SOURCE       = 33;
+  localparam int RG_OLD_PLANE    = 2;
+  localparam int RG_PLANE        = 5;
+  localparam int RG_FIRST_ROUND  = 400;
+  localparam int RG_DOWN_CYCLES  = 200;
+  localparam int RG_RESUME_DELAY = 100;
+  localparam int RG_CREDIT_DELAY = 100;
+
+  // Resume behind: plane 6 is resumed at round 129 while the merge is some
+  // rounds behind, because the other planes lag by 48 cycles
+  localparam int RB_SOURCE         = 41;
+  localparam int RB_PLANE          = 6;
+  localparam int RB_FIRST_ROUND    = 120;
+  localparam int RB_RECOVERY_DELAY = 20;
+  localparam int RB_DELAY_CHANGE   = 100;
+  localparam int RB_OTHER_DELAY    = 48;
+  localparam int RB_LEAD_ROUNDS    = 4;
+  localparam int RB_ROUNDS         = 12;
+
+  // Second failure: plane 4 is resumed at round 513 with its first cell
+  // corrupted, then fails and recovers before the source leaves it
+  localparam int SF_SOURCE         = 9;
+  localparam int SF_PLANE          = 4;
+  localparam int SF_FIRST_ROUND    = 510;
+  localparam int SF_DOWN_CYCLES    = 100;
+  localparam int SF_RESUME_DELAY   = 50;
+  localparam int SF_SILENT_DELAY   = 100;
+  localparam int SF_RECOVERY_DELAY = 20;
+  localparam int SF_SEND_DELAY     = 50;
 
   // Fault 7: a disabled plane fails under all sources at half load
   localparam int F7_PLANE         = 5;
@@ -293,6 +342,53 @@ module failover_tb;
   end
 
   // ==========================================================================
+  // Failure probe
+  // ==========================================================================
+
+  // link_failed is read at the slices' pins, because a failure that ends
+  // within a few cycles of its declaration is too short for a register read
+  logic [PLANES-1:0] link_failed;
+  logic [PLANES-1:0] link_failed_before;
+  int                failures    [PLANES];
+  longint            failed_rise [PLANES];
+  longint            failed_fall [PLANES];
+
+`define SLICE_FAILED(n) \
+  assign link_failed[n] = dut.u_slice_``n``.link_failed;
+
+  `SLICE_FAILED(0)
+  `SLICE_FAILED(1)
+  `SLICE_FAILED(2)
+  `SLICE_FAILED(3)
+  `SLICE_FAILED(4)
+  `SLICE_FAILED(5)
+  `SLICE_FAILED(6)
+  `SLICE_FAILED(7)
+
+`undef SLICE_FAILED
+
+  initial begin
+    link_failed_before = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      failures[p]    = 0;
+      failed_rise[p] = -1;
+      failed_fall[p] = -1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (link_failed[p] === 1'b1 && link_failed_before[p] !== 1'b1) begin
+        failures[p]++;
+        failed_rise[p] = cycle;
+      end
+      if (link_failed[p] !== 1'b1 && link_failed_before[p] === 1'b1)
+        failed_fall[p] = cycle;
+    end
+    link_failed_before = link_failed;
+  end
+
+  // ==========================================================================
   // Scoreboard
   // ==========================================================================
 
@@ -306,6 +402,7 @@ module failover_tb;
     bit     lost;
     longint out_cycle;
     bit     may_drop;
+    bit     flag_ok;
   } cell_record_t;
 
   cell_codec    codec;
@@ -505,6 +602,97 @@ module failover_tb;
       note($sformatf("source %0d round %0d out in %0d cycles", s, round, last - first));
   endfunction
 
+  function automatic void allow_flag(input int s, input int round, input int plane);
+    int seq;
+    seq = find_seq(s, round, plane);
+    if (seq >= 0)
+      cells[s][seq].flag_ok = 1'b1;
+  endfunction
+
+  // The source's first cell out after start-up carries the flag of its
+  // synchronization, and cells of its round sent ahead of it may be dropped
+  // as late
+  function automatic void allow_synchronization(input int s);
+    int first;
+    if (out_order[s].size() == 0)
+      return;
+    first = out_order[s][0];
+    cells[s][first].flag_ok = 1'b1;
+    for (int i = 0; i < first; i++)
+      cells[s][i].may_drop = 1'b1;
+  endfunction
+
+  function automatic int flags_between(input int s, input int from_seq, input int to_seq);
+    int count;
+    count = 0;
+    for (int i = from_seq; i <= to_seq && i < cells[s].size(); i++)
+      if (i >= 0 && cells[s][i].out && cells[s][i].lost)
+        count++;
+    return count;
+  endfunction
+
+  // A flagged cell follows a cell of the source that never left, after the
+  // previous flag, unless the run allows its flag
+  function automatic void check_flags(input int s);
+    int count;
+    int seq;
+    int previous;
+    bit loss_open;
+    count     = 0;
+    previous  = -1;
+    loss_open = 1'b0;
+    foreach (out_order[s][i]) begin
+      seq = out_order[s][i];
+      if (seq > previous + 1)
+        loss_open = 1'b1;
+      if (cells[s][seq].lost) begin
+        if (!loss_open && !cells[s][seq].flag_ok) begin
+          count++;
+          if (count <= 4)
+            fail($sformatf("source %0d (%0d, %0d) left with out_lost, and no cell since the previous flag is lost",
+                           s, cells[s][seq].round, cells[s][seq].plane));
+        end
+        loss_open = 1'b0;
+      end
+      if (seq > previous)
+        previous = seq;
+    end
+    if (count > 4)
+      fail($sformatf("source %0d: %0d cells flagged with nothing lost in all", s, count));
+  endfunction
+
+  // Every cell that its link carried whole has left, apart from those that
+  // may be dropped
+  function automatic void check_all_out(input int s);
+    int missing;
+    missing = 0;
+    foreach (cells[s][i])
+      if (!cells[s][i].out && !cells[s][i].may_drop
+          && (cells[s][i].fate == FATE_GOOD || cells[s][i].fate == FATE_NONE)) begin
+        missing++;
+        if (missing <= 4)
+          fail($sformatf("source %0d (%0d, %0d) sent and never delivered", s, cells[s][i].round, cells[s][i].plane));
+      end
+    if (missing > 4)
+      fail($sformatf("source %0d: %0d cells never delivered in all", s, missing));
+  endfunction
+
+  // A cell lost on its link is flagged no later than the source's next cell
+  // from the same plane
+  function automatic void check_losses_flagged(input int s);
+    int last;
+    foreach (cells[s][i])
+      if (cells[s][i].fate == FATE_DEAD || cells[s][i].fate == FATE_CORRUPT || cells[s][i].fate == FATE_LOST) begin
+        last = cells[s].size() - 1;
+        for (int j = cells[s].size() - 1; j > i; j--)
+          if (cells[s][j].plane == cells[s][i].plane)
+            last = j;
+        if (flags_between(s, i + 1, last) == 0)
+          fail($sformatf("source %0d (%0d, %0d) lost on its link, and no cell up to (%0d, %0d) carries out_lost",
+                         s, cells[s][i].round, cells[s][i].plane, cells[s][last].round, cells[s][last].plane));
+      end
+  endfunction
+
   // ==========================================================================
   // Waiting and registers
   // ==========================================================================
@@ -654,6 +842,7 @@ module failover_tb;
     record.lost      = 1'b0;
     record.out_cycle = -1;
     record.may_drop  = 1'b0;
+    record.flag_ok   = 1'b0;
     cells[s].push_back(record);
     seq_at[s][position_key(round, plane)] = seq;
     u_fabric.push(plane, content, s, seq, send + plane_delay[plane] + extra_delay, fate);
@@ -979,13 +1168,13 @@ module failover_tb;
   endtask
 
   // ==========================================================================
-  // Faults 5 and 5b: backward round jumps with plane 7 lagging
+  // Fault 5: a backward round jump with plane 7 lagging
   // ==========================================================================
 
   // Rounds 264 to 267 go out whole with plane 7 lagging, and the source's
-  // round counter then jumps back once or twice. Cells of the rounds before
-  // the last jump, and of the first new rounds, may be dropped.
-  task automatic round_jump(input bit twice);
+  // round counter then jumps back. Cells of the rounds before the jump, and
+  // of the first new rounds, may be dropped.
+  task automatic round_jump();
     localparam int S = F5_SOURCE;
     longint t;
     int     old_seq;
@@ -1002,27 +1191,14 @@ module failover_tb;
     plane_delay[F5_LATE_PLANE] = F5_LATE_DELAY;
     u_fabric.start_source(S, F5_FIRST_ROUND, '1);
     if (!$value$plusargs("phase=%d", phase))
-      phase = twice ? F5B_PHASE : F5_PHASE;
+      phase = F5_PHASE;
     wait_until((cycle / 64 + 1) * 64 + phase);
     t = send_rounds(S, cycle, F5_OLD_ROUNDS, F5_PAUSE);
     old_seq = find_seq(S, F5_FIRST_ROUND + F5_OLD_ROUNDS - 1, F5_LATE_PLANE);
 
-    last_round = F5_FIRST_ROUND + F5_OLD_ROUNDS;
     jump_seq   = cells[S].size();
-    if (twice) begin
-      last_round -= F5B_JUMP;
-      note($sformatf("the source jumps back by %0d to round %0d", F5B_JUMP, last_round));
-      u_fabric.start_source(S, last_round, '1);
-      t = send_rounds(S, t, F5B_MIDDLE, F5_PAUSE);
-      last_round += F5B_MIDDLE;
-      last_round -= F5B_SECOND_JUMP;
-      if (last_round < 0)
-        last_round += 1024;
-      note($sformatf("the source jumps back by %0d to round %0d", F5B_SECOND_JUMP, last_round));
-    end else begin
-      last_round -= F5_JUMP;
-      note($sformatf("the source jumps back by %0d to round %0d", F5_JUMP, last_round));
-    end
+    last_round = F5_FIRST_ROUND + F5_OLD_ROUNDS - F5_JUMP;
+    note($sformatf("the source jumps back by %0d to round %0d", F5_JUMP, last_round));
     u_fabric.start_source(S, last_round, '1);
     first_new = cells[S].size();
     t = send_rounds(S, t, F5_NEW_ROUNDS, F5_PAUSE);
@@ -1046,17 +1222,117 @@ module failover_tb;
       expect_round(S, (last_round + k) % 1024, '1, '0, ROUND_BOUND);
     check_loss_count(S, 0);
 
-    // Fault 5: the source's last old cell was picked before the old cell's
-    // last beat was on its link, so the source could count as drained.
-    // Fault 5b: the old cell reached its link after the first cell sent
-    // after the jump.
-    if (twice)
-      reached = cells[S][old_seq].on_link > cells[S][jump_seq].on_link;
-    else
-      reached = cells[S][old_seq - 1].out
-                && cells[S][old_seq - 1].out_cycle - OUT_DELAY < cells[S][old_seq].on_link + 8;
+    // The source's last old cell was picked before the old cell's last beat
+    // was on its link, so the source could count as drained
+    reached = cells[S][old_seq - 1].out
+              && cells[S][old_seq - 1].out_cycle - OUT_DELAY < cells[S][old_seq].on_link + 8;
     reached_text = $sformatf("(267, 7) on its link at %0d, (267, 6) out at %0d, first cell after the jump on its link at %0d",
                              cells[S][old_seq].on_link, cells[S][old_seq - 1].out_cycle, cells[S][jump_seq].on_link);
+  endtask
+
+  // ==========================================================================
+  // Fault 5b: two backward round jumps with plane 7 lagging
+  // ==========================================================================
+
+  // Each source sends rounds 264 to 266 whole and, after a pause, round 267
+  // at its own offset from the 64-cycle tick. It then jumps back by 64,
+  // sends 2 to 6 rounds and jumps back by 386. Cells from round 267 to the
+  // first round after the second jump may be dropped, and every later cell
+  // must leave. From the second round after the jump on, a flag needs a lost
+  // cell before it, except on the first cell out after the jump, which may
+  // carry the flag of its synchronization.
+  task automatic two_jumps();
+    int     sources [F5B_RUNS];
+    int     middle  [F5B_RUNS];
+    int     phases  [F5B_RUNS];
+    int     s;
+    int     fourth;
+    int     old_seq;
+    int     jump_seq;
+    int     first_new;
+    int     settle_seq;
+    int     round;
+    int     first_out_seq;
+    int     delivered;
+    int     lagging;
+    longint t;
+
+    sources = '{19, 3, 27, 40, 8, 46};
+    middle  = '{4, 2, 3, 5, 6, 4};
+    phases  = '{39, 5, 16, 27, 50, 61};
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    clear_delays();
+    plane_delay[F5_LATE_PLANE] = F5_LATE_DELAY;
+    lagging = 0;
+
+    for (int k = 0; k < F5B_RUNS; k++) begin
+      s = sources[k];
+      note($sformatf("source %0d: %0d rounds between the jumps, round %0d at %0d cycles past the tick",
+                     s, middle[k], F5_FIRST_ROUND + F5B_WHOLE_ROUNDS, phases[k]));
+      u_fabric.start_source(s, F5_FIRST_ROUND, '1);
+      t = send_rounds(s, cycle + 4, F5B_WHOLE_ROUNDS, 0);
+      drain(1000, "the whole rounds");
+      allow_synchronization(s);
+
+      // Fourth round and the rounds between the jumps
+      fourth = F5_FIRST_ROUND + F5B_WHOLE_ROUNDS;
+      wait_until(((t + F5B_FOURTH_DELAY) / 64 + 1) * 64 + phases[k]);
+      t = send_rounds(s, cycle, 1, F5_PAUSE);
+      old_seq  = find_seq(s, fourth, F5_LATE_PLANE);
+      jump_seq = cells[s].size();
+      round    = fourth + 1 - F5B_JUMP;
+      u_fabric.start_source(s, round, '1);
+      t = send_rounds(s, t, middle[k], F5_PAUSE);
+
+      round = (round + middle[k] - F5B_SECOND_JUMP + 1024) % 1024;
+      note($sformatf("source %0d jumps back by %0d to round %0d and then by %0d to round %0d", s, F5B_JUMP,
+                     fourth + 1 - F5B_JUMP, F5B_SECOND_JUMP, round));
+      u_fabric.start_source(s, round, '1);
+      first_new = cells[s].size();
+      t = send_rounds(s, t, F5B_NEW_ROUNDS, F5_PAUSE);
+      settle_seq = first_new + F5B_SETTLE * PLANES;
+      for (int i = find_seq(s, fourth, 0); i < settle_seq; i++) begin
+        cells[s][i].may_drop = 1'b1;
+        cells[s][i].flag_ok  = 1'b1;
+      end
+      drain(4000, $sformatf("source %0d after the second jump", s));
+
+      first_out_seq = -1;
+      for (int i = first_new; i < cells[s].size(); i++)
+        if (cells[s][i].out && (first_out_seq < 0 || cells[s][i].out_cycle < cells[s][first_out_seq].out_cycle))
+          first_out_seq = i;
+      if (first_out_seq >= 0)
+        cells[s][first_out_seq].flag_ok = 1'b1;
+
+      for (int n = 1; n < F5B_WHOLE_ROUNDS; n++)
+        expect_round(s, F5_FIRST_ROUND + n, '1, '0, 0);
+      check_all_out(s);
+      check_flags(s);
+      check_loss_count(s, 0);
+      delivered = 0;
+      for (int i = settle_seq; i < cells[s].size(); i++)
+        if (cells[s][i].out)
+          delivered++;
+      note($sformatf("source %0d: %0d of %0d cells from round %0d on delivered", s, delivered,
+                     cells[s].size() - settle_seq, (round + F5B_SETTLE) % 1024));
+
+      // Cells still missing have been reported, and must not fail the
+      // drains of the sources that follow
+      foreach (cells[s][i])
+        if (!cells[s][i].out)
+          cells[s][i].may_drop = 1'b1;
+
+      // (267, 7) reaches its link after the first cell of the middle rounds
+      if (cells[s][old_seq].on_link > cells[s][jump_seq].on_link)
+        lagging++;
+      tick(200);
+    end
+
+    reached = lagging == F5B_RUNS;
+    reached_text = $sformatf("(267, 7) on its link after the first cell after the first jump for %0d of %0d sources",
+                             lagging, F5B_RUNS);
   endtask
 
   // ==========================================================================
@@ -1114,7 +1390,7 @@ module failover_tb;
     drain(4000, "cells over seven planes");
 
     // Cells sent before the failover timer ran out
-    failover_end = declared + F6_TIMEOUT + FAILOVER_EXTRA;
+    failover_end = (failed_rise[P] >= 0 ? failed_rise[P] : declared) + F6_TIMEOUT + FAILOVER_EXTRA;
     backlog_done = -1;
     foreach (cells[S][i])
       if (cells[S][i].created < failover_end && cells[S][i].out && cells[S][i].out_cycle > backlog_done)
@@ -1137,6 +1413,8 @@ module failover_tb;
                      late_flags, first_late_flag - declared, last_late_flag - declared));
     else
       note($sformatf("%0d flagged cells after the backlog had drained", late_flags));
+    check_all_out(S);
+    check_losses_flagged(S);
     check_loss_count(S, 0);
 
     reached = failed_seen && back_seen && service_cycle >= declared && backlog_done > failover_end;
@@ -1229,6 +1507,324 @@ module failover_tb;
   endtask
 
   // ==========================================================================
+  // Open round: the failover timer runs out inside a round that used the
+  // failed plane
+  // ==========================================================================
+
+  task automatic open_round();
+    localparam int S = OR_SOURCE;
+    localparam int P = OR_PLANE;
+    localparam int R = OR_FIRST_ROUND + 3;
+    longint declared;
+    longint failover_end;
+    longint t;
+    int     plane;
+    int     round;
+    int     lost_seq;
+    int     next_seq;
+    bit     failed_seen;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    u_fabric.start_source(S, OR_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 3, 0));
+    drain(1000, "rounds 700 to 702");
+    allow_synchronization(S);
+
+    // (703, 0) to (703, 2)
+    wait_until(cycle + OR_OPEN_DELAY);
+    t = cycle;
+    for (int p = 0; p < P; p++)
+      send_cell(S, t + p, FATE_GOOD, 0, plane, round);
+    drain(1000, "the first cells of round 703");
+
+    // (703, 3) goes to the dead link, and the source leaves plane 3 from
+    // round 704
+    tick(OR_SILENT_GAP);
+    kill_plane(P, TIMEOUT_DEFAULT, declared);
+    wait_until(declared + OR_SEND_DELAY);
+    send_cell(S, cycle, FATE_GOOD, 0, plane, round);
+    lost_seq = cells[S].size() - 1;
+    u_fabric.set_service(S, without(P));
+    check_plane_status(P, 1'b1, "plane 3 after its declaration", failed_seen);
+
+    failover_end = (failed_rise[P] >= 0 ? failed_rise[P] : declared) + TIMEOUT_DEFAULT + FAILOVER_EXTRA;
+    wait_until(failover_end + OR_REST_DELAY);
+    t = send_round(S, cycle, -1);
+    void'(send_round(S, t, -1));
+    drain(2000, "the rest of round 703 and round 704");
+
+    for (int k = 1; k < 3; k++)
+      expect_round(S, OR_FIRST_ROUND + k, '1, '0, 0);
+    expect_missing(S, R, P);
+    allow_flag(S, R, P + 1);
+    expect_out(S, R, P + 1, 1);
+    check_all_out(S);
+    check_flags(S);
+    check_losses_flagged(S);
+    check_loss_count(S, 0);
+
+    next_seq = find_seq(S, R, P + 1);
+    reached = failed_seen && failed_rise[P] >= 0 && cells[S][lost_seq].fate == FATE_DEAD
+              && cells[S][lost_seq].round == R && cells[S][lost_seq].plane == P
+              && cells[S][next_seq].created > failover_end;
+    reached_text = $sformatf("plane 3 failed %0b at %0d, (703, 3) fate %0d, (703, 4) sent %0d cycles after the failover timer ran out",
+                             failed_seen, failed_rise[P], cells[S][lost_seq].fate, cells[S][next_seq].created - failover_end);
+  endtask
+
+  // ==========================================================================
+  // Resume gap: a resumed plane is read in a round that the source sent
+  // before resuming it, ahead of the failed plane
+  // ==========================================================================
+
+  task automatic resume_gap();
+    localparam int S   = RG_SOURCE;
+    localparam int OLD = RG_OLD_PLANE;
+    localparam int P   = RG_PLANE;
+    localparam int R   = RG_FIRST_ROUND + 3;
+    longint old_declared;
+    longint declared;
+    longint recovered;
+    longint failover_end;
+    longint credit_cycle;
+    longint t;
+    bit     old_failed_seen;
+    bit     back_seen;
+    bit     failed_seen;
+    int     span_first;
+    int     span_last;
+    int     resume_seq;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    u_fabric.start_source(S, RG_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 3, 0));
+    drain(1000, "rounds 400 to 402");
+    allow_synchronization(S);
+
+    // Plane 2 fails, is left and recovers, and the source stays off it
+    kill_plane(OLD, TIMEOUT_DEFAULT, old_declared);
+    wait_until(old_declared + OUT_OF_SERVICE_DELAY);
+    u_fabric.set_service(S, without(OLD));
+    check_plane_status(OLD, 1'b1, "plane 2 after its declaration", old_failed_seen);
+    wait_until(old_declared + TIMEOUT_DEFAULT + FAILOVER_EXTRA + RG_DOWN_CYCLES);
+    revive_plane(OLD, recovered);
+    wait_until(recovered);
+    check_plane_status(OLD, 1'b0, "plane 2 after its keepalives", back_seen);
+
+    set_credit_limit(0);
+    poll_register(CREDIT_STATUS, 0, 32'h3FF, "credit limit 0 applied");
+
+    // Rounds 403 and 404 over planes other than 2; plane 5's cells die
+    kill_plane(P, TIMEOUT_DEFAULT, declared);
+    t = send_rounds(S, cycle, 2, 0);
+    wait_until(declared + OUT_OF_SERVICE_DELAY);
+    u_fabric.set_service(S, without(OLD) & without(P));
+    check_plane_status(P, 1'b1, "plane 5 after its declaration", failed_seen);
+
+    // Plane 2 back from round 405, then the credits
+    failover_end = (failed_rise[P] >= 0 ? failed_rise[P] : declared) + TIMEOUT_DEFAULT + FAILOVER_EXTRA;
+    wait_until(failover_end + RG_RESUME_DELAY);
+    u_fabric.set_service(S, without(P));
+    t = send_rounds(S, cycle, 2, 0);
+    wait_until(t + RG_CREDIT_DELAY);
+    credit_cycle = cycle;
+    set_credit_limit(CREDITS);
+    drain(2000, "rounds 403 to 406");
+
+    // Both cells of plane 5 are lost, each behind a flag. Resuming plane 2
+    // may cost one flag with no cell lost, from (403, 3) to (405, 2).
+    for (int k = 1; k < 3; k++)
+      expect_round(S, RG_FIRST_ROUND + k, '1, '0, 0);
+    expect_missing(S, R, P);
+    expect_missing(S, R + 1, P);
+    expect_out(S, R, P + 1, 1);
+    expect_out(S, R + 1, P + 1, 1);
+    span_first = find_seq(S, R, OLD + 1);
+    span_last  = find_seq(S, R + 2, OLD);
+    for (int i = span_first; i <= span_last; i++)
+      cells[S][i].flag_ok = 1'b1;
+    if (flags_between(S, span_first, span_last) - int'(flagged(S, R, P + 1)) - int'(flagged(S, R + 1, P + 1)) > 1)
+      fail($sformatf("%0d flagged cells from (403, 3) to (405, 2), where plane 5 explains two and the resumed plane one",
+                     flags_between(S, span_first, span_last)));
+    check_all_out(S);
+    check_flags(S);
+    check_losses_flagged(S);
+    check_loss_count(S, 0);
+
+    resume_seq = find_seq(S, R + 2, OLD);
+    reached = old_failed_seen && back_seen && failed_seen && failed_fall[OLD] >= 0 && failed_fall[P] < 0
+              && cells[S][find_seq(S, R, P)].fate == FATE_DEAD && resume_seq >= 0
+              && cells[S][resume_seq].created > failover_end && cells[S][resume_seq].on_link < credit_cycle;
+    reached_text = $sformatf("plane 2 failed %0b and recovered %0b, plane 5 failed %0b, (405, 2) on its link %0d cycles before the credits",
+                             old_failed_seen, back_seen, failed_seen,
+                             resume_seq >= 0 ? credit_cycle - cells[S][resume_seq].on_link : -1);
+  endtask
+
+  // ==========================================================================
+  // Resume behind: a plane is resumed while the merge is some rounds behind
+  // ==========================================================================
+
+  task automatic resume_behind();
+    localparam int S = RB_SOURCE;
+    localparam int P = RB_PLANE;
+    longint declared;
+    longint recovered;
+    longint t;
+    bit     failed_seen;
+    bit     back_seen;
+    int     resume_round;
+    int     resume_seq;
+    int     behind_seq;
+    int     lead_seq;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    u_fabric.start_source(S, RB_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 3, 0));
+    drain(1000, "rounds 120 to 122");
+    allow_synchronization(S);
+
+    kill_plane(P, TIMEOUT_DEFAULT, declared);
+    wait_until(declared + OUT_OF_SERVICE_DELAY);
+    u_fabric.set_service(S, without(P));
+    void'(send_rounds(S, cycle + 1, 2, 0));
+    check_plane_status(P, 1'b1, "plane 6 after its declaration", failed_seen);
+    drain(1000, "rounds 123 and 124 over seven planes");
+
+    wait_until((failed_rise[P] >= 0 ? failed_rise[P] : declared) + TIMEOUT_DEFAULT + FAILOVER_EXTRA
+               + RB_RECOVERY_DELAY);
+    revive_plane(P, recovered);
+    wait_until(recovered);
+    check_plane_status(P, 1'b0, "plane 6 after its keepalives", back_seen);
+
+    // The other planes lag by 48 cycles, so the resumed plane's first cell
+    // is stored while the merge is still on earlier rounds
+    wait_until(recovered + RB_DELAY_CHANGE);
+    for (int p = 0; p < PLANES; p++)
+      plane_delay[p] = p == P ? 0 : RB_OTHER_DELAY;
+    t = send_rounds(S, cycle, RB_LEAD_ROUNDS, 0);
+    u_fabric.set_service(S, '1);
+    resume_round = u_fabric.next_round(S);
+    void'(send_rounds(S, t, RB_ROUNDS, 0));
+    drain(3000, "rounds 125 to 140");
+
+    // Rounds 123 and 124 were sent before the failover time, so each skip
+    // of plane 6 there may be flagged. Nothing is lost from round 125 on,
+    // and resuming plane 6 may cost one flag.
+    foreach (out_order[S][i])
+      if (cells[S][out_order[S][i]].lost)
+        note($sformatf("(%0d, %0d) left with out_lost", cells[S][out_order[S][i]].round, cells[S][out_order[S][i]].plane));
+    allow_flag(S, RB_FIRST_ROUND + 3, P + 1);
+    allow_flag(S, RB_FIRST_ROUND + 4, P + 1);
+    lead_seq = find_seq(S, RB_FIRST_ROUND + 5, 0);
+    if (flags_between(S, lead_seq, cells[S].size() - 1) > 1)
+      fail($sformatf("%0d cells from round 125 on left with out_lost, and nothing was lost",
+                     flags_between(S, lead_seq, cells[S].size() - 1)));
+    for (int i = lead_seq; i < cells[S].size(); i++)
+      cells[S][i].flag_ok = 1'b1;
+    check_all_out(S);
+    check_flags(S);
+    check_loss_count(S, 0);
+
+    resume_seq = find_seq(S, resume_round, P);
+    behind_seq = find_seq(S, resume_round - 1, PLANES - 1);
+    reached = failed_seen && back_seen && resume_seq >= 0 && behind_seq >= 0 && cells[S][behind_seq].out
+              && cells[S][resume_seq].on_link < cells[S][behind_seq].out_cycle;
+    reached_text = $sformatf("plane 6 failed %0b, recovered %0b, (%0d, 6) on its link %0d cycles before (%0d, 7) left",
+                             failed_seen, back_seen, resume_round,
+                             behind_seq >= 0 && resume_seq >= 0 ? cells[S][behind_seq].out_cycle - cells[S][resume_seq].on_link : 0,
+                             resume_round - 1);
+  endtask
+
+  // ==========================================================================
+  // Second failure: the first cell of a resumed plane is lost, and the plane
+  // fails and recovers again before the source's next round
+  // ==========================================================================
+
+  task automatic second_failure();
+    localparam int S = SF_SOURCE;
+    localparam int P = SF_PLANE;
+    longint declared;
+    longint recovered;
+    longint t;
+    bit     failed_seen;
+    bit     back_seen;
+    int     resume_round;
+    int     span_first;
+    int     span_last;
+    int     lost_seq;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    u_fabric.start_source(S, SF_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 3, 0));
+    drain(1000, "rounds 510 to 512");
+    allow_synchronization(S);
+
+    // First failure; the source sends nothing while plane 4 is down
+    kill_plane(P, TIMEOUT_DEFAULT, declared);
+    wait_until(declared + OUT_OF_SERVICE_DELAY);
+    u_fabric.set_service(S, without(P));
+    check_plane_status(P, 1'b1, "plane 4 after its declaration", failed_seen);
+    wait_until(declared + TIMEOUT_DEFAULT + FAILOVER_EXTRA + SF_DOWN_CYCLES);
+    revive_plane(P, recovered);
+    wait_until(recovered);
+    check_plane_status(P, 1'b0, "plane 4 after its keepalives", back_seen);
+    read_register(DROP_COUNT + 16'(P), drops_before);
+
+    // Plane 4 back at round 513 with a bad CRC on its first cell
+    wait_until(recovered + SF_RESUME_DELAY);
+    u_fabric.set_service(S, '1);
+    resume_round = u_fabric.next_round(S);
+    t = send_round(S, cycle, P);
+    lost_seq = find_seq(S, resume_round, P);
+
+    // Second failure, short enough that the source keeps plane 4
+    wait_until(t + SF_SILENT_DELAY);
+    kill_plane(P, TIMEOUT_DEFAULT, declared);
+    while (failures[P] < 2 && cycle < declared + 100)
+      @(posedge clk_core);
+    wait_until(cycle + SF_RECOVERY_DELAY);
+    revive_plane(P, recovered);
+    wait_until(recovered);
+    read_register(DROP_COUNT + 16'(P), drops_after);
+
+    wait_until(recovered + SF_SEND_DELAY);
+    void'(send_rounds(S, cycle, 2, 0));
+    drain(2000, "rounds 513 to 515");
+
+    // The gap at (513, 4) is flagged once, from (513, 5) to (514, 4)
+    for (int k = 1; k < 3; k++)
+      expect_round(S, SF_FIRST_ROUND + k, '1, '0, 0);
+    for (int p = 0; p < P; p++)
+      expect_out(S, resume_round, p, 0);
+    expect_missing(S, resume_round, P);
+    span_first = lost_seq + 1;
+    span_last  = find_seq(S, resume_round + 1, P);
+    for (int i = span_first; i <= span_last; i++)
+      cells[S][i].flag_ok = 1'b1;
+    if (flags_between(S, span_first, span_last) == 0)
+      fail("no cell from (513, 5) to (514, 4) carries out_lost: the cell lost on the resumed plane is never flagged");
+    else if (flags_between(S, span_first, span_last) > 1)
+      fail($sformatf("%0d cells from (513, 5) to (514, 4) carry out_lost for one lost cell",
+                     flags_between(S, span_first, span_last)));
+    check_all_out(S);
+    check_flags(S);
+    check_losses_flagged(S);
+    check_loss_count(S, 0);
+
+    reached = failed_seen && back_seen && failures[P] == 2 && failed_fall[P] > failed_rise[P]
+              && cells[S][lost_seq].fate == FATE_CORRUPT && drops_after == drops_before + 1
+              && cells[S][lost_seq + 1].out && cells[S][lost_seq + 1].out_cycle < failed_rise[P];
+    reached_text = $sformatf("plane 4 failed %0d times, the second for %0d cycles, %0d drops on plane 4, (513, 5) out %0d cycles before the second failure",
+                             failures[P], failed_fall[P] - failed_rise[P], drops_after - drops_before,
+                             failed_rise[P] - cells[S][lost_seq + 1].out_cycle);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1258,6 +1854,14 @@ module failover_tb;
     scenario = "fault6";
 `elsif FAILOVER_SCENARIO_fault7
     scenario = "fault7";
+`elsif FAILOVER_SCENARIO_open_round
+    scenario = "open_round";
+`elsif FAILOVER_SCENARIO_resume_gap
+    scenario = "resume_gap";
+`elsif FAILOVER_SCENARIO_resume_behind
+    scenario = "resume_behind";
+`elsif FAILOVER_SCENARIO_second_failure
+    scenario = "second_failure";
 `else
     scenario = "fault1";
 `endif
@@ -1273,10 +1877,14 @@ module failover_tb;
       "fault2":  begin watchdog_cycles = 20000; fault2();          end
       "fault3":  begin watchdog_cycles = 30000; fault3();          end
       "fault4":  begin watchdog_cycles = 30000; fault4();          end
-      "fault5":  begin watchdog_cycles = 30000; round_jump(1'b0);  end
-      "fault5b": begin watchdog_cycles = 30000; round_jump(1'b1);  end
+      "fault5":  begin watchdog_cycles = 30000; round_jump();      end
+      "fault5b": begin watchdog_cycles = 80000; two_jumps();       end
       "fault6":  begin watchdog_cycles = 40000; fault6();          end
       "fault7":  begin watchdog_cycles = 40000; fault7();          end
+      "open_round":     begin watchdog_cycles = 20000; open_round();     end
+      "resume_gap":     begin watchdog_cycles = 20000; resume_gap();     end
+      "resume_behind":  begin watchdog_cycles = 20000; resume_behind();  end
+      "second_failure": begin watchdog_cycles = 20000; second_failure(); end
       default: begin
         watchdog_cycles = 1000;
         fail($sformatf("unknown scenario %s", scenario));

@@ -294,12 +294,36 @@ module rejoin_tb;
   int                late_head_purges;
   int                late_heads_through;
   int                purge_reads_through;
+  longint            failover_cycle;
+  longint            mark_clear_cycle;
+  string             mark_clear_cause;
+  string             clear_cause_next;
+  int                proof_round_seen;
+  int                proof_plane_seen;
+  bit                judging;
+  longint            round_sent [int];
+  int                last_position;
+  int                early_skips;
+  int                early_flags;
+  int                later_cells;
+  int                later_flags;
+  int                edge_rounds;
+  int                last_edge_round;
 
   function automatic int plane_index(input logic [PLANES-1:0] onehot);
     for (int p = 0; p < PLANES; p++)
       if (onehot[p])
         return p;
     return -1;
+  endfunction
+
+  function automatic bit passes_plane(input int from_position, input int to_position, input int p);
+    if (from_position < 0)
+      return 1'b0;
+    for (int x = from_position + 1; x < to_position; x++)
+      if (x % PLANES == p)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void reset_probes(input int s);
@@ -323,6 +347,20 @@ module rejoin_tb;
     late_rejoin_drops   = 0;
     fail_rise_cycle     = -1;
     fail_fall_cycle     = -1;
+    mark_clear_cycle    = -1;
+    mark_clear_cause    = "";
+    clear_cause_next    = "";
+    proof_round_seen    = -1;
+    proof_plane_seen    = -1;
+    judging             = 1'b0;
+    last_position       = -1;
+    early_skips         = 0;
+    early_flags         = 0;
+    later_cells         = 0;
+    later_flags         = 0;
+    edge_rounds         = 0;
+    last_edge_round     = -1;
+    round_sent.delete();
   endfunction
 
   // Merge events of the watched source
@@ -411,6 +449,73 @@ module rejoin_tb;
         fail_fall_cycle        = cycle;
         unsynchronized_at_fall = !dut.u_merge.synchronized[watched];
       end
+    end
+  end
+
+  // Failover timer of plane 3, the only plane that fails in these runs
+  always @(posedge clk_core)
+    if (dut.u_merge.failover_ended)
+      failover_cycle = cycle;
+
+  // What cleared the watched source's failure-loss mark of plane 3. The
+  // inputs of the clear are sampled one edge before the mark is seen low.
+  always @(posedge clk_core) begin
+    if (probing) begin
+      if (mark_clear_cycle < 0 && clear_cause_next != "" && dut.u_merge.failure_loss[watched][REJOIN_PLANE] === 1'b0) begin
+        mark_clear_cycle = cycle;
+        mark_clear_cause = clear_cause_next;
+        note($sformatf("failure-loss mark of source %0d on plane 3 cleared by %s", watched, mark_clear_cause));
+      end
+      clear_cause_next = "";
+      if (dut.u_merge.failure_loss[watched][REJOIN_PLANE] === 1'b1) begin
+        if (dut.u_merge.take[watched])
+          clear_cause_next = "the take";
+        else if (dut.u_merge.proof_reached[watched]) begin
+          clear_cause_next = $sformatf("a pick at its failover proof point, round %0d plane %0d",
+                                       dut.u_merge.proof_round[watched], dut.u_merge.proof_plane[watched]);
+          proof_round_seen = int'(dut.u_merge.proof_round[watched]);
+          proof_plane_seen = int'(dut.u_merge.proof_plane[watched]);
+        end else if (dut.u_merge.event_hit[watched] && dut.u_merge.served_plane[REJOIN_PLANE])
+          clear_cause_next = dut.u_merge.event_rejoin ? "its rejoin report" : "an event on plane 3";
+        else
+          clear_cause_next = "no event of the source";
+      end
+    end
+  end
+
+  // Skips of plane 3 at the output. A cell whose gap from the source's last
+  // cell passes plane 3 must carry out_lost if its round was stored before
+  // the failover time, and no cell of a round sent after it may. Rounds
+  // within 16 cycles of that time may be either.
+  always @(posedge clk_core) begin
+    int  position;
+    bit  skips;
+    if (judging && out_valid === 1'b1 && int'(out_source) == watched) begin
+      position = cell_round(out_data) * PLANES + int'(out_data[PLANE_MSB:PLANE_LSB]);
+      skips    = passes_plane(last_position, position, REJOIN_PLANE);
+      if (!round_sent.exists(cell_round(out_data)) || failover_cycle < 0)
+        fail($sformatf("round %0d of source %0d out with no send time or failover time", cell_round(out_data), watched));
+      else if (round_sent[cell_round(out_data)] + 16 < failover_cycle) begin
+        if (skips) begin
+          early_skips++;
+          if (out_lost === 1'b1)
+            early_flags++;
+          else
+            fail($sformatf("source %0d round %0d plane %0d: skip of plane 3 in a round stored before the failover time without out_lost",
+                           watched, cell_round(out_data), position % PLANES));
+        end
+      end else if (round_sent[cell_round(out_data)] > failover_cycle + 16) begin
+        later_cells++;
+        if (out_lost === 1'b1) begin
+          later_flags++;
+          fail($sformatf("source %0d round %0d plane %0d: out_lost in a round sent after the failover time",
+                         watched, cell_round(out_data), position % PLANES));
+        end
+      end else if (cell_round(out_data) != last_edge_round) begin
+        edge_rounds++;
+        last_edge_round = cell_round(out_data);
+      end
+      last_position = position;
     end
   end
 
@@ -556,6 +661,8 @@ module rejoin_tb;
     model.created(s, seq, plane, round, 1'b0);
     u_fabric.push(plane, content, s, seq, not_before, fate);
     cells_pushed++;
+    if (s == watched && !round_sent.exists(round))
+      round_sent[round] = not_before;
     if (s == watched && plane == REJOIN_PLANE)
       plane_unused = 1'b0;
   endfunction
@@ -601,15 +708,36 @@ module rejoin_tb;
     model.plane_recovered(p);
   endtask
 
-  // Every source idled through the failover timer of the plane, so the
-  // drain cleared every failure-loss mark of it
-  task automatic expect_marks_cleared(input int p);
+  // Every source sat idle through the failover timer of the plane, so each
+  // keeps its failure-loss mark until the merge reaches its first cell
+  // stored after that time. The proof is armed with no point recorded.
+  task automatic expect_marks_armed(input int p);
+    int missing;
+    missing = 0;
     for (int s = 0; s < SOURCES; s++)
-      if (dut.u_merge.failure_loss[s][p] !== 1'b0) begin
-        fail($sformatf("failure-loss mark of plane %0d still set for source %0d", p, s));
-        return;
+      if (dut.u_merge.failure_loss[s][p] !== 1'b1 || dut.u_merge.proof_armed[s] !== 1'b1
+          || dut.u_merge.proof_valid[s] !== 1'b0) begin
+        if (missing == 0)
+          fail($sformatf("source %0d idle through the failover of plane %0d: mark %b, proof armed %b, point recorded %b",
+                         s, p, dut.u_merge.failure_loss[s][p], dut.u_merge.proof_armed[s],
+                         dut.u_merge.proof_valid[s]));
+        missing++;
       end
-    model.marks_cleared(p);
+    if (missing == 0)
+      note($sformatf("every source keeps its failure-loss mark of plane %0d past the failover time, proof armed", p));
+    else
+      fail($sformatf("%0d sources without the mark or the armed proof", missing));
+  endtask
+
+  // Once the merge has reached the source's first cell stored after the
+  // failover time, its mark of the plane is gone, and the model then allows
+  // no flag for a pass of the plane
+  task automatic expect_mark_gone(input int s, input int p, input string what);
+    if (model.failover_end[p] < 0 || cycle < model.failover_end[p])
+      fail($sformatf("%s: checked before the failover timer of plane %0d ran out", what, p));
+    if (dut.u_merge.failure_loss[s][p] !== 1'b0)
+      fail($sformatf("%s: failure-loss mark of source %0d on plane %0d still set", what, s, p));
+    model.mark_gone[s][p] = 1'b1;
   endtask
 
   // Four late cells go onto the links at a set tick count, so that the
@@ -640,16 +768,19 @@ module rejoin_tb;
   // Scenario 1: slice 3's queue left behind by a take after its rejoin
   // ==========================================================================
 
-  // Plane 3 fails and recovers while the source is idle, so only its rejoin
-  // mark stands. The source first stripes onto plane 3 alone, and late cells
+  // Plane 3 fails and recovers while the source is idle, so its failure-loss
+  // mark stands past the failover time with the proof armed, beside its
+  // rejoin mark. The source first stripes onto plane 3 alone, and late cells
   // then unsynchronize it before it stripes onto every plane. Slice 4 is
   // served first after the hold and the source lands on its head, which
   // leaves slice 3's queue behind. Fresh sources fill every write cycle of
   // slice 3 around the take. The rejoin report of plane 3 comes with the
   // source's first store there, long before the take, so no report is left
-  // to arrive after the sync guard. The queue left behind is purged without
-  // a flag, and the rounds after the take leave whole, unflagged and without
-  // a forced slot.
+  // to arrive after the sync guard. That report is at the merge's round and
+  // clears both marks of the plane, and the rounds after the take reach the
+  // failover proof point, which disarms the proof. The
+  // queue left behind is purged without a flag, and the rounds after the
+  // take leave whole, unflagged and without a forced slot.
   task automatic late_report();
     longint declared;
     longint hold_end;
@@ -666,7 +797,7 @@ module rejoin_tb;
     kill_plane(REJOIN_PLANE, LONG_TIMEOUT, declared);
     wait_until(declared + LONG_TIMEOUT + 64 + 32);
     revive_plane(REJOIN_PLANE);
-    expect_marks_cleared(REJOIN_PLANE);
+    expect_marks_armed(REJOIN_PLANE);
     if (dut.u_merge.rejoin[SOURCE][REJOIN_PLANE] !== 1'b1)
       fail("plane 3 not in the source's rejoin mask after its recovery");
 
@@ -703,6 +834,16 @@ module rejoin_tb;
     drain(2000, "rounds after the take");
     check_loss_count(SOURCE);
 
+    // The source's first store on plane 3 is at the merge's round, so its
+    // report clears both marks of the plane, and its cells after the take
+    // reach the failover proof point, which disarms the proof
+    if (mark_clear_cycle < 0 || mark_clear_cycle > take_cycle + 1)
+      fail($sformatf("failure-loss mark of plane 3 cleared at cycle %0d (%s), after the take at %0d",
+                     mark_clear_cycle, mark_clear_cause, take_cycle));
+    if (dut.u_merge.proof_armed[SOURCE] !== 1'b0 || dut.u_merge.proof_valid[SOURCE] !== 1'b0)
+      fail("failover proof of the source still armed after its rounds after the take");
+    expect_mark_gone(SOURCE, REJOIN_PLANE, "after the take");
+
     // Outputs after the take
     if (reports_after_take != 0)
       fail($sformatf("%0d rejoin reports of plane 3 served after the take", reports_after_take));
@@ -717,10 +858,10 @@ module rejoin_tb;
     // exists, so the run is reached when the take leaves slice 3's queue
     // behind after the report
     reached = takes == 1 && take_plane != REJOIN_PLANE && report_cycle >= 0 && report_cycle < take_cycle
-              && left_purges >= 1;
-    reached_text = $sformatf("rejoin report of plane 3 at cycle %0d, take at plane %0d cycle %0d, guard out at %0d, %0d cells left behind on slice 3 and purged, %0d flags from the take on (situation of a report after the guard cannot arise)",
-                             report_cycle, take_plane, take_cycle, guard_end, left_purges,
-                             model.flags[SOURCE] - flags_at_take);
+              && left_purges >= 1 && mark_clear_cycle >= 0;
+    reached_text = $sformatf("failure-loss mark of plane 3 kept past the failover time and cleared at cycle %0d by %s, rejoin report of plane 3 at cycle %0d, take at plane %0d cycle %0d, guard out at %0d, %0d cells left behind on slice 3 and purged, %0d flags from the take on (a report after the guard cannot arise)",
+                             mark_clear_cycle, mark_clear_cause, report_cycle, take_plane, take_cycle, guard_end,
+                             left_purges, model.flags[SOURCE] - flags_at_take);
     $display("late_report: %s", reached_text);
   endtask
 
@@ -734,9 +875,12 @@ module rejoin_tb;
   // 4's report is taken first, so slice 3's cells from before the failure
   // are left behind and purged. Slice 3 stores nothing of the source after
   // the recovery, so it sends no rejoin report, and plane 3 stays rejoining.
-  // Rounds without plane 3 must then leave at once and unflagged, and the
-  // source's return to plane 3 costs exactly one flag, at its first cell
-  // there at the latest.
+  // The take comes before the failover time, so the failure-loss mark
+  // stands until a pick reaches the source's first cell stored after that
+  // time. Each skip of plane 3 in a round stored before it is flagged, and
+  // no later round is. Rounds without plane 3 must then leave at once and
+  // unflagged, and the source's return to plane 3 costs exactly one flag,
+  // at its first cell there at the latest.
   task automatic stale_report();
     longint declared;
     longint hold_end;
@@ -758,6 +902,7 @@ module rejoin_tb;
     probing = 1'b1;
     push_late_cells(SOURCE);
     wait_unsynchronized(SOURCE, hold_end);
+    judging = 1'b1;
 
     // Whole rounds until the plane is declared failed, the rest without it
     start    = cycle;
@@ -783,15 +928,23 @@ module rejoin_tb;
     join
     drain(4000, "backlog after the stale report");
 
-    // Two rounds let the failure-loss mark of plane 3 clear, and may carry
-    // its flags, then every round is judged. The drain measures a round from its send to 24 quiet cycles
-    // after its last cell, so a round that waited for plane 3 would show
-    // the resequencing timeout here.
+    // The skip check covers the backlog and two more rounds. The source's
+    // mark of plane 3 must then be gone, while every idle source keeps its
+    // own, and each later round is timed. The drain measures a round from
+    // its send to 24 quiet cycles after its last cell, so a round that
+    // waited for plane 3 would show the resequencing timeout here.
     slowest       = 0;
     forced_before = forced_slots;
     for (int k = 0; k < 6; k++) begin
       if (k == 2) begin
-        expect_marks_cleared(REJOIN_PLANE);
+        judging = 1'b0;
+        expect_mark_gone(SOURCE, REJOIN_PLANE, "two rounds after the backlog");
+        if (mark_clear_cause.substr(0, 5) != "a pick")
+          fail($sformatf("failure-loss mark of plane 3 cleared by %s, not by a pick at the failover proof point",
+                         mark_clear_cause == "" ? "nothing" : mark_clear_cause));
+        for (int s = 0; s < SOURCES; s++)
+          if (s != SOURCE && dut.u_merge.failure_loss[s][REJOIN_PLANE] !== 1'b1)
+            fail($sformatf("failure-loss mark of plane 3 cleared for source %0d, which has sent nothing since", s));
         note($sformatf("rejoin mask of the source %b; plane 3 out of its service", dut.u_merge.rejoin[SOURCE]));
         forced_before = forced_slots;
       end
@@ -830,10 +983,12 @@ module rejoin_tb;
     // reached when the take leaves cells from before the failure behind on
     // slice 3 while plane 3 rejoins
     reached = unsynchronized_at_rise && unsynchronized_at_fall && takes == 1 && take_cycle > fail_fall_cycle
-              && take_plane != REJOIN_PLANE && left_purges >= 1;
-    reached_text = $sformatf("plane 3 failed at %0d and recovered at %0d while unsynchronized %0b %0b, take at plane %0d cycle %0d, %0d cells left behind on slice 3 and purged, slowest round without plane 3 %0d cycles, %0d passes of rejoining plane 3 (stale report cannot arise)",
+              && take_plane != REJOIN_PLANE && left_purges >= 1 && take_cycle < failover_cycle
+              && early_skips >= 1 && later_cells >= 1 && mark_clear_cycle > failover_cycle;
+    reached_text = $sformatf("plane 3 failed at %0d and recovered at %0d while unsynchronized %0b %0b, take at plane %0d cycle %0d before the failover time %0d, %0d cells from before the failure left behind on slice 3 and purged, %0d skips of plane 3 in rounds stored before the failover time and %0d of them flagged, %0d cells of later rounds and %0d flagged, %0d rounds at the failover time not judged, mark cleared at cycle %0d by %s, slowest round without plane 3 %0d cycles (stale report cannot arise)",
                              fail_rise_cycle, fail_fall_cycle, unsynchronized_at_rise, unsynchronized_at_fall,
-                             take_plane, take_cycle, left_purges, slowest, rejoin_passes);
+                             take_plane, take_cycle, failover_cycle, left_purges, early_skips, early_flags,
+                             later_cells, later_flags, edge_rounds, mark_clear_cycle, mark_clear_cause, slowest);
     $display("stale_report: %s", reached_text);
   endtask
 
@@ -841,9 +996,10 @@ module rejoin_tb;
   // Scenario 3: late head on a rejoining plane under a full-rate source
   // ==========================================================================
 
-  // Plane 3 fails and recovers while every source is idle. Each trial source
-  // then sends at full rate, first without plane 3 and then with it, and
-  // plane 3's cell trails the rest of its round. A single source is picked
+  // Plane 3 fails and recovers while every source is idle, and each source
+  // keeps its failure-loss mark of the plane until its trial. Each trial
+  // source then sends at full rate, first without plane 3 and then with it,
+  // and plane 3's cell trails the rest of its round. A single source is picked
   // at fixed phases of the write cycles, which never lets a cell be stored
   // just before the advance that passes its plane, so the traffic manager
   // returns credits at a rate a little below the source's and its stalls
@@ -851,7 +1007,8 @@ module rejoin_tb;
   // first cell there is either stored in time, purged as a late head, or
   // dropped as late. The last trials lose that cell on the link instead. In
   // every case the source's next cell from plane 3 carries out_lost at the
-  // latest, and no trial waits for plane 3.
+  // latest, the trial has that one flag and no other, its mark has cleared
+  // at its first pick, and no trial waits for plane 3.
   task automatic late_head();
     longint declared;
     longint start;
@@ -861,6 +1018,10 @@ module rejoin_tb;
     int     delay;
     int     passed_trials;
     int     flagged_trials;
+    int     flags_before;
+    int     trial_flags;
+    int     expected_flags;
+    int     total_flags;
 
     start_up();
     apply_settings(LONG_TIMEOUT, 64);
@@ -876,26 +1037,28 @@ module rejoin_tb;
     end
     tick(200);
 
-    // Every source is idle through the failover timer, so the marks of
-    // plane 3 clear without a flag
+    // Every source is idle through the failover timer and keeps its mark
     note("plane 3 fails and recovers while every source is idle");
     kill_plane(REJOIN_PLANE, LONG_TIMEOUT, declared);
     wait_until(declared + LONG_TIMEOUT + 64 + 32);
     revive_plane(REJOIN_PLANE);
-    for (int q = 0; q < SOURCES; q++)
-      if (dut.u_merge.failure_loss[q][REJOIN_PLANE] !== 1'b0)
-        fail($sformatf("failure-loss mark of plane 3 still set for source %0d", q));
+    expect_marks_armed(REJOIN_PLANE);
 
     passed_trials  = 0;
     flagged_trials = 0;
+    total_flags    = 0;
     for (int k = 0; k < TRIALS + LOSS_TRIALS; k++) begin
       s           = TRIAL_FIRST + k;
       warm_rounds = 4 + k % 4;
       delay       = 6 + 2 * (k / 4);
       reset_probes(s);
       heads = late_head_purges;
+      flags_before = model.flags[s];
       if (dut.u_merge.rejoin[s][REJOIN_PLANE] !== 1'b1)
         fail($sformatf("plane 3 not in the rejoin mask of source %0d", s));
+      if (dut.u_merge.failure_loss[s][REJOIN_PLANE] !== 1'b1 || dut.u_merge.proof_armed[s] !== 1'b1)
+        fail($sformatf("source %0d idle since the failure: failure-loss mark of plane 3 %b, proof armed %b", s,
+                       dut.u_merge.failure_loss[s][REJOIN_PLANE], dut.u_merge.proof_armed[s]));
       tm_return_percent = 84;
       u_fabric.set_service(s, ~(PLANES'(1) << REJOIN_PLANE));
       start = cycle + 4;
@@ -913,6 +1076,15 @@ module rejoin_tb;
                      k, s, delay, warm_rounds, k >= TRIALS ? ", its first cell lost" : "",
                      late_head_purges - heads, late_rejoin_drops, rejoin_passes, resume_flags));
       check_loss_count(s);
+      expect_mark_gone(s, REJOIN_PLANE, $sformatf("trial %0d", k));
+
+      // One flag where plane 3 was passed while it rejoined or its first
+      // cell was lost, and none otherwise
+      expected_flags = (rejoin_passes != 0 || k >= TRIALS) ? 1 : 0;
+      trial_flags    = model.flags[s] - flags_before;
+      total_flags   += trial_flags;
+      if (trial_flags != expected_flags)
+        fail($sformatf("source %0d: %0d flags in its trial, expected %0d", s, trial_flags, expected_flags));
       if (flag_due >= 0)
         fail($sformatf("source %0d: plane 3 passed while rejoining at cycle %0d and nothing flagged afterwards",
                        s, flag_due));
@@ -925,8 +1097,9 @@ module rejoin_tb;
     end
 
     reached = late_heads_through >= 1 && passed_trials >= 1;
-    reached_text = $sformatf("%0d late heads purged from slice 3, %0d of them through an advance of their source, %0d purge reads through an advance, %0d trials passed plane 3 while rejoining and %0d of them flagged",
-                             late_head_purges, late_heads_through, purge_reads_through, passed_trials, flagged_trials);
+    reached_text = $sformatf("every source kept its failure-loss mark of plane 3 past the failover time until its trial, %0d late heads purged from slice 3, %0d of them through an advance of their source, %0d purge reads through an advance, %0d trials passed plane 3 while rejoining and %0d of them flagged, %0d flags in %0d trials",
+                             late_head_purges, late_heads_through, purge_reads_through, passed_trials, flagged_trials,
+                             total_flags, TRIALS + LOSS_TRIALS);
     $display("late_head: %s", reached_text);
   endtask
 

@@ -51,6 +51,7 @@ module scan_shift_slice_tb;
     .evt_kind    (),
     .evt_source  (),
     .evt_round   (),
+    .evt_proof   (),
     .link_failed (),
     .drop        ()
   );
