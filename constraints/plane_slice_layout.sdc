@@ -25,3 +25,12 @@ set_input_delay {*}$core_edge -min 0   [get_ports {scan_en test_mode}]
 
 set_input_delay  {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Plane phase
+# ----------------------------------------------------------------------------
+
+# The phase match selects all 48 one-hot select registers and is the slice's
+# longest input path. Layout aims 25 ps inside the sign-off budget so that
+# placement and repair keep that tree short.
+set_input_delay {*}$core_edge -max 690 [get_ports {phase[*]}]

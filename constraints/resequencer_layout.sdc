@@ -34,6 +34,16 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
 set_input_delay {*}$core_edge -max 530 [get_ports {plane_valid[*] plane_sop[*] plane_data[*]}]
 
 # ----------------------------------------------------------------------------
+# Credit return
+# ----------------------------------------------------------------------------
+
+# Flat timing counts the input delay from the mean clock arrival over the
+# slices' registers too, which at FF is 31 ps earlier than over the top's
+# own. It read the hold of credit_return into the credit counter at -3.1 ps
+# against +27.8 ps here, so the layout takes the minimum delay 30 ps lower.
+set_input_delay {*}$core_edge -min -30 [get_ports credit_return]
+
+# ----------------------------------------------------------------------------
 # Cell outputs
 # ----------------------------------------------------------------------------
 

@@ -144,6 +144,53 @@ foreach side {west east} {
         puts $sram_report [format "%-40s %-5s %-30s" [[$pin getInst] getName] [[$pin getMTerm] getName] [$net getName]]
     }
 }
+
+# The lockup latches launch the chains into the next slice on the falling
+# edge, at the leaves some 45 ps after the mean rising edge at the
+# registers, and slice 7's last scan outputs run 500 um to the top's pins in
+# that half cycle. The latches of each branch hang on a buffer of their own,
+# fed two levels above their leaf.
+set lockups {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lockup_master} {
+        set net [[$inst findITerm CLK] getNet]
+        for {set level 0} {$level < 2} {incr level} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[[$driver getMaster] getName] ni $clock_buffers} {
+                error "cts: [$inst getName] hangs below [$driver getName], not a tree buffer"
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set net [$input getNet]
+                }
+            }
+        }
+        dict lappend lockups [$net getName] $inst
+    }
+}
+set branch 0
+dict for {net_name insts} $lockups {
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_buffer] clkbuf_lockup_$branch]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_lockup_$branch]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect [$block findNet $net_name]
+        } elseif {[$term isOutputSignal]} {
+            $term connect $net
+        }
+    }
+    foreach inst $insts {
+        [$inst findITerm CLK] connect $net
+        puts $sram_report [format "%-40s %-5s %-30s" [$inst getName] CLK [$net getName]]
+    }
+    incr branch
+}
 close $sram_report
 
 # ----------------------------------------------------------------------------
@@ -158,7 +205,21 @@ run_hooks constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The SRAM clock nets read some 30 ps later on estimated wires than once
+# extracted, so hold into the SRAMs' inputs is left to the routed repair.
+set sram_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
+    if {[get_property $pin direction] eq "input" && ![regexp {/[rw]?clk$} [get_full_name $pin]]} {
+        lappend sram_inputs $pin
+    }
+}
+set_false_path -hold -to $sram_inputs
+
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+unset_path_exceptions -hold -to $sram_inputs
 
 detailed_placement
 check_placement -verbose

@@ -31,7 +31,21 @@ global_route -end_incremental -congestion_report_file $results/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+
+# The SRAM clock nets read some 30 ps later on estimated wires than once
+# extracted, so hold into the SRAMs' inputs is left to the routed repair.
+set sram_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
+    if {[get_property $pin direction] eq "input" && ![regexp {/[rw]?clk$} [get_full_name $pin]]} {
+        lappend sram_inputs $pin
+    }
+}
+set_false_path -hold -to $sram_inputs
+
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+unset_path_exceptions -hold -to $sram_inputs
 
 global_route -start_incremental
 detailed_placement

@@ -96,8 +96,22 @@ set clock_sink_slew    60
 # SRAMs whose clock pins hang on buffers of their own, fed from the root
 set sram_early_master  fakeram_256x128
 set sram_early_buffer  BUFx12f_ASAP7_75t_L
+
+# Lockup latches, which hang on buffers of their own two levels up the tree
+set lockup_buffer      BUFx8_ASAP7_75t_L
+
 set setup_margin       10
-set hold_margin        12
+
+# Flat timing across both levels reads the slice's inner hold paths as the
+# slice alone does (13.8 ps both on the routed layouts), so the margin
+# covers only the change from the repair's wire estimates to the extracted
+# wires.
+set hold_margin        5
+
+# The kit's delay cells give two to three times the delay of BUFx2 for the
+# same area. The dont-use list bars them with the other thin cells, and only
+# hold repair may use them.
+set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Routing and finish

@@ -22,6 +22,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
+# Elbow mouth
+# ----------------------------------------------------------------------------
+
+# The channel west of slice 3 opens into the band at the elbow, where the
+# crossbar's data, the register port, scan and the clocks turn. Detailed
+# routing ran out of tracks at that mouth, so a soft blockage keeps global
+# placement out of it. It is soft because the taps and end caps stand under
+# it, and legalization may still use it.
+source flow/resequencer/geometry.tcl
+set block [ord::get_db_block]
+set mouth_x [expr {[lindex [slot_of 3] 0] - $channel / 2.0}]
+set mouth_box [list [expr {$mouth_x - $elbow_mouth_width / 2.0}] $slice_h \
+                   [expr {$mouth_x + $elbow_mouth_width / 2.0}] [expr {$slice_h + $elbow_mouth_height}]]
+set mouth_dbu [lmap value $mouth_box {expr {round($value * $geometry_dbu)}}]
+set mouth_blockage [odb::dbBlockage_create $block {*}$mouth_dbu]
+$mouth_blockage setMaxDensity $elbow_mouth_density
+$mouth_blockage setSoft
+
+# ----------------------------------------------------------------------------
 # First global placement
 # ----------------------------------------------------------------------------
 

@@ -77,11 +77,21 @@ set m8_cut_pitch  0.114
 # Placement
 # ----------------------------------------------------------------------------
 
-# The merge's pick logic is dense in wires. With its failure and rejoin
-# masks, densities of 0.3 and 0.4 spread it into the band at the elbow, where
-# the crossbar's data runs, and global routing overflowed there; 0.5 left
-# detailed routing violations at the elbow. At 0.6 both route clean.
-set density       0.6
+# The merge's pick logic is dense in wires, and the band's elbow, where the
+# crossbar's data runs, is the top's only routing limit. Small changes of the
+# slice move it: at 0.64 alone the detailed route left 2,175 violations at the
+# mouth of the channel west of slice 3, and 0.65 and 0.66 failed in global
+# routing. The mouth is kept free of cells instead (place.tcl).
+set density       0.64
+
+# Soft placement blockage at that mouth, in um and percent of the row. At
+# 30 um wide the crossbar's cells moved away from the slices' data pins and
+# setup missed by some 350 ps after routing; 20 um routed clean, and flat
+# timing met (run 22).
+set elbow_mouth_width   20.0
+set elbow_mouth_height  24.0
+set elbow_mouth_density 0
+
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -194,14 +194,17 @@ RESEQUENCER_FLAT_INPUTS  := $(RESEQUENCER_FINAL)/6_final.v $(RESEQUENCER_FINAL)/
 	$(PLANE_SLICE_FINAL)/6_final.v $(PLANE_SLICE_FINAL)/6_final.spef
 RESEQUENCER_FLAT_REPORTS := $(foreach mode,$(RESEQUENCER_FLAT_MODES),$(foreach corner,$(RESEQUENCER_FLAT_CORNERS),$(RESEQUENCER_FLAT)/flat_$(mode)_$(corner).rpt))
 
-# $(call RESEQUENCER_FLAT_CMD,mode_corner)
-RESEQUENCER_FLAT_CMD = RESEQUENCER_RESULTS=$(RESEQUENCER_FLAT) FLAT_MODE=$(word 1,$(subst _, ,$(1))) \
+# $(call RESEQUENCER_FLAT_RUN,mode_corner,folder,top netlist,top parasitics)
+RESEQUENCER_FLAT_RUN = RESEQUENCER_RESULTS=$(2) FLAT_MODE=$(word 1,$(subst _, ,$(1))) \
 	FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_MODE_SDC=constraints/resequencer_$(word 1,$(subst _, ,$(1))).sdc \
 	FLAT_SLICE_SDC=constraints/plane_slice_$(word 1,$(subst _, ,$(1))).sdc \
-	RESEQUENCER_NETLIST=$(RESEQUENCER_FINAL)/6_final.v RESEQUENCER_SPEF=$(RESEQUENCER_FINAL)/6_final.spef \
+	RESEQUENCER_NETLIST=$(3) RESEQUENCER_SPEF=$(4) \
 	RESEQUENCER_SLICE_NETLIST=$(PLANE_SLICE_FINAL)/6_final.v \
 	RESEQUENCER_SLICE_SPEF=$(PLANE_SLICE_FINAL)/6_final.spef \
-	$(call PNR_RUN,flow/resequencer/flat_timing.tcl,$(RESEQUENCER_FLAT)/flat_$(1).log)
+	$(call PNR_RUN,flow/resequencer/flat_timing.tcl,$(2)/flat_$(1).log)
+
+# $(call RESEQUENCER_FLAT_CMD,mode_corner)
+RESEQUENCER_FLAT_CMD = $(call RESEQUENCER_FLAT_RUN,$(1),$(RESEQUENCER_FLAT),$(RESEQUENCER_FINAL)/6_final.v,$(RESEQUENCER_FINAL)/6_final.spef)
 
 $(RESEQUENCER_STAMPS)/flat_%.sum: FORCE $(RESEQUENCER_FINAL)/6_final.odb $(PLANE_SLICE_FINAL)/6_final.odb
 	$(call content_stamp,$@,$(RESEQUENCER_FLAT_INPUTS) $(RESEQUENCER_FLAT_SCRIPTS) \
@@ -219,6 +222,57 @@ $(RESEQUENCER_FLAT)/flat_%.rpt: $(RESEQUENCER_STAMPS)/flat_%.sum
 resequencer-flat-timing: $(RESEQUENCER_FLAT_REPORTS)
 	@python3 flow/resequencer/flat_verdict.py $(RESEQUENCER_FLAT_REPORTS)
 	@python3 flow/resequencer/port_budgets.py -o $(RESEQUENCER_FLAT)/port_budgets.rst $(RESEQUENCER_FLAT_REPORTS)
+
+# ----------------------------------------------------------------------------
+# Port budgets from the top's placements
+# ----------------------------------------------------------------------------
+
+# The slice's budgets are derived from the worst outside delay of each
+# interface over the eight placements and both corners, with BUDGET_MARGIN ps
+# to spare, and written into the slice's constraints and sign-off
+# configuration. BUDGET_SOURCE=placement times the top flat after its clock
+# trees, on estimated wires, with the routed slice of the layout before;
+# BUDGET_SOURCE=routed takes the flat timing reports of the routed top.
+RESEQUENCER_BUDGETS := $(RESEQUENCER)/budgets
+RESEQUENCER_BUDGET_REPORTS := $(foreach mode,$(RESEQUENCER_FLAT_MODES),$(foreach corner,$(RESEQUENCER_FLAT_CORNERS),$(RESEQUENCER_BUDGETS)/flat_$(mode)_$(corner).rpt))
+BUDGET_MARGIN ?= 10
+BUDGET_SOURCE ?= routed
+BUDGET_REPORTS = $(if $(filter placement,$(BUDGET_SOURCE)),$(RESEQUENCER_BUDGET_REPORTS),$(RESEQUENCER_FLAT_REPORTS))
+
+$(RESEQUENCER_LAYOUT)/4_cts.v: $(RESEQUENCER_LAYOUT)/4_cts.odb flow/resequencer/cts_netlist.tcl
+	$(RESEQUENCER_ENV) $(call PNR_RUN,flow/resequencer/cts_netlist.tcl,$(RESEQUENCER_LAYOUT)/cts_netlist.log)
+
+$(RESEQUENCER_LAYOUT)/4_cts_ss.spef $(RESEQUENCER_LAYOUT)/4_cts_ff.spef: $(RESEQUENCER_LAYOUT)/4_cts.v ;
+
+$(RESEQUENCER_BUDGETS)/flat_%.rpt: $(RESEQUENCER_LAYOUT)/4_cts.v $(RESEQUENCER_LAYOUT)/4_cts_ss.spef \
+		$(PLANE_SLICE_FINAL)/6_final.odb $(RESEQUENCER_FLAT_SCRIPTS) constraints/resequencer_func.sdc \
+		constraints/resequencer_shift.sdc constraints/plane_slice_func.sdc constraints/plane_slice_shift.sdc
+	@mkdir -p $(RESEQUENCER_BUDGETS)
+	$(call RESEQUENCER_FLAT_RUN,$*,$(RESEQUENCER_BUDGETS),$(RESEQUENCER_LAYOUT)/4_cts.v,$(RESEQUENCER_LAYOUT)/4_cts_$(word 2,$(subst _, ,$*)).spef)
+
+# The budgets that the placements ask for, and their writing
+resequencer-budgets: $(BUDGET_REPORTS)
+	@python3 flow/resequencer/derive_budgets.py --margin $(BUDGET_MARGIN) $(BUDGET_REPORTS)
+
+resequencer-budgets-write: $(BUDGET_REPORTS)
+	python3 flow/resequencer/derive_budgets.py --margin $(BUDGET_MARGIN) \
+		--func-sdc constraints/plane_slice_func.sdc --shift-sdc constraints/plane_slice_shift.sdc \
+		--layout-sdc constraints/plane_slice_layout.sdc --toml signoff/plane_slice.toml $(BUDGET_REPORTS)
+
+# Reports of one mode only, and constraints without an interface's line,
+# must each fail with their own message.
+resequencer-budgets-fault: $(RESEQUENCER_FLAT)/flat_func_ss.rpt $(RESEQUENCER_FLAT)/flat_shift_ss.rpt
+	@mkdir -p $(RESEQUENCER_FLAT_FAULTS)
+	! python3 flow/resequencer/derive_budgets.py --margin 10 $(RESEQUENCER_FLAT)/flat_func_ss.rpt \
+		> $(RESEQUENCER_FLAT_FAULTS)/derive_mode.log
+	grep -q 'both func and shift are needed' $(RESEQUENCER_FLAT_FAULTS)/derive_mode.log
+	grep -v 'merge_outputs$$' constraints/plane_slice_func.sdc > $(RESEQUENCER_FLAT_FAULTS)/derive_cut.sdc
+	! python3 flow/resequencer/derive_budgets.py --margin 10 --func-sdc $(RESEQUENCER_FLAT_FAULTS)/derive_cut.sdc \
+		$(RESEQUENCER_FLAT)/flat_func_ss.rpt $(RESEQUENCER_FLAT)/flat_shift_ss.rpt > $(RESEQUENCER_FLAT_FAULTS)/derive_cut.log
+	grep -q '0 lines set the max delay of \$$merge_outputs' $(RESEQUENCER_FLAT_FAULTS)/derive_cut.log
+	@echo "derive budgets: each bad input fails"
+
+.PHONY: resequencer-budgets resequencer-budgets-write resequencer-budgets-fault
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
