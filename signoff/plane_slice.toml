@@ -160,7 +160,34 @@ output_ns = [0.0, 0.65]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 31.0
 
-# Settings, reset and plane number; clock and test pins
+# Descriptor address in functional mode, which has two cycles at the top
+[[timing.port]]
+name     = "desc_addr*"
+modes    = ["func"]
+input_ns = [0.02, 0.65]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+# Settings, reset and plane number
+[[timing.port]]
+name     = "cfg_timeout*"
+input_ns = [0.02, 0.65]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "rst_core_n"
+input_ns = [0.02, 0.65]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "plane_id*"
+input_ns = [0.02, 0.65]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+# Clock and test pins
 [[timing.port]]
 name      = "*"
 input_ns  = [0.02, 0.65]
