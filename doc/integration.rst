@@ -23,10 +23,12 @@ keep-out and pin tables are generated from the top's final DEF by
 
 Run 20 laid both levels out again after the failure and rejoin rules of the
 merge and the slices were changed, with the slice closed against the budgets of
-section 3.2 and the descriptor data timed in one cycle. The notch pin table, the
-clock figures of section 4.1 and the port margins of section 3.2 were read
-from those layouts; the top's other figures were not, and remain those of run
-18 until the notes are refreshed by the targets of section 8.
+section 3.2 and the descriptor data timed in one cycle. The notch pin table and
+the clock figures of section 4.1 were read from those layouts. Run 22 laid both
+levels out once more, after the slice gained the ``evt_proof`` output, and the
+port margins of section 3.2 and the flat timing of section 4.1 were read from
+its layouts. The top's other figures remain those of run 18 until the notes are
+refreshed by the targets of section 8.
 
 1. Floorplan
 ============
@@ -180,8 +182,14 @@ Register port, scan, clocks and resets    South edge, in the channel west of pla
 
 ``make plane_slice-abstract`` writes the slice's LEF and a Liberty view for
 each of SS, TT and FF from the routed slice and its extracted parasitics, each
-corner in a session of its own. The Liberty views are made from constraints
-without a driving cell.
+corner in a session of its own with only that corner's cell views loaded. The
+Liberty views are made from constraints without a driving cell. The top's
+floorplan and placement read the SS view alone. Its clock tree, routing and
+final stages load SS and FF together, each slice view under its own corner, so
+that hold is repaired against the FF view. The top's own views are written in
+the same way, one corner a session with the slice view of that corner. Flat
+timing reads the slice's routed netlist and parasitics in one session for
+each mode and corner, and no slice view.
 
 The LEF closes every layer inside the slice and keeps the real shapes within
 0.5 um of its edges, so that the pins can be reached from outside. Its 788
@@ -218,15 +226,37 @@ mean clock arrival at the slice's registers. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output drives 31 fF, which covers the largest
 load that the top's wires put on a slice output (30.2 fF, at slice 2).
 The delay of a slice's output driver into the top's wire counts inside the
-slice, so the slice must be closed against that load. The budgets are derived
-from the flat timing of both levels. For each interface, the worst outside
-delay over the eight placed slices and both corners is taken, the largest for
-setup and the smallest for hold. A margin of 10 ps is added to it for the
-maximum budget, or taken from it for the minimum budget, and the result is
-rounded outward to 5 ps. Where the earlier budget already covered that figure,
-it is kept, so that no path inside the slice gets more time than before. The
-figures below were measured on the layouts built from commit d6b8aeb, with the
-descriptor data timed in one cycle (section 3.3).
+slice, so the slice must be closed against that load.
+
+The budgets can be derived from the top's own eight placements of the slice.
+The top is laid out with the slice of the layout before, and its routed
+netlist is timed flat with the routed slice, in both modes at SS and FF. For
+each interface and check, the worst outside delay over the eight placements
+and both corners is taken, the largest for setup and the smallest for hold. A
+margin of 10 ps (``BUDGET_MARGIN``) is added to it for the maximum budget, or
+taken from it for the minimum budget, and the result is rounded outward to
+5 ps. The plane link, the descriptor address and the scan ports take a budget
+of their own in each mode, and the other interfaces the worse of the two modes
+in both. ``make resequencer-budgets`` prints the budgets that the flat reports
+ask for, and ``make resequencer-budgets-write`` writes them into the slice's
+functional and shift constraints, into the minimum delays of the scan data in
+its layout additions and into its sign-off configuration, after which the
+slice and then the top must be laid out again. ``BUDGET_SOURCE=placement``
+takes the outside delays from the top after its clock trees, on estimated
+wires, instead of the routed top.
+
+On the layouts of run 21 the derived budgets asked 790 ps outside the slice at
+the merge outputs and 680 ps at the merge inputs. Laid out against them, the
+slice missed setup by 48.1 ps at 631 endpoints and hold by 13.3 ps, so they
+were not adopted (run 21, section 3). No budgets were derived from the layouts
+of run 22. The slice keeps the budgets below, which the top of run 22 meets in
+functional mode and exceeds in shift mode at the descriptor address and the
+scan data. The flat slack through those ports is given in section 4.1.
+
+The tables below give the budgets that the slice is built with. They were
+measured on the layouts built from commit d6b8aeb, with the descriptor data
+timed in one cycle (section 3.3), and an earlier budget was kept where it
+covered the new figure.
 
 The outside delay of an input is its arrival at the slice pin, less the
 launch edge and the slice's mean clock arrival. The outside delay of an output
@@ -291,37 +321,36 @@ edge, 320 um below the slice.
 ``make resequencer-flat-timing`` reports the least margin of each interface
 over the eight slices in each mode, beside the flat timing reports, and fails
 if any slice exceeds a budget in either mode, as well as on any negative flat
-slack. On the layouts above, the flat slack through the slice ports is at
-least +49.4 ps in setup (merge outputs of slice 7) and +7.2 ps in hold (plane
-link of slice 2, at FF).
+slack. On the layouts of commit d6b8aeb, from which the tables above were
+measured, the flat slack through the slice ports was at least +49.4 ps in
+setup (merge outputs of slice 7) and +7.2 ps in hold (plane link of slice 2,
+at FF).
 
-On the layouts of run 20 the budgets do not hold at every interface. The
-least margins over the eight slices are given in the following table. The
-top's merge grew with the changed rules, and its crossbar and descriptor wires
-became longer than on the layouts that the budgets were derived from. The flat
-slack through these ports stays positive, at least +12.6 ps in setup at the
-merge outputs, except at slice 7's last scan output (section 4.1).
+On the layouts of run 22 the budgets hold at every interface in functional
+mode and miss in shift mode at three. The least margins over the eight slices
+are given in the following table. The flat slack through the slice ports stays
+positive, at least +19.9 ps in setup (scan outputs of slice 7, shift) and
++34.8 ps in hold (plane link of slice 6).
 
 ================== ======= ==================== =====================================
 Interface          Check   Least margin (ps)    Where
 ================== ======= ==================== =====================================
-Plane link         setup   +87.2 (func),        slice 0, ``link_data[56]``, SS
-                           +37.2 (shift)
-Plane link         hold    +12.9                slice 4, ``link_data[52]``, FF
-Merge inputs       setup   +8.2                 slice 6, ``sync_round[8]``, SS
-Merge inputs       hold    +70.4                slice 2, ``adv_round[2]``, FF
-Merge outputs      setup   -77.8                slice 0, ``rd_data[49]``, SS
-Merge outputs      hold    +0.6                 slice 4, ``evt_round[4]``, SS
-Descriptor address setup   +425.6 (func),       slice 5, ``desc_addr[0]``, SS
-                           -239.4 (shift)
-Descriptor data    setup   -20.1                slice 3, ``desc_data[19]``, SS
-Scan input         setup   -100.0               slice 6, ``scan_in[6]``, SS, shift
-Scan output        setup   +7.1                 slice 7, ``scan_out[0]``, SS, shift
+Plane link         setup   +86.8 (func),        slice 4, ``link_data[49]``, SS
+                           +36.8 (shift)
+Plane link         hold    +34.4                slice 6, ``link_data[40]``, FF
+Merge inputs       setup   +16.0                slice 5, ``sync_source[4]``, SS
+Merge inputs       hold    +25.7                slice 2, ``adv_plane[1]``, FF
+Merge outputs      setup   +43.1                slice 5, ``rd_data[21]``, SS
+Merge outputs      hold    +12.0                slice 2, ``head_ready[42]``, SS
+Descriptor address setup   +488.6 (func),       slice 5, ``desc_addr[6]``, SS
+                           -176.4 (shift)
+Descriptor data    setup   +125.6               slice 5, ``desc_data[22]``, SS
+Scan input         setup   -43.5                slice 6, ``scan_in[0]``, SS, shift
+Scan output        setup   -19.4                slice 7, ``scan_out[3]``, SS, shift
 ================== ======= ==================== =====================================
 
-Other interfaces keep at least +22.0 ps. The budgets must be derived again
-from these placements and the slice closed against them, or the top's crossbar
-brought back to its earlier length; neither was done in run 20.
+Other interfaces keep at least +32.0 ps. The margins come from ``make
+resequencer-flat-timing`` on the layouts of run 22.
 
 3.3 Descriptor reads
 --------------------
@@ -374,14 +403,20 @@ clock pins. The latest output pin is ``out_data[377]`` at SS and
 
 Flat timing counts the capture edge from a mean clock arrival that it takes
 over the slices' registers as well as the top's own, so it leaves the ports
-less time than the budgets of the specification do. On the top of run 20 it
-misses in two places. In shift mode at SS, slice 7's last scan output reaches
-the top's ``scan_out[4]`` 10.7 ps late (``scan_out[6]`` 5.5 ps), over the
-320 um from the slice to the south edge. In hold at FF, ``credit_return``
-reaches its register 3.1 ps early, where the table above, against the top's
-own registers, gives +27.8 ps. Every other mode and corner passes: setup
-+5.0 ps at func SS, +228.9 ps at func FF and +156.2 ps at shift FF; hold
-+29.9 ps at SS.
+less time than the budgets of the specification do. On the layouts of run 22
+it passes in every mode and corner: setup 0.0 ps at func SS (a lockup latch
+that borrows to the edge, no endpoint below zero), +187.8 ps at func FF,
++19.9 ps at shift SS and +202.1 ps at shift FF, and hold +25.0 ps at SS and
++8.8 ps at FF (run 22, section 3).
+
+Two layout settings serve the flat ends that run 20 missed. The slice's lockup
+latches, which launch the chains into the next slice on the falling edge, hang
+on a clock buffer of their own fed two levels above their leaves, so slice 7's
+last scan outputs leave earlier (run 20 read -10.7 ps at ``scan_out[4]``). The
+top's layout constraints take the minimum input delay of ``credit_return``
+30 ps below that of the functional constraints, because flat timing takes the
+mean clock arrival at FF over the slices' registers too, 31 ps before the
+top's own on run 20 (which read -3.1 ps there).
 
 4.2 Clock-domain crossings
 --------------------------

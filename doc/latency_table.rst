@@ -1,4 +1,4 @@
-.. Made by make latency-table (tests/latency_table.py) at commit 56b19ac
+.. Made by make latency-table (tests/latency_table.py) at commit 17344d1
 .. ==========================================================================
 .. latency_table.rst  Grant-to-output latency, RTL and routed netlists
 .. ==========================================================================
@@ -42,6 +42,6 @@ checksums of the netlists are listed below.
 =====  =====================================  ============
 Level  File                                   SHA-256
 =====  =====================================  ============
-Top    ``build/resequencer/final/6_final.v``  4174d2338cee
-Slice  ``build/plane_slice/final/6_final.v``  608c10bfaf63
+Top    ``build/resequencer/final/6_final.v``  c15f822e83a9
+Slice  ``build/plane_slice/final/6_final.v``  37d714b9199f
 =====  =====================================  ============

@@ -11,106 +11,101 @@ box's upper-right quarter).
 
 ![Routed top level](runs/images/resequencer_route.png)
 
-**Status: the slice is signed off on the current RTL; the top is not.** The merge's and the slices' rules for plane failure, rejoin, core reset and round jumps were changed to mend seven faults that directed runs showed, and both levels were laid out once more (run 20, commit 56b19ac). Two of the eight directed runs still fail and are listed misses. On these layouts the slice's whole sign-off run gives SIGNOFF PASS. The top's whole sign-off run was started but did not finish within the session; the checks that it and a partial run printed are given below and in run 20, section 3. Flat timing misses by 10.7 ps in setup and 3.1 ps in hold, and the top exceeds the slice's new port budgets at four interfaces. The last top SIGNOFF PASS (runs 16 and 17) and release 1.0 (tag `v1.0`, commit 054f01e) are of earlier RTL. The open items are listed below and in `signoff/pending`.
+**Status: neither level is signed off on the current RTL.** The failover proof is now taken only from reports of cells stored after the failover broadcast, carried by a new slice output, and both levels were laid out again (run 22, flow of commit 710293e, RTL of ce2dae7). The slice's whole sign-off run passes every check but mutants (23 of 30 caught over all modules, 26 needed). The top routes clean, flat timing passes in every mode and corner, and the slice's port budgets hold in functional mode; the top's whole sign-off run (about 3.6 hours) was not made, and its mutants are short as well (24 of 30), so CI fails on the mutant checks of both levels. The slice exceeds its utilization target, and in shift mode the top exceeds the slice's budgets at three interfaces. The last top SIGNOFF PASS (runs 16 and 17) and release 1.0 (tag `v1.0`, commit 054f01e) are of earlier RTL. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target with the figure measured for it, the run that
 measured it (records in `runs/`) and the commit of the layout or RTL it was
-measured on. Run 20 laid both levels out from commit 56b19ac (RTL of 31e255d,
-constraints of 10b87ac); the rows that name an earlier run are of earlier RTL
-and layouts and have not been measured again.
+measured on. Run 22 laid both levels out from the flow of commit 710293e (RTL
+of ce2dae7, slice flow of f000c5b); the rows that name an earlier run are of
+earlier RTL and layouts and have not been measured again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +5.7 ps (SIGNOFF PASS) | runs/20, 56b19ac |
-| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | +14.2 ps in the slack check of a partial run (`--only slack,electrical`, SIGNOFF PARTIAL); the top's whole run has not given a verdict on this layout | runs/20, 56b19ac |
-| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +11.8 ps; top +19.1 ps (slack check of the partial run) | runs/20, 56b19ac |
-| Flat timing across both levels, extracted | met in every mode at SS and FF | **missed**: setup -10.7 ps at `scan_out[4]` (shift, SS), hold -3.1 ps at `credit_return` (FF); func SS +5.0 ps, func FF +228.9 ps, shift FF +156.2 ps | runs/20, 56b19ac |
-| Port budgets per partition | hold in all eight placements | **missed** at four interfaces: merge outputs -77.8 ps (slice 0), descriptor data -20.1 ps (slice 3), and in shift mode `desc_addr` -239.4 ps (slice 5) and `scan_in` -100.0 ps (slice 6); plane links, merge inputs, settings and scan outputs hold, least +7.1 ps | runs/20, 56b19ac |
-| Slice cells | 22,000 planned | 22,245 synthesized, 29,453 routed | runs/20 |
-| Top cells | 41,000 planned (corrected from 20,000, specification section 12) | 48,067 synthesized, 76,287 routed | runs/20 |
-| Slice utilization (own check) | 54% within one point | **missed**: 55.68% of the routed core (listed) | runs/20, 56b19ac |
+| Setup, slice (sign-off, every mode and corner) | >= 0 at 1.0 ns | +14.3 ps (whole run, SIGNOFF FAIL on mutants only) | runs/22, f000c5b |
+| Setup, top (sign-off, every mode and corner) | >= 0 at 1.0 ns | 0.0 ps at func SS, where a path borrows into a lockup latch (no endpoint below zero), in the slack check of a partial run (`--only slack,electrical`, SIGNOFF PARTIAL); the top's whole run was not made | runs/22, 710293e |
+| Hold, both levels (sign-off) | >= 0 with 8 ps uncertainty | slice +8.8 ps; top +19.2 ps (slack check of the partial run) | runs/22, 710293e |
+| Flat timing across both levels, extracted | met in every mode at SS and FF | setup 0.0 ps at func SS (a lockup latch borrowing to the edge, no endpoint below zero), +187.8 ps at func FF, +19.9 ps at shift SS, +202.1 ps at shift FF; hold +25.0 ps at SS, +8.8 ps at FF | runs/22, 710293e |
+| Port budgets per partition | hold in all eight placements | func mode holds at every interface (least +16.0 ps, merge inputs; +12.0 ps hold, merge outputs); **missed** in shift mode at `desc_addr` -176.4 ps, `scan_in` -43.5 ps, `scan_out` -19.4 ps; no budgets were derived from these placements; flat slack through every slice port at least +19.9 ps | runs/22, 710293e |
+| Slice cells | 22,000 planned | 25,795 synthesized, 32,231 routed | runs/22 |
+| Top cells | 59,400 planned (corrected from 20,000, specification section 12) | 59,222 synthesized, 83,200 routed | runs/22 |
+| Slice utilization (own check) | 54% within one point | **missed**: 57.64% of the routed core (listed) | runs/22, f000c5b |
 | Outline | slice 86.94 by 220 um, top box 582 by 540 um | both, as laid out | runs/10, runs/11 |
-| Channels between slices (own check) | 10 um within 0.048 um, at most 12 | all 8 channels within the limits | runs/20, 56b19ac |
-| SLVT share (own check) | <= 32% at each level | slice 7.93%, top 20.11% | runs/20, 56b19ac |
-| Throughput | >= 500 Gb/s | 512.0 Gb/s (the slice's sign-off bench figure) | runs/20 |
-| Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane, on the RTL and on both routed netlists ([table](doc/latency_table.rst)) | runs/20, 56b19ac |
-| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/20, 56b19ac |
+| Channels between slices (own check) | 10 um within 0.048 um, at most 12 | all 8 channels within the limits | runs/22, 710293e |
+| SLVT share (own check) | <= 32% at each level | slice 11.84%, top 18.37% | runs/22, 710293e |
+| Throughput | >= 500 Gb/s | 512.0 Gb/s (the slice's sign-off bench figure) | runs/22 |
+| Grant to output | <= 7 cycles, same on every plane | 5 cycles on every plane, on the RTL and on both routed netlists ([table](doc/latency_table.rst)) | runs/22, 710293e |
+| Static drop, slice (sign-off) | 0.5% | passes on both nets | runs/22, f000c5b |
 | Static drop, top (sign-off) | 2.0% | 1.21% VDD, 1.63% VSS on the layout of run 16; not run on the current top | runs/16, 69187b9 |
-| Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.59% VDD | runs/20, 56b19ac |
-| Routing (sign-off check) | no violation | slice passes; not yet checked on the current top (the whole run had not reached it); the top passed on run 16's layout | runs/20 |
-| DRC and LVS (sign-off) | clean | slice passes both (drc on 42 of its 207 windows); not yet checked on the current top; the top passed on run 16's layout, on a sample of 649 of 3,245 windows | runs/20; runs/16 and 17 |
-| Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | slice passes; not yet checked on the current top; the top passed on run 16's layout | runs/20 |
-| Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/20, 56b19ac |
-| Coverage, all runs | 90% of lines and branches | 481 of 485 lines and 376 of 378 branches with the written exclusions; the slice's sign-off coverage check passes; the top's sign-off coverage check passes | runs/20, 56b19ac |
-| Mutants caught, all modules | 85% of 30 at each level | slice 26 of 30 (17 of 20 in control, run 20); top 26 of 30 (17 of 20 in control), run 20 | verification plan, section 6; runs/20 |
-| Power (sign-off workload, TT) | -- | slice 40.8 mW (run 20); top 344.0 mW by the own drop check's static estimate at TT, sign-off power not run on the current top (estimates: typical-only SRAM models) | runs/20 |
+| Static drop, own check | 0.5% slice, 2.0% top | slice fed through the top's vias 0.51% VDD (miss, listed); top 1.82% VDD, 1.59% VSS | runs/22, 710293e |
+| Routing, DRC and LVS (sign-off) | clean | slice passes all three; the top's detailed route has no violation, but the sign-off checks were not run on the current top (the top passed on run 16's layout, drc on a sample of 649 of 3,245 windows) | runs/22; runs/16 and 17 |
+| Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | slice passes; not checked on the current top | runs/22 |
+| Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/22, 710293e |
+| Coverage | 90% of lines and branches | the sign-off coverage checks of both levels pass; `make coverage` gives 99.3% of lines and 98.8% of branches | runs/22 |
+| Mutants caught, all modules | 85% of 30 at each level | **missed**: slice 23 of 30 (control 14 of 20 passes); top 24 of 30 (control passes) | runs/22 |
+| Power (sign-off workload, TT) | -- | slice 41.5 mW (estimate: typical-only SRAM models); top 378.0 mW by the own drop check's static estimate at TT | runs/22 |
 
 ## Open items
 
-- **Top's whole sign-off on the current layout.** The run was started on run
-  20's top and had not ended when this was written; the checks it printed are
-  in `runs/signoff/resequencer_partial.txt` (run 20, section 3). It takes
-  about 3.6 hours. The top's rows of `runs/signoff.csv` are still run 16's,
-  so the next whole run needs `SIGNOFF_RECORD=--record`.
-- **Flat timing.** Slice 7's last scan output reaches the top's `scan_out[4]`
-  10.7 ps late in shift mode at SS, over the 320 um to the south edge, and
-  `credit_return` reaches its register 3.1 ps early at FF against the flat
-  view's mean clock arrival. No ECO was made on this layout (run 20,
-  section 4).
-- **Port budgets.** The slice was closed against budgets derived from the
-  layouts before run 20. The top's merge then grew with the changed rules,
-  and its crossbar and descriptor wires grew longer: the top spends up to
-  77.8 ps more than the merge-output budget allows (integration notes,
-  section 3.2). The budgets must be derived again from run 20's placements
-  and the slice closed against them.
-- **Directed runs still failing.** `fault5b` (a source whose rounds jump back
-  by 64 and then by 386) loses up to five rounds at the run's default phase
-  and stalls at one other phase: the merge can take a resynchronization
-  request from a cell in the middle of the new sequence and then ignore the
-  next rounds' requests for its hold, while the slices purge those heads as
-  outside the window. `fault6` (one source at 78% load through a plane
-  failure) still flags 516 cells with nothing lost, down from 942, until
-  5,485 cycles after the failure: the failure-loss mark clears only once every
-  plane has been seen without a cell of the source from before the failover
-  time, which a source with a cell queued on every plane meets late. The
-  merge cannot tell which queued cells were sent before the failover time.
-  Both runs stay in `make failover-runs` as listed misses (run 20, section 1).
+- **Mutants.** The slice catches 23 of 30 mutants over all modules (77%,
+  85% needed) and the top 24 of 30 (80%); control logic passes at both levels.
+  CI therefore fails at the first mutant check. Of the slice's survivors, three
+  change no output (verification, section 6.4), and four in the kept-head,
+  settle and hidden-head logic were not reached by any bench case tried
+  (single and double backward round jumps on the sources concerned).
+- **Top's whole sign-off on the current layout.** Not made; it takes about
+  3.6 hours. Its slack and electrical checks and its lock, design, bench,
+  coverage and mutant checks were run (`runs/signoff/resequencer_partial.txt`).
+  The top's rows of `runs/signoff.csv` are still run 16's, so the next whole
+  run needs `SIGNOFF_RECORD=--record`.
+- **Port budgets in shift mode.** The top spends more outside the slice than
+  its budgets allow at the descriptor address (-176.4 ps), the scan inputs
+  (-43.5 ps) and the scan outputs (-19.4 ps); the functional budgets hold. No
+  budgets were derived from the placements of run 22 (integration notes,
+  section 3.2).
+- **Top congestion.** The top routes at density 0.64 only with the mouth of the
+  channel west of slice 3 kept free of cells. 0.65 and 0.66 failed in global
+  routing with the slice of run 22, 0.64 alone left 2,175 violations there, and
+  a blockage 30 um wide routed but missed setup by 356 ps (run 22, section 3).
+  Small changes of the slice move this limit.
+- **Loss flags at two more seeds.** Seeds 6 and 12 of the `failures` test fail
+  on this RTL and on the RTL before the proof bit (the sign-off bench runs
+  seed 1): at seed 6 a pass over a rejoining plane is flagged later than the
+  reference model allows, and at seed 12 four cells of source 27 are not
+  delivered after an idle failover while plane 6 is still dead. Neither was
+  investigated (run 22, section 1).
+- **Landing after a double backward jump.** A check that a source landing after
+  two backward round jumps starts at the oldest cell of its new sequence,
+  tried outside the bench, failed on the RTL, which landed up to 14 cells
+  later (two rounds). It is not in the bench (verification, section 6.4).
+- **Protocol models.** `make model` passes in every configuration; `make
+  model-mutants` fails because mutant 17 (a far-behind request ignored inside
+  the resynchronization hold) is not caught, and the rules of mutants 8 and 9
+  are not exercised (protocol models, section 5). The model does not reach the
+  owed-report proof fault that the proof bit mends (section 6.4), and takes a
+  far-behind head as purged before the merge picks its source, an assumption
+  of its own. The `down` configuration needs 266 of its 300 s.
 - **Weak points found by reasoning, not simulated.** A late drop that a slice
-  owes but has not yet loaded hides a queued cell from the merge, so the
-  failure-loss mark can clear early (specification, section 6.7). A backward
-  round jump of one or two rounds leaves no tail ahead of the expected round
-  and is not caught (section 5.6). A gap read on a rejoin slot of a plane
-  whose later head was stored before the failure is not a loss unless the
-  plane is still in the failure-loss mask, so a source that never resumes the
-  plane leaves that loss unflagged. A core reset clears the record of picks
-  that passed a rejoining plane, so only the flag on the first cell after the
-  reset covers such a pass. The protocol models still follow the rules before
-  run 20 and were not run on the present ones (protocol models, section 1).
+  owes but has not yet loaded hides a queued cell from the merge (specification,
+  section 6.7). A backward round jump of one or two rounds leaves no tail ahead
+  of the expected round and is not caught (section 5.6). A core reset clears
+  the record of picks that passed a rejoining plane, so only the flag on the
+  first cell after the reset covers such a pass. The old-queue bit lags the
+  queue by one cycle, a proof point reached in the cycle in which a failover
+  timer runs out also clears that plane's mark, and a fresh mark left in a link
+  word from an earlier failure is read after a second recovery; the protocol
+  model cannot show these three (protocol models, section 6).
+- **Slice utilization.** 57.64% of the routed core against 54% within one
+  point. The outline was not enlarged.
 - **Own drop check of the slice.** Fed through the vias that the top's straps
-  drop onto its M6 pins, the slice reads 0.51% on VDD at slice 2 against 0.5%;
-  the sign-off command, which feeds it over all its M6 pins, passes it. Slices
-  under 17 M7 straps a net read 0.48%, those under 16 up to 0.51%; an M7 pitch
-  that divides the slot pitch gave every slice 18 and still read 0.50% (run 14,
-  section 2). The figure is unchanged in runs 15 to 20.
-- **Slice utilization and hold buffers.** The slice grew to 22,245
-  synthesized cells with the changed rules, and 3,175 of its 29,453 routed
-  cells are hold buffers; in a trial layout most of the added hold buffers
-  served the new link and merge-output hold budgets. The routed core is
-  55.68% full, above the outline's 54% within one point, and the outline was
-  not enlarged.
-- **Top drop margin.** The sign-off figures (1.63% on VSS and 1.21% on VDD
-  against 2.0%) are of run 16's layout; the own check's figure is in the
-  table above. A denser local grid at the notch's west edge was not tried
-  (run 14, section 3; run 15).
-- **DRC on a sample.** The sign-off drc check of the top runs on a sample of
-  the die's windows (649 of 3,245 on run 16's layout); at most 2,596 windows
-  have been checked on earlier layouts, and none on run 20's top.
-- **Mutants.** Slice survivor 29 inverts the late-drop hold's compare for
-  source 39; no bench run reaches it (verification plan, section 6.3). The
-  top's mutant check has not been run on the current RTL unless run 20,
-  section 3, gives it.
+  drop onto its M6 pins, the slice reads 0.51% on VDD against 0.5%; the
+  sign-off command, which feeds it over all its M6 pins, passes it.
+- **ECO scripts.** The layouts of runs 20 to 22 were made without an ECO beyond
+  each level's scripted routed-repair stage (`eco.tcl` of each level), so no
+  ECO script or metal patch of an earlier layout is left outside the flow. A
+  routed repair that priced area lower gained nothing at either level and was
+  not kept (run 22, section 2).
 
 ## Building and testing
 
@@ -126,7 +121,7 @@ floorplan, placement and floorplan check, the sign-off command's early
 constraint checks on both levels, line and branch coverage, the project's own
 grant-to-output latency (with its failure on a late plane) and four-state
 checks, the weak-point runs and the directed runs of the failure and rejoin
-faults (two of which are listed misses, see below). Other targets:
+faults. Other targets:
 
 | Target | Result |
 |---|---|
@@ -140,7 +135,7 @@ faults (two of which are listed misses, see below). Other targets:
 | `make coverage` | Line and branch coverage over all bench runs, with the written exclusions |
 | `make latency`, `make latency-netlist`, `make latency-table` | Grant-to-output latency of each plane on the RTL and the routed netlists, and its table (`latency-fault`: bad inputs) |
 | `make four-state` | No unknown output after reset |
-| `make failover-runs`, `make failover-before` | The directed runs of the failure, rejoin and round-jump faults, and their failure on the RTL before the change (commit d6b8aeb; needs the history) |
+| `make failover-runs`, `make failover-before` | The directed runs of the failure, rejoin and round-jump faults, and their failure on the RTL before the change (commit 386cc22; needs the history) |
 | `make notch-pins`, `make notes-clocks` | The notch-edge pin table and the clock figures of the integration notes |
 | `make model` | The two protocol models, outside CI |
 | `make images` | The scaled layout pictures in `runs/images` |
