@@ -1122,6 +1122,85 @@ reported first and drop the cells of that round on lower planes, but 14 cells
 span two rounds. The check was not added to the bench, the landing is listed as
 an open weakness, and these survivors remain open.
 
+The top's draw over all modules caught 24 of 30 mutants on the same RTL. Two
+cases were added for its survivors, as listed below. Both come at the end of
+their run.
+
+=============== ==========================================================================
+Run             Added case
+=============== ==========================================================================
+``crc_errors``  Four late drops unsynchronize source 26. Its next cell of plane 0 is
+                queued inside the merge's resync hold, and the source then jumps back 100
+                rounds, so that its first cell after the jump reaches plane 0 behind the
+                queued cell and is not after the tail. That cell must come out with
+                ``out_lost``, ahead of the rest of its round.
+``credits``     Planes 6 and 7 only, with every credit held. Source 4 queues round R0,
+                loses its cell of R1 on the dead plane 6, and stores R2 on plane 6 behind
+                its old cell once the plane has recovered. Credits are then given one or
+                two at a time by raising CREDIT_LIMIT. After source 5 has been read on
+                plane 6, both sources wait on plane 7 and source 4 is next in turn, so
+                the next credit must carry its cell of R1.
+=============== ==========================================================================
+
+The mutants that these cases catch, and the check that fails on each, are listed
+below. Both were seen failing in a run of the mutated bench.
+
+======================================= ================================================== ==============
+Mutant                                  Failure                                            Run
+======================================= ================================================== ==============
+Slice 0's ``jump_cell`` stuck at 0 in   The first cell after the jump never comes out.     ``crc_errors``
+``placeable``                           The slice drops it, and the merge lands on plane 1
+Slice 6's compare of ``remove_source``  The next credit carries source 5's cell. The       ``credits``
+with source 4 in ``old_queued``, bit 2  removal that reads the fresh mark leaves source
+stuck at 0                              4's old-queue bit set, so the head of R2 is shown
+                                        a round early and the merge spends the credit on
+                                        a read of plane 6 that finds no cell
+======================================= ================================================== ==============
+
+The second case rests on the round-robin reading of section 7. At the pick that
+it checks, both sources wait on plane 7, so the write-phase block holds both or
+neither. The four survivors left are listed below. Their reasons come from
+reading the RTL, and none is proved.
+
+======================================= =============================================================
+Survivor                                Reason
+======================================= =============================================================
+Clock of the merge's second proof point The register loads a report's position, which the serve
+of source 40 inverted                   registers hold through the whole cycle, so it takes the same
+                                        value half a cycle early. It is read only when the stale point
+                                        is reached, which comes at least one edge later, or in the
+                                        same cycle, where the point it loads is left invalid.
+In-flight expiry compare, bit 4, source Also matches source 54. The expiring source comes from the pick,
+38                                      which never names a source of 48 or more, so no input reaches it.
+Slice 3's event register loads in every The merge reads each event in the cycle after the write edge,
+cycle                                   whose load is unchanged. The slice's hold of a late drop's head
+                                        then ends seven cycles early, but the merge has served the drop
+                                        one edge before it can pick from that head. A load in another
+                                        cycle can hold a head back for a cycle, which changes only when
+                                        it is read.
+Register-file read clock of slice 3     As in section 6
+inverted
+======================================= =============================================================
+
+The cases add 840 cycles to ``crc_errors`` (19,045 to 19,885) and 1,760 to
+``credits`` (9,575 to 11,335), whose watchdog was raised from 14,500 to 17,000
+cycles.
+
+The sign-off command's run with ``--only lock,design,bench,mutants,coverage``
+from the work tree gave the counts below. Its bench check noted 100 s for the
+twelve runs while the coverage check ran beside it. Line coverage rose from
+99.47% to 99.65% and branch coverage from 98.36% to 98.59%.
+
+============================ ============ ============
+Top draw                     Before       After
+============================ ============ ============
+All modules (26 needed)      24 of 30     26 of 30
+Control logic (14 needed)    14 of 20     14 of 20
+============================ ============ ============
+
+The six survivors of the control draw (slices 0, 1, 3 and 5) were not pursued,
+because that bar is met. The runs were not repeated in the team's simulator.
+
 7. Readings of the specification
 ================================
 

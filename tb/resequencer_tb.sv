@@ -971,6 +971,69 @@ module resequencer_tb;
         if (model.flags[k] < 64)
           fail($sformatf("source %0d carried only %0d flags", k, model.flags[k]));
       end
+      jump_behind_queued_cell(QUEUED_JUMP_SOURCE);
+    endtask
+
+    // Source whose backward round jump meets its own queued cell on plane 0,
+    // the jump, and the lead of the queued cell and of the jump over the late
+    // cells
+    localparam int QUEUED_JUMP_SOURCE = 26;
+    localparam int QUEUED_JUMP_BACK   = 100;
+    localparam int QUEUED_CELL_DELAY  = 24;
+    localparam int JUMP_CELL_DELAY    = 32;
+
+    // Four late drops unsynchronize the source, and its next cell of plane 0
+    // is queued inside the merge's resync hold, which ignores its request.
+    // The source then jumps back. Its first cell after the jump reaches
+    // plane 0 behind the queued cell and is not after the tail, so the slice
+    // must link it as a new sequence, and the merge takes its request at
+    // once because it lies behind. That cell is the landing cell and must
+    // come out, flagged, before the rest of its round.
+    task jump_behind_queued_cell(input int s);
+      int     plane;
+      int     owed;
+      int     jump_seq;
+      longint start;
+      longint late_arrival;
+
+      note($sformatf("backward jump of source %0d behind its queued cell of plane 0", s));
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 1, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      if (!u_fabric.at_round_start(s))
+        fail($sformatf("source %0d not at a round boundary", s));
+      watched_source = s;
+      watched_flag.delete();
+
+      // Forced skips pass planes 0 to 3
+      owed  = backlog(s);
+      start = cycle + 4;
+      do begin
+        plane = u_fabric.next_plane(s);
+        send_cell(s, start + (plane < 4 ? LATE_HOLD : 0), FATE_GOOD, plane < 4, plane);
+      end while (!u_fabric.at_round_start(s));
+      while (backlog(s) > owed + 4 && cycle < start + LATE_HOLD / 2)
+        @(posedge clk_core);
+      if (backlog(s) != owed + 4)
+        fail($sformatf("source %0d: %0d cells still owed before the late ones arrive", s, backlog(s) - owed));
+      write_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT);
+
+      // The queued cell, alone in its round, then the jump
+      late_arrival = start + LATE_HOLD;
+      wait_until(late_arrival);
+      model.resync_expected(s);
+      u_fabric.set_service(s, 8'h01);
+      send_cell(s, late_arrival + QUEUED_CELL_DELAY, FATE_GOOD, 1'b0, plane);
+      u_fabric.start_source(s, (u_fabric.next_round(s) + 1024 - QUEUED_JUMP_BACK) % 1024, '1);
+      jump_seq = u_fabric.source_seq[s];
+      send_cell(s, late_arrival + JUMP_CELL_DELAY, FATE_GOOD, 1'b0, plane);
+      send_round(s, late_arrival + JUMP_CELL_DELAY + 48, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "backward jump behind a queued cell");
+      expect_flag(jump_seq, 1'b1, "first cell after the backward jump");
+      watched_source = -1;
+
+      send_round(s, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "round after the backward jump");
+      check_loss_count(s);
     endtask
 
     // Enqueue against dequeue of one source, back-to-back cells, full buffer
@@ -2057,6 +2120,7 @@ module resequencer_tb;
       check_loss_count(x);
       turns_on_one_plane();
       two_planes_one_source();
+      hidden_head_turn(HIDDEN_HEAD_SOURCE, HIDDEN_HEAD_RIVAL, HIDDEN_HEAD_FILL);
     endtask
 
     // Smallest source above 'previous' with a cell left, else the smallest
@@ -2170,6 +2234,139 @@ module resequencer_tb;
       stop_traffic();
       drain(1000, "planes 0 and 7 under one source");
       check_loss_count(RETURN_SOURCE);
+    endtask
+
+    // Source whose first cell on plane 6 after a failure lies a round ahead
+    // of the merge, a source that competes for the same credit, and the
+    // source that fills the traffic manager
+    localparam int HIDDEN_HEAD_SOURCE = 4;
+    localparam int HIDDEN_HEAD_RIVAL  = 5;
+    localparam int HIDDEN_HEAD_FILL   = 6;
+
+    // Planes 6 and 7 only, every credit held, and credits then given one or
+    // two at a time by raising CREDIT_LIMIT. Source 'a' queues round R0,
+    // loses its cell of R1 on the dead plane 6, and stores R2 on plane 6
+    // after the recovery, linked behind its old cell of R0. Its cells of
+    // plane 7 in R1 and R2 are held back. The removal of R0 on plane 6 owes
+    // the rejoin report, and the head of R2, a round ahead of the merge, must
+    // stay hidden, so the merge skips plane 6 in R1. Source 'b' is read on
+    // plane 6 while 'a' has nothing to show. With both on plane 7, 'a' is
+    // next in turn and must take the next credit with its cell of R1, not
+    // spend it on a read of plane 6 that finds no cell.
+    task hidden_head_turn(input int a, input int b, input int f);
+      int     plane;
+      int     round;
+      int     seq;
+      int     turn_seq;
+      int     limit;
+      cell_t  content;
+      cell_t  held_cells[$];
+      int     held_sources[$];
+      int     held_seqs[$];
+      longint declared;
+
+      note($sformatf("hidden head of source %0d on plane 6 and the next credit", a));
+      apply_settings(8'hC0, 400, 0, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      tm_return_percent = 100;
+      u_fabric.set_service(a, 8'hC0);
+      u_fabric.set_service(b, 8'hC0);
+      u_fabric.set_service(f, 8'hC0);
+      if (!u_fabric.at_round_start(a) || !u_fabric.at_round_start(b) || !u_fabric.at_round_start(f))
+        fail($sformatf("sources %0d, %0d and %0d not at a round boundary", a, b, f));
+      for (int k = 0; k < 2; k++) begin
+        send_round(a, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+        send_round(b, cycle + 8 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      end
+      drain(1000, "rounds before the hidden head");
+      model.rejoin_flags_spent(a);
+      model.rejoin_flags_spent(b);
+      fill_credits(f);
+      limit = tm_limit;
+
+      // R0, then R1 with its cell of plane 6 lost on the dead link
+      send_round(a, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      wait_fabric_idle(200);
+      tick(32);
+      kill_plane(6, 400, declared);
+      u_fabric.next_cell(a, plane, round, seq, content);
+      model.created(a, seq, plane, round, 1'b0);
+      u_fabric.push(plane, content, a, seq, cycle + 2, FATE_GOOD);
+      hold_next_cell(a, held_cells, held_sources, held_seqs);
+      turn_seq = held_seqs[0];
+      wait_until(declared + 50);
+      revive_plane(6);
+      tick(64);
+
+      // R2, its cell of plane 6 behind the old one
+      u_fabric.next_cell(a, plane, round, seq, content);
+      model.created(a, seq, plane, round, 1'b0);
+      u_fabric.push(plane, content, a, seq, cycle + 2, FATE_GOOD);
+      hold_next_cell(a, held_cells, held_sources, held_seqs);
+      wait_fabric_idle(200);
+      tick(32);
+
+      // Two credits read R0
+      give_credits(limit, 2, a);
+
+      // One credit reads b on plane 6
+      u_fabric.next_cell(b, plane, round, seq, content);
+      model.created(b, seq, plane, round, 1'b0);
+      u_fabric.push(plane, content, b, seq, cycle + 2, FATE_GOOD);
+      hold_next_cell(b, held_cells, held_sources, held_seqs);
+      wait_fabric_idle(200);
+      tick(32);
+      give_credits(limit, 1, b);
+
+      // Both on plane 7, and a next in turn
+      foreach (held_cells[k])
+        u_fabric.push(7, held_cells[k], held_sources[k], held_seqs[k], cycle + 2, FATE_GOOD);
+      wait_fabric_idle(200);
+      tick(32);
+      watched_source = a;
+      watched_flag.delete();
+      give_credits(limit, 1, -1);
+      if (!watched_flag.exists(turn_seq))
+        fail($sformatf("the next credit did not carry source %0d's cell of R1 on plane 7, the next in turn", a));
+      watched_source = -1;
+
+      tm_return_percent = 100;
+      drain(1000, "hidden head and the next credit");
+      check_loss_count(a);
+      check_loss_count(b);
+    endtask
+
+    // The source's next cell, created and kept for later
+    function void hold_next_cell(input int s, ref cell_t cells[$], ref int sources[$], ref int seqs[$]);
+      int    plane;
+      int    round;
+      int    seq;
+      cell_t content;
+      u_fabric.next_cell(s, plane, round, seq, content);
+      model.created(s, seq, plane, round, 1'b0);
+      cells.push_back(content);
+      sources.push_back(s);
+      seqs.push_back(seq);
+    endfunction
+
+    // Raises CREDIT_LIMIT by 'count' and waits for that many cells, all of
+    // source 's' unless it is negative
+    task give_credits(inout int limit, input int count, input int s);
+      int     total;
+      int     own;
+      longint deadline;
+      total    = model.delivered_total;
+      own      = s >= 0 ? model.delivered[s] : 0;
+      limit   += count;
+      tm_limit = limit;
+      write_register(CREDIT_LIMIT, 32'(limit));
+      deadline = cycle + 600;
+      while (model.delivered_total < total + count && cycle < deadline)
+        @(posedge clk_core);
+      tick(16);
+      if (model.delivered_total != total + count || (s >= 0 && model.delivered[s] != own + count))
+        fail($sformatf("%0d more credits: %0d cells out, expected %0d%s", count, model.delivered_total - total,
+                       count, s >= 0 ? $sformatf(" of source %0d", s) : ""));
     endtask
 
     // Resequencing timeout and a gap meeting a forced skip
@@ -2662,7 +2859,7 @@ module resequencer_tb;
       "failures":      watchdog_cycles = 135000;
       "core_reset":    watchdog_cycles = 15000;
       "long_stall":    watchdog_cycles = 13000;
-      "credits":       watchdog_cycles = 14500;
+      "credits":       watchdog_cycles = 17000;
       "timeout":       watchdog_cycles = 25500;
       "reg_reset":     watchdog_cycles = 19000;
       default:         watchdog_cycles = 1000;
