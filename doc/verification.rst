@@ -310,9 +310,10 @@ Run               Traffic and events                                        Chec
                   cycle after the release, then a core reset with 20 of 32  equal to the limit after each reset
                   cells held, then four resets with picks in flight at
                   offsets of 3 to 30 cycles
-``long_stall``    One source at full rate and a 4,800-cycle credit stall    Descriptor queue-valid bit in the stall,
-                                                                            resynchronized within 2,800 cycles of
-                                                                            the end, every gap flagged
+``long_stall``    Two backward round jumps inside the synchronization hold, Descriptor queue-valid bit in the stall,
+                  one beside the first rounds of a source unused since the  resynchronized within 2,800 cycles of
+                  reset (section 6.4), then one source at full rate and a   the end, every gap flagged
+                  4,800-cycle credit stall
 ``credits``       Credits returned in 40% of cycles, then limit 8, then the Occupancy reaching exactly 8, limit 32
                   limit cut from 32 to 8 with 20 cells held, then a         after the register reset and after both
                   register reset in traffic, then both resets together      resets
@@ -1108,19 +1109,76 @@ Source 41's head-ready register not reset The register follows queue and synchro
                                           unsynchronized source after a core reset
 ========================================= =============================================================
 
-The survivors in the kept-head, settle, hold and leave logic (sources 2, 5, 16
-and 43) and in the hidden-head and failure-bit logic (source 9) are not caught.
-Single and double backward round jumps of 70 to 300 rounds, with plane 0
-leading, lagging or at zero skew, were tried for these sources and changed no
-output that the model or a flag check reads. A cell that a synchronization
-passes over is allowed to be lost, so these mutants, which move the landing or
-purge cells of the new sequence, stay unseen. A check that a double backward
-jump lands on the oldest cell of the new sequence was tried outside the bench
-and failed on the RTL without a mutant, which landed up to 14 cells later.
-Specification section 6.6 lets a synchronization land on whichever cell is
-reported first and drop the cells of that round on lower planes, but 14 cells
-span two rounds. The check was not added to the bench, the landing is listed as
-an open weakness, and these survivors remain open.
+Run ``long_stall`` now starts with two backward round jumps, each made inside
+the synchronization hold of its source. The source first jumps 400 rounds ahead
+and is resynchronized on that round, and its next rounds jump 100 rounds back
+while plane 7 lags by 20 cycles. Slices 0 to 6 then keep the first cells of the
+new sequence as heads until the merge has drained the round before the jump, the
+merge lands on one of them, and every later cell must come out. Source 6 sends
+the new sequence at full rate. Source 16 sends it at one round every 16 cycles,
+and source 40, unused since the reset, starts its rounds at round 400 while the
+heads of source 16 are kept, so its synchronization may pass over at most 16
+cells (section 1.3). The stalled source of the run is moved off these three
+sources. The mutants now caught are listed below, with the failure seen in
+``long_stall``.
+
+========================================= =============================================================
+Mutant                                    Failure
+========================================= =============================================================
+Source 6 never keeps a head (its settle   Cell (5, 404) of the new sequence is lost after the landing,
+term stuck at 1)                          with seq 38 the next cell out
+Select bit 16 stuck at 1 in the kept-head The synchronization of source 40 passes over 84 cells sent
+select                                    after the reset. In a traced run its first request named
+                                          round 0, the head round of its empty queue, and the merge
+                                          landed there
+========================================= =============================================================
+
+The cases rest on timing inside the design. Each jump leaves at the same write
+phase, after a pause of 128 cycles in which the holds of the source's first
+synchronization run out, because the merge ignores a jump ahead inside its
+resync hold. Over the eight write phases the RTL passed at every one, the
+mutant of source 6 failed at four and that of source 16 at seven, phase 3 of the
+run among them. The cases add about 1,600 cycles to ``long_stall`` (8,336 to
+9,935 cycles), and its watchdog rises from 13,000 to 15,000 cycles. The
+sign-off command's runs with ``--only lock,design,bench,mutants,coverage``
+before and after the cases gave the counts below.
+
+============================ ============ ============
+Slice draw                   Before       After
+============================ ============ ============
+All modules (26 needed)      23 of 30     25 of 30
+Control logic (14 needed)    14 of 20     14 of 20
+============================ ============ ============
+
+The bench check noted 78 s for the twelve runs on a loaded machine, and all
+twelve passed in Verilator on the RTL. The bar over all modules is still missed
+by one. Its purge source, staging clock gate and link word survivors are
+unchanged (section 6.1). The settle mask of source 2 held open and the
+hidden-head survivor of source 9 are not caught. The first keeps a head of
+source 2 only in the three cycles after a synchronization. Single jumps of
+source 2 like those above, at zero skew and with plane 7 lagging by 20 and 40
+cycles and the new sequence sent 0 to 40 cycles after the jump ahead, gave the
+same landing and the same check results with and without it. Read from the RTL,
+no head then lies 65 or more rounds behind the new position at the landing, and
+a request nearer than that is ignored inside the resync hold. No case was built
+for the second, which needs an owed rejoin report of source 9 loaded while its
+new head on the plane is hidden. The control draw keeps its six survivors: the
+settle strobe taken on every synchronization, source 5's leave compare, source
+43's left queue, the owed-source compare of the failure bit and the two of
+source 41 in the table above.
+
+The landing after a backward jump remains an open weakness. A check that a
+double backward jump lands on the oldest cell of the new sequence failed on the
+RTL without a mutant, which landed up to 14 cells later. A single jump shows it
+too. With zero skew and the new sequence of source 2 sent 16 cycles after its
+round 400 ahead, the merge landed on cell (7, 404), 15 cells after the first cell
+of the new sequence, and with 8 cycles 23 cells after it. Slice 7 still held the
+round before the jump when the new cells arrived, so it linked them behind that
+round with the jump mark, and its report named its newest cell, where a kept
+head would have named the oldest. Specification section 6.6 lets a
+synchronization land on whichever cell is reported first and drop the cells of
+that round on lower planes, but these cells span two and three rounds. The model
+lets a synchronization pass over any cell, so no run checks the landing.
 
 7. Readings of the specification
 ================================

@@ -1904,6 +1904,86 @@ module resequencer_tb;
       check_loss_count(x);
     endtask
 
+    // Sources whose heads are kept after a backward round jump inside the
+    // synchronization hold, the jump, the lag of plane 7 and the rounds of
+    // the new sequence. The source with no cell since the reset starts its
+    // rounds outside the window of the reset's expected round.
+    localparam int KEPT_HEAD_SOURCE  = 6;
+    localparam int KEPT_OTHER_SOURCE = 16;
+    localparam int FRESH_SOURCE      = 40;
+    localparam int FRESH_ROUND       = 400;
+    localparam int BACK_JUMP         = 100;
+    localparam int KEPT_HEAD_LAG     = 20;
+    localparam int KEPT_HEAD_ROUNDS  = 24;
+    localparam int JUMP_PHASE        = 3;
+
+    // The source jumps 400 rounds ahead and resynchronizes, and its next
+    // rounds jump 100 rounds back while its slices still hold the
+    // synchronization. Plane 7 lags, so slices 0 to 6 keep the first cells of
+    // the new sequence as heads until the merge has drained the round before
+    // the jump, and the merge then lands on one of them. Every later cell must
+    // come out. The round before the jump goes out at the given write phase,
+    // and the new sequence 'delay' cycles after it. A source 'fresh' with no
+    // cell since the reset, if given, starts 'fresh_delay' cycles after that
+    // round, while the heads are kept, and its synchronization may pass over
+    // only the cells that the model allows.
+    task kept_heads_after_jump(input int s, input int spacing, input int delay, input int phase,
+                               input int fresh, input int fresh_delay);
+      int     last_old;
+      longint start;
+
+      note($sformatf("source %0d jumps back inside its synchronization hold", s));
+      set_skew(SKEW_ZERO);
+      skew[7] = KEPT_HEAD_LAG;
+      // A source already in use first jumps outside the window, so that it
+      // resynchronizes
+      if (model.sync_pending[s]) begin
+        u_fabric.start_source(s, 100, '1);
+      end else begin
+        model.resync_expected(s);
+        u_fabric.start_source(s, (u_fabric.next_round(s) + ROUND_JUMP) % 1024, '1);
+      end
+      for (int k = 0; k < 2; k++)
+        send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds before the jumps");
+
+      // The resync holds of that synchronization run out first
+      tick(128);
+
+      // The landing on the new sequence carries the flag once the round
+      // before the backward jump is out
+      watched_source = s;
+      watched_flag.delete();
+      while (cycle % 8 != (phase + 4) % 8)
+        @(posedge clk_core);
+      model.resync_expected(s);
+      u_fabric.start_source(s, (u_fabric.next_round(s) + ROUND_JUMP) % 1024, '1);
+      start = cycle + 4;
+      send_round(s, start, -1, FATE_GOOD, 0, 1'b0);
+      last_old = u_fabric.source_seq[s] - 1;
+      u_fabric.start_source(s, (u_fabric.next_round(s) + 1024 - BACK_JUMP) % 1024, '1);
+      fork
+        begin
+          while (!watched_flag.exists(last_old) && cycle < start + 400)
+            @(posedge clk_core);
+          model.resync_expected(s);
+        end
+        round_robin('{s}, spacing, KEPT_HEAD_ROUNDS, start + delay, 0);
+        if (fresh >= 0) begin
+          u_fabric.start_source(fresh, FRESH_ROUND, '1);
+          round_robin('{fresh}, 8, KEPT_HEAD_ROUNDS, start + fresh_delay, 0);
+        end
+      join
+      drain(1000, "backward jump inside the hold");
+      if (!watched_flag.exists(last_old))
+        fail($sformatf("source %0d: last cell before the backward jump never left", s));
+      watched_source = -1;
+      set_skew(SKEW_ZERO);
+      check_loss_count(s);
+      if (fresh >= 0)
+        check_loss_count(fresh);
+    endtask
+
     // Credit stall of 4,800 cycles under one source at full rate
     task test_long_stall();
       int     s;
@@ -1912,8 +1992,16 @@ module resequencer_tb;
       longint stall_end;
 
       start_up();
+      // Kept heads after a backward jump, and a source with no cell since the
+      // reset that starts while source 16's heads are kept
+      kept_heads_after_jump(KEPT_HEAD_SOURCE, 8, 20, JUMP_PHASE, -1, 0);
+      kept_heads_after_jump(KEPT_OTHER_SOURCE, 16, 16, JUMP_PHASE, FRESH_SOURCE, 28);
+
+      // The stalled source is one not used above
       set_skew(SKEW_RANDOM);
       s = $urandom_range(SOURCES - 1);
+      while (s == KEPT_HEAD_SOURCE || s == KEPT_OTHER_SOURCE || s == FRESH_SOURCE)
+        s = (s + 1) % SOURCES;
       u_fabric.start_source(s, $urandom_range(1023), '1);
       start = cycle + 16;
       fork
@@ -1943,6 +2031,7 @@ module resequencer_tb;
       note($sformatf("%0d cells flagged", model.flags[s]));
       check_loss_count(s);
       check_credit_status(RESET_CREDIT_LIMIT, "after the long stall");
+
     endtask
 
     // Starved credits, limit 8, a limit change with cells held, resets
@@ -2661,7 +2750,7 @@ module resequencer_tb;
       "races":         watchdog_cycles = 29500;
       "failures":      watchdog_cycles = 135000;
       "core_reset":    watchdog_cycles = 15000;
-      "long_stall":    watchdog_cycles = 13000;
+      "long_stall":    watchdog_cycles = 15000;
       "credits":       watchdog_cycles = 14500;
       "timeout":       watchdog_cycles = 25500;
       "reg_reset":     watchdog_cycles = 19000;
