@@ -1160,9 +1160,9 @@ source 2 like those above, at zero skew and with plane 7 lagging by 20 and 40
 cycles and the new sequence sent 0 to 40 cycles after the jump ahead, gave the
 same landing and the same check results with and without it. Read from the RTL,
 no head then lies 65 or more rounds behind the new position at the landing, and
-a request nearer than that is ignored inside the resync hold. No case was built
-for the second, which needs an owed rejoin report of source 9 loaded while its
-new head on the plane is hidden. The control draw keeps its six survivors: the
+a request nearer than that is ignored inside the resync hold. The second is
+caught by the hidden-head case of ``credits`` (below), run a second time with
+source 9 in place of source 4. The control draw keeps its six survivors: the
 settle strobe taken on every synchronization, source 5's leave compare, source
 43's left queue, the owed-source compare of the failure bit and the two of
 source 41 in the table above.
@@ -1240,9 +1240,12 @@ Register-file read clock of slice 3     As in section 6
 inverted
 ======================================= =============================================================
 
-The cases add 840 cycles to ``crc_errors`` (19,045 to 19,885) and 1,760 to
-``credits`` (9,575 to 11,335), whose watchdog was raised from 14,500 to 17,000
-cycles.
+The cases add 840 cycles to ``crc_errors`` (19,045 to 19,885) and 3,580 to
+``credits`` (9,575 to 13,155, the hidden-head case run for source 4 and then
+for source 9), whose watchdog was raised from 14,500 to 19,500 cycles. The run
+for source 9 catches the slice's hidden-head survivor of section 6.4 above:
+with ``head_hidden`` of source 9 stuck at 0, the owed report leaves the head
+of R2 shown, and the next credit does not carry the cell of R1.
 
 The sign-off command's run with ``--only lock,design,bench,mutants,coverage``
 from the work tree gave the counts below. Its bench check noted 100 s for the
@@ -1258,6 +1261,14 @@ Control logic (14 needed)    14 of 20     14 of 20
 
 The six survivors of the control draw (slices 0, 1, 3 and 5) were not pursued,
 because that bar is met. The runs were not repeated in the team's simulator.
+
+With every case of this section, the sign-off command's run of the slice
+with ``--only lock,design,bench,mutants,coverage`` (run 23) catches 26 of 30
+mutants over all modules and 14 of 20 in control logic, and both bars are met.
+Its survivors over all modules are the purge source, the staging clock gate,
+the link word bit (section 6.1) and the settle mask of source 2 (above). Its
+bench check noted 86 s for the twelve runs while the coverage check ran beside
+it.
 
 7. Readings of the specification
 ================================

@@ -2210,6 +2210,7 @@ module resequencer_tb;
       turns_on_one_plane();
       two_planes_one_source();
       hidden_head_turn(HIDDEN_HEAD_SOURCE, HIDDEN_HEAD_RIVAL, HIDDEN_HEAD_FILL);
+      hidden_head_turn(HIDDEN_HEAD_SECOND, HIDDEN_HEAD_RIVAL, HIDDEN_HEAD_FILL);
     endtask
 
     // Smallest source above 'previous' with a cell left, else the smallest
@@ -2331,6 +2332,7 @@ module resequencer_tb;
     localparam int HIDDEN_HEAD_SOURCE = 4;
     localparam int HIDDEN_HEAD_RIVAL  = 5;
     localparam int HIDDEN_HEAD_FILL   = 6;
+    localparam int HIDDEN_HEAD_SECOND = 9;
 
     // Planes 6 and 7 only, every credit held, and credits then given one or
     // two at a time by raising CREDIT_LIMIT. Source 'a' queues round R0,
@@ -2948,7 +2950,7 @@ module resequencer_tb;
       "failures":      watchdog_cycles = 135000;
       "core_reset":    watchdog_cycles = 15000;
       "long_stall":    watchdog_cycles = 15000;
-      "credits":       watchdog_cycles = 17000;
+      "credits":       watchdog_cycles = 19500;
       "timeout":       watchdog_cycles = 25500;
       "reg_reset":     watchdog_cycles = 19000;
       default:         watchdog_cycles = 1000;
