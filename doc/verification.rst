@@ -310,10 +310,10 @@ Run               Traffic and events                                        Chec
                   cycle after the release, then a core reset with 20 of 32  equal to the limit after each reset
                   cells held, then four resets with picks in flight at
                   offsets of 3 to 30 cycles
-``long_stall``    Two backward round jumps inside the synchronization hold, Descriptor queue-valid bit in the stall,
-                  one beside the first rounds of a source unused since the  resynchronized within 2,800 cycles of
-                  reset (section 6.4), then one source at full rate and a   the end, every gap flagged
-                  4,800-cycle credit stall
+``long_stall``    One source at full rate and a 4,800-cycle credit stall,   Descriptor queue-valid bit in the stall,
+                  then two backward round jumps inside the synchronization  resynchronized within 2,800 cycles of
+                  hold, one beside the first rounds of a source unused      the end, every gap flagged
+                  since the reset (section 6.4)
 ``credits``       Credits returned in 40% of cycles, then limit 8, then the Occupancy reaching exactly 8, limit 32
                   limit cut from 32 to 8 with 20 cells held, then a         after the register reset and after both
                   register reset in traffic, then both resets together      resets
@@ -1072,7 +1072,7 @@ the model reports it lost.
 6.4 Draw after the mended proof rules
 -------------------------------------
 
-On the RTL of commit 9d038de the slice's draw caught 22 of 30 mutants over all
+On the RTL of run 21 the slice's draw caught 22 of 30 mutants over all
 modules and 12 of 20 in control logic. Two survivors clear source 7's or source
 38's first-store bit on slice 0 without a rejoin report, which shows only when no
 failover broadcast follows the failure, because the epoch report then stands in
@@ -1109,7 +1109,7 @@ Source 41's head-ready register not reset The register follows queue and synchro
                                           unsynchronized source after a core reset
 ========================================= =============================================================
 
-Run ``long_stall`` now starts with two backward round jumps, each made inside
+Run ``long_stall`` now ends with two backward round jumps, each made inside
 the synchronization hold of its source. The source first jumps 400 rounds ahead
 and is resynchronized on that round, and its next rounds jump 100 rounds back
 while plane 7 lags by 20 cycles. Slices 0 to 6 then keep the first cells of the
@@ -1262,13 +1262,32 @@ Control logic (14 needed)    14 of 20     14 of 20
 The six survivors of the control draw (slices 0, 1, 3 and 5) were not pursued,
 because that bar is met. The runs were not repeated in the team's simulator.
 
-With every case of this section, the sign-off command's run of the slice
-with ``--only lock,design,bench,mutants,coverage`` (run 23) catches 26 of 30
-mutants over all modules and 14 of 20 in control logic, and both bars are met.
-Its survivors over all modules are the purge source, the staging clock gate,
-the link word bit (section 6.1) and the settle mask of source 2 (above). Its
-bench check noted 86 s for the twelve runs while the coverage check ran beside
-it.
+The kept-head cases first stood at the start of ``long_stall``, where the
+phase figures above were measured. There they hid a control mutant of the top
+that the stall had caught (slice 1's selected hold bit stuck at 1, for which
+the source was not resynchronized within 2,800 cycles of the stall): with the
+cases ahead of it, no stalled source, start round or skew tried caught it, and
+without them nearly all did. The cases therefore follow the stall. At that
+place the mutants of sources 6 and 16 were seen failing again at phase 3, the
+top's control mutant fails as before, and ``long_stall`` takes 9,955 cycles.
+The phase sweep was not repeated there.
+
+With every case of this section, the sign-off command's runs with ``--only
+lock,design,bench,mutants,coverage`` (run 23, bench of the commit that moved
+the cases) give the counts below, and every bar is met.
+
+============================ ============ ============
+Draw                         Slice        Top
+============================ ============ ============
+All modules (26 needed)      26 of 30     26 of 30
+Control logic (14 needed)    14 of 20     14 of 20
+============================ ============ ============
+
+The slice's survivors over all modules are the purge source, the staging clock
+gate, the link word bit (section 6.1) and the settle mask of source 2 (above);
+the top's are the four of the table above. The bench checks noted 90 s
+(slice) and 75 s (top) for the twelve runs, each with the coverage check
+running beside it.
 
 7. Readings of the specification
 ================================

@@ -2055,12 +2055,8 @@ module resequencer_tb;
       longint stall_end;
 
       start_up();
-      // Kept heads after a backward jump, and a source with no cell since the
-      // reset that starts while source 16's heads are kept
-      kept_heads_after_jump(KEPT_HEAD_SOURCE, 8, 20, JUMP_PHASE, -1, 0);
-      kept_heads_after_jump(KEPT_OTHER_SOURCE, 16, 16, JUMP_PHASE, FRESH_SOURCE, 28);
 
-      // The stalled source is one not used above
+      // The stalled source is one not used by the kept-head cases below
       set_skew(SKEW_RANDOM);
       s = $urandom_range(SOURCES - 1);
       while (s == KEPT_HEAD_SOURCE || s == KEPT_OTHER_SOURCE || s == FRESH_SOURCE)
@@ -2094,6 +2090,11 @@ module resequencer_tb;
       note($sformatf("%0d cells flagged", model.flags[s]));
       check_loss_count(s);
       check_credit_status(RESET_CREDIT_LIMIT, "after the long stall");
+
+      // Kept heads after a backward jump, and a source with no cell since the
+      // reset that starts while source 16's heads are kept
+      kept_heads_after_jump(KEPT_HEAD_SOURCE, 8, 20, JUMP_PHASE, -1, 0);
+      kept_heads_after_jump(KEPT_OTHER_SOURCE, 16, 16, JUMP_PHASE, FRESH_SOURCE, 28);
 
     endtask
 
