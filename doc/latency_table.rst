@@ -1,4 +1,4 @@
-.. Made by make latency-table (tests/latency_table.py) at commit 17344d1
+.. Made by make latency-table (tests/latency_table.py) at commit e682c83
 .. ==========================================================================
 .. latency_table.rst  Grant-to-output latency, RTL and routed netlists
 .. ==========================================================================

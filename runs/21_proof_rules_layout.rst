@@ -6,17 +6,17 @@
 Run 21: failover proof rules mended, both levels laid out again
 =====================================================================
 
-The failure, rejoin and failover rules were changed once more (commits
-55ea0bf and 75517cd): old queues, the failover proof point, the take of a
+The failure, rejoin and failover rules were changed once more, in two steps
+that were later folded into commit 1ee09db and are not in the history: old queues, the failover proof point, the take of a
 resynchronization and the resume-ahead mask. Both levels were laid out from
-commit bae3de6's flow with the top's placement density raised to 0.65. The
+the flow of that time with the top's placement density raised to 0.65. The
 slice's whole sign-off run fails on setup slack and mutants; the top's whole
 run was not made, and two partial runs are given below.
 
 1. Directed runs, bench and models
 ==================================
 
-All twelve failover runs pass on RTL 75517cd, and ``make failover-before``
+All twelve failover runs pass on the RTL of the second step, and ``make failover-before``
 confirms that each run of ``FAILOVER_CAUGHT`` fails on the RTL before the
 mend (386cc22). The three weak-point runs, their fault runs, both bench
 lints, the latency check and the four-state run pass. The twelve bench
@@ -30,12 +30,12 @@ section 5).
 
 The top grew to 59,369 synthesized cells (48,067 in run 20), and its first
 layout at density 0.6 did not route. Trials to global route, on RTL
-75517cd, with the top's flow on 4 threads:
+of the second step, with the top's flow on 4 threads:
 
 ==================================== ================================= =============================
 Top setting                          Global route (tracks over)        Detailed route
 ==================================== ================================= =============================
-0.6 (RTL 55ea0bf, 8 threads)         1,686 after repair                3,108 violations left
+0.6 (first step, 8 threads)         1,686 after repair                3,108 violations left
 0.6, 30% blockage at the elbow       first route failed (channel 2-3)  not run
 0.6, 15% blockage, larger            2,066, failed                     not run
 0.6, crossbar merged by slice group  failed at the first route         not run

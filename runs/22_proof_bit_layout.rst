@@ -7,12 +7,12 @@ Run 22: proof bit, both levels laid out again
 =====================================================================
 
 The failover proof point is now taken only from reports of cells stored after
-the failover broadcast (commit ce2dae7). Each slice sends ``evt_proof`` with
+the failover broadcast (commit 1ee09db). Each slice sends ``evt_proof`` with
 its event, so the slice gained an output pin and both levels were laid out
 again. The slice's layout constraints put the plane phase inputs 25 ps inside
-their sign-off budget (f000c5b), and the top's placement keeps out of the mouth
+their sign-off budget (7f14f9e), and the top's placement keeps out of the mouth
 of the channel west of slice 3 at a density of 0.64. The bench gained a short
-plane failure without a failover broadcast (17344d1). Every layout below ran
+plane failure without a failover broadcast (1ee09db). Every layout below ran
 on 8 threads unless stated.
 
 1. Proof bit

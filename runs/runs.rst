@@ -61,18 +61,18 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 20  plane_slice 48        whole sign-off   +5.7       0.0      +11.8     --       0      4,373                  56b19ac
 20  resequencer 48        routed           -22.0      -0.088   +20.1     31       0      9,601                  56b19ac
 20f both        48        flat timing      -10.7      -0.016   -3.1      --       --     --                     56b19ac
-21a resequencer 48        detailed route   -205.0     -8.387   +18.9     1,686    3,108  11,113                 55ea0bf
-21  plane_slice 48        whole sign-off   -3.3       -0.013   +7.0      --       0      4,757                  bae3de6
-21  resequencer 48        routed           -19.2      -0.144   +20.1     323      0      11,254                 bae3de6
-21  resequencer 48        slack check      +5.6       0.0      +18.9     --       --     11,254                 bae3de6
-21f both        48        flat timing      -9.3       --       +9.1      --       --     --                     bae3de6
-22a resequencer 48        global route     -786.9     -1,347   +6.7      332      --     --                     before 710293e
-22c resequencer 48        detailed route   -109.4     -1.550   +20.0     --       2,175  --                     before 710293e
-22e resequencer 48        routed           -355.6     -1.278   +20.1     851      0      --                     before 710293e
-22  plane_slice 48        whole sign-off   +14.3      0.0      +8.8      --       0      4,747                  f000c5b
-22  resequencer 48        routed           -12.8      -0.020   +20.1     463      0      10,793                 710293e
-22  resequencer 48        slack check      0.0        0.0      +19.2     --       --     10,793                 710293e
-22f both        48        flat timing      0.0        0.0      +8.8      --       --     --                     710293e
+21a resequencer 48        detailed route   -205.0     -8.387   +18.9     1,686    3,108  11,113                 --
+21  plane_slice 48        whole sign-off   -3.3       -0.013   +7.0      --       0      4,757                  --
+21  resequencer 48        routed           -19.2      -0.144   +20.1     323      0      11,254                 --
+21  resequencer 48        slack check      +5.6       0.0      +18.9     --       --     11,254                 --
+21f both        48        flat timing      -9.3       --       +9.1      --       --     --                     --
+22a resequencer 48        global route     -786.9     -1,347   +6.7      332      --     --                     before 7f14f9e
+22c resequencer 48        detailed route   -109.4     -1.550   +20.0     --       2,175  --                     before 7f14f9e
+22e resequencer 48        routed           -355.6     -1.278   +20.1     851      0      --                     before 7f14f9e
+22  plane_slice 48        whole sign-off   +14.3      0.0      +8.8      --       0      4,747                  7f14f9e
+22  resequencer 48        routed           -12.8      -0.020   +20.1     463      0      10,793                 7f14f9e
+22  resequencer 48        slack check      0.0        0.0      +19.2     --       --     10,793                 7f14f9e
+22f both        48        flat timing      0.0        0.0      +8.8      --       --     --                     7f14f9e
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -128,4 +128,9 @@ failover rules. The slice met its sign-off slack with its phase inputs laid out
 no longer routed at density 0.65 (row 22a) nor at 0.64 alone (row 22c). With
 the mouth of the channel west of slice 3 kept free of cells it routed clean: a
 blockage 30 um wide missed setup on the crossbar's data (row 22e), and one
-20 um wide met (row 22). Flat timing passes (row 22f).
+20 um wide met (row 22). Flat timing passes (row 22f). The changes of runs 21
+and 22 landed together as commits 1ee09db to 3612846, so the states that run
+21 laid out are not in the history and its rows name no commit.
+
+Run 23 built the layouts of run 22 again from commit 3612846 on a new machine,
+with the same figures, and made the top's whole sign-off run on them.
