@@ -73,6 +73,9 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 22  resequencer 48        routed           -12.8      -0.020   +20.1     463      0      10,793                 7f14f9e
 22  resequencer 48        slack check      0.0        0.0      +19.2     --       --     10,793                 7f14f9e
 22f both        48        flat timing      0.0        0.0      +8.8      --       --     --                     7f14f9e
+23  plane_slice 48        routed           -5.1       -0.066   +8.8      --       0      4,747                  3612846
+23  resequencer 48        whole, stopped   0.0        0.0      +19.2     --       --     10,793                 3612846
+23f both        48        flat timing      0.0        0.0      +8.8      --       --     --                     3612846
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
