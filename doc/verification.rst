@@ -629,71 +629,101 @@ order, duplicates and data of every cell and the flag of each named cell. Each
 run is chosen by a define and builds one fault's input. PLANE_TIMEOUT is 300 and
 RESEQ_TIMEOUT its default unless a run says otherwise, and a source takes a
 failed plane out of service 20 cycles after it is declared failed. ``make
-failover-runs`` runs all twelve on the RTL and fails if any of them fails, and
+failover-runs`` runs all seventeen on the RTL and fails if any of them fails, and
 ``make failover-lint`` builds the bench in Verilator.
 
-=================== ===================================================================
-Run                 Input and expected outcome
-=================== ===================================================================
-``fault1``          Source 14 resumes plane 4 after its recovery, and its first cell
-                    there (966, 4) is dropped for a bad CRC. (966, 5) or, at the
-                    latest, (967, 4) carries ``out_lost``, and LOSS_COUNT counts the
-                    gap.
-``fault2``          With PLANE_TIMEOUT 400 and no credits, round 497 of source 19 is
-                    stored, then plane 2 dies and (498, 2) is lost with the link.
-                    Round 497 leaves whole, and (498, 3) carries ``out_lost``.
-``fault3``          Round 61 of source 5 is stored before plane 6 fails and leaves
-                    after its recovery, (61, 6) on a rejoin slot. Rounds 62 to 65
-                    over seven planes leave within 150 cycles each, with no flag but
-                    one on round 62 for the failure.
-``fault4``          A core reset while source 39 has plane 1 out of service and the
-                    link still silent. After the reset only the first cell is
-                    flagged, and rounds 255 to 258 leave within 150 cycles each.
-``fault5``          Plane 7 lags by 34 cycles and source 19 jumps back 82 rounds while
-                    (267, 7) is on its link. The old cell is never delivered after a
-                    newer one, and every new round after the first three leaves
-                    whole, unflagged, within 150 cycles.
-``fault5b``         Plane 7 lags by 34 cycles. Six sources in turn, each at its own
-                    phase, send three whole rounds and a fourth 300 cycles later,
-                    jump back by 64 rounds, send 2 to 6 rounds with a 12-cycle pause
-                    after each, jump back by 386 rounds and send 40 more. Every cell
-                    from the second round after the second jump on leaves, in order,
-                    and a flag there needs a lost cell before it, except on the
-                    first cell out after the jump.
-``fault6``          PLANE_TIMEOUT 800, one source at 78% load with 0 to 8 cycles of
-                    fabric delay, and plane 7 failing for 12,000 cycles. Once the
-                    cells sent before the failover time have left, at most one more
-                    cell carries ``out_lost``.
-``fault7``          Plane 5 disabled and failing for 3,000 cycles under every source
-                    at half load. No flag beyond each source's synchronization, and
-                    LOSS_COUNT reads 1 for each.
-``open_round``      Source 23 sends (703, 0) to (703, 2), then plane 3 dies and is
-                    declared failed. (703, 3) is lost with the link 150 cycles after
-                    the declaration, the source leaves plane 3 and sends the rest of
-                    round 703 and round 704 after the failover timer has run out.
-                    (703, 4) carries ``out_lost``, and LOSS_COUNT counts the gap.
-``resume_gap``      Plane 2 fails, source 33 leaves it and it recovers. Plane 5 then
-                    dies under rounds 403 and 404, whose plane 5 cells are lost, and
-                    the source resumes plane 2 at round 405 while credits hold the
-                    merge at round 403. (403, 6) and (404, 6) carry ``out_lost``,
-                    and at most one more flag falls from (403, 3) to (405, 2).
-``resume_behind``   Plane 6 fails and recovers, and source 41 resumes it at round 129
-                    while the other planes lag by 48 cycles, so that the merge is
-                    some rounds behind. Skips of plane 6 in rounds 123 and 124, sent
-                    before the failover time, may be flagged. From round 125 on
-                    nothing is lost, and at most one cell carries ``out_lost``.
-``second_failure``  Source 9 resumes plane 4 at round 513 and its first cell there is
-                    dropped for a bad CRC. Plane 4 then fails again and recovers
-                    before the source leaves it, and the source sends rounds 514 and
-                    515 on all eight planes. Exactly one cell from (513, 5) to (514,
-                    4) carries ``out_lost``, and LOSS_COUNT counts the gap.
-=================== ===================================================================
+======================= ===================================================================
+Run                     Input and expected outcome
+======================= ===================================================================
+``fault1``              Source 14 resumes plane 4 after its recovery, and its first cell
+                        there (966, 4) is dropped for a bad CRC. (966, 5) or, at the
+                        latest, (967, 4) carries ``out_lost``, and LOSS_COUNT counts the
+                        gap.
+``fault2``              With PLANE_TIMEOUT 400 and no credits, round 497 of source 19 is
+                        stored, then plane 2 dies and (498, 2) is lost with the link.
+                        Round 497 leaves whole, and (498, 3) carries ``out_lost``.
+``fault3``              Round 61 of source 5 is stored before plane 6 fails and leaves
+                        after its recovery, (61, 6) on a rejoin slot. Rounds 62 to 65
+                        over seven planes leave within 150 cycles each, with no flag but
+                        one on round 62 for the failure.
+``fault4``              A core reset while source 39 has plane 1 out of service and the
+                        link still silent. After the reset only the first cell is
+                        flagged, and rounds 255 to 258 leave within 150 cycles each.
+``fault5``              Plane 7 lags by 34 cycles and source 19 jumps back 82 rounds while
+                        (267, 7) is on its link. The old cell is never delivered after a
+                        newer one, and every new round after the first three leaves
+                        whole, unflagged, within 150 cycles.
+``fault5b``             Plane 7 lags by 34 cycles. Six sources in turn, each at its own
+                        phase, send three whole rounds and a fourth 300 cycles later,
+                        jump back by 64 rounds, send 2 to 6 rounds with a 12-cycle pause
+                        after each, jump back by 386 rounds and send 40 more. Every cell
+                        from the second round after the second jump on leaves, in order,
+                        and a flag there needs a lost cell before it, except on the
+                        first cell out after the jump.
+``fault6``              PLANE_TIMEOUT 800, one source at 78% load with 0 to 8 cycles of
+                        fabric delay, and plane 7 failing for 12,000 cycles. Once the
+                        cells sent before the failover time have left, at most one more
+                        cell carries ``out_lost``.
+``fault7``              Plane 5 disabled and failing for 3,000 cycles under every source
+                        at half load. No flag beyond each source's synchronization, and
+                        LOSS_COUNT reads 1 for each.
+``open_round``          Source 23 sends (703, 0) to (703, 2), then plane 3 dies and is
+                        declared failed. (703, 3) is lost with the link 150 cycles after
+                        the declaration, the source leaves plane 3 and sends the rest of
+                        round 703 and round 704 after the failover timer has run out.
+                        (703, 4) carries ``out_lost``, and LOSS_COUNT counts the gap.
+``resume_gap``          Plane 2 fails, source 33 leaves it and it recovers. Plane 5 then
+                        dies under rounds 403 and 404, whose plane 5 cells are lost, and
+                        the source resumes plane 2 at round 405 while credits hold the
+                        merge at round 403. (403, 6) and (404, 6) carry ``out_lost``,
+                        and at most one more flag falls from (403, 3) to (405, 2).
+``resume_behind``       Plane 6 fails and recovers, and source 41 resumes it at round 129
+                        while the other planes lag by 48 cycles, so that the merge is
+                        some rounds behind. Skips of plane 6 in rounds 123 and 124, sent
+                        before the failover time, may be flagged. From round 125 on
+                        nothing is lost, and at most one cell carries ``out_lost``.
+``second_failure``      Source 9 resumes plane 4 at round 513 and its first cell there is
+                        dropped for a bad CRC. Plane 4 then fails again and recovers
+                        before the source leaves it, and the source sends rounds 514 and
+                        515 on all eight planes. Exactly one cell from (513, 5) to (514,
+                        4) carries ``out_lost``, and LOSS_COUNT counts the gap.
+``reset_hidden_head``   With CREDIT_LIMIT 0, sources 0 to 39 fill every slice. Sources 40
+                        to 43, never seen before, send their first two rounds into the
+                        full slices, where all are dropped, and three rounds 3,000 cycles
+                        after the credits return. Each delivers every cell of the three
+                        rounds, the first with ``out_lost``.
+``reset_gap``           After power-up sources 11 to 16 each send a round with the cell of
+                        plane 1 to 6 dropped for a bad CRC, then four more rounds. The
+                        cell after the gap carries ``out_lost`` and leaves within 160
+                        cycles of the send of the next cell on that plane.
+``owed_late_drop``      PLANE_TIMEOUT 400, fixed delays of 17, 35, 5, 4, 8, 38, 0 and 35
+                        cycles, and the 48 sources starting in turn, one whole round
+                        every 8 cycles, so that every slice owes a late drop and a rejoin
+                        report for each. Every link then goes silent. Every cell stored
+                        before the failure leaves in order, a cell after a skipped one
+                        carries ``out_lost``, and LOSS_COUNT matches the flags.
+``proof_timer_edge``    Plane 7 fails and source 39's proof point for it is (429, 5).
+                        Plane 5 fails, (430, 5) is lost with its link inside
+                        PLANE_TIMEOUT, and credits are timed so that the pick of (429,
+                        5) falls at the edge at which plane 5's failover timer runs out.
+                        (430, 6) carries ``out_lost``.
+``forward_jump``        Four sources at half load with fixed delays of 0 to 40 cycles.
+                        Source 8 jumps 320 rounds ahead and source 27 509 rounds, each
+                        with cells sent before the jump arriving on lagging planes after
+                        the synchronization. No cell sent before a jump leaves after one
+                        sent after it, and every cell of the new sequence leaves.
+======================= ===================================================================
 
 ``make failover-before`` runs the twelve on the RTL of commit 386cc22, taken
 from the repository's history, the last before the mend of the loss-flag rules.
 It fails unless ``fault5b``, ``fault6``, ``open_round``, ``resume_gap``,
 ``resume_behind`` and ``second_failure`` each reach their case there and fail.
 It needs that history and stays out of CI.
+
+``make failover-rules-before`` runs the last five on the RTL of commit 6ca7b98,
+the last before the mend of the hidden head after a reset, the owed late drop,
+the proof at a timer's edge and the forward round jump. It fails unless each of
+them reaches its case there and fails, and it also stays out of CI.
 
 5. Code coverage
 ================

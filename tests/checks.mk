@@ -231,7 +231,8 @@ CI_TARGETS += weak-points weak-points-fault weak-points-lint
 
 FAILOVER_OUT       ?= build/checks-failover
 FAILOVER_SCENARIOS := fault1 fault2 fault3 fault4 fault5 fault5b fault6 fault7 \
-	open_round resume_gap resume_behind second_failure
+	open_round resume_gap resume_behind second_failure \
+	reset_hidden_head reset_gap owed_late_drop proof_timer_edge forward_jump
 FAILOVER_BENCH     := tb/resequencer_cell_pkg.sv tb/fabric_model.sv tb/traffic_manager_model.sv \
 	tb/register_host.sv tests/failover_tb.sv
 
@@ -294,5 +295,32 @@ failover-before:
 	echo "failover runs: older runs failing on the RTL before the mend:$${failed:- none}"; \
 	if [ -n "$$missed" ]; then echo "failover runs: not failing on the RTL before the mend:$$missed"; exit 1; fi
 	@echo "failover runs: every run of FAILOVER_CAUGHT fails on the RTL before the mend"
+
+# The runs of hidden heads after a reset, owed late reports, the failover
+# proof at a timer's edge and forward round jumps, each of which must fail on
+# the RTL before their mend. A run that passes there, or fails without
+# reaching its situation, fails the target. It needs the history too, so it
+# stays out of CI.
+FAILOVER_RULES_COMMIT ?= 6ca7b98
+FAILOVER_RULES_RUNS   := reset_hidden_head reset_gap owed_late_drop proof_timer_edge forward_jump
+FAILOVER_RULES_BEFORE := $(FAILOVER_OUT)/rules_before
+
+.PHONY: failover-rules-before
+
+failover-rules-before:
+	@rm -rf $(FAILOVER_RULES_BEFORE) && mkdir -p $(FAILOVER_RULES_BEFORE)
+	git archive $(FAILOVER_RULES_COMMIT) rtl | tar -x -C $(FAILOVER_RULES_BEFORE)
+	@missed=""; \
+	for scenario in $(FAILOVER_RULES_RUNS); do \
+		$(MAKE) --no-print-directory failover-$$scenario CHECKS_RTL=$(FAILOVER_RULES_BEFORE)/rtl \
+			FAILOVER_OUT=$(FAILOVER_RULES_BEFORE)/run > /dev/null 2>&1; \
+		grep -h -E '^failover runs: ' $(FAILOVER_RULES_BEFORE)/run/$$scenario.log \
+			|| echo "failover runs: $$scenario ended without a summary"; \
+		grep -h -m 2 -E '^BENCH FAIL' $(FAILOVER_RULES_BEFORE)/run/$$scenario.log; \
+		grep -q -E "^failover runs: $$scenario reached, [1-9][0-9]* errors, FAIL$$" \
+			$(FAILOVER_RULES_BEFORE)/run/$$scenario.log || missed="$$missed $$scenario"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "failover runs: not failing on the RTL of $(FAILOVER_RULES_COMMIT):$$missed"; exit 1; fi
+	@echo "failover runs: every run of FAILOVER_RULES_RUNS fails on the RTL of $(FAILOVER_RULES_COMMIT)"
 
 CI_TARGETS += failover-runs failover-lint

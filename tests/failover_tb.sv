@@ -167,6 +167,73 @@ module failover_tb;
   localparam int F7_SILENT_CYCLES = 3000;
   localparam int F7_TRAFFIC       = 4500;
 
+  // Reset hidden head: four sources not seen since power-up send their first
+  // two rounds into full slices, and three more rounds once the slices have
+  // drained
+  localparam int HH_FILLERS      = 40;
+  localparam int HH_FILL_ROUND   = 100;
+  localparam int HH_FILL_ROUNDS  = 7;
+  localparam int HH_FIRST_SOURCE = 40;
+  localparam int HH_SOURCES      = 4;
+  localparam int HH_FIRST_ROUNDS = 2;
+  localparam int HH_QUIET        = 300;
+  localparam int HH_CREDIT_DELAY = 400;
+  localparam int HH_RESUME_DELAY = 3000;
+  localparam int HH_LATER_ROUNDS = 3;
+  localparam int HH_LATER_STEP   = 3;
+
+  // Reset gap: after power-up a source loses its cell on plane q to a bad
+  // CRC in its first round, for q from 1 to 6, each on a source not seen
+  // before
+  localparam int RS_FIRST_SOURCE = 11;
+  localparam int RS_FIRST_ROUND  = 620;
+  localparam int RS_ROUNDS       = 4;
+  // The cell after the gap must leave within 160 cycles of the send of the
+  // next round's cell on plane q, which proves the loss. That covers the
+  // link, the write cycle, the head-ready path and a few picks with a wide
+  // margin, and lies far below the 1,024 cycles (RESEQ_TIMEOUT 64 ticks of
+  // 16 cycles) after which a due source is forced past the gap.
+  localparam int RS_GAP_BOUND    = 160;
+
+  // Owed late drop: the 48 sources start in turn, a whole round every 8
+  // cycles, and every link goes silent while their second rounds arrive
+  localparam int OL_TIMEOUT     = 400;
+  localparam int OL_SPACING     = 8;
+  localparam int OL_FIRST_ROUND = 271;
+  localparam int OL_SILENT      = 600;
+  localparam int OL_SOURCE      = 25;
+  localparam int OL_PLANE       = 3;
+
+  // Proof at the timer's edge: source 39 reaches its proof point for plane
+  // 7's failure in the cycle in which plane 5's failover timer runs out
+  localparam int PE_SOURCE      = 39;
+  localparam int PE_TIMEOUT     = 384;
+  localparam int PE_FIRST_ROUND = 425;
+  localparam int PE_OLD_PLANE   = 7;
+  localparam int PE_PLANE       = 5;
+  localparam int PE_SEND_DELAY  = 50;
+  localparam int PE_LEAVE_DELAY = 100;
+  // Merge phase at which (429, 5) is sent, so that slice 5 is not blocked by
+  // its write phase in the cycle of the pick, and the value of plane 5's
+  // failover timer at which one credit is returned. The credit takes four
+  // cycles to reach the pick, which then falls in the last cycle before the
+  // timer reads zero.
+  localparam int PE_PHASE       = 2;
+  localparam int PE_CREDIT_LEAD = 5;
+
+  // Forward jump: four sources at half load, two of which jump their rounds
+  // ahead while a cell sent before the jump lags on a slow plane
+  localparam int FJ_LOAD_PERCENT = 50;
+  localparam int FJ_LEAD         = 1500;
+  localparam int FJ_SPACING      = 1000;
+  localparam int FJ_TAIL         = 1000;
+  localparam int FJ_BURST        = 4;
+  localparam int FJ_STEP         = 8;
+  localparam int FJ_NEW_CELLS    = 4;
+  localparam int FJ_SETTLE       = 500;
+  localparam int FJ_QUIET        = 100;
+  localparam int FJ_PHASE        = 3;
+
   // Queues are sized by the 6-bit source field, as in the reference model,
   // because Verilator mishandles queues in arrays of other sizes
   localparam int SOURCE_SLOTS = 1 << SOURCE_BITS;
@@ -387,6 +454,17 @@ module failover_tb;
     end
     link_failed_before = link_failed;
   end
+
+  // ==========================================================================
+  // Synchronization and failover timer probes
+  // ==========================================================================
+
+  // Broadcasts that set a source, and the cycle in which each failover timer
+  // last read zero again. Their processes stand after the main block, so
+  // that the random streams of the older runs keep their seeds.
+  longint                  sync_cycles  [SOURCE_SLOTS][$];
+  logic [PLANES-1:0][16:0] failover_left;
+  longint                  failover_out [PLANES];
 
   // ==========================================================================
   // Scoreboard
@@ -691,6 +769,28 @@ module failover_tb;
           fail($sformatf("source %0d (%0d, %0d) lost on its link, and no cell up to (%0d, %0d) carries out_lost",
                          s, cells[s][i].round, cells[s][i].plane, cells[s][last].round, cells[s][last].plane));
       end
+  endfunction
+
+  // From the source's first cell out on, a cell that follows a cell of the
+  // source that never left carries out_lost
+  function automatic void check_skips_flagged(input int s);
+    int count;
+    int seq;
+    int previous;
+    count    = 0;
+    previous = -1;
+    foreach (out_order[s][i]) begin
+      seq = out_order[s][i];
+      if (i > 0 && seq > previous + 1 && !cells[s][seq].lost) begin
+        count++;
+        if (count <= 4)
+          fail($sformatf("source %0d (%0d, %0d) left without out_lost after (%0d, %0d) was skipped",
+                         s, cells[s][seq].round, cells[s][seq].plane, cells[s][previous + 1].round,
+                         cells[s][previous + 1].plane));
+      end
+      if (seq > previous)
+        previous = seq;
+    end
   endfunction
 
   // ==========================================================================
@@ -1825,6 +1925,563 @@ module failover_tb;
   endtask
 
   // ==========================================================================
+  // Reset hidden head: first rounds of new sources dropped by full slices
+  // ==========================================================================
+
+  // The slices are filled while no credit is given. Four sources not seen
+  // since power-up send their first two rounds, which the full slices drop,
+  // and the merge synchronizes each on a dropped cell. Once the slices have
+  // drained, each sends three rounds, whose first cell out carries the flag.
+  task automatic reset_hidden_head();
+    int     starts [HH_SOURCES][2];
+    int     s;
+    int     plane;
+    int     round;
+    int     first_seq [HH_SOURCES];
+    int     synced;
+    int     delivered;
+    longint t;
+    longint credit_cycle;
+    logic [31:0] value;
+    longint drops_before;
+    longint drops_after;
+
+    starts = '{'{940, 4}, '{233, 1}, '{517, 6}, '{88, 2}};
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    set_credit_limit(0);
+    poll_register(CREDIT_STATUS, 0, 32'h3FF, "credit limit 0 applied");
+
+    // More whole rounds than the slices hold
+    for (int k = 0; k < HH_FILLERS; k++)
+      u_fabric.start_source(k, HH_FILL_ROUND + 3 * k, '1);
+    t = cycle + 4;
+    for (int j = 0; j < HH_FILL_ROUNDS; j++)
+      for (int k = 0; k < HH_FILLERS; k++)
+        t = send_round(k, t, -1);
+    for (int k = 0; k < HH_FILLERS; k++)
+      foreach (cells[k][i])
+        cells[k][i].may_drop = 1'b1;
+    wait_until(t);
+    while (!u_fabric.idle())
+      @(posedge clk_core);
+    wait_until(cycle + HH_QUIET);
+
+    // First two rounds of the new sources, one cell a cycle in turn
+    drops_before = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      read_register(DROP_COUNT + 16'(p), value);
+      drops_before += value;
+    end
+    for (int j = 0; j < HH_SOURCES; j++) begin
+      s = HH_FIRST_SOURCE + j;
+      u_fabric.start_source(s, starts[j][0], '1);
+      u_fabric.source_plane[s] = starts[j][1];
+      first_seq[j] = cells[s].size();
+    end
+    t = cycle + 4;
+    for (int k = 0; k < HH_FIRST_ROUNDS * PLANES; k++)
+      for (int j = 0; j < HH_SOURCES; j++) begin
+        send_cell(HH_FIRST_SOURCE + j, t, FATE_GOOD, 0, plane, round);
+        t++;
+      end
+    for (int j = 0; j < HH_SOURCES; j++)
+      foreach (cells[HH_FIRST_SOURCE + j][i])
+        cells[HH_FIRST_SOURCE + j][i].may_drop = 1'b1;
+    wait_until(t + HH_CREDIT_DELAY);
+    drops_after = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      read_register(DROP_COUNT + 16'(p), value);
+      drops_after += value;
+    end
+    synced = 0;
+    for (int j = 0; j < HH_SOURCES; j++)
+      if (sync_cycles[HH_FIRST_SOURCE + j].size() != 0)
+        synced++;
+    credit_cycle = cycle;
+    set_credit_limit(CREDITS);
+
+    // Three rounds of each, a cell every three cycles in turn
+    wait_until(credit_cycle + HH_RESUME_DELAY);
+    for (int j = 0; j < HH_SOURCES; j++)
+      first_seq[j] = cells[HH_FIRST_SOURCE + j].size();
+    t = cycle + 4;
+    for (int k = 0; k < HH_LATER_ROUNDS * PLANES; k++)
+      for (int j = 0; j < HH_SOURCES; j++) begin
+        send_cell(HH_FIRST_SOURCE + j, t, FATE_GOOD, 0, plane, round);
+        t += HH_LATER_STEP;
+      end
+    drain(4000, "the later rounds of the new sources");
+
+    // Every later cell leaves, the first one out with the flag
+    for (int j = 0; j < HH_SOURCES; j++) begin
+      s = HH_FIRST_SOURCE + j;
+      delivered = 0;
+      for (int i = first_seq[j]; i < cells[s].size(); i++)
+        if (cells[s][i].out)
+          delivered++;
+      if (delivered == 0)
+        fail($sformatf("source %0d delivered none of its %0d cells from (%0d, %0d) on, sent after the slices drained",
+                       s, cells[s].size() - first_seq[j], cells[s][first_seq[j]].round, cells[s][first_seq[j]].plane));
+      else if (!cells[s][out_order[s][0]].lost)
+        fail($sformatf("source %0d: first cell out (%0d, %0d) without out_lost, after its first rounds were dropped",
+                       s, cells[s][out_order[s][0]].round, cells[s][out_order[s][0]].plane));
+      else
+        note($sformatf("source %0d: %0d cells out, the first (%0d, %0d) with out_lost", s, delivered,
+                       cells[s][out_order[s][0]].round, cells[s][out_order[s][0]].plane));
+      check_all_out(s);
+      check_flags(s);
+      check_loss_count(s, 0);
+    end
+
+    reached = drops_after - drops_before == HH_SOURCES * HH_FIRST_ROUNDS * PLANES && synced == HH_SOURCES;
+    reached_text = $sformatf("%0d of the %0d cells of the first rounds dropped by the full slices, %0d of %0d new sources synchronized before the credits",
+                             drops_after - drops_before, HH_SOURCES * HH_FIRST_ROUNDS * PLANES, synced, HH_SOURCES);
+  endtask
+
+  // ==========================================================================
+  // Reset gap: a cell lost in a source's first round after power-up
+  // ==========================================================================
+
+  // Each source sends its first round one cell a cycle with a bad CRC on
+  // plane q, then four more rounds. The next round's cell on plane q proves
+  // the loss, so the merge reads the gap and flags the cell after it.
+  task automatic reset_gap();
+    int     s;
+    int     r;
+    int     gap_seq;
+    int     next_seq;
+    int     proof_seq;
+    int     before_seq;
+    int     caught;
+    longint t;
+    longint waited;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    caught = 0;
+
+    for (int q = 1; q < PLANES - 1; q++) begin
+      s = RS_FIRST_SOURCE + q - 1;
+      r = RS_FIRST_ROUND + 10 * q;
+      read_register(DROP_COUNT + 16'(q), drops_before);
+      u_fabric.start_source(s, r, '1);
+      t = send_round(s, cycle + 4, q);
+      void'(send_rounds(s, t, RS_ROUNDS, 0));
+      drain(3000, $sformatf("source %0d with a gap on plane %0d", s, q));
+      read_register(DROP_COUNT + 16'(q), drops_after);
+
+      gap_seq    = find_seq(s, r, q);
+      next_seq   = find_seq(s, r, q + 1);
+      proof_seq  = find_seq(s, r + 1, q);
+      before_seq = find_seq(s, r, q - 1);
+      allow_synchronization(s);
+      expect_missing(s, r, q);
+      expect_out(s, r, q + 1, 1);
+      if (cells[s][next_seq].out) begin
+        waited = cells[s][next_seq].out_cycle - cells[s][proof_seq].created;
+        if (waited > RS_GAP_BOUND)
+          fail($sformatf("source %0d (%0d, %0d) after the gap left %0d cycles after (%0d, %0d) was sent, bound %0d: the merge waited for the resequencing timeout",
+                         s, r, q + 1, waited, r + 1, q, RS_GAP_BOUND));
+        else
+          note($sformatf("source %0d (%0d, %0d) after the gap left %0d cycles after (%0d, %0d) was sent",
+                         s, r, q + 1, waited, r + 1, q));
+      end
+      check_all_out(s);
+      check_flags(s);
+      check_losses_flagged(s);
+      check_loss_count(s, 0);
+
+      // The merge reached the gap, and the cell that proves it arrived whole
+      if (drops_after == drops_before + 1 && cells[s][gap_seq].fate == FATE_CORRUPT && cells[s][before_seq].out
+          && cells[s][proof_seq].fate == FATE_GOOD)
+        caught++;
+    end
+
+    reached = caught == PLANES - 2;
+    reached_text = $sformatf("%0d of %0d first-round cells dropped for their CRC and reached by the merge, with the next round's cell on the plane whole",
+                             caught, PLANES - 2);
+  endtask
+
+  // ==========================================================================
+  // Owed late drop: a head stored before the failure behind an owed report
+  // ==========================================================================
+
+  // The sources start in turn with whole rounds, every cell of a round sent
+  // at once, and each is synchronized on its cell of plane 6, which has no
+  // delay. Every link goes silent while the second rounds arrive. Each head
+  // stored before the failure leaves in order, and each cell that the merge
+  // skips is flagged on the next cell out.
+  task automatic owed_late_drop();
+    localparam int S = OL_SOURCE;
+    localparam int P = OL_PLANE;
+    localparam int R = OL_FIRST_ROUND + OL_SOURCE;
+    int     delays [PLANES];
+    int     plane;
+    int     round;
+    int     failed_planes;
+    int     early_seq;
+    int     head_seq;
+    int     before_seq;
+    longint start;
+    longint silent;
+
+    delays = '{17, 35, 5, 4, 8, 38, 0, 35};
+
+    start_up();
+    apply_settings(OL_TIMEOUT, '1);
+    for (int p = 0; p < PLANES; p++)
+      plane_delay[p] = delays[p];
+    for (int k = 0; k < SOURCES; k++)
+      u_fabric.start_source(k, OL_FIRST_ROUND + k, '1);
+
+    // Two rounds of each source
+    start  = cycle + OL_SPACING;
+    silent = start + OL_SILENT;
+    for (int j = 0; j < 2; j++)
+      for (int k = 0; k < SOURCES; k++)
+        for (int p = 0; p < PLANES; p++)
+          send_cell(k, start + (j * SOURCES + k) * OL_SPACING, FATE_GOOD, 0, plane, round);
+
+    wait_until(silent);
+    for (int p = 0; p < PLANES; p++)
+      u_fabric.set_dead(p, 1'b1);
+    note("every link silent");
+    wait_until(silent + OL_TIMEOUT);
+    for (int k = 0; k < SOURCES; k++)
+      allow_synchronization(k);
+    drain(3000, "the cells stored before the failure");
+
+    failed_planes = 0;
+    for (int p = 0; p < PLANES; p++)
+      if (failures[p] != 0)
+        failed_planes++;
+
+    early_seq  = find_seq(S, R, P);
+    head_seq   = find_seq(S, R + 1, P);
+    before_seq = find_seq(S, R + 1, P - 1);
+    expect_out(S, R + 1, P, -1);
+    if (cells[S][head_seq].out && cells[S][before_seq].out
+        && cells[S][head_seq].out_cycle < cells[S][before_seq].out_cycle)
+      fail($sformatf("source %0d (%0d, %0d) left before (%0d, %0d)", S, R + 1, P, R + 1, P - 1));
+    for (int k = 0; k < SOURCES; k++) begin
+      check_all_out(k);
+      check_skips_flagged(k);
+    end
+    for (int k = 0; k < SOURCES; k++)
+      check_loss_count(k, 0);
+
+    reached = failed_planes == PLANES && cells[S][early_seq].fate == FATE_GOOD && !cells[S][early_seq].out
+              && cells[S][head_seq].fate == FATE_GOOD && cells[S][head_seq].on_link + 8 < failed_rise[P]
+              && cells[S][find_seq(S, R + 1, 0)].fate == FATE_DEAD && cells[S][find_seq(S, R + 1, 1)].fate == FATE_DEAD;
+    reached_text = $sformatf("%0d planes failed, source %0d (%0d, %0d) fate %0d out %0b, (%0d, %0d) arrived %0d cycles before plane %0d failed, (%0d, 0) and (%0d, 1) fates %0d and %0d",
+                             failed_planes, S, R, P, cells[S][early_seq].fate, cells[S][early_seq].out, R + 1, P,
+                             failed_rise[P] - cells[S][head_seq].on_link - 8, P, R + 1, R + 1,
+                             cells[S][find_seq(S, R + 1, 0)].fate, cells[S][find_seq(S, R + 1, 1)].fate);
+  endtask
+
+  // ==========================================================================
+  // Proof at the timer's edge: a failover proof point reached in the cycle
+  // in which another plane's failover timer runs out
+  // ==========================================================================
+
+  // Plane 7 fails and the source leaves it. (429, 5) is stored after plane
+  // 7's failover time and is the source's proof point. Plane 5 then fails,
+  // the source sends round 430 on it inside PLANE_TIMEOUT, and (430, 5) dies
+  // with the link. The traffic manager holds every credit, and returns one
+  // so that the pick of (429, 5) falls in the cycle before plane 5's timer
+  // reads zero. Plane 5's mark must outlive that edge, so (430, 6) carries
+  // the flag.
+  task automatic proof_timer_edge();
+    localparam int S   = PE_SOURCE;
+    localparam int OLD = PE_OLD_PLANE;
+    localparam int P   = PE_PLANE;
+    localparam int R   = PE_FIRST_ROUND + 4;
+    longint old_declared;
+    longint declared;
+    longint t;
+    longint pick_cycle;
+    bit     old_failed_seen;
+    bit     failed_seen;
+    int     plane;
+    int     round;
+    int     point_seq;
+    int     before_seq;
+    int     lost_seq;
+
+    start_up();
+    apply_settings(PE_TIMEOUT, '1);
+    u_fabric.start_source(S, PE_FIRST_ROUND, '1);
+    void'(send_rounds(S, cycle + 4, 4, 0));
+    drain(1000, "rounds 425 to 428");
+    allow_synchronization(S);
+
+    kill_plane(OLD, PE_TIMEOUT, old_declared);
+    wait_until(old_declared + OUT_OF_SERVICE_DELAY);
+    u_fabric.set_service(S, without(OLD));
+    check_plane_status(OLD, 1'b1, "plane 7 after its declaration", old_failed_seen);
+
+    // (429, 0) to (429, 4) leave before plane 7's failover time and stay at
+    // the traffic manager, and the limit falls to the places that they hold
+    @(negedge clk_core);
+    tm_return_percent = 0;
+    t = cycle;
+    for (int p = 0; p < P; p++)
+      send_cell(S, t + p, FATE_GOOD, 0, plane, round);
+    drain(1000, "(429, 0) to (429, 4)");
+    set_credit_limit(u_tm.occupancy);
+    poll_register(CREDIT_STATUS, 0, 32'h3FF, "no credit left");
+
+    // (429, 5) and (429, 6) after plane 7's failover time; plane 5 falls
+    // silent after (429, 5)
+    while (failover_out[OLD] < 0 || cycle < failover_out[OLD] + 20)
+      @(posedge clk_core);
+    while (dut.u_slice_0.phase !== PLANE_BITS'(PE_PHASE))
+      @(posedge clk_core);
+    send_cell(S, cycle, FATE_GOOD, 0, plane, round);
+    send_cell(S, cycle + 1, FATE_GOOD, 0, plane, round);
+    point_seq = find_seq(S, R, P);
+    while (cells[S][point_seq].on_link < 0 || cycle < cells[S][point_seq].on_link + 8)
+      @(posedge clk_core);
+    kill_plane(P, PE_TIMEOUT, declared);
+
+    // Round 430 inside PLANE_TIMEOUT after the declaration, then the source
+    // leaves plane 5
+    wait_until(declared + PE_SEND_DELAY);
+    void'(send_round(S, cycle, -1));
+    lost_seq = find_seq(S, R + 1, P);
+    wait_until(declared + PE_LEAVE_DELAY);
+    u_fabric.set_service(S, without(OLD) & without(P));
+    check_plane_status(P, 1'b1, "plane 5 after its declaration", failed_seen);
+
+    // One credit, then all of them once the timer has run out
+    while (failover_left[P] !== 17'(PE_CREDIT_LEAD))
+      @(posedge clk_core);
+    @(negedge clk_core);
+    tm_return_percent = 100;
+    @(negedge clk_core);
+    tm_return_percent = 0;
+    while (failover_out[P] < 0 || cycle < failover_out[P] + 8)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    tm_return_percent = 100;
+    drain(2000, "rounds 429 and 430");
+
+    for (int p = P; p < PLANES - 1; p++)
+      expect_out(S, R, p, 0);
+    for (int p = 0; p < P; p++)
+      expect_out(S, R + 1, p, 0);
+    expect_missing(S, R + 1, P);
+    expect_out(S, R + 1, P + 1, 1);
+    check_all_out(S);
+    check_flags(S);
+    check_losses_flagged(S);
+    check_loss_count(S, 0);
+
+    before_seq = find_seq(S, R, P - 1);
+    pick_cycle = cells[S][point_seq].out ? cells[S][point_seq].out_cycle - OUT_DELAY : -1;
+    reached = old_failed_seen && failed_seen && failed_rise[P] >= 0 && failover_out[OLD] >= 0
+              && cells[S][before_seq].created < failover_out[OLD] && cells[S][point_seq].created > failover_out[OLD]
+              && cells[S][lost_seq].fate == FATE_DEAD && cells[S][lost_seq].created >= failed_rise[P]
+              && cells[S][lost_seq].created < failed_rise[P] + PE_TIMEOUT
+              && pick_cycle + 1 == failover_out[P];
+    reached_text = $sformatf("(429, 5) sent %0d cycles after plane 7's timer ran out, (430, 5) fate %0d sent %0d cycles after plane 5 failed, (429, 5) picked at %0d and plane 5's timer at zero from %0d",
+                             cells[S][point_seq].created - failover_out[OLD], cells[S][lost_seq].fate,
+                             cells[S][lost_seq].created - failed_rise[P], pick_cycle, failover_out[P]);
+  endtask
+
+  // ==========================================================================
+  // Forward jump: a cell sent before a forward round jump arrives late
+  // ==========================================================================
+
+  int  jump_stop_round [SOURCE_SLOTS];
+  int  jump_stop_plane [SOURCE_SLOTS];
+  bit  jump_scripted;
+
+  // The source waits at its stop position for its script
+  function automatic bit jump_held(input int s);
+    return u_fabric.next_round(s) == jump_stop_round[s] && u_fabric.next_plane(s) == jump_stop_plane[s];
+  endfunction
+
+  // Cells from the stop position one every FJ_BURST cycles, the rounds moved
+  // ahead by 'jump' before the cell on 'jump_plane', and a few new cells one
+  // every FJ_STEP cycles. Returns the sequence numbers of the first cell of
+  // the script and of the first cell after the jump.
+  //
+  // The other sources pause from the stop to the last new cell, and the
+  // script starts at a fixed merge phase, so that the links are empty and the
+  // lagging cells arrive after the synchronization whatever the random
+  // traffic before.
+  task automatic jump_script(input int s, input int jump, input int jump_plane, output int script_seq,
+                             output int jump_seq);
+    int plane;
+    int round;
+
+    while (!jump_held(s))
+      @(posedge clk_core);
+    jump_scripted      = 1'b1;
+    jump_stop_round[s] = -1;
+    while (!u_fabric.idle())
+      @(posedge clk_core);
+    tick(FJ_QUIET);
+    while (dut.u_slice_0.phase !== PLANE_BITS'(FJ_PHASE))
+      @(posedge clk_core);
+    script_seq = cells[s].size();
+    do begin
+      send_cell(s, cycle, FATE_GOOD, 0, plane, round);
+      tick(FJ_BURST);
+    end while (u_fabric.next_plane(s) != jump_plane);
+    note($sformatf("source %0d jumps ahead by %0d rounds, from (%0d, %0d) to (%0d, %0d)", s, jump,
+                   u_fabric.next_round(s), jump_plane, (u_fabric.next_round(s) + jump) % 1024, jump_plane));
+    u_fabric.source_round[s] = (u_fabric.next_round(s) + jump) % 1024;
+    jump_seq = cells[s].size();
+    for (int k = 0; k < FJ_NEW_CELLS; k++) begin
+      send_cell(s, cycle, FATE_GOOD, 0, plane, round);
+      tick(FJ_STEP);
+    end
+    jump_scripted = 1'b0;
+  endtask
+
+  task automatic forward_jump();
+    int     sources [4];
+    int     first   [4];
+    int     jumps   [2];
+    int     script_seq [2];
+    int     jump_seq [2];
+    int     s;
+    int     plane;
+    int     round;
+    int     first_new;
+    int     late_old;
+    int     in_hold;
+    int     caught;
+    longint stop;
+    longint landed;
+    longint arrival;
+    string  text;
+
+    sources = '{8, 27, 3, 40};
+    first   = '{460, 44, 700, 150};
+    jumps   = '{320, 509};
+    jump_seq = '{-1, -1};
+
+    start_up();
+    apply_settings(TIMEOUT_DEFAULT, '1);
+    plane_delay = '{40, 0, 20, 10, 28, 5, 0, 40};
+    for (int j = 0; j < 4; j++) begin
+      u_fabric.start_source(sources[j], first[j], '1);
+      jump_stop_round[sources[j]] = -1;
+    end
+    jump_scripted = 1'b0;
+    jump_stop_round[8]  = 467;
+    jump_stop_plane[8]  = 5;
+    jump_stop_round[27] = 51;
+    jump_stop_plane[27] = 4;
+    stop = cycle + FJ_LEAD + 2 * FJ_SPACING + FJ_TAIL;
+
+    fork
+      begin
+        while (cycle < stop) begin
+          @(posedge clk_core);
+          if (int'($urandom_range(99)) < FJ_LOAD_PERCENT) begin
+            s = sources[$urandom_range(3)];
+            if (!jump_scripted && !jump_held(s))
+              send_cell(s, cycle, FATE_GOOD, 0, plane, round);
+          end
+        end
+      end
+      begin
+        wait_until(cycle + FJ_LEAD);
+        jump_script(8, jumps[0], 1, script_seq[0], jump_seq[0]);
+        wait_until(cycle + FJ_SPACING);
+        plane_delay = '{20, 10, 28, 15, 5, 40, 40, 0};
+        jump_script(27, jumps[1], 7, script_seq[1], jump_seq[1]);
+      end
+    join
+    while (!u_fabric.idle())
+      @(posedge clk_core);
+    tick(FJ_SETTLE);
+
+    caught = 0;
+    text   = "";
+    for (int j = 0; j < 4; j++)
+      allow_synchronization(sources[j]);
+    for (int j = 0; j < 2; j++) begin
+      s = sources[j];
+      if (jump_seq[j] < 0) begin
+        fail($sformatf("source %0d never jumped", s));
+        continue;
+      end
+
+      // The cells of the script sent before the jump may be dropped, and
+      // may leave only ahead of the new sequence
+      for (int i = script_seq[j]; i < jump_seq[j]; i++)
+        cells[s][i].may_drop = 1'b1;
+
+      // Cells of the new sequence ahead of the first one out may be dropped
+      // by the synchronization, which flags that first one
+      first_new = -1;
+      for (int i = jump_seq[j]; i < cells[s].size(); i++)
+        if (cells[s][i].out && (first_new < 0 || cells[s][i].out_cycle < cells[s][first_new].out_cycle))
+          first_new = i;
+      if (first_new < 0) begin
+        fail($sformatf("source %0d: nothing delivered after the jump", s));
+        continue;
+      end
+      if (first_new - jump_seq[j] >= PLANES)
+        fail($sformatf("source %0d: %0d cells after the jump dropped before the first one out", s, first_new - jump_seq[j]));
+      for (int i = jump_seq[j]; i < first_new; i++)
+        cells[s][i].may_drop = 1'b1;
+      cells[s][first_new].flag_ok = 1'b1;
+
+      // The synchronization on the new sequence, and the old cells that
+      // arrive after it
+      landed = -1;
+      foreach (sync_cycles[s][i])
+        if (landed < 0 && sync_cycles[s][i] > cells[s][jump_seq[j]].created)
+          landed = sync_cycles[s][i];
+      late_old = 0;
+      in_hold  = 0;
+      for (int i = 0; i < jump_seq[j]; i++) begin
+        arrival = cells[s][i].on_link + 8;
+        if (landed < 0 || cells[s][i].on_link < 0 || arrival <= landed)
+          continue;
+        late_old++;
+        cells[s][i].may_drop = 1'b1;
+
+        // Shortest resync hold
+        if (arrival <= landed + 64)
+          in_hold++;
+        text = {text, $sformatf(" (%0d, %0d) of source %0d arrived %0d cycles after the synchronization", cells[s][i].round,
+                                cells[s][i].plane, s, arrival - landed)};
+        if (cells[s][i].out && cells[s][i].out_cycle > cells[s][first_new].out_cycle)
+          fail($sformatf("(%0d, %0d) sent before the jump of %0d rounds left at cycle %0d, after (%0d, %0d) of the new sequence",
+                         cells[s][i].round, cells[s][i].plane, jumps[j], cells[s][i].out_cycle,
+                         cells[s][first_new].round, cells[s][first_new].plane));
+        else if (cells[s][i].out)
+          fail($sformatf("(%0d, %0d) sent before the jump of %0d rounds was delivered, and it arrived after the synchronization on the new sequence",
+                         cells[s][i].round, cells[s][i].plane, jumps[j]));
+      end
+      if (late_old == 0)
+        text = {text, $sformatf(" no old cell of source %0d arrived after the synchronization", s)};
+      if (in_hold != 0)
+        caught++;
+    end
+    drain(4000, "every source");
+    for (int j = 0; j < 4; j++) begin
+      check_all_out(sources[j]);
+      check_flags(sources[j]);
+      check_loss_count(sources[j], 0);
+    end
+
+    reached = caught == 2;
+    reached_text = $sformatf("old cells inside the resync hold after %0d of 2 jumps:%s", caught, text);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1862,6 +2519,16 @@ module failover_tb;
     scenario = "resume_behind";
 `elsif FAILOVER_SCENARIO_second_failure
     scenario = "second_failure";
+`elsif FAILOVER_SCENARIO_reset_hidden_head
+    scenario = "reset_hidden_head";
+`elsif FAILOVER_SCENARIO_reset_gap
+    scenario = "reset_gap";
+`elsif FAILOVER_SCENARIO_owed_late_drop
+    scenario = "owed_late_drop";
+`elsif FAILOVER_SCENARIO_proof_timer_edge
+    scenario = "proof_timer_edge";
+`elsif FAILOVER_SCENARIO_forward_jump
+    scenario = "forward_jump";
 `else
     scenario = "fault1";
 `endif
@@ -1885,12 +2552,54 @@ module failover_tb;
       "resume_gap":     begin watchdog_cycles = 20000; resume_gap();     end
       "resume_behind":  begin watchdog_cycles = 20000; resume_behind();  end
       "second_failure": begin watchdog_cycles = 20000; second_failure(); end
+      "reset_hidden_head": begin watchdog_cycles = 30000; reset_hidden_head(); end
+      "reset_gap":         begin watchdog_cycles = 30000; reset_gap();         end
+      "owed_late_drop":    begin watchdog_cycles = 20000; owed_late_drop();    end
+      "proof_timer_edge":  begin watchdog_cycles = 20000; proof_timer_edge();  end
+      "forward_jump":      begin watchdog_cycles = 20000; forward_jump();      end
       default: begin
         watchdog_cycles = 1000;
         fail($sformatf("unknown scenario %s", scenario));
       end
     endcase
     finish_run();
+  end
+
+  // ==========================================================================
+  // Probe processes
+  // ==========================================================================
+
+  // Broadcasts are read at slice 0's pins
+  always @(posedge clk_core) begin
+    if (dut.u_slice_0.sync_valid === 1'b1 && dut.u_slice_0.sync_set === 1'b1
+        && !$isunknown(dut.u_slice_0.sync_source))
+      sync_cycles[int'(dut.u_slice_0.sync_source)].push_back(cycle);
+  end
+
+  // The timers are read inside the merge, to time a pick to the cycle in
+  // which one runs out
+`define FAILOVER_LEFT(n) \
+  assign failover_left[n] = dut.u_merge.gen_failover[n].remaining;
+
+  `FAILOVER_LEFT(0)
+  `FAILOVER_LEFT(1)
+  `FAILOVER_LEFT(2)
+  `FAILOVER_LEFT(3)
+  `FAILOVER_LEFT(4)
+  `FAILOVER_LEFT(5)
+  `FAILOVER_LEFT(6)
+  `FAILOVER_LEFT(7)
+
+`undef FAILOVER_LEFT
+
+  initial
+    for (int p = 0; p < PLANES; p++)
+      failover_out[p] = -1;
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < PLANES; p++)
+      if (failover_left[p] === 17'd1)
+        failover_out[p] = cycle + 1;
   end
 
 endmodule
