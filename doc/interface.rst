@@ -95,6 +95,12 @@ of the source from the same plane. A source that resumes a plane after the merge
 has passed over it gets one such flag with no cell lost for that plane. A plane
 that is disabled is never a loss.
 
+A plane that is not rejoining was never left by the source. When its slice
+reports a cell ahead of the merge's position there, such as the first cell that
+it stores after a reset, the cells of the source before it on the plane are lost,
+and the merge skips the plane up to that cell at once, flagging each skip
+(specification, section 6.6).
+
 After a plane fails, each skip of it is flagged until the merge reaches the first
 cell of the source stored after the plane's failover time, PLANE_TIMEOUT plus 64
 cycles after the failure is declared. The merge cannot see when a source takes
@@ -354,14 +360,14 @@ rd_valid         out   1        rd_data holds a cell
 rd_gap           out   1        A read request was answered without a cell
 rd_data          out   512      Cell read, zero when rd_valid is low
 evt_valid        out   1        An event is reported
-evt_kind         out   2        0 resynchronization request, cell stored; 1 the same, cell
-                                dropped; 2 late cell dropped; 3 rejoin report, first cell of
-                                the source stored after the plane's failure, a core reset or
-                                a failover broadcast
+evt_kind         out   2        0 resynchronization request, cell stored, or with evt_proof a
+                                proof report; 1 request, cell dropped; 2 late cell dropped;
+                                3 rejoin report, the head of the source after the plane's
+                                failure or a core reset
 evt_source       out   6        Source of the event
 evt_round        out   10       Round of the cell, zero for a late drop of a purged head
-evt_proof        out   1        The rejoin report names a cell stored at this write edge after
-                                a failover broadcast and may serve as a failover proof; 0 for
+evt_proof        out   1        The report names a cell stored at this write edge after a
+                                failover broadcast and may serve as a failover proof; 0 for
                                 every other event, an owed rejoin report included
 link_failed      out   1        The plane link is failed
 drop             out   1        One cycle for each cell dropped

@@ -154,6 +154,15 @@ slices keep such heads through their synchronization hold (section 5.7). A jump
 of 1 to 64 rounds shows as late drops. A jump of exactly 512 rounds reads both
 ways and is synchronized as after a long stall.
 
+A forward round jump of 65 to 511 rounds puts every cell sent before it 65 to
+511 rounds behind the new position, where a cell sent after a backward jump
+would lie. The slices tell the two apart by the synchronization itself: one that
+moves a source's expected round ahead by 65 to 511 rounds is marked, and inside
+its hold a cell that far behind was sent before the move, within the skew of
+section 4. Such a cell is dropped without a request and such a head is purged
+rather than kept (sections 5.6 and 5.7), so the source keeps its order. A
+further backward jump inside that hold is taken only once the hold has ended.
+
 4. Assumptions about the sources
 ================================
 
@@ -318,7 +327,9 @@ a new sequence (below).
                                                      rounds after ``E``
 4   ``d`` from -64 to -1                             Dropped; event 2 (late) reported
 5   otherwise (outside the window)                   Stored if placeable, else dropped. Event 0 or 1
-                                                     reported
+                                                     reported. Dropped without an event instead if ``d``
+                                                     is -511 to -65 and the source is in a synchronization
+                                                     hold that moved ``E`` ahead
 === ================================================ ====================================================
 
 A stored cell is written to the lowest free cell address, taken from a 256-bit
@@ -341,10 +352,18 @@ the first cell of the new position on the plane is kept. A tail stored under row
 or 5 proves nothing, because such a cell may lie anywhere. A jump back by one or
 two rounds leaves no tail ahead of ``E`` and is not caught.
 
+A synchronization that moves a source's ``E`` ahead by 65 to 511 rounds sets the
+source's forward bit, and any other synchronization that sets the source clears
+it. Inside the hold of a forward synchronization a cell 65 to 511 rounds behind
+``E`` was sent before the cell on which the merge synchronized, and is dropped
+without an event under row 5. It neither starts a new sequence nor leaves the
+queued cells.
+
 One plane delivers a source's cells in send order, so a cell that finds the queue
 not empty and is not after the tail was sent after every queued cell. It starts a
 new sequence if the source is unsynchronized, if the queue is left (section 5.7),
-or, inside the synchronization hold, if ``d`` is 0 to 319 or -511 to -65. Such a
+or, inside the synchronization hold, if ``d`` is 0 to 319, or -511 to -65 after a
+synchronization that did not move ``E`` ahead. Such a
 cell is linked behind the tail with the jump mark set in the tail's link word. An
 unsynchronized source, or a cell with ``d`` of 0 to 319 inside the hold, also
 leaves the queued cells behind (section 5.7), because they were sent before a
@@ -403,7 +422,8 @@ A purge that finds no free cycle waits, and the merge's resequencing timeout bou
 the wait of the source at that plane.
 
 Inside the synchronization hold a head 65 to 511 rounds behind ``E`` is kept
-rather than purged, unless it was left behind (below). It was sent after a backward
+rather than purged, unless it was left behind (below) or the synchronization
+moved ``E`` ahead (section 5.6). It was sent after a backward
 round jump, and the slice reports it as a request (section 5.8). A cell stored
 behind a kept head reports the head's round instead of its own, so the merge lands
 on the oldest cell of the new sequence on the plane once the source has drained.
@@ -472,19 +492,27 @@ cells names a round behind the merge's position.
 
 The merge's failover broadcast (section 6.7) sets an epoch bit for every source.
 A store of row 3 while the epoch bit is set and the first-store bit is clear loads
-a report of kind 3 with the cell's round. Every report loaded at a store of row 3
-clears the epoch bit, and if the bit was set the report carries ``evt_proof``
-high, because the cell was stored after the failover time. All other events carry
-``evt_proof`` low. This includes an owed rejoin report, since the cell that it
-names may have been stored before the broadcast. A store of row 2 or 5, or the
-first store linked behind old cells, leaves the epoch bit set for the next store
-of the source.
+a proof report: kind 0 with ``evt_proof`` high and the cell's round. It names a
+stored cell that need not be the head, so the merge takes it as a failover proof
+only. The rejoin report of a first store while the epoch bit is set carries
+``evt_proof`` high as well. Either report clears the epoch bit, because the cell
+was stored after the failover time. All other events carry ``evt_proof`` low.
+This includes an owed rejoin report, since the cell that it names may have been
+stored before the broadcast. A store of row 2 or 5, the first store linked behind
+old cells, and a report displaced by a late drop leave the epoch bit set for the
+next store of the source.
 
-In a write cycle that has no other outcome, the slice reports instead the lowest
-source with a report owed. A late purge owes a late drop, held in one bit for each
-source, and a store of row 2 or 5 a rejoin report, held in a second bit. Both clear
-when the report is loaded. A late drop goes before a rejoin report of the same
-source. With no report owed, the slice reports the lowest source that is unsynchronized
+A late purge owes a late drop, held in one bit for each source, and a store of
+row 2 or 5 a rejoin report, held in a second bit. Both clear when the report is
+loaded. In every write cycle in which a late drop is owed, the slice reports the
+lowest source that owes one, ahead of the cycle's own outcome, because the source
+shows no ready head until the drop is served (section 5.7). The outcome that it
+displaces is kept as follows: a late arrival (row 4) owes a late drop, a rejoin
+report of a first store is owed as a rejoin report, a proof report is left to the
+source's next store, and a resynchronization request is made again by the search
+below or by the source's next cell. In a write cycle that has no other outcome
+and no late drop owed, the slice reports the lowest source with a rejoin report
+owed. With no report owed, the slice reports the lowest source that is unsynchronized
 with a queued cell and a queue that is not left, or that has a kept head (section
 5.7), as a resynchronization request with the cell stored and the round of its
 head. Without this, a source that became unsynchronized while one of its cells was
@@ -543,7 +571,8 @@ For a source ``s`` and plane ``q`` that has no read of ``s`` in flight (section
 
 - plane ``q`` is disabled in PLANE_ENABLE;
 - plane ``q`` is failed and its head-ready bit of ``s`` is 0;
-- plane ``q`` is in the source's rejoin mask and its head-ready bit of ``s`` is 0.
+- plane ``q`` is in the source's rejoin mask and its head-ready bit of ``s`` is 0;
+- plane ``q`` is in the source's resume-ahead mask and its head-ready bit of ``s`` is 0.
 
 A failed plane with a ready head is not skipped, so cells already buffered before
 the failure are still delivered. A plane with a read of ``s`` in flight is neither
@@ -572,14 +601,15 @@ timer has reached RESEQ_TIMEOUT, and its effective plane has no read of ``s`` in
 flight. In each cycle the merge picks one source, round-robin, among those ready
 or due, provided that a credit is available and the settings have been applied
 since the last core reset. A source is held back from the pick while its sync
-guard is not zero, and in a cycle in which a late drop or rejoin report of it is
-served (section 6.6).
+guard is not zero, and in a cycle in which a late drop, rejoin report or proof
+report of it is served (section 6.6).
 
 The pick produces one output slot: source, plane, round, a forced flag (set when
 the source was due and not ready), a loss flag and a rejoin flag. The loss flag is
 set when the source's lost-next flag is set, when a plane skipped between the
 current and the effective plane because it is failed or rejoining is in its
-failure-loss mask, when the effective plane is in its plane-loss mask, or when the
+failure-loss mask, when such a plane is in its resume-ahead mask and not in its
+rejoin mask, when the effective plane is in its plane-loss mask, or when the
 effective plane is rejoining and in its rejoin-passed mask. The last term flags the
 first cell read from a rejoining plane after the merge passed it, because the
 plane's first cell of the source may have been lost unseen. A plane skipped because
@@ -617,9 +647,9 @@ In the cycle in which the merge's phase count is ``m``, no read is granted to pl
 ----------
 
 The merge serves one slice's event a cycle, each slice in turn. The rules are
-listed below. A late drop or rejoin report served in a cycle holds back the pick
-of its source in that cycle, so that the late count and the lost-next flag have
-one writer. A resynchronization request never holds back a pick, because a slice
+listed below. A late drop, rejoin report or proof report served in a cycle holds
+back the pick of its source in that cycle, so that the late count, the lost-next
+flag and the proof point have one writer. A resynchronization request never holds back a pick, because a slice
 that keeps receiving cells outside the window reports the source in every write
 cycle, and blocking the pick would stop the source from draining. A taken request
 cannot meet a pick of its source, because a taken request needs the source
@@ -649,12 +679,16 @@ Late drop                 If the plane is in the source's rejoin mask, the mark 
                           because cells sent before the new position are expected to arrive late then.
 Rejoin report             The report's round is compared with the round that the merge expects next on
                           the plane (section 3.2). If the source is synchronized and the round lies 1 to
-                          511 rounds ahead, the plane stays rejoining and is set in the resume-ahead
-                          mask. Otherwise the plane is cleared from the source's rejoin, resume-ahead and
+                          511 rounds ahead, the plane is set in the resume-ahead mask, and a rejoining
+                          plane stays rejoining. Otherwise the plane is cleared from the source's rejoin, resume-ahead and
                           failure-loss masks, and if it was in the rejoin mask and in the rejoin-passed
                           mask, or was passed by the pick of the cycle before, and the source is
                           synchronized, the plane is set in the plane-loss mask. An armed source also
                           takes the report as a failover proof if ``evt_proof`` is high (section 6.7).
+Proof report              Kind 0 with ``evt_proof`` high. It is no request, and it changes no mask. An
+                          armed source takes it as a failover proof (section 6.7). Like a late drop or a
+                          rejoin report, it holds back the pick of its source in the cycle in which it
+                          is served.
 ========================= ===============================================================================
 
 A source that is synchronized again after a long stall first delivers the cells
@@ -673,11 +707,20 @@ is ignored, rather than pulling the source back to an older position. A request
 that is behind comes from a cell sent after a further backward jump, so the merge
 takes it inside the hold and does not lose the new sequence for the length of the
 hold. A synchronized source still drains first, because its slices keep the heads
-of the new sequence for that time (section 5.7). The rule rests on the limit of
-section 4 that a source is at most 255 rounds ahead of the merge. A forward jump
-of 320 to 511 rounds breaks it, and a cell sent before such a jump lies 320 to 511
-rounds behind the new position. If that cell arrives inside the hold, the merge
-takes it and moves the source back, so the source's order is not kept.
+of the new sequence for that time (section 5.7). After a forward round jump a
+cell sent before the jump lies as far behind the new position as one sent after a
+backward jump. The slices drop such a cell and purge such a head without a request
+while they hold a forward synchronization (sections 3.3 and 5.6), so the merge
+never sees it.
+
+A rejoin report names the head of the slice's queue. Ahead of the merge's
+position, on a plane that is not rejoining, it shows that the source never left
+the plane, so its cells there before the reported round are lost, because one
+plane delivers a source's cells in order. The plane is
+skipped while its slice hides the reported head, each skip is a loss (section
+6.3), and the pick that reads the reported cell clears the resume-ahead mark. This
+covers a first cell lost on a plane after a reset, when every plane reports the
+first cell that it stores.
 
 The sync guard falls by one every 8 cycles, so a source is not picked for 17 to 24
 cycles after its request is taken.
@@ -710,9 +753,11 @@ before the failure and tells nothing of the cells sent after it. The mark of
 
 - a rejoin report of ``s`` from ``q`` at or behind the merge's position is served,
   or a pick reads the reported cell of ``q`` while ``q`` is in the resume-ahead mask;
-- a late drop of ``s`` on ``q`` is served;
-- the failover timer of ``q`` has run out and a pick of ``s`` reaches the source's
-  proof point.
+- the failover timer of ``q`` ran out before the edge at which a pick of ``s``
+  reaches the source's proof point.
+
+A late drop of ``s`` on ``q`` leaves the mark, because the dropped cell may have
+been sent long before the failure and tells nothing of the cells sent after it.
 
 By the assumptions of section 4, once the failover timer has run out the source
 has stopped striping onto the failed plane and every cell that it sent before has
@@ -726,8 +771,9 @@ order. The merge keeps the earliest position among these reports of an armed
 source, by round and then plane, as its proof point. A report is served before the
 merge can read the reported cell, so the point is known before a pick reaches it.
 One edge after a pick whose effective round and plane are at or past the proof
-point, the marks of every plane whose failover timer has run out clear, and the
-proof is disarmed. That pick still counts the skips that it made, because the
+point, the marks of every plane whose failover timer had run out before the pick's
+edge clear, and the proof is disarmed. A timer that runs out at that edge leaves
+its plane's mark, and the source is armed again for it. That pick still counts the skips that it made, because the
 rounds that it skipped may have been sent before.
 
 A timer that runs out while a source's point is kept and not yet reached makes the
@@ -738,7 +784,11 @@ the point is kept as a second point. When the stale point is reached, only the
 older planes' marks clear, and the second point takes its place. A report earlier
 than the kept point was stored after the latest edge, so it replaces the point and
 proves every plane. A point made stale twice clears nothing when it is reached. A
-source without a point is armed again at each edge.
+source without a point is armed again at each edge. When the point is reached at
+the edge at which a timer runs out, the reach is applied first and the edge then
+ages the second point, if one is kept, or arms the source again. A report served
+at such an edge is not kept, and the slices report the source again after the
+failover broadcast that follows it.
 
 Skips of the failed plane in rounds that the source sent between taking the plane
 out of service and the failover time are flagged although no cell was lost,
@@ -766,7 +816,8 @@ first cell on the plane. At or behind the merge's position it clears the marks a
 once. Ahead of it, the plane is set in the resume-ahead mask and stays rejoining,
 its slice shows the cell when the merge reaches its round, and the pick that reads
 it clears the rejoin, resume-ahead and failure-loss marks one edge later. A late
-drop of the source on the plane also clears them (section 6.6). A taken
+drop of the source on the plane also clears the rejoin and resume-ahead marks
+(section 6.6). A taken
 resynchronization of the source clears the resume-ahead mask and the rejoin mark
 of each plane in it, because the slices then show the hidden heads at the new
 position or purge them behind it, and the take flags the next slot of the source.

@@ -16,6 +16,7 @@ module enqueue_classify
   input  logic [ROUND_BITS-1:0]  tail_round,
   input  logic                   drained_now,
   input  logic                   sync_held,
+  input  logic                   sync_forward,
   input  logic                   tail_in_step,
   input  logic                   queue_left,
   input  logic                   free_available,
@@ -26,6 +27,7 @@ module enqueue_classify
   output logic                   dropped,
   output logic                   jump_seen,
   output logic                   jump_mark,
+  output logic                   in_step,
   output logic                   event_valid,
   output logic [1:0]             event_kind
 );
@@ -45,6 +47,7 @@ module enqueue_classify
   logic                  placeable;
   logic                  late_drop;
   logic                  held_drop;
+  logic                  stale_drop;
   logic                  jump_cell;
   logic                  far_behind;
   logic                  far_ahead;
@@ -72,7 +75,7 @@ module enqueue_classify
   assign far_behind = expected_distance[ROUND_BITS-1] & !late
                       & (expected_distance != ROUND_BITS'(2 ** (ROUND_BITS - 1)));
   assign jump_cell  = !queue_empty & !after_tail
-                      & (!in_sync | queue_left | (sync_held & (accepted | far_behind)));
+                      & (!in_sync | queue_left | (sync_held & (accepted | (far_behind & !sync_forward))));
 
   // Classification
   assign known_source  = {1'b0, cell_source} < (SOURCE_BITS + 1)'(SOURCES);
@@ -86,14 +89,21 @@ module enqueue_classify
   assign far_ahead     = accepted & (expected_distance > ROUND_BITS'(LATE_SPAN));
   assign held_drop     = in_sync & sync_held & queue_empty & accepted & (expected_distance != '0)
                          & ((tail_in_step & tail_ahead) | far_ahead);
-  assign store         = staged_valid & known_source & placeable & !late_drop & !held_drop;
+  // After a synchronization that moved the expected round ahead, a cell 65
+  // to 511 rounds behind it inside the hold was sent before the move, within
+  // the skew, while no cell of the new position has reached this plane yet.
+  // It is dropped without a request, so that the merge does not take the
+  // source back.
+  assign stale_drop    = in_sync & sync_held & sync_forward & far_behind;
+  assign store         = staged_valid & known_source & placeable & !late_drop & !held_drop & !stale_drop;
   assign store_as_head = queue_empty;
   assign occupied      = staged_valid & known_source & !queue_empty;
   assign dropped       = staged_valid & !store;
   assign jump_seen     = staged_valid & known_source & !queue_empty & !after_tail
                          & (!in_sync | (sync_held & accepted));
   assign jump_mark     = store & jump_cell;
-  assign event_valid   = staged_valid & known_source & !(in_sync & accepted);
+  assign in_step       = staged_valid & known_source & in_sync & (accepted | late);
+  assign event_valid   = staged_valid & known_source & !(in_sync & accepted) & !stale_drop;
 
   always_comb begin
     if (late_drop)

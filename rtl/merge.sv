@@ -253,8 +253,9 @@ module merge
   assign serve_plane   = phase - PLANE_BITS'(3);
   assign serve_dropped = (event_kind[serve_plane] == EVENT_SYNC_DROPPED);
 
-  // Only a late drop or a rejoin report holds its source back from the pick,
-  // as both can set the lost-next flag. A request is taken only from a source
+  // Only a late drop, a rejoin report or a proof report holds its source back
+  // from the pick, as the first two can set the lost-next flag and the last
+  // moves the proof point, which the pick reads. A request is taken only from a source
   // that is unsynchronized or drained, so it never meets a pick, and after a
   // long stall a full-rate source has one in every slice.
   always_ff @(posedge clk) begin
@@ -266,7 +267,8 @@ module merge
       served_valid <= event_valid[serve_plane];
       event_hit    <= SOURCES'(event_valid[serve_plane]) << event_source[serve_plane];
       late_hit     <= SOURCES'(event_valid[serve_plane] && (event_kind[serve_plane] == EVENT_LATE
-                                                         || event_kind[serve_plane] == EVENT_REJOIN))
+                                                         || event_kind[serve_plane] == EVENT_REJOIN
+                                                         || event_proof[serve_plane]))
                       << event_source[serve_plane];
     end
   end
@@ -283,10 +285,11 @@ module merge
                        + ROUND_BITS'(serve_dropped && (serve_plane == PLANE_BITS'(PLANES - 1)));
   end
 
-  assign event_resync = served_valid && ((served_kind == EVENT_SYNC_STORED) || (served_kind == EVENT_SYNC_DROPPED));
+  assign event_resync = served_valid && !served_proof
+                        && ((served_kind == EVENT_SYNC_STORED) || (served_kind == EVENT_SYNC_DROPPED));
   assign event_late   = served_valid && (served_kind == EVENT_LATE);
   assign event_rejoin = served_valid && (served_kind == EVENT_REJOIN);
-  assign proof_report = event_rejoin && served_proof;
+  assign proof_report = served_valid && served_proof;
 
   // ==========================================================================
   // Per-source state
@@ -488,12 +491,15 @@ module merge
                                      & plane_enable[source / PICK_GROUP];
 
     // Slot flags
-    // An enabled plane is only skipped when it is failed or rejoining, so the
-    // enable alone keeps disabled planes out of the loss.
+    // An enabled plane is only skipped when it is failed, rejoining or
+    // waiting for a reported round, so the enable alone keeps disabled planes
+    // out of the loss. A plane that waits for a reported round without
+    // rejoining has lost the cells before that round.
     // The first cell read from a rejoining plane after the merge passed it
     // is flagged, because its first cell may have been lost there.
     assign loss_flag[source]   = lost_next[source]
-                                 || |(passed[source] & failure_loss[source] & plane_enable[source / PICK_GROUP])
+                                 || |(passed[source] & (failure_loss[source] | (resume_ahead[source] & ~rejoin[source]))
+                                      & plane_enable[source / PICK_GROUP])
                                  || |(effective[source] & (plane_loss[source] | (rejoin[source] & rejoin_skipped[source])));
     assign rejoin_flag[source] = |(effective[source] & rejoin[source]);
     assign marked_flag[source] = |(effective[source] & failure_loss[source]);
@@ -527,9 +533,12 @@ module merge
     // plane. If a pick passed the plane while it was rejoining, a cell of the
     // plane may have been lost unseen, so the next slot of the source on the
     // plane is flagged. The pass of the last pick is recorded one edge late,
-    // so it is taken here directly. A report ahead of the position leaves the
-    // plane rejoining until the pick reads the reported cell, which its slice
-    // shows only at its own round.
+    // so it is taken here directly. A report ahead of the position sets the
+    // plane in the resume-ahead mask until the pick reads the reported cell,
+    // which its slice shows only at its own round, and a rejoining plane
+    // stays rejoining. The report names the head of the slice's queue, so on
+    // a plane that is not rejoining, which the source never left, the cells
+    // before it are lost and each pass of the plane until then is a loss.
     assign rejoin_plane  = served_plane & {PLANES{event_hit[source] && event_rejoin}};
     assign report_later  = rejoin_plane & {PLANES{report_ahead && synchronized[source]}};
     assign report_now    = rejoin_plane & ~report_later;
@@ -604,8 +613,8 @@ module merge
     // behind it. The take flags the next slot of the source.
     assign resume_taken  = resume_ahead[source] & {PLANES{take[source]}};
     assign rejoin_clear  = rejoin[source] & (late_plane | report_now | resume_read | resume_taken);
-    assign settled_clear = failure_loss[source] & failover_done & {PLANES{proof_reached[source]}} & proof_planes;
-    assign mark_clear    = late_plane | report_now | resume_read | settled_clear;
+    assign settled_clear = failure_loss[source] & failover_done_before & {PLANES{proof_reached[source]}} & proof_planes;
+    assign mark_clear    = report_now | resume_read | settled_clear;
 
     assign rejoin_next[source] = (rejoin[source] & ~rejoin_clear) | fail_fall;
 
@@ -629,7 +638,7 @@ module merge
       if (!reset_n) begin
         resume_ahead[source] <= '0;
       end else begin
-        resume_ahead[source] <= (resume_ahead[source] | (report_later & rejoin[source]))
+        resume_ahead[source] <= (resume_ahead[source] | report_later)
                                 & ~(late_plane | report_now | resume_read | resume_taken | fail_rise | fail_fall);
       end
     end
@@ -681,6 +690,34 @@ module merge
 
     assign proof_reached[source] = just_picked[source] && proof_valid[source] && proof_passed;
 
+    // A timer that runs out at the edge of a reach first lets the reach take
+    // effect and then ages what is left, so a second point becomes stale and
+    // a source without one is armed again. A report served at either edge
+    // is not kept, and the slices report again after the next broadcast.
+    logic                  record_taken;
+    logic                  later_taken;
+    logic                  armed_reached;
+    logic                  valid_reached;
+    logic [1:0]            stale_reached;
+    logic                  later_reached;
+
+    assign record_taken = proof_record && !proof_reached[source] && !failover_ended;
+    assign later_taken  = later_record && !proof_reached[source] && !failover_ended;
+
+    always_comb begin
+      if (proof_reached[source]) begin
+        armed_reached = later_valid[source] || (proof_stale[source] != 2'd0);
+        valid_reached = later_valid[source];
+        stale_reached = '0;
+        later_reached = 1'b0;
+      end else begin
+        armed_reached = proof_armed[source];
+        valid_reached = proof_valid[source];
+        stale_reached = proof_stale[source];
+        later_reached = later_valid[source];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         proof_armed[source] <= 1'b0;
@@ -688,22 +725,26 @@ module merge
         proof_stale[source] <= '0;
         later_valid[source] <= 1'b0;
       end else if (failover_ended) begin
-        if (proof_valid[source]) begin
-          proof_stale[source] <= (proof_stale[source] == 2'd0) ? 2'd1 : 2'd2;
+        proof_valid[source] <= valid_reached;
+        if (valid_reached) begin
+          proof_armed[source] <= armed_reached;
+          proof_stale[source] <= (stale_reached == 2'd0) ? 2'd1 : 2'd2;
           later_valid[source] <= 1'b0;
         end else begin
           proof_armed[source] <= |(failure_loss[source] & ~mark_clear);
+          proof_stale[source] <= '0;
+          later_valid[source] <= 1'b0;
         end
       end else if (proof_reached[source]) begin
-        proof_armed[source] <= later_valid[source] || (proof_stale[source] != 2'd0);
-        proof_valid[source] <= later_valid[source];
-        proof_stale[source] <= '0;
-        later_valid[source] <= 1'b0;
-      end else if (proof_record) begin
+        proof_armed[source] <= armed_reached;
+        proof_valid[source] <= valid_reached;
+        proof_stale[source] <= stale_reached;
+        later_valid[source] <= later_reached;
+      end else if (record_taken) begin
         proof_valid[source] <= 1'b1;
         proof_stale[source] <= '0;
         later_valid[source] <= 1'b0;
-      end else if (later_record) begin
+      end else if (later_taken) begin
         later_valid[source] <= 1'b1;
       end
     end
@@ -718,21 +759,21 @@ module merge
 
     clock_gate u_point_gate (
       .clk         (clk),
-      .enable      (proof_record || proof_reached[source]),
+      .enable      (record_taken || proof_reached[source]),
       .test_enable (scan_en),
       .gated_clk   (point_clk)
     );
 
     clock_gate u_later_gate (
       .clk         (clk),
-      .enable      (later_record),
+      .enable      (later_taken),
       .test_enable (scan_en),
       .gated_clk   (later_clk)
     );
 
     always_ff @(posedge point_clk) begin
-      point_plane <= proof_record ? position_plane : second_plane;
-      point_round <= proof_record ? position_round : second_round;
+      point_plane <= record_taken ? position_plane : second_plane;
+      point_round <= record_taken ? position_round : second_round;
     end
 
     always_ff @(posedge later_clk) begin
@@ -799,7 +840,8 @@ module merge
       for (int source = 0; source < SOURCES; source++) begin
         for (int plane = 0; plane < PLANES; plane++) begin
           skippable[source][plane]  <= !head_ready[plane][source]
-                                       && (plane_failed[plane] || rejoin_next[source][plane])
+                                       && (plane_failed[plane] || rejoin_next[source][plane]
+                                           || resume_ahead[source][plane])
                                        && !(resume_ahead[source][plane] && force_step[source]);
         end
         force_step[source] <= (&(skippable[source] | (resume_ahead[source] & {PLANES{force_step[source]}})

@@ -185,6 +185,7 @@ module plane_slice
   logic                  queue_valid    [SOURCES];
   logic                  in_sync        [SOURCES];
   logic [ROUND_BITS-1:0] expected_round [SOURCES];
+  logic [SOURCES-1:0]    forward_stale;
   logic [SOURCES-1:0]    purge_candidate;
   logic [SOURCES-1:0]    head_far_behind;
   logic [SOURCES-1:0]    head_far_ahead;
@@ -256,6 +257,7 @@ module plane_slice
       .jump_seen            (write_cycle & jump_seen & (staged_source == SOURCE_BITS'(s))),
       .left_end             (left_end & (remove_source == SOURCE_BITS'(s))),
       .leave                (settled_valid & (settled_source == SOURCE_BITS'(s)) & head_far_ahead[s]),
+      .step_seen            (write_cycle & staged_in_step & (staged_source == SOURCE_BITS'(s))),
       .head_address         (head_address[s]),
       .tail_address         (tail_address[s]),
       .head_round           (head_round[s]),
@@ -264,6 +266,7 @@ module plane_slice
       .queue_valid          (queue_valid[s]),
       .in_sync              (in_sync[s]),
       .expected_round       (expected_round[s]),
+      .forward_stale        (forward_stale[s]),
       .head_ready           (head_ready[s]),
       .head_hidden          (head_hidden[s]),
       .purge_candidate      (purge_candidate[s]),
@@ -372,6 +375,7 @@ module plane_slice
   logic                  selected_in_sync;
   logic [ROUND_BITS-1:0] selected_expected;
   logic                  selected_held;
+  logic                  selected_forward;
   logic                  selected_tail_in_step;
   logic                  selected_left;
   logic                  selected_kept;
@@ -389,6 +393,7 @@ module plane_slice
     selected_in_sync    = 1'b0;
     selected_expected   = '0;
     selected_held       = 1'b0;
+    selected_forward    = 1'b0;
     selected_tail_in_step = 1'b0;
     selected_left       = 1'b0;
     selected_kept       = 1'b0;
@@ -405,6 +410,7 @@ module plane_slice
       selected_in_sync    |= in_sync[s] & select_onehot[s];
       selected_expected   |= expected_round[s] & {ROUND_BITS{select_onehot[s]}};
       selected_held       |= sync_held[s] & select_onehot[s];
+      selected_forward    |= forward_stale[s] & select_onehot[s];
       selected_tail_in_step |= tail_in_step[s] & select_onehot[s];
       selected_left       |= queue_left[s] & select_onehot[s];
       selected_kept       |= head_kept[s] & select_onehot[s];
@@ -515,6 +521,7 @@ module plane_slice
   logic                   enqueue_dropped;
   logic                   event_valid;
   logic [1:0]             event_kind;
+  logic                   staged_in_step;
 
   assign same_source_remove = remove & (remove_source == staged_source);
   assign drained_now        = same_source_remove & remove_last;
@@ -529,6 +536,7 @@ module plane_slice
     .tail_round     (selected_tail_round),
     .drained_now    (drained_now),
     .sync_held      (selected_held),
+    .sync_forward   (selected_forward),
     .tail_in_step   (selected_tail_in_step),
     .queue_left     (selected_left),
     .free_available (free_available),
@@ -538,6 +546,7 @@ module plane_slice
     .dropped        (enqueue_dropped),
     .jump_seen      (jump_seen),
     .jump_mark      (jump_mark),
+    .in_step        (staged_in_step),
     .event_valid    (event_valid),
     .event_kind     (event_kind)
   );
@@ -792,7 +801,10 @@ module plane_slice
                     || (settled_valid && settled_source == SOURCE_BITS'(s));
   end
 
-  assign head_kept = head_far_behind & sync_held & ~left_behind & ~settling;
+  // After a synchronization that moved the expected round ahead, such a
+  // head was sent before the move, unless a cell of the new position came
+  // first on the plane, and is not kept.
+  assign head_kept = head_far_behind & sync_held & ~left_behind & ~settling & ~forward_stale;
 
   // First store after a failure, reset or failover
   // Each source holds a bit that is set by the core reset and while the link
@@ -814,24 +826,31 @@ module plane_slice
   // shown as usual.
   //
   // The merge's failover broadcast sets a second bit for every source. The
-  // next cell of the source stored after it is reported the same way, with
-  // its round, because it was sent after the source stopped using the failed
-  // plane. Only such a report may serve the merge as a failover proof. An
-  // owed report can name a cell stored before the broadcast, and a store
-  // with an event of its own leaves the bit set for the next store.
+  // next cell of the source stored after it is reported with its round and
+  // the proof bit, because it was sent after the source stopped using the
+  // failed plane. Only such a report may serve the merge as a failover
+  // proof. An owed report can name a cell stored before the broadcast, and a
+  // store with an event of its own leaves the bit set for the next store. A
+  // first store carries the proof bit on its rejoin report. Any other store
+  // is reported as a proof alone, which tells nothing of the head.
   logic rejoin_store;
   logic fresh_link;
   logic epoch_store;
   logic report_store;
+  logic rejoin_loaded;
+  logic rejoin_displaced;
   logic store_ahead;
   logic failover_mark;
+  logic late_first;
 
-  assign rejoin_store  = store & store_as_head & selected_fresh & !link_failed;
-  assign fresh_link    = store & !store_as_head & selected_fresh & selected_old & !link_failed;
-  assign epoch_store   = store & selected_epoch & !selected_fresh;
-  assign report_store  = (rejoin_store | epoch_store) & !event_valid;
-  assign store_ahead   = staged_round != selected_expected;
-  assign failover_mark = sync_pending & !sync_to_set & (sync_target == '1);
+  assign rejoin_store     = store & store_as_head & selected_fresh & !link_failed;
+  assign fresh_link       = store & !store_as_head & selected_fresh & selected_old & !link_failed;
+  assign epoch_store      = store & selected_epoch & !selected_fresh;
+  assign report_store     = (rejoin_store | epoch_store) & !event_valid & !late_first;
+  assign rejoin_loaded    = rejoin_store & !event_valid & !late_first;
+  assign rejoin_displaced = rejoin_store & !event_valid & late_first;
+  assign store_ahead      = staged_round != selected_expected;
+  assign failover_mark    = sync_pending & !sync_to_set & (sync_target == '1);
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -842,12 +861,12 @@ module plane_slice
       failure_pending <= '1;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        if (write_cycle && select_onehot[s] && ((rejoin_store && !event_valid) || fresh_link))
+        if (write_cycle && select_onehot[s] && (rejoin_loaded || fresh_link))
           fresh_pending[s] <= 1'b0;
         else if (rejoin_taken && owed_source == SOURCE_BITS'(s))
           fresh_pending[s] <= 1'b0;
 
-        if ((write_cycle && rejoin_store && !event_valid && select_onehot[s])
+        if ((write_cycle && rejoin_loaded && select_onehot[s])
             || (rejoin_taken && owed_source == SOURCE_BITS'(s)))
           failure_pending[s] <= 1'b0;
       end
@@ -873,7 +892,7 @@ module plane_slice
       resume_wait <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        if ((write_cycle && rejoin_store && !event_valid && store_ahead && select_onehot[s])
+        if ((write_cycle && rejoin_loaded && store_ahead && select_onehot[s])
             || (rejoin_taken && owed_source == SOURCE_BITS'(s) && head_hidden[s]))
           resume_wait[s] <= 1'b1;
         else if ((remove && remove_source == SOURCE_BITS'(s)) || (sync_pending && sync_target == SOURCE_BITS'(s)))
@@ -897,14 +916,20 @@ module plane_slice
   // reaches the slice, after the merge has skipped the plane. The head then
   // falls behind the expected round and is purged, and it is reported as a
   // late drop so that the merge flags the loss and clears a rejoin mark.
-  // Late purges wait in a bit each until a write cycle has no outcome of its
-  // own to report, and they go ahead of the search above. A late report goes
-  // before a rejoin report of the same source.
+  // Late purges wait in a bit each for the next write cycle, where the
+  // lowest one goes ahead of the cycle's own outcome. The source's heads are
+  // hidden until the merge has served the drop, so the wait must stay short
+  // however busy the plane is. A late arrival displaced by it is owed in
+  // turn, a displaced first-store report is owed as a rejoin report, and a
+  // displaced request is made again by the search below or by the source's
+  // next cell.
   //
   // A first store with an event of its own owes the rejoin report, and so
   // does the removal that reaches a cell marked as the first stored after a
-  // failure. The owed report carries the head's round at the time it is
-  // loaded, and the merge skips the plane until that round if it lies ahead.
+  // failure. Owed rejoin reports wait for a write cycle without an outcome
+  // of its own and without a late drop owed. The owed report carries the
+  // head's round at the time it is loaded, and the merge skips the plane
+  // until that round if it lies ahead.
   logic [SOURCES-1:0]        late_owed;
   logic [SOURCES-1:0]        store_owed;
   logic [SOURCES-1:0]        rejoin_owed;
@@ -914,12 +939,13 @@ module plane_slice
   logic                      owed_late;
   logic [ROUND_BITS-1:0]     search_round;
   logic                      owed_taken;
-  logic [2**SOURCE_BITS-1:0] late_owed_bits;
+  logic                      late_displaced;
 
   assign rejoin_owed    = store_owed & {SOURCES{!link_failed}};
-  assign owed_taken     = write_cycle & !event_valid & !report_store & owed_report;
+  assign late_first     = owed_report & owed_late;
+  assign owed_taken     = write_cycle & owed_report & (late_first | (!event_valid & !report_store));
   assign rejoin_taken   = owed_taken & !owed_late;
-  assign late_owed_bits = (2 ** SOURCE_BITS)'(late_owed);
+  assign late_displaced = write_cycle & late_first & event_valid & (event_kind == EVENT_LATE);
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -927,14 +953,16 @@ module plane_slice
       store_owed <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        if (purge_remove && purge_late && remove_source == SOURCE_BITS'(s))
+        if ((purge_remove && purge_late && remove_source == SOURCE_BITS'(s))
+            || (late_displaced && select_onehot[s]))
           late_owed[s] <= 1'b1;
         else if (owed_taken && owed_late && owed_source == SOURCE_BITS'(s))
           late_owed[s] <= 1'b0;
 
         if (link_failed || (rejoin_taken && owed_source == SOURCE_BITS'(s)))
           store_owed[s] <= 1'b0;
-        else if ((write_cycle && store && event_valid && selected_fresh && !selected_old && select_onehot[s])
+        else if ((write_cycle && select_onehot[s]
+                  && ((store && event_valid && selected_fresh && !selected_old) || rejoin_displaced))
                  || (fresh_end && remove_source == SOURCE_BITS'(s)))
           store_owed[s] <= 1'b1;
       end
@@ -942,7 +970,7 @@ module plane_slice
   end
 
   find_first #(.WIDTH(2 ** SOURCE_BITS)) u_owed_first (
-    .bits  ((2 ** SOURCE_BITS)'(late_owed | rejoin_owed)),
+    .bits  ((2 ** SOURCE_BITS)'((|late_owed) ? late_owed : rejoin_owed)),
     .found (owed_found),
     .index (owed_first)
   );
@@ -956,7 +984,7 @@ module plane_slice
       search_round <= '0;
     end else begin
       owed_report <= owed_found;
-      owed_late   <= late_owed_bits[owed_first];
+      owed_late   <= |late_owed;
       owed_source <= owed_first;
       search_round <= head_round[owed_found ? owed_first : unsynchronized_first];
     end
@@ -969,13 +997,17 @@ module plane_slice
   logic                   report_proof;
 
   always_comb begin
-    if (event_valid) begin
+    if (late_first) begin
+      report_kind   = EVENT_LATE;
+      report_source = owed_source;
+      report_round  = search_round;
+    end else if (event_valid) begin
       report_kind   = event_kind;
       report_source = staged_source;
       // A cell stored behind a kept head names the head
       report_round  = (store & selected_kept) ? selected_head_round : staged_round;
     end else if (report_store) begin
-      report_kind   = EVENT_REJOIN;
+      report_kind   = rejoin_store ? EVENT_REJOIN : EVENT_PROOF;
       report_source = staged_source;
       report_round  = staged_round;
     end else if (owed_report) begin

@@ -29,6 +29,10 @@ package resequencer_pkg;
   localparam logic [1:0] EVENT_LATE         = 2'd2;
   localparam logic [1:0] EVENT_REJOIN       = 2'd3;
 
+  // A proof report names a stored cell that need not be the head, and comes
+  // as a stored request with the proof bit set
+  localparam logic [1:0] EVENT_PROOF        = 2'd0;
+
   // Slot latency from pick to output register
   localparam int PICK_TO_OUTPUT = 5;
 
