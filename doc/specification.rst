@@ -156,12 +156,16 @@ ways and is synchronized as after a long stall.
 
 A forward round jump of 65 to 511 rounds puts every cell sent before it 65 to
 511 rounds behind the new position, where a cell sent after a backward jump
-would lie. The slices tell the two apart by the synchronization itself: one that
-moves a source's expected round ahead by 65 to 511 rounds is marked, and inside
-its hold a cell that far behind was sent before the move, within the skew of
-section 4. Such a cell is dropped without a request and such a head is purged
-rather than kept (sections 5.6 and 5.7), so the source keeps its order. A
-further backward jump inside that hold is taken only once the hold has ended.
+would lie. A slice tells the two apart by what its plane has carried, because
+one plane delivers a source's cells in send order. If the last cell that it
+stored of the source lies that far behind the new position too, and no cell at or
+near the new position has arrived since, the plane still carries the sequence
+from before the jump. Inside the hold such a cell is then dropped without a
+request and such a head is purged rather than kept (sections 5.6 and 5.7), so the
+source keeps its order. Once a cell of the new position has reached the plane, a
+cell that far behind was sent after a further backward jump and is kept. A
+backward jump inside the hold that reaches a plane before any cell of the new
+position loses its cells there until the hold ends.
 
 4. Assumptions about the sources
 ================================
@@ -261,7 +265,11 @@ and ``we_in`` low. A write replaces the whole word (the register file honours
 A read uses the four cell-buffer SRAMs and the link RAM in the same cycle. The
 merge keeps a free-running 3-bit phase count and sends it to every slice, which
 registers it. Slice ``p`` writes only at the clock edge that ends a cycle in which
-its registered phase equals ``p``: its write cycle, one in eight. The merge grants
+its registered phase equals ``p``: its write cycle, one in eight. The phase
+reaches the slice late in the cycle, so the slice takes the match for the next
+cycle from the phase at its pins plus one, which holds while the count runs. It
+differs only in the cycle before the slice enters a reset that the merge entered
+one cycle earlier, when no read is made. The merge grants
 no read whose SRAM cycle would fall on that slice's write cycle (section 6.5), so
 at most one plane is blocked in any cycle. The use of each memory port is listed
 below.
@@ -328,8 +336,8 @@ a new sequence (below).
 4   ``d`` from -64 to -1                             Dropped; event 2 (late) reported
 5   otherwise (outside the window)                   Stored if placeable, else dropped. Event 0 or 1
                                                      reported. Dropped without an event instead if ``d``
-                                                     is -511 to -65 and the source is in a synchronization
-                                                     hold that moved ``E`` ahead
+                                                     is -511 to -65 inside the synchronization hold while
+                                                     the plane carries the old sequence (below)
 === ================================================ ====================================================
 
 A stored cell is written to the lowest free cell address, taken from a 256-bit
@@ -352,12 +360,15 @@ the first cell of the new position on the plane is kept. A tail stored under row
 or 5 proves nothing, because such a cell may lie anywhere. A jump back by one or
 two rounds leaves no tail ahead of ``E`` and is not caught.
 
-A synchronization that moves a source's ``E`` ahead by 65 to 511 rounds sets the
-source's forward bit, and any other synchronization that sets the source clears
-it. Inside the hold of a forward synchronization a cell 65 to 511 rounds behind
-``E`` was sent before the cell on which the merge synchronized, and is dropped
-without an event under row 5. It neither starts a new sequence nor leaves the
-queued cells.
+Each source has a position bit, cleared by a synchronization that sets the
+source. The settle check two edges later (section 5.7) sets it unless the tail
+round lies 65 to 511 rounds behind the new ``E``, and any later cell of the source
+with ``d`` of -64 to 319, stored or dropped as late, sets it. While the bit is clear
+after the settle check, the plane carries the old sequence: the cells that it
+has delivered since the jump all lie that far behind. Inside the hold a cell 65
+to 511 rounds behind ``E`` was then sent before the cell on which the merge
+synchronized, and is dropped without an event under row 5. It neither starts a
+new sequence nor leaves the queued cells.
 
 One plane delivers a source's cells in send order, so a cell that finds the queue
 not empty and is not after the tail was sent after every queued cell. It starts a
@@ -422,8 +433,8 @@ A purge that finds no free cycle waits, and the merge's resequencing timeout bou
 the wait of the source at that plane.
 
 Inside the synchronization hold a head 65 to 511 rounds behind ``E`` is kept
-rather than purged, unless it was left behind (below) or the synchronization
-moved ``E`` ahead (section 5.6). It was sent after a backward
+rather than purged, unless it was left behind (below) or the plane carries the
+old sequence (section 5.6). It was sent after a backward
 round jump, and the slice reports it as a request (section 5.8). A cell stored
 behind a kept head reports the head's round instead of its own, so the merge lands
 on the oldest cell of the new sequence on the plane once the source has drained.
@@ -710,8 +721,8 @@ hold. A synchronized source still drains first, because its slices keep the head
 of the new sequence for that time (section 5.7). After a forward round jump a
 cell sent before the jump lies as far behind the new position as one sent after a
 backward jump. The slices drop such a cell and purge such a head without a request
-while they hold a forward synchronization (sections 3.3 and 5.6), so the merge
-never sees it.
+while their plane carries the sequence from before the jump (sections 3.3 and
+5.6), so the merge never sees it.
 
 A rejoin report names the head of the slice's queue. Ahead of the merge's
 position, on a plane that is not rejoining, it shows that the source never left

@@ -16,7 +16,7 @@ module enqueue_classify
   input  logic [ROUND_BITS-1:0]  tail_round,
   input  logic                   drained_now,
   input  logic                   sync_held,
-  input  logic                   sync_forward,
+  input  logic                   old_sequence,
   input  logic                   tail_in_step,
   input  logic                   queue_left,
   input  logic                   free_available,
@@ -75,7 +75,7 @@ module enqueue_classify
   assign far_behind = expected_distance[ROUND_BITS-1] & !late
                       & (expected_distance != ROUND_BITS'(2 ** (ROUND_BITS - 1)));
   assign jump_cell  = !queue_empty & !after_tail
-                      & (!in_sync | queue_left | (sync_held & (accepted | (far_behind & !sync_forward))));
+                      & (!in_sync | queue_left | (sync_held & (accepted | (far_behind & !old_sequence))));
 
   // Classification
   assign known_source  = {1'b0, cell_source} < (SOURCE_BITS + 1)'(SOURCES);
@@ -89,12 +89,11 @@ module enqueue_classify
   assign far_ahead     = accepted & (expected_distance > ROUND_BITS'(LATE_SPAN));
   assign held_drop     = in_sync & sync_held & queue_empty & accepted & (expected_distance != '0)
                          & ((tail_in_step & tail_ahead) | far_ahead);
-  // After a synchronization that moved the expected round ahead, a cell 65
-  // to 511 rounds behind it inside the hold was sent before the move, within
-  // the skew, while no cell of the new position has reached this plane yet.
-  // It is dropped without a request, so that the merge does not take the
-  // source back.
-  assign stale_drop    = in_sync & sync_held & sync_forward & far_behind;
+  // Inside the hold, while the plane has carried only the sequence from
+  // before a forward round jump, a cell 65 to 511 rounds behind belongs to
+  // it, sent within the skew. It is dropped without a request, so that the
+  // merge does not take the source back.
+  assign stale_drop    = in_sync & sync_held & old_sequence & far_behind;
   assign store         = staged_valid & known_source & placeable & !late_drop & !held_drop & !stale_drop;
   assign store_as_head = queue_empty;
   assign occupied      = staged_valid & known_source & !queue_empty;

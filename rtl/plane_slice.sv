@@ -87,7 +87,20 @@ module plane_slice
 
   // The registered phase is kept only as its match with the plane. The slice
   // writes at the edge that ends a cycle with write_cycle high.
-  assign write_next = phase == plane_id;
+  //
+  // The phase reaches the pins late in the cycle, and the match drives every
+  // source select. The merge's phase counts up by one in every cycle, so the
+  // match is taken one cycle ahead from the phase at the pins. The two differ
+  // only in the cycle before the slice enters a reset that the merge entered
+  // one cycle earlier, when no read is made and the slice's state is about
+  // to be cleared.
+  logic write_soon;
+
+  always_ff @(posedge clk_core) begin
+    write_soon <= (phase == plane_id - 1'b1);
+  end
+
+  assign write_next = write_soon;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -185,7 +198,8 @@ module plane_slice
   logic                  queue_valid    [SOURCES];
   logic                  in_sync        [SOURCES];
   logic [ROUND_BITS-1:0] expected_round [SOURCES];
-  logic [SOURCES-1:0]    forward_stale;
+  logic [SOURCES-1:0]    old_sequence;
+  logic [SOURCES-1:0]    settling;
   logic [SOURCES-1:0]    purge_candidate;
   logic [SOURCES-1:0]    head_far_behind;
   logic [SOURCES-1:0]    head_far_ahead;
@@ -258,6 +272,7 @@ module plane_slice
       .left_end             (left_end & (remove_source == SOURCE_BITS'(s))),
       .leave                (settled_valid & (settled_source == SOURCE_BITS'(s)) & head_far_ahead[s]),
       .step_seen            (write_cycle & staged_in_step & (staged_source == SOURCE_BITS'(s))),
+      .settled              (settled_valid & (settled_source == SOURCE_BITS'(s))),
       .head_address         (head_address[s]),
       .tail_address         (tail_address[s]),
       .head_round           (head_round[s]),
@@ -266,7 +281,7 @@ module plane_slice
       .queue_valid          (queue_valid[s]),
       .in_sync              (in_sync[s]),
       .expected_round       (expected_round[s]),
-      .forward_stale        (forward_stale[s]),
+      .old_sequence         (old_sequence[s]),
       .head_ready           (head_ready[s]),
       .head_hidden          (head_hidden[s]),
       .purge_candidate      (purge_candidate[s]),
@@ -375,7 +390,7 @@ module plane_slice
   logic                  selected_in_sync;
   logic [ROUND_BITS-1:0] selected_expected;
   logic                  selected_held;
-  logic                  selected_forward;
+  logic                  selected_old_sequence;
   logic                  selected_tail_in_step;
   logic                  selected_left;
   logic                  selected_kept;
@@ -393,7 +408,7 @@ module plane_slice
     selected_in_sync    = 1'b0;
     selected_expected   = '0;
     selected_held       = 1'b0;
-    selected_forward    = 1'b0;
+    selected_old_sequence = 1'b0;
     selected_tail_in_step = 1'b0;
     selected_left       = 1'b0;
     selected_kept       = 1'b0;
@@ -410,7 +425,7 @@ module plane_slice
       selected_in_sync    |= in_sync[s] & select_onehot[s];
       selected_expected   |= expected_round[s] & {ROUND_BITS{select_onehot[s]}};
       selected_held       |= sync_held[s] & select_onehot[s];
-      selected_forward    |= forward_stale[s] & select_onehot[s];
+      selected_old_sequence |= old_sequence[s] & ~settling[s] & select_onehot[s];
       selected_tail_in_step |= tail_in_step[s] & select_onehot[s];
       selected_left       |= queue_left[s] & select_onehot[s];
       selected_kept       |= head_kept[s] & select_onehot[s];
@@ -536,7 +551,7 @@ module plane_slice
     .tail_round     (selected_tail_round),
     .drained_now    (drained_now),
     .sync_held      (selected_held),
-    .sync_forward   (selected_forward),
+    .old_sequence   (selected_old_sequence),
     .tail_in_step   (selected_tail_in_step),
     .queue_left     (selected_left),
     .free_available (free_available),
@@ -792,8 +807,6 @@ module plane_slice
   // its request once the source has drained. Nothing is kept from the
   // broadcast until the left-behind bit has been loaded, because the bits
   // that decide it lag the new expected round.
-  logic [SOURCES-1:0] settling;
-
   always_comb begin
     for (int s = 0; s < SOURCES; s++)
       settling[s] = (sync_pending && sync_target == SOURCE_BITS'(s))
@@ -801,10 +814,9 @@ module plane_slice
                     || (settled_valid && settled_source == SOURCE_BITS'(s));
   end
 
-  // After a synchronization that moved the expected round ahead, such a
-  // head was sent before the move, unless a cell of the new position came
-  // first on the plane, and is not kept.
-  assign head_kept = head_far_behind & sync_held & ~left_behind & ~settling & ~forward_stale;
+  // While the plane has carried only the sequence from before a forward
+  // round jump, such a head belongs to it and is not kept.
+  assign head_kept = head_far_behind & sync_held & ~left_behind & ~settling & ~old_sequence;
 
   // First store after a failure, reset or failover
   // Each source holds a bit that is set by the core reset and while the link
@@ -1110,6 +1122,9 @@ module plane_slice
     if (!reset_n)
       check_armed <= 1'b1;
   end
+
+  write_phase_predicted: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
+    (phase == $past(phase) + 1'b1) |-> (write_next == (phase == plane_id)));
 
   no_read_in_write_cycle: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !check_armed)
     !(write_cycle && request_valid));

@@ -39,6 +39,7 @@ module source_state
   input  logic                  left_end,
   input  logic                  leave,
   input  logic                  step_seen,
+  input  logic                  settled,
 
   // State
   output logic [ADDR_BITS-1:0]  head_address,
@@ -49,7 +50,7 @@ module source_state
   output logic                  queue_valid,
   output logic                  in_sync,
   output logic [ROUND_BITS-1:0] expected_round,
-  output logic                  forward_stale,
+  output logic                  old_sequence,
 
   // Registered every cycle
   output logic                  head_ready,
@@ -106,14 +107,7 @@ module source_state
   // Expected round and synchronization
   // --------------------------------------------------------------------------
 
-  // A synchronization that moves the expected round 65 to 511 rounds ahead
-  // is marked, because a cell sent before it can then arrive that far behind
-  // the new position during the hold
-  logic                  position_clk;
-  logic                  moved_forward;
-  logic [ROUND_BITS-1:0] jump_ahead;
-
-  assign jump_ahead = synchronize_expected - expected_round;
+  logic position_clk;
 
   clock_gate u_position_gate (
     .clk         (clk),
@@ -126,47 +120,42 @@ module source_state
     if (!reset_n) begin
       in_sync        <= 1'b0;
       expected_round <= '0;
-      moved_forward  <= 1'b0;
     end else if (synchronize) begin
       in_sync <= synchronize_set;
-      if (synchronize_set) begin
+      if (synchronize_set)
         expected_round <= synchronize_expected;
-        moved_forward  <= !jump_ahead[ROUND_BITS-1] && (jump_ahead > ROUND_BITS'(LATE_SPAN));
-      end
     end else begin
       expected_round <= advance_expected;
     end
   end
 
-  // Cell of the new position seen after a forward synchronization
-  // One plane delivers a source's cells in send order, so once a cell at or
-  // near the new position has arrived, stored or dropped as late, a cell that
-  // arrives later far behind it was sent after a further backward jump, not
-  // before the move. The tail round at the synchronization counts as such a
-  // cell, and so does a cell classified at that edge and stored one later.
-  logic                  position_seen;
-  logic [ROUND_BITS-1:0] tail_now;
+  // Old sequence after a synchronization
+  // Once the settle check has seen the new expected round, a tail 65 to 511
+  // rounds behind it shows that the plane has carried only cells sent before
+  // a forward round jump. One plane delivers a source's cells in send order,
+  // so until a cell at or near the new position arrives, stored or dropped
+  // as late, a cell that far behind continues the old sequence. Afterwards
+  // such a cell was sent after a further backward jump.
   logic [ROUND_BITS-1:0] tail_lead;
-  logic [ROUND_BITS-1:0] stored_lead;
-  logic                  stored_in_step;
+  logic                  tail_far_behind;
+  logic                  position_seen;
 
-  assign tail_now       = enqueue ? cell_round : tail_round;
-  assign tail_lead      = tail_now - synchronize_expected;
-  assign stored_lead    = cell_round - expected_round;
-  assign stored_in_step = enqueue && ((stored_lead < ROUND_BITS'(ACCEPT_SPAN))
-                                      || (stored_lead >= ROUND_BITS'(2 ** ROUND_BITS - LATE_SPAN)));
+  assign tail_lead       = tail_round - expected_round;
+  assign tail_far_behind = tail_lead[ROUND_BITS-1]
+                           & (tail_lead < ROUND_BITS'(2 ** ROUND_BITS - LATE_SPAN))
+                           & (tail_lead != ROUND_BITS'(2 ** (ROUND_BITS - 1)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      position_seen <= 1'b0;
+      position_seen <= 1'b1;
     end else if (synchronize && synchronize_set) begin
-      position_seen <= (tail_lead < ROUND_BITS'(ACCEPT_SPAN)) || (tail_lead >= ROUND_BITS'(2 ** ROUND_BITS - LATE_SPAN));
-    end else if (step_seen || stored_in_step) begin
+      position_seen <= 1'b0;
+    end else if (step_seen || (settled && !tail_far_behind)) begin
       position_seen <= 1'b1;
     end
   end
 
-  assign forward_stale = moved_forward & !position_seen;
+  assign old_sequence = !position_seen;
 
   // --------------------------------------------------------------------------
   // Queue left by a backward jump
