@@ -200,6 +200,8 @@ module plane_slice
   logic [ROUND_BITS-1:0] expected_round [SOURCES];
   logic [SOURCES-1:0]    old_sequence;
   logic [SOURCES-1:0]    settling;
+  logic                  staged_in_step;
+  logic                  fresh_link;
   logic [SOURCES-1:0]    purge_candidate;
   logic [SOURCES-1:0]    head_far_behind;
   logic [SOURCES-1:0]    head_far_ahead;
@@ -536,7 +538,6 @@ module plane_slice
   logic                   enqueue_dropped;
   logic                   event_valid;
   logic [1:0]             event_kind;
-  logic                   staged_in_step;
 
   assign same_source_remove = remove & (remove_source == staged_source);
   assign drained_now        = same_source_remove & remove_last;
@@ -846,7 +847,6 @@ module plane_slice
   // first store carries the proof bit on its rejoin report. Any other store
   // is reported as a proof alone, which tells nothing of the head.
   logic rejoin_store;
-  logic fresh_link;
   logic epoch_store;
   logic report_store;
   logic rejoin_loaded;
