@@ -220,7 +220,7 @@ endef
 
 weak-points-fault:
 	$(call weak_fault,no_pass_flag,$(WEAK_NO_PASS_FLAG),"assign rejoin_passed = 1'b0;",late_head,'^BENCH FAIL .*(leaves without out_lost|flags in its trial)')
-	$(call weak_fault,no_proof,$(WEAK_NO_PROOF),"failover_done & {PLANES{1'b0}};",stale_report,'^BENCH FAIL .*out_lost in a round sent after the failover time')
+	$(call weak_fault,no_proof,$(WEAK_NO_PROOF),"failover_done_before & {PLANES{1'b0}};",stale_report,'^BENCH FAIL .*out_lost in a round sent after the failover time')
 	@echo "weak points: the runs fail without the flag of a plane passed while rejoining and without the failover proof"
 
 CI_TARGETS += weak-points weak-points-fault weak-points-lint
