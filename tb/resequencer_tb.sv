@@ -2047,6 +2047,88 @@ module resequencer_tb;
         check_loss_count(fresh);
     endtask
 
+    // Sources that jump rounds ahead while one plane lags, their jumps, the
+    // round of a source with no cell yet, the lag of plane 7, the delays of the
+    // first cell after the jump and of the rounds after it, and those rounds
+    localparam int FORWARD_SOURCES [2] = '{6, 44};
+    localparam int FORWARD_JUMPS   [2] = '{320, 509};
+    localparam int FORWARD_START       = 700;
+    localparam int FORWARD_LAG         = 56;
+    localparam int FORWARD_DELAY       = 32;
+    localparam int FORWARD_RESUME      = 200;
+    localparam int FORWARD_ROUNDS      = 4;
+
+    // After a jump of 510 rounds the cell that slice 5 stored last lies 512
+    // rounds behind the new position, which is not far behind. The lag brings
+    // the lagging cell to slice 5 in the write cycle of the synchronization
+    // broadcast, so that it is stored against the old position and is the tail
+    // at the settle check. A lag one write cycle longer or shorter misses that
+    // edge, and the case then fails on this design too.
+    localparam int EDGE_JUMP  = 510;
+    localparam int EDGE_PLANE = 5;
+    localparam int EDGE_LAG   = 44;
+
+    // The source jumps 'jump' rounds ahead after a round whose cell on plane
+    // 'lagging' lags and whose cells on later planes are lost. The merge drains
+    // the cells before the lagging one and synchronizes on the first cell after
+    // the jump, which comes alone. The lagging cell reaches its slice inside
+    // the hold, and must be dropped or purged without a request, or the merge
+    // takes the source back to it while it has nothing else to read.
+    task forward_jump_on_lag(input int s, input int jump, input int lagging, input int lag);
+      int     plane;
+      int     seqs [PLANES];
+      int     first_new;
+      longint start;
+
+      note($sformatf("source %0d jumps %0d rounds ahead while plane %0d lags", s, jump, lagging));
+      set_skew(SKEW_ZERO);
+      if (model.sync_pending[s]) begin
+        u_fabric.start_source(s, FORWARD_START, '1);
+        for (int k = 0; k < 2; k++)
+          send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+        drain(1000, "rounds before the forward jump");
+      end
+      if (!u_fabric.at_round_start(s))
+        fail($sformatf("source %0d not at a round boundary", s));
+
+      // Holds of earlier synchronizations run out first
+      tick(128);
+
+      // Last round before the jump
+      skew[lagging]  = lag;
+      watched_source = s;
+      watched_flag.delete();
+      while (cycle % 8 != (JUMP_PHASE + 4) % 8)
+        @(posedge clk_core);
+      start = cycle + 4;
+      do begin
+        plane       = u_fabric.next_plane(s);
+        seqs[plane] = u_fabric.source_seq[s];
+        send_cell(s, start + skew[plane], plane > lagging ? FATE_LOST : FATE_GOOD, 1'b0, plane);
+      end while (!u_fabric.at_round_start(s));
+
+      // First cell after the jump, and the rest once the holds are over
+      u_fabric.start_source(s, (u_fabric.next_round(s) + jump) % 1024, '1);
+      first_new = u_fabric.source_seq[s];
+      send_cell(s, start + FORWARD_DELAY, FATE_GOOD, 1'b0, plane);
+      fork
+        begin
+          while (!watched_flag.exists(seqs[lagging - 1]) && cycle < start + FORWARD_RESUME)
+            @(posedge clk_core);
+          model.resync_expected(s);
+        end
+        round_robin('{s}, 8, FORWARD_ROUNDS, start + FORWARD_RESUME, 0);
+      join
+      drain(1000, "forward jump on a lagging plane");
+      expect_flag(first_new, 1'b1, "first cell after the forward jump");
+      if (watched_flag.exists(seqs[lagging]))
+        fail($sformatf("source %0d: seq %0d, sent on plane %0d before the jump, left after it", s,
+                       seqs[lagging], lagging));
+      watched_source = -1;
+      set_skew(SKEW_ZERO);
+      check_loss_count(s);
+    endtask
+
     // Credit stall of 4,800 cycles under one source at full rate
     task test_long_stall();
       int     s;
@@ -2095,6 +2177,12 @@ module resequencer_tb;
       // reset that starts while source 16's heads are kept
       kept_heads_after_jump(KEPT_HEAD_SOURCE, 8, 20, JUMP_PHASE, -1, 0);
       kept_heads_after_jump(KEPT_OTHER_SOURCE, 16, 16, JUMP_PHASE, FRESH_SOURCE, 28);
+
+      // Forward jumps whose last cell before the jump arrives inside the hold
+      for (int k = 0; k < 2; k++) begin
+        forward_jump_on_lag(FORWARD_SOURCES[k], FORWARD_JUMPS[k], 7, FORWARD_LAG);
+        forward_jump_on_lag(FORWARD_SOURCES[k], EDGE_JUMP, EDGE_PLANE, EDGE_LAG);
+      end
 
     endtask
 
