@@ -57,6 +57,17 @@ module resequencer_tb;
   localparam int LONE_CELL_SOURCES [2] = '{15, 37};
   localparam int LONE_CELL_DELAY       = 40;
 
+  // Source 0 left with one queued cell in the same way, the first in slice
+  // 0's search
+  localparam int LONE_FIRST_SOURCE = 0;
+
+  // Source that jumps back while its cell of plane 5 is held back, the
+  // jump, and the hold of that cell after the first cell of the jump
+  localparam int LATE_PLANE_SOURCE = 12;
+  localparam int LATE_PLANE        = 5;
+  localparam int LATE_PLANE_JUMP   = 100;
+  localparam int LATE_PLANE_DELAY  = 40;
+
   // Address of slice 0 freed between queued cells of another source
   localparam int FREE_GAP_ADDRESS = 18;
 
@@ -2107,14 +2118,19 @@ module resequencer_tb;
         send_cell(s, start + skew[plane], plane > lagging ? FATE_LOST : FATE_GOOD, 1'b0, plane);
       end while (!u_fabric.at_round_start(s));
 
-      // First cell after the jump, and the rest once the holds are over
+      // First cell after the jump, and the rest once the holds are over. With
+      // plane 0 lagging, the new round's plane-0 cell is lost, so that the
+      // first new cell does not queue behind the lagging one on its link.
       u_fabric.start_source(s, (u_fabric.next_round(s) + jump) % 1024, '1);
+      if (lagging == 0)
+        send_cell(s, start + FORWARD_DELAY, FATE_LOST, 1'b1, plane);
       first_new = u_fabric.source_seq[s];
       send_cell(s, start + FORWARD_DELAY, FATE_GOOD, 1'b0, plane);
       fork
         begin
-          while (!watched_flag.exists(seqs[lagging - 1]) && cycle < start + FORWARD_RESUME)
-            @(posedge clk_core);
+          if (lagging > 0)
+            while (!watched_flag.exists(seqs[lagging - 1]) && cycle < start + FORWARD_RESUME)
+              @(posedge clk_core);
           model.resync_expected(s);
         end
         round_robin('{s}, 8, FORWARD_ROUNDS, start + FORWARD_RESUME, 0);
@@ -2183,6 +2199,7 @@ module resequencer_tb;
         forward_jump_on_lag(FORWARD_SOURCES[k], FORWARD_JUMPS[k], 7, FORWARD_LAG);
         forward_jump_on_lag(FORWARD_SOURCES[k], EDGE_JUMP, EDGE_PLANE, EDGE_LAG);
       end
+      forward_jump_on_lag(FORWARD_SOURCES[0], FORWARD_JUMPS[0], 0, FORWARD_LAG);
 
     endtask
 
@@ -2671,7 +2688,9 @@ module resequencer_tb;
         if (drops_after[q] == drops_before[q])
           fail($sformatf("plane %0d counted no drop for its late cell", q));
       check_loss_count(s);
-      lone_cells_in_hold();
+      lone_cells_in_hold('{LONE_CELL_SOURCES[0], LONE_CELL_SOURCES[1]});
+      lone_cells_in_hold('{LONE_FIRST_SOURCE});
+      backward_jump_on_late_plane(LATE_PLANE_SOURCE);
 
       // Plane 1 disabled while it holds a cell of every source. The merge
       // passes it without loss, and slice 1 purges every cell and reports
@@ -2734,7 +2753,7 @@ module resequencer_tb;
     // next cell of plane 0. The cell is stored inside the resync hold, while
     // the merge ignores the slice's request, so afterwards only slice 0's
     // search for queued cells of unsynchronized sources can report it.
-    task lone_cells_in_hold();
+    task lone_cells_in_hold(input int lone_sources[$]);
       int     x;
       int     plane;
       int     owed[$];
@@ -2744,8 +2763,8 @@ module resequencer_tb;
       note("lone cells inside the resync hold");
       apply_settings(8'hFF, RESET_PLANE_TIMEOUT, 1, RESET_CREDIT_LIMIT);
       start = cycle + 4;
-      foreach (LONE_CELL_SOURCES[k]) begin
-        x = LONE_CELL_SOURCES[k];
+      foreach (lone_sources[k]) begin
+        x = lone_sources[k];
         if (!u_fabric.at_round_start(x))
           fail($sformatf("source %0d not at a round boundary", x));
         owed.push_back(backlog(x));
@@ -2759,33 +2778,82 @@ module resequencer_tb;
       do begin
         @(posedge clk_core);
         passed = 1'b1;
-        foreach (LONE_CELL_SOURCES[k])
-          if (backlog(LONE_CELL_SOURCES[k]) > owed[k] + 4)
+        foreach (lone_sources[k])
+          if (backlog(lone_sources[k]) > owed[k] + 4)
             passed = 1'b0;
       end while (!passed && cycle < start + LATE_HOLD / 2);
-      foreach (LONE_CELL_SOURCES[k])
-        if (backlog(LONE_CELL_SOURCES[k]) != owed[k] + 4)
-          fail($sformatf("source %0d: %0d cells still owed before the late ones arrive", LONE_CELL_SOURCES[k],
-                         backlog(LONE_CELL_SOURCES[k]) - owed[k]));
+      foreach (lone_sources[k])
+        if (backlog(lone_sources[k]) != owed[k] + 4)
+          fail($sformatf("source %0d: %0d cells still owed before the late ones arrive", lone_sources[k],
+                         backlog(lone_sources[k]) - owed[k]));
       write_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT);
 
       // The lone cells reach plane 0's link 40 cycles after the late cells,
       // once the fourth drop of each source has been served and before its
       // resync hold of at least 64 cycles runs out
       wait_until(start + LATE_HOLD);
-      foreach (LONE_CELL_SOURCES[k]) begin
-        x = LONE_CELL_SOURCES[k];
+      foreach (lone_sources[k]) begin
+        x = lone_sources[k];
         model.resync_expected(x);
         send_cell(x, start + LATE_HOLD + LONE_CELL_DELAY, FATE_GOOD, 1'b0, plane);
       end
       drain(1000, "lone cells inside the resync hold");
 
       // The rest of each source's round
-      foreach (LONE_CELL_SOURCES[k])
-        send_round(LONE_CELL_SOURCES[k], cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      foreach (lone_sources[k])
+        send_round(lone_sources[k], cycle + 4, -1, FATE_GOOD, 0, 1'b0);
       drain(1000, "rounds after the lone cells");
-      foreach (LONE_CELL_SOURCES[k])
-        check_loss_count(LONE_CELL_SOURCES[k]);
+      foreach (lone_sources[k])
+        check_loss_count(lone_sources[k]);
+    endtask
+
+    // The source sends planes 0 to 4 of a round and then jumps back. Its
+    // cell of plane 5 in that round is held back until the merge has taken
+    // slice 0's request for the first cell after the jump. It then reaches
+    // slice 5 inside the synchronization hold, ahead of the new position with
+    // the queue empty, and must be dropped so that the new sequence on plane
+    // 5 is kept.
+    task backward_jump_on_late_plane(input int s);
+      int     plane;
+      int     round;
+      int     seq;
+      int     owed;
+      cell_t  content;
+      longint start;
+
+      note($sformatf("backward jump of source %0d with its cell of plane %0d held back", s, LATE_PLANE));
+      apply_settings(8'hFF, RESET_PLANE_TIMEOUT, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      if (!u_fabric.at_round_start(s))
+        fail($sformatf("source %0d not at a round boundary", s));
+      tm_return_percent = 100;
+
+      // Last round before the jump, planes 0 to 5
+      u_fabric.set_service(s, 8'h3F);
+      owed  = backlog(s);
+      start = cycle + 4;
+      while (u_fabric.next_plane(s) != LATE_PLANE)
+        send_cell(s, start, FATE_GOOD, 1'b0, plane);
+      u_fabric.next_cell(s, plane, round, seq, content);
+      model.created(s, seq, plane, round, 1'b1);
+      while (backlog(s) > owed + 1 && cycle < start + 200)
+        @(posedge clk_core);
+      if (backlog(s) != owed + 1)
+        fail($sformatf("source %0d: %0d cells still owed before the jump", s, backlog(s) - owed));
+
+      // First cell after the jump, the held cell, then whole rounds
+      model.resync_expected(s);
+      u_fabric.start_source(s, (u_fabric.next_round(s) + 1024 - LATE_PLANE_JUMP) % 1024, '1);
+      start = cycle + 4;
+      send_cell(s, start, FATE_GOOD, 1'b0, plane);
+      u_fabric.push(LATE_PLANE, content, s, seq, start + LATE_PLANE_DELAY, FATE_GOOD);
+      send_round(s, start + LATE_PLANE_DELAY + 8, -1, FATE_GOOD, 0, 1'b0);
+      send_round(s, start + LATE_PLANE_DELAY + 24, -1, FATE_GOOD, 0, 1'b0);
+      drain(1500, "backward jump with a cell of plane 5 held back");
+
+      send_round(s, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "round after the backward jump");
+      check_loss_count(s);
     endtask
 
     // Register map, register reset in traffic, resets at every phase of a transfer
