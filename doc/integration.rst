@@ -30,6 +30,13 @@ port margins of section 3.2 and the flat timing of section 4.1 were read from
 its layouts. The top's other figures remain those of run 18 until the notes are
 refreshed by the targets of section 8.
 
+Run 24 laid the slice out again after the failure, rejoin and round-jump mends
+(commit 7efd4fb). The slice's ports are unchanged, but ``evt_kind`` 0 with
+``evt_proof`` high is now a proof report (interface, section 4), and the slice
+takes its write phase one cycle ahead from ``phase``. The top was not laid out
+again on that RTL, so every figure of this document is still read from the
+layouts named above, which predate the mends.
+
 1. Floorplan
 ============
 

@@ -165,7 +165,9 @@ request and such a head is purged rather than kept (sections 5.6 and 5.7), so th
 source keeps its order. Once a cell of the new position has reached the plane, a
 cell that far behind was sent after a further backward jump and is kept. A
 backward jump inside the hold that reaches a plane before any cell of the new
-position loses its cells there until the hold ends.
+position loses its cells there until the hold ends. A forward jump of 510 or 511
+rounds can leave the old tail exactly 512 rounds behind the new position, which
+reads both ways, and is then taken as a backward jump.
 
 4. Assumptions about the sources
 ================================

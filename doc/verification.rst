@@ -1319,6 +1319,54 @@ the top's are the four of the table above. The bench checks noted 90 s
 (slice) and 75 s (top) for the twelve runs, each with the coverage check
 running beside it.
 
+6.5 Draws after the failure-rule mends
+--------------------------------------
+
+The mends of run 24 changed the RTL of both levels, and with it both draws.
+The slice's whole sign-off run on the bench of 7efd4fb caught 24 of 30
+mutants over all modules. Two survivors inverted the settle check of the slice's
+position bit for sources 6 and 44, which no case reached, because no source
+jumped its rounds forward. ``long_stall`` therefore ends with forward jumps of
+sources 6 and 44: 320 and 509 rounds with plane 7 lagging, 510 rounds with plane
+5 lagging and the cells of planes 6 and 7 lost, and 320 rounds for source 6 with
+plane 0 lagging and the new round's plane-0 cell lost. In each case a cell sent
+before the jump reaches its slice inside the hold of the synchronization on the
+new sequence. The cell must not leave after the new sequence, and the first new
+cell must carry ``out_lost``. The 510-round case depends on its lag. With 8 cycles
+more, the old tail lies exactly 512 rounds behind the new position and the present
+RTL takes the old cell's request, which the README lists.
+
+The top's draw on the bench before these cases caught 25 of 30 and 11 of 20.
+``timeout`` now runs its lone-cells-in-hold case once more for source 0 alone, the first
+source of slice 0's search. It also gains a backward jump of source 12 whose
+plane-5 cell from before the jump reaches slice 5 inside the hold, 99 rounds
+ahead with the queue empty. These cases catch slice 0's search without source
+0 and slice 5 without a synchronization hold.
+
+============================== ============ ============ ===========
+Draw                           Before       After        Needed
+============================== ============ ============ ===========
+Slice, all modules             24 of 30     26 of 30     26
+Slice, control logic           15 of 20     15 of 20     14
+Top, all modules               25 of 30     25 of 30     26
+Top, control logic             11 of 20     13 of 20     14
+============================== ============ ============ ===========
+
+The counts come from the sign-off command's runs with ``--only
+lock,design,bench,mutants,coverage`` on commits 9aef8e9 (slice) and f7c2b13
+(top). Both top bars are still missed. The top's survivors over all modules are
+the four of section 6.4 and slice 6's ``late_displaced`` stuck at 0, under which a
+late arrival displaced by an owed late drop is not owed again. Its late drop
+is then never served. The merge counts one late drop fewer and leaves a rejoin
+mark to the next report, and the reference model allows both outcomes. No case
+was found that shows it. Seven control survivors remain: slice 0's first-store
+bit kept after a loaded report (two), slice 7's rejoin report taken as loaded
+when a late drop displaces it (two), slice 5's event register loading in every
+write cycle, one term of slice 0's old-sequence select, and the merge's proof
+left armed after a reach of an unstale point for source 32. The plane-0 case was
+written for the old-sequence survivor, but it catches the rule disabled for
+every source on slice 0, not that one term.
+
 7. Readings of the specification
 ================================
 

@@ -76,6 +76,18 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 23  plane_slice 48        routed           -5.1       -0.066   +8.8      --       0      4,747                  3612846
 23  resequencer 48        whole, stopped   0.0        0.0      +19.2     --       --     10,793                 3612846
 23f both        48        flat timing      0.0        0.0      +8.8      --       --     --                     3612846
+24a plane_slice 48        routed           -9.2       -0.128   +5.4      --       0      5,018                  ea4270e
+24b plane_slice 48        routed           -36.7      -1.248   +5.3      --       0      4,913                  before 7159245
+24c plane_slice 48        whole sign-off   +33.3      0.0      +5.3      --       0      4,837                  7159245
+24  plane_slice 48        whole sign-off   +32.0      0.0      +5.1      --       0      4,973                  7efd4fb
+24t resequencer 48        routed           -56.4      -0.627   +20.1     995      0      10,926                 7159245
+24t resequencer 48        slack, func SS   -5.6       --       --        --       --     10,926                 7159245
+24u resequencer 48        global route     --         --       --        failed   --     --                     7efd4fb
+24v resequencer 48        global route     -254.0     -1.875   +20.0     2,796    --     --                     after 7efd4fb
+24w resequencer 48        global route     -409.0     -7.677   +19.6     829      --     --                     after 7efd4fb
+24x resequencer 48        global route     --         --       --        failed   --     --                     after 7efd4fb
+24y resequencer 48        global route     --         --       --        failed   --     --                     after 7efd4fb
+24z resequencer 48        global route     --         --       --        failed   --     --                     after 7efd4fb
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -137,3 +149,16 @@ and 22 landed together as commits 1ee09db to 3612846, so the states that run
 
 Run 23 built the layouts of run 22 again from commit 3612846 on a new machine,
 with the same figures, and made the top's whole sign-off run on them.
+
+Run 24 laid the slice out four times after the failure, rejoin and round-jump
+mends. The first layout (row 24a) had grown by 2,700 cells and missed setup,
+a cheaper rule then missed by 36.7 ps at the phase input (24b), and taking the
+write phase one cycle ahead closed it (24c). The whole run of 24c found an
+undriven net in the synthesized slice, and row 24 is the layout after its mend.
+It passed every sign-off check but mutants. The top routed only on the faulty
+slice of 24c (24t), with the sign-off slack check 5.6 ps short at func SS. On
+the final slice global routing failed at the band's inner corner (24u), and
+five changes aimed at that corner either failed too or missed setup by 254 to
+409 ps at global route (24v to 24z). None of them was kept, so those rows name
+no commit.
+

@@ -1,18 +1,18 @@
 name,figure,value
 plane_slice,bench_cycles,5935
 plane_slice,bench_output_gbps,512
-plane_slice,cell_area_um2,4746.99
+plane_slice,cell_area_um2,4973.18
 plane_slice,core_area_um2,19107.7
 plane_slice,die_area_um2,19126.8
 plane_slice,excepted_endpoints,8
 plane_slice,exceptions,5
-plane_slice,hold_slack_ns,0.008755
+plane_slice,hold_slack_ns,0.00505
 plane_slice,period_ns,1
-plane_slice,power_mw,41.5309
-plane_slice,setup_slack_ns,0.014292
-plane_slice,synth_cells,25795
-plane_slice,timed_endpoints,26004
-plane_slice,wire_length_um,322454
+plane_slice,power_mw,41.8669
+plane_slice,setup_slack_ns,0.032008
+plane_slice,synth_cells,27359
+plane_slice,timed_endpoints,26200
+plane_slice,wire_length_um,390921
 resequencer,bench_cycles,5935
 resequencer,bench_output_gbps,512
 resequencer,cell_area_um2,8342.85
