@@ -11,7 +11,7 @@ box's upper-right quarter).
 
 ![Routed top level](runs/images/resequencer_route.png)
 
-**Status: neither level is signed off on the current RTL, and the top has no layout of it.** The RTL now mends four faults of the failure, rejoin and round-jump rules (run 24). The slice was laid out again from it, and its whole sign-off run passed every check but mutants (24 of 30 caught against 26 needed). The top placed and built its clock tree on the new RTL, but global routing failed at the band's inner corner below the notch with the final slice, and none of six changes aimed at that corner gave a layout that both routed and met timing (run 24, section 2). The last finished top layout is run 22's (RTL of commit 1ee09db, flow of 7f14f9e), built again in run 23, and it predates the mends. The rows of the table that name run 22 or 23 are of that layout and RTL. The last top SIGNOFF PASS (runs 16 and 17) and release 1.0 (tag `v1.0`, commit 054f01e) are of earlier RTL. The open items are listed below and in `signoff/pending`.
+**Status: neither level is signed off on the current RTL, and the top has no layout of it.** The RTL now mends four faults of the failure, rejoin and round-jump rules (run 24). The slice was laid out again from it, and its whole sign-off run passed every check but mutants (24 of 30 caught against 26 needed); with the bench cases added after it, the slice's mutant check passes (26 of 30) and the top's misses both bars, so `make ci` fails there. The top placed and built its clock tree on the new RTL, but global routing failed at the band's inner corner below the notch with the final slice, and none of six changes aimed at that corner gave a layout that both routed and met timing (run 24, section 2). The last finished top layout is run 22's (RTL of commit 1ee09db, flow of 7f14f9e), built again in run 23, and it predates the mends. The rows of the table that name run 22 or 23 are of that layout and RTL. The last top SIGNOFF PASS (runs 16 and 17) and release 1.0 (tag `v1.0`, commit 054f01e) are of earlier RTL. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
