@@ -908,8 +908,9 @@ Edge  Stage
       rounds updated from the broadcast
 3     Slice read-port register: cell, ``rd_valid``, ``rd_gap``; head advanced; the
       freed address returns to the free map, to be allocated from edge 4 on
-4     Crossbar: each slice's data ANDed with its delayed grant, ORed along the band,
-      registered at the elbow; slice ``head_ready`` registered
+4     Crossbar: each slice's data ANDed with its delayed grant, ORed by row (planes
+      0 to 2, 3 to 5, 6 and 7), the rows ORed and registered at the elbow; slice
+      ``head_ready`` registered
 5     Output register at the notch pins, with source and lost flag; merge registers
       ``head_ready``
 6     First pick that sees the new head-ready bit
@@ -1009,7 +1010,11 @@ block M1 to M4 only, so read data is routed over them on M5 and M6.
 -----------------
 
 The band's and channels' track demand, by the three accounts of routing supply, pin
-demand and feedthrough demand, is listed below at 60% of the tracks. The cuts were
+demand and feedthrough demand, is listed below at 60% of the tracks. The band under
+the notch carries one data bus only because the crossbar ORs the three slices under
+the notch before the elbow (section 7). The three row buses are kept as nets through
+synthesis, which otherwise pairs planes across the elbow and sends three buses
+through that band. The cuts were
 counted again for the slot pitch of 96.96 um. The band's heights are unchanged,
 and the elbow still has the slices of planes 0, 1, 2, 6 and 7 to its west and
 those of planes 3, 4 and 5 under the notch, so the band's figures stand. The

@@ -20,6 +20,9 @@ module read_crossbar
 );
 
   logic [PLANES-1:0]    select;
+  (* keep *) logic [CELL_BITS-1:0] south_west;
+  (* keep *) logic [CELL_BITS-1:0] south_east;
+  (* keep *) logic [CELL_BITS-1:0] north;
   logic [CELL_BITS-1:0] merged;
   logic                 load;
   logic                 gated_clk;
@@ -28,11 +31,22 @@ module read_crossbar
   assign select = grant & {PLANES{reset_n}};
   assign load   = (|grant) || !reset_n;
 
+  // Planes are ORed by row before they meet at the elbow, so that the three
+  // slices under the notch send one bus through the narrow band, not three
   always_comb begin
-    merged = '0;
-    for (int plane = 0; plane < PLANES; plane++) begin
-      merged = merged | (rd_data[plane] & {CELL_BITS{select[plane]}});
+    south_west = '0;
+    south_east = '0;
+    north      = '0;
+    for (int plane = 0; plane < 3; plane++) begin
+      south_west = south_west | (rd_data[plane] & {CELL_BITS{select[plane]}});
     end
+    for (int plane = 3; plane < 6; plane++) begin
+      south_east = south_east | (rd_data[plane] & {CELL_BITS{select[plane]}});
+    end
+    for (int plane = 6; plane < PLANES; plane++) begin
+      north = north | (rd_data[plane] & {CELL_BITS{select[plane]}});
+    end
+    merged = south_west | south_east | north;
   end
 
   clock_gate u_gate (
