@@ -54,6 +54,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Hold buffers for the near slices' data land behind the crossbar's row OR
+# and cost the far rows up to 120 ps of setup, so setup is repaired once
+# more with those buffers kept
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_timing.rpt

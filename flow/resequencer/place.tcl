@@ -40,6 +40,20 @@ set mouth_blockage [odb::dbBlockage_create $block {*}$mouth_dbu]
 $mouth_blockage setMaxDensity $elbow_mouth_density
 $mouth_blockage setSoft
 
+# The top of each south channel lies next to the read-port pins of two
+# slices, so the placer pulls the crossbar's row gates into it, and their
+# wires then jam the channel's mouth. Those rows are kept for the links'
+# and register port's cells, which enter from the south.
+for {set plane 0} {$plane < 6} {incr plane} {
+    set channel_east [lindex [slot_of $plane] 0]
+    set channel_box [list [expr {$channel_east - $channel}] [expr {$slice_h - $channel_top_depth}] \
+                          $channel_east $slice_h]
+    set channel_blockage [odb::dbBlockage_create $block \
+        {*}[lmap value $channel_box {expr {round($value * $geometry_dbu)}}]]
+    $channel_blockage setMaxDensity 0
+    $channel_blockage setSoft
+}
+
 # ----------------------------------------------------------------------------
 # First global placement
 # ----------------------------------------------------------------------------

@@ -92,6 +92,11 @@ set elbow_mouth_width   20.0
 set elbow_mouth_height  24.0
 set elbow_mouth_density 0
 
+# Depth of the placement blockage at the top of each south channel, in um.
+# The slices' link pins lie 34 to 44 um below their read-port edge, so their
+# cells stay free.
+set channel_top_depth   28.0
+
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
