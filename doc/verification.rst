@@ -1367,6 +1367,111 @@ left armed after a reach of an unstale point for source 32. The plane-0 case was
 written for the old-sequence survivor, but it catches the rule disabled for
 every source on slice 0, not that one term.
 
+6.6 Cases for the survivors of the top's draw
+---------------------------------------------
+
+Four cases were added for the top's survivors of section 6.5, each at the end
+of its run. The forward jump of ``long_stall`` with plane 0 lagging is run a
+second time for source 18, because slice 0 selects the old-sequence bit of
+each source by a term of its own, and the case for source 6 does not reach the
+term of source 18. The other three cases are listed below.
+
+============ ===========================================================================
+Run          Added case
+============ ===========================================================================
+``timeout``  Every source but 24 (the fill source) and 45 waits at plane 6 with its
+             cell of plane 6 and its next cell of plane 0 queued behind withheld
+             credits, and plane 6 is then disabled. The picks of plane 0 pass plane 6,
+             so slice 6 owes a late drop of each of these sources and reports one in
+             each write cycle. Source 45 has its cells of planes 2, 3, 4 and 6 held
+             back until forced skips have passed them and its last pick has passed
+             plane 6. Its late cell of plane 6 reaches slice 6 while the drops are
+             owed, and is displaced by them. Its four late drops must unsynchronize
+             it, and its next round must come out flagged.
+``failures`` Plane 0 fails and recovers while source 30 is idle, and the source's
+             first cell on plane 0 after that lags 48 cycles and is dropped as late.
+             The next cell of plane 0 is then the first stored and ends the rejoin in
+             slice 0. Two rounds later the source's cell of plane 0 is corrupted with
+             RESEQ_TIMEOUT 0, and every cell must still come out.
+``failures`` Source 32 reaches the proof point of a failover of plane 5 while the
+             plane is failed. Behind withheld credits, plane 5 recovers and the
+             source's next round (R1) goes onto it, so slice 5 reports the source's
+             first cell there with the proof bit. Plane 2 then fails and its timer
+             runs out with R1 queued, and R2 follows with planes 0 and 1 lagging by
+             24 cycles. The first cell after plane 2 in R2 must leave without
+             ``out_lost``.
+============ ===========================================================================
+
+The held cell of plane 6 in ``timeout`` reaches its link after PLANE_ENABLE has
+changed, which section 4 of the specification rules out. It is a fault injected
+on purpose, and the slice and the merge treat its late drop as any other.
+
+The last case rests on specification section 6.7. The reach of the first point
+disarms the source, so the merge does not take the proof bit of plane 5's report,
+and at the second timer the source has no point. Its point is then the earliest
+report of R2, on plane 0, which the merge reaches two picks before it skips plane
+2. The model allows the flag there (section 1.3), because cells of R1 went onto
+their links after the first failover and had not come out when the second timer
+ran out, so the run checks the cell itself.
+
+The mutants that these cases catch are listed below. Each was seen failing in a
+build of the mutated bench from the sign-off command's files with this
+testbench, at seed 1, without random reset values and with
+``+verilator+rand+reset+1`` and ``+2``.
+
+========================================= ==================================================== ================
+Mutant                                    Failure                                              Run
+========================================= ==================================================== ================
+Slice 6's ``late_displaced`` stuck at 0   The first cell of source 45 after its late drops     ``timeout``
+                                          has no ``out_lost``
+Slice 0's old-sequence select, term of    Cell (0, 702) of source 18, sent before the jump,    ``long_stall``
+source 18, stuck at 0 (control)           leaves after the new sequence
+Slice 0 clears source 30's first-store    Source 30 stalls at the corrupted cell, with 15      ``failures``
+bit in every write cycle that selects it  cells still owed after 1,000 cycles
+(control)
+The merge's proof left armed after a      The first cell after plane 2 in R2 leaves with       ``failures``
+reach of source 32's point (control)      ``out_lost``
+========================================= ==================================================== ================
+
+Counted against the command's list of mutants with these failures added, the
+top's draw catches 26 of 30 over all modules and 16 of 20 in control logic,
+against 26 and 14 needed. The command itself was not run on this testbench. The
+survivors left are listed below. Their reasons come from reading the RTL, and
+none is proved.
+
+========================================= =============================================================
+Survivor                                  Reason
+========================================= =============================================================
+Slice 3's event register loads in every   As in section 6.4
+cycle, the in-flight expiry compare of
+source 38, the clock of source 40's
+second proof point and slice 3's
+register-file read clock
+Slice 5's event register loads a report   With nothing to report, the search for unsynchronized sources
+in every write cycle (control)            names source 63, and the merge has no event bit for a source of
+                                          48 or more. The search register holds its reset value 0 only
+                                          until the first edge after a reset, before the slice's first
+                                          write edge.
+Slice 0 keeps source 35's first-store     A later store of the source as the head of an empty queue
+bit after a loaded report (control)       reports a rejoin again. At the merge's position it finds no mark
+                                          to clear, and ahead of it the skips that it causes are flagged
+                                          as the gap read that they replace would have been.
+Slice 7 takes a rejoin report displaced   Both end the hiding of a head early while plane 7 rejoins. The
+by a late drop as loaded, and clears      merge's rejoin mark still stands, and a read that finds no cell
+source 28's failure bit whenever the      on a rejoining plane sets the same rejoin-passed mark as the
+source is selected (control)              skip that it replaces, so the flags come out the same.
+========================================= =============================================================
+
+The cases add 2,160 cycles to ``timeout`` (18,395 to 20,555), 640 to
+``long_stall`` (12,725 to 13,365) and 5,210 to ``failures`` (100,735 to
+105,945), so the twelve runs take 230,720 cycles instead of 222,710. Run four at a
+time in Verilator on the mutated bench without a mutant, they took 53.0 and 54.8 s
+in all before the cases and 56.9 and 55.6 s after. All twelve passed at seed 1
+without random reset values and with ``+verilator+rand+reset+1`` and ``+2``. The
+nine mutants that ``timeout``, ``long_stall`` and ``failures`` caught before are
+still caught there, checked with ``+verilator+rand+reset+1``. The runs were not
+repeated in the team's simulator.
+
 7. Readings of the specification
 ================================
 

@@ -68,6 +68,10 @@ module resequencer_tb;
   localparam int LATE_PLANE_JUMP   = 100;
   localparam int LATE_PLANE_DELAY  = 40;
 
+  // Source whose late cell of plane 6 reaches slice 6 while the slice owes
+  // late drops of every other source
+  localparam int DISPLACED_SOURCE = 45;
+
   // Address of slice 0 freed between queued cells of another source
   localparam int FREE_GAP_ADDRESS = 18;
 
@@ -95,12 +99,23 @@ module resequencer_tb;
   localparam int SHORT_FAILURE_LEAD        = 32;
   localparam int SHORT_FAILURE_LAG         = 40;
 
+  // Source whose first cell on plane 0 after a failover arrives late, and
+  // the lag of plane 0 in that round
+  localparam int LATE_FIRST_SOURCE = 30;
+  localparam int LATE_FIRST_LAG    = 48;
+
   // Source whose failover proof point goes stale at a second failover, the
   // plane that fails while it is idle and the plane that fails while its
   // next round waits behind withheld credits
   localparam int STALE_POINT_SOURCE = 9;
   localparam int STALE_FIRST_PLANE  = 5;
   localparam int STALE_SECOND_PLANE = 2;
+
+  // Source whose proof point is reached before a recovered plane reports
+  // its first cell with the proof bit, and the lag of planes 0 and 1 in the
+  // round that gives its next point
+  localparam int REACHED_POINT_SOURCE = 32;
+  localparam int REACHED_POINT_LAG    = 24;
 
   // Rounds of every source waiting on one plane for the turn check
   localparam int TURN_ROUNDS = 2;
@@ -1591,6 +1606,129 @@ module resequencer_tb;
       owed_rejoin_after_jump(OWED_REJOIN_SOURCE);
       stale_proof_point(STALE_POINT_SOURCE, STALE_FIRST_PLANE, STALE_SECOND_PLANE);
       short_failure_rejoin();
+      late_first_cell_rejoin(LATE_FIRST_SOURCE);
+      proof_after_reach(REACHED_POINT_SOURCE, STALE_FIRST_PLANE, STALE_SECOND_PLANE);
+    endtask
+
+    // Plane 'first' fails while the source is idle, and a round after its
+    // failover (R0) gives a proof point that the merge reaches, which
+    // disarms the source. Behind withheld credits, plane 'first' recovers and
+    // the source's next round (R1) goes onto it, so that slice 'first'
+    // reports the source's first cell there with the proof bit, which the
+    // disarmed source must not take. Plane 'second' then fails and its timer
+    // runs out while R1 is still queued, and R2 follows with planes 0 and 1
+    // lagging, so that the other slices report first. The proof point is the
+    // earliest report of R2, on plane 0, and the skip of plane 'second' two
+    // picks later carries no flag.
+    task proof_after_reach(input int s, input int first, input int second);
+      int                fill;
+      int                seqs [PLANES];
+      logic [PLANES-1:0] without_first;
+      logic [PLANES-1:0] without_second;
+      longint            declared;
+
+      note($sformatf("proof bit of source %0d after its point was reached", s));
+      apply_settings(8'hFF, 400, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      fill           = (s + 1) % SOURCES;
+      without_first  = ~(PLANES'(1) << first);
+      without_second = ~(PLANES'(1) << second);
+      for (int k = 0; k < 2; k++)
+        send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds before the first failure");
+      model.rejoin_flags_spent(s);
+
+      // First failover while the source is idle, then R0 reaches its point
+      kill_plane(first, 400, declared);
+      wait_until(declared + 16);
+      u_fabric.set_service(s, without_first);
+      u_fabric.set_service(fill, without_first);
+      wait_until(declared + 400 + 64 + 32);
+      send_round(s, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "round after the first failover");
+
+      // R1 onto the recovered plane behind withheld credits
+      fill_credits(fill);
+      revive_plane(first);
+      u_fabric.set_service(s, 8'hFF);
+      u_fabric.set_service(fill, 8'hFF);
+      send_round(s, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      wait_fabric_idle(200);
+
+      // Second failover with R1 queued, then R2 with planes 0 and 1 lagging
+      kill_plane(second, 400, declared);
+      wait_until(declared + 16);
+      u_fabric.set_service(s, without_second);
+      u_fabric.set_service(fill, without_second);
+      wait_until(declared + 400 + 64 + 32);
+      skew[0] = REACHED_POINT_LAG;
+      skew[1] = REACHED_POINT_LAG;
+      watched_source = s;
+      watched_flag.delete();
+      send_round_noted(s, cycle + 4, seqs);
+      wait_fabric_idle(200);
+      set_skew(SKEW_ZERO);
+      tm_return_percent = 100;
+      drain(1500, "rounds after the reached point");
+      expect_flag(seq_after(seqs, second), 1'b0,
+                  $sformatf("skip of plane %0d in R2 after the point on plane 0", second));
+      watched_source = -1;
+
+      revive_plane(second);
+      expect_register(PLANE_STATUS, STATUS_RUNNING, "both planes restored after the reached point");
+      u_fabric.set_service(s, 8'hFF);
+      u_fabric.set_service(fill, 8'hFF);
+      for (int k = 0; k < 3; k++)
+        send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds after the reached point");
+      check_loss_count(s);
+    endtask
+
+    // Plane 0 fails and recovers while the source is idle, and the source's
+    // first cell on it after that arrives late and is dropped. Its next cell
+    // of plane 0 is then the first stored, and ends the rejoin in slice 0,
+    // which shows later heads ahead of the expected round again. With the
+    // forced skip off, a corrupted cell of plane 0 must be read past as soon
+    // as the next cell of plane 0 is stored, or the source stalls.
+    task late_first_cell_rejoin(input int s);
+      longint declared;
+      longint start;
+
+      note($sformatf("first cell of source %0d on plane 0 late after a failover", s));
+      apply_settings(8'hFF, 400, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      set_skew(SKEW_ZERO);
+      for (int k = 0; k < 2; k++)
+        send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds before plane 0 fails");
+      model.rejoin_flags_spent(s);
+
+      kill_plane(0, 400, declared);
+      wait_until(declared + 16);
+      u_fabric.set_service(s, 8'hFE);
+      wait_until(declared + 400 + 64 + 32);
+      revive_plane(0);
+      tick(64);
+      u_fabric.set_service(s, 8'hFF);
+
+      // First round with plane 0 lagging, then whole rounds
+      skew[0] = LATE_FIRST_LAG;
+      send_round(s, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "plane 0 lagging in the first round after the failover");
+      set_skew(SKEW_ZERO);
+      for (int k = 0; k < 2; k++)
+        send_round(s, cycle + 4 + 16 * k, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds after the late first cell");
+      tick(2 * REJOIN_WINDOW);
+      model.rejoin_flags_spent(s);
+
+      // Corrupted cell of plane 0 with the forced skip off
+      apply_settings(8'hFF, 400, 0, RESET_CREDIT_LIMIT);
+      start = cycle + 4;
+      send_round(s, start, 0, FATE_CORRUPT, 0, 1'b0);
+      send_round(s, start + 8, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "corrupted cell of plane 0 after the rejoin");
+      apply_settings(8'hFF, 400, RESET_RESEQ_TIMEOUT, RESET_CREDIT_LIMIT);
+      check_loss_count(s);
     endtask
 
     // Plane 0 fails and recovers while the sources are idle and before its
@@ -2069,6 +2207,10 @@ module resequencer_tb;
     localparam int FORWARD_RESUME      = 200;
     localparam int FORWARD_ROUNDS      = 4;
 
+    // Sources that jump ahead while plane 0 lags. Slice 0 selects the
+    // old-sequence bit of each source by its own term.
+    localparam int PLANE_ZERO_SOURCES [2] = '{6, 18};
+
     // After a jump of 510 rounds the cell that slice 5 stored last lies 512
     // rounds behind the new position, which is not far behind. The lag brings
     // the lagging cell to slice 5 in the write cycle of the synchronization
@@ -2199,7 +2341,8 @@ module resequencer_tb;
         forward_jump_on_lag(FORWARD_SOURCES[k], FORWARD_JUMPS[k], 7, FORWARD_LAG);
         forward_jump_on_lag(FORWARD_SOURCES[k], EDGE_JUMP, EDGE_PLANE, EDGE_LAG);
       end
-      forward_jump_on_lag(FORWARD_SOURCES[0], FORWARD_JUMPS[0], 0, FORWARD_LAG);
+      foreach (PLANE_ZERO_SOURCES[k])
+        forward_jump_on_lag(PLANE_ZERO_SOURCES[k], FORWARD_JUMPS[0], 0, FORWARD_LAG);
 
     endtask
 
@@ -2747,6 +2890,91 @@ module resequencer_tb;
       stop_traffic();
       drain(1500, "planes 1 and 7 disabled");
       check_loss_count(other);
+      late_arrival_displaced(DISPLACED_SOURCE, other);
+    endtask
+
+    // Every source but x and the fill source 'other' waits at plane 6 with
+    // its cell of plane 6 and the next cell of plane 0 queued, and plane 6 is
+    // then disabled. The picks of plane 0 pass plane 6, so slice 6 owes a
+    // late drop of each source and reports one in each write cycle. Source x
+    // has its cells of planes 2, 3, 4 and 6 held back until forced skips have
+    // passed them and its last pick has passed plane 6. Its late cell of
+    // plane 6 then reaches slice 6 behind the owed drops, and must still be
+    // reported, so that its four late drops unsynchronize it. The cell of
+    // plane 6 is held back across the change of PLANE_ENABLE on purpose.
+    task late_arrival_displaced(input int x, input int other);
+      int     plane;
+      int     round;
+      int     seq;
+      int     owed;
+      int     held_planes[$];
+      int     held_seqs[$];
+      cell_t  held_cells[$];
+      cell_t  content;
+      longint start;
+
+      note($sformatf("late cell of source %0d on plane 6 behind owed late drops", x));
+      for (int k = 0; k < source_count; k++)
+        if (!u_fabric.at_round_start(k))
+          fail($sformatf("source %0d not at a round boundary", k));
+
+      // Every other source up to plane 6
+      start = cycle + 4;
+      for (int k = 0; k < source_count; k++)
+        if (k != x && k != other)
+          while (u_fabric.next_plane(k) != 6)
+            send_cell(k, start, FATE_GOOD, 1'b0, plane);
+      drain(2000, "rounds up to plane 6");
+
+      // Plane 6 and the next plane-0 cell queued behind withheld credits. The
+      // rounds after this one leave plane 6 out.
+      fill_credits(other);
+      for (int k = 0; k < source_count; k++)
+        if (k != x)
+          u_fabric.set_service(k, 8'h3D);
+      start = cycle + 4;
+      for (int k = 0; k < source_count; k++)
+        if (k != x && k != other)
+          for (int j = 0; j < 2; j++)
+            send_cell(k, start, FATE_GOOD, 1'b0, plane);
+      owed = backlog(x);
+      do begin
+        if (u_fabric.next_plane(x) inside {2, 3, 4, 6}) begin
+          u_fabric.next_cell(x, plane, round, seq, content);
+          model.created(x, seq, plane, round, 1'b1);
+          held_planes.push_back(plane);
+          held_seqs.push_back(seq);
+          held_cells.push_back(content);
+        end else begin
+          send_cell(x, start, FATE_GOOD, 1'b0, plane);
+        end
+      end while (!u_fabric.at_round_start(x));
+      u_fabric.set_service(x, 8'h3D);
+      send_cell(x, start, FATE_GOOD, 1'b0, plane);
+      wait_fabric_idle(8 * SOURCES + 400);
+      tick(64);
+
+      // Plane 6 disabled, credits flowing
+      model.plane_disabled(6);
+      apply_settings(8'h3D, RESET_PLANE_TIMEOUT, 1, RESET_CREDIT_LIMIT);
+      tm_return_percent = 100;
+      start = cycle;
+      while (backlog(x) > owed + held_cells.size() && cycle < start + 400)
+        @(posedge clk_core);
+      if (backlog(x) != owed + held_cells.size())
+        fail($sformatf("source %0d: %0d cells still owed before the late ones arrive", x, backlog(x) - owed));
+
+      // The late cells, then two rounds that synchronize the source again
+      foreach (held_cells[k])
+        u_fabric.push(held_planes[k], held_cells[k], x, held_seqs[k], cycle + 4, FATE_GOOD);
+      write_register(RESEQ_TIMEOUT, RESET_RESEQ_TIMEOUT);
+      drain(1500, "late cells behind owed late drops");
+      tick(8 * SOURCES + 100);
+      model.resync_expected(x);
+      send_round(x, cycle + 4, -1, FATE_GOOD, 0, 1'b0);
+      send_round(x, cycle + 20, -1, FATE_GOOD, 0, 1'b0);
+      drain(1000, "rounds after the late cell on plane 6");
+      check_loss_count(x);
     endtask
 
     // Four late drops unsynchronize each source, which then sends only its
