@@ -1,4 +1,4 @@
-.. Made by make latency-table (tests/latency_table.py) at commit e682c83
+.. Made by make latency-table (tests/latency_table.py) at commit 103f9df
 .. ==========================================================================
 .. latency_table.rst  Grant-to-output latency, RTL and routed netlists
 .. ==========================================================================
@@ -42,6 +42,6 @@ checksums of the netlists are listed below.
 =====  =====================================  ============
 Level  File                                   SHA-256
 =====  =====================================  ============
-Top    ``build/resequencer/final/6_final.v``  c15f822e83a9
-Slice  ``build/plane_slice/final/6_final.v``  37d714b9199f
+Top    ``build/resequencer/final/6_final.v``  948721ebb546
+Slice  ``build/plane_slice/final/6_final.v``  e5c24a401e6a
 =====  =====================================  ============

@@ -88,6 +88,10 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 24x resequencer 48        global route     --         --       --        failed   --     --                     after 7efd4fb
 24y resequencer 48        global route     --         --       --        failed   --     --                     after 7efd4fb
 24z resequencer 48        global route     --         --       --        failed   --     --                     after 7efd4fb
+25a resequencer 48        global route     --         --       --        failed   --     --                     before 61a46c6
+25b resequencer 48        global route     -139.9     -1.659   +20.0     88       --     --                     before 61a46c6
+25  resequencer 48        routed           -4.8       -0.005   +20.1     79       0      11,239                 61a46c6
+25f both        48        flat timing      +28.5      0.0      +7.0      --       --     --                     61a46c6
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
 Run 04, the mutant checks of both levels, reached no layout stage; its record
@@ -162,3 +166,12 @@ five changes aimed at that corner either failed too or missed setup by 254 to
 409 ps at global route (24v to 24z). None of them was kept, so those rows name
 no commit.
 
+
+Run 25 found the cause of run 24's failed global routing in the crossbar,
+which synthesis had built so that three data buses crossed under the notch.
+With the planes ORed by row (c196250), global routing overflowed instead at
+the mouth of the channel west of slice 2, where the placer had put the west
+row's gates (25a). A blockage at the top of each south channel cleared that,
+but hold buffers behind the row OR cost 140 ps of setup (25b). A second setup
+repair after hold repair closed it, and the top routed clean (row 25). Flat
+timing met in every mode and corner (25f).
