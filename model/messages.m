@@ -30,6 +30,22 @@ const
   DOWN_TIMES       : 1;
   LOSS_TIMES       : 1;
 
+  -- Rounds that a source jumps by, forward (half the modulus reads both ways)
+  JUMP_ROUNDS      : 8;
+
+  -- Start as after a core reset: every source unsynchronized and every
+  -- first-store bit set (0 to start synchronized with the bits clear)
+  START_RESET      : 0;
+
+  -- A resequencing timeout longer than the plane skew, so that no slot is
+  -- forced while the cell for it is still on its link (0 for any timeout),
+  -- and a timeout of 0, which forces no slot
+  LONG_TIMEOUT     : 0;
+  NO_TIMEOUT       : 0;
+
+  -- Only the first cell of a source on a plane may be lost on the link
+  FIRST_LOSS       : 0;
+
   -- A failed plane may recover before every source has taken it out of
   -- service, and the sources that still use it keep it
   KEEP_ON_RECOVERY : 0;
@@ -81,15 +97,15 @@ type
     fresh    : boolean;
   end;
 
-  -- An empty queue keeps the round of its last cell as head round. It is
-  -- held only while a rejoin report is owed, the one reader.
+  -- An empty queue keeps the round of its last cell as head and tail round,
+  -- and round 0 from reset
   Queue : record
     cells      : array [0..QUEUE_DEPTH-1] of Entry;
     count      : 0..QUEUE_DEPTH;
     last_round : Round;
   end;
 
-  EventKind : enum { SYNC_STORED, SYNC_DROPPED, LATE, REJOIN };
+  EventKind : enum { SYNC_STORED, SYNC_DROPPED, LATE, REJOIN, PROOF };
 
   Event : record
     valid           : boolean;
@@ -98,6 +114,7 @@ type
     round           : Round;
     before_failover : boolean;
     before_hold     : boolean;
+    before_sync     : boolean;
     owed            : boolean;
     proof           : boolean;
     age             : 0..PLANES-1;
@@ -114,14 +131,21 @@ type
     sent       : Sent;
   end;
 
-  -- Per source and plane at a slice
+  -- Per source and plane at a slice. The old-sequence bit stands for the
+  -- synchronization hold and a clear position bit together, because the
+  -- model has no other use for the hold. The settling bit covers the edges
+  -- from the synchronization broadcast to the settle check.
   SliceSource : record
-    fresh        : boolean;
-    failure      : boolean;
-    resume_wait  : boolean;
-    epoch        : boolean;
-    store_owed   : boolean;
-    old_queue    : boolean;
+    fresh         : boolean;
+    failure       : boolean;
+    resume_wait   : boolean;
+    epoch         : boolean;
+    store_owed    : boolean;
+    old_queue     : boolean;
+    late_owed     : boolean;
+    left_behind   : boolean;
+    old_sequence  : boolean;
+    settling      : boolean;
   end;
 
   MergeState : record
@@ -223,6 +247,12 @@ begin
   return d < 0 & d >= -LATE_SPAN;
 end;
 
+-- Half the modulus reads both ways and is not behind
+function far_behind(d : Distance) : boolean;
+begin
+  return d < -LATE_SPAN & d != -(ROUNDS/2);
+end;
+
 -- Slot (r, e) at or past position (pr, pp) in stripe order
 function at_or_past(r : Round; e : Plane; pr : Round; pp : Plane) : boolean;
 var d : Distance;
@@ -248,6 +278,15 @@ begin
   return distance(expected_round(p, s), queues[p][s].cells[0].round);
 end;
 
+function tail_far_behind(p : Plane; s : Source) : boolean;
+begin
+  if queues[p][s].count > 0 then
+    return far_behind(distance(expected_round(p, s),
+                               queues[p][s].cells[queues[p][s].count-1].round));
+  end;
+  return far_behind(distance(expected_round(p, s), queues[p][s].last_round));
+end;
+
 -- Heads stored after a failure, and a reported head that lies ahead, are
 -- shown only at the expected round
 function head_exact(p : Plane; s : Source) : boolean;
@@ -256,13 +295,23 @@ begin
        & MUTANT != 7;
 end;
 
--- A late drop of the source in the event register hides its head. So does
--- a rejoin report loaded at the store, which the merge serves before the new
--- head reaches it.
+-- A late drop of the source, owed or in the event register, hides its
+-- head. So does a rejoin report loaded at the store, or a proof report of
+-- a cell stored as head, which the merge serves before the new head
+-- reaches it.
 function event_waiting(p : Plane; s : Source) : boolean;
 begin
-  return events[p].valid & events[p].source = s
-       & (events[p].kind = LATE | events[p].kind = REJOIN & !events[p].owed);
+  return slices[p][s].late_owed
+       | events[p].valid & events[p].source = s
+         & (events[p].kind = LATE | events[p].kind = REJOIN & !events[p].owed
+            | events[p].kind = PROOF & queues[p][s].count > 0
+              & queues[p][s].cells[0].round = events[p].round);
+end;
+
+
+function late_owed_any(p : Plane) : boolean;
+begin
+  return exists s : Source do slices[p][s].late_owed endexists;
 end;
 
 function head_ready(p : Plane; s : Source) : boolean;
@@ -383,9 +432,7 @@ begin
     -- Removal that reads a fresh mark
     if queue.count = 0 then
       slices[p][s].old_queue := false;
-      if slices[p][s].store_owed then
-        queue.last_round := r;
-      end;
+      queue.last_round := r;
     elsif queue.cells[0].fresh then
       queue.cells[0].fresh := false;
       if !link_failed[p] then
@@ -441,7 +488,8 @@ end;
 
 function plain_skip(q : Plane; s : Source) : boolean;
 begin
-  return (link_failed[q] | merge[s].rejoin[q]) & !head_ready(q, s);
+  return (link_failed[q] | merge[s].rejoin[q] | merge[s].resume_ahead[q])
+       & !head_ready(q, s);
 end;
 
 -- Every plane is skipped while a plane waits for a reported round ahead
@@ -486,8 +534,8 @@ begin
 end;
 
 -- Loss flag of a slot on e: lost-next, a passed plane in the failure-loss
--- mask, a plane-loss mark of e, or the first slot on a rejoining e that a
--- pick has passed
+-- mask or in the resume-ahead mask without rejoining, a plane-loss mark of
+-- e, or the first slot on a rejoining e that a pick has passed
 function slot_loss(s : Source; e : Plane) : boolean;
 var q : Plane;
 begin
@@ -499,7 +547,8 @@ begin
   end;
   q := merge[s].plane;
   while q != e do
-    if merge[s].failure_loss[q] then
+    if merge[s].failure_loss[q]
+       | merge[s].resume_ahead[q] & !merge[s].rejoin[q] & MUTANT != 21 then
       return true;
     end;
     q := (q + 1) % PLANES;
@@ -537,6 +586,13 @@ end;
 function stale_hold(s : Source) : boolean;
 begin
   return merge[s].resync_hold & !in_step(s);
+end;
+
+-- An event loaded before the synchronization broadcast reached the slice,
+-- or before its settle check, is served inside the sync guard
+function before_guard(p : Plane; s : Source) : boolean;
+begin
+  return stale_hold(s) | slices[p][s].settling;
 end;
 
 procedure advance(s : Source; e : Plane; r : Round);
@@ -740,9 +796,6 @@ begin
     slices[p][s].resume_wait := false;
     slices[p][s].store_owed := false;
     slices[p][s].old_queue := queues[p][s].count > 0 & MUTANT != 11;
-    if queues[p][s].count = 0 then
-      undefine queues[p][s].last_round;
-    end;
     stop_watch(s);
   end;
 end;
@@ -806,7 +859,8 @@ end;
 function has_cells(s : Source) : boolean;
 begin
   for p : Plane do
-    if events[p].valid & events[p].source = s | queues[p][s].count > 0 then
+    if events[p].valid & events[p].source = s | queues[p][s].count > 0
+       | slices[p][s].late_owed then
       return true;
     end;
     for i : 0..LINK_DEPTH-1 do
@@ -843,7 +897,11 @@ begin
     slices[q][s].epoch := false;
     slices[q][s].store_owed := false;
     slices[q][s].old_queue := false;
-    undefine queues[q][s].last_round;
+    slices[q][s].late_owed := false;
+    slices[q][s].left_behind := false;
+    slices[q][s].old_sequence := false;
+    slices[q][s].settling := false;
+    queues[q][s].last_round := 0;
   end;
   view[s].plane := 0;
   view[s].round := 0;
@@ -858,6 +916,17 @@ end;
 
 procedure collapse();
 begin
+  -- A left-behind bit clears once the source shows a ready head or the
+  -- queue empties
+  for p : Plane do
+    for s : Source do
+      if slices[p][s].left_behind
+         & (queues[p][s].count = 0 | head_ready(p, s)) then
+        slices[p][s].left_behind := false;
+      end;
+    end;
+  end;
+
   for s : Source do
     if sources[s].sent = CELLS & !has_cells(s) & in_step(s)
        & !merge[s].resync_hold then
@@ -891,6 +960,342 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Slice and merge steps
+-- ----------------------------------------------------------------------------
+
+-- The failover timer outlasts the time the sources take to stop using the
+-- plane plus the skew and the event period. It runs out at any time after
+-- every source has stopped using the plane and every cell on a link at that
+-- moment has arrived and had its event served.
+function failover_due(p : Plane) : boolean;
+begin
+  return failover[p] = ARMED
+       & forall q : Plane do
+           !(events[q].valid & events[q].before_failover)
+           & forall i : 0..LINK_DEPTH-1 do
+               !(i < links[q].count & links[q].cells[i].before_failover)
+             endforall
+         endforall;
+end;
+
+-- The merge arms the proof of every source with a failure-loss mark, and
+-- its broadcast makes each slice report the next store of every source
+procedure failover_runs_out(p : Plane);
+begin
+  failover[p] := IDLE;
+  for q : Plane do
+    last_ended[q] := q = p;
+  end;
+  for s : Source do
+    if merge[s].proof_valid then
+      if merge[s].proof_stale = 0 then
+        merge[s].proof_stale := 1;
+      else
+        merge[s].proof_stale := 2;
+      end;
+      clear_later(s);
+    else
+      merge[s].proof_armed := exists q : Plane do merge[s].failure_loss[q] endexists;
+    end;
+    if MUTANT = 3 & !any_ready(s) then
+      for q : Plane do
+        merge[s].failure_loss[q] := false;
+      end;
+    end;
+    for q : Plane do
+      slices[q][s].epoch := true;
+    end;
+    stop_watch(s);
+    ledger[s].watch := true;
+  end;
+end;
+
+procedure load_late(p : Plane; s : Source);
+begin
+  load_event(p);
+  events[p].kind := LATE;
+  events[p].source := s;
+  undefine events[p].round;
+  events[p].before_failover := false;
+  events[p].before_hold := stale_hold(s);
+  events[p].before_sync := before_guard(p, s);
+end;
+
+procedure settle(p : Plane; s : Source);
+begin
+  slices[p][s].settling := false;
+  if !tail_far_behind(p, s) then
+    slices[p][s].old_sequence := false;
+  end;
+end;
+
+-- Classify a cell in the write cycle. An owed late drop displaces the
+-- cycle's own outcome: a late arrival is then owed in turn, a first-store
+-- report is owed as a rejoin report, a proof report is left to the next
+-- store, and a request is not made.
+procedure enqueue_cell(p : Plane; displaced : boolean);
+var c : Cell;
+    d : Distance;
+    s : Source;
+    stored : boolean;
+    as_head : boolean;
+    linked_fresh : boolean;
+    first_store : boolean;
+begin
+  c := links[p].cells[0];
+  s := c.source;
+  pop_link(p);
+  if link_failed[p] then
+    link_recovered(p);
+  end;
+
+  d := distance(expected_round(p, s), c.round);
+  as_head := queues[p][s].count = 0;
+
+  -- Old sequence after a forward jump, dropped without an event. The bit
+  -- is masked until the settle check.
+  if view[s].synchronized & slices[p][s].old_sequence & !slices[p][s].settling
+     & far_behind(d) then
+    return;
+  end;
+
+  -- Cell of the new position
+  if view[s].synchronized & (accepted(d) | late(d)) then
+    slices[p][s].old_sequence := false;
+  end;
+
+  -- First cell stored behind cells queued before the failure
+  linked_fresh := !as_head & slices[p][s].fresh & slices[p][s].old_queue;
+
+  if !view[s].synchronized | !(accepted(d) | late(d)) then
+    stored := store(p, c, linked_fresh);
+    if !displaced then
+      load_event(p);
+      events[p].source := s;
+      events[p].round := c.round;
+      events[p].before_failover := c.before_failover;
+      events[p].before_hold := c.before_hold | stale_hold(s);
+      events[p].before_sync := before_guard(p, s);
+      if stored then
+        events[p].kind := SYNC_STORED;
+      else
+        events[p].kind := SYNC_DROPPED;
+      end;
+    end;
+    if stored then
+      if slices[p][s].fresh & !slices[p][s].old_queue then
+        slices[p][s].store_owed := true;
+      end;
+      if linked_fresh then
+        slices[p][s].fresh := false;
+      end;
+    end;
+  elsif late(d) then
+    stored := false;
+    if !displaced then
+      load_event(p);
+      events[p].kind := LATE;
+      events[p].source := s;
+      events[p].round := c.round;
+      events[p].before_failover := c.before_failover;
+      events[p].before_hold := c.before_hold | stale_hold(s);
+      events[p].before_sync := before_guard(p, s);
+    elsif MUTANT != 25 then
+      slices[p][s].late_owed := true;
+    end;
+  else
+    stored := store(p, c, linked_fresh);
+    first_store := stored & slices[p][s].fresh & as_head;
+
+    -- First head after a failure, with the proof bit while the epoch bit is
+    -- set, or any other first store after a failover as a proof report
+    if stored & linked_fresh then
+      slices[p][s].fresh := false;
+    elsif first_store & displaced then
+      if MUTANT != 28 then
+        slices[p][s].store_owed := true;
+      end;
+    elsif !displaced & (first_store | stored & slices[p][s].epoch & !slices[p][s].fresh) then
+      load_event(p);
+      if first_store | MUTANT = 30 then
+        events[p].kind := REJOIN;
+      else
+        events[p].kind := PROOF;
+      end;
+      events[p].source := s;
+      events[p].round := c.round;
+      events[p].before_failover := c.before_failover;
+      events[p].before_hold := c.before_hold | stale_hold(s);
+      events[p].before_sync := before_guard(p, s);
+      events[p].proof := slices[p][s].epoch & !(MUTANT = 22 & first_store & d != 0);
+      if first_store then
+        slices[p][s].fresh := false;
+        slices[p][s].failure := false;
+        if d != 0 then
+          slices[p][s].resume_wait := true;
+        end;
+      end;
+      slices[p][s].epoch := false;
+    end;
+  end;
+
+  if stored & ledger[s].watch & !ledger[s].first_valid then
+    ledger[s].first_valid := true;
+    ledger[s].first_round := c.round;
+    ledger[s].first_plane := p;
+  end;
+end;
+
+-- The settle checks follow a broadcast within two edges, so before the
+-- slice's next write cycle
+procedure settle_all(p : Plane);
+begin
+  for s : Source do
+    if slices[p][s].settling then
+      settle(p, s);
+    end;
+  end;
+end;
+
+-- The hold covers every cell of the source still on a link or waiting in
+-- another event register
+procedure start_hold(s : Source; p : Plane);
+begin
+  if MUTANT != 1 then
+    merge[s].resync_hold := true;
+    for q : Plane do
+      for i : 0..LINK_DEPTH-1 do
+        if i < links[q].count & links[q].cells[i].source = s then
+          links[q].cells[i].before_hold := true;
+        end;
+      end;
+      if q != p & events[q].valid & events[q].source = s then
+        events[q].before_hold := true;
+        events[q].before_sync := true;
+      end;
+    end;
+  end;
+end;
+
+-- One event a cycle. The merge holds no broadcast of that source in flight.
+function event_servable(p : Plane) : boolean;
+begin
+  return events[p].valid & oldest_event(p) & in_step(events[p].source)
+       & !purge_owed(events[p].source);
+end;
+
+-- A report with the proof bit served at the edge at which a pick reaches
+-- the point or a timer runs out records nothing
+procedure serve_event(p : Plane; keep_proof : boolean);
+var s : Source;
+    r : Round;
+    d : Distance;
+begin
+  s := events[p].source;
+  switch events[p].kind
+  case SYNC_STORED, SYNC_DROPPED:
+    -- A request far behind the round expected next on the plane is taken
+    -- inside the hold too
+    r := events[p].round;
+    if p < merge[s].plane then
+      d := distance(next_round(merge[s].round), r);
+    else
+      d := distance(merge[s].round, r);
+    end;
+    if (!merge[s].resync_hold | far_behind(d) & MUTANT != 17)
+       & (!merge[s].synchronized | !any_ready(s)) then
+      if events[p].kind = SYNC_STORED then
+        merge[s].plane := p;
+        merge[s].round := r;
+      elsif p = PLANES-1 then
+        merge[s].plane := 0;
+        merge[s].round := next_round(r);
+      else
+        merge[s].plane := p + 1;
+        merge[s].round := r;
+      end;
+      merge[s].synchronized := true;
+      merge[s].lost_next := true;
+      merge[s].late_count := 0;
+      merge[s].sync_sent := true;
+
+      -- The slices show the hidden heads at the new position or purge them
+      -- behind it, so no resume read may follow
+      for q : Plane do
+        if merge[s].resume_ahead[q] & MUTANT != 19 then
+          clear_rejoin(s, q);
+        end;
+      end;
+
+      if MUTANT = 12 then
+        take_settles(s);
+      end;
+      stop_watch(s);
+      start_hold(s, p);
+    end;
+  case LATE:
+    -- The dropped cell may have been sent long before a failure, so it
+    -- leaves the failure-loss mark
+    if merge[s].synchronized then
+      if MUTANT = 23 then
+        merge[s].failure_loss[p] := false;
+      end;
+      if merge[s].rejoin[p] then
+        if merge[s].rejoin_passed[p] then
+          merge[s].lost_next := true;
+        end;
+        clear_rejoin(s, p);
+      else
+        merge[s].resume_ahead[p] := false;
+        if !merge[s].resync_hold then
+          if merge[s].late_count = LATE_LIMIT-1 then
+            merge[s].synchronized := false;
+            merge[s].late_count := 0;
+            merge[s].sync_sent := true;
+            start_hold(s, p);
+          else
+            merge[s].late_count := merge[s].late_count + 1;
+          end;
+        end;
+      end;
+    end;
+  case REJOIN:
+    -- A report ahead of the round expected next on the plane leaves a
+    -- rejoining plane rejoining until the pick reads the reported cell. The
+    -- report names the head of the queue, so on a plane that the source
+    -- never left the cells before it are lost.
+    r := events[p].round;
+    if p < merge[s].plane then
+      d := distance(next_round(merge[s].round), r);
+    else
+      d := distance(merge[s].round, r);
+    end;
+    if d > 0 & merge[s].synchronized & MUTANT != 4 then
+      if merge[s].rejoin[p] | MUTANT != 20 then
+        merge[s].resume_ahead[p] := true;
+      end;
+    else
+      if merge[s].rejoin[p] & merge[s].rejoin_passed[p]
+         & merge[s].synchronized then
+        merge[s].plane_loss[p] := true;
+      end;
+      clear_rejoin(s, p);
+      merge[s].failure_loss[p] := false;
+    end;
+    -- An owed report may name a cell stored before the broadcast
+    if events[p].proof & keep_proof then
+      record_report(s, p, r);
+    end;
+  case PROOF:
+    if keep_proof then
+      record_report(s, p, events[p].round);
+    end;
+  end;
+  undefine events[p];
+  events[p].valid := false;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Sources
 -- ----------------------------------------------------------------------------
 
@@ -916,7 +1321,7 @@ end;
 -- Start
 -- ----------------------------------------------------------------------------
 
-startstate "synchronized and empty"
+startstate "empty"
   for s : Source do
     sources[s].plane := 0;
     sources[s].round := 0;
@@ -929,9 +1334,20 @@ startstate "synchronized and empty"
       slices[q][s].epoch := false;
       slices[q][s].store_owed := false;
       slices[q][s].old_queue := false;
+      slices[q][s].late_owed := false;
+      slices[q][s].left_behind := false;
+      slices[q][s].old_sequence := false;
+      slices[q][s].settling := false;
     end;
     undefine merge[s];
     retire(s);
+    if START_RESET = 1 then
+      merge[s].synchronized := false;
+      view[s].synchronized := false;
+      for q : Plane do
+        slices[q][s].fresh := true;
+      end;
+    end;
   end;
   for p : Plane do
     undefine links[p].cells;
@@ -943,7 +1359,7 @@ startstate "synchronized and empty"
     for s : Source do
       undefine queues[p][s].cells;
       queues[p][s].count := 0;
-      undefine queues[p][s].last_round;
+      queues[p][s].last_round := 0;
     end;
     undefine events[p];
     events[p].valid := false;
@@ -1042,14 +1458,14 @@ ruleset s : Source do
   end;
 
   -- A source that lost step restarts its rounds far from the merge, once in
-  -- a run
+  -- a run. Cells sent before a forward jump lie far behind the new position.
   rule "fault: source rounds jump"
     FAULT_ROUND_JUMP = 1 & faults < FAULTS & !jumped & sources[s].sent < CELLS
   ==>
   begin
     faults := faults + 1;
     jumped := true;
-    sources[s].round := (sources[s].round + ROUNDS/2) % ROUNDS;
+    sources[s].round := (sources[s].round + JUMP_ROUNDS) % ROUNDS;
   end;
 
 end;
@@ -1063,6 +1479,11 @@ ruleset p : Plane do
   rule "fault: cell lost on the link"
     FAULT_CELL_LOSS = 1 & faults < FAULTS & losses < LOSS_TIMES
     & links[p].count > 0
+    & (FIRST_LOSS = 0
+       | forall m : Sequence do
+           m < links[p].cells[0].sequence
+           -> ledger[links[p].cells[0].source].plane_of[m] != p
+         endforall)
   ==>
   begin
     faults := faults + 1;
@@ -1086,9 +1507,14 @@ ruleset p : Plane do
   end;
 
   -- The liveness timer outlasts the event period, so the event register of
-  -- the plane has been served
+  -- the plane has been served. It also outlasts a broadcast, the purge of a
+  -- head that an advance passed and the report of its late drop.
   rule "liveness timer declares the plane failed"
     plane_down[p] & !link_failed[p] & !events[p].valid
+    & forall s : Source do
+        in_step(s) & !purge_owed(s)
+        & forall q : Plane do !(slices[q][s].late_owed & MUTANT != 24) endforall
+      endforall
   ==>
   begin
     link_declared(p);
@@ -1107,48 +1533,11 @@ ruleset p : Plane do
     collapse();
   end;
 
-  -- The failover timer outlasts the time the sources take to stop using the
-  -- plane plus the skew and the event period. It runs out at any time after
-  -- every source has stopped using the plane and every cell on a link at that
-  -- moment has arrived and had its event served. The merge then arms the
-  -- proof of every source with a failure-loss mark, and its broadcast makes
-  -- each slice report the next store of every source.
   rule "failover timer runs out"
-    failover[p] = ARMED
-    & forall q : Plane do
-        !(events[q].valid & events[q].before_failover)
-        & forall i : 0..LINK_DEPTH-1 do
-            !(i < links[q].count & links[q].cells[i].before_failover)
-          endforall
-      endforall
+    failover_due(p)
   ==>
   begin
-    failover[p] := IDLE;
-    for q : Plane do
-      last_ended[q] := q = p;
-    end;
-    for s : Source do
-      if merge[s].proof_valid then
-        if merge[s].proof_stale = 0 then
-          merge[s].proof_stale := 1;
-        else
-          merge[s].proof_stale := 2;
-        end;
-        clear_later(s);
-      else
-        merge[s].proof_armed := exists q : Plane do merge[s].failure_loss[q] endexists;
-      end;
-      if MUTANT = 3 & !any_ready(s) then
-        for q : Plane do
-          merge[s].failure_loss[q] := false;
-        end;
-      end;
-      for q : Plane do
-        slices[q][s].epoch := true;
-      end;
-      stop_watch(s);
-      ledger[s].watch := true;
-    end;
+    failover_runs_out(p);
     collapse();
   end;
 
@@ -1172,95 +1561,51 @@ ruleset p : Plane do
   -- Enqueue in the write cycle. The merge has served the previous event of
   -- this slice by then, because it samples every slice once a period.
   rule "slice enqueues a cell"
-    links[p].count > 0 & !events[p].valid
+    links[p].count > 0 & !events[p].valid & (!late_owed_any(p) | MUTANT = 24)
   ==>
-  var c : Cell;
-      d : Distance;
-      s : Source;
-      stored : boolean;
-      as_head : boolean;
-      linked_fresh : boolean;
   begin
-    c := links[p].cells[0];
-    s := c.source;
-    pop_link(p);
-    if link_failed[p] then
-      link_recovered(p);
-    end;
-
-    d := distance(expected_round(p, s), c.round);
-    as_head := queues[p][s].count = 0;
-
-    -- First cell stored behind cells queued before the failure
-    linked_fresh := !as_head & slices[p][s].fresh & slices[p][s].old_queue;
-
-    if !view[s].synchronized | !(accepted(d) | late(d)) then
-      stored := store(p, c, linked_fresh);
-      load_event(p);
-      events[p].source := s;
-      events[p].round := c.round;
-      events[p].before_failover := c.before_failover;
-      events[p].before_hold := c.before_hold | stale_hold(s);
-      if stored then
-        events[p].kind := SYNC_STORED;
-        if slices[p][s].fresh & !slices[p][s].old_queue then
-          slices[p][s].store_owed := true;
-        end;
-        if linked_fresh then
-          slices[p][s].fresh := false;
-        end;
-      else
-        events[p].kind := SYNC_DROPPED;
-      end;
-    elsif late(d) then
-      stored := false;
-      load_event(p);
-      events[p].kind := LATE;
-      events[p].source := s;
-      events[p].round := c.round;
-      events[p].before_failover := c.before_failover;
-      events[p].before_hold := c.before_hold | stale_hold(s);
-    else
-      stored := store(p, c, linked_fresh);
-
-      -- First head after a failure, or first store after a failover
-      if stored & linked_fresh then
-        slices[p][s].fresh := false;
-      elsif stored & (slices[p][s].fresh & as_head
-                      | slices[p][s].epoch & !slices[p][s].fresh) then
-        load_event(p);
-        events[p].kind := REJOIN;
-        events[p].source := s;
-        events[p].round := c.round;
-        events[p].before_failover := c.before_failover;
-        events[p].before_hold := c.before_hold | stale_hold(s);
-        events[p].proof := slices[p][s].epoch;
-        if slices[p][s].fresh then
-          slices[p][s].fresh := false;
-          slices[p][s].failure := false;
-          if d != 0 then
-            slices[p][s].resume_wait := true;
-          end;
-        end;
-        slices[p][s].epoch := false;
-      end;
-    end;
-
-    if stored & ledger[s].watch & !ledger[s].first_valid then
-      ledger[s].first_valid := true;
-      ledger[s].first_round := c.round;
-      ledger[s].first_plane := p;
-    end;
+    enqueue_cell(p, false);
+    settle_all(p);
     collapse();
   end;
 
   ruleset s : Source do
 
+    -- A head that an advance passed is reported as a late drop, unless a
+    -- synchronization left it behind
     rule "slice purges a head outside the window"
       purge_due(p, s)
     ==>
+    var passed : boolean;
     begin
+      passed := late(head_distance(p, s)) & !slices[p][s].left_behind;
       pop_head(p, s);
+      if passed then
+        slices[p][s].late_owed := true;
+      end;
+      collapse();
+    end;
+
+    -- An owed late drop goes out in the next write cycle, whether or not a
+    -- cell arrives in it
+    rule "slice reports an owed late drop"
+      !events[p].valid & slices[p][s].late_owed
+    ==>
+    begin
+      slices[p][s].late_owed := false;
+      load_late(p, s);
+      collapse();
+    end;
+
+    rule "slice reports an owed late drop ahead of an arriving cell"
+      MUTANT != 24
+      & links[p].count > 0 & !events[p].valid & slices[p][s].late_owed
+    ==>
+    begin
+      slices[p][s].late_owed := false;
+      enqueue_cell(p, true);
+      load_late(p, s);
+      settle_all(p);
       collapse();
     end;
 
@@ -1269,6 +1614,7 @@ ruleset p : Plane do
     rule "slice reports a queued cell of an unsynchronized source"
       MUTANT != 2
       & queues[p][s].count > 0 & !events[p].valid & !view[s].synchronized
+      & !late_owed_any(p)
     ==>
     begin
       load_event(p);
@@ -1277,6 +1623,7 @@ ruleset p : Plane do
       events[p].round := queues[p][s].cells[0].round;
       events[p].before_failover := false;
       events[p].before_hold := stale_hold(s);
+      events[p].before_sync := before_guard(p, s);
     end;
 
     -- An owed rejoin report carries the head round. With mutant 18 an
@@ -1285,6 +1632,7 @@ ruleset p : Plane do
     ruleset r : Round do
       rule "slice reports an owed rejoin"
         !events[p].valid & rejoin_owed(p, s)
+        & !slices[p][s].late_owed & (!late_owed_any(p) | MUTANT = 24)
         & (MUTANT = 18 & queues[p][s].count = 0 | r = report_round(p, s))
       ==>
       begin
@@ -1294,7 +1642,6 @@ ruleset p : Plane do
         slices[p][s].fresh := false;
         slices[p][s].failure := false;
         slices[p][s].store_owed := false;
-        undefine queues[p][s].last_round;
         load_event(p);
         events[p].kind := REJOIN;
         events[p].owed := true;
@@ -1302,124 +1649,18 @@ ruleset p : Plane do
         events[p].round := r;
         events[p].before_failover := false;
         events[p].before_hold := stale_hold(s);
+        events[p].before_sync := before_guard(p, s);
+        collapse();
       end;
     end;
 
   end;
 
-  -- One event a cycle. The merge holds no broadcast of that source in flight.
   rule "merge serves a slice event"
-    events[p].valid & oldest_event(p) & in_step(events[p].source)
-    & !purge_owed(events[p].source)
+    event_servable(p)
   ==>
-  var s : Source;
-      r : Round;
-      d : Distance;
   begin
-    s := events[p].source;
-    r := events[p].round;
-    switch events[p].kind
-    case SYNC_STORED, SYNC_DROPPED:
-      -- A request far behind the round expected next on the plane is taken
-      -- inside the hold too
-      if p < merge[s].plane then
-        d := distance(next_round(merge[s].round), r);
-      else
-        d := distance(merge[s].round, r);
-      end;
-      if (!merge[s].resync_hold
-          | d < -LATE_SPAN & d != -(ROUNDS/2) & MUTANT != 17)
-         & (!merge[s].synchronized | !any_ready(s)) then
-        if events[p].kind = SYNC_STORED then
-          merge[s].plane := p;
-          merge[s].round := r;
-        elsif p = PLANES-1 then
-          merge[s].plane := 0;
-          merge[s].round := next_round(r);
-        else
-          merge[s].plane := p + 1;
-          merge[s].round := r;
-        end;
-        merge[s].synchronized := true;
-        merge[s].lost_next := true;
-        merge[s].late_count := 0;
-        merge[s].sync_sent := true;
-
-        -- The slices show the hidden heads at the new position or purge them
-        -- behind it, so no resume read may follow
-        for q : Plane do
-          if merge[s].resume_ahead[q] & MUTANT != 19 then
-            clear_rejoin(s, q);
-          end;
-        end;
-
-        if MUTANT = 12 then
-          take_settles(s);
-        end;
-        stop_watch(s);
-        if MUTANT != 1 then
-          merge[s].resync_hold := true;
-          for q : Plane do
-            for i : 0..LINK_DEPTH-1 do
-              if i < links[q].count & links[q].cells[i].source = s then
-                links[q].cells[i].before_hold := true;
-              end;
-            end;
-            if q != p & events[q].valid & events[q].source = s then
-              events[q].before_hold := true;
-            end;
-          end;
-        end;
-      end;
-    case LATE:
-      merge[s].failure_loss[p] := false;
-      if merge[s].rejoin[p] then
-        if merge[s].rejoin_passed[p] then
-          merge[s].lost_next := true;
-        end;
-        clear_rejoin(s, p);
-      else
-        merge[s].resume_ahead[p] := false;
-        if !merge[s].resync_hold then
-          if merge[s].late_count = LATE_LIMIT-1 then
-            merge[s].synchronized := false;
-            merge[s].late_count := 0;
-            merge[s].sync_sent := true;
-            if MUTANT != 1 then
-              merge[s].resync_hold := true;
-            end;
-          else
-            merge[s].late_count := merge[s].late_count + 1;
-          end;
-        end;
-      end;
-    case REJOIN:
-      -- A report ahead of the round expected next on the plane leaves the
-      -- plane rejoining until the pick reads the reported cell
-      if p < merge[s].plane then
-        d := distance(next_round(merge[s].round), r);
-      else
-        d := distance(merge[s].round, r);
-      end;
-      if d > 0 & merge[s].synchronized & MUTANT != 4 then
-        if merge[s].rejoin[p] then
-          merge[s].resume_ahead[p] := true;
-        end;
-      else
-        if merge[s].rejoin[p] & merge[s].rejoin_passed[p]
-           & merge[s].synchronized then
-          merge[s].plane_loss[p] := true;
-        end;
-        clear_rejoin(s, p);
-        merge[s].failure_loss[p] := false;
-      end;
-      -- An owed report may name a cell stored before the broadcast
-      if events[p].proof then
-        record_report(s, p, r);
-      end;
-    end;
-    undefine events[p];
-    events[p].valid := false;
+    serve_event(p, true);
     collapse();
   end;
 
@@ -1438,10 +1679,17 @@ ruleset s : Source do
     view[s].plane := merge[s].plane;
     view[s].round := merge[s].round;
     view[s].synchronized := merge[s].synchronized;
+
+    -- A synchronization that sets the source clears the position bit and
+    -- starts the slice's hold. Heads behind the new position are left
+    -- behind.
     if merge[s].sync_sent then
       merge[s].sync_sent := false;
       for q : Plane do
         slices[q][s].resume_wait := false;
+        slices[q][s].old_sequence := view[s].synchronized & MUTANT != 29;
+        slices[q][s].settling := view[s].synchronized & MUTANT != 29;
+        slices[q][s].left_behind := view[s].synchronized & purge_due(q, s);
       end;
     end;
     collapse();
@@ -1467,6 +1715,40 @@ ruleset s : Source do
   begin
     merge[s].resync_hold := false;
     collapse();
+  end;
+
+  -- Two edges after the broadcast, in every slice at once. A plane whose
+  -- tail lies far behind the new position has carried only the sequence
+  -- from before a forward jump.
+  rule "slices make the settle check"
+    exists p : Plane do slices[p][s].settling endexists
+  ==>
+  begin
+    for p : Plane do
+      if slices[p][s].settling then
+        settle(p, s);
+      end;
+    end;
+  end;
+
+  -- The slices' holds start together and cover the skew, so they may end
+  -- once the cells of the source that were on a link when the request was
+  -- taken have arrived. The model keeps a hold only while the old-sequence
+  -- bit is set.
+  rule "slice synchronization holds end"
+    exists p : Plane do slices[p][s].old_sequence endexists
+    & forall p : Plane do
+        !slices[p][s].settling
+        & forall i : 0..LINK_DEPTH-1 do
+            !(i < links[p].count & links[p].cells[i].source = s
+              & links[p].cells[i].before_hold)
+          endforall
+      endforall
+  ==>
+  begin
+    for p : Plane do
+      slices[p][s].old_sequence := false;
+    end;
   end;
 
 end;
@@ -1531,39 +1813,165 @@ begin
   advance(s, e, r);
 end;
 
+-- The sync guard holds the source back until every slice has made its
+-- settle check and served the event that it loaded before then
+function guarded(s : Source) : boolean;
+begin
+  return exists p : Plane do
+           events[p].valid & events[p].source = s & events[p].before_sync
+           | slices[p][s].settling
+         endexists;
+end;
+
+function ready_pick(s : Source) : boolean;
+begin
+  return merge[s].synchronized & in_step(s) & !guarded(s) & !purge_far(s)
+       & has_effective(s) & head_ready(effective_plane(s), s);
+end;
+
+-- A cell that the slot would read is still on its link
+function cell_on_link(s : Source) : boolean;
+var e : Plane;
+begin
+  e := effective_plane(s);
+  return exists i : 0..LINK_DEPTH-1 do
+           i < links[e].count & links[e].cells[i].source = s
+           & distance(effective_round(s, e), links[e].cells[i].round) <= 0
+         endexists;
+end;
+
+-- Any timeout value: the slot is forced whenever the timer could run. The
+-- shortest timeout (16 cycles) outlasts the event period, so no event of
+-- the source is still waiting or owed. Mutant 24 lets an owed late drop
+-- wait, so the slot does not wait for it.
+function forced_pick(s : Source) : boolean;
+begin
+  return merge[s].synchronized & in_step(s) & !guarded(s) & !purge_far(s)
+       & has_effective(s) & !(LONG_TIMEOUT = 1 & cell_on_link(s))
+       & forall p : Plane do
+           !(events[p].valid & events[p].source = s)
+           & !(slices[p][s].late_owed & MUTANT != 24)
+         endforall
+       & !head_ready(effective_plane(s), s)
+       & (ready_elsewhere(effective_plane(s), s)
+          | MUTANT != 13 & exists q : Plane do merge[s].resume_ahead[q] endexists);
+end;
+
+-- A source whose every plane is skipped while a plane waits for a reported
+-- round ahead is stepped over those planes by forced slots
+function step_pick(s : Source) : boolean;
+begin
+  return merge[s].synchronized & in_step(s) & !guarded(s) & !purge_far(s)
+       & stuck(s) & !(LONG_TIMEOUT = 1 & cell_on_link(s));
+end;
+
+function reaches_point(s : Source) : boolean;
+var e : Plane;
+begin
+  if !merge[s].proof_valid | !has_effective(s) then
+    return false;
+  end;
+  e := effective_plane(s);
+  return at_or_past(effective_round(s, e), e,
+                    merge[s].proof_round, merge[s].proof_plane);
+end;
+
 ruleset s : Source do
 
   rule "merge picks a ready source"
-    merge[s].synchronized & in_step(s) & !purge_far(s) & has_effective(s)
-    & head_ready(effective_plane(s), s)
+    ready_pick(s)
   ==>
   begin
     make_slot(s, false);
     collapse();
   end;
 
-  -- Any timeout value: the slot is forced whenever the timer could run. The
-  -- shortest timeout (16 cycles) outlasts the event period, so no event of
-  -- the source is still waiting.
   rule "merge forces a slot after the timeout"
-    merge[s].synchronized & in_step(s) & !purge_far(s) & has_effective(s)
-    & forall p : Plane do !(events[p].valid & events[p].source = s) endforall
-    & !head_ready(effective_plane(s), s)
-    & (ready_elsewhere(effective_plane(s), s)
-       | MUTANT != 13 & exists q : Plane do merge[s].resume_ahead[q] endexists)
+    NO_TIMEOUT = 0 & forced_pick(s)
   ==>
   begin
     make_slot(s, true);
     collapse();
   end;
 
-  -- A source whose every plane is skipped while a plane waits for a
-  -- reported round ahead is stepped over those planes by forced slots
   rule "merge steps a stuck source"
-    merge[s].synchronized & in_step(s) & !purge_far(s) & stuck(s)
+    step_pick(s)
   ==>
   begin
     make_slot(s, true);
+    collapse();
+  end;
+
+end;
+
+-- ----------------------------------------------------------------------------
+-- Steps that share an edge
+-- ----------------------------------------------------------------------------
+
+-- A report with the proof bit served at the edge at which a failover timer
+-- runs out records nothing. The failover broadcast that follows makes the
+-- slices report the source again.
+ruleset p : Plane; q : Plane do
+
+  rule "failover timer runs out as a report with the proof bit is served"
+    failover_due(p) & event_servable(q)
+    & events[q].proof
+  ==>
+  begin
+    serve_event(q, false);
+    failover_runs_out(p);
+    collapse();
+  end;
+
+end;
+
+-- A pick reaches the proof point one edge after it is made, and a report
+-- of the source with the proof bit served at that edge records nothing, with
+-- no broadcast to follow. A reach and a timer that run out at one edge act
+-- as the pick followed by the timer, so they need no rule of their own.
+-- Mutants 26 and 27 restore the old edge.
+ruleset s : Source; p : Plane do
+
+  rule "merge reaches the proof point as a report with the proof bit is served"
+    events[p].valid & events[p].source = s
+    & events[p].proof & event_servable(p)
+    & (ready_pick(s) | step_pick(s)) & reaches_point(s)
+  ==>
+  begin
+    make_slot(s, !ready_pick(s));
+    serve_event(p, false);
+    collapse();
+  end;
+
+  rule "merge reaches the proof point as a failover timer runs out"
+    (MUTANT = 26 | MUTANT = 27)
+    & failover_due(p) & (ready_pick(s) | forced_pick(s) | step_pick(s))
+    & reaches_point(s)
+  ==>
+  var kept : MergeState;
+  begin
+    kept := merge[s];
+    if MUTANT = 26 then
+      failover[p] := IDLE;
+    end;
+    make_slot(s, !ready_pick(s));
+    failover[p] := ARMED;
+    if MUTANT = 27 then
+      merge[s].proof_armed := kept.proof_armed;
+      merge[s].proof_valid := kept.proof_valid;
+      merge[s].proof_stale := kept.proof_stale;
+      if kept.proof_valid then
+        merge[s].proof_round := kept.proof_round;
+        merge[s].proof_plane := kept.proof_plane;
+      end;
+      clear_later(s);
+      if kept.later_valid then
+        merge[s].later_valid := true;
+        merge[s].later_round := kept.later_round;
+        merge[s].later_plane := kept.later_plane;
+      end;
+    end;
+    failover_runs_out(p);
     collapse();
   end;
 
@@ -1580,7 +1988,7 @@ begin
       return false;
     end;
     for s : Source do
-      if queues[p][s].count > 0 then
+      if queues[p][s].count > 0 | slices[p][s].late_owed then
         return false;
       end;
     end;

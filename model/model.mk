@@ -16,26 +16,44 @@ MODEL_CFLAGS  := -O2 -mcx16 -std=gnu11
 # ----------------------------------------------------------------------------
 
 # Constants of messages.m set by each configuration
-MODEL_SET_faults := FAULT_PLANE_DOWN=0
-MODEL_SET_down   := CELLS=3 FAULT_CELL_LOSS=0 FAULT_ROUND_JUMP=0
-MODEL_SET_single := SOURCES=1 CELLS=6 FAULT_CELL_LOSS=0 FAULT_ROUND_JUMP=0 DOWN_PLANE=0 \
-                    LATE_LIMIT=7
-MODEL_SET_pair   := SOURCES=1 PLANES=2 CELLS=7 QUEUE_DEPTH=7 FAULT_CELL_LOSS=0 FAULT_ROUND_JUMP=0 \
-                    DOWN_PLANE=0 LATE_LIMIT=7
-MODEL_SET_take   := SOURCES=1 CELLS=6 FAULT_CELL_LOSS=0 FAULT_ROUND_JUMP=0 DOWN_PLANE=0
-MODEL_SET_stall  := SOURCES=1 PLANES=2 CELLS=7 QUEUE_DEPTH=7 FAULTS=2 FAULT_ROUND_JUMP=0 DOWN_PLANE=0 \
-                    LATE_LIMIT=7
-MODEL_SET_keep   := SOURCES=1 CELLS=6 FAULTS=3 FAULT_ROUND_JUMP=0 DOWN_PLANE=0 \
-                    DOWN_TIMES=2 KEEP_ON_RECOVERY=1 SHORT_OUTAGE=0 LATE_LIMIT=7
+MODEL_SET_faults  := FAULT_PLANE_DOWN=0
+MODEL_SET_down    := CELLS=3 FAULT_CELL_LOSS=0 FAULT_ROUND_JUMP=0
+MODEL_SET_single  := SOURCES=1 CELLS=6 FAULT_CELL_LOSS=0 FAULT_ROUND_JUMP=0 DOWN_PLANE=0 \
+                     LATE_LIMIT=7
+MODEL_SET_pair    := SOURCES=1 PLANES=2 CELLS=7 QUEUE_DEPTH=7 FAULT_CELL_LOSS=0 FAULT_ROUND_JUMP=0 \
+                     DOWN_PLANE=0 LATE_LIMIT=7
+MODEL_SET_take    := SOURCES=1 CELLS=6 FAULT_CELL_LOSS=0 FAULT_ROUND_JUMP=0 DOWN_PLANE=0
+MODEL_SET_stall   := SOURCES=1 PLANES=2 CELLS=7 QUEUE_DEPTH=7 FAULTS=2 FAULT_ROUND_JUMP=0 DOWN_PLANE=0 \
+                     LATE_LIMIT=7
+MODEL_SET_keep    := SOURCES=1 CELLS=6 FAULTS=3 FAULT_ROUND_JUMP=0 DOWN_PLANE=0 \
+                     DOWN_TIMES=2 KEEP_ON_RECOVERY=1 SHORT_OUTAGE=0 LATE_LIMIT=7
+MODEL_SET_forward := SOURCES=1 CELLS=6 FAULT_CELL_LOSS=0 FAULT_PLANE_DOWN=0 JUMP_ROUNDS=5 LATE_LIMIT=7
+MODEL_SET_reset   := SOURCES=1 CELLS=6 FAULT_PLANE_DOWN=0 FAULT_ROUND_JUMP=0 START_RESET=1 LATE_LIMIT=7
+MODEL_SET_restart := $(MODEL_SET_reset) NO_TIMEOUT=1 FIRST_LOSS=1
 
-# Mutants, each with the configuration that shows its check failing.
-# Mutant 17 is not caught and stays listed as a miss.
-MODEL_MUTANTS := 1:faults 2:faults 3:down 4:pair 5:keep 6:single 7:pair 10:keep \
-                 11:pair 12:take 13:stall 14:keep 15:keep 16:keep 17:faults \
-                 18:pair 19:take
+# The same with a resequencing timeout longer than the plane skew
+MODEL_SET_take_long    := $(MODEL_SET_take) LONG_TIMEOUT=1
+MODEL_SET_forward_long := $(MODEL_SET_forward) LONG_TIMEOUT=1
+
+# keep with the one flag more that the design gives there
+MODEL_SET_keep_slack   := $(MODEL_SET_keep) OVERFLAG_LIMIT=2
+
+# Time limits in seconds above the default, by configuration
+MODEL_TIMEOUT_down   := 1200
+MODEL_TIMEOUT_faults := 900
+
+# Mutants, each with a configuration that the design passes. Mutants 8, 9,
+# 12 and 19 reach no check in these and are run apart.
+MODEL_MUTANTS := 1:faults 2:faults 3:down 4:pair 5:keep_slack 6:single 7:pair \
+                 10:keep_slack 11:pair 13:stall 14:keep_slack 15:keep_slack \
+                 16:keep_slack 17:faults 18:pair 20:restart 21:reset 22:keep_slack \
+                 23:single 24:stall 25:stall 26:keep_slack 27:keep_slack 28:pair \
+                 29:forward_long 30:pair
 
 MODEL_RUNS    := messages-faults messages-down messages-single \
-                 messages-keep messages-pair messages-take messages-stall pipeline
+                 messages-keep messages-pair messages-take messages-stall \
+                 messages-take_long messages-forward messages-forward_long \
+                 messages-keep_slack messages-reset messages-restart pipeline
 MODEL_FAULTS  := $(foreach m,$(MODEL_MUTANTS),mutant$(subst :,-,$(m)))
 
 .PHONY: model model-mutants model-tools
@@ -84,11 +102,14 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 # Run with a time limit
 # ----------------------------------------------------------------------------
 
+# Limit of a run, from the configuration named last in its stem
+model_limit = $(or $(MODEL_TIMEOUT_$(lastword $(subst -, ,$(1)))),$(MODEL_TIMEOUT))
+
 # A run that times out or ends without the verifier's pass line fails
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
-	@echo "model: $* (limit $(MODEL_TIMEOUT) s)"
+	@echo "model: $* (limit $(call model_limit,$*) s)"
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) $(abspath $<) > $@.tmp 2>&1; status=$$?; \
+	timeout $(call model_limit,$*) $(abspath $<) > $@.tmp 2>&1; status=$$?; \
 	end=$$(date +%s); \
 	grep -E '^[[:space:]]+[0-9]+ states,' $@.tmp | tail -1; \
 	echo "model: $* took $$((end - start)) s, exit $$status"; \
@@ -101,9 +122,9 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 
 # A mutant passes when its verifier finds an error inside the time limit
 $(MODEL_BUILD)/%.caught: $(MODEL_BUILD)/%.verifier
-	@echo "model: $* (limit $(MODEL_TIMEOUT) s, must fail)"
+	@echo "model: $* (limit $(call model_limit,$*) s, must fail)"
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) $(abspath $<) > $@.tmp 2>&1; status=$$?; \
+	timeout $(call model_limit,$*) $(abspath $<) > $@.tmp 2>&1; status=$$?; \
 	end=$$(date +%s); \
 	grep -E '^[[:space:]]+[0-9]+ states,' $@.tmp | tail -1; \
 	echo "model: $* took $$((end - start)) s, exit $$status"; \
