@@ -976,7 +976,9 @@ the read-path registers. It is 100 um tall across the left leg and 50 um tall un
 the notch. The pick logic and per-source state sit in the band at the elbow, about
 280 um from every slice. The ninth slot, between the second north slice and the
 notch's west edge, holds the output registers, the loss counters and the register
-block, so the output pins are on its east side. Slices below the band are mirrored
+block, so the output pins are on its east side. The top 28 um of each south channel
+is kept free of logic, so that the crossbar's row gates stand in the band and not
+in the channels' mouths. Slices below the band are mirrored
 about the x axis so that every slice faces the band with its read-port edge.
 
 The pins of each interface are placed by edge as listed below.

@@ -1433,9 +1433,9 @@ The merge's proof left armed after a      The first cell after plane 2 in R2 lea
 reach of source 32's point (control)      ``out_lost``
 ========================================= ==================================================== ================
 
-Counted against the command's list of mutants with these failures added, the
-top's draw catches 26 of 30 over all modules and 16 of 20 in control logic,
-against 26 and 14 needed. The command itself was not run on this testbench. The
+With these cases the top's draw catches 26 of 30 over all modules and 16 of 20
+in control logic in the sign-off command's whole run of run 25, against 26 and
+14 needed, and the slice's draw catches 26 of 30 and 15 of 20. The top's
 survivors left are listed below. Their reasons come from reading the RTL, and
 none is proved.
 
