@@ -33,9 +33,11 @@ refreshed by the targets of section 8.
 Run 24 laid the slice out again after the failure, rejoin and round-jump mends
 (commit 7efd4fb). The slice's ports are unchanged, but ``evt_kind`` 0 with
 ``evt_proof`` high is now a proof report (interface, section 4), and the slice
-takes its write phase one cycle ahead from ``phase``. The top was not laid out
-again on that RTL, so every figure of this document is still read from the
-layouts named above, which predate the mends.
+takes its write phase one cycle ahead from ``phase``. Run 25 laid the top out
+on that RTL, with the crossbar ORing its planes by row. The port margins of
+section 3.2, the descriptor slack of section 3.3 and the clock figures and flat
+timing of section 4.1 were read from the layouts of runs 24 and 25. The notch
+pin table was read again from the top of run 25 and is unchanged.
 
 1. Floorplan
 ============
@@ -256,9 +258,10 @@ On the layouts of run 21 the derived budgets asked 790 ps outside the slice at
 the merge outputs and 680 ps at the merge inputs. Laid out against them, the
 slice missed setup by 48.1 ps at 631 endpoints and hold by 13.3 ps, so they
 were not adopted (run 21, section 3). No budgets were derived from the layouts
-of run 22. The slice keeps the budgets below, which the top of run 22 meets in
-functional mode and exceeds in shift mode at the descriptor address and the
-scan data. The flat slack through those ports is given in section 4.1.
+of runs 22 to 25. The slice keeps the budgets below. The top of run 25 meets
+them in functional mode but at the merge outputs of two slices, and exceeds
+them in shift mode at the descriptor address and the scan inputs. The flat
+slack through those ports is given in section 4.1.
 
 The tables below give the budgets that the slice is built with. They were
 measured on the layouts built from commit d6b8aeb, with the descriptor data
@@ -333,31 +336,33 @@ measured, the flat slack through the slice ports was at least +49.4 ps in
 setup (merge outputs of slice 7) and +7.2 ps in hold (plane link of slice 2,
 at FF).
 
-On the layouts of run 22 the budgets hold at every interface in functional
-mode and miss in shift mode at three. The least margins over the eight slices
-are given in the following table. The flat slack through the slice ports stays
-positive, at least +19.9 ps in setup (scan outputs of slice 7, shift) and
-+34.8 ps in hold (plane link of slice 6).
+On the layouts of runs 24 and 25 the budgets hold at every interface in
+functional mode but the merge outputs of slices 5 and 6, where the crossbar's
+row paths spend up to 3.7 ps more than the budget, and miss in shift mode at
+the descriptor address and the scan inputs too. The least margins over the
+eight slices are given in the following table. The flat slack through the
+slice ports stays positive, at least +41.2 ps in setup (scan outputs of slice
+7, shift) and +8.1 ps in hold (plane link of slice 6).
 
 ================== ======= ==================== =====================================
 Interface          Check   Least margin (ps)    Where
 ================== ======= ==================== =====================================
-Plane link         setup   +86.8 (func),        slice 4, ``link_data[49]``, SS
-                           +36.8 (shift)
-Plane link         hold    +34.4                slice 6, ``link_data[40]``, FF
-Merge inputs       setup   +16.0                slice 5, ``sync_source[4]``, SS
-Merge inputs       hold    +25.7                slice 2, ``adv_plane[1]``, FF
-Merge outputs      setup   +43.1                slice 5, ``rd_data[21]``, SS
-Merge outputs      hold    +12.0                slice 2, ``head_ready[42]``, SS
-Descriptor address setup   +488.6 (func),       slice 5, ``desc_addr[6]``, SS
-                           -176.4 (shift)
-Descriptor data    setup   +125.6               slice 5, ``desc_data[22]``, SS
-Scan input         setup   -43.5                slice 6, ``scan_in[0]``, SS, shift
-Scan output        setup   -19.4                slice 7, ``scan_out[3]``, SS, shift
+Plane link         setup   +61.3 (func),        slice 2, ``link_data[34]``, SS
+                           +11.3 (shift)
+Plane link         hold    +16.4                slice 6, ``link_data[45]``, FF
+Merge inputs       setup   +13.3                slice 6, ``adv_round[2]``, SS
+Merge inputs       hold    +39.3                slice 2, ``adv_round[4]``, FF
+Merge outputs      setup   -3.7                 slice 6, ``rd_data[45]``, SS
+Merge outputs      hold    +2.1                 slice 2, ``head_ready[26]``, SS
+Descriptor address setup   +529.6 (func),       slice 5, ``desc_addr[3]``, SS
+                           -135.4 (shift)
+Descriptor data    setup   +45.7                slice 4, ``desc_data[28]``, SS
+Scan input         setup   -60.3                slice 6, ``scan_in[1]``, SS, shift
+Scan output        setup   +22.7                slice 7, ``scan_out[6]``, SS, shift
 ================== ======= ==================== =====================================
 
-Other interfaces keep at least +32.0 ps. The margins come from ``make
-resequencer-flat-timing`` on the layouts of run 22.
+Other interfaces keep at least +27.0 ps. The margins come from ``make
+resequencer-flat-timing`` on the layouts of runs 24 and 25.
 
 3.3 Descriptor reads
 --------------------
@@ -367,9 +372,8 @@ address until the result is taken, which an assertion in the read select
 checks. The descriptor data is timed in one cycle at both levels. The slice's
 ``desc_data`` register and the top's capture register load on every edge, so
 a record that is written during a read must reach the top whole within one
-cycle. On the layouts above, the worst flat slack of the descriptor data is
-+161.5 ps in setup at SS and +97.0 ps in hold at FF, both in the functional
-mode. ``scan_out`` ends on a lockup latch and is timed for setup in shift mode
+cycle. On the layouts of runs 24 and 25, the worst flat slack of the descriptor
+data is +177.8 ps in setup and +78.4 ps in hold, over both modes and corners. ``scan_out`` ends on a lockup latch and is timed for setup in shift mode
 only.
 
 4. Clocks
@@ -381,7 +385,7 @@ only.
 The clock figures of the routed top are listed below, one session a corner,
 with propagated clocks, the extracted parasitics and the functional
 constraints. They were measured by ``make notes-clocks`` on the final database
-of the top of run 20. Insertion delay counts from the clock pin of the top.
+of the top of run 25. Insertion delay counts from the clock pin of the top.
 Port delays count from the clock edge at the clock pin to an output pin, or
 from an input pin to its first register. The slack is taken against the port
 budgets of *Egress cell resequencer: specification*, section 12, which count
@@ -390,31 +394,32 @@ from the mean clock arrival at the top's registers.
 ================================================ ===================== =====================
 Figure (ps)                                      SS                    FF
 ================================================ ===================== =====================
-``clk_core`` to the top's registers              539.7 to 666.6        323.9 to 412.9
-``clk_core`` to the slices' clock pins           275.2 to 336.9        169.8 to 213.5
-``clk_reg`` to its registers                     189.1 to 240.6        120.6 to 158.3
-``clk_core`` to the output pins                  717.0 to 1,034.9      435.8 to 609.4
-Output pins, setup and hold slack                +136.2 and +137.3     +340.0 and +63.7
-``credit_return`` to its registers               168.9 to 184.9        92.1 to 103.6
-``credit_return``, setup and hold slack          +267.6 and +74.5      +408.2 and +27.8
-``clk_reg`` to ``reg_ack`` and ``reg_rdata``     582.3 to 1,016.4      357.5 to 562.6
-``reg_ack`` and ``reg_rdata``, setup and hold    +4,173.2 and +360.1   +4,553.8 and +206.2
+``clk_core`` to the top's registers              544.3 to 671.4        338.1 to 427.9
+``clk_core`` to the slices' clock pins           274.2 to 333.0        177.9 to 218.0
+``clk_reg`` to its registers                     218.5 to 273.2        137.2 to 173.7
+``clk_core`` to the output pins                  741.8 to 1,057.4      436.2 to 608.0
+Output pins, setup and hold slack                +97.7 and +113.7      +329.1 and +70.4
+``credit_return`` to its registers               250.9 to 291.6        119.2 to 130.2
+``credit_return``, setup and hold slack          +148.7 and +166.1     +378.8 and +53.3
+``clk_reg`` to ``reg_ack`` and ``reg_rdata``     664.4 to 1,008.1      385.8 to 532.8
+``reg_ack`` and ``reg_rdata``, setup and hold    +4,227.5 and +412.7   +4,606.0 and +222.6
 slack
-Register-port inputs to registers                362.9 to 1,473.2      197.7 to 728.6
-Register-port inputs, setup and hold slack       +3,427.8 and +321.3   +4,203.9 and +170.8
+Register-port inputs to registers                353.5 to 1,601.2      205.9 to 787.9
+Register-port inputs, setup and hold slack       +3,298.8 and +312.9   +4,144.6 and +178.1
 ================================================ ===================== =====================
 
 The slices' own trees add their insertion delay (section 3.1) behind their
-clock pins. The latest output pin is ``out_data[377]`` at SS and
-``out_data[472]`` at FF. Setup binds at SS and hold at FF.
+clock pins. The latest output pin is ``out_data[188]`` at SS and
+``out_data[232]`` at FF. Setup binds at SS and hold at FF. The latest
+register of ``clk_core`` is the crossbar's data register, behind its clock
+gate, where the tree builder gives the far slices' data the time they need.
 
 Flat timing counts the capture edge from a mean clock arrival that it takes
 over the slices' registers as well as the top's own, so it leaves the ports
-less time than the budgets of the specification do. On the layouts of run 22
-it passes in every mode and corner: setup 0.0 ps at func SS (a lockup latch
-that borrows to the edge, no endpoint below zero), +187.8 ps at func FF,
-+19.9 ps at shift SS and +202.1 ps at shift FF, and hold +25.0 ps at SS and
-+8.8 ps at FF (run 22, section 3).
+less time than the budgets of the specification do. On the layouts of runs 24
+and 25 it passes in every mode and corner: setup +28.5 ps at func SS,
++241.5 ps at func FF, +41.2 ps at shift SS and +189.1 ps at shift FF, and hold
++19.8 ps at SS and +7.0 ps at FF (run 25, section 5).
 
 Two layout settings serve the flat ends that run 20 missed. The slice's lockup
 latches, which launch the chains into the next slice on the falling edge, hang
