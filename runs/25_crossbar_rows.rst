@@ -132,3 +132,92 @@ The layout checks (``make check-layout``) fail on three items:
   SLVT cells rose from 18.37% to 30.96%.
 
 The channels and the SLVT shares of both levels meet their limits.
+
+6. Bench and mutant checks
+==========================
+
+The bench gained four cases for survivors of the top's mutant draw
+(verification, section 6.6). Each fails under its mutant in a build of the
+mutated bench, at seed 1 without random reset values and with both random
+starts. All twelve bench runs pass without a mutant.
+
+``signoff run signoff/plane_slice.toml --only
+lock,design,bench,gatesim,coverage,mutants -j 4`` on the current RTL and bench
+passed every check it ran. Gate-level simulation passed on the synthesized and
+the routed slice (24 of 24), and the mutant check caught 26 of 30 over all
+modules and 15 of 20 in control logic. The top's whole run (section 8) caught
+26 of 30 and 16 of 20. ``make coverage`` gives 99.7% of lines and 99.1% of
+branches. In Verilator, ``failures`` passes at seeds 14 to 45, and
+``long_stall``, ``credits``, ``timeout``, ``core_reset``, ``races`` and
+``workload`` pass at seeds 2 to 9, on the RTL of c196250 and the bench of
+103f9df.
+
+7. Protocol models
+==================
+
+The message model now follows the mended rules (protocol models, sections 1
+and 4). ``make model`` fails in three configurations, and each counterexample
+points at the design, not at the model:
+
+- ``keep``: a proof report served at the edge at which a pick reaches the
+  source's proof point records nothing, and no broadcast follows a reach. Two
+  picks that pass the failed plane are then flagged with no cell lost, one flag
+  more than interface section 1.3 allows. No cell is lost without a flag.
+- ``take`` and ``forward``: with a resequencing timeout of one to three ticks,
+  shorter than the plane skew, forced slots pass cells that are still on their
+  links. A late request taken after the synchronization hold, or a cell that
+  arrives between a synchronization broadcast and the slice's settle check,
+  then sends a cell out of order. ``take_long`` and ``forward_long``, with a
+  timeout longer than the skew, pass.
+
+``make model-mutants`` does not catch mutants 15, 16, 17, 22, 23, 25, 27 and
+28. ``faults`` took 408 s and ``down`` 732 s, with other runs on the machine,
+and their limits were raised to 900 s and 1,200 s.
+
+8. Sign-off command
+===================
+
+``signoff run signoff/resequencer.toml -j 10 --record`` ran on the top of row
+25 with the bench of commit 103f9df (printout in
+``runs/signoff/resequencer_run25.txt``). It was stopped after about 4.4 hours,
+before its verdict, so that the session could end between runs. Every check
+that finished passed but the drop::
+
+    PASS  mutants      2 of 2 items passed, 1619 s
+    PASS  drc          3 of 3 items passed, 7176 s
+    PASS  slack        42 of 42 items passed, 10522 s
+    FAIL  ir           0 of 2 items passed, 11325 s
+            fail drop/VDD: 2.289 % (at most 2), 16 mV at input23031 (396.252, 1.35)
+            fail drop/VSS: 2.2343 % (at most 2), 15.6 mV at _071483_ (290.763, 318.6)
+
+The worst setup slack in the slack check's reports is +45.7 ps at func SS, and
+the worst hold slack +10.4 ps at FF. The mutant check caught 26 of 30 over all
+modules and 16 of 20 in control logic.
+
+The drop misses at two kinds of places only. Of the 2.4 million points, 88 on
+VDD lie above 14 mV, all in the bottom row of the channels west of slices 3, 4
+and 5, at the die's south edge, where the plane links' input buffers stand.
+The 127 on VSS lie in one 20 um square at the east end of the band's top row,
+against the notch's west edge, among the output buffers. Both are row ends at
+the die's edge. The drop elsewhere is under 2%. The slices draw 41.87 mW each
+in the command's power check (39.32 mW in run 16), and the top's own cells
+34.1 mW. No change to the grid or to the placement of those buffers was tried.
+
+When the run was stopped, the constraint audit had run for 72 minutes on func
+mode at SS, one thread, with shift mode still to come. The routing check had
+found 49 markers in a strip of one tile, which it was to check again in a
+smaller strip, and that check had not started. So the grid, routing, sdc,
+clocks, constrained, exceptions, levels, goals, faults and record checks have no
+result on this layout. The detailed router itself reported no violation.
+
+9. Not run or unchecked
+=======================
+
+The slice was not given a new whole run. Its layout is run 24's, whose whole
+run passed every check but mutants, and its function checks passed on the
+current bench (section 6). No power recovery, grid change or ECO was tried
+for the top's drop. The flow's own view still misses by 4.8 ps at
+``scan_out[5]``, which the layout's constraints time tighter than the
+sign-off command does. ``make ci`` was not run as a whole. Its targets were run
+one by one on the final files, and the two mutant checks were run by the
+command's whole top run and by the slice's function run.

@@ -91,6 +91,7 @@ Run Level       SOURCES   Stage            WNS (ps)   TNS (ns) Hold (ps) Overflo
 25a resequencer 48        global route     --         --       --        failed   --     --                     before 61a46c6
 25b resequencer 48        global route     -139.9     -1.659   +20.0     88       --     --                     before 61a46c6
 25  resequencer 48        routed           -4.8       -0.005   +20.1     79       0      11,239                 61a46c6
+25  resequencer 48        whole, stopped   +45.7      0.0      +10.4     --       --     11,239                 103f9df
 25f both        48        flat timing      +28.5      0.0      +7.0      --       --     --                     61a46c6
 === =========== ========= ================ ========== ======== ========= ======== ====== ====================== ================
 
@@ -174,4 +175,6 @@ the mouth of the channel west of slice 2, where the placer had put the west
 row's gates (25a). A blockage at the top of each south channel cleared that,
 but hold buffers behind the row OR cost 140 ps of setup (25b). A second setup
 repair after hold repair closed it, and the top routed clean (row 25). Flat
-timing met in every mode and corner (25f).
+timing met in every mode and corner (25f). The top's whole sign-off run passed
+its slack, DRC, LVS and mutant checks, failed its drop check, and was stopped
+in its constraint audit.
