@@ -41,7 +41,7 @@ measured again.
 | Static drop, top (sign-off) | 2.0% | **missed**: 2.289% on VDD and 2.234% on VSS, at row ends on the die's edge (whole run) | runs/25, 103f9df |
 | Static drop, own check | 0.5% slice, 2.0% top | **missed** at both levels: slice fed through the top's vias 0.51% on VDD; top 2.08% on VSS (422.0 mW at TT) | runs/25, 61a46c6 |
 | Routing, DRC and LVS (sign-off) | clean | slice passes all three (run 24); top passes DRC (649 windows) and LVS; the routing check had not ended when the run was stopped (the detailed router reported no violation) | runs/24, 7efd4fb; runs/25, 103f9df |
-| Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | slice passes (run 24); top slice passes (run 24); the top's audit had not ended when its whole run was stopped | runs/24; runs/25 |
+| Constraint audit (sign-off sdc, clocks, constrained, exceptions) | passes | slice passes (run 24); the top's audit had not ended when its whole run was stopped | runs/24; runs/25 |
 | Scan shift, every chain | length, polarity, no X | 8 slice and 12 top chains pass on the routed netlists | runs/25, 61a46c6 |
 | Coverage | 90% of lines and branches | the sign-off coverage checks of both levels pass; `make coverage` gives 99.7% of lines and 99.1% of branches | runs/25, 103f9df |
 | Mutants caught, all modules | 85% of 30 at each level | top 26 of 30 (control 16 of 20) in its whole run; slice 26 of 30 (control 15 of 20) in a run of its function checks | runs/25, 103f9df |
